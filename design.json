@@ -11,37 +11,100 @@
     "rtl/emu_rx_port.sv",
     "rtl/emu_tx_port.sv",
     "rtl/apb_regs.sv",
+    "rtl/staging_stream.sv",
+    "rtl/staging_bank.sv",
+    "rtl/staging_read_port.sv",
     "rtl/staging_buffer.sv",
     "rtl/uasp.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_usb", "period_ns": 3.2, "target_ns": 3.2},
-    {"port": "clk_emu_rx", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_emu_tx", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_apb", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_usb",
+      "period_ns": 3.2,
+      "target_ns": 3.2
+    },
+    {
+      "port": "clk_emu_rx",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_emu_tx",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_usb_n", "active": "low", "sync": true},
-    {"port": "rst_emu_rx_n", "active": "low", "sync": true},
-    {"port": "rst_emu_tx_n", "active": "low", "sync": true},
-    {"port": "rst_apb_n", "active": "low", "sync": true}
+    {
+      "port": "rst_usb_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_emu_rx_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_emu_tx_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "uasp_tb",
-    "files": ["model/uasp_model.sv", "tb/uasp_tb.sv"],
+    "files": [
+      "model/uasp_model.sv",
+      "tb/uasp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/uasp_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_packet_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packet_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
