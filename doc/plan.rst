@@ -1,0 +1,708 @@
+Plan
+====
+
+Muslin-UASP is the USB Attached SCSI stream proxy of the storage-emulator bridge chip. It terminates the four UAS pipes of a USB 3.2 Gen 2x2 device controller, stages host data in a 32 KB buffer of 1 KB slots, and carries commands and data over a 64-bit link to a storage device that runs in a hardware emulator. Commands and write data reach the device in tag order, and the device's read data and status return on the stream that asked for them. What is seen at the ports and registers is specified in Interface. This document gives the implementation and derives its sizes and margins.
+
+The block is built flat in ASAP7 as one level with the top module ``uasp``. The core clock runs at 900 MHz (1.111 ns). One level is used because the skew schedule on the SRAM, crossbar and credit-loop sinks needs a single core clock tree over the whole staging array.
+
+Design
+------
+
+Units and data flow
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clocks
+     - Function
+   * - ``usb_ingress``
+     - usb, core
+     - Command and data-out pipes into the core. Command IUs cross in a 4-entry flop FIFO. Data-out crosses in a paired 64x64 FIFO (128 bits, 64 entries, one 1 KB packet) beside a 4-entry flop FIFO of packet descriptors (stream, byte count), pushed after each packet's last beat.
+   * - ``usb_egress``
+     - core, usb
+     - Status and data-in pipes and the prime channel. Status IUs cross in a 4-entry flop FIFO, data-in in a paired 64x64 FIFO with its own descriptor FIFO.
+   * - ``pipe_unit``
+     - core
+     - Parses Command and Task Management IUs, writes each command into the command store with its sequence number, and builds Read Ready, Write Ready, Sense and Response IUs.
+   * - ``stream_scheduler``
+     - core
+     - State, held slots, packet credit and the device's outstanding request for each of ``STREAMS`` streams. Picks one stream a cycle and grants it 1 to 16 packets.
+   * - ``staging_buffer``
+     - core
+     - Sixteen 256x64 macros as eight 128-bit bank pairs behind a four-port bank crossbar. Holds 32 slots of 1 KB.
+   * - ``command_store``
+     - core
+     - One 256x64 macro, eight words a stream.
+   * - ``status_store``
+     - core
+     - One 128x64 macro, four words a stream for the STATUS payload.
+   * - ``resequencer``
+     - core
+     - Sends CMD, WDATA, RCREDIT and ABORT frames, commands and write data in sequence order. Routes RDATA into slots and STATUS into the status store, and reports the end of each command to the scheduler.
+   * - ``emu_rx_port``
+     - emu_rx, core
+     - Registers received words at the pin, checks training, tracks frames and crosses words in one 64x64 FIFO.
+   * - ``emu_tx_port``
+     - core, emu_tx
+     - Crosses frames in one 64x64 FIFO and sends training groups until the link is up, then frames and idle words.
+   * - ``apb_regs``
+     - apb, core
+     - APB3 registers of Interface, Registers. Core-side registers are reached by a request and acknowledge handshake.
+
+Data flows from west to east. The USB pipes enter on the west edge, staging occupies the middle, and the emulator link leaves on the east edge. The command, status and prime paths are short and stay in the south band with the control units.
+
+A write enters as a Command IU, is stored and numbered, and leaves as a CMD frame. Each WREQ from the device raises the stream's need. A grant sends a Write Ready IU on the first grant and a data-out prime on every grant. Host packets land in the data-out FIFO, are written into slots by the data-out port, and leave as WDATA frames through the transmit port once their write is the head write. A read is granted by RREQ and answered with RCREDIT. RDATA is written into slots by the receive port and leaves through the data-in port behind a data-in prime. The STATUS payload is kept in the status store until its Sense IU can be sent.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Wrapper
+     - Write clock
+     - Read clock
+   * - Staging banks
+     - ``fakeram_256x64``
+     - 16
+     - ``sram_1rw``
+     - core
+     - core
+   * - Command store
+     - ``fakeram_256x64``
+     - 1
+     - ``sram_1rw``
+     - core
+     - core
+   * - Status store
+     - ``fakeram7_128x64``
+     - 1
+     - ``sram_1rw``
+     - core
+     - core
+   * - Data-out FIFO (pair)
+     - ``fakeregfile_64x64``
+     - 2
+     - ``regfile_2clk``
+     - usb
+     - core
+   * - Data-in FIFO (pair)
+     - ``fakeregfile_64x64``
+     - 2
+     - ``regfile_2clk``
+     - core
+     - usb
+   * - Receive FIFO
+     - ``fakeregfile_64x64``
+     - 1
+     - ``regfile_2clk``
+     - emu_rx
+     - core
+   * - Transmit FIFO
+     - ``fakeregfile_64x64``
+     - 1
+     - ``regfile_2clk``
+     - core
+     - emu_tx
+
+The PDK ships no usable simulation model for ``fakeram7_128x64`` or ``fakeregfile_64x64``, so the project's own models in ``rtl/macros/`` are written from the Liberty pins. All three macros have typical views only. Their delays carry a 10% derate, and every figure that rests on them is an estimate. The pins lie on the macro's left edge on M4, and M1 to M4 are obstructed over the macro.
+
+Emulator link
+~~~~~~~~~~~~~
+
+The link delivers deserialized 64-bit words on the receiver's divided forwarded clock, with a frame flag on each frame's header word. The flag gives word alignment without a search of the data, in the way that a frame flag does for the receiver in "LVDS ADC receiver design and debug notes", section 3.4. Training, lock and the link-down conditions are those of Interface, Link training. The received words stay in the ``clk_emu_rx`` domain until they enter the receive FIFO, which does only the clock-domain crossing and is guarded by its full and empty flags, as described in section 3.5 of the same notes. The core drains one word a core cycle, nine times the link rate, so the receive FIFO never fills while the core is out of reset.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Enters
+   * - ``clk_core``
+     - 900 MHz
+     - core PLL
+     - south edge, beside the PLL keep-out
+   * - ``clk_usb``
+     - 312.5 MHz
+     - USB device controller
+     - west
+   * - ``clk_emu_rx``
+     - 100 MHz
+     - link receiver's divided forwarded clock
+     - east
+   * - ``clk_emu_tx``
+     - 100 MHz
+     - link transmitter
+     - east
+   * - ``clk_apb``
+     - 100 MHz
+     - control fabric
+     - north
+   * - ``clk_scan`` (shift only)
+     - 100 MHz
+     - test clock, into all five clock ports
+     - all five clock pins
+
+The functional clocks are mutually asynchronous. The block has two modes. In ``func`` the five clocks run as above. In ``shift`` the chip's clock controller drives the one test clock into every clock port and ``scan_enable`` is high. The block therefore has no clock multiplexers, and both modes use the same trees. Clock gates are ICG cells behind ``clock_gate``, with their test enable on ``scan_enable``.
+
+Resets
+------
+
+Each domain has its own active-low reset, synchronized in that domain by ``reset_sync`` and applied synchronously, because the ASAP7 scan flops have no asynchronous reset. Every crossing is held in reset on both sides while either side's domain is in reset. The port-visible outcome of each reset is given in Interface, Resets. Internally a reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Logic held in reset
+     - Crossings held
+   * - ``rst_core_n``
+     - every core unit, every stream and every slot
+     - the far side of every crossing (USB, receive, transmit, APB)
+   * - ``rst_usb_n``
+     - USB side of ``usb_ingress`` and ``usb_egress``
+     - core side of every USB crossing. The core then aborts every active stream as in Interface, Resets.
+   * - ``rst_emu_rx_n``
+     - receive pin registers, training and frame tracking
+     - core side of the receive FIFO, receive side of the lock state sent to the transmitter
+   * - ``rst_emu_tx_n``
+     - transmit training and framing
+     - core side of the transmit FIFO, and the receive port's link state
+   * - ``rst_apb_n``
+     - APB registers
+     - core side of the register handshake
+
+The ``clock_gate`` wrapper is held open while its domain's reset is asserted, so that a synchronous reset reaches every flop behind a gate whose enable is itself in reset. An APB access to a core register while the core is in reset completes at once with ``apb_pslverr`` high and zero read data.
+
+Crossing reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synchronized copy of each reset is sent to the far side of each of its crossings, and the far side returns an acknowledge once it has reset its pointers. On the USB crossings the USB side first closes a packet in progress (an outbound packet with ``last`` on its next beat, an inbound one accepted and dropped up to its ``last``). The core side of each USB crossing stays in reset until that acknowledge arrives, even after ``rst_core_n`` has been released. A controller that pauses a packet for longer than the core reset therefore keeps the crossing in reset until the packet is closed, and the minimum core reset below does not depend on the controller. ``clk_usb`` must keep running during a core reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last long enough for its assertion to reach the far side of every crossing that it holds, for that side to clear its pointers, and for the acknowledge to return. With two-stage synchronizers this is, in the reset's own cycles, two cycles for the port synchronizer and three for the acknowledge (one cycle to the sampling edge and two stages). On the far side it is three cycles to see the reset and four held cycles to clear the Gray pointer register, its two synchronizer stages and the output register, seven far cycles in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Slowest far domain
+     - Own side
+     - Far side
+     - Needed
+     - Specified
+   * - ``rst_core_n``
+     - 100 MHz (receive, transmit, APB)
+     - 5 x 1.111 = 5.6 ns
+     - 7 x 10 = 70 ns
+     - 75.6 ns, 68 cycles
+     - 128 cycles, 142.2 ns
+   * - ``rst_usb_n``
+     - core
+     - 5 x 3.2 = 16.0 ns
+     - 7 x 1.111 = 7.8 ns
+     - 23.8 ns, 8 cycles
+     - 32 cycles, 102.4 ns
+   * - ``rst_emu_rx_n``
+     - 100 MHz (transmit, lock state)
+     - 5 x 10 = 50 ns
+     - 7 x 10 = 70 ns
+     - 120 ns, 12 cycles
+     - 16 cycles, 160 ns
+   * - ``rst_emu_tx_n``
+     - 100 MHz (receive, link state)
+     - 5 x 10 = 50 ns
+     - 7 x 10 = 70 ns
+     - 120 ns, 12 cycles
+     - 16 cycles, 160 ns
+   * - ``rst_apb_n``
+     - core
+     - 5 x 10 = 50 ns
+     - 7 x 1.111 = 7.8 ns
+     - 57.8 ns, 6 cycles
+     - 8 cycles, 80 ns
+
+The core reset has the largest margin because its far sides run nine times slower than its own clock. Its 128 cycles still hold if the 100 MHz clocks run as slow as 51 MHz ((142.2 - 5.6) / 7 = 19.5 ns). The closing of a paused USB packet is not part of any length, because the handshake above covers it.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.5 times as tall as wide. Starting utilization is the area of standard cells and macros over the core area less the PLL keep-out, taken after the scan swap and before placement, and starts at 53%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (µm²)
+     - Basis
+   * - 17 x ``fakeram_256x64`` at 16.72 x 42.0 µm
+     - 11,938
+     - LEF, 702.2 each
+   * - 1 x ``fakeram7_128x64`` at 16.72 x 21.6 µm
+     - 361
+     - LEF
+   * - 6 x ``fakeregfile_64x64`` at 8.36 x 28.0 µm
+     - 1,404
+     - LEF, 234.1 each
+   * - Macros
+     - 13,704
+     -
+   * - Standard cells, from the first synthesis run
+     - *to be filled in from the first synthesis run*
+     - first synthesis run, after the scan swap
+   * - Standard cells, estimate until then
+     - 7,000
+     - 50,000 cells at about 0.14 µm²
+   * - Cells and macros
+     - 20,704
+     - estimate
+   * - Core less keep-out at 53%
+     - 39,064
+     - 20,704 / 0.53
+   * - PLL keep-out
+     - 900
+     - 30 x 30 µm
+   * - Core
+     - 39,964
+     - about 163 x 245 µm
+
+With a width ``W`` and a height ``1.5 W``, ``1.5 W² = 39,964`` gives ``W = 163.2`` µm. The core is taken as 163 x 245 µm (39,935 µm²), which gives 53.0% over the 39,035 µm² outside the keep-out. When the synthesis row is filled in, the same arithmetic gives the outline, which is then fixed at RTL freeze.
+
+Regions
+~~~~~~~
+
+Coordinates are in µm from the south-west corner of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (x, y)
+     - Size
+     - Contents
+   * - PLL keep-out
+     - 0 to 30, 0 to 30
+     - 30 x 30
+     - nothing. Placement and routing blockage on every layer, supply straps included.
+   * - West strip
+     - 0 to 30, 30 to 225
+     - 30 x 195
+     - USB pins, the four USB FIFO macros stacked and facing east (124 µm of height with 4 µm gaps), USB-side logic and the flop FIFOs
+   * - Staging array
+     - 30 to 138, 45 to 225
+     - 108 x 180
+     - four columns of four 256x64 macros, two column channels of 15 µm with the bank registers and multiplexers, and a 7.1 µm spine between the column pairs
+   * - South band
+     - 30 to 138, 0 to 45
+     - 108 x 45
+     - pipe unit, scheduler beside the ``clk_core`` entry, resequencer, command store (42.0 µm tall) and status store
+   * - East strip
+     - 138 to 163, 0 to 225
+     - 25 x 225
+     - emulator pins, the two emulator FIFO macros facing west, training and framing logic
+   * - North band
+     - 0 to 163, 225 to 245
+     - 163 x 20
+     - APB registers, APB and scan pins
+
+The height is set by a staging column. Four macros of 42.0 µm with 4 µm between their halos need 4 x 42.0 + 3 x 4 = 180 µm, and with the 45 µm south band and the 20 µm north band this gives 245 µm. The array width is 4 x 16.72 = 66.9 µm of macros, two channels of 15 µm, a spine of 7.1 µm and a 2 µm halo on each outer side, 108 µm in all. A bank pair is the two macros that face each other across a channel at one height, so each channel holds four bank pairs. The outer columns are mirrored (MY) to face their pins into the channel. Macros use R0, MX, MY or R180 only.
+
+Outside the macros, 25,331 µm² of the core is left for 7,000 µm² of standard cells. The crossbar's horizontal buses run over the macros on M6, and the column channels carry the vertical traffic. Signals use M1 to M7.
+
+Pins
+~~~~
+
+Pin counts are taken from the port list in Interface, Ports. Pins on the west and east edges are on M4 (48 nm track pitch), and those on the north and south edges on M5 (48 nm).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length used (µm)
+     - Pitch per pin
+   * - west
+     - four USB pipes (151 each), prime channel (24), ``clk_usb``, ``rst_usb_n``
+     - 630
+     - 195 (west strip)
+     - 0.31 µm, 6.4 tracks
+   * - east
+     - ``emu_rx_`` (65), ``emu_tx_`` (65), two clocks, two resets
+     - 134
+     - 225
+     - 1.68 µm, 35 tracks
+   * - north
+     - APB (82), ``scan_`` (33), ``clk_apb``, ``rst_apb_n``
+     - 117
+     - 163
+     - 1.39 µm, 29 tracks
+   * - south
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - beside the keep-out
+     -
+   * - total
+     -
+     - 883
+     -
+     -
+
+Staging buffer
+--------------
+
+A 1 KB packet is 64 words of 128 bits, and a USB staging port moves one word a cycle. A packet therefore enters or leaves staging in 64 core cycles (71.1 ns), while the same packet takes 64 cycles of ``clk_usb`` (204.8 ns) on the pipe. A USB port starts a packet only when its descriptor FIFO shows the whole packet in the data-out FIFO, or room for it in the data-in FIFO.
+
+Bank rotation
+~~~~~~~~~~~~~
+
+Word ``w`` (0 to 63) of slot ``s`` lies in bank pair ``(w + s) mod 8`` at row ``8s + w/8``. A slot therefore occupies rows ``8s`` to ``8s + 7`` in every bank pair, and the 32 slots fill the 256 rows.
+
+A USB port that starts a packet in cycle ``t0`` claims the rotation phase ``(s - t0) mod 8``. In every cycle ``t`` of the packet it owns bank pair ``(t + phase) mod 8``, which holds word ``t - t0``. For example, a data-in read of slot 5 starting at ``t0 = 4`` claims phase 1 and finds word 0 in pair 5 at ``t = 4`` and word 63 in pair 4 at ``t = 67``. If the phase is held by the other USB port, the port retries in the next cycle and then needs phase ``(s - t0 - 1) mod 8``. Each retry asks for a different phase while the held phases stay fixed, so a port waits at most one cycle for each phase held by another port. Only the two USB ports hold phases, and a USB port waits at most one cycle. When both claim one phase in the same cycle, data-in takes it.
+
+Two USB ports hold different phases and so own different bank pairs in every cycle. An emulator port moves one word at a time into a bank pair that no streaming port owns in that cycle. The two streaming pairs move on by one each cycle, so an emulator word waits at most two cycles for them. The receive and transmit ports can want the same single-port pair in one cycle, in which case the receive port goes first and the transmit port retries in the next cycle. No access therefore waits more than three cycles, and no two ports ever meet on a bank. The bank selects are registered one cycle ahead from the ports' phases and the emulator requests.
+
+Staged read
+~~~~~~~~~~~
+
+The host's data-in turnaround allows a staged read at most 6 core cycles from bank request to crossing FIFO, uncontended. The read uses five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 1
+     - port request register
+     - west strip
+   * - 2
+     - bank input register
+     - column channel
+   * - 3
+     - SRAM access (clock-to-output 218 ps, 240 ps with the 10% derate)
+     - macro
+   * - 4
+     - bank read register
+     - column channel
+   * - 5
+     - port read register, written into the crossing FIFO at the next edge
+     - west strip
+
+The sixth cycle is kept for a repeater stage if placement needs one. The 8:1 read selection is distributed along each port's read bus. Each channel selects one of its four bank pairs onto the bus, and the bus takes one channel or the other as it passes the second channel. A contended read adds the phase wait above.
+
+Stream scheduler
+----------------
+
+The stream count is the parameter ``STREAMS`` (16 to 32, planned 32). It moves the block's size more than any other parameter. Grants follow Interface, Slots and credit.
+
+Credit loop
+~~~~~~~~~~~
+
+The pick and its credit update must close in one core cycle. A two-cycle loop would pick in the second cycle on a free count that does not yet include the first grant, and grant the same free slots twice. The loop consists of these gates:
+
+#. the registered eligibility vector (32 bits),
+#. a one-hot round-robin pick,
+#. selection of the picked stream's held count and need,
+#. the grant ``min(16 - held, free, need)``, where for any stream but the head write ``free`` is the free count less the head write's reserve ``16 - held(head)``, floored at 0,
+#. the update of the free count and of the picked stream's entry.
+
+This is about 28 gate levels at the slow corner. Of the 1,111 ps period, 33 ps of setup uncertainty and about 85 ps of flop overhead (clock-to-output about 70 ps and setup about 15 ps for an LVT flop at the slow corner) leave about 990 ps, or 35 ps a level.
+
+The eligibility register is loaded from this cycle's state with this cycle's pick masked out, and only while the free count after this cycle's grant is nonzero. A stream is therefore never picked on an entry that its own previous grant has made stale, and the free count that every grant uses is the live register. A grant that still comes out as 0 (a stream whose headroom lies wholly inside the reserve) is dropped rather than sent. The reserve keeps 16 slots available to the head write, held or free, so the head write can always reach its cap and the write order cannot deadlock. The free count runs from 0 to 32 and needs 6 bits, since 5 bits would read a full pool as empty.
+
+The loop is built with LVT cells first and SLVT where LVT does not close. SLVT stays at or under 25% of all cells, about 12,500 at the estimated 50,000. The registers that feed the pick are clocked early (see Clock trees), which gives the loop time that their own short input paths do not need.
+
+Clock trees
+-----------
+
+Core tree
+~~~~~~~~~
+
+The core tree starts at the ``clk_core`` entry on the south edge and runs as a trunk on the upper layers, with non-default width and spacing, to the array's centre and up the spine between the column pairs, with taps into each channel. Insertion delay is at most 350 ps in every domain at every corner, and skew at most 80 ps outside the scheduled sinks. The USB, emulator and APB trees are local to their strips. The receive tree is kept short because its inputs are timed at the pin with a minimum input delay of 0, so each picosecond of its insertion delay must be matched by delay on all 65 inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency budget, slow corner
+     - ps
+   * - trunk
+     - 130
+   * - tree below the trunk
+     - 120
+   * - core mean, at most
+     - 250
+   * - room for late offsets
+     - 60
+   * - latest scheduled sink
+     - 310
+   * - schedule tolerance per sink
+     - 15
+   * - margin to the 350 ps limit
+     - 25
+
+Early sinks are made early by the tree's structure and late sinks by delay on their leaf nets, never the other way round, because added delay raises the whole domain and a balanced tree already arrives at about 250 ps.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+All offsets lie within +/-100 ps of the core mean. Three groups are scheduled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Offset
+     - Made by
+     - Pays for
+   * - SRAM and core-side register-file clock pins
+     - 50 to 60 ps early
+     - short branches off the trunk
+     - the 50 ps macro hold on 1,757 inputs without hold cells, and the same time added to the SRAM read stage
+   * - crossbar registers that take data from the east bank pairs
+     - late, at most +60 ps
+     - delay on the leaf nets
+     - the long bank-to-port stage, taken from the short stage after it
+   * - registers that feed the credit loop
+     - early, at most 100 ps
+     - taps off the trunk beside the entry, where the scheduler sits
+     - the credit loop
+
+Each offset is derived from placed timing. The schedule is a table of sink, offset and the path that pays for it, delivered with the block, and the routed tree must match it within 15 ps per sink. The early SRAM clock costs the same time on the write path from the bank input register, which lies beside the macro pins in the channel and has the time to spare.
+
+Macro hold inputs
+~~~~~~~~~~~~~~~~~
+
+The macros have 2,183 inputs that check hold against their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Inputs each
+     - Core tree
+     - USB and emulator trees
+   * - 17 x 256x64 (address 8, ``ce_in``, ``we_in``, data 64)
+     - 74
+     - 1,258
+     -
+   * - 1 x 128x64 (address 7, ``ce_in``, ``we_in``, data 64)
+     - 73
+     - 73
+     -
+   * - 3 x 64x64 written on core (data-in pair, transmit FIFO)
+     - 135 write
+     - 405
+     -
+   * - 3 x 64x64 read on core (data-out pair, receive FIFO)
+     - 7 read
+     - 21
+     -
+   * - 3 x 64x64 written on usb or emu_rx
+     - 135 write
+     -
+     - 405
+   * - 3 x 64x64 read on usb or emu_tx
+     - 7 read
+     -
+     - 21
+   * - total
+     -
+     - 1,757
+     - 426
+
+A register-file write side has 135 inputs (address 6, ``wen_in``, data 64, mask 64) and a read side 7 (address 6, ``ren_in``). The 1,757 core-tree inputs meet hold through the early clock. The 426 others are on trees that the schedule does not move and need about two hold cells each at the fast corner, about 850 in all. At the size of a ``BUFx2`` (0.073 µm²) these take about 62 µm², against the hold buffer budget of 10% of standard-cell area (700 µm² at the estimate).
+
+Timing constraints
+------------------
+
+Constraints are written per mode in ``constraints/func.sdc`` and ``constraints/shift.sdc``. Setup is met at SS, 0.63 V, 100 C, and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty (3%)
+     - Hold uncertainty
+   * - ``clk_core``
+     - 1.111 ns
+     - 33.3 ps
+     - 8 ps
+   * - ``clk_usb``
+     - 3.2 ns
+     - 96 ps
+     - 8 ps
+   * - ``clk_emu_rx``, ``clk_emu_tx``, ``clk_apb``
+     - 10 ns
+     - 300 ps
+     - 8 ps
+   * - ``clk_scan`` (shift)
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+Cells and nets carry a 5% early and late derate. The macros, whose views are typical only, carry 10% on their own delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+     - Reference
+   * - ``usb_*``
+     - ``clk_usb``
+     - 1,440 ps
+     - 1,600 ps
+     - mean clock arrival in the block
+   * - ``emu_rx_*``
+     - ``clk_emu_rx``
+     - 3.5 ns
+     -
+     - clock at the pin
+   * - ``emu_tx_*``
+     - ``clk_emu_tx``
+     -
+     - 4.0 ns
+     - clock at the pin
+   * - ``apb_*``
+     - ``clk_apb``
+     - 5.0 ns
+     - 5.0 ns
+     - mean clock arrival in the block
+
+Minimum input and output delays are 0. The emulator ports are timed at the pin because their clock is the link's own and arrives with the data.
+
+Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and have ``set_false_path -hold``. Clock groups are not used. A Gray pointer changes one bit per edge of its own clock. If the skew between its bits at the synchronizer is under one period of the faster clock of the pair, a sample on either side catches at most one change in flight and reads either the old or the new value. The bound used is therefore one period of the faster clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Bound
+   * - ``clk_core`` with any other clock
+     - 1,111 ps
+   * - ``clk_usb`` with a 100 MHz clock
+     - 3,200 ps
+   * - two of the 100 MHz clocks
+     - 10,000 ps
+
+Each reset port is bounded by one period of its own domain and has no hold check. In ``shift`` the test clock is defined on all five clock ports, ``scan_enable`` is set to 1, ``scan_in`` and ``scan_out`` have 4.0 ns budgets against its mean arrival, and the other ports 5.0 ns.
+
+Scan
+----
+
+Flops are swapped to scan flops by script after the floorplan and stitched by location after global placement. There are sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``. Every chain stays within one clock domain, because the trees differ in insertion delay even on one test clock. Chains are shared out among the domains in proportion to their flops, at least one each, and balanced in length within a domain. The counts per domain come from the scan insertion run. Lockup latches are inserted where a chain passes between branches of one tree, since scheduled offsets of up to 100 ps would otherwise risk hold in shift. A chain passes from a synchronizer's first stage straight to its second stage and never ends on a first stage, to keep the first stage's load to the second stage alone. Shift runs at 100 MHz.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail, 21 mV on VDD and 21 mV on VSS at the nominal 0.7 V. The grid has M1 and M2 rails, M5 straps over every macro to reach its M4 supply pins, and M6 straps whose pitch is set by this budget. The macro share is estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - 256x64
+     - 17
+     - 2.0
+     - 34.0
+   * - 128x64
+     - 1
+     - 1.5
+     - 1.5
+   * - 64x64
+     - 6
+     - 1.2
+     - 7.2
+   * - macros
+     -
+     -
+     - 42.7
+   * - standard cells, from the workload's activity
+     -
+     -
+     - *from the first power run*
+
+The macros alone draw about 61 mA at 0.7 V. Because these figures and the macro timing rest on typical-only views, the IR drop and every timing figure through a macro are estimates.
+
+Protocol model
+--------------
+
+The ordering and credit protocol is model-checked in Murphi before the scheduler and resequencer RTL. The models, their sizes, what they leave out and what they found are described in ``doc/model_check.rst``. ``make model`` runs them outside CI.
+
+Verification plan
+-----------------
+
+The self-checking testbench is written from this specification and Interface, and checks every port against the reference model. Each run is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Covers
+   * - ``workload``
+     - sustained reads and writes on all streams
+     - throughput, ``FIGURE packet_cycles`` (goal at most 64, read from PACKET_CYCLES over APB), activity for power
+   * - ``mixed``
+     - random traffic, two seeds
+     - all units against the model, including emulator ports meeting on one bank pair
+   * - ``ordering``
+     - ``big_request``, ``three_writes``, ``reversed_packets``, ``short_packets``
+     - credit limits, the head write's reserve, descriptors, short packets
+   * - ``early_status``
+     - ``status_only_write``, ``partial_write``, ``partial_read_busy``, ``primed_drain``, ``sense_after_last_beat``
+     - commands ended by the device before their data
+   * - ``abort``
+     - ``abort_task``, ``abort_crosses_status``, ``usb_reset_reuse``, ``link_down_reuse``
+     - ABORT frames, their answers, tag reuse
+   * - ``errors``
+     - every case of Interface, Commands and Link down
+     - Response IUs and ERR bits
+   * - ``reset_core``
+     - ``each_beat``, ``paused_packet``
+     - the core reset in each beat of a data-in and a status transfer, and with the controller pausing a packet
+   * - ``reset_each``
+     - each reset alone in mid-traffic, ``core_register_access``
+     - Interface, Resets, and an access in the first cycle after each reset ends
+   * - ``reset_all``
+     - all resets at their minimum length, alone and together, from a random start and in each cycle of a crossing transfer
+     - reset lengths and the crossing handshake
+   * - ``link``
+     - ``training``, ``one_sided_reset``, ``framing_error``
+     - Interface, Link training
+   * - ``registers``
+     - reset values, RW1C, unmapped addresses, write and update in one cycle
+     - Interface, Registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Other check
+     - Covers
+   * - staging unit test (``tests/staging``)
+     - uncontended read in at most 6 cycles, a 64-word packet in 64 cycles, phase claims and waits, both emulator ports on one bank pair
+   * - four-state simulation (Icarus)
+     - no control output unknown after reset, with every clock gate closed at the start
+   * - scan shift simulation
+     - every chain flushed at 100 MHz on the scan-inserted netlist
