@@ -277,11 +277,14 @@ The device must answer every CMD with one STATUS (bit 17 low) and every ABORT wi
 Link training
 ~~~~~~~~~~~~~
 
-After any reset of the link, and whenever the link goes down, each transmitter sends a repeating group of 16 words: 15 words of PRBS-31 (polynomial x^31 + x^28 + 1, 64 bits a word, bit 0 first, generator seeded with all ones) with the flag low, then one TRAIN header whose bit 18 gives the state of its own receiver. The PRBS sequence continues across TRAIN words as if they were absent. A receiver predicts each unflagged word from the previous unflagged word, and is locked after 128 consecutive correct predictions. It records the far end as locked when a TRAIN word arrives with bit 18 high.
+After any reset of the link, and whenever the link goes down, each transmitter sends repeating groups of 16 words: one TRAIN header, whose bit 18 gives the state of its own receiver, then 15 words of PRBS-31 with the flag low. PRBS-31 uses the polynomial x^31 + x^28 + 1, 64 bits a word with bit 0 first, and its generator is seeded with all ones, so the 31 bits before the first word are ones and that word's bits 27:0 are zero. The sequence continues across TRAIN words as if they were absent. A group opens with its TRAIN word so that a frame cut by the link going down is ended by a flagged word at the far end. While its own reset is asserted a transmitter sends unlocked TRAIN words (flag high, data ``0xF000_0000_0000_0000``).
 
-The link is up once the receiver is locked and the far end is recorded as locked. The transmitter then stops training, sends frames and idle words, and the block starts to send queued CMD frames. The link goes down on any of these:
+A receiver predicts each unflagged word from the previous unflagged word, and is locked after 128 consecutive correct predictions. A word of all zeros never counts towards lock, because zero predicts zero and an up far end sends idle zeros. The receiver records the far end as locked when a TRAIN word arrives with bit 18 high.
 
-- a TRAIN word received while the link is up (the far end has lost lock);
+The link is up once the receiver is locked and the far end is recorded as locked. A transmitter leaves training only after it has sent at least one TRAIN word with bit 18 high, and then sends frames and idle words, and the block starts to send queued CMD frames. Only types 0x8 to 0xB are accepted by the block's receiver. The link goes down on any of these:
+
+- a TRAIN word with bit 18 low received while the link is up (the far end has lost lock);
+- a TRAIN word with bit 18 high received while the link is up, after the far end's first idle word or header or after 64 words, whichever comes first (before that it is the far end's last training group and is ignored);
 - a framing error: an unknown type, a header inside a frame, or a payload length above 1,024;
 - ``rst_core_n``, ``rst_emu_rx_n`` or ``rst_emu_tx_n``.
 
@@ -389,7 +392,7 @@ Registers are 32 bits wide at word addresses. An access to any other address com
      - APB
      - RW
      - 0
-     - bit ``n`` enables ERR bit ``n`` onto ``apb_irq``
+     - bits 5:0; bit ``n`` enables ERR bit ``n`` onto ``apb_irq``; bits 31:6 read 0
    * - 0x008
      - STREAMS
      - APB
@@ -439,7 +442,7 @@ Registers are 32 bits wide at word addresses. An access to any other address com
      - 0
      - most core cycles that a USB staging port spent on one packet, counted from its first word to its last word inclusive; any write clears it
 
-``apb_irq`` is high while any ERR bit that IRQ_EN enables is set. An ERR bit that the core sets in the same cycle as a write clears it stays set. A new maximum in the same cycle as a write to PACKET_CYCLES is kept.
+``apb_irq`` is high while any ERR bit that IRQ_EN enables is set. An ERR bit that the core sets in the same cycle as a write clears it stays set. A packet's cycle count that arrives in the same cycle as a write to PACKET_CYCLES replaces the cleared value.
 
 Resource conflicts
 ------------------
@@ -458,7 +461,7 @@ Resource conflicts
    * - a grant and a release of slots in one cycle
      - both apply; the grant sees the free count from the start of the cycle
    * - an APB write to ERR or PACKET_CYCLES in the cycle that the core updates it
-     - the core's update is kept
+     - the core's update is kept (an ERR bit stays set; PACKET_CYCLES takes the new count)
    * - ABORT crossing the device's STATUS for the same command
      - the STATUS with bit 17 low is dropped; the stream ends on the ABORT's answer
    * - a Command IU for a tag whose STATUS is on the link or whose Sense IU is not yet sent
