@@ -6,8 +6,12 @@
     "rtl/clock_gate.sv",
     "rtl/sram_1rw.sv",
     "rtl/regfile_2clk.sv",
+    "rtl/gray_sync.sv",
+    "rtl/async_fifo_flop.sv",
+    "rtl/usb_reset_handshake.sv",
     "rtl/usb_ingress.sv",
     "rtl/usb_egress.sv",
+    "rtl/prbs31_next.sv",
     "rtl/emu_rx_port.sv",
     "rtl/emu_tx_port.sv",
     "rtl/apb_regs.sv",
@@ -15,6 +19,19 @@
     "rtl/staging_bank.sv",
     "rtl/staging_read_port.sv",
     "rtl/staging_buffer.sv",
+    "rtl/core_fifo.sv",
+    "rtl/stream_arbiter.sv",
+    "rtl/stream_entry.sv",
+    "rtl/stream_credit_loop.sv",
+    "rtl/slot_pool.sv",
+    "rtl/write_order_scan.sv",
+    "rtl/stream_scheduler.sv",
+    "rtl/frame_sender.sv",
+    "rtl/frame_receiver.sv",
+    "rtl/resequencer.sv",
+    "rtl/command_store.sv",
+    "rtl/status_store.sv",
+    "rtl/pipe_unit.sv",
     "rtl/uasp.sv"
   ],
   "inc": [],
