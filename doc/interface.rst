@@ -11,7 +11,7 @@ Ports
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-Every reset is active low, synchronized in its own domain and applied synchronously. The minimum lengths below are counted in cycles of the reset's own clock, with every clock running.
+Every reset is active low, synchronized in its own domain and applied synchronously, so it takes effect, and ends, on the second rising edge of its clock after the port changes. The first cycle after a reset ends is the cycle after that edge. The minimum lengths below are counted in cycles of the reset's own clock, with every clock running.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ Resets
    * - ``rst_apb_n``
      - the APB registers return to their defaults; nothing else changes
 
-No port accepts a transfer while the logic behind it is in reset. ``usb_cmd_ready``, ``usb_dout_ready``, ``usb_sts_valid``, ``usb_din_valid`` and ``usb_prime_valid`` are low while ``rst_usb_n`` or the core reset is in effect, except for the closing of a packet in progress described above. ``apb_pready`` completes an access at once while ``rst_core_n`` is in effect if it addresses a core register, with ``apb_pslverr`` high and ``apb_prdata`` 0.
+No port accepts a transfer while the logic behind it is in reset. ``usb_cmd_ready``, ``usb_dout_ready``, ``usb_sts_valid``, ``usb_din_valid`` and ``usb_prime_valid`` are low while ``rst_usb_n`` or the core reset is in effect, except for the closing of a packet in progress described above. ``apb_pready`` completes an access at once while ``rst_core_n`` is in effect if it addresses a core register, with ``apb_pslverr`` high and ``apb_prdata`` 0. An access whose setup phase falls while ``rst_apb_n`` is in effect also completes at once with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no other effect.
 
 Registers
 ---------

@@ -92,10 +92,12 @@ module apb_regs #(
 
   // responses are registered in the setup phase, so an APB register answers in
   // its access phase and no input reaches an output without a flop
+  // An access that meets the reset is ended at once with an error rather than left
+  // waiting, because the synchronized reset outlasts the port by two edges.
   always_ff @(posedge clk_apb) begin
     if (apb_reset) begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      apb_pready <= setup_phase;
+      apb_pslverr <= setup_phase;
       apb_prdata <= '0;
       core_wait <= 1'b0;
     end
