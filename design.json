@@ -95,11 +95,24 @@
       "model/uasp_model.sv",
       "tb/uasp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=ordering",
+      "+test=early_status",
+      "+test=abort",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_each",
+      "+test=reset_all",
+      "+test=link",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
