@@ -17,7 +17,6 @@ module frame_receiver #(
   input  logic [STREAMS-1:0]     stream_credit,
 
   output logic                   request_valid,
-  output logic [STREAM_BITS-1:0] request_stream,
   output logic [7:0]             request_count,
   output logic                   request_last,
   output logic                   status_valid,
@@ -29,9 +28,9 @@ module frame_receiver #(
   output logic [10:0]            arrival_bytes,
   input  logic [4:0]             arrival_slot,
   output logic                   drop_valid,
-  output logic [STREAM_BITS-1:0] drop_stream,
+  output logic [STREAMS-1:0]     event_hit,
   output logic                   end_valid,
-  output logic [STREAM_BITS-1:0] end_stream,
+  output logic [STREAMS-1:0]     end_hit,
   output logic [4:0]             end_slot,
   output logic                   end_keep,
 
@@ -54,19 +53,25 @@ module frame_receiver #(
   localparam logic [3:0] TYPE_STATUS = 4'hB;
 
   // received word, registered
-  logic        word_valid;
-  logic        word_frame;
-  logic [63:0] word_data;
+  logic               word_valid;
+  logic               word_frame;
+  logic [63:0]        word_data;
+  logic [STREAMS-1:0] tag_hit;
 
+  // the tag is decoded as the word is taken, zero for a tag out of range
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
       word_frame <= 1'b0;
       word_data <= '0;
+      tag_hit <= '0;
     end else begin
       word_valid <= rx_valid & link_up;
       word_frame <= rx_frame;
       word_data <= rx_data;
+      for (int i = 0; i < STREAMS; i++) begin
+        tag_hit[i] <= (rx_data[55:48] == 8'(i + 1));
+      end
     end
   end
 
@@ -78,10 +83,9 @@ module frame_receiver #(
   logic                   last_flag;
   logic [15:0]            length;
   logic [13:0]            length_words;
-  logic                   in_range;
   logic [STREAM_BITS-1:0] stream;
-  logic                   is_read;
-  logic                   is_write;
+  logic [STREAMS-1:0]     read_hit;
+  logic [STREAMS-1:0]     write_hit;
 
   assign kind = word_data[63:60];
   assign tag = word_data[55:48];
@@ -90,10 +94,9 @@ module frame_receiver #(
   assign last_flag = word_data[16];
   assign length = word_data[15:0];
   assign length_words = 14'((17'(length) + 17'd7) >> 3);
-  assign in_range = (tag != '0) & (tag <= 8'(STREAMS));
   assign stream = STREAM_BITS'(tag - 8'd1);
-  assign is_read = in_range & ~stream_write[stream];
-  assign is_write = in_range & stream_write[stream];
+  assign read_hit = tag_hit & ~stream_write;
+  assign write_hit = tag_hit & stream_write;
 
   typedef enum logic [2:0] {
     CLASS_DISCARD,
@@ -129,14 +132,14 @@ module frame_receiver #(
   assign cut = (header | ~link_up) & in_frame & (frame_class == CLASS_DATA);
 
   // the device's frame against the stream's state
-  assign data_accept = (kind == TYPE_RDATA) & is_read & stream_active[stream] & stream_credit[stream]
+  assign data_accept = (kind == TYPE_RDATA) & (|(read_hit & stream_active & stream_credit))
                      & (length != '0) & (length <= 16'd1024);
-  assign data_drop = (kind == TYPE_RDATA) & is_read & stream_aborting[stream] & stream_credit[stream];
-  assign request_accept = (((kind == TYPE_WREQ) & is_write) | ((kind == TYPE_RREQ) & is_read)) & stream_active[stream];
-  assign request_ignore = ((kind == TYPE_WREQ) | (kind == TYPE_RREQ)) & in_range & stream_aborting[stream];
-  assign status_accept = (kind == TYPE_STATUS) & ~answers_abort & in_range & stream_active[stream];
-  assign status_ignore = (kind == TYPE_STATUS) & ~answers_abort & in_range & stream_aborting[stream];
-  assign answer_accept = (kind == TYPE_STATUS) & answers_abort & in_range & stream_answer_wait[stream];
+  assign data_drop = (kind == TYPE_RDATA) & (|(read_hit & stream_aborting & stream_credit));
+  assign request_accept = ((kind == TYPE_WREQ) & (|(write_hit & stream_active))) | ((kind == TYPE_RREQ) & (|(read_hit & stream_active)));
+  assign request_ignore = ((kind == TYPE_WREQ) | (kind == TYPE_RREQ)) & (|(tag_hit & stream_aborting));
+  assign status_accept = (kind == TYPE_STATUS) & ~answers_abort & (|(tag_hit & stream_active));
+  assign status_ignore = (kind == TYPE_STATUS) & ~answers_abort & (|(tag_hit & stream_aborting));
+  assign answer_accept = (kind == TYPE_STATUS) & answers_abort & (|(tag_hit & stream_answer_wait));
   assign header_error = (((kind == TYPE_RDATA) & ~data_accept & ~data_drop)
                        | (((kind == TYPE_WREQ) | (kind == TYPE_RREQ)) & ~request_accept & ~request_ignore)
                        | ((kind == TYPE_STATUS) & ~status_accept & ~status_ignore & ~answer_accept));
@@ -278,8 +281,14 @@ module frame_receiver #(
     end
   end
 
+  // the last stage also holds its stream one-hot
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      end_hit[i] <= (end_delay_stream[END_DELAY-2] == STREAM_BITS'(i));
+    end
+  end
+
   assign end_valid = end_delay_valid[END_DELAY-1];
-  assign end_stream = end_delay_stream[END_DELAY-1];
   assign end_slot = end_delay_slot[END_DELAY-1];
   assign end_keep = end_delay_keep[END_DELAY-1];
 
@@ -309,14 +318,13 @@ module frame_receiver #(
   end
 
   always_ff @(posedge clk) begin
-    request_stream <= stream;
     request_count <= count;
     request_last <= last_flag;
     status_stream <= header ? stream : frame_stream;
     answer_stream <= header ? stream : frame_stream;
     arrival_stream <= stream;
     arrival_bytes <= 11'(length);
-    drop_stream <= stream;
+    event_hit <= tag_hit;
   end
 
   staging_queue_room: assert property (@(posedge clk) disable iff (reset) ~push | ~queue_full);

@@ -28,6 +28,7 @@ module frame_sender #(
   input  logic [4:0]             credit_count,
   output logic                   credit_take,
   input  logic                   packet_valid,
+  input  logic                   packet_offer,
   input  logic [STREAM_BITS-1:0] packet_stream,
   input  logic [4:0]             packet_slot,
   input  logic [10:0]            packet_bytes,
@@ -67,6 +68,7 @@ module frame_sender #(
   logic [63:0] word_data;
   logic        word_free;
   logic        load;
+  logic        load_early;
   logic        load_frame;
   logic [63:0] load_data;
 
@@ -78,14 +80,22 @@ module frame_sender #(
   always_ff @(posedge clk) begin
     if (reset | ~link_up) begin
       word_valid <= 1'b0;
-      word_frame <= 1'b0;
-      word_data <= '0;
     end else if (load) begin
       word_valid <= 1'b1;
-      word_frame <= load_frame;
-      word_data <= load_data;
     end else if (tx_ready) begin
       word_valid <= 1'b0;
+    end
+  end
+
+  // The word is also written for a packet header that the data-in side takes back in the same
+  // cycle. This keeps the data-in decision off the 64 word flops, and the word is not valid then.
+  always_ff @(posedge clk) begin
+    if (reset | ~link_up) begin
+      word_frame <= 1'b0;
+      word_data <= '0;
+    end else if (load_early) begin
+      word_frame <= load_frame;
+      word_data <= load_data;
     end
   end
 
@@ -144,6 +154,7 @@ module frame_sender #(
   logic                   start_command;
   logic [STREAM_BITS-1:0] command_stream;
   logic                   start_packet;
+  logic                   start_packet_early;
   logic                   idle_ready;
 
   assign idle_ready = (send_state == SEND_IDLE) & link_up & word_free;
@@ -152,6 +163,7 @@ module frame_sender #(
   assign start_command = idle_ready & ~abort_frame_valid & ~credit_valid & command_found & ~command_read_open;
   assign command_skip = (send_state == SEND_IDLE) & ~command_found & (command_pointer != next_sequence);
   assign start_packet = idle_ready & ~abort_frame_valid & ~credit_valid & ~command_found & packet_valid;
+  assign start_packet_early = idle_ready & ~abort_frame_valid & ~credit_valid & ~command_found & packet_offer;
 
   assign abort_frame_take = start_abort;
   assign credit_take = start_credit;
@@ -191,34 +203,36 @@ module frame_sender #(
   assign push_data_word = (send_state == SEND_DATA) & link_up & ~buffer_empty & word_free;
   assign buffer_pop = (push_data_word & (half | last_data_word)) | ((send_state == SEND_DATA_DRAIN) & ~buffer_empty);
 
+  // The word is chosen without the output's room, which only enables the load at the end.
+  // The choice follows the same order as the starts.
+  logic load_wanted;
+
   always_comb begin
-    load = 1'b0;
-    load_frame = 1'b0;
-    load_data = '0;
-    if (start_abort) begin
-      load = 1'b1;
-      load_frame = 1'b1;
-      load_data = header(TYPE_ABORT, abort_frame_stream, 8'd0, 8'd0, 16'd0);
-    end else if (start_credit) begin
-      load = 1'b1;
-      load_frame = 1'b1;
-      load_data = header(TYPE_RCREDIT, credit_stream, 8'd0, 8'(credit_count), 16'd0);
-    end else if (start_command) begin
-      load = 1'b1;
-      load_frame = 1'b1;
-      load_data = header(TYPE_CMD, found_stream, command_pointer, 8'd0, 16'd32);
-    end else if (start_packet) begin
-      load = 1'b1;
-      load_frame = 1'b1;
-      load_data = header(TYPE_WDATA, packet_stream, 8'd0, packet_number, 16'(packet_bytes));
-    end else if ((send_state == SEND_COMMAND_PUSH) & link_up & word_free) begin
-      load = 1'b1;
+    load_frame = (send_state == SEND_IDLE);
+    if (send_state == SEND_IDLE) begin
+      if (abort_frame_valid) begin
+        load_data = header(TYPE_ABORT, abort_frame_stream, 8'd0, 8'd0, 16'd0);
+      end else if (credit_valid) begin
+        load_data = header(TYPE_RCREDIT, credit_stream, 8'd0, 8'(credit_count), 16'd0);
+      end else if (command_found) begin
+        load_data = header(TYPE_CMD, found_stream, command_pointer, 8'd0, 16'd32);
+      end else begin
+        load_data = header(TYPE_WDATA, packet_stream, 8'd0, packet_number, 16'(packet_bytes));
+      end
+    end else if (send_state == SEND_COMMAND_PUSH) begin
       load_data = command_data;
-    end else if (push_data_word) begin
-      load = 1'b1;
+    end else begin
       load_data = half ? buffer_word[127:64] : buffer_word[63:0];
     end
   end
+
+  assign load = start_abort | start_credit | start_command | start_packet
+              | ((send_state == SEND_COMMAND_PUSH) & link_up & word_free) | push_data_word;
+  assign load_wanted = ((send_state == SEND_IDLE) & link_up
+                        & (abort_frame_valid | credit_valid | (command_found & ~command_read_open) | (~command_found & packet_offer)))
+                     | ((send_state == SEND_COMMAND_PUSH) & link_up)
+                     | ((send_state == SEND_DATA) & link_up & ~buffer_empty);
+  assign load_early = word_free & load_wanted;
 
   assign command_done = (send_state == SEND_COMMAND_PUSH) & link_up & word_free & (command_word == 2'd3);
   assign store_read_valid = (send_state == SEND_COMMAND_READ) & link_up;
@@ -257,7 +271,9 @@ module frame_sender #(
             command_word <= '0;
             command_stream <= found_stream;
             send_state <= SEND_COMMAND_READ;
-          end else if (start_packet) begin
+          end else if (start_packet_early) begin
+            // the packet registers are read only in SEND_DATA, so a header that is taken back
+            // may load them
             data_stream <= packet_stream;
             data_slot <= packet_slot;
             data_words <= 7'((12'(packet_bytes) + 12'd15) >> 4);
@@ -265,7 +281,9 @@ module frame_sender #(
             data_issued <= '0;
             data_pushed <= '0;
             half <= 1'b0;
-            send_state <= SEND_DATA;
+            if (start_packet) begin
+              send_state <= SEND_DATA;
+            end
           end
         end
         SEND_COMMAND_READ: begin
@@ -342,6 +360,8 @@ module frame_sender #(
     end
   end
 
+  load_covered: assert property (@(posedge clk) disable iff (reset) ~load | load_early);
+  packet_offered: assert property (@(posedge clk) disable iff (reset) ~packet_valid | packet_offer);
   buffer_room: assert property (@(posedge clk) disable iff (reset) ~read_data_valid | ~buffer_full);
 
 endmodule

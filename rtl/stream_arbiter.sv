@@ -9,6 +9,7 @@ module stream_arbiter #(
   input  logic                  accept,
   output logic                  any,
   output logic [WIDTH-1:0]      grant,
+  output logic [WIDTH-1:0]      choice,
   output logic [INDEX_BITS-1:0] index
 );
 
@@ -26,6 +27,7 @@ module stream_arbiter #(
   logic [WIDTH-1:0] chosen;
 
   assign grant = chosen & request;
+  assign choice = chosen;
   assign any = |grant;
 
   always_comb begin
@@ -37,17 +39,19 @@ module stream_arbiter #(
 
   // round robin: requests above the last accepted one go first
   logic [WIDTH-1:0] above;
-  logic [WIDTH-1:0] open_request;
-  logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] masked_first;
-  logic [WIDTH-1:0] request_first;
   logic [WIDTH-1:0] next_choice;
 
-  assign open_request = request & ~(accept ? chosen : '0);
-  assign masked = open_request & above;
-  assign masked_first = masked & ~(at_or_above(masked) << 1);
-  assign request_first = open_request & ~(at_or_above(open_request) << 1);
-  assign next_choice = (|masked) ? masked_first : request_first;
+  function automatic logic [WIDTH-1:0] first_of(input logic [WIDTH-1:0] open_request, input logic [WIDTH-1:0] above_mask);
+    logic [WIDTH-1:0] masked;
+    masked = open_request & above_mask;
+    if (|masked) begin
+      return masked & ~(at_or_above(masked) << 1);
+    end
+    return open_request & ~(at_or_above(open_request) << 1);
+  endfunction
+
+  // both outcomes of the accept are searched, so the late accept only selects
+  assign next_choice = accept ? first_of(request & ~chosen, above) : first_of(request, above);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -48,8 +48,9 @@ module stream_credit_loop #(
   logic [4:0]         held_base [STREAMS];
   logic [4:0]         headroom_base [STREAMS];
   logic [4:0]         grantable_min [STREAMS];
+  logic [STREAMS-1:0] grantable_nonzero;
   logic [6:0]         free_base;
-  logic [4:0]         head_held_base;
+  logic [4:0]         head_headroom;
   logic [7:0]         head_reserve;
   logic [7:0]         free_above_base;
 
@@ -64,18 +65,20 @@ module stream_credit_loop #(
       end else begin
         grantable_min[i] = headroom_base[i];
       end
+      grantable_nonzero[i] = grantable_next[i] & (need_limit[i] != '0) & (headroom_base[i] != '0);
     end
   end
 
+  // the head's reserve is its own headroom, at most 16 because held never exceeds 16
   always_comb begin
-    head_held_base = '0;
+    head_headroom = '0;
     for (int i = 0; i < STREAMS; i++) begin
-      head_held_base = head_held_base | (head_next[i] ? held_base[i] : 5'd0);
+      head_headroom = head_headroom | (head_next[i] ? headroom_base[i] : 5'd0);
     end
   end
 
   assign free_base = {1'b0, free} + {1'b0, release_total};
-  assign head_reserve = head_valid_next ? (8'd16 - {3'd0, head_held_base}) : (order_waiting_next ? 8'd16 : 8'd0);
+  assign head_reserve = head_valid_next ? {3'd0, head_headroom} : (order_waiting_next ? 8'd16 : 8'd0);
   assign free_above_base = {1'b0, free_base} - head_reserve;
 
   // pick: the one-hot pick drives the per-stream updates, while the picked stream's own values
@@ -162,26 +165,16 @@ module stream_credit_loop #(
   assign above_less_free = free_above_base - {2'd0, free};
   assign above_less_above = free_above_base - {2'd0, free_above};
 
-  // the picked stream's new held count comes from one adder each way. Its remaining need is
-  // formed both ways in every stream, because the precomputed minimum is too late for the tree.
+  // the picked stream's new held count comes from one adder each way
   logic       grant_is_need;
   logic [4:0] held_plus_need;
   logic [4:0] held_plus_grant;
   logic [4:0] picked_held;
-  logic [4:0] minimum_less_need [STREAMS];
-  logic [4:0] minimum_less_free [STREAMS];
 
   assign grant_is_need = picked_head ? need_below_free : need_below_above;
   assign held_plus_need = picked_held_base + picked_need;
   assign held_plus_grant = picked_held_base + (picked_head ? free[4:0] : free_above[4:0]);
   assign picked_held = grant_is_need ? held_plus_need : held_plus_grant;
-
-  always_comb begin
-    for (int i = 0; i < STREAMS; i++) begin
-      minimum_less_need[i] = grantable_min[i] - headroom_need[i];
-      minimum_less_free[i] = grantable_min[i] - (head[i] ? free[4:0] : free_above[4:0]);
-    end
-  end
 
   always_comb begin
     if (picked_head) begin
@@ -197,6 +190,21 @@ module stream_credit_loop #(
     end
     if (pick_next_head) begin
       free_above_after = free_above_base;
+    end
+  end
+
+  // whether any slot stays free, from compares beside the subtractions
+  logic free_after_nonzero;
+
+  always_comb begin
+    if (~(|eligible)) begin
+      free_after_nonzero = (free_base != '0);
+    end else if (grant_is_need) begin
+      free_after_nonzero = (free_base != {2'd0, picked_need});
+    end else if (picked_head) begin
+      free_after_nonzero = (release_total != '0);
+    end else begin
+      free_after_nonzero = (free_base != {1'b0, free_above});
     end
   end
 
@@ -221,7 +229,7 @@ module stream_credit_loop #(
         above <= at_or_above(pick) & ~pick;
       end
       for (int i = 0; i < STREAMS; i++) begin
-        eligible[i] <= (grantable_min[i] != '0) & ~pick[i] & (free_after != '0);
+        eligible[i] <= grantable_nonzero[i] & ~pick[i] & free_after_nonzero;
       end
     end
   end
@@ -230,12 +238,18 @@ module stream_credit_loop #(
     for (int i = 0; i < STREAMS; i++) begin
       if (reset) begin
         held[i] <= '0;
-        headroom_need[i] <= '0;
       end else begin
         held[i] <= pick[i] ? picked_held : held_base[i];
-        headroom_need[i] <= ~grantable_next[i] ? 5'd0
-                          : (~pick[i] ? grantable_min[i] : (grant_is_need ? minimum_less_need[i] : minimum_less_free[i]));
       end
+    end
+  end
+
+  // A headroom is read only while its stream is eligible, and a stream becomes eligible only a
+  // cycle after a reset or after its own pick, when its headroom has been formed again. So the
+  // grant is not taken off here and the register needs no reset.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      headroom_need[i] <= grantable_min[i];
     end
   end
 

@@ -110,6 +110,7 @@ module stream_entry #(
   logic                   order_done;
   logic                   ready_cancel;
   logic [9:0]             need_sum;
+  logic                   need_sum_zero;
   logic                   entry_clk;
   logic                   din_pending;
 
@@ -136,7 +137,7 @@ module stream_entry #(
     state_n = state;
     write_n = write;
     sequence_number_n = sequence_number;
-    in_order_n = in_order & ~(order_done & (need_sum == '0));
+    in_order_n = in_order & ~(order_done & need_sum_zero);
     link_sense_n = link_sense;
     last_request_n = last_request | ((state == ACTIVE) & request_valid & request_last);
     silent_n = silent;
@@ -277,19 +278,34 @@ module stream_entry #(
 
   // credit counters, with the wide need sums formed once in the scheduler
   assign need_sum = ((state == ACTIVE) & request_valid) ? request_need : (grant_valid ? grant_need : need);
-  assign need_n = (state_n != ACTIVE) ? '0 : need_sum;
+
+  // active in the next cycle, taken from the two ways into ACTIVE rather than from state_n
+  logic active_next;
+
+  assign active_next = ((state == QUEUED) & command_sent & ~host_reset & ~abort_request)
+                     | ((state == ACTIVE) & ~host_reset & ~abort_request & ~link_down & ~status_end);
+  assign need_n = active_next ? need_sum : '0;
+
+  // a zero sum is found from the entry's own need, which keeps the shared request sum off the
+  // order flag; a grant never exceeds the need, so only a request of 0 can leave it at 0
+  assign need_sum_zero = (grant_valid ? (need == 10'(grant_count)) : (need == '0))
+                       & ~((state == ACTIVE) & request_valid & (request_count != '0));
 
   // the loop takes only min(need, 16), so it is formed in six bits beside a registered flag for
-  // a need of 32 or more, which keeps the wide sum off the loop's input
+  // a need of 32 or more, which keeps the wide sum off the loop's input. Both outcomes of a
+  // request are formed first and the request picks one. The loop ignores the value of a stream
+  // that is not active in the next cycle.
   logic       need_high;
   logic [6:0] need_small;
-  logic       request_large;
+  logic [6:0] need_small_request;
+  logic [4:0] limit_plain;
+  logic [4:0] limit_request;
 
-  assign request_large = (state == ACTIVE) & request_valid & (request_count[7:4] != '0);
-  assign need_small = {2'd0, need[4:0]} - (grant_valid ? {2'd0, grant_count} : 7'd0)
-                    + (((state == ACTIVE) & request_valid) ? {3'd0, request_count[3:0]} : 7'd0);
-  assign need_limit_next = (state_n != ACTIVE) ? 5'd0
-                         : ((need_high | request_large | (need_small >= 7'd16)) ? 5'd16 : need_small[4:0]);
+  assign need_small = {2'd0, need[4:0]} - (grant_valid ? {2'd0, grant_count} : 7'd0);
+  assign need_small_request = need_small + {3'd0, request_count[3:0]};
+  assign limit_plain = (need_high | (need_small >= 7'd16)) ? 5'd16 : need_small[4:0];
+  assign limit_request = (need_high | (request_count[7:4] != '0) | (need_small_request >= 7'd16)) ? 5'd16 : need_small_request[4:0];
+  assign need_limit_next = ((state == ACTIVE) & request_valid) ? limit_request : limit_plain;
 
   always_ff @(posedge entry_clk) begin
     if (reset) begin
@@ -298,7 +314,7 @@ module stream_entry #(
       need_high <= (need_n[9:5] != '0);
     end
   end
-  assign grantable_next = (state_n == ACTIVE);
+  assign grantable_next = active_next;
 
   assign pending_n = ((release_select | offer_taken) ? 5'd0 : pending) + (grant_valid ? grant_count : 5'd0);
   assign outstanding_n = (release_select & return_outstanding) ? 5'd0 : (outstanding + (offer_taken ? pending : 5'd0) - (arrival ? 5'd1 : 5'd0));
@@ -379,7 +395,10 @@ module stream_entry #(
   no_outstanding_underflow: assert property (@(posedge clk) disable iff (reset) ~arrival | (outstanding != '0) | offer_taken);
   need_flag: assert property (@(posedge clk) disable iff (reset) need_high == (need[9:5] != '0));
   need_limit_exact: assert property (@(posedge clk) disable iff (reset)
-    need_limit_next == ((state_n != ACTIVE) ? 5'd0 : ((need_n > 10'd16) ? 5'd16 : need_n[4:0])));
+    (state_n != ACTIVE) | (need_limit_next == ((need_n > 10'd16) ? 5'd16 : need_n[4:0])));
+  active_next_exact: assert property (@(posedge clk) disable iff (reset) active_next == (state_n == ACTIVE));
+  grant_within_need: assert property (@(posedge clk) disable iff (reset) ~(grant_valid & (state == ACTIVE)) | (need >= 10'(grant_count)));
+  need_zero_exact: assert property (@(posedge clk) disable iff (reset) ~in_order | (need_sum_zero == (need_sum == '0)));
   no_din_overflow: assert property (@(posedge clk) disable iff (reset) ~din_push | (din_count != 3'd7));
 
 endmodule

@@ -41,7 +41,6 @@ module stream_scheduler #(
   input  logic                   command_busy_valid,
   input  logic [STREAM_BITS-1:0] command_busy_stream,
   input  logic                   request_valid,
-  input  logic [STREAM_BITS-1:0] request_stream,
   input  logic [7:0]             request_count,
   input  logic                   request_last,
   input  logic                   status_valid,
@@ -53,13 +52,14 @@ module stream_scheduler #(
   input  logic [10:0]            rx_arrival_bytes,
   output logic [4:0]             rx_slot,
   input  logic                   rx_drop_valid,
-  input  logic [STREAM_BITS-1:0] rx_drop_stream,
+  input  logic [STREAMS-1:0]     rx_event_hit,
   input  logic                   rx_end_valid,
-  input  logic [STREAM_BITS-1:0] rx_end_stream,
+  input  logic [STREAMS-1:0]     rx_end_hit,
   input  logic [4:0]             rx_end_slot,
   input  logic                   rx_end_keep,
 
   output logic                   tx_packet_valid,
+  output logic                   tx_packet_offer,
   output logic [STREAM_BITS-1:0] tx_packet_stream,
   output logic [4:0]             tx_packet_slot,
   output logic [10:0]            tx_packet_bytes,
@@ -214,12 +214,11 @@ module stream_scheduler #(
   logic [STREAM_BITS-1:0] low_owner;
   logic [10:0]        low_bytes;
   logic               write_append;
-  logic [STREAM_BITS-1:0] write_append_stream;
+  logic [STREAMS-1:0] write_append_hit;
   logic [4:0]         write_append_slot;
   logic               read_append;
-  logic               pop;
-  logic [STREAM_BITS-1:0] pop_stream;
   logic               flush;
+  logic [STREAMS-1:0] flush_hit;
   logic [STREAM_BITS-1:0] flush_stream;
   logic [3:0]         slot_release_valid;
   logic [4:0]         slot_release [4];
@@ -297,8 +296,19 @@ module stream_scheduler #(
   end
 
   assign grant_need = granted_need - 10'(grant_count);
-  assign request_sum = {1'b0, need[request_stream]} + 11'(request_count)
-                     - ((grant_valid & grant[request_stream]) ? 11'(grant_count) : 11'd0);
+
+  // the receiver's events carry their stream one-hot
+  logic [9:0] requested_need;
+
+  always_comb begin
+    requested_need = '0;
+    for (int i = 0; i < STREAMS; i++) begin
+      requested_need = requested_need | (rx_event_hit[i] ? need[i] : 10'd0);
+    end
+  end
+
+  assign request_sum = {1'b0, requested_need} + 11'(request_count)
+                     - ((grant_valid & (|(grant & rx_event_hit))) ? 11'(grant_count) : 11'd0);
   assign request_need = request_sum[10] ? 10'h3ff : request_sum[9:0];
 
   // state seen by the other units
@@ -327,13 +337,14 @@ module stream_scheduler #(
   // resequencer events
   assign command_sent_hit = decode(command_sent_valid, command_sent_stream);
   assign command_busy_hit = decode(command_busy_valid, command_busy_stream);
-  assign request_hit = decode(request_valid, request_stream);
+  assign request_hit = request_valid ? rx_event_hit : '0;
   assign status_hit = decode(status_valid, status_stream);
   assign answer_hit = decode(answer_valid, answer_stream);
 
   // write order
   logic                   head_valid;
   logic [STREAM_BITS-1:0] head_stream;
+  logic [STREAMS-1:0]     head_hit;
   logic                   head_valid_next;
   logic [STREAMS-1:0]     head_next;
   logic                   waiting_next;
@@ -348,6 +359,7 @@ module stream_scheduler #(
     .sequence_number(sequence_number),
     .head_valid     (head_valid),
     .head_stream    (head_stream),
+    .head_hit       (head_hit),
     .head_valid_next(head_valid_next),
     .head_next      (head_next),
     .waiting_next   (waiting_next)
@@ -356,8 +368,11 @@ module stream_scheduler #(
   // release pass, one stream a cycle; a stream granted in the last cycle waits for its grant to land
   logic                   release_any;
   logic [STREAMS-1:0]     release_grant;
+  logic [STREAMS-1:0]     release_choice;
   logic [STREAM_BITS-1:0] release_stream;
   logic [4:0]             bulk_count;
+  logic [4:0]             bulk_sum;
+  logic                   flush_choice;
 
   stream_arbiter #(
     .WIDTH      (STREAMS),
@@ -369,15 +384,25 @@ module stream_scheduler #(
     .accept (1'b1),
     .any    (release_any),
     .grant  (release_grant),
+    .choice (release_choice),
     .index  (release_stream)
   );
 
+  // the chosen stream's counts are looked up before its request is known to hold
+  always_comb begin
+    bulk_sum = '0;
+    flush_choice = 1'b0;
+    for (int i = 0; i < STREAMS; i++) begin
+      bulk_sum = bulk_sum | (release_choice[i] ? (pending[i] + (flush_staged[i] ? staged[i] : 5'd0)
+                                                  + (return_outstanding[i] ? outstanding[i] : 5'd0)) : 5'd0);
+      flush_choice = flush_choice | (release_choice[i] & flush_staged[i]);
+    end
+  end
+
   assign release_hit = release_any ? release_grant : '0;
-  assign bulk_count = ~release_any ? 5'd0
-                    : (pending[release_stream]
-                       + (flush_staged[release_stream] ? staged[release_stream] : 5'd0)
-                       + (return_outstanding[release_stream] ? outstanding[release_stream] : 5'd0));
-  assign flush = release_any & flush_staged[release_stream];
+  assign bulk_count = release_any ? bulk_sum : 5'd0;
+  assign flush = release_any & flush_choice;
+  assign flush_hit = release_grant;
   assign flush_stream = release_stream;
 
   // releases reach the held counts and the free count together, a cycle later
@@ -405,17 +430,24 @@ module stream_scheduler #(
     end
   end
 
+  // each single release names one stream, so the total needs only the five strobes
+  logic       tx_release;
+  logic       din_release;
+  logic       dout_release;
+  logic       rx_release;
+  logic [2:0] single_count [STREAMS];
+  logic [2:0] single_total;
+
   always_comb begin
-    release_total_next = 6'(bulk_q);
     for (int i = 0; i < STREAMS; i++) begin
-      release_next[i] = (bulk_hit_q[i] ? bulk_q : 5'd0)
-                      + 5'(tx_release_hit[i]) + 5'(din_release_hit[i]) + 5'(dout_release_hit[i])
-                      + 5'(rx_drop_hit[i]) + 5'(rx_release_hit[i]);
-      release_total_next = release_total_next
-                         + 6'(tx_release_hit[i]) + 6'(din_release_hit[i]) + 6'(dout_release_hit[i])
-                         + 6'(rx_drop_hit[i]) + 6'(rx_release_hit[i]);
+      single_count[i] = 3'(tx_release_hit[i]) + 3'(din_release_hit[i]) + 3'(dout_release_hit[i])
+                      + 3'(rx_drop_hit[i]) + 3'(rx_release_hit[i]);
+      release_next[i] = (bulk_hit_q[i] ? bulk_q : 5'd0) + 5'(single_count[i]);
     end
   end
+
+  assign single_total = 3'(tx_release) + 3'(din_release) + 3'(dout_release) + 3'(rx_drop_valid) + 3'(rx_release);
+  assign release_total_next = 6'(bulk_q) + 6'(single_total);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -460,29 +492,42 @@ module stream_scheduler #(
   } dout_state_t;
 
   dout_state_t            dout_state;
-  logic [15:0]            dout_tag;
   logic [10:0]            dout_bytes;
   logic [STREAM_BITS-1:0] dout_stream;
+  logic [STREAMS-1:0]     dout_hit;
+  logic [15:0]            dout_desc_less_one;
   logic [6:0]             dout_words;
   logic [4:0]             dout_slot;
   logic [6:0]             dout_left;
-  logic                   dout_in_range;
+  logic [STREAMS-1:0]     dout_accept_hit;
+  logic [STREAMS-1:0]     dout_drain_hit;
+  logic [STREAMS-1:0]     dout_keep_hit;
+  logic                   dout_busy_done;
   logic                   dout_accept;
   logic                   dout_drain;
   logic                   dout_keep;
 
-  assign dout_stream = STREAM_BITS'(dout_tag - 16'd1);
-  assign dout_in_range = (dout_tag != '0) & (dout_tag <= 16'(STREAMS));
+  // the stream is decoded as the descriptor is taken, one-hot and zero for a tag out of range
+  assign dout_desc_less_one = dout_desc_stream - 16'd1;
   assign dout_words = 7'((12'(dout_bytes) + 12'd15) >> 4);
-  assign dout_accept = dout_in_range & write[dout_stream] & stream_active[dout_stream] & outstanding_nonzero[dout_stream];
-  assign dout_drain = dout_in_range & write[dout_stream] & ((state[dout_stream] == ENDING) | stream_aborting[dout_stream])
-                    & outstanding_nonzero[dout_stream] & ~silent[dout_stream];
-  assign dout_keep = stream_active[dout_stream] & write[dout_stream];
+
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) begin
+      dout_accept_hit[i] = dout_hit[i] & write[i] & stream_active[i] & outstanding_nonzero[i];
+      dout_drain_hit[i] = dout_hit[i] & write[i] & ((state[i] == ENDING) | stream_aborting[i]) & outstanding_nonzero[i] & ~silent[i];
+      dout_keep_hit[i] = dout_hit[i] & stream_active[i] & write[i];
+    end
+  end
+
+  assign dout_accept = |dout_accept_hit;
+  assign dout_drain = |dout_drain_hit;
+  assign dout_keep = |dout_keep_hit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       dout_state <= DOUT_IDLE;
-      dout_tag <= '0;
+      dout_stream <= '0;
+      dout_hit <= '0;
       dout_bytes <= '0;
       dout_slot <= '0;
       dout_left <= '0;
@@ -490,7 +535,8 @@ module stream_scheduler #(
       case (dout_state)
         DOUT_IDLE: begin
           if (dout_desc_valid & ~usb_in_reset) begin
-            dout_tag <= dout_desc_stream;
+            dout_stream <= STREAM_BITS'(dout_desc_less_one);
+            dout_hit <= (dout_desc_less_one < 16'(STREAMS)) ? decode(1'b1, STREAM_BITS'(dout_desc_less_one)) : '0;
             dout_bytes <= dout_desc_bytes;
             dout_state <= DOUT_DECIDE;
           end
@@ -538,10 +584,13 @@ module stream_scheduler #(
   assign low_take = (dout_state == DOUT_DECIDE) & dout_accept;
   assign low_owner = dout_stream;
   assign low_bytes = dout_bytes;
-  assign write_append = (dout_state == DOUT_BUSY) & dout_done & dout_keep;
-  assign write_append_stream = dout_stream;
+  // the per-stream events take each stream's own condition, not the gathered one
+  assign dout_busy_done = (dout_state == DOUT_BUSY) & dout_done;
+  assign write_append = dout_busy_done & dout_keep;
+  assign write_append_hit = dout_busy_done ? dout_keep_hit : '0;
   assign write_append_slot = dout_slot;
-  assign dout_release_hit = decode(((dout_state == DOUT_DECIDE) & dout_drain) | ((dout_state == DOUT_BUSY) & dout_done & ~dout_keep), dout_stream);
+  assign dout_release = ((dout_state == DOUT_DECIDE) & dout_drain) | (dout_busy_done & ~dout_keep);
+  assign dout_release_hit = ((dout_state == DOUT_DECIDE) ? dout_drain_hit : '0) | (dout_busy_done ? (dout_hit & ~dout_keep_hit) : '0);
 
   // data-in port: staged read packets, stream by stream in arrival order
   typedef enum logic [2:0] {
@@ -556,8 +605,11 @@ module stream_scheduler #(
   logic [STREAMS-1:0]     din_request;
   logic                   din_any;
   logic [STREAMS-1:0]     din_grant;
+  logic [STREAMS-1:0]     din_choice;
   logic [STREAM_BITS-1:0] din_pick;
+  logic [4:0]             din_first;
   logic [STREAM_BITS-1:0] din_stream;
+  logic [STREAMS-1:0]     din_hit;
   logic [4:0]             din_slot;
   logic [10:0]            din_bytes;
   logic [7:0]             din_seen;
@@ -581,13 +633,22 @@ module stream_scheduler #(
     .accept (din_pop),
     .any    (din_any),
     .grant  (din_grant),
+    .choice (din_choice),
     .index  (din_pick)
   );
+
+  always_comb begin
+    din_first = '0;
+    for (int i = 0; i < STREAMS; i++) begin
+      din_first = din_first | (din_choice[i] ? first_slot[i] : 5'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       din_state <= DIN_IDLE;
       din_stream <= '0;
+      din_hit <= '0;
       din_slot <= '0;
       din_bytes <= '0;
       din_settle <= '0;
@@ -596,8 +657,9 @@ module stream_scheduler #(
         DIN_IDLE: begin
           if (din_pop) begin
             din_stream <= din_pick;
-            din_slot <= first_slot[din_pick];
-            din_bytes <= slot_bytes[first_slot[din_pick]];
+            din_hit <= din_grant;
+            din_slot <= din_first;
+            din_bytes <= slot_bytes[din_first];
             din_state <= DIN_START;
           end
         end
@@ -668,8 +730,9 @@ module stream_scheduler #(
   assign din_desc_push = (din_state == DIN_PUSH);
   assign din_desc_stream = tag_of(din_stream);
   assign din_desc_bytes = din_bytes;
-  assign din_push_hit = decode(din_state == DIN_PUSH, din_stream);
-  assign din_release_hit = decode((din_state == DIN_BUSY) & din_done, din_stream);
+  assign din_push_hit = (din_state == DIN_PUSH) ? din_hit : '0;
+  assign din_release = (din_state == DIN_BUSY) & din_done;
+  assign din_release_hit = din_release ? din_hit : '0;
   assign packet_in = (din_state == DIN_BUSY) & din_done;
 
   // head write packets for the transmit side, numbered from 0 for each command
@@ -684,30 +747,48 @@ module stream_scheduler #(
     end
   end
 
-  assign tx_packet_valid = head_valid & in_order[head_stream] & stream_active[head_stream] & (staged[head_stream] != '0) & ~din_pop;
+  logic [STREAMS-1:0] head_ready;
+  logic [4:0]         head_first;
+
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) begin
+      head_ready[i] = head_hit[i] & in_order[i] & stream_active[i] & (staged[i] != '0);
+    end
+  end
+
+  // the offer is the valid before the data-in side has its say
+  assign tx_packet_offer = |head_ready;
+  assign tx_packet_valid = tx_packet_offer & ~din_pop;
   assign tx_packet_stream = head_stream;
-  assign tx_packet_slot = first_slot[head_stream];
-  assign tx_packet_bytes = slot_bytes[first_slot[head_stream]];
+  assign tx_packet_slot = head_first;
+  assign tx_packet_bytes = slot_bytes[head_first];
   assign tx_packet_number = head_packet_number;
   assign tx_pop = tx_packet_valid & tx_packet_take;
+  assign tx_release = tx_done_valid;
   assign tx_release_hit = decode(tx_done_valid, tx_done_stream);
 
-  assign pop = din_pop | tx_pop;
-  assign pop_stream = din_pop ? din_pick : head_stream;
-
   // receive side
-  logic read_keep;
+  logic               read_keep;
+  logic [STREAMS-1:0] read_keep_hit;
+  logic [STREAMS-1:0] read_append_hit;
 
-  assign rx_drop_hit = decode(rx_drop_valid, rx_drop_stream);
-  assign read_keep = rx_end_keep & ~write[rx_end_stream] & (stream_active[rx_end_stream] | (state[rx_end_stream] == ENDING))
-                   & ~silent[rx_end_stream];
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) begin
+      read_keep_hit[i] = rx_end_hit[i] & rx_end_keep & ~write[i] & (stream_active[i] | (state[i] == ENDING)) & ~silent[i];
+      read_append_hit[i] = rx_end_valid & read_keep_hit[i];
+      rx_release_hit[i] = rx_end_valid & rx_end_hit[i] & ~read_keep_hit[i];
+    end
+  end
+
+  assign rx_drop_hit = rx_drop_valid ? rx_event_hit : '0;
+  assign read_keep = |read_keep_hit;
   assign read_append = rx_end_valid & read_keep;
-  assign rx_release_hit = decode(rx_end_valid & ~read_keep, rx_end_stream);
+  assign rx_release = rx_end_valid & ~read_keep;
 
-  assign arrival_hit = decode(dout_state == DOUT_DECIDE & (dout_accept | dout_drain), dout_stream)
-                     | decode(rx_arrival_valid, rx_arrival_stream)
+  assign arrival_hit = ((dout_state == DOUT_DECIDE) ? (dout_accept_hit | dout_drain_hit) : '0)
+                     | (rx_arrival_valid ? rx_event_hit : '0)
                      | rx_drop_hit;
-  assign append_hit = decode(write_append, write_append_stream) | decode(read_append, rx_end_stream);
+  assign append_hit = write_append_hit | read_append_hit;
 
   assign slot_release_valid = {rx_end_valid & ~read_keep,
                                (dout_state == DOUT_BUSY) & dout_done & ~dout_keep,
@@ -732,17 +813,24 @@ module stream_scheduler #(
     .high_owner         (rx_arrival_stream),
     .high_bytes         (rx_arrival_bytes),
     .write_append       (write_append),
-    .write_append_stream(write_append_stream),
+    .write_append_hit   (write_append_hit),
     .write_append_slot  (write_append_slot),
     .read_append        (read_append),
-    .read_append_stream (rx_end_stream),
+    .read_append_hit    (read_append_hit),
     .read_append_slot   (rx_end_slot),
-    .pop                (pop),
-    .pop_stream         (pop_stream),
+    .din_pop            (din_pop),
+    .din_pop_hit        (din_grant),
+    .din_pop_slot       (din_first),
+    .tx_pop             (tx_pop),
+    .tx_pop_hit         (head_hit),
+    .tx_pop_slot        (head_first),
     .flush              (flush),
+    .flush_hit          (flush_hit),
     .flush_stream       (flush_stream),
     .release_valid      (slot_release_valid),
     .release_slot       (slot_release),
+    .head_next          (head_next),
+    .head_first         (head_first),
     .first_slot         (first_slot),
     .staged             (staged),
     .slot_bytes         (slot_bytes)
@@ -752,6 +840,7 @@ module stream_scheduler #(
   logic [STREAMS-1:0]     prime_request;
   logic                   prime_any;
   logic [STREAMS-1:0]     prime_grant;
+  logic [STREAMS-1:0]     prime_choice;
   logic [STREAM_BITS-1:0] prime_pick;
   logic                   prime_take;
 
@@ -770,17 +859,18 @@ module stream_scheduler #(
     .accept (prime_take),
     .any    (prime_any),
     .grant  (prime_grant),
+    .choice (prime_choice),
     .index  (prime_pick)
   );
 
   assign prime_valid = prime_any & ~usb_in_reset;
   assign prime_stream = tag_of(prime_pick);
-  assign prime_packets = pending[prime_pick];
   assign prime_take = prime_valid & prime_ready;
 
   // read credit frames
   logic [STREAMS-1:0] credit_request;
   logic [STREAMS-1:0] credit_grant;
+  logic [STREAMS-1:0] credit_choice;
   logic               credit_taken;
 
   always_comb begin
@@ -798,16 +888,26 @@ module stream_scheduler #(
     .accept (credit_taken),
     .any    (credit_valid),
     .grant  (credit_grant),
+    .choice (credit_choice),
     .index  (credit_stream)
   );
 
-  assign credit_count = pending[credit_stream];
+  always_comb begin
+    prime_packets = '0;
+    credit_count = '0;
+    for (int i = 0; i < STREAMS; i++) begin
+      prime_packets = prime_packets | (prime_choice[i] ? pending[i] : 5'd0);
+      credit_count = credit_count | (credit_choice[i] ? pending[i] : 5'd0);
+    end
+  end
+
   assign credit_taken = credit_valid & credit_take;
-  assign offer_hit = decode(prime_take, prime_pick) | decode(credit_taken, credit_stream);
+  assign offer_hit = (prime_take ? prime_choice : '0) | (credit_taken ? credit_choice : '0);
 
   // abort frames
   logic [STREAMS-1:0] abort_frame_request;
   logic [STREAMS-1:0] abort_frame_grant;
+  logic [STREAMS-1:0] abort_frame_choice;
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
@@ -825,17 +925,22 @@ module stream_scheduler #(
     .accept (abort_frame_take),
     .any    (abort_frame_valid),
     .grant  (abort_frame_grant),
+    .choice (abort_frame_choice),
     .index  (abort_frame_stream)
   );
 
-  assign abort_sent_hit = decode(abort_frame_valid & abort_frame_take, abort_frame_stream);
+  assign abort_sent_hit = (abort_frame_valid & abort_frame_take) ? abort_frame_choice : '0;
 
   // IUs for the pipe unit
   logic                   iu_any;
   logic [STREAMS-1:0]     iu_grant;
+  logic [STREAMS-1:0]     iu_choice;
   logic [STREAM_BITS-1:0] iu_pick;
   logic                   iu_take;
   logic                   iu_ready_kind;
+  logic                   iu_write;
+  logic [2:0]             iu_final_kind;
+  logic [STREAM_BITS-1:0] iu_final_tag;
 
   stream_arbiter #(
     .WIDTH      (STREAMS),
@@ -847,17 +952,30 @@ module stream_scheduler #(
     .accept (iu_take),
     .any    (iu_any),
     .grant  (iu_grant),
+    .choice (iu_choice),
     .index  (iu_pick)
   );
 
+  always_comb begin
+    iu_ready_kind = 1'b0;
+    iu_write = 1'b0;
+    iu_final_kind = '0;
+    iu_final_tag = '0;
+    for (int i = 0; i < STREAMS; i++) begin
+      iu_ready_kind = iu_ready_kind | (iu_choice[i] & ready_wanted[i]);
+      iu_write = iu_write | (iu_choice[i] & write[i]);
+      iu_final_kind = iu_final_kind | (iu_choice[i] ? final_kind[i] : 3'd0);
+      iu_final_tag = iu_final_tag | (iu_choice[i] ? final_tag[i] : STREAM_BITS'(0));
+    end
+  end
+
   assign iu_valid = iu_any & ~usb_in_reset;
-  assign iu_ready_kind = ready_wanted[iu_pick];
   assign iu_stream = iu_pick;
-  assign iu_kind = iu_ready_kind ? (write[iu_pick] ? KIND_WRITE_READY : KIND_READ_READY) : final_kind[iu_pick];
-  assign iu_tag = (~iu_ready_kind & (final_kind[iu_pick] == KIND_RESPONSE)) ? tag_of(final_tag[iu_pick]) : tag_of(iu_pick);
+  assign iu_kind = iu_ready_kind ? (iu_write ? KIND_WRITE_READY : KIND_READ_READY) : iu_final_kind;
+  assign iu_tag = (~iu_ready_kind & (iu_final_kind == KIND_RESPONSE)) ? tag_of(iu_final_tag) : tag_of(iu_pick);
   assign iu_take = iu_valid & iu_ready;
-  assign ready_handed_hit = decode(iu_take & iu_ready_kind, iu_pick);
-  assign final_handed_hit = decode(iu_take & ~iu_ready_kind, iu_pick);
+  assign ready_handed_hit = (iu_take & iu_ready_kind) ? iu_choice : '0;
+  assign final_handed_hit = (iu_take & ~iu_ready_kind) ? iu_choice : '0;
   assign final_done_hit = decode(iu_done_valid & iu_done_final, iu_done_stream);
 
   logic [READY_DELAY-1:0] ready_delay_valid;
@@ -880,6 +998,29 @@ module stream_scheduler #(
   // checks
   retire_room: assert property (@(posedge clk) disable iff (reset) ~(din_state == DIN_PUSH) | ~retire_full);
   retire_known: assert property (@(posedge clk) disable iff (reset | usb_in_reset) (din_seen == din_done_count) | ~retire_empty);
+  logic [5:0] single_sum;
+
+  always_comb begin
+    single_sum = '0;
+    for (int i = 0; i < STREAMS; i++) begin
+      single_sum = single_sum + 6'(single_count[i]);
+    end
+  end
+
+  logic [4:0] head_first_check;
+
+  always_comb begin
+    head_first_check = '0;
+    for (int i = 0; i < STREAMS; i++) begin
+      head_first_check = head_first_check | (head_hit[i] ? first_slot[i] : 5'd0);
+    end
+  end
+
+  head_first_exact: assert property (@(posedge clk) disable iff (reset) head_first == head_first_check);
+  release_total_exact: assert property (@(posedge clk) disable iff (reset) single_sum == 6'(single_total));
+  event_hit_stream: assert property (@(posedge clk) disable iff (reset)
+    ~(rx_arrival_valid | request_valid | rx_drop_valid) | $onehot(rx_event_hit));
+  arrival_hit_stream: assert property (@(posedge clk) disable iff (reset) ~rx_arrival_valid | (rx_event_hit == decode(1'b1, rx_arrival_stream)));
   one_pop: assert property (@(posedge clk) disable iff (reset) ~(din_pop & tx_pop));
   abort_from_pipe: assert property (@(posedge clk) disable iff (reset) ~abort_valid | ~command_valid);
 

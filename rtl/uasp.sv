@@ -360,7 +360,6 @@ module uasp #(
   logic                   command_busy_valid;
   logic [STREAM_BITS-1:0] command_busy_stream;
   logic                   request_valid;
-  logic [STREAM_BITS-1:0] request_stream;
   logic [7:0]             request_count;
   logic                   request_last;
   logic                   status_valid;
@@ -372,12 +371,13 @@ module uasp #(
   logic [10:0]            rx_arrival_bytes;
   logic [4:0]             rx_slot;
   logic                   rx_drop_valid;
-  logic [STREAM_BITS-1:0] rx_drop_stream;
+  logic [STREAMS-1:0]     rx_event_hit;
   logic                   rx_end_valid;
-  logic [STREAM_BITS-1:0] rx_end_stream;
+  logic [STREAMS-1:0]     rx_end_hit;
   logic [4:0]             rx_end_slot;
   logic                   rx_end_keep;
   logic                   tx_packet_valid;
+  logic                   tx_packet_offer;
   logic [STREAM_BITS-1:0] tx_packet_stream;
   logic [4:0]             tx_packet_slot;
   logic [10:0]            tx_packet_bytes;
@@ -508,7 +508,6 @@ module uasp #(
     .command_busy_valid (command_busy_valid),
     .command_busy_stream(command_busy_stream),
     .request_valid      (request_valid),
-    .request_stream     (request_stream),
     .request_count      (request_count),
     .request_last       (request_last),
     .status_valid       (status_valid),
@@ -520,12 +519,13 @@ module uasp #(
     .rx_arrival_bytes   (rx_arrival_bytes),
     .rx_slot            (rx_slot),
     .rx_drop_valid      (rx_drop_valid),
-    .rx_drop_stream     (rx_drop_stream),
+    .rx_event_hit       (rx_event_hit),
     .rx_end_valid       (rx_end_valid),
-    .rx_end_stream      (rx_end_stream),
+    .rx_end_hit         (rx_end_hit),
     .rx_end_slot        (rx_end_slot),
     .rx_end_keep        (rx_end_keep),
     .tx_packet_valid    (tx_packet_valid),
+    .tx_packet_offer    (tx_packet_offer),
     .tx_packet_stream   (tx_packet_stream),
     .tx_packet_slot     (tx_packet_slot),
     .tx_packet_bytes    (tx_packet_bytes),
@@ -591,7 +591,6 @@ module uasp #(
     .command_busy_valid  (command_busy_valid),
     .command_busy_stream (command_busy_stream),
     .request_valid       (request_valid),
-    .request_stream      (request_stream),
     .request_count       (request_count),
     .request_last        (request_last),
     .status_valid        (status_valid),
@@ -603,12 +602,13 @@ module uasp #(
     .rx_arrival_bytes    (rx_arrival_bytes),
     .rx_slot             (rx_slot),
     .rx_drop_valid       (rx_drop_valid),
-    .rx_drop_stream      (rx_drop_stream),
+    .rx_event_hit        (rx_event_hit),
     .rx_end_valid        (rx_end_valid),
-    .rx_end_stream       (rx_end_stream),
+    .rx_end_hit          (rx_end_hit),
     .rx_end_slot         (rx_end_slot),
     .rx_end_keep         (rx_end_keep),
     .tx_packet_valid     (tx_packet_valid),
+    .tx_packet_offer     (tx_packet_offer),
     .tx_packet_stream    (tx_packet_stream),
     .tx_packet_slot      (tx_packet_slot),
     .tx_packet_bytes     (tx_packet_bytes),

@@ -11,6 +11,7 @@ module write_order_scan #(
 
   output logic                   head_valid,
   output logic [STREAM_BITS-1:0] head_stream,
+  output logic [STREAMS-1:0]     head_hit,
   output logic                   head_valid_next,
   output logic [STREAMS-1:0]     head_next,
   output logic                   waiting_next
@@ -42,11 +43,13 @@ module write_order_scan #(
       pointer <= '0;
       head_valid <= 1'b0;
       head_stream <= '0;
+      head_hit <= '0;
     end else begin
       if (~found & behind) begin
         pointer <= pointer + 1'b1;
       end
       head_valid <= found;
+      head_hit <= match;
       for (int i = 0; i < STREAMS; i++) begin
         if (match[i]) begin
           head_stream <= STREAM_BITS'(i);
