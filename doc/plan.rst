@@ -262,8 +262,8 @@ The outline is a rectangle 1.5 times as tall as wide. Starting utilization is th
      - 13,704
      -
    * - Standard cells, from the first synthesis run
-     - *to be filled in from the first synthesis run*
-     - first synthesis run, after the scan swap
+     - 10,034
+     - run place-1, after the scan swap: 72,819 cells (66,214 without buffers and ties) at ``STREAMS`` = 32
    * - Standard cells, estimate until then
      - 7,000
      - 50,000 cells at about 0.14 µm²
@@ -280,7 +280,7 @@ The outline is a rectangle 1.5 times as tall as wide. Starting utilization is th
      - 39,964
      - about 163 x 245 µm
 
-With a width ``W`` and a height ``1.5 W``, ``1.5 W² = 39,964`` gives ``W = 163.2`` µm. The core is taken as 163 x 245 µm (39,935 µm²), which gives 53.0% over the 39,035 µm² outside the keep-out. When the synthesis row is filled in, the same arithmetic gives the outline, which is then fixed at RTL freeze.
+With a width ``W`` and a height ``1.5 W``, ``1.5 W² = 39,964`` gives ``W = 163.2`` µm. The core is taken as 163 x 245 µm (39,935 µm²), which gives 53.0% over the 39,035 µm² outside the keep-out. The same arithmetic on the synthesized area, with the floorplan's core margin and its rounding to the row and track grid, gave a die of 178.20 x 267.30 µm and a starting utilization of 52.9% in run ci-1. The synthesized cells are 43% above the estimate, almost all of it in the stream scheduler's per-stream state, so the outline is larger than planned. It is fixed at RTL freeze.
 
 Regions
 ~~~~~~~

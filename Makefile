@@ -1,0 +1,84 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD := build/uasp
+LOGS := $(BUILD)/logs
+THREADS ?= 8
+PYTHON_EXE ?= python3
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+# synthesis by OpenROAD-flow-scripts, everything after it by the scripts in flow/
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/uasp/base
+RTL_FILES ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# The platform sets its own list, so it is given again here with DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+# A stage is redone only when the content of its inputs changes: the hash of
+# the inputs is kept beside the output and compared before each run.
+define stage
+	@mkdir -p $(dir $(1)) $(LOGS); \
+	hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(1) ] && [ "$$(cat $(1).hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  rm -f $(1).hash; \
+	  start=$$(date +%s); \
+	  $(3) && echo "$$hash" > $(1).hash && echo "$(1) done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk constraints/func.sdc
+STAGE_SCRIPTS = flow/settings.tcl constraints/func.sdc
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
+PDN_INPUTS = $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
+PLACE_INPUTS = $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
+
+.PHONY: synth floorplan pdn place ci ci-flow check-floorplan early model bench clean
+
+synth:
+	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
+	  $(ORFS) clean_synth synth 2>&1 | tee $(LOGS)/1_synth.log >/dev/null && \
+	  mkdir -p $(BUILD)/synth && \
+	  cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth/uasp.v && \
+	  cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb && \
+	  grep -A3 "Chip area" $(ORFS_WORK)/reports/asap7/uasp/base/synth_stat.txt | head -2)
+
+floorplan: synth
+	$(call stage,$(BUILD)/2_floorplan.odb,$(FLOORPLAN_INPUTS),\
+	  $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log)
+
+pdn: floorplan
+	$(call stage,$(BUILD)/3_pdn.odb,$(PDN_INPUTS),\
+	  $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log)
+
+place: pdn
+	$(call stage,$(BUILD)/4_place.odb,$(PLACE_INPUTS),\
+	  $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log)
+
+check-floorplan:
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+early:
+	signoff run signoff/uasp.toml --early $(BUILD)/4_place.odb
+
+ci-flow: place
+	$(MAKE) --no-print-directory early check-floorplan
+
+ci:
+	signoff run signoff/uasp.toml --only lock,design,bench --out build/signoff/ci-function
+	$(MAKE) --no-print-directory ci-flow
+
+model:
+	scripts/run_model.sh
+
+bench:
+	tb/run.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,53 @@
+set build_dir build/uasp
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set func_sdc constraints/func.sdc
+
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# floorplan
+set target_utilization 0.53
+set aspect_ratio 1.5
+set core_margin 1.08
+set pll_keepout 30.0
+set macro_halo 2.0
+set tap_distance 25
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# The slow corner sets up and the fast one holds. The macros have one typical view, used at both.
+proc read_views {} {
+  global lib_dir macro_masters platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  suppress_message STA 1111
+  define_corners slow fast
+  foreach corner {slow fast} process {SS FF} {
+    foreach vt {LVT RVT SLVT} {
+      foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+}
+
+proc load_stage {odb} {
+  global platform_dir func_sdc dont_use_cells
+  read_views
+  read_db $odb
+  read_sdc $func_sdc
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {odb} {
+  write_db $odb
+  puts "wrote $odb"
+}
