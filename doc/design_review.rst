@@ -3,7 +3,7 @@ Design review
 
 The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
 
-The last column names the test or run that covers each finding. It records no result. Bench runs are ``+test=NAME`` with the case named, ``make model`` runs the Murphi models, and the clock-tree scripts belong to a flow stage that does not exist yet.
+The last column names the test or run that covers each finding. At commit f27aeb3 every bench run named here passed except ``+test=reset_core``, and both models passed. Bench runs are ``+test=NAME`` with the case named, ``make model`` runs the Murphi models, and the clock-tree scripts belong to a flow stage that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ The last column names the test or run that covers each finding. It records no re
      - One stream asks for 40 packets with 32 free. The eligibility for the next cycle predates the first grant of 16, so the stream is granted 16 more, or a zero prime is sent.
      - high
      - Grant ``min(16 - held, free, need)``. Eligibility masked by the last pick and by a nonzero free count after the grant. Zero grants dropped. 6-bit free count.
-     - ``make model`` (cycle model), ``+test=ordering`` case ``big_request``
+     - ``make model`` (cycle model), ``+test=ordering`` case ``long_stream``
    * - 2
      - Writes W1 to W3 of 32 packets, the device asking 16 at a time. W3 takes the slots that W1 frees, and W2 and W3 hold all 32 behind W1, which gets none.
      - high
@@ -28,37 +28,37 @@ The last column names the test or run that covers each finding. It records no re
      - The device ends W1 with status only, or after 8 of 16 packets. W2 waits for W1's data forever.
      - high
      - A write leaves the order on its STATUS, on its abort, or once its last requested packet has been sent.
-     - ``make model``, ``+test=early_status`` cases ``status_only_write`` and ``partial_write``
+     - ``make model``, ``+test=ordering`` cases ``status_only`` and ``partial_write``
    * - 4
      - A data-out beat has 149 bits and the paired FIFO 128. With two writes primed, a packet lands in the other stream's slot, and a 512-byte write never starts.
      - high
      - A 4-entry descriptor FIFO (stream, byte count) beside each paired FIFO. A staging port starts a packet on a descriptor.
-     - ``+test=ordering`` cases ``reversed_packets`` and ``short_packets``
+     - ``+test=ordering`` cases ``reverse`` and ``short_packets``
    * - 5
      - A read credited 4 slots gets 2 packets and then CHECK CONDITION while data-in is busy. The Sense IU leaves first and two slots are never returned.
      - high
      - Sense IU only after the stream's staged data has left. STATUS returns the stream's empty granted slots.
-     - ``make model``, ``+test=early_status`` case ``partial_read_busy``
+     - ``make model``, ``+test=early_status`` case ``read_while_data_in_busy``
    * - 6
      - ``rst_usb_n`` during a read of tag 3. The slots come back but the device still holds the command, and a new command on tag 3 receives its frames.
      - high
      - ABORT frame answered by STATUS. The stream takes no new command and drops RDATA until then, and leaves the write order. The device drops its commands on link down.
-     - ``make model``, ``+test=abort`` cases ``abort_task``, ``usb_reset_reuse`` and ``link_down_reuse``
+     - ``make model``, ``+test=abort`` cases ``task_read``, ``task_write``, ``usb_reset`` and ``link_down``
    * - 7
      - ``rst_core_n`` in beat 20 of a data-in packet. ``valid`` falls without ``last`` and the controller joins the next stream's beats to the open packet.
      - high
      - The USB side takes a core reset only between packets. An outbound packet ends with ``last`` on its next beat, an inbound one is dropped up to its ``last``.
-     - ``+test=reset_core`` case ``each_beat``
+     - ``+test=reset_core`` cases ``data_in_beat_N`` and ``sense_beat_N`` (fails: see signoff/pending)
    * - 8
      - A stream entry's clock gate is enabled only by a pick that is itself in reset, so the entry keeps a random held count.
      - high
      - ``clock_gate`` held open while its domain's reset is asserted.
-     - four-state simulation, ``+test=reset_all``
+     - ``+test=reset_all``; the four-state simulation script is not written yet
    * - 9
      - Firmware reads LINK during a core reset. ``apb_pready`` stays low for the whole reset, or the read returns stale data.
      - medium
      - The APB side of the handshake is held in reset by the synchronized core reset. Core-register accesses complete at once with ``apb_pslverr`` and zero data.
-     - ``+test=reset_each`` case ``core_register_access``
+     - ``+test=reset_core``, accesses during and after each core reset
    * - 10
      - A balanced core tree arrives at about 250 ps. Making the SRAM pins 60 ps early by delaying all other sinks puts the flops near 350 ps and the late skew edge near 390 ps.
      - high
@@ -78,27 +78,27 @@ The last column names the test or run that covers each finding. It records no re
      - A write's early STATUS frees its slots while the controller is still primed for more of its packets, which then land in slots granted to another stream.
      - high
      - Slots and tag are kept until every primed packet has arrived and been dropped, and the Sense IU waits until then. The ports have no prime cancel.
-     - ``make model``, ``+test=early_status`` case ``primed_drain``
+     - ``make model``, ``+test=early_status`` case ``write_with_primes_out``, ``+test=ordering`` case ``status_with_primes_out``
    * - 14
      - The STATUS of an aborted command arrives after the ABORT and is taken for its answer, reopening the tag while the answer is still on the link.
      - high
      - STATUS bit 17 marks the ABORT's answer. The stream stays closed until it arrives, and a STATUS for the command after the ABORT is dropped.
-     - ``make model``, ``+test=abort`` case ``abort_crosses_status``
+     - ``make model``, ``+test=abort`` case ``status_crossing``
    * - 15
      - The Sense IU of a read is sent while the stream's last packet is still in the data-in FIFO, overtaking it on the USB side.
      - high
      - Sense IU only after the final ``usb_din_`` beat of the stream's last packet has been accepted.
-     - ``+test=early_status`` case ``sense_after_last_beat``
+     - ``+test=early_status`` case ``sense_after_final_beat``
    * - 16
      - After a reset at one end of the link, the other end cannot tell training from idle words and stays up, sending frames to a receiver that is not locked.
      - high
      - TRAIN headers carrying the local lock state among the PRBS words. A TRAIN while up takes the link down at the far end. Frames start only when both ends are locked.
-     - ``+test=link`` case ``one_sided_reset``
+     - ``+test=reset_each`` case ``emu_rx_idle_link``, ``+test=link`` case ``far_end_loses_lock``
    * - 17
      - The controller pauses a data-in packet for longer than the core reset. The core side leaves reset while the USB side is still closing the packet, and the pointers disagree.
      - high
      - The core side of each USB crossing stays in reset until the USB side acknowledges that it closed the packet and reset its pointers.
-     - ``+test=reset_core`` case ``paused_packet``, ``+test=reset_all``
+     - ``+test=reset_core`` cases ``data_in_beat_N_paused``, ``command_paused`` and ``data_out_paused``, tests/usb (fails: see signoff/pending)
    * - 18
      - The receive and transmit ports address one single-port bank pair in the same cycle.
      - high
