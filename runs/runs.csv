@@ -4,3 +4,4 @@ ci-1,595e36e,4_place,-43.3,-9916,-38.3,0.10,not routed,24852,16.2,ci-1.rst
 repair-1,working tree after 76f924f,repair trials on one placed database,-244.3,-290229,not reported,n/a,not routed,n/a,0.4,repair-1.rst
 ci-3,working tree after 09e43f3,4_place,-78.7,-18353,not reported,0.10,not routed,24876,16.7,ci-3.rst
 ci-4,working tree after f27aeb3,4_place,-37.7,-1960,-38.3,0.10,not routed,24609,13.7,
+ci-5,3cf7281,4_place,-43.8,-4396,-38.3,0.10,not routed,24493,15.5,
