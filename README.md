@@ -10,22 +10,22 @@ The block is not signed off. This state of the work reaches placement; the clock
 
 | Item | Target | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock, setup after placement (slow corner, ideal clocks) | 1.111 ns; within 56 ps at this stage | WNS -43.3 ps, TNS -9.9 ns | 595e36e, run ci-1 |
-| Other clocks, setup after placement | met | met | 595e36e, run ci-1 |
-| Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; the early sign-off's sdc check passed | 595e36e, run ci-1 |
-| USB input / output delay | 1,440 / 1,600 ps | set from the mean clock arrival | 595e36e, run ci-1 |
-| Emulator receive input; transmit output delay | 3.5 ns; 4.0 ns at the pin | set | 595e36e, run ci-1 |
-| APB input and output delay | 5.0 ns | set from the mean clock arrival | 595e36e, run ci-1 |
-| Starting utilization | 53% | 52.90% (die 178.20 x 267.30 um) | 595e36e, run ci-1 |
-| SLVT | at most 25% of cells | 12.1% (9,833 of 80,936) after placement | 595e36e, run ci-1 |
-| Cells | about 50,000 planned, 100,000 at most | 72,819 synthesized, 66,214 without buffers and ties (`STREAMS` = 32) | run place-1 |
+| Core clock, setup after placement (slow corner, ideal clocks) | 1.111 ns; within 56 ps at this stage | WNS -43.8 ps, TNS -4.4 ns, in the credit loop | 3cf7281, run ci-5 |
+| Other clocks, setup after placement | met | met | 3cf7281, run ci-5 |
+| Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; the early sign-off's sdc check passed | 3cf7281, run ci-5 |
+| USB input / output delay | 1,440 / 1,600 ps | set from the mean clock arrival | 3cf7281, run ci-5 |
+| Emulator receive input; transmit output delay | 3.5 ns; 4.0 ns at the pin | set | 3cf7281, run ci-5 |
+| APB input and output delay | 5.0 ns | set from the mean clock arrival | 3cf7281, run ci-5 |
+| Starting utilization | 53% | 52.90% (die 178.20 x 267.30 um) | 3cf7281, run ci-5 |
+| SLVT | at most 25% of cells | 9.6% after placement | 3cf7281, run ci-5 |
+| Cells | about 50,000 planned, 100,000 at most | 73,755 synthesized, 66,416 without buffers and ties (`STREAMS` = 32) | 3cf7281, run ci-5 |
 | Packet cycles in the sustained workload | at most 64 | 64 | f27aeb3, `signoff run --only lock,design,bench` |
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
 | Insertion delay, any domain | at most 350 ps | not measured: no clock tree yet | |
 | Skew per domain; schedule offsets | 80 ps; +/-100 ps, within 15 ps of the routed tree | not measured | |
 | Hold buffers | under 10% of standard-cell area | not measured | |
 | Static IR drop | at most 3% per rail | not measured | |
-| Hold at the fast corner | met | -38.3 ps before the clock tree, on macro inputs | 595e36e, run ci-1 |
+| Hold at the fast corner | met | -38.3 ps before the clock tree, on macro inputs | 3cf7281, run ci-5 |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
