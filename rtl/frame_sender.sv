@@ -11,8 +11,7 @@ module frame_sender #(
   input  logic [7:0]             stream_sequence [STREAMS],
   output logic                   command_sent_valid,
   output logic [STREAM_BITS-1:0] command_sent_stream,
-  output logic                   command_busy_valid,
-  output logic [STREAM_BITS-1:0] command_busy_stream,
+  output logic [STREAMS-1:0]     command_busy_hit,
 
   output logic                   store_read_valid,
   input  logic                   store_read_ready,
@@ -28,7 +27,6 @@ module frame_sender #(
   input  logic [4:0]             credit_count,
   output logic                   credit_take,
   input  logic                   packet_valid,
-  input  logic                   packet_offer,
   input  logic [STREAM_BITS-1:0] packet_stream,
   input  logic [4:0]             packet_slot,
   input  logic [10:0]            packet_bytes,
@@ -87,8 +85,8 @@ module frame_sender #(
     end
   end
 
-  // The word is also written for a packet header that the data-in side takes back in the same
-  // cycle. This keeps the data-in decision off the 64 word flops, and the word is not valid then.
+  // The word is written in every idle cycle that has room, with or without a start, and is not
+  // valid then unless a frame starts. This keeps the starts off the 64 word flops.
   always_ff @(posedge clk) begin
     if (reset | ~link_up) begin
       word_frame <= 1'b0;
@@ -154,7 +152,6 @@ module frame_sender #(
   logic                   start_command;
   logic [STREAM_BITS-1:0] command_stream;
   logic                   start_packet;
-  logic                   start_packet_early;
   logic                   idle_ready;
 
   assign idle_ready = (send_state == SEND_IDLE) & link_up & word_free;
@@ -163,7 +160,6 @@ module frame_sender #(
   assign start_command = idle_ready & ~abort_frame_valid & ~credit_valid & command_found & ~command_read_open;
   assign command_skip = (send_state == SEND_IDLE) & ~command_found & (command_pointer != next_sequence);
   assign start_packet = idle_ready & ~abort_frame_valid & ~credit_valid & ~command_found & packet_valid;
-  assign start_packet_early = idle_ready & ~abort_frame_valid & ~credit_valid & ~command_found & packet_offer;
 
   assign abort_frame_take = start_abort;
   assign credit_take = start_credit;
@@ -203,8 +199,7 @@ module frame_sender #(
   assign push_data_word = (send_state == SEND_DATA) & link_up & ~buffer_empty & word_free;
   assign buffer_pop = (push_data_word & (half | last_data_word)) | ((send_state == SEND_DATA_DRAIN) & ~buffer_empty);
 
-  // The word is chosen without the output's room, which only enables the load at the end.
-  // The choice follows the same order as the starts.
+  // the word is chosen in the same order as the starts, and the output's room enables it last
   logic load_wanted;
 
   always_comb begin
@@ -228,8 +223,7 @@ module frame_sender #(
 
   assign load = start_abort | start_credit | start_command | start_packet
               | ((send_state == SEND_COMMAND_PUSH) & link_up & word_free) | push_data_word;
-  assign load_wanted = ((send_state == SEND_IDLE) & link_up
-                        & (abort_frame_valid | credit_valid | (command_found & ~command_read_open) | (~command_found & packet_offer)))
+  assign load_wanted = ((send_state == SEND_IDLE) & link_up)
                      | ((send_state == SEND_COMMAND_PUSH) & link_up)
                      | ((send_state == SEND_DATA) & link_up & ~buffer_empty);
   assign load_early = word_free & load_wanted;
@@ -239,9 +233,12 @@ module frame_sender #(
   assign store_read_address = 8'({command_stream, 3'(command_word)});
 
   // command frame under way, whose stream must be aborted at the device too
-  assign command_busy_valid = start_command
-                            | (send_state == SEND_COMMAND_READ) | (send_state == SEND_COMMAND_WAIT) | (send_state == SEND_COMMAND_PUSH);
-  assign command_busy_stream = start_command ? found_stream : command_stream;
+  // one-hot, so the scheduler's entries need no decode behind the late start
+  logic [STREAMS-1:0] command_hit;
+
+  assign command_busy_hit = (start_command ? command_match : '0)
+                          | (((send_state == SEND_COMMAND_READ) | (send_state == SEND_COMMAND_WAIT) | (send_state == SEND_COMMAND_PUSH))
+                             ? command_hit : '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -249,6 +246,7 @@ module frame_sender #(
       command_word <= '0;
       command_data <= '0;
       command_stream <= '0;
+      command_hit <= '0;
       command_read_open <= 1'b0;
       data_stream <= '0;
       data_slot <= '0;
@@ -267,23 +265,22 @@ module frame_sender #(
       data_reserved <= data_reserved + 3'(issue & read_ready) - 3'(buffer_pop);
       case (send_state)
         SEND_IDLE: begin
+          // The packet registers are read only in SEND_DATA, which is entered only from here.
+          // They follow the offered packet in every idle cycle, which keeps the start off them.
+          data_stream <= packet_stream;
+          data_slot <= packet_slot;
+          data_words <= 7'((12'(packet_bytes) + 12'd15) >> 4);
+          data_link_words <= 8'((12'(packet_bytes) + 12'd7) >> 3);
+          data_issued <= '0;
+          data_pushed <= '0;
+          half <= 1'b0;
           if (start_command) begin
             command_word <= '0;
             command_stream <= found_stream;
+            command_hit <= command_match;
             send_state <= SEND_COMMAND_READ;
-          end else if (start_packet_early) begin
-            // the packet registers are read only in SEND_DATA, so a header that is taken back
-            // may load them
-            data_stream <= packet_stream;
-            data_slot <= packet_slot;
-            data_words <= 7'((12'(packet_bytes) + 12'd15) >> 4);
-            data_link_words <= 8'((12'(packet_bytes) + 12'd7) >> 3);
-            data_issued <= '0;
-            data_pushed <= '0;
-            half <= 1'b0;
-            if (start_packet) begin
-              send_state <= SEND_DATA;
-            end
+          end else if (start_packet) begin
+            send_state <= SEND_DATA;
           end
         end
         SEND_COMMAND_READ: begin
@@ -360,8 +357,8 @@ module frame_sender #(
     end
   end
 
+  one_command: assert property (@(posedge clk) disable iff (reset) $onehot0(command_match));
   load_covered: assert property (@(posedge clk) disable iff (reset) ~load | load_early);
-  packet_offered: assert property (@(posedge clk) disable iff (reset) ~packet_valid | packet_offer);
   buffer_room: assert property (@(posedge clk) disable iff (reset) ~read_data_valid | ~buffer_full);
 
 endmodule

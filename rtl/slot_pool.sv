@@ -16,9 +16,11 @@ module slot_pool #(
 
   input  logic                   write_append,
   input  logic [STREAMS-1:0]     write_append_hit,
+  input  logic [STREAMS-1:0]     write_stream_hit,
   input  logic [4:0]             write_append_slot,
   input  logic                   read_append,
   input  logic [STREAMS-1:0]     read_append_hit,
+  input  logic [STREAMS-1:0]     read_stream_hit,
   input  logic [4:0]             read_append_slot,
 
   input  logic                   din_pop,
@@ -38,6 +40,7 @@ module slot_pool #(
   output logic [4:0]             head_first,
   output logic [4:0]             first_slot [STREAMS],
   output logic [4:0]             staged [STREAMS],
+  output logic [STREAMS-1:0]     staged_any,
   output logic [10:0]            slot_bytes [32]
 );
 
@@ -147,7 +150,7 @@ module slot_pool #(
       write_hit[i] = write_append_hit[i];
       read_hit[i] = read_append_hit[i];
       pop_hit[i] = (din_pop & din_pop_hit[i]) | (tx_pop & tx_pop_hit[i]);
-      empty[i] = (staged[i] == '0);
+      empty[i] = ~staged_any[i];
     end
   end
 
@@ -177,10 +180,8 @@ module slot_pool #(
 
   // arrival order of each stream's staged packets, one list a stream linked through the slots
   logic [4:0] first_next [STREAMS];
-  logic [4:0] head_first_next;
 
   always_comb begin
-    head_first_next = '0;
     for (int i = 0; i < STREAMS; i++) begin
       if (write_hit[i] & empty[i]) begin
         first_next[i] = write_append_slot;
@@ -191,7 +192,35 @@ module slot_pool #(
       end else begin
         first_next[i] = first_slot[i];
       end
-      head_first_next = head_first_next | (head_next[i] ? first_next[i] : 5'd0);
+    end
+  end
+
+  // the same choice for the next head, with the events gathered first and the slots chosen last
+  logic       head_write_new;
+  logic       head_read_new;
+  logic       head_advance;
+  logic [4:0] head_first_kept;
+  logic [4:0] head_first_next;
+
+  always_comb begin
+    head_write_new = 1'b0;
+    head_read_new = 1'b0;
+    head_advance = 1'b0;
+    head_first_kept = '0;
+    for (int i = 0; i < STREAMS; i++) begin
+      head_write_new = head_write_new | (head_next[i] & write_hit[i] & empty[i]);
+      head_read_new = head_read_new | (head_next[i] & read_hit[i] & empty[i]);
+      head_advance = head_advance | (head_next[i] & advance & advance_hit[i]);
+      head_first_kept = head_first_kept | (head_next[i] ? first_slot[i] : 5'd0);
+    end
+    if (head_write_new) begin
+      head_first_next = write_append_slot;
+    end else if (head_read_new) begin
+      head_first_next = read_append_slot;
+    end else if (head_advance) begin
+      head_first_next = advance_next;
+    end else begin
+      head_first_next = head_first_kept;
     end
   end
 
@@ -225,18 +254,26 @@ module slot_pool #(
   logic       write_link;
   logic       read_link;
 
+  // the tails are looked up with the appending streams as known at the start of the cycle, and
+  // the appends themselves enable the links last
+  logic write_listed;
+  logic read_listed;
+
   always_comb begin
     write_last = '0;
-    write_link = 1'b0;
+    write_listed = 1'b0;
     read_last = '0;
-    read_link = 1'b0;
+    read_listed = 1'b0;
     for (int i = 0; i < STREAMS; i++) begin
-      write_last = write_last | (write_append_hit[i] ? last_slot[i] : 5'd0);
-      write_link = write_link | (write_hit[i] & ~empty[i]);
-      read_last = read_last | (read_append_hit[i] ? last_slot[i] : 5'd0);
-      read_link = read_link | (read_hit[i] & ~empty[i]);
+      write_last = write_last | (write_stream_hit[i] ? last_slot[i] : 5'd0);
+      write_listed = write_listed | (write_stream_hit[i] & ~empty[i]);
+      read_last = read_last | (read_stream_hit[i] ? last_slot[i] : 5'd0);
+      read_listed = read_listed | (read_stream_hit[i] & ~empty[i]);
     end
   end
+
+  assign write_link = write_append & write_listed;
+  assign read_link = read_append & read_listed;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 32; s++) begin
@@ -260,14 +297,18 @@ module slot_pool #(
     end
   end
 
+  // a nonzero flag beside each count, formed without the sums; a popped list holds at least one
   always_ff @(posedge clk) begin
     for (int i = 0; i < STREAMS; i++) begin
       if (reset | (flush & flush_hit[i])) begin
         staged[i] <= '0;
+        staged_any[i] <= 1'b0;
       end else if (pop_hit[i]) begin
         staged[i] <= staged_popped[i];
+        staged_any[i] <= (staged[i] > 5'd1) | write_hit[i] | read_hit[i];
       end else begin
         staged[i] <= staged_appended[i];
+        staged_any[i] <= staged_any[i] | write_hit[i] | read_hit[i];
       end
     end
   end
@@ -281,9 +322,22 @@ module slot_pool #(
   tx_pop_first: assert property (@(posedge clk) disable iff (reset) ~tx_pop | (tx_pop_slot == first_of(tx_pop_hit)));
   append_hits: assert property (@(posedge clk) disable iff (reset)
     (write_append == (|write_append_hit)) & (read_append == (|read_append_hit)));
+  append_streams: assert property (@(posedge clk) disable iff (reset)
+    ((write_append_hit & ~write_stream_hit) == '0) & ((read_append_hit & ~read_stream_hit) == '0)
+    & $onehot0(write_stream_hit) & $onehot0(read_stream_hit));
   appends_apart: assert property (@(posedge clk) disable iff (reset) ~(write_append & read_append) | ((write_append_hit & read_hit) == '0));
   flush_alone: assert property (@(posedge clk) disable iff (reset)
     ~flush | (((write_hit | read_hit | pop_hit) & flush_hit) == '0));
+  logic [STREAMS-1:0] staged_check;
+
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) begin
+      staged_check[i] = (staged[i] != '0);
+    end
+  end
+
+  staged_flag: assert property (@(posedge clk) disable iff (reset) staged_any == staged_check);
+  one_next_head: assert property (@(posedge clk) disable iff (reset) $onehot0(head_next));
   no_pop_after_pop: assert property (@(posedge clk) disable iff (reset) ~advance | ((pop_hit & advance_hit) == '0));
   one_hot_hits: assert property (@(posedge clk) disable iff (reset)
     $onehot0(write_append_hit) & $onehot0(read_append_hit) & $onehot0(din_pop_hit) & $onehot0(tx_pop_hit) & $onehot0(flush_hit));

@@ -50,7 +50,8 @@ module stream_arbiter #(
     return open_request & ~(at_or_above(open_request) << 1);
   endfunction
 
-  // both outcomes of the accept are searched, so the late accept only selects
+  // Both outcomes of the accept are searched, so the late accept only selects. An accept
+  // without a grant changes nothing, so a user need not fold its own grant into it.
   assign next_choice = accept ? first_of(request & ~chosen, above) : first_of(request, above);
 
   always_ff @(posedge clk) begin

@@ -269,6 +269,7 @@ module stream_credit_loop #(
     end
   end
 
+  free_after_flag: assert property (@(posedge clk) disable iff (reset) free_after_nonzero == (free_after != '0));
   pool_conserved: assert property (@(posedge clk) disable iff (reset) held_sum == 7'(SLOTS));
   grant_in_range: assert property (@(posedge clk) disable iff (reset) ~(|pick) | (amount <= picked_need));
   no_zero_grant: assert property (@(posedge clk) disable iff (reset) ~grant_valid | (grant_count != '0));

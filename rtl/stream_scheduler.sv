@@ -38,8 +38,7 @@ module stream_scheduler #(
 
   input  logic                   command_sent_valid,
   input  logic [STREAM_BITS-1:0] command_sent_stream,
-  input  logic                   command_busy_valid,
-  input  logic [STREAM_BITS-1:0] command_busy_stream,
+  input  logic [STREAMS-1:0]     command_busy_hit,
   input  logic                   request_valid,
   input  logic [7:0]             request_count,
   input  logic                   request_last,
@@ -59,7 +58,6 @@ module stream_scheduler #(
   input  logic                   rx_end_keep,
 
   output logic                   tx_packet_valid,
-  output logic                   tx_packet_offer,
   output logic [STREAM_BITS-1:0] tx_packet_stream,
   output logic [4:0]             tx_packet_slot,
   output logic [10:0]            tx_packet_bytes,
@@ -182,7 +180,6 @@ module stream_scheduler #(
   // per-stream events of this cycle
   logic [STREAMS-1:0] new_command_hit;
   logic [STREAMS-1:0] command_sent_hit;
-  logic [STREAMS-1:0] command_busy_hit;
   logic [STREAMS-1:0] status_hit;
   logic [STREAMS-1:0] abort_hit;
   logic [STREAMS-1:0] abort_sent_hit;
@@ -208,6 +205,7 @@ module stream_scheduler #(
   // pool
   logic [4:0]         first_slot [STREAMS];
   logic [4:0]         staged [STREAMS];
+  logic [STREAMS-1:0] staged_any;
   logic [10:0]        slot_bytes [32];
   logic [4:0]         low_free;
   logic               low_take;
@@ -332,11 +330,10 @@ module stream_scheduler #(
   // commands and aborts from the pipe unit
   assign new_command_hit = decode(command_valid, command_stream);
   assign abort_accepted = abort_valid & (stream_queued[abort_stream] | stream_active[abort_stream]);
-  assign abort_hit = decode(abort_accepted, abort_stream);
+  assign abort_hit = decode(abort_valid, abort_stream) & (stream_queued | stream_active);
 
   // resequencer events
   assign command_sent_hit = decode(command_sent_valid, command_sent_stream);
-  assign command_busy_hit = decode(command_busy_valid, command_busy_stream);
   assign request_hit = request_valid ? rx_event_hit : '0;
   assign status_hit = decode(status_valid, status_stream);
   assign answer_hit = decode(answer_valid, answer_stream);
@@ -371,7 +368,9 @@ module stream_scheduler #(
   logic [STREAMS-1:0]     release_choice;
   logic [STREAM_BITS-1:0] release_stream;
   logic [4:0]             bulk_count;
-  logic [4:0]             bulk_sum;
+  logic [4:0]             bulk_pending;
+  logic [4:0]             bulk_staged;
+  logic [4:0]             bulk_outstanding;
   logic                   flush_choice;
 
   stream_arbiter #(
@@ -390,17 +389,20 @@ module stream_scheduler #(
 
   // the chosen stream's counts are looked up before its request is known to hold
   always_comb begin
-    bulk_sum = '0;
+    bulk_pending = '0;
+    bulk_staged = '0;
+    bulk_outstanding = '0;
     flush_choice = 1'b0;
     for (int i = 0; i < STREAMS; i++) begin
-      bulk_sum = bulk_sum | (release_choice[i] ? (pending[i] + (flush_staged[i] ? staged[i] : 5'd0)
-                                                  + (return_outstanding[i] ? outstanding[i] : 5'd0)) : 5'd0);
+      bulk_pending = bulk_pending | (release_choice[i] ? pending[i] : 5'd0);
+      bulk_staged = bulk_staged | ((release_choice[i] & flush_staged[i]) ? staged[i] : 5'd0);
+      bulk_outstanding = bulk_outstanding | ((release_choice[i] & return_outstanding[i]) ? outstanding[i] : 5'd0);
       flush_choice = flush_choice | (release_choice[i] & flush_staged[i]);
     end
   end
 
   assign release_hit = release_any ? release_grant : '0;
-  assign bulk_count = release_any ? bulk_sum : 5'd0;
+  assign bulk_count = release_any ? (bulk_pending + bulk_staged + bulk_outstanding) : 5'd0;
   assign flush = release_any & flush_choice;
   assign flush_hit = release_grant;
   assign flush_stream = release_stream;
@@ -412,9 +414,8 @@ module stream_scheduler #(
   logic [STREAMS-1:0] rx_drop_hit;
   logic [STREAMS-1:0] rx_release_hit;
   logic [4:0]         release_next [STREAMS];
-  logic [5:0]         release_total_next;
   logic [4:0]         release_q [STREAMS];
-  logic [5:0]         release_total_q;
+  logic [5:0]         release_total;
 
   // the released count of a pass is registered before it is summed with the single releases
   logic [4:0]         bulk_q;
@@ -436,7 +437,6 @@ module stream_scheduler #(
   logic       dout_release;
   logic       rx_release;
   logic [2:0] single_count [STREAMS];
-  logic [2:0] single_total;
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
@@ -446,17 +446,27 @@ module stream_scheduler #(
     end
   end
 
-  assign single_total = 3'(tx_release) + 3'(din_release) + 3'(dout_release) + 3'(rx_drop_valid) + 3'(rx_release);
-  assign release_total_next = 6'(bulk_q) + 6'(single_total);
+  // The three releases that come late in the cycle are counted apart and added to the rest
+  // after the register, where the loop has time for it.
+  logic [5:0] early_total;
+  logic [1:0] late_count;
+  logic [5:0] early_total_q;
+  logic [1:0] late_count_q;
+
+  assign early_total = 6'(bulk_q) + 6'(tx_release) + 6'(rx_drop_valid);
+  assign late_count = 2'(din_release) + 2'(dout_release) + 2'(rx_release);
+  assign release_total = early_total_q + 6'(late_count_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      release_total_q <= '0;
+      early_total_q <= '0;
+      late_count_q <= '0;
       for (int i = 0; i < STREAMS; i++) begin
         release_q[i] <= '0;
       end
     end else begin
-      release_total_q <= release_total_next;
+      early_total_q <= early_total;
+      late_count_q <= late_count;
       for (int i = 0; i < STREAMS; i++) begin
         release_q[i] <= release_next[i];
       end
@@ -471,7 +481,7 @@ module stream_scheduler #(
     .grantable_next    (grantable_next),
     .need_limit        (need_limit),
     .release_count     (release_q),
-    .release_total     (release_total_q),
+    .release_total     (release_total),
     .head_valid_next   (head_valid_next),
     .head_next         (head_next),
     .order_waiting_next(waiting_next),
@@ -614,15 +624,17 @@ module stream_scheduler #(
   logic [10:0]            din_bytes;
   logic [7:0]             din_seen;
   logic [1:0]             din_settle;
+  logic                   din_free;
   logic                   din_pop;
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
-      din_request[i] = ~write[i] & (stream_active[i] | (state[i] == ENDING)) & ~silent[i] & (staged[i] != '0) & ready_ok[i];
+      din_request[i] = ~write[i] & (stream_active[i] | (state[i] == ENDING)) & ~silent[i] & staged_any[i] & ready_ok[i];
     end
   end
 
-  assign din_pop = (din_state == DIN_IDLE) & din_room & ~usb_in_reset & din_any;
+  assign din_free = (din_state == DIN_IDLE) & din_room & ~usb_in_reset;
+  assign din_pop = din_free & din_any;
 
   stream_arbiter #(
     .WIDTH(STREAMS)
@@ -630,7 +642,7 @@ module stream_scheduler #(
     .clk    (clk),
     .reset  (reset),
     .request(din_request),
-    .accept (din_pop),
+    .accept (din_free),
     .any    (din_any),
     .grant  (din_grant),
     .choice (din_choice),
@@ -752,13 +764,11 @@ module stream_scheduler #(
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
-      head_ready[i] = head_hit[i] & in_order[i] & stream_active[i] & (staged[i] != '0);
+      head_ready[i] = head_hit[i] & in_order[i] & stream_active[i] & staged_any[i];
     end
   end
 
-  // the offer is the valid before the data-in side has its say
-  assign tx_packet_offer = |head_ready;
-  assign tx_packet_valid = tx_packet_offer & ~din_pop;
+  assign tx_packet_valid = (|head_ready) & ~din_pop;
   assign tx_packet_stream = head_stream;
   assign tx_packet_slot = head_first;
   assign tx_packet_bytes = slot_bytes[head_first];
@@ -814,9 +824,11 @@ module stream_scheduler #(
     .high_bytes         (rx_arrival_bytes),
     .write_append       (write_append),
     .write_append_hit   (write_append_hit),
+    .write_stream_hit   (dout_hit),
     .write_append_slot  (write_append_slot),
     .read_append        (read_append),
     .read_append_hit    (read_append_hit),
+    .read_stream_hit    (rx_end_hit),
     .read_append_slot   (rx_end_slot),
     .din_pop            (din_pop),
     .din_pop_hit        (din_grant),
@@ -833,13 +845,13 @@ module stream_scheduler #(
     .head_first         (head_first),
     .first_slot         (first_slot),
     .staged             (staged),
+    .staged_any         (staged_any),
     .slot_bytes         (slot_bytes)
   );
 
   // write primes
   logic [STREAMS-1:0]     prime_request;
   logic                   prime_any;
-  logic [STREAMS-1:0]     prime_grant;
   logic [STREAMS-1:0]     prime_choice;
   logic [STREAM_BITS-1:0] prime_pick;
   logic                   prime_take;
@@ -856,9 +868,9 @@ module stream_scheduler #(
     .clk    (clk),
     .reset  (reset),
     .request(prime_request),
-    .accept (prime_take),
+    .accept (~usb_in_reset & prime_ready),
     .any    (prime_any),
-    .grant  (prime_grant),
+    .grant  (),
     .choice (prime_choice),
     .index  (prime_pick)
   );
@@ -869,7 +881,6 @@ module stream_scheduler #(
 
   // read credit frames
   logic [STREAMS-1:0] credit_request;
-  logic [STREAMS-1:0] credit_grant;
   logic [STREAMS-1:0] credit_choice;
   logic               credit_taken;
 
@@ -885,9 +896,9 @@ module stream_scheduler #(
     .clk    (clk),
     .reset  (reset),
     .request(credit_request),
-    .accept (credit_taken),
+    .accept (credit_take),
     .any    (credit_valid),
-    .grant  (credit_grant),
+    .grant  (),
     .choice (credit_choice),
     .index  (credit_stream)
   );
@@ -906,7 +917,6 @@ module stream_scheduler #(
 
   // abort frames
   logic [STREAMS-1:0] abort_frame_request;
-  logic [STREAMS-1:0] abort_frame_grant;
   logic [STREAMS-1:0] abort_frame_choice;
 
   always_comb begin
@@ -924,7 +934,7 @@ module stream_scheduler #(
     .request(abort_frame_request),
     .accept (abort_frame_take),
     .any    (abort_frame_valid),
-    .grant  (abort_frame_grant),
+    .grant  (),
     .choice (abort_frame_choice),
     .index  (abort_frame_stream)
   );
@@ -933,7 +943,6 @@ module stream_scheduler #(
 
   // IUs for the pipe unit
   logic                   iu_any;
-  logic [STREAMS-1:0]     iu_grant;
   logic [STREAMS-1:0]     iu_choice;
   logic [STREAM_BITS-1:0] iu_pick;
   logic                   iu_take;
@@ -949,9 +958,9 @@ module stream_scheduler #(
     .clk    (clk),
     .reset  (reset),
     .request(ready_wanted | final_wanted),
-    .accept (iu_take),
+    .accept (~usb_in_reset & iu_ready),
     .any    (iu_any),
-    .grant  (iu_grant),
+    .grant  (),
     .choice (iu_choice),
     .index  (iu_pick)
   );
@@ -1017,7 +1026,7 @@ module stream_scheduler #(
   end
 
   head_first_exact: assert property (@(posedge clk) disable iff (reset) head_first == head_first_check);
-  release_total_exact: assert property (@(posedge clk) disable iff (reset) single_sum == 6'(single_total));
+  release_total_exact: assert property (@(posedge clk) disable iff (reset) (early_total + 6'(late_count)) == (6'(bulk_q) + single_sum));
   event_hit_stream: assert property (@(posedge clk) disable iff (reset)
     ~(rx_arrival_valid | request_valid | rx_drop_valid) | $onehot(rx_event_hit));
   arrival_hit_stream: assert property (@(posedge clk) disable iff (reset) ~rx_arrival_valid | (rx_event_hit == decode(1'b1, rx_arrival_stream)));

@@ -357,8 +357,7 @@ module uasp #(
 
   logic                   command_sent_valid;
   logic [STREAM_BITS-1:0] command_sent_stream;
-  logic                   command_busy_valid;
-  logic [STREAM_BITS-1:0] command_busy_stream;
+  logic [STREAMS-1:0]     command_busy_hit;
   logic                   request_valid;
   logic [7:0]             request_count;
   logic                   request_last;
@@ -377,7 +376,6 @@ module uasp #(
   logic [4:0]             rx_end_slot;
   logic                   rx_end_keep;
   logic                   tx_packet_valid;
-  logic                   tx_packet_offer;
   logic [STREAM_BITS-1:0] tx_packet_stream;
   logic [4:0]             tx_packet_slot;
   logic [10:0]            tx_packet_bytes;
@@ -505,8 +503,7 @@ module uasp #(
     .stream_sequence    (stream_sequence),
     .command_sent_valid (command_sent_valid),
     .command_sent_stream(command_sent_stream),
-    .command_busy_valid (command_busy_valid),
-    .command_busy_stream(command_busy_stream),
+    .command_busy_hit   (command_busy_hit),
     .request_valid      (request_valid),
     .request_count      (request_count),
     .request_last       (request_last),
@@ -525,7 +522,6 @@ module uasp #(
     .rx_end_slot        (rx_end_slot),
     .rx_end_keep        (rx_end_keep),
     .tx_packet_valid    (tx_packet_valid),
-    .tx_packet_offer    (tx_packet_offer),
     .tx_packet_stream   (tx_packet_stream),
     .tx_packet_slot     (tx_packet_slot),
     .tx_packet_bytes    (tx_packet_bytes),
@@ -588,8 +584,7 @@ module uasp #(
     .stream_sequence     (stream_sequence),
     .command_sent_valid  (command_sent_valid),
     .command_sent_stream (command_sent_stream),
-    .command_busy_valid  (command_busy_valid),
-    .command_busy_stream (command_busy_stream),
+    .command_busy_hit    (command_busy_hit),
     .request_valid       (request_valid),
     .request_count       (request_count),
     .request_last        (request_last),
@@ -608,7 +603,6 @@ module uasp #(
     .rx_end_slot         (rx_end_slot),
     .rx_end_keep         (rx_end_keep),
     .tx_packet_valid     (tx_packet_valid),
-    .tx_packet_offer     (tx_packet_offer),
     .tx_packet_stream    (tx_packet_stream),
     .tx_packet_slot      (tx_packet_slot),
     .tx_packet_bytes     (tx_packet_bytes),
