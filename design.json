@@ -1,6 +1,7 @@
 {
   "top": "uasp",
   "files": [
+    "rtl/uasp_config.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",

@@ -2,7 +2,8 @@
 
 package uasp_model;
 
-  localparam int STREAMS = 32;
+  import uasp_config::STREAMS;
+
   localparam int SLOT_COUNT = 32;
   localparam int HOLD_LIMIT = 16;
 

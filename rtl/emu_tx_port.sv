@@ -39,12 +39,13 @@ module emu_tx_port (
 
   // transmit fifo, write side
   logic        tx_reset_core;
-  logic        write_block;
-  logic        full;
+  logic        room;
   logic        push;
   logic [6:0]  write_pointer;
   logic [6:0]  write_pointer_next;
   logic [6:0]  write_gray;
+  logic [6:0]  write_gray_next;
+  logic [6:0]  full_gray;
   logic [6:0]  read_gray;
   logic [6:0]  read_gray_core;
   logic [63:0] frame_flags;
@@ -63,11 +64,10 @@ module emu_tx_port (
     );
   end
 
-  assign write_block = core_reset | tx_reset_core;
-  assign full = write_gray == {~read_gray_core[6:5], read_gray_core[4:0]};
-  assign tx_ready = ~write_block & ~full;
   assign push = tx_valid & tx_ready;
   assign write_pointer_next = write_pointer + 7'd1;
+  assign write_gray_next = push ? write_pointer_next ^ (write_pointer_next >> 1) : write_gray;
+  assign full_gray = {~read_gray_core[6:5], read_gray_core[4:0]};
 
   // the pointer is cleared only once the reader is seen in reset, so that the
   // reader never sees it jump while it is still reading
@@ -78,9 +78,19 @@ module emu_tx_port (
     end
     else if (push) begin
       write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray <= write_gray_next;
     end
   end
+
+  // room is a flop, judged on the pointer after this cycle's push and the read pointer as seen
+  // now. the core reset stays outside it, so that no word is taken in the reset's first cycle.
+  // room still stands in the first cycle of tx_reset_core, but link_up falls with it and the
+  // sender offers nothing
+  always_ff @(posedge clk_core) begin
+    room <= ~tx_reset_core & (write_gray_next != full_gray);
+  end
+
+  assign tx_ready = room & ~core_reset;
 
   always_ff @(posedge clk_core) begin
     if (push) begin

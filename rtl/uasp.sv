@@ -1,5 +1,5 @@
 module uasp #(
-  parameter int STREAMS = 32
+  parameter int STREAMS = uasp_config::STREAMS
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

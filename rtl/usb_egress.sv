@@ -228,8 +228,13 @@ module usb_egress (
     end
   end
 
+  // the prime fields are reset, so that no output is unknown while the valid is low
   always_ff @(posedge clk_usb) begin
-    if (prime_pick_din) begin
+    if (usb_down) begin
+      usb_prime_stream <= '0;
+      usb_prime_dir <= 1'b0;
+      usb_prime_packets <= '0;
+    end else if (prime_pick_din) begin
       usb_prime_stream <= din_desc_head_stream;
       usb_prime_dir <= 1'b1;
       usb_prime_packets <= 5'd1;
@@ -304,7 +309,9 @@ module usb_egress (
     if (din_phase == DIN_PRIME) begin
       usb_din_stream <= din_desc_head_stream;
     end
-    if (din_read) begin
+    if (usb_down) begin
+      usb_din_last <= 1'b0;
+    end else if (din_read) begin
       usb_din_last <= din_words_left == 7'd1;
       if (din_words_left == 7'd1) begin
         usb_din_bytes <= din_desc_head_bytes[3:0];
@@ -405,8 +412,10 @@ module usb_egress (
     end
   end
 
+  // the count is held at zero until the core side runs again, because the usb side still counts
+  // the packet that it closes at a core reset and clears its counter only after that
   always_ff @(posedge clk_core) begin
-    if (core_flush) begin
+    if (!core_run) begin
       din_done_count <= '0;
     end else begin
       din_done_count <= done_count_seen;

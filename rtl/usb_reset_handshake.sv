@@ -33,6 +33,7 @@ module usb_reset_handshake (
   usb_state_t  usb_state_next;
   core_state_t core_state;
   core_state_t core_state_next;
+  logic        core_running;
 
   logic [2:0] usb_reset_delay;
   logic       request;
@@ -150,14 +151,18 @@ module usb_reset_handshake (
       end
       request <= core_reset;
       request_again <= 1'b0;
+      core_running <= !core_reset;
     end else begin
       core_state <= core_state_next;
       request <= core_state_next == CORE_REQUEST || core_state_next == CORE_FLUSH;
       request_again <= core_state == CORE_RELEASE && acknowledge_seen && (request_again || core_reset);
+      core_running <= core_state_next == CORE_RUN;
     end
   end
 
-  assign core_run = core_state == CORE_RUN && !core_reset && !usb_in_reset;
+  // the resets stay outside the flop, because the crossing must refuse transfers from the first
+  // cycle of either reset and a flop would take them a cycle late
+  assign core_run = core_running && !core_reset && !usb_in_reset;
   assign core_flush = core_state == CORE_FLUSH || core_state == CORE_RELEASE || usb_in_reset;
 
 endmodule

@@ -2,6 +2,7 @@
 
 module uasp_tb;
 
+  import uasp_config::STREAMS;
   import uasp_model::*;
 
   // clocks and resets

@@ -209,7 +209,7 @@
     set_throttle(100, 0);
     traffic_max_chunk = 16;
     traffic_status_delay = 0;
-    random_traffic(24, 1, 24, 16, 6);
+    random_traffic(24, 1, STREAMS, 16, 6);
     wait_quiet(200);
     reg_read(REG_PACKET_CYCLES, cycles);
     $display("FIGURE packet_cycles %0d", cycles);
@@ -343,7 +343,7 @@
     begin_case("ordering.short_packets");
     w1 = make(16, 1, 1);
     set_sizes(w1, '{16, 512, 1008, 1024, 16, 1, 17});
-    r1 = make(17, 0, 1);
+    r1 = make(2, 0, 1);
     set_sizes(r1, '{16, 512, 1008, 1024, 16, 1, 17});
     issue(w1);
     issue(r1);
@@ -423,7 +423,7 @@
     while (r1.device_packets < 4) begin
       @(posedge clk_usb);
     end
-    issue_task(20, TMF_ABORT_TASK, 6);
+    issue_task(15, TMF_ABORT_TASK, 6);
     wait_quiet();
     if (!r1.abort_frame_seen) begin
       fail("abort.task_read: no ABORT frame reached the device");
@@ -442,7 +442,7 @@
     while (w1.host_sent < 3) begin
       @(posedge clk_usb);
     end
-    issue_task(21, TMF_ABORT_TASK, 7);
+    issue_task(16, TMF_ABORT_TASK, 7);
     wait_quiet();
     dout_gap_percent = 10;
     w1 = make(7, 1, 4);
@@ -459,7 +459,7 @@
     r1 = make(8, 0, 2);
     issue(r1);
     wait_ns(500);
-    issue_task(22, TMF_ABORT_TASK, 8);
+    issue_task(15, TMF_ABORT_TASK, 8);
     wait_quiet();
     device_set_enable(1);
     wait_link_up();
@@ -524,7 +524,7 @@
       @(posedge clk_usb);
     end
     wait_ns(300);
-    issue_task(23, TMF_ABORT_TASK, 14);
+    issue_task(16, TMF_ABORT_TASK, 14);
     while (cmd_items.size() != 0 || cmd_item != null) begin
       @(posedge clk_usb);
     end
@@ -591,6 +591,9 @@
     issue(make(0, 0, 1));
     issue(make(STREAMS + 1, 1, 1));
     issue(make(16'h1234, 0, 1));
+    c = make(STREAMS, 1, 2);
+    issue(c);
+    wait_commands('{c}, 60, "errors.tag_range, highest tag");
     wait_quiet();
     check_err_and_irq("errors.tag_range");
 
@@ -642,13 +645,13 @@
     while (r1.device_packets < 2) begin
       @(posedge clk_usb);
     end
-    issue_task(17, TMF_ABORT_TASK, 16);
+    issue_task(1, TMF_ABORT_TASK, 16);
     wait_quiet();
     din_ready_percent = 90;
     check_err_and_irq("errors.frame_aborted_stream");
 
     begin_case("errors.rdata_beyond_credit");
-    r1 = make(18, 0, 2);
+    r1 = make(2, 0, 2);
     r1.extra_rdata = 1;
     issue(r1);
     wait_quiet();
@@ -656,16 +659,16 @@
     check_err_and_irq("errors.rdata_beyond_credit");
 
     begin_case("errors.unprimed_data_out");
-    inject_stream.push_back(19);
+    inject_stream.push_back(11);
     inject_size.push_back(64);
     wait_quiet();
-    w1 = make(20, 1, 2);
+    w1 = make(12, 1, 2);
     w1.status_hold = 1;
     issue(w1);
     while (w1.device_packets < 2) begin
       @(posedge clk_usb);
     end
-    inject_stream.push_back(20);
+    inject_stream.push_back(12);
     inject_size.push_back(1024);
     while (inject_stream.size() != 0 || dout_active) begin
       @(posedge clk_usb);
@@ -674,7 +677,7 @@
     w1.status_released = 1;
     wait_quiet();
     check_err_and_irq("errors.unprimed_data_out");
-    check_traffic("errors, traffic after", 19, 22);
+    check_traffic("errors, traffic after", 13, 16);
     check_quiet_registers("errors");
   endtask
 
@@ -839,7 +842,7 @@
     start_background(12);
     wait_ns(random_range(1500, 4000));
     traffic_stop = 1;
-    r1 = make(20, 0, 2);
+    r1 = make(11, 0, 2);
     pulse_usb_reset();
     cmd_items.push_back(command_item(r1));
     cmd_first_after_reset = 1;
@@ -870,8 +873,8 @@
     check_traffic("reset_each.emu_tx, traffic after");
 
     begin_case("reset_each.emu_rx_idle_link");
-    r1 = make(21, 0, 2);
-    r2 = make(22, 1, 2);
+    r1 = make(12, 0, 2);
+    r2 = make(13, 1, 2);
     r1.status_hold = 1;
     r2.status_hold = 1;
     issue(r1);

@@ -4,8 +4,13 @@ module core_tb;
 
   import core_test_pkg::*;
 
-  localparam int STREAMS = 32;
+  localparam int STREAMS = uasp_config::STREAMS;
   localparam int TAGS = 64;
+
+  // the cases are written for 32 streams, and a tag above STREAMS moves down by 32 - STREAMS
+  function automatic int tag(int nominal);
+    return (nominal > STREAMS) ? nominal - 32 + STREAMS : nominal;
+  endfunction
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -899,8 +904,8 @@ module core_tb;
     // errors on the command pipe
     send_command(0, OP_READ, 1, 16, 1, 8'h00, 0, 0, 0, EXPECT_NONE);
     expect_response(0, 8'h02);
-    send_command(40, OP_READ, 1, 16, 1, 8'h00, 0, 0, 0, EXPECT_NONE);
-    expect_response(40, 8'h02);
+    send_command(STREAMS + 1, OP_READ, 1, 16, 1, 8'h00, 0, 0, 0, EXPECT_NONE);
+    expect_response(STREAMS + 1, 8'h02);
     send_beat({120'd0, 8'h09}, 1'b1, 4'd0);
     expect_response(0, 8'h02);
     send_task_management(12, 8'h02, 3);
@@ -926,26 +931,26 @@ module core_tb;
     host_expect[16] = EXPECT_NONE;
     send_command(16, OP_READ, 30, 1024, 33, 8'h00, 0, 0, 0, EXPECT_NONE);
     while (host_din_packets[16] < 3) @(posedge clk_usb);
-    send_task_management(17, 8'h01, 16);
-    expect_response(17, 8'h00);
+    send_task_management(tag(17), 8'h01, 16);
+    expect_response(tag(17), 8'h00);
     host_active[16] = 1'b0;
     check_idle("abort of a read");
 
     // write ended early by the device, then a write behind it
     base = completed;
-    send_command(18, OP_WRITE, 20, 1024, 35, FLAG_EARLY, 20, 5, 2, EXPECT_SENSE);
-    send_command(19, OP_WRITE, 6, 1024, 37, 8'h00, 0, 0, 0, EXPECT_SENSE);
-    send_command(20, OP_WRITE, 6, 1024, 39, FLAG_STATUS_ONLY, 0, 0, 2, EXPECT_SENSE);
+    send_command(tag(18), OP_WRITE, 20, 1024, 35, FLAG_EARLY, 20, 5, 2, EXPECT_SENSE);
+    send_command(tag(19), OP_WRITE, 6, 1024, 37, 8'h00, 0, 0, 0, EXPECT_SENSE);
+    send_command(tag(20), OP_WRITE, 6, 1024, 39, FLAG_STATUS_ONLY, 0, 0, 2, EXPECT_SENSE);
     wait_completed(base + 3, 500);
     check_idle("early status");
 
     // link down in mid-transfer
     base = completed;
-    send_command(21, OP_READ, 40, 1024, 41, FLAG_SLOW, 0, 0, 0, EXPECT_LINK_SENSE);
-    send_command(22, OP_WRITE, 40, 1024, 43, FLAG_SLOW, 0, 0, 0, EXPECT_LINK_SENSE);
+    send_command(tag(21), OP_READ, 40, 1024, 41, FLAG_SLOW, 0, 0, 0, EXPECT_LINK_SENSE);
+    send_command(tag(22), OP_WRITE, 40, 1024, 43, FLAG_SLOW, 0, 0, 0, EXPECT_LINK_SENSE);
     repeat (3000) @(posedge clk_usb);
     take_link_down(500);
-    send_command(23, OP_READ, 2, 1024, 45, 8'h00, 0, 0, 0, EXPECT_SENSE);
+    send_command(tag(23), OP_READ, 2, 1024, 45, 8'h00, 0, 0, 0, EXPECT_SENSE);
     wait_completed(base + 3, 500);
     if (~error_seen[5]) fail("link error not flagged");
     check_idle("link down");
@@ -953,46 +958,46 @@ module core_tb;
     // a request from the device for a stream that has no command
     begin
       logic [63:0] words [$];
-      words.push_back(header(TYPE_WREQ, 33, 4, 3'b000, 0));
+      words.push_back(header(TYPE_WREQ, STREAMS + 1, 4, 3'b000, 0));
       device_send(words);
       repeat (400) @(posedge clk_core);
       if (~error_seen[4]) fail("frame error not flagged");
     end
 
     // abort of an active write
-    send_command(26, OP_WRITE, 40, 1024, 47, 8'h00, 8, 0, 0, EXPECT_NONE);
-    while (host_sent[26] < 4) @(posedge clk_usb);
-    send_task_management(27, 8'h01, 26);
-    expect_response(27, 8'h00);
-    host_active[26] = 1'b0;
+    send_command(tag(26), OP_WRITE, 40, 1024, 47, 8'h00, 8, 0, 0, EXPECT_NONE);
+    while (host_sent[tag(26)] < 4) @(posedge clk_usb);
+    send_task_management(tag(27), 8'h01, tag(26));
+    expect_response(tag(27), 8'h00);
+    host_active[tag(26)] = 1'b0;
     check_idle("abort of a write");
 
     // abort of a command that never left the queue
     link_allowed = 1'b0;
     device_generation++;
     base = device_commands;
-    send_command(28, OP_READ, 2, 1024, 49, 8'h00, 0, 0, 0, EXPECT_NONE);
-    send_command(29, OP_WRITE, 2, 1024, 51, 8'h00, 0, 0, 0, EXPECT_SENSE);
+    send_command(tag(28), OP_READ, 2, 1024, 49, 8'h00, 0, 0, 0, EXPECT_NONE);
+    send_command(tag(29), OP_WRITE, 2, 1024, 51, 8'h00, 0, 0, 0, EXPECT_SENSE);
     repeat (300) @(posedge clk_usb);
-    send_task_management(30, 8'h01, 28);
-    expect_response(30, 8'h00);
-    host_active[28] = 1'b0;
+    send_task_management(tag(30), 8'h01, tag(28));
+    expect_response(tag(30), 8'h00);
+    host_active[tag(28)] = 1'b0;
     link_allowed = 1'b1;
     wait_completed(completed + 1, 500);
     if (device_commands != base + 1) fail("an aborted queued command reached the device");
     check_idle("abort of a queued command");
 
     // USB reset in mid-transfer, then the same tags again
-    send_command(31, OP_READ, 40, 1024, 53, 8'h00, 8, 0, 0, EXPECT_SENSE);
-    send_command(32, OP_WRITE, 40, 1024, 55, 8'h00, 8, 0, 0, EXPECT_SENSE);
-    while ((host_din_packets[31] < 5) | (host_sent[32] < 5)) @(posedge clk_usb);
+    send_command(tag(31), OP_READ, 40, 1024, 53, 8'h00, 8, 0, 0, EXPECT_SENSE);
+    send_command(tag(32), OP_WRITE, 40, 1024, 55, 8'h00, 8, 0, 0, EXPECT_SENSE);
+    while ((host_din_packets[tag(31)] < 5) | (host_sent[tag(32)] < 5)) @(posedge clk_usb);
     base = device_abort_answers;
     usb_reset_pulse(40);
     check_idle("USB reset");
     if (device_abort_answers != base + 2) fail($sformatf("%0d aborts answered after the USB reset", device_abort_answers - base));
     base = completed;
-    send_command(31, OP_WRITE, 3, 1024, 57, 8'h00, 0, 0, 0, EXPECT_SENSE);
-    send_command(32, OP_READ, 3, 1024, 59, 8'h00, 0, 0, 0, EXPECT_SENSE);
+    send_command(tag(31), OP_WRITE, 3, 1024, 57, 8'h00, 0, 0, 0, EXPECT_SENSE);
+    send_command(tag(32), OP_READ, 3, 1024, 59, 8'h00, 0, 0, 0, EXPECT_SENSE);
     wait_completed(base + 2, 500);
     check_idle("tags after the USB reset");
 

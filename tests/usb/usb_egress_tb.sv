@@ -431,6 +431,13 @@ module usb_egress_tb;
   realtime closed_at = 0.0;
   realtime released_at = 0.0;
 
+  // the count of closed packets belongs to the core side, so it must read zero until that side runs
+  always @(posedge clk_core) begin
+    if (hold_watch && !core_reset) begin
+      check(din_done_count == 8'd0, $sformatf("din_done_count %0d while the core side is held in reset", din_done_count));
+    end
+  end
+
   always @(posedge clk_core) begin
     if (hold_watch) begin
       if (sts_ready || prime_ready || din_room) begin

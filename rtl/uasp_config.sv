@@ -1,0 +1,5 @@
+package uasp_config;
+
+  localparam int STREAMS = 17;
+
+endpackage
