@@ -38,8 +38,14 @@ STAGE_SCRIPTS = flow/settings.tcl constraints/func.sdc
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
 PDN_INPUTS = $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 PLACE_INPUTS = $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
+CTS_INPUTS = $(BUILD)/4_place.odb flow/cts.tcl flow/skew_schedule.tcl flow/skew_schedule.csv $(STAGE_SCRIPTS)
+CTS_REPAIR_INPUTS = $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl $(STAGE_SCRIPTS)
+ROUTE_SCRIPTS = flow/settings_routing.tcl $(STAGE_SCRIPTS)
+GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
+ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
+FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place ci ci-flow check-floorplan early model bench clean
+.PHONY: synth floorplan pdn place cts groute route final gds signoff ci ci-flow check-floorplan clock-report early model bench four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -61,8 +67,41 @@ place: pdn
 	$(call stage,$(BUILD)/4_place.odb,$(PLACE_INPUTS),\
 	  $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log)
 
+cts: place
+	$(call stage,$(BUILD)/5_1_cts_tree.odb,$(CTS_INPUTS),\
+	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_1_cts_tree.log)
+	$(call stage,$(BUILD)/5_cts.odb,$(CTS_REPAIR_INPUTS),\
+	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/5_cts.log)
+
+groute: cts
+	$(call stage,$(BUILD)/6_groute.odb,$(GROUTE_INPUTS),\
+	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_groute.log)
+
+route: groute
+	$(call stage,$(BUILD)/7_route.odb,$(ROUTE_INPUTS),\
+	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log)
+
+final: route
+	$(call stage,$(BUILD)/final/uasp.odb,$(FINAL_INPUTS),\
+	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log)
+
+# The macros ship no layout, so the merge is allowed to leave them empty.
+gds: final
+	$(call stage,$(BUILD)/final/uasp.gds,$(BUILD)/final/uasp.odb,\
+	  $(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' 2>&1 | tee $(LOGS)/9_gds.log && \
+	  cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/uasp.gds)
+
+signoff: gds
+	signoff run signoff/uasp.toml
+
 check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# insertion delay, skew and the schedule on the routed block, one corner a session
+clock-report:
+	for corner in slow fast; do \
+	  LAYOUT=$(BUILD)/final/uasp.odb CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || exit 1; \
+	done
 
 early:
 	signoff run signoff/uasp.toml --early $(BUILD)/4_place.odb
@@ -79,6 +118,9 @@ model:
 
 bench:
 	tb/run.sh
+
+four-state:
+	scripts/four_state.sh
 
 clean:
 	rm -rf $(BUILD)

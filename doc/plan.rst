@@ -408,7 +408,7 @@ The sixth cycle is kept for a repeater stage if placement needs one. The 8:1 rea
 Stream scheduler
 ----------------
 
-The stream count is the parameter ``STREAMS`` (16 to 32, planned 32). It moves the block's size more than any other parameter. Grants follow Interface, Slots and credit.
+The stream count is the parameter ``STREAMS`` (16 to 32, planned 32). It moves the block's size more than any other parameter, by 950 to 1,450 logic cells a stream. It is set to 17 in the package ``uasp_config``, which the RTL, the testbench and the reference model share, because 17 streams come nearest the planned 50,000 logic cells (49,639 in run streams-1, against 51,092 at 18 and 64,905 at 32). Grants follow Interface, Slots and credit.
 
 Credit loop
 ~~~~~~~~~~~

@@ -5,3 +5,6 @@ repair-1,working tree after 76f924f,repair trials on one placed database,-244.3,
 ci-3,working tree after 09e43f3,4_place,-78.7,-18353,not reported,0.10,not routed,24876,16.7,ci-3.rst
 ci-4,working tree after f27aeb3,4_place,-37.7,-1960,-38.3,0.10,not routed,24609,13.7,
 ci-5,3cf7281,4_place,-43.8,-4396,-38.3,0.10,not routed,24493,15.5,
+ci-6,609eaaf,4_place,0.9,0,not reported,0.10,not routed,24293,10.0,
+streams-1,609eaaf with STREAMS set per run,1_synth at STREAMS 32 24 20 18 17,n/a,n/a,n/a,n/a,not routed,20698 to 22694,2.5 each,streams-1.rst
+place-2,0758ba5,4_place,15.9,0,not reported,0.10,not routed,22084,8.9,place-2.rst

@@ -1,9 +1,13 @@
 include = "signoff/uasp.limits.toml"
 design = "design.json"
 
+# the layout judged, by default the routed block (-D layout=build/uasp/4_place.odb while the back end runs)
+[vars]
+layout = "build/uasp/final/uasp.odb"
+
 [files]
 synth = "build/uasp/synth/uasp.v"
-odb = "build/uasp/final/uasp.odb"
+odb = "$layout"
 gds = "build/uasp/final/uasp.gds"
 
 [[macro]]
@@ -50,3 +54,34 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into chains after global placement"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_usb_n", "rst_emu_rx_n", "rst_emu_tx_n", "rst_apb_n"]
+reason = "each reset port enters a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage[1]", "u_emu_rx_port.read_reset_q", "u_emu_rx_port.write_reset_q", "u_emu_tx_port.tx_reset_active", "u_usb_egress.u_handshake.usb_reset_delay[0]"]
+reason = "a domain's synchronized reset holds the far side of each crossing in reset through that side's own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.error_bits", "u_apb_regs.request_toggle", "u_apb_regs.response_toggle", "u_emu_rx_port.remote_locked", "u_emu_rx_port.rx_link_up", "u_emu_rx_port.rx_locked", "u_emu_rx_port.write_gray", "u_emu_tx_port.read_gray", "u_emu_tx_port.read_pointer[6]", "u_emu_tx_port.tx_up", "u_emu_tx_port.write_gray", "u_usb_egress.din_read_gray", "u_usb_egress.done_gray", "u_usb_egress.u_din_desc_fifo.read_gray", "u_usb_egress.u_din_desc_fifo.write_gray", "u_usb_egress.u_din_desc_fifo.write_pointer[2]", "u_usb_egress.u_handshake.acknowledge", "u_usb_egress.u_handshake.request", "u_usb_egress.u_prime_fifo.read_gray", "u_usb_egress.u_prime_fifo.write_gray", "u_usb_egress.u_prime_fifo.write_pointer[2]", "u_usb_egress.u_sts_fifo.read_gray", "u_usb_egress.u_sts_fifo.write_gray", "u_usb_egress.u_sts_fifo.write_pointer[2]", "u_usb_ingress.dout_read_gray", "u_usb_ingress.u_cmd_fifo.read_gray", "u_usb_ingress.u_cmd_fifo.write_gray", "u_usb_ingress.u_cmd_fifo.write_pointer[2]", "u_usb_ingress.u_desc_fifo.read_gray", "u_usb_ingress.u_desc_fifo.write_gray", "u_usb_ingress.u_desc_fifo.write_pointer[2]", "u_usb_ingress.u_handshake.acknowledge", "u_usb_ingress.u_handshake.request"]
+reason = "Gray-coded FIFO pointers, the request and acknowledge toggles of the APB and reset handshakes, and level bits (link up, lock, sticky error bits), each bit into a two-stage synchronizer. The top bit of a Gray pointer equals the top bit of its binary count, and synthesis keeps one register for both (read_pointer[6], write_pointer[2])"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_usb_ingress.u_desc_fifo.g_entry[*].word", "u_usb_ingress.u_cmd_fifo.g_entry[*].word", "u_usb_egress.u_sts_fifo.g_entry[*].word", "u_usb_egress.u_prime_fifo.g_entry[*].word", "u_usb_egress.u_din_desc_fifo.g_entry[*].word"]
+reason = "flop FIFO entries are read only once the synchronized write pointer shows them written, and are not written again until the synchronized read pointer shows them read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_emu_tx_port.frame_flags", "u_emu_rx_port.frame_flags"]
+reason = "the frame flags are kept in flops beside the FIFO macro's words and read under the same synchronized pointers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_write", "u_apb_regs.request_index", "u_apb_regs.request_data", "u_apb_regs.response_data"]
+reason = "the APB request and its response are held from their toggle until the acknowledge, and sampled on the synchronized toggle"

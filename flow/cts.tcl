@@ -1,0 +1,82 @@
+source flow/settings.tcl
+load_stage $build_dir/4_place.odb
+set block [ord::get_db_block]
+set started [clock seconds]
+proc elapsed {step} {
+  puts [format "-- %s at %d s" $step [expr {[clock seconds] - $::started}]]
+}
+
+# The platform's clock wire estimate (51 ohm/um) is for the lowest layers. The tree is routed on M5 and above.
+set_wire_rc -clock -layer M5
+
+# macro clock pins off the tree while it is built
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "[llength $macro_clocks] macro clock pins taken off the tree"
+
+# register trees
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels \
+  -apply_ndr none \
+  -repair_clock_nets
+elapsed "clock tree"
+
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+# trunk wires at twice the width and spacing on the upper layers
+# create_ndr did not take per-layer values here, so the rule is built in odb.
+set tech [[ord::get_db] getTech]
+set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
+  set scale [expr {$name in {M4 M5 M6 M7} ? 2 : 1}]
+  $rule setWidth [expr {$scale * [$layer getWidth]}]
+  $rule setSpacing [expr {$scale * [$layer getSpacing]}]
+}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match "*clk_core*" [$net getName]]} {
+    continue
+  }
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match "clkbuf*" [[$iterm getInst] getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers > 1} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+puts "$trunk_nets clock nets with the trunk rule"
+
+source flow/skew_schedule.tcl
+apply_macro_taps $macro_clocks
+apply_leaf_offsets
+estimate_parasitics -placement
+report_schedule $build_dir/reports/skew_schedule.rpt
+elapsed "schedule"
+
+save_stage $build_dir/5_1_cts_tree.odb

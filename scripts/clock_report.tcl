@@ -1,0 +1,79 @@
+# Insertion delay, skew and the skew schedule on one corner of the routed block.
+# LAYOUT names the database (default the final one), CORNER is slow or fast. One corner a session,
+# because with both loaded a fast-corner figure can pick up slow-corner latency.
+source flow/settings.tcl
+source flow/skew_schedule.tcl
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build_dir/final/uasp.odb"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set process [dict get {slow SS fast FF} $corner]
+set insertion_limit_ps 350
+set skew_limit_ps 80
+
+if {![file exists $layout]} {
+  puts "CLOCK REPORT FAIL: no database $layout"
+  exit 1
+}
+
+source $platform_dir/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $layout
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# scheduled sinks are judged against the schedule, and left out of the skew
+set scheduled {}
+foreach row [read_schedule] {
+  foreach pattern [dict get $row sinks] {
+    foreach pin [get_pins -quiet $pattern] {
+      lappend scheduled [get_full_name $pin]
+    }
+  }
+}
+
+set failures 0
+puts [format "%-11s %8s %8s %8s %8s  (%s corner, %s)" clock min_ps mean_ps max_ps skew_ps $corner $layout]
+foreach clock {clk_core clk_usb clk_emu_rx clk_emu_tx clk_apb} {
+  set arrivals {}
+  set latest 0.0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set name [get_full_name $pin]
+    set arrival [pin_arrival $name]
+    set latest [expr {max($latest, $arrival)}]
+    if {$name ni $scheduled} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    puts "CLOCK REPORT FAIL: no register on $clock"
+    exit 1
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  set verdict ok
+  if {$latest > $insertion_limit_ps || $skew > $skew_limit_ps} {
+    set verdict MISS
+    incr failures
+  }
+  puts [format "%-11s %8.1f %8.1f %8.1f %8.1f  insertion %.1f ps  %s" $clock [lindex $arrivals 0] $mean \
+    [lindex $arrivals end] $skew $latest $verdict]
+}
+
+set misses [report_schedule $build_dir/reports/clock_schedule_$corner.rpt]
+if {$misses > 0} {
+  incr failures
+}
+if {$failures > 0} {
+  puts "CLOCK REPORT FAIL: $failures of 6 items missed at the $corner corner"
+  exit 1
+}
+puts "CLOCK REPORT PASS at the $corner corner"
