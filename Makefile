@@ -45,7 +45,7 @@ GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
 ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route final gds signoff ci ci-flow check-floorplan clock-report early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route final gds signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report early model bench four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -96,6 +96,15 @@ signoff: gds
 
 check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# scan and cell checks run on the placed database unless CHECK_ODB names a later one
+CHECK_ODB ?= $(BUILD)/4_place.odb
+
+scan-shift: place
+	THREADS=$(THREADS) scripts/scan_shift.sh $(CHECK_ODB) 2>&1 | tee $(LOGS)/scan_shift.log
+
+cell-mix:
+	CELL_MIX_ODB=$(CHECK_ODB) $(OPENROAD) scripts/cell_mix.tcl 2>&1 | tee $(LOGS)/cell_mix.log
 
 # insertion delay, skew and the schedule on the routed block, one corner a session
 clock-report:

@@ -65,6 +65,32 @@ proc clock_port {iterm} {
   return ""
 }
 
+# clock net at a clock pin, back through buffers and inverters: a clock gate's output or the port's net
+proc clock_branch {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[input_port_of $net] ne ""} {
+      return $net
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    if {![is_repeater $inst]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
 # what drives an input pin, through buffers and inverters: {port BTERM}, {inst INST} or {}
 proc data_source {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -143,9 +169,14 @@ proc swap_scan_flops {} {
   return $count
 }
 
-# Flops are stitched by location into chains that each stay in one clock domain. A synchronizer's
+# Flops are stitched into chains that each stay in one clock domain, grouped by clock branch
+# (a clock gate's output or the ungated clock) and by location within a branch. A synchronizer's
 # first stage is kept directly ahead of the stage it feeds, so that no chain ends on it and its
 # output still reaches only the next flop.
+#
+# Where a chain passes from one branch to the next, a lockup latch on the ungated clock, transparent
+# while the clock is low, holds the last flop's output until the falling edge. The two branches can
+# then be skewed by up to half a cycle without a shift hold miss.
 proc stitch_scan_chains {chain_count reset_ports report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -161,6 +192,7 @@ proc stitch_scan_chains {chain_count reset_ports report} {
       error "scan flop [$inst getName] has no clock port"
     }
     dict set flops $inst $domain
+    dict set branches $inst [clock_branch [$inst findITerm CLK]]
   }
 
   # synchronizer stages, followed from each first stage while one flop alone is fed
@@ -209,6 +241,13 @@ proc stitch_scan_chains {chain_count reset_ports report} {
       lappend units [list $inst]
     }
   }
+  foreach unit $units {
+    foreach inst $unit {
+      if {[dict get $branches $inst] ne [dict get $branches [lindex $unit 0]]} {
+        error "synchronizer stages [[lindex $unit 0] getName] and [$inst getName] are on different clock branches"
+      }
+    }
+  }
 
   # chains shared out so that the longest is as short as it can be
   set members {}
@@ -238,7 +277,8 @@ proc stitch_scan_chains {chain_count reset_ports report} {
     incr chains($longest)
   }
 
-  # serpentine order in bands of 40 rows, cut into chains of equal length
+  # serpentine order in bands of 40 rows, then branches in the order that the serpentine meets them,
+  # cut into chains of equal length
   set band [expr {round(10.8 * $dbu)}]
   set chain 0
   set lines {}
@@ -251,6 +291,19 @@ proc stitch_scan_chains {chain_count reset_ports report} {
       lappend ordered [list $row $key $unit]
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+    set rank {}
+    set ranked {}
+    foreach entry $ordered {
+      set branch [dict get $branches [lindex $entry 2 0]]
+      if {![dict exists $rank $branch]} {
+        dict set rank $branch [dict size $rank]
+      }
+      lappend ranked [list [dict get $rank $branch] {*}$entry]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $ranked] {
+      lappend ordered [lrange $entry 1 end]
+    }
     set length [expr {double($size($domain)) / $chains($domain)}]
     set count 0
     set taken 0
@@ -271,6 +324,7 @@ proc stitch_scan_chains {chain_count reset_ports report} {
   }
 
   # connections
+  set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
   set out [open $report w]
   foreach line $lines {
     lassign $line index domain chain
@@ -281,7 +335,23 @@ proc stitch_scan_chains {chain_count reset_ports report} {
       set net [odb::dbNet_create $block "scan_in\[$index\]"]
       $scan_in connect $net
     }
+    set latches {}
+    set previous ""
     foreach inst $chain {
+      if {$previous ne "" && [dict get $branches $inst] ne [dict get $branches $previous]} {
+        set name "scan_lockup_${index}_[llength $latches]"
+        set latch [odb::dbInst_create $block $lockup_master $name]
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [[$block findBTerm $domain] getNet]
+        set net [odb::dbNet_create $block ${name}_q]
+        [$latch findITerm Q] connect $net
+        # Placed beside the branch's last flop, so that the hop to the next branch lies on the
+        # latch output and not on that flop's functional net.
+        $latch setLocation {*}[$previous getLocation]
+        $latch setPlacementStatus PLACED
+        lappend latches [list $name [$previous getName] [$inst getName]]
+      }
+      set previous $inst
       [$inst findITerm SI] connect $net
       set output [$inst findITerm QN]
       set net [$output getNet]
@@ -310,8 +380,14 @@ proc stitch_scan_chains {chain_count reset_ports report} {
         odb::dbNet_destroy $old
       }
     }
-    puts $out "$index $domain [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+    # every SDFH output is QN, so the chain inverts once a flop
+    puts $out "chain $index domain $domain flops [llength $chain] inversions [llength $chain]\
+      latches [llength $latches] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
+    foreach latch $latches {
+      puts $out "latch [lindex $latch 0] chain $index clock $domain after [lindex $latch 1] before [lindex $latch 2]"
+    }
   }
   close $out
+  global_connect
   return [llength $lines]
 }

@@ -237,6 +237,8 @@ proc next_in_chain {net} {
     set inst [$iterm getInst]
     if {[is_repeater $inst]} {
       lappend found {*}[next_in_chain [[$inst findITerm Y] getNet]]
+    } elseif {[string match DLL* [[$inst getMaster] getName]]} {
+      lappend found {*}[next_in_chain [[$inst findITerm Q] getNet]]
     } elseif {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
     }

@@ -55,6 +55,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into chains after global placement"
 
+# lockup latches between clock branches of a scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain that passes from one clock branch to the next does so through a latch that is open while the clock is low, so that the next branch captures the bit half a cycle after it is launched"
+
 # crossings
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,18 @@
+read_db $::env(SCAN_ODB)
+
+# Taps and other cells without signal pins have no Liberty model, so they stay out of the netlist.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
