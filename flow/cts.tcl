@@ -26,6 +26,18 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] macro clock pins taken off the tree"
 
+# Clock gates move to LVT at four times the drive, so that each gated branch stays shallow and its
+# gate is clocked close to the registers that feed its enable.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match "ICGx*" [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "$gates clock gates set to $clock_gate_cell"
+
 # register trees
 repair_clock_inverters
 clock_tree_synthesis \

@@ -16,13 +16,15 @@ set tap_distance 25
 
 # clock tree: LVT buffers, clusters about one channel wide
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 
 # skew schedule
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step_ps 15
+set tap_delay_steps 8
 set schedule_tolerance_ps 15
 set offset_limit_ps 100
 set hold_margin 10

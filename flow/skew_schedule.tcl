@@ -128,8 +128,18 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
-# A macro clock pin is joined to the leaf buffer nearest to it: on its output net for an offset of
-# zero, and on its input net for an early offset, which makes the branch one buffer shorter.
+proc driver_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# A macro clock pin with an early offset is joined two levels above the leaf buffer nearest to it,
+# which arrives earlier than its offset, and one with no offset to that leaf buffer's output.
+# Delay buffers on the pin's own branch then bring each pin to within half the tolerance of its offset.
 proc apply_macro_taps {macro_clocks} {
   set block [ord::get_db_block]
   set rows [read_schedule]
@@ -155,17 +165,65 @@ proc apply_macro_taps {macro_clocks} {
     if {$nearest eq ""} {
       error "skew schedule: no leaf buffer for $name on $root_name"
     }
-    foreach buffer_pin [$nearest getITerms] {
-      if {$offset < 0 && [$buffer_pin isInputSignal]} {
-        set net [$buffer_pin getNet]
-      } elseif {$offset >= 0 && [$buffer_pin isOutputSignal]} {
-        set net [$buffer_pin getNet]
+    if {$offset < 0} {
+      set net [driver_input_net $nearest]
+      set parent [net_driver $net]
+      if {$parent ne "" && [string match "BUF*" [[[$parent getInst] getMaster] getName]]} {
+        set net [driver_input_net [$parent getInst]]
       }
+    } else {
+      set net [$nearest findITerm Y]
+      set net [$net getNet]
     }
     $iterm connect $net
-    puts [format "%s on %s, %.1f um from %s" $name [$net getName] [odb_microns $nearest_distance] [$nearest getName]]
   }
   estimate_parasitics -placement
+
+  # late pins move one level up the tree, early ones get a delay buffer on their own branch
+  set delayed {}
+  for {set step 0} {$step < $::tap_delay_steps} {incr step} {
+    find_timing_paths -path_delay max -group_path_count 1
+    set means {}
+    set early {}
+    set late {}
+    foreach entry $macro_clocks {
+      lassign $entry iterm root_name
+      set name [sink_name $iterm]
+      if {![dict exists $means $root_name]} {
+        dict set means $root_name [flop_mean [get_clocks $root_name]]
+      }
+      set error [expr {[pin_arrival $name] - [dict get $means $root_name] - [scheduled_offset $rows $name]}]
+      if {$error < -$::schedule_tolerance_ps / 2.0} {
+        lappend early $name
+      } elseif {$error > $::schedule_tolerance_ps / 2.0 && $name ni $delayed} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "" && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+          lappend late $iterm
+        }
+      }
+    }
+    puts "skew schedule: step $step, [llength $early] macro clock pins early, [llength $late] late"
+    if {[llength $early] == 0 && [llength $late] == 0} {
+      break
+    }
+    foreach iterm $late {
+      set up [driver_input_net [[net_driver [$iterm getNet]] getInst]]
+      $iterm disconnect
+      $iterm connect $up
+    }
+    estimate_parasitics -placement
+    foreach name $early {
+      set label [string map {/ _ . _ \\ {} [ {} ] {}} $name]
+      insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $name] \
+        -buffer_name "skew_${label}_$step" -net_name "skew_${label}_$step"
+      lappend delayed $name
+    }
+    estimate_parasitics -placement
+  }
+  foreach entry $macro_clocks {
+    lassign $entry iterm root_name
+    puts [format "%s on %s" [sink_name $iterm] [[$iterm getNet] getName]]
+  }
 }
 
 # Late sinks get delay buffers on their own leaf net, one buffer for each step of the offset.
