@@ -119,7 +119,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory early check-floorplan
 
 ci:
-	signoff run signoff/uasp.toml --only lock,design,bench --out build/signoff/ci-function
+	signoff run signoff/uasp.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) --no-print-directory ci-flow
 
 model:

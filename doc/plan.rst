@@ -261,9 +261,9 @@ The outline is a rectangle 1.5 times as tall as wide. Starting utilization is th
    * - Macros
      - 13,704
      -
-   * - Standard cells, from the first synthesis run
-     - 10,034
-     - run place-1, after the scan swap: 72,819 cells (66,214 without buffers and ties) at ``STREAMS`` = 32
+   * - Standard cells, from synthesis at ``STREAMS`` = 17
+     - 8,064
+     - run place-2, after the scan swap: 55,579 cells (50,041 without buffers and ties)
    * - Standard cells, estimate until then
      - 7,000
      - 50,000 cells at about 0.14 µm²
@@ -280,7 +280,7 @@ The outline is a rectangle 1.5 times as tall as wide. Starting utilization is th
      - 39,964
      - about 163 x 245 µm
 
-With a width ``W`` and a height ``1.5 W``, ``1.5 W² = 39,964`` gives ``W = 163.2`` µm. The core is taken as 163 x 245 µm (39,935 µm²), which gives 53.0% over the 39,035 µm² outside the keep-out. The same arithmetic on the synthesized area, with the floorplan's core margin and its rounding to the row and track grid, gave a die of 178.20 x 267.30 µm and a starting utilization of 52.9% in run ci-1. The synthesized cells are 43% above the estimate, almost all of it in the stream scheduler's per-stream state, so the outline is larger than planned. It is fixed at RTL freeze.
+With a width ``W`` and a height ``1.5 W``, ``1.5 W² = 39,964`` gives ``W = 163.2`` µm. The core is taken as 163 x 245 µm (39,935 µm²), which gives 53.0% over the 39,035 µm² outside the keep-out. The same arithmetic on the synthesized area, with the floorplan's core margin and its rounding to the row and track grid, gives a die of 169.56 x 254.34 µm (43,126 µm²) and a starting utilization of 53.1% in run place-2, at ``STREAMS`` = 17. The synthesized cells take 15% more area than the estimate, so the outline is slightly larger than planned. At ``STREAMS`` = 32 the die was 178.20 x 267.30 µm (run ci-1). The outline is fixed at RTL freeze.
 
 Regions
 ~~~~~~~
@@ -483,6 +483,11 @@ All offsets lie within +/-100 ps of the core mean. Three groups are scheduled.
      - the credit loop
 
 Each offset is derived from placed timing. The schedule is a table of sink, offset and the path that pays for it, delivered with the block, and the routed tree must match it within 15 ps per sink. The early SRAM clock costs the same time on the write path from the bank input register, which lies beside the macro pins in the channel and has the time to spare.
+
+The tree as built
+~~~~~~~~~~~~~~~~~
+
+The tree builder of the flow builds the register trees with LVT ``BUFx12`` and ``BUFx16f`` buffers, in clusters of 24 sinks within 40 µm, after the clock gates have been set to ``ICGx4`` in LVT so that each gated branch stays shallow. The core nets above the leaf level carry a non-default rule of twice the width and spacing on M4 to M7. The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). A pin with an early offset is joined two levels above its nearest leaf buffer, moved further up while it still arrives late, and given delay buffers on its own branch while it arrives early. The first version of the table holds the macro groups only. The crossbar and credit-loop groups above are not built yet, and the measured offsets are in the run records.
 
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~

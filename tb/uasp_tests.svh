@@ -242,6 +242,7 @@
     command w2;
     command w3;
     command r1;
+    command r2;
     command list[$];
     logic [31:0] value;
     set_throttle(80, 10);
@@ -348,6 +349,36 @@
     issue(w1);
     issue(r1);
     wait_commands('{w1, r1}, 60, "ordering.short_packets");
+    wait_quiet();
+
+    // the first write keeps its STATUS back, so only its last WREQ can take it out of the order
+    begin_case("ordering.last_request_each_tag");
+    for (int tag = 1; tag <= STREAMS; tag++) begin
+      w1 = make(tag, 1, 1, 16);
+      w1.status_hold = 1;
+      w2 = make(tag % STREAMS + 1, 1, 1, 16);
+      issue(w1);
+      issue(w2);
+      wait_commands('{w2}, 20, $sformatf("ordering.last_request_each_tag, write behind tag %0d", tag));
+      w1.status_released = 1;
+      wait_commands('{w1}, 20, "ordering.last_request_each_tag");
+    end
+    wait_quiet();
+
+    // two stalled reads hold every slot between them, so almost every slot is linked behind
+    // another in a stream's list
+    begin_case("ordering.reads_fill_slots");
+    din_pause = 1;
+    r1 = make(2, 0, HOLD_LIMIT);
+    r2 = make(3, 0, HOLD_LIMIT);
+    issue(r1);
+    issue(r2);
+    while (r1.device_packets + r2.device_packets < 2 * HOLD_LIMIT) begin
+      @(posedge clk_usb);
+    end
+    wait_ns(1000);
+    din_pause = 0;
+    wait_commands('{r1, r2}, 60, "ordering.reads_fill_slots");
     wait_quiet();
     check_quiet_registers("ordering");
   endtask
@@ -543,6 +574,26 @@
     r1.status_released = 1;
     wait_commands('{r1}, 60, "abort.status_crossing, tag reused");
     wait_quiet();
+
+    // the device sends one more RDATA within credit before each answer
+    begin_case("abort.each_tag");
+    din_ready_percent = 30;
+    for (int tag = 1; tag <= STREAMS; tag++) begin
+      r1 = make(tag, 0, 8);
+      r1.late_rdata = 1;
+      r1.abort_delay = 100;
+      issue(r1);
+      while (r1.device_packets < 2) begin
+        @(posedge clk_usb);
+      end
+      issue_task(tag % STREAMS + 1, TMF_ABORT_TASK, tag);
+      wait_quiet();
+      if (!r1.abort_frame_seen) begin
+        fail($sformatf("abort.each_tag: no ABORT frame for tag %0d reached the device", tag));
+      end
+    end
+    din_ready_percent = 85;
+    reg_expect(REG_SLOTS, SLOT_COUNT, "abort.each_tag, free slots");
     check_quiet_registers("abort");
   endtask
 
