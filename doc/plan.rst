@@ -487,7 +487,7 @@ Each offset is derived from placed timing. The schedule is a table of sink, offs
 The tree as built
 ~~~~~~~~~~~~~~~~~
 
-The tree builder of the flow builds the register trees with LVT ``BUFx12`` and ``BUFx16f`` buffers, in clusters of 24 sinks within 40 µm, after the clock gates have been set to ``ICGx4`` in LVT so that each gated branch stays shallow. The core nets above the leaf level carry a non-default rule of twice the width and spacing on M4 to M7. The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). A pin with an early offset is joined two levels above its nearest leaf buffer, moved further up while it still arrives late, and given delay buffers on its own branch while it arrives early. The first version of the table holds the macro groups only. The crossbar and credit-loop groups above are not built yet, and the measured offsets are in the run records.
+The tree builder of the flow builds the register trees with LVT ``BUFx12`` and ``BUFx16f`` buffers, in clusters of 24 sinks within 40 µm, after the clock gates have been set to ``ICGx4`` in LVT so that each gated branch stays shallow. The core nets above the leaf level carry a non-default rule of twice the width and spacing on M4 to M7. The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). A pin with an early offset is joined two levels above its nearest leaf buffer, but not to the trunk's first six levels, whose wires cross the block, and is given delay buffers on its own branch while it arrives early. The first version of the table holds the macro groups only. The crossbar and credit-loop groups above are not built yet, and the measured offsets are in the run records.
 
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~

@@ -25,6 +25,9 @@ set clock_cluster_diameter 40
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step_ps 15
 set tap_delay_steps 8
+# macro taps stay below the trunk's first levels, whose wires reach across the block
+set tap_lowest_level 6
+set tap_buffer BUFx8_ASAP7_75t_L
 set schedule_tolerance_ps 15
 set offset_limit_ps 100
 set hold_margin 10

@@ -80,6 +80,17 @@ proc tree_nets {root} {
   return $nets
 }
 
+# levels below the clock port, counted in buffers; the port's own net is level 0
+proc tree_level {net} {
+  set level 0
+  set driver [net_driver $net]
+  while {$driver ne "" && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    incr level
+    set driver [net_driver [driver_input_net [$driver getInst]]]
+  }
+  return $level
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -138,12 +149,14 @@ proc driver_input_net {inst} {
 }
 
 # A macro clock pin with an early offset is joined two levels above the leaf buffer nearest to it,
-# which arrives earlier than its offset, and one with no offset to that leaf buffer's output.
-# Delay buffers on the pin's own branch then bring each pin to within half the tolerance of its offset.
+# unless that is within the trunk's first levels, and one with no offset to that leaf buffer's output.
+# Pins that still arrive early get delay buffers on their own branch. Pins were not moved further up
+# when late, because the added load on upper nets slowed whole branches.
 proc apply_macro_taps {macro_clocks} {
   set block [ord::get_db_block]
   set rows [read_schedule]
   set leaves {}
+  set branches {}
   foreach entry $macro_clocks {
     lassign $entry iterm root_name
     set name [sink_name $iterm]
@@ -168,7 +181,7 @@ proc apply_macro_taps {macro_clocks} {
     if {$offset < 0} {
       set net [driver_input_net $nearest]
       set parent [net_driver $net]
-      if {$parent ne "" && [string match "BUF*" [[[$parent getInst] getMaster] getName]]} {
+      if {$parent ne "" && [tree_level [driver_input_net [$parent getInst]]] >= $::tap_lowest_level} {
         set net [driver_input_net [$parent getInst]]
       }
     } else {
@@ -176,16 +189,30 @@ proc apply_macro_taps {macro_clocks} {
       set net [$net getNet]
     }
     $iterm connect $net
+    if {$offset < 0} {
+      lappend branches [list $iterm $net]
+    }
+  }
+
+  # Each early pin hangs on a buffer of its own beside the tap's driver, so that its wire and pin
+  # load stay off the tree net above.
+  estimate_parasitics -placement
+  foreach branch $branches {
+    lassign $branch iterm net
+    set name [sink_name $iterm]
+    set location [[[net_driver $net] getInst] getLocation]
+    set label [string map {/ _ . _ \\ {} [ {} ] {}} $name]
+    insert_buffer -buffer_cell $::tap_buffer -load_pins [get_pins $name] \
+      -location [list [odb_microns [lindex $location 0]] [odb_microns [lindex $location 1]]] \
+      -buffer_name "tap_$label" -net_name "tap_$label"
   }
   estimate_parasitics -placement
 
-  # late pins move one level up the tree, early ones get a delay buffer on their own branch
-  set delayed {}
+  # early pins get delay buffers on their own branch
   for {set step 0} {$step < $::tap_delay_steps} {incr step} {
     find_timing_paths -path_delay max -group_path_count 1
     set means {}
     set early {}
-    set late {}
     foreach entry $macro_clocks {
       lassign $entry iterm root_name
       set name [sink_name $iterm]
@@ -195,28 +222,16 @@ proc apply_macro_taps {macro_clocks} {
       set error [expr {[pin_arrival $name] - [dict get $means $root_name] - [scheduled_offset $rows $name]}]
       if {$error < -$::schedule_tolerance_ps / 2.0} {
         lappend early $name
-      } elseif {$error > $::schedule_tolerance_ps / 2.0 && $name ni $delayed} {
-        set driver [net_driver [$iterm getNet]]
-        if {$driver ne "" && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
-          lappend late $iterm
-        }
       }
     }
-    puts "skew schedule: step $step, [llength $early] macro clock pins early, [llength $late] late"
-    if {[llength $early] == 0 && [llength $late] == 0} {
+    puts "skew schedule: step $step, [llength $early] macro clock pins early"
+    if {[llength $early] == 0} {
       break
     }
-    foreach iterm $late {
-      set up [driver_input_net [[net_driver [$iterm getNet]] getInst]]
-      $iterm disconnect
-      $iterm connect $up
-    }
-    estimate_parasitics -placement
     foreach name $early {
       set label [string map {/ _ . _ \\ {} [ {} ] {}} $name]
       insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $name] \
         -buffer_name "skew_${label}_$step" -net_name "skew_${label}_$step"
-      lappend delayed $name
     }
     estimate_parasitics -placement
   }

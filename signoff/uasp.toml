@@ -1,6 +1,9 @@
 include = "signoff/uasp.limits.toml"
 design = "design.json"
 
+# a flat block of 60,000 cells and 24 macros: every tool gets twice its usual time
+patience = 2
+
 # the layout judged, by default the routed block (-D layout=build/uasp/4_place.odb while the back end runs)
 [vars]
 layout = "build/uasp/final/uasp.odb"
