@@ -91,8 +91,15 @@ gds: final
 	  $(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' 2>&1 | tee $(LOGS)/9_gds.log && \
 	  cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/uasp.gds)
 
+# the full sign-off, then the project's own checks on the routed block; each runs whatever the others gave
 signoff: gds
-	signoff run signoff/uasp.toml
+	status=0; \
+	signoff run signoff/uasp.toml || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory cell-mix CHECK_ODB=$(BUILD)/final/uasp.odb || status=1; \
+	THREADS=$(THREADS) scripts/scan_shift.sh $(BUILD)/final/uasp.odb || status=1; \
+	scripts/four_state.sh || status=1; \
+	exit $$status
 
 check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

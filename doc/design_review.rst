@@ -3,7 +3,7 @@ Design review
 
 The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
 
-The last column names the test or run that covers each finding. At commit f27aeb3 every bench run named here passed except ``+test=reset_core``, and both models passed. Bench runs are ``+test=NAME`` with the case named, ``make model`` runs the Murphi models, and the clock-tree scripts belong to a flow stage that does not exist yet.
+The last column names the test or run that covers each finding. At commit 481c85e every bench run named here passed, and at f27aeb3 both models passed. Bench runs are ``+test=NAME`` with the case named, ``make model`` runs the Murphi models, and the clock-tree figures come from ``scripts/clock_report.tcl`` on the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ The last column names the test or run that covers each finding. At commit f27aeb
      - ``rst_core_n`` in beat 20 of a data-in packet. ``valid`` falls without ``last`` and the controller joins the next stream's beats to the open packet.
      - high
      - The USB side takes a core reset only between packets. An outbound packet ends with ``last`` on its next beat, an inbound one is dropped up to its ``last``.
-     - ``+test=reset_core`` cases ``data_in_beat_N`` and ``sense_beat_N`` (fails: see signoff/pending)
+     - ``+test=reset_core`` cases ``data_in_beat_N`` and ``sense_beat_N``
    * - 8
      - A stream entry's clock gate is enabled only by a pick that is itself in reset, so the entry keeps a random held count.
      - high
@@ -97,8 +97,8 @@ The last column names the test or run that covers each finding. At commit f27aeb
    * - 17
      - The controller pauses a data-in packet for longer than the core reset. The core side leaves reset while the USB side is still closing the packet, and the pointers disagree.
      - high
-     - The core side of each USB crossing stays in reset until the USB side acknowledges that it closed the packet and reset its pointers.
-     - ``+test=reset_core`` cases ``data_in_beat_N_paused``, ``command_paused`` and ``data_out_paused``, tests/usb (fails: see signoff/pending)
+     - The core side of each USB crossing stays in reset until the USB side acknowledges that it closed the packet and reset its pointers. The data-in done count reads zero until then, so the packet that the USB side closes is not counted by the freshly reset scheduler.
+     - ``+test=reset_core`` cases ``data_in_beat_N_paused``, ``command_paused`` and ``data_out_paused``, tests/usb
    * - 18
      - The receive and transmit ports address one single-port bank pair in the same cycle.
      - high
