@@ -45,7 +45,7 @@ GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
 ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route final gds signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route final gds views signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report early model bench four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -90,6 +90,12 @@ gds: final
 	$(call stage,$(BUILD)/final/uasp.gds,$(BUILD)/final/uasp.odb,\
 	  $(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' 2>&1 | tee $(LOGS)/9_gds.log && \
 	  cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/uasp.gds)
+
+# hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist and constraints
+views: gds
+	for corner in slow fast; do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$$corner.log || exit 1; \
+	done
 
 # the full sign-off, then the project's own checks on the routed block; each runs whatever the others gave
 signoff: gds

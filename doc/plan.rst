@@ -280,7 +280,7 @@ The outline is a rectangle 1.5 times as tall as wide. Starting utilization is th
      - 39,964
      - about 163 x 245 µm
 
-With a width ``W`` and a height ``1.5 W``, ``1.5 W² = 39,964`` gives ``W = 163.2`` µm. The core is taken as 163 x 245 µm (39,935 µm²), which gives 53.0% over the 39,035 µm² outside the keep-out. The same arithmetic on the synthesized area, with the floorplan's core margin and its rounding to the row and track grid, gives a die of 169.56 x 254.34 µm (43,126 µm²) and a starting utilization of 53.1% in run place-2, at ``STREAMS`` = 17. The synthesized cells take 15% more area than the estimate, so the outline is slightly larger than planned. At ``STREAMS`` = 32 the die was 178.20 x 267.30 µm (run ci-1). The outline is fixed at RTL freeze.
+With a width ``W`` and a height ``1.5 W``, ``1.5 W² = 39,964`` gives ``W = 163.2`` µm. The core is taken as 163 x 245 µm (39,935 µm²), which gives 53.0% over the 39,035 µm² outside the keep-out. The same arithmetic on the synthesized area, with the floorplan's core margin and its rounding to the row and track grid, gives a die of 169.56 x 254.34 µm (43,126 µm²) and a starting utilization of 53.1% in run place-2, at ``STREAMS`` = 17. The synthesized cells take 15% more area than the estimate, so the outline is slightly larger than planned. At ``STREAMS`` = 32 the die was 178.20 x 267.30 µm (run ci-1). The outline of 169.56 x 254.34 µm was fixed at the RTL freeze of commit 0758ba5 (run freeze).
 
 Regions
 ~~~~~~~
@@ -487,7 +487,7 @@ Each offset is derived from placed timing. The schedule is a table of sink, offs
 The tree as built
 ~~~~~~~~~~~~~~~~~
 
-The tree builder of the flow builds the register trees with LVT ``BUFx12`` and ``BUFx16f`` buffers, in clusters of 24 sinks within 40 µm, after the clock gates have been set to ``ICGx4`` in LVT so that each gated branch stays shallow. The core nets above the leaf level carry a non-default rule of twice the width and spacing on M4 to M7. The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). A pin with an early offset is joined two levels above its nearest leaf buffer, but not to the trunk's first six levels, whose wires cross the block, and is given delay buffers on its own branch while it arrives early. The first version of the table holds the macro groups only. The crossbar and credit-loop groups above are not built yet, and the measured offsets are in the run records.
+The tree builder of the flow builds the register trees with LVT ``BUFx12`` and ``BUFx16f`` buffers, in clusters of 24 sinks within 40 µm, after the clock gates have been set to ``ICGx4`` in LVT so that each gated branch stays shallow. The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). A pin with an early offset is joined two levels above its nearest leaf buffer, but not to the trunk's first six levels, whose wires cross the block, and is given delay buffers on its own branch while it arrives early. The first version of the table holds the macro groups only. The crossbar and credit-loop groups above are not built yet, and the measured offsets are in the run records.
 
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~

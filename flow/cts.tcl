@@ -55,17 +55,17 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
-# Trunk wires get twice the spacing on M4 to M7 and twice the width on M6 and M7.
-# Double width on M4 and M5 left rect-only markers at the vias (run route-1).
+# Trunk wires get twice the spacing on M4 to M7 at the minimum width. A double width left
+# rect-only markers at the vias on M4 and M5 (run route-1), and on M6 the deck forbids a width that
+# is an even multiple of the minimum (M6.W.3, run route-2).
 # create_ndr did not take per-layer values here, so the rule is built in odb.
 set tech [[ord::get_db] getTech]
 set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
   set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
-  set width_scale [expr {$name in {M6 M7} ? 2 : 1}]
   set spacing_scale [expr {$name in {M4 M5 M6 M7} ? 2 : 1}]
-  $rule setWidth [expr {$width_scale * [$layer getWidth]}]
+  $rule setWidth [$layer getWidth]
   $rule setSpacing [expr {$spacing_scale * [$layer getSpacing]}]
 }
 set trunk_nets 0

@@ -10,8 +10,8 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # repair with propagated clocks: setup at the slow corner, hold at both
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 elapsed "repair"
 detailed_placement

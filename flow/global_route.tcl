@@ -18,8 +18,8 @@ elapsed "global route"
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 detailed_placement
 check_placement -verbose

@@ -32,6 +32,12 @@ set schedule_tolerance_ps 15
 set offset_limit_ps 100
 set hold_margin 10
 
+# repair after the tree: routed setup came out 66 ps under the global-route estimate and
+# 159 pins over the slew limit in run route-2, so repair keeps margins
+set setup_margin 40
+set slew_margin 20
+set cap_margin 20
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -8,3 +8,5 @@ ci-5,3cf7281,4_place,-43.8,-4396,-38.3,0.10,not routed,24493,15.5,
 ci-6,609eaaf,4_place,0.9,0,not reported,0.10,not routed,24293,10.0,
 streams-1,609eaaf with STREAMS set per run,1_synth at STREAMS 32 24 20 18 17,n/a,n/a,n/a,n/a,not routed,20698 to 22694,2.5 each,streams-1.rst
 place-2,0758ba5,4_place,15.9,0,not reported,0.10,not routed,22084,8.9,place-2.rst
+route-1,655a35b flow on 0758ba5 RTL,7_route (detailed route; fill failed),+0.6 at global route,0 at global route,+10.0 at global route,0,36 router markers,22987,76,route-1.rst
+route-2,dcceb0e flow on 0758ba5 RTL,final and GDS; full sign-off,-65.9,-3619,met func / -295.2 shift,0,0 router markers; 2 DRC (M6.W.3),22963,43 plus 24 sign-off,route-2.rst

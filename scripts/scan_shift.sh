@@ -51,11 +51,17 @@ done
 yosys -q -l "$out/models.log" -p "${commands}write_verilog -noattr $out/cells.v" > /dev/null 2>&1 \
   || fail "cell models not built (see $out/models.log)"
 
-# The clock gate has a state table, which read_liberty skips, so its model comes from the bench.
+# The clock gate has a state table, which read_liberty skips, so its model comes from the bench,
+# once for each clock gate cell that the netlist uses.
+gates=$(grep -o 'ICGx[0-9A-Za-z]*_ASAP7_75t_[A-Z]*' "$out/uasp.v" | sort -u)
+[ -n "$gates" ] || fail "no clock gate cell in the netlist"
+for gate in $gates; do
+  sed "s/^module ICGx1_ASAP7_75t_R /module $gate /" tb/models/icg_cell.sv
+done > "$out/icg_cells.sv"
 verilator --binary --timing -j "$threads" --threads 1 -O1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
   --top-module scan_shift_tb -Mdir "$out/obj" -o scan_shift_tb \
-  "$out/cells.v" tb/models/icg_cell.sv rtl/macros/*.sv "$out/uasp.v" tests/scan/scan_shift_tb.sv \
+  "$out/cells.v" "$out/icg_cells.sv" rtl/macros/*.sv "$out/uasp.v" tests/scan/scan_shift_tb.sv \
   > "$out/build.log" 2>&1 || { grep -m 20 '%Error' "$out/build.log" || tail -20 "$out/build.log"; fail "simulation not built"; }
 
 "$out/obj/scan_shift_tb" +chains="$out/chains.txt" > "$out/run.log" 2>&1 || true

@@ -64,6 +64,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a scan chain that passes from one clock branch to the next does so through a latch that is open while the clock is low, so that the next branch captures the bit half a cycle after it is launched"
 
+# ports that the design leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["usb_din_stream[6]", "usb_din_stream[7]", "usb_din_stream[8]", "usb_din_stream[9]", "usb_din_stream[10]", "usb_din_stream[11]", "usb_din_stream[12]", "usb_din_stream[13]", "usb_din_stream[14]", "usb_din_stream[15]", "usb_prime_stream[6]", "usb_prime_stream[7]", "usb_prime_stream[8]", "usb_prime_stream[9]", "usb_prime_stream[10]", "usb_prime_stream[11]", "usb_prime_stream[12]", "usb_prime_stream[13]", "usb_prime_stream[14]", "usb_prime_stream[15]", "usb_sts_bytes[0]", "usb_sts_bytes[1]"]
+reason = "the core forms a tag as a five-bit stream index plus one, so bits 15 to 6 of the data-in and prime stream fields are always 0, and every IU that the block sends is a whole number of 32-bit words, so the two low bits of the last beat's byte count are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["usb_cmd_stream", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the command pipe carries stream 0 by the interface, and the widest writable register field is six bits (IRQ_EN, ERR), so write data bits 31 to 6 are ignored"
+
 # crossings
 [[crossing]]
 scheme = "reset"
