@@ -72,6 +72,8 @@ The project's own checks on the same database:
    * - ``scripts/scan_shift.sh``
      - 16 chains of 73 to 781 flops, 256 bits each, all pass. PASS (after the script learned to model every clock gate cell that the netlist uses, since the tree stage now sets them to ICGx4)
 
+``scripts/clock_report.tcl`` was also seen to fail on a missing database (``CLOCK REPORT FAIL: no database build/uasp/none.odb``, exit 1), and on the unrouted tree database, where its skew estimate read 82.6 ps.
+
 Causes, and what follows
 ------------------------
 
