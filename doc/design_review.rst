@@ -63,7 +63,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - A balanced core tree arrives at about 250 ps. Making the SRAM pins 60 ps early by delaying all other sinks puts the flops near 350 ps and the late skew edge near 390 ps.
      - high
      - 130 ps trunk and 120 ps tree. Early sinks by structure, late ones by leaf delay of at most +60 ps.
-     - clock-tree insertion, skew and schedule scripts at every corner, not yet run
+     - ``scripts/clock_report.tcl`` on runs route-2 and route-3: core insertion 245.5 ps and skew 57.6 ps at the slow corner, so the budget holds, but the early macro offsets measure about -15 ps against -55 ps (listed open)
    * - 11
      - With a fixed rotation (data-in on pair ``(t + 2) mod 8``), a read of slot 5 ready at ``t = 4`` waits until ``t = 11`` and reaches the FIFO after 12 cycles. Packets start up to 71 cycles apart.
      - high
@@ -73,7 +73,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - The macro hold inputs were counted as 3,400 instead of 2,183, and the 426 on the USB and emulator trees, which the schedule does not move, need hold cells.
      - medium
      - 1,757 core-tree inputs rely on the early SRAM clock. The 426 others get about 850 hold cells within the 10% budget.
-     - clock-tree hold buffer script (hold cells by domain), not yet run
+     - ``scripts/cell_mix.tcl`` on run route-3: hold buffers 5.62% of standard-cell area (clk_core 4.26%, since the macro pins are not as early as scheduled)
    * - 13
      - A write's early STATUS frees its slots while the controller is still primed for more of its packets, which then land in slots granted to another stream.
      - high

@@ -10,3 +10,4 @@ streams-1,609eaaf with STREAMS set per run,1_synth at STREAMS 32 24 20 18 17,n/a
 place-2,0758ba5,4_place,15.9,0,not reported,0.10,not routed,22084,8.9,place-2.rst
 route-1,655a35b flow on 0758ba5 RTL,7_route (detailed route; fill failed),+0.6 at global route,0 at global route,+10.0 at global route,0,36 router markers,22987,76,route-1.rst
 route-2,dcceb0e flow on 0758ba5 RTL,final and GDS; full sign-off,-65.9,-3619,met func / -295.2 shift,0,0 router markers; 2 DRC (M6.W.3),22963,43 plus 24 sign-off,route-2.rst
+route-3,f553bda flow on the route-2 placement,final and GDS; sign-off of the layout and timing groups,-5.1,-5,met func / -246.5 shift,0,0 router markers; 0 DRC,23001,40 plus 13 sign-off,route-3.rst
