@@ -38,14 +38,15 @@ STAGE_SCRIPTS = flow/settings.tcl constraints/func.sdc
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
 PDN_INPUTS = $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 PLACE_INPUTS = $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
-CTS_INPUTS = $(BUILD)/4_place.odb flow/cts.tcl flow/skew_schedule.tcl flow/skew_schedule.csv $(STAGE_SCRIPTS)
-CTS_REPAIR_INPUTS = $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl $(STAGE_SCRIPTS)
+CTS_INPUTS = $(BUILD)/4_place.odb flow/cts.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/clock_leaves.tcl flow/root_delay.tcl $(STAGE_SCRIPTS)
+CTS_REPAIR_INPUTS = $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/shift_hold.tcl constraints/shift.sdc $(STAGE_SCRIPTS)
 ROUTE_SCRIPTS = flow/settings_routing.tcl $(STAGE_SCRIPTS)
 GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
 ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
+ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route final gds views signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report early model bench four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -71,17 +72,28 @@ cts: place
 	$(call stage,$(BUILD)/5_1_cts_tree.odb,$(CTS_INPUTS),\
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_1_cts_tree.log)
 	$(call stage,$(BUILD)/5_cts.odb,$(CTS_REPAIR_INPUTS),\
-	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/5_cts.log)
+	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/5_cts.log && \
+	  STAGE_IN=$(BUILD)/5_2_cts_repair.odb STAGE_OUT=$(BUILD)/5_cts.odb \
+	  $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/5_3_shift_hold.log)
 
 groute: cts
 	$(call stage,$(BUILD)/6_groute.odb,$(GROUTE_INPUTS),\
 	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_groute.log)
 
 route: groute
-	$(call stage,$(BUILD)/7_route.odb,$(ROUTE_INPUTS),\
+	$(call stage,$(BUILD)/7_1_droute.odb,$(ROUTE_INPUTS),\
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log)
 
-final: route
+# ECO on the routed block, timed on sign-off's own parasitics of it; its slack check is expected to
+# fail here, so only its extraction is required. Fill follows the ECO.
+eco: route
+	$(call stage,$(BUILD)/7_route.odb,$(ECO_INPUTS),\
+	  rm -rf $(BUILD)/eco_signoff && \
+	  { signoff run signoff/uasp.toml --only slack -D layout=$(BUILD)/7_1_droute.odb --out $(BUILD)/eco_signoff \
+	    > $(LOGS)/7_2_eco_signoff.log 2>&1 || true; } && \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_eco.log)
+
+final: eco
 	$(call stage,$(BUILD)/final/uasp.odb,$(FINAL_INPUTS),\
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log)
 

@@ -38,4 +38,4 @@ foreach clock [all_clocks] {
 report_checks -path_delay max -group_path_count 10 -format end > $build_dir/reports/5_cts_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $build_dir/reports/5_cts_paths.rpt
 elapsed "reports"
-save_stage $build_dir/5_cts.odb
+save_stage $build_dir/5_2_cts_repair.odb

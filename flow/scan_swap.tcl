@@ -380,6 +380,8 @@ proc stitch_scan_chains {chain_count reset_ports report} {
         odb::dbNet_destroy $old
       }
     }
+    buffer_port $scan_in
+    buffer_port $scan_out
     # every SDFH output is QN, so the chain inverts once a flop
     puts $out "chain $index domain $domain flops [llength $chain] inversions [llength $chain]\
       latches [llength $latches] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
@@ -390,4 +392,32 @@ proc stitch_scan_chains {chain_count reset_ports report} {
   close $out
   global_connect
   return [llength $lines]
+}
+
+# A buffer at a scan port, set beside its pin. The chains are stitched after buffer_ports has run,
+# so without it a scan input meets a flop or latch directly, and a scan output shares the last
+# flop's functional net (run route-3: 9 scan inputs with no port buffer).
+proc buffer_port {bterm} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set inst [odb::dbInst_create $block $master "${name}port_buffer"]
+  set inner [odb::dbNet_create $block "${name}port_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
 }

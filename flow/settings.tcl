@@ -29,6 +29,16 @@ set tap_delay_steps 8
 set tap_lowest_level 6
 set tap_buffer BUFx8_ASAP7_75t_L
 set schedule_tolerance_ps 15
+
+# Clock leaves that reach further than this from their driver get a buffer beside their far sinks.
+set leaf_reach_um 30
+set leaf_split_buffer BUFx8_ASAP7_75t_L
+# The interface tree roots are delayed to the core's mean arrival less a lead, for shift-mode
+# port hold under the one test clock (flow/root_delay.tcl).
+set root_delay_ports {clk_usb clk_emu_tx clk_apb}
+set root_delay_buffer BUFx2_ASAP7_75t_R
+set root_delay_limit 16
+set root_delay_lead_ps -40
 set offset_limit_ps 100
 set hold_margin 10
 

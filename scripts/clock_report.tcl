@@ -26,8 +26,15 @@ foreach macro $macro_masters {
 read_db $layout
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Parasitics are sign-off's extraction of the same database. The flow's own extraction read the core
+# tree's latest sink at 245.5 ps on run route-3 where sign-off's slow-corner parasitics give 407 ps.
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "build/signoff/uasp/parasitics"}]
+set spef $parasitics/$process.spef
+if {![file exists $spef]} {
+  puts "CLOCK REPORT FAIL: no parasitics $spef (run signoff first)"
+  exit 1
+}
+read_spef $spef
 
 # scheduled sinks are judged against the schedule, and left out of the skew
 set scheduled {}

@@ -1,0 +1,99 @@
+# ECO on the routed block, before fill: the last setup misses, pins over the slew limit and the
+# remaining hold misses, timed on extracted parasitics. Only cells that repair adds, resizes or
+# moves lose their wires, and the router routes those nets again.
+source flow/settings.tcl
+source flow/settings_routing.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/7_1_droute.odb
+set block [ord::get_db_block]
+set started [clock seconds]
+proc elapsed {step} {
+  puts [format "-- %s at %d s" $step [expr {[clock seconds] - $::started}]]
+}
+
+# Routed setup at sign-off's slow corner read about 5 ps under the flow's extracted figure in
+# run route-3, and four pins over the slew limit were within 12% of it there.
+set eco_setup_margin 25
+set eco_slew_margin 25
+set eco_cap_margin 20
+
+# Parasitics are sign-off's own extraction of this database at its slow and fast corners: the
+# flow's extraction read routed setup 234 ps better than sign-off did on run route-3.
+set parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "$build_dir/eco_signoff/parasitics"}]
+foreach corner {slow fast} process {SS FF} {
+  if {![file exists $parasitics/$process.spef]} {
+    error "ECO: no parasitics $parasitics/$process.spef"
+  }
+  read_spef -corner $corner $parasitics/$process.spef
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+puts "before the ECO:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/7_2_eco_before.rpt
+
+# every cell's master and place, to find what the repair changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+elapsed "repair"
+detailed_placement
+check_placement -verbose
+
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+set unwired 0
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "$changed_cells cells added, resized or moved; $unwired nets lose their wires"
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_2_eco_congestion.rpt
+elapsed "global route"
+
+detailed_route -output_drc $build_dir/reports/7_2_eco_drc.rpt -drc_report_iter_step 8 -verbose 1
+elapsed "detailed route"
+
+puts "after the ECO, on global-route parasitics for the nets it changed:"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/7_2_eco_after.rpt
+save_stage $build_dir/7_2_eco.odb
+
+# Fill comes in all three threshold voltages, because a gap takes the implant of the cells beside it.
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach cell $fill_cells {
+    lappend fill_masters [regsub {_R$} $cell "_$vt"]
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+save_stage $build_dir/7_route.odb
