@@ -21,12 +21,15 @@ set started [clock seconds]
 
 report_worst_slack -min
 report_tns -min
-set before [llength [get_cells -hier hold*]]
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 3 -max_iterations 3000
+# The repair is bounded; what it leaves stands in the reports below and at sign-off.
+if {[catch {repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 3 -max_iterations 3000} message]} {
+  puts "shift-mode hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
+report_checks -path_delay min -group_path_count 20 -format end > [file rootname $out_odb]_shift_hold.rpt
 puts [format "-- shift-mode hold repair at %d s" [expr {[clock seconds] - $started}]]
 save_stage $out_odb
