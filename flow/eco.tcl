@@ -63,6 +63,42 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The cells that abut a changed cell in its row lose their nets' wires too: the router found no
+# access point on an untouched flop's pin beside moved cells in a trial (DRT-1231).
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  set site 54
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 >= [$box xMin] - $site && $x0 <= [$box xMax] + $site && $other ne $inst} {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+          dict set changed_nets [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+puts "$neighbours nets of abutting cells added"
 set unwired 0
 dict for {name net} $changed_nets {
   set wire [$net getWire]
@@ -75,7 +111,21 @@ puts "$changed_cells cells added, resized or moved; $unwired nets lose their wir
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_2_eco_congestion.rpt
 elapsed "global route"
 
-detailed_route -output_drc $build_dir/reports/7_2_eco_drc.rpt -drc_report_iter_step 8 -verbose 1
+# Should the router still find a pin without an access point, every signal wire is taken off and
+# the block is routed again from the guides.
+if {[catch {detailed_route -output_drc $build_dir/reports/7_2_eco_drc.rpt -drc_report_iter_step 8 -verbose 1} message]} {
+  puts "ECO: detailed route stopped ($message); routing every signal net again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $build_dir/reports/7_2_eco_drc.rpt -drc_report_iter_step 8 -verbose 1
+}
 elapsed "detailed route"
 
 puts "after the ECO, on global-route parasitics for the nets it changed:"
