@@ -104,7 +104,8 @@ gds: final
 	  cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/uasp.gds)
 
 # hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist and constraints
-views: gds
+# after a sign-off run, whose parasitics the views are timed on
+views:
 	for corner in slow fast; do \
 	  CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$$corner.log || exit 1; \
 	done

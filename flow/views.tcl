@@ -29,9 +29,15 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 read_sdc $build_dir/views/model_$corner.sdc
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/views/uasp_$corner.spef
+# Parasitics are sign-off's extraction of the routed block. The flow's own extraction put the
+# core tree's latest sink at 245.5 ps where sign-off's gives 407 ps (run route-3), and a top
+# balanced to the former would miss hold at this block's ports.
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "build/signoff/uasp/parasitics"}]
+if {![file exists $parasitics/$process.spef]} {
+  error "views: no parasitics $parasitics/$process.spef (run signoff first)"
+}
+read_spef $parasitics/$process.spef
+file copy -force $parasitics/$process.spef $build_dir/views/uasp_$corner.spef
 write_timing_model -library_name uasp_$corner $build_dir/views/uasp_$corner.lib
 
 if {$corner eq "slow"} {
