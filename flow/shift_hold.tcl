@@ -5,8 +5,9 @@
 # this session reads the shift-mode SDC alone and buffers them. The functional session that follows
 # times the result again.
 source flow/settings.tcl
-# margin over the functional repair's 10 ps, for the shift of the estimate after routing
-set shift_hold_margin 15
+# The functional repair's margin: with a larger one (15 ps) the repair spent its 2,120 buffers on
+# scan paths 10 to 15 ps clear, which the functional repair had already left at 10.
+set shift_hold_margin $hold_margin
 set ::clock_tree_built 1
 set in_odb $::env(STAGE_IN)
 set out_odb $::env(STAGE_OUT)
