@@ -53,7 +53,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - A stream entry's clock gate is enabled only by a pick that is itself in reset, so the entry keeps a random held count.
      - high
      - ``clock_gate`` held open while its domain's reset is asserted.
-     - ``+test=reset_all``; the four-state simulation script is not written yet
+     - ``+test=reset_all``; ``scripts/four_state.sh``, in which no control output is unknown after reset (0758ba5)
    * - 9
      - Firmware reads LINK during a core reset. ``apb_pready`` stays low for the whole reset, or the read returns stale data.
      - medium

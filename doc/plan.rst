@@ -610,6 +610,10 @@ Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and have ``se
 
 Each reset port is bounded by one period of its own domain and has no hold check. In ``shift`` the test clock is defined on all five clock ports, ``scan_enable`` is set to 1, ``scan_in`` and ``scan_out`` have 4.0 ns budgets against its mean arrival, and the other ports 5.0 ns.
 
+Two things follow from the one test clock. First, the interface trees are far shorter than the core's (about 80 to 230 ps against a mean of 335 ps at the slow corner in run route-3), so outputs launched from interface registers reach their ports before the test clock's mean arrival, against which the shift-mode budgets count, and missed output hold by up to 109 ps. The clock tree stage therefore puts a chain of buffers between each of ``clk_usb``, ``clk_emu_tx`` and ``clk_apb`` and its tree's root, grown until the domain's mean arrival at the slow corner is within 40 ps of the core's (``flow/root_delay.tcl``). The functional mode loses nothing by it: these ports' budgets count from their own clock's mean arrival (the emulator transmit port's from the pin, with 6 ns to spare), and the crossings are bounded without clock latency. The emulator receive tree stays short, since its inputs are timed at the pin.
+
+Second, a path from one port's tree into the D pin of a scan flop on another port's tree is timed as a same-clock path. Such a path is a crossing of the functional mode. While shifting, ``scan_enable`` holds every scan flop's SE pin at 1, and the SDFH cell's next state is then its SI input: the cell's function, IQN = !((SE & SI) | (!SE & D)), does not depend on D when SE is 1. No chain passes from one port's tree to another's, so no SI path is such a crossing. The kit's Liberty keeps one hold check on D that is not conditioned on SE, which would time these D pins as though they captured, and ``constraints/shift.sdc`` removes the hold checks of exactly these paths: from the registers of the other four trees to the D pins of each tree's scan flops, the registers being found by walking each tree from its port. SI paths, lockup latches and ports keep their checks. Before this exception the flow's shift-mode repair spent 2,120 buffers and still left -154.7 ps on synchronizer first stages (run route-4); with it, 1,241 buffers met every remaining shift-mode hold check at the flow's 10 ps margin on placement parasitics (run route-5).
+
 Scan
 ----
 

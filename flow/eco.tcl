@@ -11,11 +11,13 @@ proc elapsed {step} {
   puts [format "-- %s at %d s" $step [expr {[clock seconds] - $::started}]]
 }
 
-# Routed setup at sign-off's slow corner read about 5 ps under the flow's extracted figure in
-# run route-3, and four pins over the slew limit were within 12% of it there.
+# Margins are small, since the parasitics are sign-off's own: every cell that the ECO changes
+# costs routing around it. A trial on run route-3 with slew and capacitance margins of 25% and
+# 20% and a hold margin of 10 ps changed 634 cells for one setup endpoint and four slew pins.
 set eco_setup_margin 25
-set eco_slew_margin 25
-set eco_cap_margin 20
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_hold_margin 2
 
 # Parasitics are sign-off's own extraction of this database at its slow and fast corners: the
 # flow's extraction read routed setup 234 ps better than sign-off did on run route-3.
@@ -42,7 +44,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 elapsed "repair"
 detailed_placement
 check_placement -verbose
