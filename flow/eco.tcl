@@ -28,6 +28,8 @@ foreach corner {slow fast} process {SS FF} {
   }
   read_spef -corner $corner $parasitics/$process.spef
 }
+# again, so that the port budgets count from the mean arrival on these parasitics
+read_sdc $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "before the ECO:"
 report_worst_slack -max
@@ -45,6 +47,41 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+
+# Shift-mode hold endpoints listed by flow/eco_shift.tcl get delay buffers in front of them, one
+# for each eco_shift_step_ps of the miss and its margin, the step being a buffer's delay at the
+# fast corner.
+set eco_shift_step_ps 6
+set worst [dict create]
+foreach corner {slow fast} {
+  set eco_shift_list $build_dir/reports/7_2_eco_shift_$corner.txt
+  if {![file exists $eco_shift_list]} {
+    error "ECO: no shift-mode list $eco_shift_list"
+  }
+  set source [open $eco_shift_list]
+  foreach line [split [string trim [read $source]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "ECO: unparsed line in $eco_shift_list: $line"
+    }
+    lassign $line pin slack
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+      dict set worst $pin $slack
+    }
+  }
+  close $source
+}
+set shift_buffers 0
+dict for {pin slack} $worst {
+  set steps [expr {min(8, int(ceil((5.0 - $slack) / $eco_shift_step_ps)))}]
+  for {set step 0} {$step < $steps} {incr step} {
+    set label "eco_shift_[incr shift_buffers]"
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name $label -net_name $label
+  }
+  puts "ECO shift: $steps buffers before $pin ($slack ps)"
+}
 elapsed "repair"
 detailed_placement
 check_placement -verbose
