@@ -489,6 +489,12 @@ The tree as built
 
 The tree builder of the flow builds the register trees with LVT ``BUFx12`` and ``BUFx16f`` buffers, in clusters of 24 sinks within 40 µm, after the clock gates have been set to ``ICGx4`` in LVT so that each gated branch stays shallow. The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). A pin with an early offset is joined two levels above its nearest leaf buffer, but not to the trunk's first six levels, whose wires cross the block, and is given delay buffers on its own branch while it arrives early. The first version of the table holds the macro groups only. The crossbar and credit-loop groups above are not built yet, and the measured offsets are in the run records.
 
+After the tree, a leaf net that reaches more than 30 µm from its driver gets a buffer set at the centroid of its far sinks (``flow/clock_leaves.tcl``), since one scheduler entry's gated leaf ran 58 µm and left 90 ps of clock-pin slew at the typical corner (run route-3). The interface roots are then delayed as Timing constraints describes (``flow/root_delay.tcl``).
+
+The tree's nets above the leaves are routed on M4 to M7 and its leaf nets, like signal nets, on M2 to M7, most of their length on M2 and M3. The flow's own extraction with the platform's rules reads the routed tree far faster than sign-off's: on run route-3 it put the core's latest sink at 245.5 ps at the slow corner, where sign-off's slow-corner parasitics give 407 ps and a mean of 335 ps. Placement parasitics with the clock estimated on M5 agree with sign-off (mean 341.9 ps). The project's clock report and the hand-off views therefore read sign-off's parasitics.
+
+The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack check is run on the routed database for its parasitics; a session a corner lists the shift-mode hold endpoints under 5 ps on them (``flow/eco_shift.tcl``); and one session then repairs functional setup, slew, capacitance and hold on those parasitics with small margins, puts delay buffers in front of the listed shift-mode endpoints, legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database.
+
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~
 

@@ -11,13 +11,10 @@ proc elapsed {step} {
   puts [format "-- %s at %d s" $step [expr {[clock seconds] - $::started}]]
 }
 
-# Margins are small, since the parasitics are sign-off's own: every cell that the ECO changes
-# costs routing around it. A trial on run route-3 with slew and capacitance margins of 25% and
-# 20% and a hold margin of 10 ps changed 634 cells for one setup endpoint and four slew pins.
+# The setup margin is small, since the parasitics are sign-off's own: every cell that the ECO
+# changes costs routing around it. A trial on run route-3 with repair_design and a hold repair
+# at 10 ps changed 634 cells for one setup endpoint and four slew pins.
 set eco_setup_margin 25
-set eco_slew_margin 10
-set eco_cap_margin 10
-set eco_hold_margin 2
 
 # Parasitics are sign-off's own extraction of this database at its slow and fast corners: the
 # flow's extraction read routed setup 234 ps better than sign-off did on run route-3.
@@ -35,7 +32,6 @@ puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/7_2_eco_before.rpt
 
 # every cell's master and place, to find what the repair changed
 set before [dict create]
@@ -44,45 +40,100 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 
-# Shift-mode hold endpoints listed by flow/eco_shift.tcl get delay buffers in front of them, one
-# for each eco_shift_step_ps of the miss and its margin, the step being a buffer's delay at the
-# fast corner.
-set eco_shift_step_ps 6
-set worst [dict create]
-foreach corner {slow fast} {
-  set eco_shift_list $build_dir/reports/7_2_eco_shift_$corner.txt
-  if {![file exists $eco_shift_list]} {
-    error "ECO: no shift-mode list $eco_shift_list"
+# Clock leaves that reach further than eco_leaf_reach_um from their driver, dummy loads aside,
+# get a buffer beside their far sinks: the tree stage's split missed leaves that also carry one
+# of the tree builder's dummy loads, and one scheduler entry's clock pins kept 90.6 ps of slew at
+# the typical corner (run route-5). The reach is longer than the tree stage's, so that only the
+# worst leaves move at this stage.
+source flow/clock_leaves.tcl
+set eco_leaf_reach_um 45
+split_far_leaves $eco_leaf_reach_um $leaf_split_buffer eco_leaf_split
+
+# Pins over the slew limit in sign-off's own report of this database get a buffer beside them,
+# driven from their net. The flow's repair_design does not time on the parasitics read here (it
+# falls back to wire-load models, EST-0027), and in run route-5 it left two pins at 367 ps on a
+# net of 88 um from a BUFx2.
+set slew_pins [dict create]
+foreach corner {SS TT FF} {
+  set report $parasitics/../timing/func/$corner/max_slew.rpt
+  if {![file exists $report]} {
+    error "ECO: no slew report $report"
   }
-  set source [open $eco_shift_list]
-  foreach line [split [string trim [read $source]] \n] {
-    if {$line eq ""} {
-      continue
-    }
-    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
-      error "ECO: unparsed line in $eco_shift_list: $line"
-    }
-    lassign $line pin slack
-    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-      dict set worst $pin $slack
+  set source [open $report]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      dict set slew_pins $pin 1
     }
   }
   close $source
 }
-set shift_buffers 0
+set slew_nets [dict create]
+foreach pin [dict keys $slew_pins] {
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  dict lappend slew_nets $net $pin
+}
+set slew_fix 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net pins} $slew_nets {
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] ok x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $pins]
+  set label "eco_slew_[incr slew_fix]"
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+    -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
+    -buffer_name $label -net_name $label
+  puts "ECO slew: a buffer beside [join $pins { }] on $net"
+}
+puts "ECO slew: [dict size $slew_pins] pins over the limit, $slew_fix buffers"
+
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
+
+# Hold endpoints listed by flow/eco_hold.tcl, one mode and corner a session, get delay buffers in
+# front of them, one for each eco_hold_step_ps of the miss and a 5 ps margin, the step being a
+# buffer's delay at the fast corner.
+set eco_hold_step_ps 6
+set worst [dict create]
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    set list $build_dir/reports/7_2_eco_hold_${mode}_$corner.txt
+    if {![file exists $list]} {
+      error "ECO: no hold list $list"
+    }
+    set source [open $list]
+    foreach line [split [string trim [read $source]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+        error "ECO: unparsed line in $list: $line"
+      }
+      lassign $line pin slack
+      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+      }
+    }
+    close $source
+  }
+}
+set hold_buffers 0
 dict for {pin slack} $worst {
-  set steps [expr {min(8, int(ceil((5.0 - $slack) / $eco_shift_step_ps)))}]
+  set steps [expr {min(8, int(ceil((5.0 - $slack) / $eco_hold_step_ps)))}]
   for {set step 0} {$step < $steps} {incr step} {
-    set label "eco_shift_[incr shift_buffers]"
+    set label "eco_hold_[incr hold_buffers]"
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name $label -net_name $label
   }
-  puts "ECO shift: $steps buffers before $pin ($slack ps)"
+  puts "ECO hold: $steps buffers before $pin ($slack ps)"
 }
 elapsed "repair"
+if {[info exists ::env(ECO_DRY)]} {
+  exit
+}
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,47 @@
+# Hold misses on the routed block, for the ECO, one mode and corner a session (ECO_MODE func or
+# shift, ECO_CORNER slow or fast), as sign-off times them: with both corners loaded in one session
+# the fast corner reads the wrong delays, and the ECO's own two-corner session missed a
+# functional hold of -13.9 ps at the fast corner on a staging macro's input (run route-5). Each
+# hold endpoint under eco_hold_margin_ps on sign-off's parasitics is listed with its slack, and
+# the ECO puts delay buffers in front of it. In run route-5 the pre-ECO sign-off also found scan
+# paths from a scan input port to a late core register short by up to 27 ps in shift mode.
+source flow/settings.tcl
+set ::clock_tree_built 1
+set eco_hold_margin_ps 5
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+source $platform_dir/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $build_dir/7_1_droute.odb
+set parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "$build_dir/eco_signoff/parasitics"}]
+if {![file exists $parasitics/$process.spef]} {
+  error "ECO hold: no parasitics $parasitics/$process.spef"
+}
+# The parasitics come first: the port budgets count from the clocks' mean arrival, which the SDC
+# reads off the timed tree.
+read_spef $parasitics/$process.spef
+read_sdc constraints/$mode.sdc
+set out [open $build_dir/reports/7_2_eco_hold_${mode}_$corner.txt w]
+set count 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin_ps] {
+  set name [get_full_name [get_property $path endpoint]]
+  set slack [format %.1f [get_property $path slack]]
+  if {[string first / $name] < 0} {
+    # an output port: no cell to put a buffer in front of here
+    puts "ECO hold ($mode): port $name at $slack ps is left to sign-off"
+    continue
+  }
+  puts $out "$name $slack"
+  incr count
+}
+close $out
+puts "ECO hold ($mode): $count hold endpoints under $eco_hold_margin_ps ps listed at the $corner corner"
