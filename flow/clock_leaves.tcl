@@ -5,15 +5,6 @@
 # had 90 ps of slew at the typical corner against the limit of 60. Sinks further than
 # leaf_reach_um from the driver, in Manhattan distance, move to a new buffer set at their centroid.
 
-proc dummy_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc far_leaf_sinks {net reach_dbu} {
   set driver ""
   set sinks {}
@@ -21,12 +12,7 @@ proc far_leaf_sinks {net reach_dbu} {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      # the tree builder's dummy loads drive nothing and stay where they are
-      if {![$master isSequential] && [dummy_load $inst]} {
-        continue
-      }
+      set master [[$iterm getInst] getMaster]
       # leaves only: a net that feeds another buffer or a gate is a branch
       # and not the macro taps, which the schedule builds
       if {![$master isSequential] || [$master isBlock]} {
@@ -49,7 +35,7 @@ proc far_leaf_sinks {net reach_dbu} {
   return $far
 }
 
-proc split_far_leaves {reach_um master_name {prefix clock_leaf_split}} {
+proc split_far_leaves {reach_um master_name} {
   set block [ord::get_db_block]
   set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
   set master [[ord::get_db] findMaster $master_name]
@@ -71,8 +57,8 @@ proc split_far_leaves {reach_um master_name {prefix clock_leaf_split}} {
       incr sy $y
     }
     set n [llength $far]
-    set inst [odb::dbInst_create $block $master "${prefix}_$split"]
-    set out [odb::dbNet_create $block "${prefix}_${split}_y"]
+    set inst [odb::dbInst_create $block $master "clock_leaf_split_$split"]
+    set out [odb::dbNet_create $block "clock_leaf_split_${split}_y"]
     $out setSigType CLOCK
     [$inst findITerm A] connect $net
     foreach iterm $far {

@@ -46,9 +46,9 @@ global_route -start_incremental
 # of the tree builder's dummy loads, and one scheduler entry's clock pins kept 90.6 ps of slew at
 # the typical corner (run route-5). The reach is longer than the tree stage's, so that only the
 # worst leaves move at this stage.
-source flow/clock_leaves.tcl
+source flow/eco_leaves.tcl
 set eco_leaf_reach_um 45
-split_far_leaves $eco_leaf_reach_um $leaf_split_buffer eco_leaf_split
+eco_split_far_leaves $eco_leaf_reach_um $leaf_split_buffer eco_leaf_split
 
 # Pins over the slew limit in sign-off's own report of this database get a buffer beside them,
 # driven from their net. The flow's repair_design does not time on the parasitics read here (it
