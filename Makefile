@@ -135,11 +135,14 @@ scan-shift: place
 cell-mix:
 	CELL_MIX_ODB=$(CHECK_ODB) $(OPENROAD) scripts/cell_mix.tcl 2>&1 | tee $(LOGS)/cell_mix.log
 
-# insertion delay, skew and the schedule on the routed block, one corner a session
+# insertion delay, skew and the schedule on the routed block, one corner a session; both corners run
+# whatever the first gives, and a miss at either fails the target
 clock-report:
+	status=0; \
 	for corner in slow fast; do \
-	  LAYOUT=$(BUILD)/final/uasp.odb CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || exit 1; \
-	done
+	  LAYOUT=$(BUILD)/final/uasp.odb CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 early:
 	signoff run signoff/uasp.toml --early $(BUILD)/4_place.odb
