@@ -43,6 +43,8 @@ CTS_REPAIR_INPUTS = $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/shift_hol
 ROUTE_SCRIPTS = flow/settings_routing.tcl $(STAGE_SCRIPTS)
 GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
 ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
+# a comma cannot stand in a $(call) argument
+ECO_CHECKS := slack,electrical
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_leaves.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
@@ -89,7 +91,7 @@ route: groute
 eco: route
 	$(call stage,$(BUILD)/7_route.odb,$(ECO_INPUTS),\
 	  rm -rf $(BUILD)/eco_signoff && \
-	  { signoff run signoff/uasp.toml --only slack,electrical -D layout=$(BUILD)/7_1_droute.odb --out $(BUILD)/eco_signoff \
+	  { signoff run signoff/uasp.toml --only $(ECO_CHECKS) -D layout=$(BUILD)/7_1_droute.odb --out $(BUILD)/eco_signoff \
 	    > $(LOGS)/7_2_eco_signoff.log 2>&1 || true; } && \
 	  for mode in func shift; do for corner in slow fast; do \
 	    ECO_MODE=$$mode ECO_CORNER=$$corner $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/7_2_eco_hold_$${mode}_$$corner.log || exit 1; \
