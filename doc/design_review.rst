@@ -63,7 +63,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - A balanced core tree arrives at about 250 ps. Making the SRAM pins 60 ps early by delaying all other sinks puts the flops near 350 ps and the late skew edge near 390 ps.
      - high
      - 130 ps trunk and 120 ps tree. Early sinks by structure, late ones by leaf delay of at most +60 ps.
-     - ``scripts/clock_report.tcl`` on runs route-2 and route-3: core insertion 245.5 ps and skew 57.6 ps at the slow corner, so the budget holds, but the early macro offsets measure about -15 ps against -55 ps (listed open)
+     - ``scripts/clock_report.tcl`` on sign-off's parasitics, run route-5: the core sinks arrive from 297.5 to 411.0 ps at the slow corner (mean 339.3 ps, skew 113.6 ps, 424.1 ps with the macros), so the finding stands: the budget is missed by about 90 ps on the mean and the skew limit by 34 ps, and 22 macro clock pins miss their offsets (listed open). The figures of 245.5 and 57.6 ps given for runs route-2 and route-3 came from the flow's own extraction, which reads the tree too fast; run clock-layers-1 moved the upper tree nets to M6 and M7 and gained 4 ps
    * - 11
      - With a fixed rotation (data-in on pair ``(t + 2) mod 8``), a read of slot 5 ready at ``t = 4`` waits until ``t = 11`` and reaches the FIFO after 12 cycles. Packets start up to 71 cycles apart.
      - high

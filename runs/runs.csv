@@ -11,3 +11,6 @@ place-2,0758ba5,4_place,15.9,0,not reported,0.10,not routed,22084,8.9,place-2.rs
 route-1,655a35b flow on 0758ba5 RTL,7_route (detailed route; fill failed),+0.6 at global route,0 at global route,+10.0 at global route,0,36 router markers,22987,76,route-1.rst
 route-2,dcceb0e flow on 0758ba5 RTL,final and GDS; full sign-off,-65.9,-3619,met func / -295.2 shift,0,0 router markers; 2 DRC (M6.W.3),22963,43 plus 24 sign-off,route-2.rst
 route-3,f553bda flow on the route-2 placement,final and GDS; sign-off of the layout and timing groups,-5.1,-5,met func / -246.5 shift,0,0 router markers; 0 DRC,23001,40 plus 13 sign-off,route-3.rst
+route-4,a33d7e1 (make signoff from a clean clone),stopped in global-route repair,-96.2 at global route before repair,-166951 at global route before repair,-154.7 shift after its repair,not reached,not routed,n/a,about 28,route-4.rst
+route-5,2b11a5a (make signoff; stages up to the tree from route-4 by hash),final and GDS; full sign-off,+29.6,0,-13.9 func FF / -27.7 shift FF,0,0 router markers; 0 DRC,22917,77 plus 30 sign-off,route-5.rst
+clock-layers-1,a33d7e1 with the tree on M6 and M7 (experiment),detailed route; slack clocks and electrical,-23.7 before ECO,-81,-153.5 shift (old constraints),0,0 router markers,n/a,about 120 on 3 threads,clock-layers-1.rst
