@@ -73,7 +73,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - The macro hold inputs were counted as 3,400 instead of 2,183, and the 426 on the USB and emulator trees, which the schedule does not move, need hold cells.
      - medium
      - 1,757 core-tree inputs rely on the early SRAM clock. The 426 others get about 850 hold cells within the 10% budget.
-     - ``scripts/cell_mix.tcl`` on run route-3: hold buffers 5.62% of standard-cell area (clk_core 4.26%, since the macro pins are not as early as scheduled)
+     - ``scripts/cell_mix.tcl`` on run route-6: hold buffers 6.34% of standard-cell area (clk_core 4.43%, since the macro pins are not as early as scheduled; clk_usb 1.22%)
    * - 13
      - A write's early STATUS frees its slots while the controller is still primed for more of its packets, which then land in slots granted to another stream.
      - high

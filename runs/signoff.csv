@@ -3,13 +3,13 @@ uasp,bench_packet_cycles,64
 uasp,cell_area_um2,9047.66
 uasp,core_area_um2,42214.9
 uasp,die_area_um2,43125.9
-uasp,excepted_endpoints,46866
-uasp,exceptions,27
-uasp,hold_slack_ns,-0.295234
+uasp,excepted_endpoints,47344
+uasp,exceptions,28
+uasp,hold_slack_ns,-0.000435
 uasp,max_delays_ns,14.311
 uasp,period_ns,1.111
 uasp,power_mw,122.923
-uasp,setup_slack_ns,-0.065938
+uasp,setup_slack_ns,0.007641
 uasp,synth_cells,55555
 uasp,timed_endpoints,55224
 uasp,wire_length_um,727692
