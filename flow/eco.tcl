@@ -44,10 +44,8 @@ global_route -start_incremental
 # Clock leaves that reach further than eco_leaf_reach_um from their driver, dummy loads aside,
 # get a buffer beside their far sinks: the tree stage's split missed leaves that also carry one
 # of the tree builder's dummy loads, and one scheduler entry's clock pins kept 90.6 ps of slew at
-# the typical corner (run route-5). The reach is longer than the tree stage's, so that only the
-# worst leaves move at this stage.
+# the typical corner (run route-5). The reach is set in flow/eco_leaves.tcl.
 source flow/eco_leaves.tcl
-set eco_leaf_reach_um 45
 eco_split_far_leaves $eco_leaf_reach_um $leaf_split_buffer eco_leaf_split
 
 # Pins over the slew limit in sign-off's own report of this database get a buffer beside them,
@@ -84,6 +82,17 @@ dict for {net pins} $slew_nets {
     set sy [expr {$sy + $y}]
   }
   set n [llength $pins]
+  # a driver of the two smallest sizes is sized up, since the new buffer's input still ends the
+  # long wire (run route-6: 321.6 ps there behind a BUFx2)
+  set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+  if {$driver ne ""} {
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[regexp {^BUFx[23][a-z]*_ASAP7_75t_(\w+)$} $driver_master -> vt]} {
+      $driver_inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+      puts "ECO slew: $driver_master driving $net sized to BUFx6f_ASAP7_75t_$vt"
+    }
+  }
   set label "eco_slew_[incr slew_fix]"
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
     -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \

@@ -43,5 +43,39 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
   puts $out "$name $slack"
   incr count
 }
+
+# The data pins of the registers that the ECO's leaf split will clock later, listed with the
+# split's allowance taken off their slack.
+source flow/eco_leaves.tcl
+set block [ord::get_db_block]
+set reach [expr {round($eco_leaf_reach_um * [$block getDbUnitsPerMicron])}]
+set split_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [eco_far_leaf_sinks $net $reach] {
+    set inst [$iterm getInst]
+    foreach data {D SI} {
+      if {[$inst findITerm $data] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/$data"]
+      if {$pin eq ""} {
+        continue
+      }
+      set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set slack [expr {[get_property $path slack] - $eco_split_allowance_ps}]
+      if {$slack < $eco_hold_margin_ps} {
+        puts $out "[get_full_name $pin] [format %.1f $slack]"
+        incr split_pins
+      }
+    }
+  }
+}
+puts "ECO hold ($mode): $split_pins data pins of registers to be split listed with a $eco_split_allowance_ps ps allowance"
 close $out
 puts "ECO hold ($mode): $count hold endpoints under $eco_hold_margin_ps ps listed at the $corner corner"

@@ -4,6 +4,13 @@
 # leaves it alone, so one scheduler entry's leaf of 52 um kept 90.6 ps of clock-pin slew at the
 # typical corner (run route-5). The tree stage keeps its own version until the tree is next built,
 # since a change to it redoes the tree and every stage after it.
+#
+# At 45 um the ECO left one leaf with 75.1 ps of clock-pin slew at the typical corner (run
+# route-6), so the reach is 35 um. A split sink is clocked later by about a buffer's delay, and
+# flow/eco_hold.tcl lists the data pins of the sinks to be split with that allowance, since its
+# hold lists are taken before the split (run route-6: -0.4 ps on one such register).
+set eco_leaf_reach_um 35
+set eco_split_allowance_ps 15
 
 proc eco_dummy_load {inst} {
   foreach iterm [$inst getITerms] {
