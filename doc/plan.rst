@@ -493,7 +493,7 @@ After the tree, a leaf net that reaches more than 30 µm from its driver gets a 
 
 The tree's nets above the leaves are routed on M4 to M7 and its leaf nets, like signal nets, on M2 to M7, most of their length on M2 and M3. The flow's own extraction with the platform's rules reads the routed tree far faster than sign-off's: on run route-3 it put the core's latest sink at 245.5 ps at the slow corner, where sign-off's slow-corner parasitics give 407 ps and a mean of 335 ps. Placement parasitics with the clock estimated on M5 agree with sign-off (mean 341.9 ps). The project's clock report and the hand-off views therefore read sign-off's parasitics.
 
-The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 5 ps on those parasitics (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. One session then splits clock leaves that reach beyond 45 µm (``flow/eco_leaves.tcl``, which, unlike the tree stage's split, also takes leaves that carry a dummy load), sets a buffer beside each group of pins that sign-off found over the slew limit, repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s.
+The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 5 ps on those parasitics (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, which, unlike the tree stage's split, also takes leaves that carry a dummy load; 45 µm in run route-6 left one leaf over the clock-pin slew limit), sets a buffer beside each group of pins that sign-off found over the slew limit and sizes a BUFx2 or BUFx3 driver of theirs up to BUFx6f, repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s.
 
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~
