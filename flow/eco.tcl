@@ -83,7 +83,7 @@ dict for {net pins} $slew_nets {
   }
   set n [llength $pins]
   # a driver of the two smallest sizes is sized up, since the new buffer's input still ends the
-  # long wire (run route-6: 321.6 ps there behind a BUFx2)
+  # long wire (run route-5: 367 ps at the end of an 88 um net from a BUFx2)
   set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
   if {$driver ne ""} {
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]

@@ -27,7 +27,7 @@ The stage took 1,457 s in all. Sign-off excerpts::
 Setup: +7.6 ps at the slow corner (every mode and corner met). The scan paths from the scan inputs are met in shift mode, and the functional hold miss of route-5 at a staging macro's input is gone. What is left is small and each item has a cause:
 
 - the one hold endpoint (-0.4 ps at the fast corner) is a scheduler entry's path from one register to another after the ECO split that entry's far clock leaves, which the hold lists, taken before the split, could not see;
-- the one slew pin (321.6 ps) is the input of the buffer set beside two loads of an 88 µm net, which its BUFx2 driver still drives alone;
+- the one slew pin (321.6 ps) is the input of the buffer set beside two loads at the end of a long net, which its BUFx5 driver still drives alone;
 - the M3 marker lies between a staging macro's obstruction and a net routed again beside its pin edge;
 - the clock-pin slew (75.1 ps) is on a leaf whose far registers lie inside the ECO's 45 µm reach;
 - the record compared with runs/signoff.csv, which still held run route-2's figures, and was renewed after this run (below).
