@@ -34,7 +34,7 @@ The block is not signed off. It has been taken from RTL to GDS by `make signoff`
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
 | Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-6, scripts/scan_shift.sh |
 | Four-state simulation after reset | no control output unknown | none unknown | run route-6, scripts/four_state.sh |
-| CI from a clean clone | well inside 180 min, aim 20 | passed in 16.4 min on 4 threads with an empty HOME (14867af); 17.3 min on 8 threads (dcceb0e) | 14867af, dcceb0e |
+| CI from a clean clone | well inside 180 min, aim 20 | passed in 13.0 min on 8 threads with an empty HOME (c0a2efc); 16.4 min on 4 threads (14867af) | c0a2efc, 14867af |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
