@@ -74,6 +74,11 @@ foreach pin [dict keys $slew_pins] {
 set slew_fix 0
 set dbu [$block getDbUnitsPerMicron]
 dict for {net pins} $slew_nets {
+  set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    error "ECO: no driver on the slew net $net"
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
   set sx 0.0
   set sy 0.0
   foreach pin $pins {
@@ -82,22 +87,39 @@ dict for {net pins} $slew_nets {
     set sy [expr {$sy + $y}]
   }
   set n [llength $pins]
-  # a driver of the two smallest sizes is sized up, since the new buffer's input still ends the
-  # long wire (run route-5: 367 ps at the end of an 88 um net from a BUFx2)
-  set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
-  if {$driver ne ""} {
-    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set driver_master [[$driver_inst getMaster] getName]
-    if {[regexp {^BUFx[23][a-z]*_ASAP7_75t_(\w+)$} $driver_master -> vt]} {
-      $driver_inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
-      puts "ECO slew: $driver_master driving $net sized to BUFx6f_ASAP7_75t_$vt"
+  set cx [expr {$sx / $n}]
+  set cy [expr {$sy / $n}]
+  # The other loads that lie nearer the pins over the limit than the driver join them behind the
+  # new buffer, so that the driver's wire ends short of them: in run route-7 a buffer beside the
+  # two pins alone left its own input at 321.6 ps, at the end of a net that still ran 51 um across
+  # to a third load beside them.
+  set loads $pins
+  foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set name [get_full_name $load]
+    if {$name in $pins} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+    if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+      lappend loads $name
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr n
     }
   }
+  # a buffer driver under BUFx6f is sized up to it, since the new buffer's input still ends the
+  # driver's wire (run route-5: 367 ps at the end of an 88 um net from a BUFx2)
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set driver_master [[$driver_inst getMaster] getName]
+  if {[regexp {^BUFx[2-5][a-z]*_ASAP7_75t_(\w+)$} $driver_master -> vt]} {
+    $driver_inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+    puts "ECO slew: $driver_master driving $net sized to BUFx6f_ASAP7_75t_$vt"
+  }
   set label "eco_slew_[incr slew_fix]"
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] \
     -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
     -buffer_name $label -net_name $label
-  puts "ECO slew: a buffer beside [join $pins { }] on $net"
+  puts "ECO slew: a buffer beside [join $loads { }] on $net"
 }
 puts "ECO slew: [dict size $slew_pins] pins over the limit, $slew_fix buffers"
 
