@@ -249,6 +249,10 @@ if {[catch {detailed_route -output_drc $build_dir/reports/7_2_eco_drc.rpt -drc_r
 }
 elapsed "detailed route"
 
+source flow/eco_markers.tcl
+eco_clear_markers $build_dir/reports/7_2_eco_drc.rpt
+elapsed "markers"
+
 puts "after the ECO, on global-route parasitics for the nets it changed:"
 estimate_parasitics -global_routing
 report_worst_slack -max
