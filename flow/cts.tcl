@@ -86,11 +86,10 @@ foreach net [$block getNets] {
 }
 puts "$trunk_nets clock nets with the trunk rule"
 
-source flow/clock_leaves.tcl
-split_far_branches $branch_reach_um
 source flow/skew_schedule.tcl
 apply_macro_taps $macro_clocks
 apply_leaf_offsets
+source flow/clock_leaves.tcl
 split_far_leaves $leaf_reach_um $leaf_split_buffer
 source flow/root_delay.tcl
 delay_interface_roots $root_delay_ports $root_delay_buffer $root_delay_limit $root_delay_lead_ps

@@ -194,22 +194,16 @@ proc apply_macro_taps {macro_clocks} {
     }
   }
 
-  # Each early pin hangs on a buffer of its own, so that its pin load stays off the tree net above.
-  # The buffer stands halfway between the tap's driver and the pin: set beside the driver, it drove
-  # the whole way alone, and on sign-off's parasitics the two pins of a staging bank 134 um from
-  # their tap arrived 133 and 141 ps after the buffer's output, 72 and 82 ps late against the
-  # domain's mean instead of 55 ps early (run route-7).
+  # Each early pin hangs on a buffer of its own beside the tap's driver, so that its wire and pin
+  # load stay off the tree net above.
   estimate_parasitics -placement
   foreach branch $branches {
     lassign $branch iterm net
     set name [sink_name $iterm]
     set location [[[net_driver $net] getInst] getLocation]
-    lassign [iterm_xy $iterm] pin_x pin_y
-    set x [expr {([lindex $location 0] + $pin_x) / 2}]
-    set y [expr {([lindex $location 1] + $pin_y) / 2}]
     set label [string map {/ _ . _ \\ {} [ {} ] {}} $name]
     insert_buffer -buffer_cell $::tap_buffer -load_pins [get_pins $name] \
-      -location [list [odb_microns $x] [odb_microns $y]] \
+      -location [list [odb_microns [lindex $location 0]] [odb_microns [lindex $location 1]]] \
       -buffer_name "tap_$label" -net_name "tap_$label"
   }
   estimate_parasitics -placement
@@ -234,12 +228,9 @@ proc apply_macro_taps {macro_clocks} {
     if {[llength $early] == 0} {
       break
     }
-    # The delay stage that drives a macro's clock pin is the tap buffer, not the delay cell: a
-    # BUFx2 in front of the transmit FIFO's read clock took 88 ps on sign-off's parasitics and
-    # left the pin 60.6 ps late against its offset of 0 (run route-7).
     foreach name $early {
       set label [string map {/ _ . _ \\ {} [ {} ] {}} $name]
-      insert_buffer -buffer_cell $::tap_buffer -load_pins [get_pins $name] \
+      insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $name] \
         -buffer_name "skew_${label}_$step" -net_name "skew_${label}_$step"
     }
     estimate_parasitics -placement
