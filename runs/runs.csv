@@ -16,3 +16,5 @@ route-5,2b11a5a (make signoff; stages up to the tree from route-4 by hash),final
 clock-layers-1,a33d7e1 with the tree on M6 and M7 (experiment),detailed route; slack clocks and electrical,-23.7 before ECO,-81,-153.5 shift (old constraints),0,0 router markers,n/a,about 120 on 3 threads,clock-layers-1.rst
 route-6,d7c5d83 (make signoff; stages up to detailed route from route-5 by hash),ECO; final and GDS; full sign-off,+7.6,0,-0.4 func FF / -0.4 shift FF,0,1 router marker (M3 spacing); 0 DRC,22892,24 plus 25 sign-off,route-6.rst
 route-7,0f5c48d (make gds; stages up to detailed route from route-6 by hash),ECO; final and GDS; slack electrical routing clocks drc structure,+9.2,0,+3.8,0,1 router marker (M3 spacing); 0 DRC,n/a,21 plus 11 sign-off,route-7.rst
+route-8,2a90783 (make signoff; stages up to detailed route from route-7 by hash),ECO; final and GDS; full sign-off: SIGNOFF PASS,+10.4,0,+5.4,0,0 router markers; 0 DRC,22895,23 plus 28 sign-off,route-8.rst
+route-9,77ded74 (reworked tree stage; experiment; make route on 8 threads then make signoff on 4),tree to GDS; full sign-off: clocks fail,+24.9,0,+5.9,0,0 router markers; 0 DRC,22786,81 plus about 28 sign-off,route-9.rst
