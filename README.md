@@ -34,7 +34,7 @@ The block passes sign-off: `make signoff` at 2a90783 ran the full `signoff run` 
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
 | Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-8, scripts/scan_shift.sh |
 | Four-state simulation after reset | no control output unknown | none unknown | run route-8, scripts/four_state.sh |
-| CI from a clean clone | well inside 180 min, aim 20 | passed in 13.0 min on 8 threads with an empty HOME (c0a2efc); 16.4 min on 4 threads (14867af) | c0a2efc, 14867af |
+| CI from a clean clone | well inside 180 min, aim 20 | passed in 12.9 min on 8 threads with an empty HOME (07cc4f4, whose files outside doc/, runs/, signoff/pending and README.md are those of 87aef25); 16.4 min on 4 threads (14867af) | 07cc4f4, 14867af |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
