@@ -158,7 +158,7 @@ A word is taken on every rising edge of its clock. Neither direction has backpre
 APB and scan
 ~~~~~~~~~~~~
 
-``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and ``apb_pslverr`` follow APB3 on ``clk_apb``. ``apb_irq`` is a level interrupt on ``clk_apb``. ``scan_enable``, ``scan_in[15:0]`` and ``scan_out[15:0]`` serve scan shift only. In functional mode ``scan_enable`` is held low and ``scan_out`` carries no meaning.
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and ``apb_pslverr`` follow APB3 on ``clk_apb``. ``apb_prdata`` is 0 in every cycle in which ``apb_pready`` is low or ``apb_pslverr`` is high, and when a write completes. ``apb_irq`` is a level interrupt on ``clk_apb``. ``scan_enable``, ``scan_in[15:0]`` and ``scan_out[15:0]`` serve scan shift only. In functional mode ``scan_enable`` is held low and ``scan_out`` carries no meaning.
 
 Information units
 -----------------

@@ -14,6 +14,14 @@
     end
   end
 
+  // read data outside a completing read
+  always @(posedge clk_apb) begin
+    if (started && apb_prdata != 0 && (!apb_pready || apb_pslverr || (apb_psel && apb_penable && apb_pwrite))) begin
+      fail($sformatf("apb_prdata 0x%08x outside a completing read (psel %0d penable %0d pwrite %0d pready %0d pslverr %0d)",
+                     apb_prdata, apb_psel, apb_penable, apb_pwrite, apb_pready, apb_pslverr));
+    end
+  end
+
   // Transfers are driven from this always block and never from a task, because Verilator lets a flop
   // see a nonblocking assignment that a task makes just after the same clock edge.
   class apb_request;

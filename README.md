@@ -29,7 +29,7 @@ The block passes sign-off: `make signoff` at 2a90783 ran the full `signoff run` 
 | DRC (the kit's deck) | no class of error beyond a stock block's | none beyond a stock block's; no router marker | run route-8 |
 | Cells | about 50,000 planned, 100,000 at most | 55,555 synthesized, 50,041 logic cells (`STREAMS` = 17); 65,660 standard cells after routing | run route-8 |
 | Packet cycles in the sustained workload | at most 64 | 64 | 481c85e, `signoff run --only lock,design,bench,mutants,coverage` |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 481c85e, same run |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20; the four survivors change no port | working tree after d0baa4d, run mutants-1 |
 | Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | 481c85e, same run |
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
 | Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-8, scripts/scan_shift.sh |
