@@ -4,6 +4,19 @@
 # scheduler entry's leaf net ran 58 um from its driver to three registers, whose clock pins then
 # had 90 ps of slew at the typical corner against the limit of 60. Sinks further than
 # leaf_reach_um from the driver, in Manhattan distance, move to a new buffer set at their centroid.
+# Hung below the leaf buffer, the new buffer left its sinks 32 ps after the others. A leaf that
+# also carries a dummy load of the tree builder is still a leaf: skipped, one scheduler entry's
+# leaf of 52 um kept 90.6 ps of clock-pin slew at the typical corner (run route-5).
+
+# the tree builder's dummy loads drive nothing
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
 
 proc far_leaf_sinks {net reach_dbu} {
   set driver ""
@@ -12,7 +25,12 @@ proc far_leaf_sinks {net reach_dbu} {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
-      set master [[$iterm getInst] getMaster]
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      # dummy loads stay where they are
+      if {![$master isSequential] && [dummy_load $inst]} {
+        continue
+      }
       # leaves only: a net that feeds another buffer or a gate is a branch
       # and not the macro taps, which the schedule builds
       if {![$master isSequential] || [$master isBlock]} {
@@ -35,7 +53,7 @@ proc far_leaf_sinks {net reach_dbu} {
   return $far
 }
 
-proc split_far_leaves {reach_um master_name} {
+proc split_far_leaves {reach_um master_name prefix hang} {
   set block [ord::get_db_block]
   set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
   set master [[ord::get_db] findMaster $master_name]
@@ -57,10 +75,18 @@ proc split_far_leaves {reach_um master_name} {
       incr sy $y
     }
     set n [llength $far]
-    set inst [odb::dbInst_create $block $master "clock_leaf_split_$split"]
-    set out [odb::dbNet_create $block "clock_leaf_split_${split}_y"]
+    set inst [odb::dbInst_create $block $master "${prefix}_$split"]
+    set out [odb::dbNet_create $block "${prefix}_${split}_y"]
     $out setSigType CLOCK
-    [$inst findITerm A] connect $net
+    # beside the leaf buffer, on the net that feeds it, the far sinks keep their depth
+    set source $net
+    if {$hang eq "beside"} {
+      set driver [net_driver $net]
+      if {$driver ne "" && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+        set source [driver_input_net [$driver getInst]]
+      }
+    }
+    [$inst findITerm A] connect $source
     foreach iterm $far {
       $iterm disconnect
       $iterm connect $out

@@ -51,6 +51,12 @@ clock_tree_synthesis \
   -repair_clock_nets
 elapsed "clock tree"
 
+source flow/skew_schedule.tcl
+source flow/clock_embed.tcl
+set leaf_drivers [reembed_tree clk_core_regs $leaf_driver_capacity $leaf_driver_rounds]
+repeat_far_drivers $leaf_drivers $driver_reach_um $clock_repeater
+buffer_clock_port clk_core $clock_port_buffer
+
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
@@ -86,14 +92,23 @@ foreach net [$block getNets] {
 }
 puts "$trunk_nets clock nets with the trunk rule"
 
-source flow/skew_schedule.tcl
 apply_macro_taps $macro_clocks
 apply_leaf_offsets
 source flow/clock_leaves.tcl
-split_far_leaves $leaf_reach_um $leaf_split_buffer
+split_far_leaves $leaf_reach_um $leaf_split_buffer clock_leaf_split beside
 source flow/root_delay.tcl
 delay_interface_roots $root_delay_ports $root_delay_buffer $root_delay_limit $root_delay_lead_ps
-estimate_parasitics -placement
+
+# macro offsets on global-route parasitics
+source flow/settings_routing.tcl
+detailed_placement
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+delay_early_macros $macro_clocks
 report_schedule $build_dir/reports/skew_schedule.rpt
 elapsed "schedule"
 

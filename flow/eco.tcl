@@ -42,11 +42,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Clock leaves that reach further than eco_leaf_reach_um from their driver, dummy loads aside,
-# get a buffer beside their far sinks: the tree stage's split missed leaves that also carry one
-# of the tree builder's dummy loads, and one scheduler entry's clock pins kept 90.6 ps of slew at
-# the typical corner (run route-5). The reach is set in flow/eco_leaves.tcl.
+# get a buffer beside their far sinks, as at the tree stage but with a shorter reach, which is
+# set in flow/eco_leaves.tcl.
 source flow/eco_leaves.tcl
-eco_split_far_leaves $eco_leaf_reach_um $leaf_split_buffer eco_leaf_split
+split_far_leaves $eco_leaf_reach_um $leaf_split_buffer eco_leaf_split below
 
 # Pins over the slew limit in sign-off's own report of this database get a buffer beside them,
 # driven from their net. The flow's repair_design does not time on the parasitics read here (it

@@ -54,7 +54,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  foreach iterm [eco_far_leaf_sinks $net $reach] {
+  foreach iterm [far_leaf_sinks $net $reach] {
     set inst [$iterm getInst]
     foreach data {D SI} {
       if {[$inst findITerm $data] eq "NULL"} {

@@ -14,10 +14,16 @@ set pll_keepout 30.0
 set macro_halo 2.0
 set tap_distance 25
 
-# clock tree: LVT buffers, clusters about one channel wide
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_gate_cell ICGx4_ASAP7_75t_L
+# clock tree: SLVT buffers, clusters about one channel wide. In LVT the core tree's median register
+# came 337 ps after the port at the slow corner (run route-8).
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_port_buffer BUFx24_ASAP7_75t_SL
+set leaf_driver_capacity 12
+set leaf_driver_rounds 8
+set driver_reach_um 60
+set clock_repeater BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 
@@ -25,14 +31,15 @@ set clock_cluster_diameter 40
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step_ps 15
 set tap_delay_steps 8
-# macro taps stay below the trunk's first levels, whose wires reach across the block
-set tap_lowest_level 6
-set tap_buffer BUFx8_ASAP7_75t_L
+set macro_branch_buffer BUFx24_ASAP7_75t_SL
+set macro_group_buffer BUFx16f_ASAP7_75t_SL
+set macro_group_size 4
+set tap_buffer BUFx8_ASAP7_75t_SL
 set schedule_tolerance_ps 15
 
 # Clock leaves that reach further than this from their driver get a buffer beside their far sinks.
 set leaf_reach_um 30
-set leaf_split_buffer BUFx8_ASAP7_75t_L
+set leaf_split_buffer BUFx8_ASAP7_75t_SL
 # The interface tree roots are delayed to the core's mean arrival less a lead, for shift-mode
 # port hold under the one test clock (flow/root_delay.tcl).
 set root_delay_ports {clk_usb clk_emu_tx clk_apb}

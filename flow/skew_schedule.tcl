@@ -148,19 +148,37 @@ proc driver_input_net {inst} {
   return ""
 }
 
-# A macro clock pin with an early offset is joined two levels above the leaf buffer nearest to it,
-# unless that is within the trunk's first levels, and one with no offset to that leaf buffer's output.
-# Pins that still arrive early get delay buffers on their own branch. Pins were not moved further up
-# when late, because the added load on upper nets slowed whole branches.
+proc nearest_location {buffers x y} {
+  set best_distance 1e12
+  set best {}
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $bx $by]
+    }
+  }
+  return $best
+}
+
+# Macro clock pins with an early offset hang on a branch of their own, and the pins that still
+# arrive early get delay buffers ahead of their tap. In run route-8 they were tapped two levels
+# above the nearest leaf buffer, where the tap's extra wire slowed the register branch below it
+# and two staging macros were left 134 um of leaf wire.
 proc apply_macro_taps {macro_clocks} {
   set block [ord::get_db_block]
   set rows [read_schedule]
   set leaves {}
-  set branches {}
+  set early_pins {}
+  set level_pins {}
   foreach entry $macro_clocks {
     lassign $entry iterm root_name
     set name [sink_name $iterm]
-    set offset [scheduled_offset $rows $name]
+    if {[scheduled_offset $rows $name] < 0} {
+      dict lappend early_pins $root_name $iterm
+      continue
+    }
     if {![dict exists $leaves $root_name]} {
       dict set leaves $root_name [leaf_buffers [$block findNet $root_name]]
     }
@@ -178,67 +196,104 @@ proc apply_macro_taps {macro_clocks} {
     if {$nearest eq ""} {
       error "skew schedule: no leaf buffer for $name on $root_name"
     }
-    if {$offset < 0} {
-      set net [driver_input_net $nearest]
-      set parent [net_driver $net]
-      if {$parent ne "" && [tree_level [driver_input_net [$parent getInst]]] >= $::tap_lowest_level} {
-        set net [driver_input_net [$parent getInst]]
-      }
-    } else {
-      set net [$nearest findITerm Y]
-      set net [$net getNet]
-    }
-    $iterm connect $net
-    if {$offset < 0} {
-      lappend branches [list $iterm $net]
-    }
+    $iterm connect [driver_input_net $nearest]
+    lappend level_pins [list $iterm [dict get $leaves $root_name]]
   }
 
-  # Each early pin hangs on a buffer of its own beside the tap's driver, so that its wire and pin
-  # load stay off the tree net above.
+  # A branch of its own for the early pins: a buffer beside the register tree's first buffer, on
+  # the trunk net that feeds it, drives a buffer for each group of pins, which drives a tap
+  # buffer at each pin. The tree builder, given this branch with -clk_nets, stopped on CTS-0065,
+  # and one buffer driving all taps left the far pins 250 ps late on global-route parasitics.
+  set branch_master [[ord::get_db] findMaster $::macro_branch_buffer]
+  set group_master [[ord::get_db] findMaster $::macro_group_buffer]
+  dict for {root_name pins} $early_pins {
+    set registers [$block findNet "${root_name}_regs"]
+    if {$registers eq "NULL" || [net_driver $registers] eq ""} {
+      error "skew schedule: no register tree input ${root_name}_regs for the macro branch"
+    }
+    set anchor [[net_driver $registers] getInst]
+    set trunk [driver_input_net $anchor]
+    set candidates [leaf_buffers [$block findNet $root_name]]
+    set buffer [odb::dbInst_create $block $branch_master "clkbuf_macro_$root_name"]
+    set branch [odb::dbNet_create $block "clknet_macro_$root_name"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $branch
+    lassign [$anchor getLocation] bx by
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+
+    # groups: the pin furthest from the branch buffer with its nearest free neighbours
+    set free {}
+    foreach iterm $pins {
+      lappend free [list $iterm {*}[iterm_xy $iterm]]
+    }
+    set group_index 0
+    while {[llength $free] > 0} {
+      set far_index 0
+      set far_distance -1
+      set index 0
+      foreach entry $free {
+        lassign $entry iterm x y
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$distance > $far_distance} {
+          set far_distance $distance
+          set far_index $index
+        }
+        incr index
+      }
+      lassign [lindex $free $far_index] seed sx sy
+      set ranked {}
+      foreach entry $free {
+        lassign $entry iterm x y
+        lappend ranked [list [expr {abs($x - $sx) + abs($y - $sy)}] $entry]
+      }
+      set group {}
+      foreach item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$::macro_group_size - 1}]] {
+        lappend group [lindex $item 1]
+      }
+      set cx 0
+      set cy 0
+      foreach entry $group {
+        set free [lsearch -all -inline -not -exact $free $entry]
+        incr cx [lindex $entry 1]
+        incr cy [lindex $entry 2]
+      }
+      set location [nearest_location $candidates [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]]
+      set group_buffer [odb::dbInst_create $block $group_master "clkbuf_macro_${root_name}_$group_index"]
+      set group_net [odb::dbNet_create $block "clknet_macro_${root_name}_$group_index"]
+      $group_net setSigType CLOCK
+      [$group_buffer findITerm A] connect $branch
+      [$group_buffer findITerm Y] connect $group_net
+      $group_buffer setLocation {*}$location
+      $group_buffer setPlacementStatus PLACED
+      foreach entry $group {
+        [lindex $entry 0] connect $group_net
+      }
+      incr group_index
+    }
+    estimate_parasitics -placement
+
+    foreach iterm $pins {
+      lappend level_pins [list $iterm $candidates]
+    }
+    puts "skew schedule: [llength $pins] early macro clock pins in $group_index groups on clknet_macro_$root_name"
+  }
+
+  # Every macro clock pin is driven by a tap buffer beside the leaf buffer nearest to it, where
+  # there are rows. A pin with no offset takes the place of a leaf buffer, on the net that feeds
+  # the leaf buffer, so that it keeps the registers' depth.
   estimate_parasitics -placement
-  foreach branch $branches {
-    lassign $branch iterm net
+  foreach entry $level_pins {
+    lassign $entry iterm candidates
     set name [sink_name $iterm]
-    set location [[[net_driver $net] getInst] getLocation]
+    set location [nearest_location $candidates {*}[iterm_xy $iterm]]
     set label [string map {/ _ . _ \\ {} [ {} ] {}} $name]
     insert_buffer -buffer_cell $::tap_buffer -load_pins [get_pins $name] \
       -location [list [odb_microns [lindex $location 0]] [odb_microns [lindex $location 1]]] \
       -buffer_name "tap_$label" -net_name "tap_$label"
   }
   estimate_parasitics -placement
-
-  # early pins get delay buffers on their own branch
-  for {set step 0} {$step < $::tap_delay_steps} {incr step} {
-    find_timing_paths -path_delay max -group_path_count 1
-    set means {}
-    set early {}
-    foreach entry $macro_clocks {
-      lassign $entry iterm root_name
-      set name [sink_name $iterm]
-      if {![dict exists $means $root_name]} {
-        dict set means $root_name [flop_mean [get_clocks $root_name]]
-      }
-      set error [expr {[pin_arrival $name] - [dict get $means $root_name] - [scheduled_offset $rows $name]}]
-      if {$error < -$::schedule_tolerance_ps / 2.0} {
-        lappend early $name
-      }
-    }
-    puts "skew schedule: step $step, [llength $early] macro clock pins early"
-    if {[llength $early] == 0} {
-      break
-    }
-    foreach name $early {
-      set label [string map {/ _ . _ \\ {} [ {} ] {}} $name]
-      insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $name] \
-        -buffer_name "skew_${label}_$step" -net_name "skew_${label}_$step"
-    }
-    estimate_parasitics -placement
-  }
-  foreach entry $macro_clocks {
-    lassign $entry iterm root_name
-    puts [format "%s on %s" [sink_name $iterm] [[$iterm getNet] getName]]
-  }
 }
 
 # Late sinks get delay buffers on their own leaf net, one buffer for each step of the offset.
@@ -262,6 +317,49 @@ proc apply_leaf_offsets {} {
       insert_buffer -buffer_cell $::delay_cell -load_pins $pins \
         -buffer_name "skew_[dict get $row group]_$step" -net_name "skew_[dict get $row group]_$step"
     }
+  }
+}
+
+# Pins that arrive early get delay buffers ahead of their tap, a step at a time, judged on
+# global-route parasitics. On placement parasitics the taps had come out within 15 ps of their
+# offsets and on global-route parasitics 45 to 107 ps early.
+proc delay_early_macros {macro_clocks} {
+  set rows [read_schedule]
+  for {set step 0} {$step < $::tap_delay_steps} {incr step} {
+    find_timing_paths -path_delay max -group_path_count 1
+    set means {}
+    set early {}
+    foreach entry $macro_clocks {
+      lassign $entry iterm root_name
+      set name [sink_name $iterm]
+      if {![dict exists $means $root_name]} {
+        dict set means $root_name [flop_mean [get_clocks $root_name]]
+      }
+      set error [expr {[pin_arrival $name] - [dict get $means $root_name] - [scheduled_offset $rows $name]}]
+      if {$error < -$::schedule_tolerance_ps / 2.0} {
+        lappend early $name
+      }
+    }
+    puts "skew schedule: step $step, [llength $early] macro clock pins early"
+    if {[llength $early] == 0} {
+      break
+    }
+    # The delay goes ahead of the pin's tap buffer, which keeps the pin's slew. Driving the macro
+    # pin, a delay buffer took 86 ps on global-route parasitics against 20 on placement's.
+    foreach name $early {
+      set label [string map {/ _ . _ \\ {} [ {} ] {}} $name]
+      set tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]]
+      insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [get_full_name $tap]/A] \
+        -buffer_name "skew_${label}_$step" -net_name "skew_${label}_$step"
+    }
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  foreach entry $macro_clocks {
+    lassign $entry iterm root_name
+    puts [format "%s on %s" [sink_name $iterm] [[$iterm getNet] getName]]
   }
 }
 
