@@ -52,10 +52,13 @@ proc repeat_far_drivers {drivers reach_um master_name} {
   set block [ord::get_db_block]
   set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
   set master [[ord::get_db] findMaster $master_name]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros [$inst getBBox]
+  # legal spots: beside the leaf buffers, which stand among the registers
+  set spots {}
+  foreach driver $drivers {
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend spots [$iterm getInst]
+      }
     }
   }
   set count 0
@@ -67,19 +70,7 @@ proc repeat_far_drivers {drivers reach_um master_name} {
     if {abs($x - $px) + abs($y - $py) <= $reach} {
       continue
     }
-    set mx [expr {($x + $px) / 2}]
-    set my [expr {($y + $py) / 2}]
-    foreach box $macros {
-      if {$mx >= [$box xMin] - 2000 && $mx <= [$box xMax] + 2000 && $my >= [$box yMin] - 2000 && $my <= [$box yMax] + 2000} {
-        # off the macro, on the side nearer the driver
-        if {abs($y - $my) > abs($x - $mx)} {
-          set my [expr {$y > $my ? [$box yMax] + 2500 : [$box yMin] - 2500}]
-        } else {
-          set mx [expr {$x > $mx ? [$box xMax] + 2500 : [$box xMin] - 2500}]
-        }
-        break
-      }
-    }
+    set location [nearest_location $spots [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]]
     set repeater [odb::dbInst_create $block $master "clkbuf_repeat_$count"]
     set net [odb::dbNet_create $block "clknet_repeat_$count"]
     $net setSigType CLOCK
@@ -88,7 +79,7 @@ proc repeat_far_drivers {drivers reach_um master_name} {
     set load [$driver findITerm A]
     $load disconnect
     $load connect $net
-    $repeater setLocation $mx $my
+    $repeater setLocation {*}$location
     $repeater setPlacementStatus PLACED
     incr count
   }
