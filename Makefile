@@ -48,7 +48,7 @@ ECO_CHECKS := slack,electrical
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report tree-estimate early model bench four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -145,6 +145,12 @@ clock-report:
 	  LAYOUT=$(BUILD)/final/uasp.odb CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# clock arrivals on global-route parasitics, to judge a tree change before routing
+TREE_ODB ?= $(BUILD)/5_1_cts_tree.odb
+tree-estimate:
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	TREE_ODB=$(TREE_ODB) TREE_REPORT=$(BUILD)/reports/tree_estimate.rpt $(OPENROAD) scripts/tree_estimate.tcl 2>&1 | tee $(LOGS)/tree_estimate.log
 
 early:
 	signoff run signoff/uasp.toml --early $(BUILD)/4_place.odb

@@ -487,13 +487,17 @@ Each offset is derived from placed timing. The schedule is a table of sink, offs
 The tree as built
 ~~~~~~~~~~~~~~~~~
 
-The tree builder of the flow builds the register trees with LVT ``BUFx12`` and ``BUFx16f`` buffers, in clusters of 24 sinks within 40 µm, after the clock gates have been set to ``ICGx4`` in LVT so that each gated branch stays shallow. The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). A pin with an early offset is joined two levels above its nearest leaf buffer, but not to the trunk's first six levels, whose wires cross the block, and is given delay buffers on its own branch while it arrives early. The first version of the table holds the macro groups only. The crossbar and credit-loop groups above are not built yet, and the measured offsets are in the run records.
+The tree builder of the flow builds the register trees with SLVT ``BUFx12`` and ``BUFx16f`` buffers, in clusters of 24 sinks within 40 µm, after the clock gates have been set to ``ICGx4`` in SLVT so that each gated branch stays shallow. In LVT the core's median register came 337 ps after the port at the slow corner (run route-8). The clock port drives a ``BUFx24`` of its own beside the pin, so that the port's driving cell sees one short net.
 
-After the tree, a leaf net that reaches more than 30 µm from its driver gets a buffer set at the centroid of its far sinks (``flow/clock_leaves.tcl``), since one scheduler entry's gated leaf ran 58 µm and left 90 ps of clock-pin slew at the typical corner (run route-3). The interface roots are then delayed as Timing constraints describes (``flow/root_delay.tcl``). Run route-9 tried a reworked tree stage (a second driver for branch nets whose loads lie beyond 40 µm, tap buffers halfway between tap and macro pin, BUFx8 delay stages in front of macro pins, and the dummy-load-aware leaf split): on sign-off's parasitics clk_core came out at 440.4 ps with 136.2 ps of skew at the slow corner, against 418.6 and 113.9 ps in run route-8, and the change was taken back; only the transmit FIFO's read clock gained (337.1 against 377.5 ps).
+The builder halves the registers down to its fifth level without regard to where they lie, and in run route-8 it left the north band without a branch, so that 11 leaf buffers there hung on a driver up to 147 µm away. Each leaf buffer of the core's register tree is therefore hung on the nearest fifth-level driver with room for at most 12, and each driver moves to the middle of its leaves, over eight rounds (``flow/clock_embed.tcl``). A driver that ends up more than 60 µm from its own driver gets a repeater beside the leaf buffer nearest the middle of that wire. Moving every level in the same way made the tree 30 ps later and was not kept (run tree-exp).
+
+The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` on the trunk net that feeds the register tree's first buffer drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds its nearest leaf buffer, so that it keeps the registers' depth. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). The first version of the table holds the macro groups only. The crossbar and credit-loop groups above are not built yet, and the measured offsets are in the run records.
+
+After the tree, a leaf net that reaches more than 30 µm from its driver gets a buffer set at the centroid of its far sinks (``flow/clock_leaves.tcl``), since one scheduler entry's gated leaf ran 58 µm and left 90 ps of clock-pin slew at the typical corner (run route-3). The new buffer is driven from the net that feeds the leaf buffer, so that the far sinks keep their depth, and the tree builder's dummy loads (inverters with an open output) are not counted as branches. The interface roots are then delayed as Timing constraints describes (``flow/root_delay.tcl``). Run route-9 tried a different rework of the tree stage (a second driver for branch nets whose loads lie beyond 40 µm, tap buffers halfway between tap and macro pin, BUFx8 delay stages in front of macro pins): on sign-off's parasitics clk_core came out at 440.4 ps with 136.2 ps of skew at the slow corner, against 418.6 and 113.9 ps in run route-8, and the change was taken back.
 
 The tree's nets above the leaves are routed on M4 to M7 and its leaf nets, like signal nets, on M2 to M7, most of their length on M2 and M3. The flow's own extraction with the platform's rules reads the routed tree far faster than sign-off's: on run route-3 it put the core's latest sink at 245.5 ps at the slow corner, where sign-off's slow-corner parasitics give 407 ps and a mean of 335 ps. Placement parasitics with the clock estimated on M5 agree with sign-off (mean 341.9 ps). The project's clock report and the hand-off views therefore read sign-off's parasitics.
 
-The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 5 ps on those parasitics (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, which, unlike the tree stage's split, also takes leaves that carry a dummy load; 45 µm in run route-6 left one leaf over the clock-pin slew limit), sets a buffer beside each group of pins that sign-off found over the slew limit, which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s.
+The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 5 ps on those parasitics (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, with the tree stage's code but the new buffer below the leaf buffer, so that only the leaf net is routed again; 45 µm in run route-6 left one leaf over the clock-pin slew limit), sets a buffer beside each group of pins that sign-off found over the slew limit, which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s.
 
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~

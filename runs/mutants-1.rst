@@ -1,7 +1,7 @@
 mutants-1: the survivors of the mutant check
 ============================================
 
-``signoff run signoff/uasp.toml --only lock,design,bench,mutants,coverage`` ran on four cores at d0baa4d and again on the working tree after it, with the testbench change below. The RTL is that of the freeze (0758ba5) in both runs. The first run left five mutants alive::
+``signoff run signoff/uasp.toml --only lock,design,bench,mutants,coverage`` ran on four cores at d0baa4d and again with the testbench change below, which is 2f9e141. The RTL is that of the freeze (0758ba5) in both runs. The first run left five mutants alive::
 
     note: survivor 0 (all): rtl/emu_tx_port.sv:275: '~available_flag' stuck at 0 in '~tx_up | in_frame | ~available_flag', in the logic of u_emu_tx_port.consume
     note: survivor 21 (all): rtl/staging_bank.sv:25: u_staging_buffer.g_bank[3].u_bank.write stuck at 1
@@ -45,7 +45,7 @@ Results
 
    * - Figure
      - d0baa4d
-     - after
+     - 2f9e141
    * - Mutants, all draw
      - 26 of 30
      - 26 of 30

@@ -18,4 +18,5 @@ route-6,d7c5d83 (make signoff; stages up to detailed route from route-5 by hash)
 route-7,0f5c48d (make gds; stages up to detailed route from route-6 by hash),ECO; final and GDS; slack electrical routing clocks drc structure,+9.2,0,+3.8,0,1 router marker (M3 spacing); 0 DRC,n/a,21 plus 11 sign-off,route-7.rst
 route-8,2a90783 (make signoff; stages up to detailed route from route-7 by hash),ECO; final and GDS; full sign-off: SIGNOFF PASS,+10.4,0,+5.4,0,0 router markers; 0 DRC,22895,23 plus 28 sign-off,route-8.rst
 route-9,77ded74 (reworked tree stage; experiment; make route on 8 threads then make signoff on 4),tree to GDS; full sign-off: clocks fail,+24.9,0,+5.9,0,0 router markers; 0 DRC,22786,81 plus about 28 sign-off,route-9.rst
-mutants-1,working tree after d0baa4d (RTL of 0758ba5),function checks: bench coverage mutants,n/a,n/a,n/a,n/a,not routed,n/a,10.0 and 11.5 on 4 threads,mutants-1.rst
+mutants-1,2f9e141 (RTL of 0758ba5),function checks: bench coverage mutants,n/a,n/a,n/a,n/a,not routed,n/a,10.0 and 11.5 on 4 threads,mutants-1.rst
+tree-exp,56ab838 and a8db394 (tree stage alone on the placed database of route-8; seven experiments),5_1_cts_tree; clock arrivals on global-route parasitics,n/a,n/a,n/a,n/a,not routed,n/a,about 10 plus 8 each on 4 or 8 threads,tree-exp.rst

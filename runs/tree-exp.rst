@@ -1,0 +1,80 @@
+tree-exp: the core tree reworked, judged at the tree stage
+=========================================================
+
+The tree stage (``flow/cts.tcl``) was run alone on run route-8's placed database (2a90783's placement, read from its build folder) in checkouts of its own, and each result was read with ``scripts/tree_estimate.tcl``: the database is legalized and globally routed, and the clock arrivals at the slow corner are timed on global-route parasitics. On route-8's own tree-stage database this reads the core's mean 35 ps and its latest register 58 ps later than the project's clock report did on sign-off's parasitics of the routed block (373.2 against 338.6 ps, 468.7 against 410.7 ps), and its spread about 1.4 times wider. Placement parasitics, on which the tree stage had judged itself, agreed with sign-off on the mean (341.9 ps) but not on single branches. Runs 1 to 6 were read with an earlier form of the script, which ran the same commands.
+
+Route-8's tree lost its time in three places. The trunk from the clock port to the register tree's root took 161 ps, 66 of them in the port's driving cell and the first wire of 69 µm. Below the root, the tree builder's fifth level had no branch in the north band, so 11 leaf buffers there hung on one driver up to 147 µm away, mostly on M2 and M3, and their 275 registers came 60 to 70 ps after the median. The macro taps hung two levels above the nearest leaf buffer, with their buffer beside the tap, which left two staging macros 134 µm of leaf wire.
+
+Changes, in the order they were tried:
+
+1. Clock buffers, root and gates in SLVT; a BUFx24 at the clock port; each leaf buffer hung on the nearest fifth-level driver with room (at most 12), and each driver moved to the middle of its leaves, eight rounds over. The first try of this moved the tree builder's dummy-load drivers as leaves and cut the clock to 2,200 registers; drivers and leaves are now told apart by level.
+2. The early macro pins on a branch of their own: one buffer beside the register tree's root driving a tap buffer at each pin.
+3. The branch moved up to the trunk net that feeds the register tree's first buffer, with a buffer for each group of four pins between the branch buffer and the taps. The tree builder, given the branch with ``-clk_nets``, stopped on CTS-0065, with and without ``-distance_between_buffers``.
+4. Every level of the register tree moved to the middle of its loads, not only the leaf drivers.
+5. Back to the leaf drivers alone, with a repeater halfway on wires longer than 60 µm into a moved driver; leaf splits beside the leaf buffer instead of below it, skipping dummy loads.
+6. The macro delay buffers ahead of the tap instead of at the pin, added a step at a time on global-route parasitics (an incremental global route after each step). This is the tree stage of 56ab838.
+7. A repeater into a moved leaf driver stands beside the leaf buffer nearest the wire's middle (a8db394).
+
+.. list-table:: clk_core at the slow corner, global-route parasitics of the tree stage's database (ps)
+   :header-rows: 1
+
+   * - Tree stage
+     - Registers, mean
+     - Median
+     - Latest
+     - Spread
+     - Core macros from the mean
+   * - route-8 (2a90783)
+     - 373.2
+     - 375.9
+     - 468.7
+     - 159.7
+     - -38.6 to +103.8
+   * - 1
+     - 324.9
+     - 323.0
+     - 420.4
+     - 150.7
+     - -42.1 to +44.3
+   * - 2
+     - 310.7
+     - 309.0
+     - 383.5
+     - 118.5
+     - -71.0 to +227.3
+   * - 3
+     - 317.6
+     - 317.3
+     - 391.8
+     - 124.8
+     - -74.5 to +13.8
+   * - 4
+     - 348.3
+     - 349.7
+     - 402.8
+     - 137.0
+     - -107.4 to -45.3
+   * - 5
+     - 309.2
+     - 306.6
+     - 366.4
+     - 100.3
+     - -65.3 to +91.0
+   * - 6 (4 threads)
+     - 323.2
+     - 317.4
+     - 432.1
+     - 162.0
+     - -70.5 to -53.4
+   * - 7 (4 threads)
+     - 308.4
+     - 306.8
+     - 359.4
+     - 93.0
+     - -53.1 to -28.9
+
+The single branch of change 2 was one buffer driving 24 long wires, and its far pins came 250 ps late. Moving every level (change 4) lengthened the upper wires and made the whole tree 30 ps later, so it was taken back. Judged on placement parasitics, the delay buffers of change 5 left the macros from 65 ps early to 91 ps late; judged on global-route parasitics (change 6), the tree stage's own report found 3 of 30 macro pins more than 15 ps off their offsets, and the macros span -70.5 to -53.4 ps.
+
+Runs 1 to 5 ran on 8 threads and runs 6 and 7 on 4. The tree builder does not give the same tree on both: the third-level driver of the north band stood at (88.0, 149.4) µm in run 5 and at (108.6, 149.0) µm in run 6. In run 6 a repeater whose midpoint fell on a macro column had been pushed to the column's edge nearest its far driver, 2 µm from it, which left a 110 µm wire from that third-level driver with 118 ps on it. Its whole branch came late, and its 3 split registers came last at 432.1 ps. With the repeaters beside the leaf buffer nearest each wire's middle (run 7), the latest register is 359.4 ps and the spread 93.0 ps. In run 7 the tree stage's own report found 3 of 30 macro pins off their offsets, but this script, with its own legalization and global route and a mean 15 ps earlier, reads the core macros from 53.1 to 28.9 ps early, so the schedule was judged on the routed block (run route-10).
+
+The gated branches of the scheduler entries remain the earliest sinks (266 to 270 ps here), 40 ps ahead of the mean, since the tree builder balances them against the register tree only coarsely. Nothing was done about that in these runs.

@@ -29,12 +29,12 @@ The block passes sign-off: `make signoff` at 2a90783 ran the full `signoff run` 
 | DRC (the kit's deck) | no class of error beyond a stock block's | none beyond a stock block's; no router marker | run route-8 |
 | Cells | about 50,000 planned, 100,000 at most | 55,555 synthesized, 50,041 logic cells (`STREAMS` = 17); 65,660 standard cells after routing | run route-8 |
 | Packet cycles in the sustained workload | at most 64 | 64 | 481c85e, `signoff run --only lock,design,bench,mutants,coverage` |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20; the four survivors change no port | working tree after d0baa4d, run mutants-1 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20; four survive, and runs/mutants-1.rst gives the reasons why none of them can change a port | 2f9e141, run mutants-1 |
 | Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | 481c85e, same run |
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
 | Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-8, scripts/scan_shift.sh |
 | Four-state simulation after reset | no control output unknown | none unknown | run route-8, scripts/four_state.sh |
-| CI from a clean clone | well inside 180 min, aim 20 | passed in 12.9 min on 8 threads with an empty HOME (07cc4f4, whose files outside doc/, runs/, signoff/pending and README.md are those of 87aef25); 16.4 min on 4 threads (14867af) | 07cc4f4, 14867af |
+| CI from a clean clone | well inside 180 min, aim 20 | passed in 15.7 min on 4 threads with an empty HOME (56ab838); 12.9 min on 8 threads (07cc4f4) | 56ab838, 07cc4f4 |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
@@ -63,6 +63,7 @@ Open; the first two items stand in signoff/pending as clock_insertion, clock_ske
 | `make clock-report`, `make cell-mix`, `make scan-shift`, `make four-state` | the project's own checks: insertion delay, skew and schedule per corner; SLVT share, hold buffer area and the keep-out; a shift through every scan chain; a four-state simulation after reset |
 | `make bench` | the testbench's twelve runs (Verilator) |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
+| `make tree-estimate TREE_ODB=...` | clock arrivals of a database from the tree stage on, on global-route parasitics at the slow corner, to judge tree changes before routing |
 
 CI (`.ci/run`) calls `make ci`. `build/` may be a link to a folder elsewhere; it is not committed.
 
