@@ -78,3 +78,5 @@ The single branch of change 2 was one buffer driving 24 long wires, and its far 
 Runs 1 to 5 ran on 8 threads and runs 6 and 7 on 4. The tree builder does not give the same tree on both: the third-level driver of the north band stood at (88.0, 149.4) µm in run 5 and at (108.6, 149.0) µm in run 6. In run 6 a repeater whose midpoint fell on a macro column had been pushed to the column's edge nearest its far driver, 2 µm from it, which left a 110 µm wire from that third-level driver with 118 ps on it. Its whole branch came late, and its 3 split registers came last at 432.1 ps. With the repeaters beside the leaf buffer nearest each wire's middle (run 7), the latest register is 359.4 ps and the spread 93.0 ps. In run 7 the tree stage's own report found 3 of 30 macro pins off their offsets, but this script, with its own legalization and global route and a mean 15 ps earlier, reads the core macros from 53.1 to 28.9 ps early, so the schedule was judged on the routed block (run route-10).
 
 The gated branches of the scheduler entries remain the earliest sinks (266 to 270 ps here), 40 ps ahead of the mean, since the tree builder balances them against the register tree only coarsely. Nothing was done about that in these runs.
+
+The estimate's own global route is not repeatable across thread counts. Run route-10's tree stage (a8db394 on 8 threads) built the same tree as run 7, buffer for buffer, yet the script on 3 threads read it with mean 337.6 ps, latest 390.3 ps and spread 119.4 ps: the 43 µm net from the register tree's first buffer to its root took 61 ps there against about 32 ps in run 7. Differences of that size between the rows above are therefore within the estimate's noise, and only the routed block settles them.
