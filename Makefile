@@ -48,7 +48,7 @@ ECO_CHECKS := slack,electrical
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report tree-estimate early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report tree-estimate early model bench four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -114,6 +114,16 @@ views:
 	for corner in slow fast; do \
 	  CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$$corner.log || exit 1; \
 	done
+
+# Port timing of the views at a top, against flat timing of the routed block on the same SPEF, one
+# corner a session. LAYOUT can name another database or netlist of the block.
+views-check:
+	@mkdir -p $(LOGS); \
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner $(OPENROAD) scripts/views_check.tcl 2>&1 | tee $(LOGS)/views_check_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # the full sign-off, then the project's own checks on the routed block; each runs whatever the others gave
 signoff: gds

@@ -20,3 +20,4 @@ route-8,2a90783 (make signoff; stages up to detailed route from route-7 by hash)
 route-9,77ded74 (reworked tree stage; experiment; make route on 8 threads then make signoff on 4),tree to GDS; full sign-off: clocks fail,+24.9,0,+5.9,0,0 router markers; 0 DRC,22786,81 plus about 28 sign-off,route-9.rst
 mutants-1,2f9e141 (RTL of 0758ba5),function checks: bench coverage mutants,n/a,n/a,n/a,n/a,not routed,n/a,10.0 and 11.5 on 4 threads,mutants-1.rst
 tree-exp,56ab838 and a8db394 (tree stage alone on the placed database of route-8; seven experiments),5_1_cts_tree; clock arrivals on global-route parasitics,n/a,n/a,n/a,n/a,not routed,n/a,about 10 plus 8 each on 4 or 8 threads,tree-exp.rst
+views-1,56ab838 (the check; views and final database of run route-8 at 2a90783),views at a top against flat timing: fails at both corners,n/a,n/a,view hold up to +191.0 (slow) and +94.2 (fast) optimistic,n/a,n/a,n/a,about 3 a corner on 3 threads,views-1.rst
