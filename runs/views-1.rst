@@ -1,7 +1,7 @@
 views-1: the hand-off views at a top
 ====================================
 
-The views in build/uasp/views (uasp_slow.lib and uasp_fast.lib from ``write_timing_model``, the SPEF per corner, uasp.lef and uasp.v) were checked at a top for the first time with ``scripts/views_check.tcl``, one corner a session on 3 threads (``make views-check THREADS=3``). The script times the routed block flat on the corner's SPEF from the views folder, writes a top netlist with one instance of ``uasp`` whose ports are wired to top ports of the same names, times that top on the corner's view with constraints/func.sdc, and compares the worst setup and hold slack of every port. Each corner took about 3 minutes.
+The views of run route-8 (2a90783, written by ``make views`` after its sign-off run: uasp_slow.lib and uasp_fast.lib from ``write_timing_model``, the SPEF per corner, uasp.lef and uasp.v) were checked at a top for the first time with ``scripts/views_check.tcl``, one corner a session on 3 threads (``make views-check THREADS=3``). The script times the routed block flat on the corner's SPEF from the views folder, writes a top netlist with one instance of ``uasp`` whose ports are wired to top ports of the same names, times that top on the corner's view with constraints/func.sdc, and compares the worst setup and hold slack of every port. Each corner took about 3 minutes.
 
 The view session sees the ``usb_*`` and ``apb_*`` budgets from the ideal clock edge, because ``at_mean_arrival`` finds no register at the top (the block is a hard macro there) and returns the clock alone. In the flat session they are referenced to the register nearest the mean arrival. That latency (308.99 ps late and 266.21 ps early on ``clk_apb`` at the slow corner, 289.66 and 249.07 ps on ``clk_usb``) is shown in the report as the reference and is taken out of the difference. A top that applies func.sdc to the view unchanged therefore sees these ports shifted by the whole latency. The input delays are then optimistic for setup and pessimistic for hold, and the output delays are the reverse.
 
