@@ -65,10 +65,17 @@ foreach corner {SS TT FF} {
   }
   close $source
 }
+# A driver's own output over the limit stays on its side of the new buffer. Moved behind it in run
+# route-10, a register's QN output was left driving the buffer's output net, and the buffer's
+# input was left undriven.
 set slew_nets [dict create]
 foreach pin [dict keys $slew_pins] {
   set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-  dict lappend slew_nets $net $pin
+  if {[get_property [get_pins $pin] direction] eq "input"} {
+    dict lappend slew_nets $net $pin
+  } elseif {![dict exists $slew_nets $net]} {
+    dict set slew_nets $net {}
+  }
 }
 set slew_fix 0
 set dbu [$block getDbUnitsPerMicron]
@@ -76,6 +83,12 @@ dict for {net pins} $slew_nets {
   set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
   if {$driver eq ""} {
     error "ECO: no driver on the slew net $net"
+  }
+  # with only the driver over the limit, the buffer takes every load
+  if {[llength $pins] == 0} {
+    foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      lappend pins [get_full_name $load]
+    }
   }
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
   set sx 0.0
