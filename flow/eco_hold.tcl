@@ -4,10 +4,12 @@
 # functional hold of -13.9 ps at the fast corner on a staging macro's input (run route-5). Each
 # hold endpoint under eco_hold_margin_ps on sign-off's parasitics is listed with its slack, and
 # the ECO puts delay buffers in front of it. In run route-5 the pre-ECO sign-off also found scan
-# paths from a scan input port to a late core register short by up to 27 ps in shift mode.
+# paths from a scan input port to a late core register short by up to 27 ps in shift mode. At a
+# margin of 5 ps, one such path came out of the ECO 0.013 ps short at the fast corner (run
+# route-11), so the margin is 8 ps.
 source flow/settings.tcl
 set ::clock_tree_built 1
-set eco_hold_margin_ps 5
+set eco_hold_margin_ps 8
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 set process [dict get {slow SS fast FF} $corner]
