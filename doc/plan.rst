@@ -497,7 +497,7 @@ After the tree, a leaf net that reaches more than 30 µm from its driver gets a 
 
 The tree's nets above the leaves are routed on M4 to M7 and its leaf nets, like signal nets, on M2 to M7, most of their length on M2 and M3. The flow's own extraction with the platform's rules reads the routed tree far faster than sign-off's: on run route-3 it put the core's latest sink at 245.5 ps at the slow corner, where sign-off's slow-corner parasitics give 407 ps and a mean of 335 ps. Placement parasitics with the clock estimated on M5 agree with sign-off (mean 341.9 ps). The project's clock report and the hand-off views therefore read sign-off's parasitics.
 
-The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 5 ps on those parasitics (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, with the tree stage's code but the new buffer below the leaf buffer, so that only the leaf net is routed again; 45 µm in run route-6 left one leaf over the clock-pin slew limit), sets a buffer beside each group of pins that sign-off found over the slew limit, which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s.
+The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 8 ps on those parasitics (5 ps left one scan path 0.013 ps short in run route-11) (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, with the tree stage's code but the new buffer below the leaf buffer, so that only the leaf net is routed again; 45 µm in run route-6 left one leaf over the clock-pin slew limit), sets a buffer beside each group of input pins that sign-off found over the slew limit (a driver's own output, once moved behind such a buffer, left two drivers on one net in run route-10), which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s.
 
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~

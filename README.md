@@ -17,23 +17,23 @@ The block passes sign-off: `make signoff` at 2a90783 ran the full `signoff run` 
 | Hold, shift mode | met | met, +5.4 ps at the fast corner, output hold met; -246.5 ps on 231 endpoints in route-3 | run route-8 |
 | Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; sign-off's sdc check passed | run route-8 |
 | USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | run route-8 |
-| Insertion delay, any domain | at most 350 ps | 418.6 ps (clk_core, its latest macro; registers up to 410.7 ps) and 377.5 ps (clk_emu_tx, its FIFO macro) at the slow corner on sign-off's parasitics; 309.8 ps (clk_core) at the fast corner | run route-8, scripts/clock_report.tcl |
-| Skew per domain | at most 80 ps outside scheduled sinks | 113.9 ps (clk_core, slow), 104.8 ps (fast); every other domain at most 40.5 ps | run route-8, scripts/clock_report.tcl |
-| Skew schedule | offsets within +/-100 ps, within 15 ps of the routed tree | 22 macro clock pins (slow) and 24 (fast) off by more than 15 ps; the crossbar and credit-loop groups are not built | run route-8, scripts/clock_report.tcl |
-| Clock-pin slew, typical corner | at most 60 ps | 54.2 ps; 75.1 ps on 3 pins in route-6 | run route-8 |
-| Hold buffers | under 10% of standard-cell area | 6.34% (582.7 of 9,191.8 µm²; clk_core 4.43%, clk_usb 1.22%) | run route-8, scripts/cell_mix.tcl |
-| SLVT | at most 25% of cells | 6.9% (4,502 of 65,660) | run route-8, scripts/cell_mix.tcl |
-| Static IR drop | at most 3% per rail | 0.95% (6.66 mV) on the worse rail at 123.0 mW | run route-8 |
+| Insertion delay, any domain | at most 350 ps | 368.0 ps (clk_core, a register) at the slow corner on sign-off's parasitics, 272.0 ps at the fast corner; every other domain at most 287.5 ps. 418.6 ps in route-8 | 6644bed, run route-11, scripts/clock_report.tcl |
+| Skew per domain | at most 80 ps outside scheduled sinks | 106.2 ps (clk_core, slow), 84.7 ps (fast); every other domain at most 24.5 ps. 113.9 ps in route-8 | 6644bed, run route-11, scripts/clock_report.tcl |
+| Skew schedule | offsets within +/-100 ps, within 15 ps of the routed tree | 18 macro clock pins (slow) and 21 (fast) off by more than 15 ps, the core-side ones 22 to 53 ps early against -55 ps; the crossbar and credit-loop groups are not built | 6644bed, run route-11, scripts/clock_report.tcl |
+| Clock-pin slew, typical corner | at most 60 ps | 35.6 ps (route-11); 54.2 ps in route-8 | run route-11 |
+| Hold buffers | under 10% of standard-cell area | 4.47% (402.8 of 9,003.9 µm²; clk_core 2.70%, clk_usb 1.14%); 6.34% in route-8 | run route-11, scripts/cell_mix.tcl |
+| SLVT | at most 25% of cells | 8.5% (5,374 of 63,167), the clock tree now in SLVT; 6.9% in route-8 | run route-11, scripts/cell_mix.tcl |
+| Static IR drop | at most 3% per rail | 0.88% (6.18 mV) on the worse rail at 124.2 mW (route-11); 0.95% in route-8 | run route-11 |
 | Starting utilization | 53% | 53.1%, die 169.56 x 254.34 µm, fixed at RTL freeze | 0758ba5, run place-2 |
-| Keep-out free of cells and routing | empty | empty | run route-8, scripts/cell_mix.tcl |
+| Keep-out free of cells and routing | empty | empty | run route-11, scripts/cell_mix.tcl |
 | DRC (the kit's deck) | no class of error beyond a stock block's | none beyond a stock block's; no router marker | run route-8 |
-| Cells | about 50,000 planned, 100,000 at most | 55,555 synthesized, 50,041 logic cells (`STREAMS` = 17); 65,660 standard cells after routing | run route-8 |
+| Cells | about 50,000 planned, 100,000 at most | 55,555 synthesized, 50,041 logic cells (`STREAMS` = 17); 63,167 standard cells after routing (route-11), 65,660 in route-8 | run route-11 |
 | Packet cycles in the sustained workload | at most 64 | 64 | 481c85e, `signoff run --only lock,design,bench,mutants,coverage` |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20; four survive, and runs/mutants-1.rst gives the reasons why none of them can change a port | 2f9e141, run mutants-1 |
 | Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | 481c85e, same run |
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
-| Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-8, scripts/scan_shift.sh |
-| Four-state simulation after reset | no control output unknown | none unknown | run route-8, scripts/four_state.sh |
+| Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-11, scripts/scan_shift.sh |
+| Four-state simulation after reset | no control output unknown | none unknown | run route-11, scripts/four_state.sh |
 | CI from a clean clone | well inside 180 min, aim 20 | passed in 15.7 min on 4 threads with an empty HOME (56ab838); 12.9 min on 8 threads (07cc4f4) | 56ab838, 07cc4f4 |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
@@ -44,12 +44,11 @@ Closed: the specification and interface (doc/plan.rst, doc/interface.rst), the r
 
 Open; the first two items stand in signoff/pending as clock_insertion, clock_skew and skew_schedule, with their figures:
 
-- The core tree: on sign-off's parasitics clk_core's latest sink is 418.6 ps and its skew 113.9 ps at the slow corner, against 350 and 80 ps; clk_emu_tx, delayed at its root for shift-mode port hold, reaches 377.5 ps at its FIFO macro. The delay is spread over the whole tree (median register 336.8 ps), with a tail from one fifth-level net that spans 54 x 99 µm (79 ps of wire) and from two staging macros 134 µm from their tap buffer (run route-7, read on sign-off's parasitics). Clock leaves are routed 88% on M2 and M3. Moving the tree's upper nets to M6 and M7 gained 4 ps (run clock-layers-1); a reworked tree stage (second drivers for far branch nets, tap buffers halfway to their pins) made the tree later and wider and was not adopted (run route-9).
-- The skew schedule: only the macro groups are built, and 22 of their pins miss their offsets by more than 15 ps; taps two levels above the nearest leaf buffer come out about 15 ps early instead of 55 even on placement parasitics. The crossbar and credit-loop groups of the plan are not built; setup is met without them.
-- The tree stage's leaf split skips leaves that carry a dummy load of the tree builder; the ECO's split (flow/eco_leaves.tcl) does not. Moving it into the tree stage was part of run route-9 and was taken back with the rest.
-- The tree stage's leaf split and the ECO's leaf split repeat the same dozen lines that move sinks to a new buffer; they are left as built, since a change to the tree stage's files redoes the tree and every stage after it.
+- The core tree: the tree stage was reworked (SLVT buffers, leaf drivers moved to their leaves with repeaters, a buffer at the clock port, a branch of its own for the early macro pins; runs tree-exp and route-10). On sign-off's parasitics clk_core's latest register came from 410.7 to 368.0 ps and its skew from 113.9 to 106.2 ps at the slow corner, against 350 and 80 ps, and clk_emu_tx from 377.5 to 287.5 ps. The earliest sinks are the scheduler entries' gated branches, about 50 ps ahead of the mean, and the latest sit behind the one third-level driver that feeds the north band. The tree-stage estimate (`make tree-estimate`) is not repeatable across thread counts by about 30 ps, so changes are judged on the routed block.
+- The skew schedule: only the macro groups are built. Their pins now arrive early, 22 to 53 ps ahead of the mean, but 18 of them miss the offset of -55 ps by more than 15 ps, because the delay buffers were judged on global-route parasitics. The crossbar and credit-loop groups of the plan are not built; setup is met without them.
+- The hand-off views fail their first check at a top (`make views-check`, run views-1, on route-8's views): through the view every data port looks better than in flat timing of the block, by up to 191 ps of output hold at the slow corner, because the view's arcs carry no derate and one clock-to-output table per clock and output. The views are not yet fit for a top's hold closure.
 - The core trunk keeps the minimum width with twice the spacing, because a double width broke the kit's rect-only and M6.W.3 rules (runs route-1 and route-2).
-- The hand-off views (`make views`, after a sign-off run, timed on sign-off's parasitics) are not yet checked at a top level.
+- Four mutants survive (run mutants-1 gives the reasons why none can change a port).
 
 ## Use
 
@@ -60,6 +59,7 @@ Open; the first two items stand in signoff/pending as clock_insertion, clock_ske
 | `make gds` | the clock tree and schedule, root delays and shift-mode hold repair, global and detailed routing, the ECO on sign-off's parasitics (`make eco`), fill, the final database and netlist, and the GDS |
 | `make signoff` | everything above, then the full `signoff run signoff/uasp.toml` in both modes and the project's own checks (about three hours from a clean checkout on 8 threads; outside CI) |
 | `make views` | after a sign-off run: the hand-off views per corner, timed on sign-off's parasitics |
+| `make views-check` | after `make views`: each port timed flat and through the view at a one-instance top, per corner |
 | `make clock-report`, `make cell-mix`, `make scan-shift`, `make four-state` | the project's own checks: insertion delay, skew and schedule per corner; SLVT share, hold buffer area and the keep-out; a shift through every scan chain; a four-state simulation after reset |
 | `make bench` | the testbench's twelve runs (Verilator) |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
