@@ -138,9 +138,11 @@ puts "ECO slew: [dict size $slew_pins] pins over the limit, $slew_fix buffers"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
 
 # Hold endpoints listed by flow/eco_hold.tcl, one mode and corner a session, get delay buffers in
-# front of them, one for each eco_hold_step_ps of the miss and a 5 ps margin, the step being a
-# buffer's delay at the fast corner.
+# front of them, one for each eco_hold_step_ps of the miss and of the margin that flow/eco_hold.tcl
+# lists them at, the step being a buffer's delay at the fast corner. With the margin at 5 ps here
+# and 8 ps there, the endpoints between took no buffer and run route-12 repeated route-11.
 set eco_hold_step_ps 6
+set eco_hold_margin_ps 8
 set worst [dict create]
 foreach mode {func shift} {
   foreach corner {slow fast} {
@@ -166,7 +168,7 @@ foreach mode {func shift} {
 }
 set hold_buffers 0
 dict for {pin slack} $worst {
-  set steps [expr {min(8, int(ceil((5.0 - $slack) / $eco_hold_step_ps)))}]
+  set steps [expr {min(8, int(ceil(($eco_hold_margin_ps - $slack) / $eco_hold_step_ps)))}]
   for {set step 0} {$step < $steps} {incr step} {
     set label "eco_hold_[incr hold_buffers]"
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name $label -net_name $label

@@ -12,7 +12,7 @@ Sign-off::
     SIGNOFF FAIL uasp (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
     figures: cell_area_um2=9003.9 wire_length_um=7.2317e+05 power_mw=124.16 setup_slack_ns=0.024912 hold_slack_ns=-1.3e-05
 
-Structure, equivalence, gate-level simulation, power and IR, which failed in route-10, pass. The one miss is a shift-mode path from a scan input port to the SI pin of a staging read register, whose hold the ECO had not listed because its slack on the pre-ECO parasitics was above the ECO's margin of 5 ps. 6f60788 raises the margin to 8 ps, and run route-12 redid the ECO from the same detailed route.
+Structure, equivalence, gate-level simulation, power and IR, which failed in route-10, pass. The one miss is a shift-mode path from a scan input port to the SI pin of a staging read register, whose hold the ECO had not listed because its slack on the pre-ECO parasitics was above the ECO's margin of 5 ps. 6f60788 raised the listing margin to 8 ps, and run route-12 redid the ECO from the same detailed route. The endpoint was then listed at 6.7 ps, but the ECO still counted its delay buffers against 5 ps, so it and every other endpoint between 5 and 8 ps took none, and route-12's routed database came out identical to route-11's (the final stage found its inputs' hash unchanged). Route-12's sign-off was stopped after it had failed the same slack item. The ECO counts against the same 8 ps from the commit after this record; in a dry run of the ECO on route-12's hold lists it put one buffer before this pin, but that ECO has not been routed or signed off.
 
 .. list-table:: Figures against route-8 (sign-off's parasitics; slow corner unless stated)
    :header-rows: 1

@@ -23,3 +23,4 @@ tree-exp,56ab838 and a8db394 (tree stage alone on the placed database of route-8
 views-1,56ab838 (the check; views and final database of run route-8 at 2a90783),views at a top against flat timing: fails at both corners,n/a,n/a,view hold up to +191.0 (slow) and +94.2 (fast) optimistic,n/a,n/a,n/a,about 3 a corner on 3 threads,views-1.rst
 route-10,a8db394 (make signoff; stages up to placement from a first try at 56ab838 by hash),tree to GDS; full sign-off: structure equiv gatesim rtl power ir record fail (ECO slew buffer),+25.5,0,0.0,0,0 router markers; 0 DRC,9003.9 cell,77 to GDS plus 27 sign-off,route-10.rst
 route-11,6644bed (make signoff; stages up to detailed route from route-10 by hash),ECO; final and GDS; full sign-off: slack fails (hold shift FF -0.013 ps on one path),+24.9,0,-0.013 shift FF,0,0 router markers; 0 DRC,9003.9 cell,20 plus 15 sign-off,route-11.rst
+route-12,6f60788 (make signoff; stages up to detailed route from route-11 by hash),ECO: database identical to route-11 by hash; sign-off stopped after slack failed as in route-11,+24.9,0,-0.013 shift FF,0,0 router markers; 0 DRC,9003.9 cell,20 plus 10 sign-off,route-11.rst
