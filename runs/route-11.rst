@@ -55,3 +55,5 @@ Structure, equivalence, gate-level simulation, power and IR, which failed in rou
      - 0.88% (6.18 mV) at 124.2 mW
 
 The tree figures are those of route-10, whose tree this run kept. The 16 scan chains flush and the four-state simulation passes.
+
+The layout picture runs/routed.png is of this run's final DEF (scripts/layout_png.py).

@@ -23,4 +23,4 @@ The five checks that had nothing to judge say why: the configuration freezes not
 
 The project's own checks, on sign-off's parasitics (scripts/clock_report.tcl, scripts/cell_mix.tcl, scripts/scan_shift.sh, scripts/four_state.sh): clk_core's registers arrive from 296.8 to 410.7 ps at the slow corner (mean 338.6 ps, skew 113.9 ps; 418.6 ps with its macros) and from 190.1 to 294.9 ps at the fast corner (skew 104.8 ps, 309.8 ps with its macros); clk_emu_tx reaches 377.5 ps at its FIFO macro at the slow corner; 22 (slow) and 24 (fast) macro clock pins lie more than 15 ps off their offsets. These three targets are missed and stand in signoff/pending. Every other domain is under 350 ps and 80 ps. SLVT 6.9% (4,502 of 65,660 standard cells); hold buffers 6.34% of standard-cell area (582.7 of 9,191.8 µm²); the keep-out is empty; all 16 scan chains flush 256 bits; the four-state simulation passes. ``make signoff`` ends with an error because the clock report fails, as the Makefile intends while those targets are missed.
 
-The layout picture runs/routed.png is of this run's final database (scripts/layout_png.py).
+The layout picture of this run was replaced by that of run route-11.

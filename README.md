@@ -4,7 +4,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 The last full sign-off that passed is run route-8: `make signoff` at 2a90783 ran the full `signoff run` in both modes and every corner on the routed GDS and ended in SIGNOFF PASS. The reworked clock tree that followed (a8db394) was taken to GDS and signed off in run route-11 at 6644bed, which passed every check but one: a single shift-mode hold path at the fast corner is 0.013 ps short. The ECO change meant to mend it was run once without effect (route-12) and its correction, the last flow commit, has been tried only as a dry run of the ECO. Three of the project's own targets, which `signoff` does not measure, are still missed: the core clock tree's insertion delay and skew, and the skew schedule. They are listed below and in signoff/pending.
 
-![Routed block, run route-8: the USB FIFOs on the west edge, the staging array of four macro columns with the clock trunk and channels between them, the stores in the south band, the emulator FIFOs on the east edge, and the PLL keep-out at the south-west corner](runs/routed.png)
+![Routed block, run route-11: the USB FIFOs on the west edge, the staging array of four macro columns with the clock trunk and channels between them, the stores in the south band, the emulator FIFOs on the east edge, and the PLL keep-out at the south-west corner](runs/routed.png)
 
 ## Targets and results
 
