@@ -45,7 +45,7 @@ GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
 ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
 # a comma cannot stand in a $(call) argument
 ECO_CHECKS := slack,electrical
-ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
+ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
 .PHONY: synth floorplan pdn place cts groute route eco final gds views views-check signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report tree-estimate early model bench four-state clean

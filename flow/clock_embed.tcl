@@ -8,6 +8,18 @@
 # few rounds over. A driver that ends up far from its own driver gets a repeater halfway, since
 # the wire to a driver moved into the north band took 94 ps on global-route parasitics. Treating
 # the levels above in the same way made the tree 30 ps later.
+#
+# The repeater takes the place of the level that it bridges: it is driven from the net that feeds
+# the far driver's own driver, so that the far branch keeps the depth of the near ones. Hung below
+# that driver, as in run route-11, the five repeated branches came a level late, and the core's
+# 680 latest registers (330 to 368 ps at the slow corner on sign-off's parasitics) were all behind
+# a repeater. A driver whose net gains one such branch is set to the larger size. Where one driver
+# would gain several, they hang on a branch buffer of their own beside that driver's driver, fed
+# from the net above it: hung on one driver, the north band's five repeated branches loaded it so
+# that its wires into them took 70 ps, and its registers still came last, 355 to 383 ps on
+# global-route parasitics (run tree-exp, try 8).
+set repeater_driver_master BUFx24_ASAP7_75t_SL
+set branch_buffer_master BUFx24_ASAP7_75t_SL
 
 proc reembed_tree {root_name capacity rounds} {
   set block [ord::get_db_block]
@@ -62,6 +74,8 @@ proc repeat_far_drivers {drivers reach_um master_name} {
     }
   }
   set count 0
+  set lifted 0
+  set gained {}
   foreach driver $drivers {
     set input [driver_input_net $driver]
     set parent [[net_driver $input] getInst]
@@ -70,11 +84,19 @@ proc repeat_far_drivers {drivers reach_um master_name} {
     if {abs($x - $px) + abs($y - $py) <= $reach} {
       continue
     }
+    # the net above the parent, unless the parent is the tree's first buffer
+    set feed $input
+    set above [driver_input_net $parent]
+    if {$above ne "" && [net_driver $above] ne "" && [string match "BUF*" [[[[net_driver $above] getInst] getMaster] getName]]} {
+      set feed $above
+      dict lappend gained [[net_driver $above] getInst] $parent
+      incr lifted
+    }
     set location [nearest_location $spots [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]]
     set repeater [odb::dbInst_create $block $master "clkbuf_repeat_$count"]
     set net [odb::dbNet_create $block "clknet_repeat_$count"]
     $net setSigType CLOCK
-    [$repeater findITerm A] connect $input
+    [$repeater findITerm A] connect $feed
     [$repeater findITerm Y] connect $net
     set load [$driver findITerm A]
     $load disconnect
@@ -83,7 +105,71 @@ proc repeat_far_drivers {drivers reach_um master_name} {
     $repeater setPlacementStatus PLACED
     incr count
   }
-  puts "clock tree: $count repeaters on wires longer than $reach_um um into leaf drivers"
+  set parents {}
+  foreach members [dict values $gained] {
+    lappend parents {*}$members
+  }
+  # several branches gained by one driver move to a branch buffer beside its driver
+  set branches 0
+  set branch_master [[ord::get_db] findMaster $::branch_buffer_master]
+  foreach grand [dict keys $gained] {
+    if {[llength [dict get $gained $grand]] < 2} {
+      continue
+    }
+    set upper_net [driver_input_net $grand]
+    set upper [net_driver $upper_net]
+    if {$upper eq "" || ![string match "BUF*" [[[$upper getInst] getMaster] getName]]} {
+      continue
+    }
+    set top_net [driver_input_net [$upper getInst]]
+    if {$top_net eq "" || [net_driver $top_net] eq ""} {
+      continue
+    }
+    set branch [odb::dbInst_create $block $branch_master "clkbuf_branch_$branches"]
+    set branch_net [odb::dbNet_create $block "clknet_branch_$branches"]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $top_net
+    [$branch findITerm Y] connect $branch_net
+    $branch setLocation {*}[[$upper getInst] getLocation]
+    $branch setPlacementStatus PLACED
+    set grand_net [[$grand findITerm Y] getNet]
+    set moved 0
+    foreach iterm [$grand_net getITerms] {
+      if {[$iterm isInputSignal] && [string match "clkbuf_repeat_*" [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $branch_net
+        incr moved
+      }
+    }
+    puts "clock tree: $moved repeated branches of [$grand getName] on clkbuf_branch_$branches beside [[$upper getInst] getName]"
+    dict unset gained $grand
+    incr branches
+  }
+  # a parent left without loads goes, and a driver that gained a branch is set to the larger size
+  set removed 0
+  foreach parent [lsort -unique $parents] {
+    set output [[$parent findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  set big [[ord::get_db] findMaster $::repeater_driver_master]
+  set resized 0
+  foreach driver [dict keys $gained] {
+    if {[[$driver getMaster] getName] ne $::repeater_driver_master} {
+      $driver swapMaster $big
+      incr resized
+    }
+  }
+  puts "clock tree: $count repeaters on wires longer than $reach_um um into leaf drivers, $lifted of them a level up, $branches branch buffers ($removed parents left empty and removed, $resized drivers resized)"
 }
 
 proc reembed_level {root_name leaves drivers capacity rounds} {

@@ -47,6 +47,60 @@ global_route -start_incremental
 source flow/eco_leaves.tcl
 split_far_leaves $eco_leaf_reach_um $leaf_split_buffer eco_leaf_split below
 
+# Macro clock pins that arrive late on their scheduled offset, on these parasitics, lose delay
+# buffers ahead of their tap, one for each eco_macro_step_ps of lateness over half a step. The tree
+# stage judges the offsets on global-route parasitics, and from there to sign-off's extraction of
+# the routed block the core-side pins moved 7 to 39 ps later against the register mean (run
+# route-11). Only delay is taken out: an earlier macro clock leaves its inputs more hold and its
+# read registers at least 96 ps of hold at the fast corner (run route-13), where delay put in would
+# spend hold on the macro inputs that flow/eco_hold.tcl has already listed. A delay buffer there
+# took 18.6 to 34.1 ps at the slow corner, 23.7 ps at the median of 36 (run route-13).
+source flow/skew_schedule.tcl
+set eco_macro_step_ps 24
+set eco_extra_nets {}
+proc trim_late_macros {} {
+  set rows [read_schedule]
+  set block [ord::get_db_block]
+  set means {}
+  set removed 0
+  foreach row $rows {
+    foreach pattern [dict get $row sinks] {
+      foreach pin [get_pins -quiet $pattern] {
+        set name [get_full_name $pin]
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        if {![dict exists $means $clock]} {
+          dict set means $clock [flop_mean [get_clocks $clock]]
+        }
+        set error [expr {[pin_arrival $name] - [dict get $means $clock] - [dict get $row offset]}]
+        set steps [expr {int(floor($error / $::eco_macro_step_ps + 0.5))}]
+        set taken 0
+        set iterm [sta::sta_to_db_pin $pin]
+        set tap [[net_driver [$iterm getNet]] getInst]
+        while {$taken < $steps} {
+          set feed [driver_input_net $tap]
+          set delay [[net_driver $feed] getInst]
+          if {![string match "skew_*" [$delay getName]]} {
+            break
+          }
+          set upstream [driver_input_net $delay]
+          set tap_input [$tap findITerm A]
+          $tap_input disconnect
+          odb::dbInst_destroy $delay
+          odb::dbNet_destroy $feed
+          $tap_input connect $upstream
+          lappend ::eco_extra_nets $upstream
+          incr taken
+          incr removed
+        }
+        puts [format "ECO schedule: %s %+.1f ps off %.1f ps, %d of %d delay buffers taken out" \
+          $name $error [dict get $row offset] $taken $steps]
+      }
+    }
+  }
+  puts "ECO schedule: $removed delay buffers taken out"
+}
+trim_late_macros
+
 # Pins over the slew limit in sign-off's own report of this database get a buffer beside them,
 # driven from their net. The flow's repair_design does not time on the parasitics read here (it
 # falls back to wire-load models, EST-0027), and in run route-5 it left two pins at 367 ps on a
@@ -234,6 +288,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$neighbours nets of abutting cells added"
+foreach net $eco_extra_nets {
+  dict set changed_nets [$net getName] $net
+}
 set unwired 0
 dict for {name net} $changed_nets {
   set wire [$net getWire]

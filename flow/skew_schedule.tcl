@@ -323,8 +323,79 @@ proc apply_leaf_offsets {} {
 # Pins that arrive early get delay buffers ahead of their tap, a step at a time, judged on
 # global-route parasitics. On placement parasitics the taps had come out within 15 ps of their
 # offsets and on global-route parasitics 45 to 107 ps early.
+#
+# The offsets are judged against the schedule less a bias for each clock: from the tree stage to
+# sign-off's extraction of the routed block, the core-side macro pins moved 7 to 39 ps later
+# against the register mean, 15.4 ps at the median of 24 (run route-11), and the strip-side ones
+# 5 ps earlier to 1 ps later. The bias stays under the median so that the pins err late, which
+# the ECO mends by taking delay out (flow/eco.tcl).
+#
+# The same loop delays the clock gates of a clock whose gated registers arrive early on the mean:
+# the gates hang on a tree of their own, which the tree builder does not balance against the
+# register tree, and in run route-11 the gated registers of the scheduler entries and the USB
+# status FIFO came 262 to 305 ps against a mean of 315.5 ps at the slow corner. Each step puts a
+# delay buffer ahead of the gate's clock pin, while the gated registers are more than half a step
+# early: a step took 25 to 27 ps there on global-route parasitics, and judged at 7.5 ps the
+# scheduler entries' gates came out up to 23 ps late (run tree-exp, try 8).
+set gate_delay_threshold_ps 13
+set schedule_bias_ps {clk_core 10}
+set delayed_gate_clocks {clk_core}
+
+proc schedule_bias {clock} {
+  if {[dict exists $::schedule_bias_ps $clock]} {
+    return [dict get $::schedule_bias_ps $clock]
+  }
+  return 0
+}
+
+# clock gates of a clock with the register clock pins behind each
+proc gated_branches {clock} {
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set names {}
+    foreach pin_clock [get_property $clock_pin clocks] {
+      lappend names [get_name $pin_clock]
+    }
+    if {$clock ni $names} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach net [tree_nets $output] {
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        # the tree builder's dummy loads are inverters
+        if {[$iterm isInputSignal] && ![string match "BUF*" $master] && ![string match "INV*" $master]} {
+          lappend sinks [sink_name $iterm]
+        }
+      }
+    }
+    if {[llength $sinks] > 0} {
+      lappend branches [list $inst $sinks]
+    }
+  }
+  return $branches
+}
+
 proc delay_early_macros {macro_clocks} {
   set rows [read_schedule]
+  set gates {}
+  foreach clock $::delayed_gate_clocks {
+    foreach branch [gated_branches $clock] {
+      lappend gates [list $clock {*}$branch]
+    }
+  }
+  puts "skew schedule: [llength $gates] clock gates judged against their clock's mean"
   for {set step 0} {$step < $::tap_delay_steps} {incr step} {
     find_timing_paths -path_delay max -group_path_count 1
     set means {}
@@ -335,14 +406,35 @@ proc delay_early_macros {macro_clocks} {
       if {![dict exists $means $root_name]} {
         dict set means $root_name [flop_mean [get_clocks $root_name]]
       }
-      set error [expr {[pin_arrival $name] - [dict get $means $root_name] - [scheduled_offset $rows $name]}]
+      set target [expr {[scheduled_offset $rows $name] - [schedule_bias $root_name]}]
+      set error [expr {[pin_arrival $name] - [dict get $means $root_name] - $target}]
       if {$error < -$::schedule_tolerance_ps / 2.0} {
         lappend early $name
       }
     }
-    puts "skew schedule: step $step, [llength $early] macro clock pins early"
-    if {[llength $early] == 0} {
+    set early_gates {}
+    foreach entry $gates {
+      lassign $entry clock inst sinks
+      if {![dict exists $means $clock]} {
+        dict set means $clock [flop_mean [get_clocks $clock]]
+      }
+      set total 0.0
+      foreach sink $sinks {
+        set total [expr {$total + [pin_arrival $sink]}]
+      }
+      set error [expr {$total / [llength $sinks] - [dict get $means $clock]}]
+      if {$error < -$::gate_delay_threshold_ps} {
+        lappend early_gates $inst
+      }
+    }
+    puts "skew schedule: step $step, [llength $early] macro clock pins and [llength $early_gates] clock gates early"
+    if {[llength $early] == 0 && [llength $early_gates] == 0} {
       break
+    }
+    foreach inst $early_gates {
+      set label [string map {/ _ . _ \\ {} [ {} ] {}} [$inst getName]]
+      insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins "[$inst getName]/CLK"] \
+        -buffer_name "gate_delay_${label}_$step" -net_name "gate_delay_${label}_$step"
     }
     # The delay goes ahead of the pin's tap buffer, which keeps the pin's slew. Driving the macro
     # pin, a delay buffer took 86 ps on global-route parasitics against 20 on placement's.
