@@ -48,7 +48,7 @@ ECO_CHECKS := slack,electrical
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report tree-estimate early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -158,6 +158,12 @@ clock-report:
 
 # clock arrivals on global-route parasitics, to judge a tree change before routing
 TREE_ODB ?= $(BUILD)/5_1_cts_tree.odb
+# core register arrivals by tree branch: GROUPS_ODB, and GROUPS_SPEF for extracted parasitics
+clock-groups:
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	GROUPS_ODB=$(GROUPS_ODB) GROUPS_SPEF=$(GROUPS_SPEF) GROUPS_REPORT=$(BUILD)/reports/clock_groups.rpt \
+	  $(OPENROAD) scripts/clock_groups.tcl 2>&1 | tee $(LOGS)/clock_groups.log
+
 tree-estimate:
 	@mkdir -p $(BUILD)/reports $(LOGS)
 	TREE_ODB=$(TREE_ODB) TREE_REPORT=$(BUILD)/reports/tree_estimate.rpt $(OPENROAD) scripts/tree_estimate.tcl 2>&1 | tee $(LOGS)/tree_estimate.log

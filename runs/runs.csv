@@ -24,3 +24,4 @@ views-1,56ab838 (the check; views and final database of run route-8 at 2a90783),
 route-10,a8db394 (make signoff; stages up to placement from a first try at 56ab838 by hash),tree to GDS; full sign-off: structure equiv gatesim rtl power ir record fail (ECO slew buffer),+25.5,0,0.0,0,0 router markers; 0 DRC,9003.9 cell,77 to GDS plus 27 sign-off,route-10.rst
 route-11,6644bed (make signoff; stages up to detailed route from route-10 by hash),ECO; final and GDS; full sign-off: slack fails (hold shift FF -0.013 ps on one path),+24.9,0,-0.013 shift FF,0,0 router markers; 0 DRC,9003.9 cell,20 plus 15 sign-off,route-11.rst
 route-12,6f60788 (make signoff; stages up to detailed route from route-11 by hash),ECO: database identical to route-11 by hash; sign-off stopped after slack failed as in route-11,+24.9,0,-0.013 shift FF,0,0 router markers; 0 DRC,9003.9 cell,20 plus 10 sign-off,route-11.rst
+route-13,dffd304 (make signoff; stages up to detailed route from route-11 by hash; sign-off again at bf3bd7d),ECO; final and GDS; full sign-off: SIGNOFF PASS after the stale pending row was removed,+28.5,0,+2.1,0,0 router markers; 0 DRC,9012.7 cell,21 plus 28 sign-off (twice),route-13.rst

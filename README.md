@@ -2,7 +2,7 @@
 
 Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge chip. It terminates the four UAS pipes of a USB 3.2 Gen 2x2 device controller, stages host data in a 32 KB buffer of sixteen 256x64 SRAM macros, and forwards commands and data in tag order over a 64-bit link to a storage device that runs in a hardware emulator. It is implemented flat in ASAP7 as the block `uasp`, with a 900 MHz core clock, four asynchronous interface clocks (USB 312.5 MHz, emulator receive and transmit 100 MHz, APB 100 MHz), 24 macros and 17 tracked streams.
 
-The last full sign-off that passed is run route-8: `make signoff` at 2a90783 ran the full `signoff run` in both modes and every corner on the routed GDS and ended in SIGNOFF PASS. The reworked clock tree that followed (a8db394) was taken to GDS and signed off in run route-11 at 6644bed, which passed every check but one: a single shift-mode hold path at the fast corner is 0.013 ps short. The ECO change meant to mend it was run once without effect (route-12) and its correction, the last flow commit, has been tried only as a dry run of the ECO. Three of the project's own targets, which `signoff` does not measure, are still missed: the core clock tree's insertion delay and skew, and the skew schedule. They are listed below and in signoff/pending.
+The last full sign-off that passed is run route-13: `make signoff` on the flow of b9edba3, with the stages up to detailed routing taken from run route-11 by hash, redid the ECO, fill and GDS, and the full `signoff run` in both modes and every corner on the routed GDS ended in SIGNOFF PASS (29 checks; run again at bf3bd7d once the pending row that route-11 had left was removed). Three of the project's own targets, which `signoff` does not measure, are still missed: the core clock tree's insertion delay and skew, and the skew schedule. They are listed below and in signoff/pending.
 
 ![Routed block, run route-11: the USB FIFOs on the west edge, the staging array of four macro columns with the clock trunk and channels between them, the stores in the south band, the emulator FIFOs on the east edge, and the PLL keep-out at the south-west corner](runs/routed.png)
 
@@ -10,37 +10,37 @@ The last full sign-off that passed is run route-8: `make signoff` at 2a90783 ran
 
 | Item | Target | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | route-11 (6644bed): SIGNOFF FAIL, 28 checks pass and slack fails on one shift-mode hold path at the fast corner by 0.013 ps (signoff/pending). route-8 (2a90783): SIGNOFF PASS, 29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge (no freeze configured, no antenna rules in the kit, no rebuilt view, no hardened macro, no fault listed). Runs route-6 and route-7 had left one pin 1.6 ps over the slew limit and one M3 router marker | 6644bed, run route-11; 2a90783, run route-8 (`make signoff`) |
-| Core clock setup, routed and extracted, slow corner | 1.111 ns met | +24.9 ps (route-11); +10.4 ps (route-8); +9.2 ps (route-7); -5.1 ps in route-3 | 2a90783, run route-8 |
-| Other clocks, setup | met | met | run route-8 |
-| Hold, functional mode, every corner | met | met, +5.4 ps at the fast corner; -0.4 ps on one endpoint in route-6 | run route-8 |
-| Hold, shift mode | met | -0.013 ps on one path (scan_in[4] to a staging read register) at the fast corner in route-11; met with +5.4 ps in route-8 | run route-11, run route-8 |
-| Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; sign-off's sdc check passed | run route-8 |
-| USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | run route-8 |
-| Insertion delay, any domain | at most 350 ps | 368.0 ps (clk_core, a register) at the slow corner on sign-off's parasitics, 272.0 ps at the fast corner; every other domain at most 287.5 ps. 418.6 ps in route-8 | 6644bed, run route-11, scripts/clock_report.tcl |
-| Skew per domain | at most 80 ps outside scheduled sinks | 106.2 ps (clk_core, slow), 84.7 ps (fast); every other domain at most 24.5 ps. 113.9 ps in route-8 | 6644bed, run route-11, scripts/clock_report.tcl |
-| Skew schedule | offsets within +/-100 ps, within 15 ps of the routed tree | 18 macro clock pins (slow) and 21 (fast) off by more than 15 ps, the core-side ones 22 to 53 ps early against -55 ps; the crossbar and credit-loop groups are not built | 6644bed, run route-11, scripts/clock_report.tcl |
-| Clock-pin slew, typical corner | at most 60 ps | 35.6 ps (route-11); 54.2 ps in route-8 | run route-11 |
-| Hold buffers | under 10% of standard-cell area | 4.47% (402.8 of 9,003.9 µm²; clk_core 2.70%, clk_usb 1.14%); 6.34% in route-8 | run route-11, scripts/cell_mix.tcl |
-| SLVT | at most 25% of cells | 8.5% (5,374 of 63,167), the clock tree now in SLVT; 6.9% in route-8 | run route-11, scripts/cell_mix.tcl |
-| Static IR drop | at most 3% per rail | 0.88% (6.18 mV) on the worse rail at 124.2 mW (route-11); 0.95% in route-8 | run route-11 |
+| Full sign-off, both modes | SIGNOFF PASS | route-13: SIGNOFF PASS, 29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge (no freeze configured, no antenna rules in the kit, no rebuilt view, no hardened macro, no fault listed). route-11 (6644bed) had failed one shift-mode hold path by 0.013 ps; route-8 (2a90783) passed | dffd304 and bf3bd7d, run route-13 (`make signoff`, then `signoff run`) |
+| Core clock setup, routed and extracted, slow corner | 1.111 ns met | +28.5 ps (route-13); +24.9 ps (route-11); +10.4 ps (route-8); -5.1 ps in route-3 | run route-13 |
+| Other clocks, setup | met | met | run route-13 |
+| Hold, functional mode, every corner | met | met; worst hold of both modes +2.1 ps (route-13) | run route-13 |
+| Hold, shift mode | met | met (route-13); -0.013 ps on one path (scan_in[4] to a staging read register) at the fast corner in route-11 | run route-13 |
+| Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; sign-off's sdc check passed | run route-13 |
+| USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | run route-13 |
+| Insertion delay, any domain | at most 350 ps | 367.9 ps (clk_core, a register) at the slow corner on sign-off's parasitics, 271.9 ps at the fast corner; every other domain at most 287.2 ps. 418.6 ps in route-8 | run route-13 (route-11's tree), scripts/clock_report.tcl |
+| Skew per domain | at most 80 ps outside scheduled sinks | 106.0 ps (clk_core, slow), 84.6 ps (fast); every other domain at most 24.6 ps. 113.9 ps in route-8 | run route-13, scripts/clock_report.tcl |
+| Skew schedule | offsets within +/-100 ps, within 15 ps of the routed tree | 18 macro clock pins (slow) and 21 (fast) off by more than 15 ps, the core-side ones 22 to 53 ps early against -55 ps; the crossbar and credit-loop groups are not built | run route-13, scripts/clock_report.tcl |
+| Clock-pin slew, typical corner | at most 60 ps | 35.6 ps (route-13); 54.2 ps in route-8 | run route-13 |
+| Hold buffers | under 10% of standard-cell area | 4.47% (402.8 of 9,012.7 µm²; clk_core 2.70%, clk_usb 1.14%); 6.34% in route-8 | run route-13, scripts/cell_mix.tcl |
+| SLVT | at most 25% of cells | 8.5% (5,374 of 63,288), the clock tree in SLVT; 6.9% in route-8 | run route-13, scripts/cell_mix.tcl |
+| Static IR drop | at most 3% per rail | 0.88% (6.19 mV) on the worse rail at 124.2 mW (route-13); 0.95% in route-8 | run route-13 |
 | Starting utilization | 53% | 53.1%, die 169.56 x 254.34 µm, fixed at RTL freeze | 0758ba5, run place-2 |
-| Keep-out free of cells and routing | empty | empty | run route-11, scripts/cell_mix.tcl |
-| DRC (the kit's deck) | no class of error beyond a stock block's | none beyond a stock block's; no router marker | run route-8 |
-| Cells | about 50,000 planned, 100,000 at most | 55,555 synthesized, 50,041 logic cells (`STREAMS` = 17); 63,167 standard cells after routing (route-11), 65,660 in route-8 | run route-11 |
+| Keep-out free of cells and routing | empty | empty | run route-13, scripts/cell_mix.tcl |
+| DRC (the kit's deck) | no class of error beyond a stock block's | none beyond a stock block's; no router marker | run route-13 |
+| Cells | about 50,000 planned, 100,000 at most | 55,555 synthesized, 50,041 logic cells (`STREAMS` = 17); 63,288 standard cells after routing (route-13), 65,660 in route-8 | run route-13 |
 | Packet cycles in the sustained workload | at most 64 | 64 | 481c85e, `signoff run --only lock,design,bench,mutants,coverage` |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20; four survive, and runs/mutants-1.rst gives the reasons why none of them can change a port | 2f9e141, run mutants-1 |
 | Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | 481c85e, same run |
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
-| Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-11, scripts/scan_shift.sh |
-| Four-state simulation after reset | no control output unknown | none unknown | run route-11, scripts/four_state.sh |
+| Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-13, scripts/scan_shift.sh |
+| Four-state simulation after reset | no control output unknown | none unknown | run route-13, scripts/four_state.sh |
 | CI from a clean clone | well inside 180 min, aim 20 | passed in 15.7 min on 4 threads with an empty HOME (56ab838); 12.9 min on 8 threads (07cc4f4) | 56ab838, 07cc4f4 |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the Murphi models (`make model`), the RTL at `STREAMS` = 17, frozen at 0758ba5 (runs/freeze.rst), the testbench, mutants and coverage in CI, and the flow from synthesis to GDS, with an ECO stage on the routed block and the project's own checks, all run by `make signoff`. Full sign-off passed in both modes at every corner in run route-8; run route-11 misses it by one hold path.
+Closed: the specification and interface (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the Murphi models (`make model`), the RTL at `STREAMS` = 17, frozen at 0758ba5 (runs/freeze.rst), the testbench, mutants and coverage in CI, and the flow from synthesis to GDS, with an ECO stage on the routed block and the project's own checks, all run by `make signoff`. Full sign-off passed in both modes at every corner in runs route-8 and route-13.
 
 Open; the first two items stand in signoff/pending as clock_insertion, clock_skew and skew_schedule, with their figures:
 
@@ -48,7 +48,6 @@ Open; the first two items stand in signoff/pending as clock_insertion, clock_ske
 - The skew schedule: only the macro groups are built. Their pins now arrive early, 22 to 53 ps ahead of the mean, but 18 of them miss the offset of -55 ps by more than 15 ps, because the delay buffers were judged on global-route parasitics. The crossbar and credit-loop groups of the plan are not built; setup is met without them.
 - The hand-off views fail their first check at a top (`make views-check`, run views-1, on route-8's views): through the view every data port looks better than in flat timing of the block, by up to 191 ps of output hold at the slow corner, because the view's arcs carry no derate and one clock-to-output table per clock and output. The views are not yet fit for a top's hold closure.
 - The core trunk keeps the minimum width with twice the spacing, because a double width broke the kit's rect-only and M6.W.3 rules (runs route-1 and route-2).
-- Shift-mode hold: route-11 left one scan input path 0.013 ps short at the fast corner. The ECO now lists hold endpoints under 8 ps and buffers them to 8 ps; in a dry run on route-11's database it put delay buffers before 163 endpoints, this one included, but that ECO has not been routed or signed off.
 - Four mutants survive (run mutants-1 gives the reasons why none can change a port).
 
 ## Use
