@@ -14,10 +14,11 @@
 # that driver, as in run route-11, the five repeated branches came a level late, and the core's
 # 680 latest registers (330 to 368 ps at the slow corner on sign-off's parasitics) were all behind
 # a repeater. A driver whose net gains one such branch is set to the larger size. Where one driver
-# would gain several, they hang on a branch buffer of their own beside that driver's driver, fed
-# from the net above it: hung on one driver, the north band's five repeated branches loaded it so
+# would gain several, each of them takes a branch buffer of its own beside that driver's driver, fed
+# from the net above it. Hung on one driver, the north band's five repeated branches loaded it so
 # that its wires into them took 70 ps, and its registers still came last, 355 to 383 ps on
-# global-route parasitics (run tree-exp, try 8).
+# global-route parasitics (run tree-exp, try 8); on one branch buffer for all five, the wires took
+# 187 ps (run route-14, stopped after the tree).
 set repeater_driver_master BUFx24_ASAP7_75t_SL
 set branch_buffer_master BUFx24_ASAP7_75t_SL
 
@@ -125,25 +126,27 @@ proc repeat_far_drivers {drivers reach_um master_name} {
     if {$top_net eq "" || [net_driver $top_net] eq ""} {
       continue
     }
-    set branch [odb::dbInst_create $block $branch_master "clkbuf_branch_$branches"]
-    set branch_net [odb::dbNet_create $block "clknet_branch_$branches"]
-    $branch_net setSigType CLOCK
-    [$branch findITerm A] connect $top_net
-    [$branch findITerm Y] connect $branch_net
-    $branch setLocation {*}[[$upper getInst] getLocation]
-    $branch setPlacementStatus PLACED
     set grand_net [[$grand findITerm Y] getNet]
-    set moved 0
+    set repeated {}
     foreach iterm [$grand_net getITerms] {
       if {[$iterm isInputSignal] && [string match "clkbuf_repeat_*" [[$iterm getInst] getName]]} {
-        $iterm disconnect
-        $iterm connect $branch_net
-        incr moved
+        lappend repeated $iterm
       }
     }
-    puts "clock tree: $moved repeated branches of [$grand getName] on clkbuf_branch_$branches beside [[$upper getInst] getName]"
+    foreach iterm $repeated {
+      set branch [odb::dbInst_create $block $branch_master "clkbuf_branch_$branches"]
+      set branch_net [odb::dbNet_create $block "clknet_branch_$branches"]
+      $branch_net setSigType CLOCK
+      [$branch findITerm A] connect $top_net
+      [$branch findITerm Y] connect $branch_net
+      $branch setLocation {*}[[$upper getInst] getLocation]
+      $branch setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $branch_net
+      incr branches
+    }
+    puts "clock tree: [llength $repeated] repeated branches of [$grand getName] on branch buffers beside [[$upper getInst] getName]"
     dict unset gained $grand
-    incr branches
   }
   # a parent left without loads goes, and a driver that gained a branch is set to the larger size
   set removed 0
