@@ -80,3 +80,37 @@ Runs 1 to 5 ran on 8 threads and runs 6 and 7 on 4. The tree builder does not gi
 The gated branches of the scheduler entries remain the earliest sinks (266 to 270 ps here), 40 ps ahead of the mean, since the tree builder balances them against the register tree only coarsely. Nothing was done about that in these runs.
 
 The estimate's own global route is not repeatable across thread counts. Run route-10's tree stage (a8db394 on 8 threads) built the same tree as run 7, buffer for buffer, yet the script on 3 threads read it with mean 337.6 ps, latest 390.3 ps and spread 119.4 ps: the 43 µm net from the register tree's first buffer to its root took 61 ps there against about 32 ps in run 7. Differences of that size between the rows above are therefore within the estimate's noise, and only the routed block settles them.
+
+Tries 8 and 9 (5f87c56)
+-----------------------
+
+Read on sign-off's parasitics of run route-13 (``make clock-groups``, scripts/clock_groups.tcl, which groups the core's registers by the buffer above their leaf buffer), route-11's tree lost its time at both ends. The 680 latest registers, 330 to 368 ps, all sat behind the eight repeaters, each hung below the driver whose wire it bridged, so that every repeated branch was a level deeper than its neighbours; five of them hung on the third-level driver of the north band at (108.6, 149.0) µm, 235 ps, and reached the band's fifth-level drivers at 311 to 322 ps. The earliest, 262 to 305 ps, were the gated branches of the scheduler entries and of the USB status, prime and descriptor FIFOs, since their clock gates hang on a tree of their own that the tree builder does not balance against the register tree (entry 11's gate was clocked at 198 ps).
+
+8. Each repeater is driven from the net above the driver that it bridges, so that a repeated branch keeps the depth of its neighbours, and a driver that gains such a branch is set to a BUFx24. The clock gates of clk_core take a delay buffer ahead of their clock pin, a step at a time, while their registers arrive more than 7.5 ps before the mean, in the loop that delays the early macro taps; the macro offsets are judged against the schedule less a bias of 15 ps.
+9. Where one driver would gain several repeated branches, they hang on a branch buffer (BUFx24) beside that driver's driver, fed from the net above it; the gates take a step while more than 13 ps early, half of a step's 25 to 27 ps in try 8. (The macro bias of the committed flow is 10 ps, so that the pins err late, which the ECO can mend by taking delay out on sign-off's parasitics.)
+
+.. list-table:: clk_core registers at the slow corner, global-route parasitics of the tree stage's database (ps), read with scripts/clock_groups.tcl on 2 or 3 threads
+   :header-rows: 1
+
+   * - Tree stage
+     - Earliest
+     - Mean
+     - Latest
+     - Spread
+   * - route-11 (a8db394)
+     - 270.9
+     - 337.6
+     - 390.3
+     - 119.4
+   * - 8
+     - 307.6
+     - 335.0
+     - 383.3
+     - 75.7
+   * - 9
+     - 272.3
+     - 315.0
+     - 358.6
+     - 86.3
+
+In try 8 the north band's driver, now a BUFx24 with five repeated branches and its two own children, took 70 ps into the repeaters, and the band still came last (355 to 383 ps), with its children 15 ps later than before. In try 9 the band's five branches and the two of the north-east band hang on two branch buffers beside the first-level driver clkbuf_1_1_0, and the earliest registers are now those of two fifth-level drivers on the spine and one branched driver in the north-east (272 to 290 ps). The gates overshoot in both: the scheduler entries' branches came 20 to 33 ps after the mean in try 9 on this reading, while the tree stage's own global route, by which the gates were judged, had found none more than 13 ps early. The two readings of one database differ by 26 ps in the mean (341.0 ps in the tree stage's report, 315.0 here), so neither settles the tree. Try 9 as committed (5f87c56) was taken to the routed block in run route-14, and the same flow with the branch buffers left out, which is try 8's structure with try 9's gate threshold and the 10 ps bias, in run route-15.

@@ -2,7 +2,7 @@
 
 Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge chip. It terminates the four UAS pipes of a USB 3.2 Gen 2x2 device controller, stages host data in a 32 KB buffer of sixteen 256x64 SRAM macros, and forwards commands and data in tag order over a 64-bit link to a storage device that runs in a hardware emulator. It is implemented flat in ASAP7 as the block `uasp`, with a 900 MHz core clock, four asynchronous interface clocks (USB 312.5 MHz, emulator receive and transmit 100 MHz, APB 100 MHz), 24 macros and 17 tracked streams.
 
-The last full sign-off that passed is run route-13: `make signoff` on the flow of b9edba3, with the stages up to detailed routing taken from run route-11 by hash, redid the ECO, fill and GDS, and the full `signoff run` in both modes and every corner on the routed GDS ended in SIGNOFF PASS (29 checks; run again at bf3bd7d once the pending row that route-11 had left was removed). Three of the project's own targets, which `signoff` does not measure, are still missed: the core clock tree's insertion delay and skew, and the skew schedule. They are listed below and in signoff/pending.
+The last full sign-off that passed is run route-13: `make signoff` on the flow of b9edba3, with the stages up to detailed routing taken from run route-11 by hash, redid the ECO, fill and GDS, and the full `signoff run` in both modes and every corner on the routed GDS ended in SIGNOFF PASS (29 checks; run again at bf3bd7d once the pending row that route-11 had left was removed). Three of the project's own targets, which `signoff` does not measure, are still missed: the core clock tree's insertion delay and skew, and the skew schedule. They are listed below and in signoff/pending, and until they pass the design is not signed off.
 
 ![Routed block, run route-11: the USB FIFOs on the west edge, the staging array of four macro columns with the clock trunk and channels between them, the stores in the south band, the emulator FIFOs on the east edge, and the PLL keep-out at the south-west corner](runs/routed.png)
 
