@@ -37,10 +37,26 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
     -slack_max $eco_hold_margin_ps] {
   set name [get_full_name [get_property $path endpoint]]
   set slack [format %.1f [get_property $path slack]]
+  # An output port is listed by the input of the buffer that drives it. The shift-mode output hold
+  # counts from the test clock's mean arrival, which follows the core tree, so a later core tree
+  # leaves the USB outputs short: -16.3 ps at the fast corner before the ECO in run route-16,
+  # where the ECO had left ports to sign-off.
   if {[string first / $name] < 0} {
-    # an output port: no cell to put a buffer in front of here
-    puts "ECO hold ($mode): port $name at $slack ps is left to sign-off"
-    continue
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "ECO hold: no net on the output port $name"
+    }
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match "BUF*" [[$buffer getMaster] getName]]} {
+      error "ECO hold: the output port $name is not driven by a buffer"
+    }
+    puts "ECO hold ($mode): port $name at $slack ps, listed at [$buffer getName]/A"
+    set name "[$buffer getName]/A"
   }
   puts $out "$name $slack"
   incr count
