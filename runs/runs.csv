@@ -25,3 +25,6 @@ route-10,a8db394 (make signoff; stages up to placement from a first try at 56ab8
 route-11,6644bed (make signoff; stages up to detailed route from route-10 by hash),ECO; final and GDS; full sign-off: slack fails (hold shift FF -0.013 ps on one path),+24.9,0,-0.013 shift FF,0,0 router markers; 0 DRC,9003.9 cell,20 plus 15 sign-off,route-11.rst
 route-12,6f60788 (make signoff; stages up to detailed route from route-11 by hash),ECO: database identical to route-11 by hash; sign-off stopped after slack failed as in route-11,+24.9,0,-0.013 shift FF,0,0 router markers; 0 DRC,9003.9 cell,20 plus 10 sign-off,route-11.rst
 route-13,dffd304 (make signoff; stages up to detailed route from route-11 by hash; sign-off again at bf3bd7d),ECO; final and GDS; full sign-off: SIGNOFF PASS after the stale pending row was removed,+28.5,0,+2.1,0,0 router markers; 0 DRC,9012.7 cell,21 plus 28 sign-off (twice),route-13.rst
+route-14,5f87c56 (make signoff from route-11's placement by hash),tree and global route; stopped in global-route hold repair (1044 endpoints at up to -139.7 ps),n/a,n/a,-139.7 global-route estimate,not read,not routed,n/a,about 25,route-16.rst
+route-15,5f87c56 with the branch buffers left out (make signoff on 4 threads from route-11's placement by hash),tree to GDS; full sign-off: slack fails (output hold shift FF -6.1 ps on 27 ports),+20.4,0,-6.1 output shift FF,0,0 router markers; 0 DRC,8982.7 cell,about 120 plus 28 sign-off,route-16.rst
+route-16,4937aaa (make signoff from route-11's placement by hash),tree to GDS; sign-off stopped after slack failed (output hold shift FF -11.7 ps on 102 ports),n/a,0,-11.7 output shift FF,0,not read,not read,about 75 plus 4 sign-off,route-16.rst

@@ -113,4 +113,6 @@ Read on sign-off's parasitics of run route-13 (``make clock-groups``, scripts/cl
      - 358.6
      - 86.3
 
-In try 8 the north band's driver, now a BUFx24 with five repeated branches and its two own children, took 70 ps into the repeaters, and the band still came last (355 to 383 ps), with its children 15 ps later than before. In try 9 the band's five branches and the two of the north-east band hang on two branch buffers beside the first-level driver clkbuf_1_1_0, and the earliest registers are now those of two fifth-level drivers on the spine and one branched driver in the north-east (272 to 290 ps). The gates overshoot in both: the scheduler entries' branches came 20 to 33 ps after the mean in try 9 on this reading, while the tree stage's own global route, by which the gates were judged, had found none more than 13 ps early. The two readings of one database differ by 26 ps in the mean (341.0 ps in the tree stage's report, 315.0 here), so neither settles the tree. Try 9 as committed (5f87c56) was taken to the routed block in run route-14, and the same flow with the branch buffers left out, which is try 8's structure with try 9's gate threshold and the 10 ps bias, in run route-15.
+In try 8 the north band's driver, now a BUFx24 with five repeated branches and its two own children, took 70 ps into the repeaters, and the band still came last (355 to 383 ps), with its children 15 ps later than before. In try 9 the band's five branches and the two of the north-east band hang on two branch buffers beside the first-level driver clkbuf_1_1_0, and the earliest registers are now those of two fifth-level drivers on the spine and one branched driver in the north-east (272 to 290 ps). The gates overshoot in both: the scheduler entries' branches came 20 to 33 ps after the mean in try 9 on this reading, while the tree stage's own global route, by which the gates were judged, had found none more than 13 ps early. The two readings of one database differ by 26 ps in the mean (341.0 ps in the tree stage's report, 315.0 here), so neither settles the tree. Try 9 as committed (5f87c56) went on to global routing in run route-14, and the same flow with the branch buffers left out, which is try 8's structure with try 9's gate threshold and the 10 ps bias, to sign-off in run route-15.
+
+Run route-14's tree stage read worse on its own database than try 9 had: on global-route parasitics (scripts/clock_groups.tcl, 3 threads) the one branch buffer for the north band's five branches took 187 ps into them, and the band's 1,120 registers came at 456 to 480 ps against a mean of 347.5 ps. Global-route hold repair then met 1,044 endpoints at up to -139.7 ps, against 556 at -23.9 ps in run route-11, and the run was stopped. In 4937aaa each repeated branch takes a branch buffer of its own beside the first-level driver, so that no buffer drives more than one of the long wires (run route-16).

@@ -2,7 +2,9 @@
 
 Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge chip. It terminates the four UAS pipes of a USB 3.2 Gen 2x2 device controller, stages host data in a 32 KB buffer of sixteen 256x64 SRAM macros, and forwards commands and data in tag order over a 64-bit link to a storage device that runs in a hardware emulator. It is implemented flat in ASAP7 as the block `uasp`, with a 900 MHz core clock, four asynchronous interface clocks (USB 312.5 MHz, emulator receive and transmit 100 MHz, APB 100 MHz), 24 macros and 17 tracked streams.
 
-The last full sign-off that passed is run route-13: `make signoff` on the flow of b9edba3, with the stages up to detailed routing taken from run route-11 by hash, redid the ECO, fill and GDS, and the full `signoff run` in both modes and every corner on the routed GDS ended in SIGNOFF PASS (29 checks; run again at bf3bd7d once the pending row that route-11 had left was removed). Three of the project's own targets, which `signoff` does not measure, are still missed: the core clock tree's insertion delay and skew, and the skew schedule. They are listed below and in signoff/pending, and until they pass the design is not signed off.
+The last full sign-off that passed is run route-13: `make signoff` on the flow of b9edba3, with the stages up to detailed routing taken from run route-11 by hash, redid the ECO, fill and GDS, and the full `signoff run` in both modes and every corner on the routed GDS ended in SIGNOFF PASS (29 checks; run again at bf3bd7d once the pending row that route-11 had left was removed). Route-13's routed database is the one to hand off. Three of the project's own targets, which `signoff` does not measure, are still missed: the core clock tree's insertion delay and skew, and the skew schedule. They are listed below and in signoff/pending, and until they pass the design is not signed off.
+
+The flow at the head of the repository builds a third form of the core tree (runs route-14 to route-16). It brings the skew schedule within a few pins of its tolerance and the core skew down by 12 to 14 ps, but the whole core tree came 15 to 19 ps later, and sign-off failed on shift-mode output hold, which follows the core tree's mean. The ECO change for those ports (4b1a111) is being routed in run route-17 and has not been signed off, so `make signoff` at the head is not yet shown to pass.
 
 ![Routed block, run route-11: the USB FIFOs on the west edge, the staging array of four macro columns with the clock trunk and channels between them, the stores in the south band, the emulator FIFOs on the east edge, and the PLL keep-out at the south-west corner](runs/routed.png)
 
@@ -17,9 +19,9 @@ The last full sign-off that passed is run route-13: `make signoff` on the flow o
 | Hold, shift mode | met | met (route-13); -0.013 ps on one path (scan_in[4] to a staging read register) at the fast corner in route-11 | run route-13 |
 | Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; sign-off's sdc check passed | run route-13 |
 | USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | run route-13 |
-| Insertion delay, any domain | at most 350 ps | 367.9 ps (clk_core, a register) at the slow corner on sign-off's parasitics, 271.9 ps at the fast corner; every other domain at most 287.2 ps. 418.6 ps in route-8 | run route-13 (route-11's tree), scripts/clock_report.tcl |
-| Skew per domain | at most 80 ps outside scheduled sinks | 106.0 ps (clk_core, slow), 84.6 ps (fast); every other domain at most 24.6 ps. 113.9 ps in route-8 | run route-13, scripts/clock_report.tcl |
-| Skew schedule | offsets within +/-100 ps, within 15 ps of the routed tree | 18 macro clock pins (slow) and 21 (fast) off by more than 15 ps, the core-side ones 22 to 53 ps early against -55 ps; the crossbar and credit-loop groups are not built | run route-13, scripts/clock_report.tcl |
+| Insertion delay, any domain | at most 350 ps | 367.9 ps (clk_core, a register) at the slow corner on sign-off's parasitics, 271.9 ps at the fast corner; every other domain at most 287.2 ps (route-13, route-11's tree). The head's tree: 400.8 ps (route-15), 386.7 ps before the ECO (route-16). 418.6 ps in route-8 | run route-13, scripts/clock_report.tcl; runs route-15 and route-16 |
+| Skew per domain | at most 80 ps outside scheduled sinks | 106.0 ps (clk_core, slow), 84.6 ps (fast); every other domain at most 24.6 ps (route-13). The head's tree: 94.5 / 99.0 ps (route-15), 92.0 / 87.1 ps before the ECO (route-16). 113.9 ps in route-8 | run route-13, scripts/clock_report.tcl; runs route-15 and route-16 |
+| Skew schedule | offsets within +/-100 ps, within 15 ps of the routed tree | route-13: 18 macro clock pins (slow) and 21 (fast) off by more than 15 ps, the core-side ones 22 to 53 ps early against -55 ps. The head's flow: 1 (slow) and 5 (fast) in route-15. The crossbar and credit-loop offsets derive to zero from the routed timing (doc/plan.rst) | run route-13, scripts/clock_report.tcl; run route-15 |
 | Clock-pin slew, typical corner | at most 60 ps | 35.6 ps (route-13); 54.2 ps in route-8 | run route-13 |
 | Hold buffers | under 10% of standard-cell area | 4.47% (402.8 of 9,012.7 µm²; clk_core 2.70%, clk_usb 1.14%); 6.34% in route-8 | run route-13, scripts/cell_mix.tcl |
 | SLVT | at most 25% of cells | 8.5% (5,374 of 63,288), the clock tree in SLVT; 6.9% in route-8 | run route-13, scripts/cell_mix.tcl |
@@ -44,8 +46,9 @@ Closed: the specification and interface (doc/plan.rst, doc/interface.rst), the r
 
 Open; the first two items stand in signoff/pending as clock_insertion, clock_skew and skew_schedule, with their figures:
 
-- The core tree: the tree stage was reworked (SLVT buffers, leaf drivers moved to their leaves with repeaters, a buffer at the clock port, a branch of its own for the early macro pins; runs tree-exp and route-10). On sign-off's parasitics clk_core's latest register came from 410.7 to 368.0 ps and its skew from 113.9 to 106.2 ps at the slow corner, against 350 and 80 ps, and clk_emu_tx from 377.5 to 287.5 ps. The earliest sinks are the scheduler entries' gated branches, about 50 ps ahead of the mean, and the latest sit behind the one third-level driver that feeds the north band. The tree-stage estimate (`make tree-estimate`) is not repeatable across thread counts by about 30 ps, so changes are judged on the routed block.
-- The skew schedule: only the macro groups are built. Their pins now arrive early, 22 to 53 ps ahead of the mean, but 18 of them miss the offset of -55 ps by more than 15 ps, because the delay buffers were judged on global-route parasitics. The crossbar and credit-loop groups of the plan are not built; setup is met without them.
+- The core tree: after a first rework (SLVT buffers, leaf drivers moved to their leaves with repeaters, a buffer at the clock port, a branch of its own for the early macro pins; runs tree-exp and route-10), clk_core's latest register came from 410.7 to 367.9 ps and its skew from 113.9 to 106.0 ps at the slow corner (route-13), against 350 and 80 ps. The second rework (repeaters a level up, a branch buffer for each repeated branch, the clock gates delayed to the mean; runs route-14 to route-16) cut the skew to 92 to 95 ps at the slow corner (99.0 ps at the fast one in route-15) but made the tree 15 to 19 ps later as a whole, with its first buffer at 176 to 178 ps against 165 ps on the same placement. Three attempts have missed both targets. Tree-stage estimates on global-route parasitics differ by up to 26 ps between two global routes of one database, so changes are judged on the routed block.
+- The skew schedule: only the macro groups are built. In route-13 the macro pins arrive 22 to 53 ps early, and 18 miss the offset of -55 ps by more than 15 ps. The head's flow aims the taps 10 ps early at the tree stage and takes delay out ahead of late taps in the ECO, and route-15 missed on 1 pin at the slow corner and 5 at the fast one. The crossbar and credit-loop stages had 324 to 514 ps and 64 ps of slack in route-11, so their offsets derive to zero and those groups are not built.
+- Shift-mode output hold on the head's tree: 27 ports (route-15) and 102 (route-16) missed by up to 11.7 ps, because the output budgets count from the test clock's mean, which follows the later core tree. The ECO now delays such ports (4b1a111), not yet signed off (run route-17).
 - The hand-off views fail their first check at a top (`make views-check`, run views-1, on route-8's views): through the view every data port looks better than in flat timing of the block, by up to 191 ps of output hold at the slow corner, because the view's arcs carry no derate and one clock-to-output table per clock and output. The views are not yet fit for a top's hold closure.
 - The core trunk keeps the minimum width with twice the spacing, because a double width broke the kit's rect-only and M6.W.3 rules (runs route-1 and route-2).
 - Four mutants survive (run mutants-1 gives the reasons why none can change a port).
