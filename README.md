@@ -36,7 +36,7 @@ The flow at the head of the repository builds a third form of the core tree (run
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
 | Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-13, scripts/scan_shift.sh |
 | Four-state simulation after reset | no control output unknown | none unknown | run route-13, scripts/four_state.sh |
-| CI from a clean clone | well inside 180 min, aim 20 | passed in 15.7 min on 4 threads with an empty HOME (56ab838); 12.9 min on 8 threads (07cc4f4) | 56ab838, 07cc4f4 |
+| CI from a clean clone | well inside 180 min, aim 20 | passed in 17.1 min on 4 threads with an empty HOME (b5eb128); 12.9 min on 8 threads (07cc4f4) | b5eb128, 07cc4f4 |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
