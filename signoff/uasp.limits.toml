@@ -83,3 +83,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_packet_cycles"
 max = 64
+
+# the outline fixed at RTL freeze: 169.56 x 254.34 um, 1.5 times as tall as wide, at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43126
