@@ -51,16 +51,6 @@ clock_tree_synthesis \
   -repair_clock_nets
 elapsed "clock tree"
 
-source flow/skew_schedule.tcl
-source flow/clock_embed.tcl
-set leaf_drivers [reembed_tree clk_core_regs $leaf_driver_capacity $leaf_driver_rounds]
-repeat_far_drivers $leaf_drivers $driver_reach_um $clock_repeater
-buffer_clock_port clk_core $clock_port_buffer
-
-set ::clock_tree_built 1
-read_sdc $func_sdc
-estimate_parasitics -placement
-
 # Trunk wires get twice the spacing on M4 to M7 at the minimum width. A double width left
 # rect-only markers at the vias on M4 and M5 (run route-1), and on M6 the deck forbids a width that
 # is an even multiple of the minimum (M6.W.3, run route-2).
@@ -74,6 +64,28 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
   $rule setWidth [$layer getWidth]
   $rule setSpacing [expr {$spacing_scale * [$layer getSpacing]}]
 }
+
+source flow/skew_schedule.tcl
+source flow/clock_embed.tcl
+source flow/clock_top.tcl
+source flow/clock_leaves.tcl
+set leaf_drivers [reembed_tree clk_core_regs $leaf_driver_capacity $leaf_driver_rounds]
+if {$register_top eq "balanced"} {
+  set register_root [build_register_top clk_core_regs $leaf_drivers]
+} else {
+  repeat_far_drivers $leaf_drivers $driver_reach_um $clock_repeater
+  set register_root [net_load [$block findNet clk_core_regs]]
+}
+buffer_clock_port clk_core $clock_port_buffer
+if {$trunk_built} {
+  build_trunk clk_core $register_root $trunk_rule
+}
+elapsed "trunk and top"
+
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+report_trunk clk_core $register_root
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match "*clk_core*" [$net getName]]} {
