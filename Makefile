@@ -48,7 +48,7 @@ ECO_CHECKS := slack,electrical
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench four-state pictures clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -167,6 +167,18 @@ clock-groups:
 tree-estimate:
 	@mkdir -p $(BUILD)/reports $(LOGS)
 	TREE_ODB=$(TREE_ODB) TREE_REPORT=$(BUILD)/reports/tree_estimate.rpt $(OPENROAD) scripts/tree_estimate.tcl 2>&1 | tee $(LOGS)/tree_estimate.log
+
+# Layout pictures into $(BUILD)/pictures: the cells by clock domain and the core tree by level from
+# PICTURES_ODB, the congestion from PICTURES_GROUTE. PICTURES_RUN names the run in their titles.
+PICTURES_ODB ?= $(BUILD)/final/uasp.odb
+PICTURES_GROUTE ?= $(BUILD)/6_groute.odb
+PICTURES_RUN ?= build at $(shell git rev-parse --short HEAD)
+pictures:
+	@mkdir -p $(BUILD)/pictures $(LOGS)
+	PICTURES_ODB=$(PICTURES_ODB) PICTURES_GROUTE=$(PICTURES_GROUTE) PICTURES_DATA=$(BUILD)/pictures/data.json \
+	  openroad -no_init -exit -threads $(THREADS) -python scripts/picture_data.py 2>&1 | tee $(LOGS)/pictures.log
+	PICTURES_DATA=$(BUILD)/pictures/data.json PICTURES_DIR=$(BUILD)/pictures PICTURES_RUN="$(PICTURES_RUN)" \
+	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/pictures.py 2>&1 | tee -a $(LOGS)/pictures.log
 
 early:
 	signoff run signoff/uasp.toml --early $(BUILD)/4_place.odb
