@@ -6,7 +6,11 @@ The last full sign-off that passed is run route-13: `make signoff` on the flow o
 
 The flow at the head of the repository builds a third form of the core tree (runs route-14 to route-16). It brings the skew schedule within a few pins of its tolerance and the core skew down by 12 to 14 ps, but the whole core tree came 15 to 19 ps later, and sign-off failed on shift-mode output hold, which follows the core tree's mean. The ECO change for those ports (4b1a111) is being routed in run route-17 and has not been signed off, so `make signoff` at the head is not yet shown to pass.
 
-![Routed block, run route-11: the USB FIFOs on the west edge, the staging array of four macro columns with the clock trunk and channels between them, the stores in the south band, the emulator FIFOs on the east edge, and the PLL keep-out at the south-west corner](runs/routed.png)
+![Placement of run route-13 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
+
+![The clk_core tree of run route-13 by level: the trunk from the port beside the keep-out north and east to the register tree's first buffer, the upper levels in the channels between the macro columns, and the leaf nets over the register bands](runs/clock-tree.png)
+
+![Global-route congestion of run route-13, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
 
 ## Targets and results
 
@@ -66,10 +70,11 @@ Open; the first two items stand in signoff/pending as clock_insertion, clock_ske
 | `make clock-report`, `make cell-mix`, `make scan-shift`, `make four-state` | the project's own checks: insertion delay, skew and schedule per corner; SLVT share, hold buffer area and the keep-out; a shift through every scan chain; a four-state simulation after reset |
 | `make bench` | the testbench's twelve runs (Verilator) |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
+| `make pictures PICTURES_ODB=... PICTURES_GROUTE=... PICTURES_RUN=...` | the layout pictures in build/uasp/pictures: the cells by clock domain and the core tree by level of a routed database, and the congestion of a global-routed one |
 | `make tree-estimate TREE_ODB=...` | clock arrivals of a database from the tree stage on, on global-route parasitics at the slow corner, to judge tree changes before routing |
 
 CI (`.ci/run`) calls `make ci`. `build/` may be a link to a folder elsewhere; it is not committed.
 
 ## Tools
 
-The project needs Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), the ASAP7 platform that ships with it, Verilator, Icarus Verilog 13, KLayout and its Python module (for the GDS merge and the layout picture), rumur (for `make model`), and `signoff`, the machine's sign-off command. Only a SIGNOFF PASS from `signoff` counts as signed off.
+The project needs Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), the ASAP7 platform that ships with it, Verilator, Icarus Verilog 13, KLayout and its Python module (for the GDS merge and the layout pictures, which the KLayout application draws without a display), rumur (for `make model`), and `signoff`, the machine's sign-off command. Only a SIGNOFF PASS from `signoff` counts as signed off.
