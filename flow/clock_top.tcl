@@ -12,7 +12,10 @@ set trunk_built 1
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_spacing_um 90
 set top_buffer BUFx24_ASAP7_75t_SL
-set top_fanout 4
+# Splits of the tree above the leaf drivers, from the root down. A root that split four ways drove
+# four wires of about 100 um and took 45 ps at the fast corner on placement parasitics, twice the
+# stages below it, where splitting two ways first took the latest register 19 ps earlier.
+set top_fanouts {2 4 4}
 
 # A buffer stands where it is wanted unless that is on a macro, and then just off the macro's
 # nearest edge. Snapped to the nearest register leaf instead, the root of the tree above the leaf
@@ -40,7 +43,7 @@ proc legal_spot {spots x y} {
   if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
     return [nearest_location $spots $x $y]
   }
-  return [list $x $y]
+  return [list [expr {round($x)}] [expr {round($y)}]]
 }
 
 proc net_load {net} {
@@ -78,9 +81,9 @@ proc move_input {inst net} {
 }
 
 # The leaf drivers get a new tree above them. Each node splits its drivers by the median across
-# the longer side of their box into up to top_fanout groups of equal count, so that every driver
-# lies the same number of levels below the root, and each node's buffer stands at the centre of
-# its children's box, so that the wires from one buffer to its children are of similar length.
+# the longer side of their box into groups of equal count, so that every driver lies the same
+# number of levels below the root, and each node's buffer stands at the centre of its children's
+# box, so that the wires from one buffer to its children are of similar length.
 proc split_drivers {drivers parts} {
   if {$parts <= 1 || [llength $drivers] <= 1} {
     return [list $drivers]
@@ -134,13 +137,13 @@ proc driver_loads {drivers} {
 }
 
 proc build_top_node {drivers spots level} {
-  global top_fanout top_buffer top_count top_name
-  if {[llength $drivers] <= $top_fanout} {
+  global top_fanouts top_buffer top_count top_name
+  set fanout [lindex $top_fanouts [expr {min($level, [llength $top_fanouts] - 1)}]]
+  if {[llength $drivers] <= $fanout || $level >= [llength $top_fanouts] - 1} {
     set children $drivers
   } else {
-    set parts [expr {min($top_fanout, int(ceil([llength $drivers] / double($top_fanout))))}]
     set children {}
-    foreach group [split_drivers $drivers $parts] {
+    foreach group [split_drivers $drivers $fanout] {
       lappend children [build_top_node $group $spots [expr {$level + 1}]]
     }
   }
@@ -157,7 +160,7 @@ proc build_top_node {drivers spots level} {
 }
 
 proc build_register_top {root_name drivers} {
-  global top_count top_name top_fanout
+  global top_count top_name top_fanouts
   set top_name $root_name
   set block [ord::get_db_block]
   set root_net [$block findNet $root_name]
@@ -212,9 +215,8 @@ proc build_register_top {root_name drivers} {
     }
   }
 
-  set parts [expr {min($top_fanout, int(ceil([llength $drivers] / double($top_fanout))))}]
   set children {}
-  foreach group [split_drivers $drivers $parts] {
+  foreach group [split_drivers $drivers [lindex $top_fanouts 0]] {
     lappend children [build_top_node $group $spots 1]
   }
   foreach child $children {
