@@ -196,7 +196,15 @@ proc apply_macro_taps {macro_clocks} {
     if {$nearest eq ""} {
       error "skew schedule: no leaf buffer for $name on $root_name"
     }
-    $iterm connect [driver_input_net $nearest]
+    # Tapped beside the leaf buffer, the strip-side pins came 15 to 19 ps late on sign-off's
+    # parasitics (runs route-15 and route-16), which the ECO cannot mend, since it only takes delay
+    # out. A level higher they come early, and the delay loop below brings them to the offset.
+    set feed [driver_input_net $nearest]
+    set upper [net_driver $feed]
+    if {$upper ne "" && [string match "BUF*" [[[$upper getInst] getMaster] getName]] && [driver_input_net [$upper getInst]] ne ""} {
+      set feed [driver_input_net [$upper getInst]]
+    }
+    $iterm connect $feed
     lappend level_pins [list $iterm [dict get $leaves $root_name]]
   }
 
@@ -281,8 +289,7 @@ proc apply_macro_taps {macro_clocks} {
   }
 
   # Every macro clock pin is driven by a tap buffer beside the leaf buffer nearest to it, where
-  # there are rows. A pin with no offset takes the place of a leaf buffer, on the net that feeds
-  # the leaf buffer, so that it keeps the registers' depth.
+  # there are rows. A pin with no offset hangs on the net that feeds that leaf buffer's driver.
   estimate_parasitics -placement
   foreach entry $level_pins {
     lassign $entry iterm candidates
