@@ -75,6 +75,40 @@ foreach clock {clk_core clk_usb clk_emu_rx clk_emu_tx clk_apb} {
     [lindex $arrivals end] $skew $latest $verdict]
 }
 
+# clk_core's trunk, and where its sinks lie against the clock entry
+set block [ord::get_db_block]
+set root ""
+foreach iterm [[$block findNet clk_core_regs] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [[$iterm getInst] getName]
+  }
+}
+if {$root eq ""} {
+  puts "CLOCK REPORT FAIL: no register root on clk_core_regs"
+  exit 1
+}
+puts [format "clk_core trunk: %.1f ps from the port to the output of the register root %s" [pin_arrival $root/Y] $root]
+set entry [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2}]
+set entry_y [expr {([$entry yMin] + [$entry yMax]) / 2}]
+set xs {}
+set ys {}
+set farthest 0
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || $inst eq ""} {
+    puts "CLOCK REPORT FAIL: no cell for [get_full_name $pin]"
+    exit 1
+  }
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+  set farthest [expr {max($farthest, abs($x - $entry_x) + abs($y - $entry_y))}]
+}
+puts [format "clk_core sinks: box (%.1f, %.1f) to (%.1f, %.1f) um, farthest %.1f um from the entry (Manhattan)" \
+  [odb_microns [tcl::mathfunc::min {*}$xs]] [odb_microns [tcl::mathfunc::min {*}$ys]] \
+  [odb_microns [tcl::mathfunc::max {*}$xs]] [odb_microns [tcl::mathfunc::max {*}$ys]] [odb_microns $farthest]]
+
 set misses [report_schedule $build_dir/reports/clock_schedule_$corner.rpt]
 if {$misses > 0} {
   incr failures
