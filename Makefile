@@ -48,7 +48,7 @@ ECO_CHECKS := slack,electrical
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check drop-in signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -123,6 +123,14 @@ views-check:
 	for corner in slow fast; do \
 	  CORNER=$$corner $(OPENROAD) scripts/views_check.tcl 2>&1 | tee $(LOGS)/views_check_$$corner.log || status=1; \
 	done; \
+	exit $$status
+
+# A top of one block from its abstract and a placeholder PLL in the keep-out notch, placed and routed.
+# DROP_IN_LEF, DROP_IN_LIB and PLL_SIZE can name another abstract, timing view or PLL size.
+drop-in:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/drop_in.tcl 2>&1 | tee $(LOGS)/drop_in.log; status=$$?; \
+	grep -q "^DROP-IN \(PASS\|FAIL\)" $(LOGS)/drop_in.log || { echo "DROP-IN FAIL: the session ended without a verdict"; status=1; }; \
 	exit $$status
 
 # the full sign-off, then the project's own checks on the routed block; each runs whatever the others gave
