@@ -48,7 +48,7 @@ ECO_CHECKS := slack,electrical
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check drop-in signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check schedule-table drop-in signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -123,6 +123,14 @@ views-check:
 	for corner in slow fast; do \
 	  CORNER=$$corner $(OPENROAD) scripts/views_check.tcl 2>&1 | tee $(LOGS)/views_check_$$corner.log || status=1; \
 	done; \
+	exit $$status
+
+# the skew schedule per sink from the final database on sign-off's parasitics, one corner a session,
+# as build/uasp/views/uasp_schedule.csv and .txt
+schedule-table:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/schedule_table.tcl 2>&1 | tee $(LOGS)/schedule_table.log; status=$$?; \
+	grep -q "^SCHEDULE TABLE \(written\|FAIL\)" $(LOGS)/schedule_table.log || { echo "SCHEDULE TABLE FAIL: the session ended without a verdict"; status=1; }; \
 	exit $$status
 
 # A top of one block from its abstract and a placeholder PLL in the keep-out notch, placed and routed.
