@@ -1,101 +1,339 @@
 Integration notes
 =================
 
-Muslin-UASP is delivered as one hard block, ``uasp``, that is placed beside the core PLL with its USB ports toward the device controller, its emulator ports toward the link, and its APB and scan ports toward the control fabric. Every port is constrained against its own clock, so the block can be placed without retiming the top level. Figures that the flow has not yet fixed are marked "set at RTL freeze" and are taken from the LEF and the timing models once they exist.
+Muslin-UASP is delivered as one hard block, ``uasp``, for a top that places it beside the core PLL. The PLL sits in a 30 x 30 µm notch at the block's south-west corner and drives ``clk_core`` straight into a pin 1 µm east of the notch. The USB ports face the device controller on the west edge, the emulator link leaves on the east edge, and the APB and scan ports face the control fabric on the north edge. Every port is constrained against its own clock, so the top places the block without retiming anything inside it.
 
-Outline and pins
-----------------
+The figures below are those of the released database, run route-13 (the flow of b9edba3, signed off at bf3bd7d). The pin positions, the abstract, the drop-in trial and the skew table were read from that database and from sign-off's parasitics of it in run handoff-1. All of them will be replaced by the final run's figures. Coordinates are in µm from the block's south-west corner, in orientation R0.
+
+Outline and layers
+------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - shape
-     - rectangle, 1.5 times as tall as wide
-   * - core
-     - about 163 x 245 µm (estimate in the plan, Floorplan), set at RTL freeze
-   * - block outline (core and margin)
-     - set at RTL freeze
-   * - routing layers used
-     - M1 to M7
-   * - PLL keep-out
-     - 30 x 30 µm at the south-west corner of the core, free of cells, routing and supply straps on every layer
-   * - ``clk_core`` and ``rst_core_n``
-     - south edge, immediately east of the keep-out, exact position set at RTL freeze
+     - Run
+   * - Outline
+     - 169.56 x 254.34 µm (43,126 µm²), the PLL notch included
+     - fixed at the RTL freeze (0758ba5), route-13
+   * - Core
+     - 167.40 x 252.18 µm, 1.08 µm inside the outline
+     - route-13
+   * - PLL keep-out (notch)
+     - 0 to 30 by 0 to 30, free of cells, routing and supply shapes on every layer
+     - route-13 (empty), handoff-1 (abstract)
+   * - Signal routing
+     - M2 to M7 (M1 only inside cells)
+     - route-13
+   * - Clock routing above the leaves
+     - M4 to M7, twice the spacing
+     - route-13
+   * - Supply
+     - M1 and M2 rails, M5 straps, M6 straps (the supply pins)
+     - route-13
+   * - Unused layers
+     - M8, M9 and Pad carry nothing of the block
+     - route-13
+   * - Macros inside
+     - 17 x ``fakeram_256x64``, 1 x ``fakeram7_128x64``, 6 x ``fakeregfile_64x64``
+     - route-13
+
+In the drop-in trial the block was placed in R0 at (17.28, 17.28) µm. That offset is a multiple of every track pitch of the kit and of the row height, so the block's pins stay on the top's tracks. Other orientations and offsets have not been tried.
+
+Pins
+----
+
+There are 883 signal pins and two supply nets. Every signal pin lies on the outline. Pins on the west and east edges are M4 rectangles 0.084 µm deep and 0.024 µm wide. Pins on the north edge are M5 rectangles of the same size turned through 90 degrees. Within a group the pins stand 0.096 µm (two tracks) apart, so each interface occupies a short stretch of its edge, with its clock and reset in the middle of the group. Positions below are pin centres along the edge (y on the west and east edges, x on the north and south edges), from run handoff-1 on route-13's database.
+
+South edge, M5:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Pins
-     - Layer
-   * - west
-     - ``usb_cmd_``, ``usb_dout_``, ``usb_sts_``, ``usb_din_``, ``usb_prime_``, ``clk_usb``, ``rst_usb_n``
-     - 630
-     - M4
-   * - east
-     - ``emu_rx_``, ``emu_tx_``, ``clk_emu_rx``, ``rst_emu_rx_n``, ``clk_emu_tx``, ``rst_emu_tx_n``
-     - 134
-     - M4
-   * - north
-     - ``apb_``, ``scan_``, ``clk_apb``, ``rst_apb_n``
-     - 117
-     - M5
-   * - south
-     - ``clk_core``, ``rst_core_n``
-     - 2
-     - M5
+   * - Pin
+     - Shape on M5 (x, y)
+     - In the abstract
+   * - ``clk_core``
+     - 30.996 to 31.044, 0 to 0.200
+     - M6, 30.997 to 31.187, 0.128 to 0.160
+   * - ``rst_core_n``
+     - 31.956 to 32.004, 0 to 0.200
+     - M6, 31.957 to 32.147, 0.128 to 0.160
 
-Pin coordinates are in the LEF (set at RTL freeze). The keep-out carries no obstruction in the LEF, so that the PLL can be placed in it. The wire from the PLL output to ``clk_core`` is the top level's and should be a few micrometres long.
+The keep-out ends at x = 30.000, so the west side of ``clk_core`` lies 0.996 µm east of the notch. Both south pins are 0.048 µm wide on M5, twice the minimum. The abstract gives them as the block's own M6 metal above the pin (the via and jog that the block routes them through), as Abstract explains.
+
+West edge, M4 (x = 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - From (y)
+     - To (y)
+   * - ``usb_cmd_bytes``, ``_data``, ``_last``, ``_ready``, ``_stream``, ``_valid``
+     - 151
+     - 72.204
+     - 86.604
+   * - ``clk_usb``, ``rst_usb_n``
+     - 2
+     - 86.700
+     - 86.796
+   * - ``usb_dout_bytes``, ``_data``, ``_last``, ``_ready``, ``_stream``, ``_valid``
+     - 151
+     - 86.892
+     - 101.292
+   * - ``usb_din_bytes``, ``_data``, ``_last``, ``_ready``, ``_stream``, ``_valid``
+     - 151
+     - 181.836
+     - 196.236
+   * - ``usb_prime_dir``, ``_packets``, ``_ready``, ``_stream``, ``_valid``
+     - 24
+     - 196.332
+     - 198.540
+   * - ``usb_sts_bytes``, ``_data``, ``_last``, ``_ready``, ``_stream``, ``_valid``
+     - 151
+     - 198.636
+     - 213.036
+
+East edge, M4 (x = 169.56):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - From (y)
+     - To (y)
+   * - ``emu_rx_data[63:0]``, with ``clk_emu_rx`` at 115.116 and ``rst_emu_rx_n`` at 115.212 among them
+     - 66
+     - 112.044
+     - 118.284
+   * - ``emu_rx_frame``
+     - 1
+     - 118.380
+     - 118.380
+   * - ``emu_tx_data[63:0]``, with ``clk_emu_tx`` at 131.244 and ``rst_emu_tx_n`` at 131.340 among them
+     - 66
+     - 128.172
+     - 134.412
+   * - ``emu_tx_frame``
+     - 1
+     - 134.508
+     - 134.508
+
+North edge, M5 (y = 254.34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - From (x)
+     - To (x)
+   * - ``apb_irq``, ``apb_paddr[11:0]``, ``apb_penable``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[31:0]``, ``apb_pwrite``, with ``clk_apb`` at 80.748 and ``rst_apb_n`` at 80.844 among them
+     - 84
+     - 76.812
+     - 84.780
+   * - ``scan_enable``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - 104.748
+     - 107.820
+
+Every pin's position is listed in ``build/uasp/reports/abstract_pins.rpt``, which the abstract's generator writes beside the LEF.
+
+Abstract
+--------
+
+The LEF abstract ``uasp.lef`` is written by ``flow/abstract.tcl`` from the routed database. It starts from OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` and changes the obstructions as follows, because that command covers the whole outline on every layer the block uses, the notch and the pins included.
+
+- The notch is free on every layer. The keep-out's own obstructions in the database are left out of the abstract, so M8, M9 and Pad carry no obstruction at all.
+- M1 to M7 and the implant layers are obstructed over the rest of the outline.
+- Each signal pin has a window on its own layer, the pin grown by two track pitches, where the block's metal of other nets stays obstructed and its own metal is given as more of the pin.
+- The two south pins are opened on M5 and M6 for 2.5 µm around them, which reaches the notch. In that window the block's other metal stays obstructed, the 0.048 µm M5 pin boxes are obstructed, and each pin is given as its M6 metal. A minimum-width M5 wire run into a 0.048 µm pin breaks the kit's rect-only rule, which the router at a top did in run handoff-1 until the pins were given on M6.
+- The outline less the notch is given on the OVERLAP layer, which is what lets a placer put a macro in the notch.
+
+The kit's technology LEF has the OVERLAP layer commented out. A top must therefore create it before it reads the abstract, in OpenROAD with ``odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP``. Without it the reader warns (ODB-0176) and drops those shapes, and the placer sees the whole rectangle. The abstract is read back after it is written and replaces the previous one only if every pin matches the database, lies on its edge and layer and is clear of obstructions, the notch is free on every layer, and every layer the block routes on is obstructed.
+
+``make drop-in`` builds a top with the block from this abstract and a placeholder PLL of 30 x 30 µm in the notch, driving ``clk_core`` from an M5 pin on its south edge, and a top port driving ``rst_core_n``. In run handoff-1 ``check_placement`` passed, the PLL touched no shape of the abstract on any layer, and both nets were routed without a router marker, ``clk_core`` in 3.27 µm on M5 and M6 and ``rst_core_n`` in 22.37 µm on M4 to M6. The check fails on a PLL of 32 x 32 µm and on the unmodified output of ``write_abstract_lef``. Note that OpenROAD's ``check_placement`` does not judge one macro against another, so the drop-in check tests the PLL against every shape of the abstract itself.
 
 Clocks
 ------
 
-All functional clocks are mutually asynchronous, and the block needs no phase relation between them.
+All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run route-13 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Frequency
-     - Delivery
+     - Pin
+     - Slow corner, earliest, mean and latest (ps)
+     - Fast corner, earliest, mean and latest (ps)
    * - ``clk_core``
      - 900 MHz
-     - straight from the core PLL output beside the keep-out, without top-level buffering. The block's insertion delay is at most 350 ps from the pin.
+     - south, beside the notch
+     - 261.9, 315.3, 367.9
+     - 187.3, 228.8, 271.9
    * - ``clk_usb``
      - 312.5 MHz
-     - from the device controller. The USB ports are constrained 1,440 ps (in) and 1,600 ps (out) from the mean arrival of ``clk_usb`` inside the block, so the top closes the controller paths on the block's Liberty model, which includes that insertion delay.
+     - west
+     - 254.2, 268.8, 278.8
+     - 149.7, 161.5, 169.4
    * - ``clk_emu_rx``
      - 100 MHz
-     - the link receiver's divided forwarded clock, delivered unchanged to the pin and routed with ``emu_rx_data`` and ``emu_rx_frame`` so that clock and data keep their phase. The inputs are timed at the pin with at most 3.5 ns and at least 0 ns input delay.
+     - east
+     - 94.1, 96.4, 100.2
+     - 60.1, 62.5, 66.5
    * - ``clk_emu_tx``
      - 100 MHz
-     - from the link transmitter. ``emu_tx_data`` and ``emu_tx_frame`` are timed at the pin with 4.0 ns output delay and must be routed back with matched delay.
+     - east
+     - 278.2, 280.8, 284.7
+     - 151.2, 154.3, 158.4
    * - ``clk_apb``
      - 100 MHz
-     - from the control fabric. APB ports have 5.0 ns in and out from the mean clock arrival.
+     - north
+     - 276.3, 277.8, 279.5
+     - 147.6, 149.1, 151.0
 
-The emulator budgets hold only for the clock and data phase that the link receiver and transmitter give at the pin. That relation must be written into the top-level constraints, since it sets the timing margin, as noted for source-synchronous clocks in "FPGA LVDS resources: Xilinx 7-series LVDS primitives and Altera/Intel LVDS IP cores", chapter 4, section 4.3.4. Any buffering that the top adds on ``clk_emu_rx`` must be matched on the 65 receive inputs.
+The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The latest sinks of ``clk_usb`` and ``clk_emu_tx`` are macro clock pins at 284.7 and 287.2 ps (slow). ``clk_core``'s latest register is 367.9 ps against the project's limit of 350 ps, and its registers spread over 106.0 ps (slow) and 84.6 ps (fast) against 80 ps. Both are open items.
 
-In scan shift the chip's clock controller drives one 100 MHz test clock into all five clock ports. The block has no clock multiplexers of its own.
+``clk_core`` comes straight from the PLL output in the notch, without buffering at the top. ``clk_emu_rx`` is the link receiver's divided forwarded clock and must reach its pin unchanged, routed with ``emu_rx_data`` and ``emu_rx_frame``, because those inputs are timed at the pin and any delay that the top adds to the clock must be matched on all 65 inputs. The emulator budgets hold only for the clock and data phase that the link receiver and transmitter give at the pin, and that relation must be written into the top's constraints, as "FPGA LVDS resources: Xilinx 7-series LVDS primitives and Altera/Intel LVDS IP cores", chapter 4, section 4.3.4, notes for source-synchronous clocks. In scan shift the chip's clock controller drives one 100 MHz test clock into all five clock pins. The block has no clock multiplexer.
+
+Port budgets
+------------
+
+The budgets are those of the block's constraints, ``func`` and ``shift``, under which run route-13 signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock and reference
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``usb_*``
+     - ``clk_usb``, its mean arrival at the block's registers
+     - 1,440 / 0 ps
+     - 1,600 / 0 ps
+   * - ``emu_rx_*``
+     - ``clk_emu_rx`` at the pin
+     - 3.5 / 0 ns
+     -
+   * - ``emu_tx_*``
+     - ``clk_emu_tx`` at the pin
+     -
+     - 4.0 / 0 ns
+   * - ``apb_*``
+     - ``clk_apb``, its mean arrival at the block's registers
+     - 5.0 / 0 ns
+     - 5.0 / 0 ns
+   * - ``rst_core_n``, ``rst_usb_n``, ``rst_emu_rx_n``, ``rst_emu_tx_n``, ``rst_apb_n``
+     - own domain, without clock latency, no hold check
+     - one period of the domain (1,111 ps, 3,200 ps, 10 ns, 10 ns, 10 ns)
+     -
+   * - ``scan_enable``, ``scan_in``, ``scan_out`` (``func``)
+     - every domain, without clock latency, no hold check
+     - 10 ns
+     - 10 ns
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - test clock, its mean arrival
+     - 4.0 / 0 ns
+     - 4.0 / 0 ns
+   * - every other port (``shift``)
+     - test clock, its mean arrival
+     - 5.0 / 0 ns
+     - 5.0 / 0 ns
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Cells and nets carry a 5% derate, and the macros 10% on their own delays, because their views are typical only. Every timing figure through a macro is therefore an estimate.
 
 Resets
 ------
 
-The five resets are active low and asynchronous at the pins. Each is synchronized inside the block in its own domain. Their minimum lengths are given in Interface, Clocks and resets, in cycles of each reset's own clock with every clock running. At power-up all five can be asserted together and held for 160 ns, the longest of them, once every clock is stable. The release order is free.
+The five resets are active low and asynchronous at the pins, and each is synchronized inside the block in its own domain. Their minimum lengths are given in Interface, Clocks and resets, in cycles of each reset's own clock with every clock running. At power-up all five can be asserted together and held for 160 ns once every clock is stable, and they can be released in any order. ``rst_core_n`` must be held until the PLL is locked, and ``rst_emu_rx_n`` until the link receiver's divided clock is stable. ``clk_usb`` must keep running during a core reset, since the core side of each USB crossing stays in reset until the USB side has closed any packet in progress. A reset of one domain alone is allowed at any time and has the effect given in Interface, Resets.
 
-``rst_core_n`` must be held until the PLL is locked. ``rst_emu_rx_n`` must be held until the link receiver's divided clock is stable. The table of common faults in "LVDS ADC receiver design and debug notes", section 4.3, traces intermittent loss of lock after power-up to supply sequencing and unclean reset logic, and lengthens the reset to cure it.
+Supplies and power
+------------------
 
-During a core reset ``clk_usb`` must keep running. The core side of each USB crossing stays in reset after ``rst_core_n`` is released until the USB side has closed any packet in progress, so a stopped ``clk_usb`` keeps the core in reset. A reset of one domain alone is allowed at any time and has the effect given in Interface, Resets.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are the horizontal M6 straps at the top of its grid, 0.288 µm wide, 47 for each net at a pitch of 5.4 µm.
 
-Supplies and IR drop
---------------------
+.. list-table::
+   :header-rows: 1
 
-The block has one supply pair, VDD and VSS. Its pins lie on the M6 straps, the top layer of its grid. Their pitch and positions are set at RTL freeze and given in the LEF.
+   * - Net
+     - Strap centres (y)
+     - Extent (x)
+   * - VSS
+     - 1.593 + 5.4 k, k = 0 to 46
+     - 30.072 to 168.480 for the six straps beside the notch, 1.080 to 168.480 for the rest
+   * - VDD
+     - 1.977 + 5.4 k, k = 0 to 46
+     - as VSS
 
-The block holds its static IR drop to 3% per rail, measured from its own supply pins. The top's drop from the chip supply to those pins adds to it, so the top must keep its own drop within the chip's budget less the block's 3%. For the top's analysis the block's macros are estimated at 42.7 mW (17 x 2.0, 1.5 and 6 x 1.2 mW). The standard-cell power comes from the workload's activity and is given with the hand-off (from the first power run). Both rest on typical-only macro views and are estimates.
+The static IR drop is at most 3% per rail, measured from these straps. Sign-off's analysis of run route-13 feeds each net along the whole length of all 47 straps and gives 0.75% (5.24 mV) on VDD and 0.88% (6.19 mV) on VSS at 124.2 mW, of which 107.8 mW is in the macros, in the workload of the testbench. The top's own drop from the chip supply to the straps adds to this, so the top must hold its drop within the chip's budget less the block's.
+
+How the top's grid meets the straps is not settled. The block routes signals on M7 over its whole outline, so the abstract obstructs M7 everywhere outside the notch and offers no place for a via from the top down to the M6 straps. M8 and M9 are free over the block. No supply connection has been built or checked at a top.
+
+Skew schedule
+-------------
+
+The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``. The figures below are from run handoff-1 on route-13's database and sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Offset (ps)
+     - Measured, slow (ps)
+     - Measured, fast (ps)
+     - Off by more than 15 ps, slow / fast
+     - What sets the offset
+   * - staging SRAM clock pins
+     - 16
+     - -55
+     - -52.8 to -21.9
+     - -43.6 to -17.5
+     - 13 / 13
+     - 50 ps of macro hold on the inputs from the bank input registers
+   * - command and status store clock pins
+     - 2
+     - -55
+     - -44.9, -25.7
+     - -27.9, -18.3
+     - 1 / 2
+     - the same, on the store registers
+   * - core-side register-file clock pins
+     - 6
+     - -55
+     - -49.2 to -36.3
+     - -47.2 to -19.9
+     - 3 / 5
+     - the same, on the core-side pointer and write data registers
+   * - strip-side register-file clock pins
+     - 6
+     - 0
+     - -6.6 to 18.6
+     - -18.4 to 10.7
+     - 2 / 1
+     - none (hold buffers on the write inputs)
+   * - crossbar registers, the read ports' data registers that take data from the east bank pairs
+     - 256
+     - 0
+     - -26.8 to 29.7
+     - -22.9 to 23.2
+     - 120 / 47
+     - the bank-to-port stage has 324.4 ps of setup slack into the data-in port and 368.9 ps into the transmit port (599.6 ps from the east pairs), so it needs no time from the stage after it (650.9 ps)
+   * - registers that feed the credit loop (eligibility, held counts, headroom and need, head, free counts)
+     - 233
+     - 0
+     - -5.2 to 8.5
+     - -4.8 to 8.8
+     - 0 / 0
+     - the credit loop has 64.2 ps of setup slack, so the loop needs no early clock
+
+The crossbar and credit-loop offsets derive to zero and those groups are not built, so their registers stay on the ordinary register tree and spread with its skew. The early macro clock pins arrive 22 to 53 ps (slow) and 18 to 47 ps (fast) before the mean instead of 55 ps. Both are open items.
 
 Scan
 ----
@@ -107,36 +345,45 @@ Scan
      - Use
    * - ``scan_enable``
      - high while shifting, low in functional mode
-   * - ``scan_in[15:0]``
-     - chain inputs, 4.0 ns input delay against the test clock
-   * - ``scan_out[15:0]``
-     - chain outputs, 4.0 ns output delay against the test clock
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Each chain lies within one clock domain. The domain and length of each chain come from the scan insertion run and are listed with the hand-off (set at RTL freeze). Shift runs at 100 MHz. The block has no capture mode of its own, and ``scan_out`` carries no meaning in functional mode.
+Each chain lies within one clock domain. In the released database (route-13) chain 0 holds 73 flops of ``clk_apb``, chains 1 to 11 hold 780 or 781 flops of ``clk_core`` each (29 lockup latches in chains 9 to 11), chain 12 holds 207 flops of ``clk_emu_rx``, chain 13 221 of ``clk_emu_tx``, and chains 14 and 15 hold 517 and 518 of ``clk_usb`` (8 lockup latches). Shift runs at 100 MHz, and every chain flushed in run route-13's scan-shift simulation. The block has no capture mode of its own, and ``scan_out`` carries no meaning in functional mode.
 
-Hand-off views
---------------
+Views
+-----
 
-The views are built by ``make handoff`` from the routed, extracted database.
+The views are written into ``build/uasp/views/`` by ``make views`` after a sign-off run, one corner a session, and the skew table by ``make schedule-table``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the block's layout, macros referenced by name
-   * - LEF
-     - outline, pins, obstructions, keep-out left free
-   * - Liberty
-     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), macro arcs with the 10% derate
-   * - netlist
-     - Verilog after scan insertion and hold repair
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - ``func`` and ``shift`` constraints as the block was closed
-   * - skew schedule
-     - table of sink, offset and the path that pays for it, with the measured offset of each sink
+   * - ``uasp.gds``
+     - the block's layout, with the macros referenced by name and left empty
+   * - ``uasp.lef``
+     - the abstract described above
+   * - ``uasp_slow.lib``, ``uasp_fast.lib``
+     - timing models at the slow and fast corners from ``write_timing_model``, on sign-off's parasitics, written from the ``func`` constraints without the port driving cell
+   * - ``uasp_slow.spef``, ``uasp_fast.spef``
+     - sign-off's parasitics of the routed block
+   * - ``uasp.v``
+     - the netlist after scan insertion and hold repair
+   * - ``uasp_func.sdc``, ``uasp_shift.sdc``
+     - the constraints under which the block was closed
+   * - ``uasp_schedule.csv``, ``uasp_schedule.txt``
+     - the skew schedule described above
 
-The timing models rest on typical-only macro views, so every arc through a macro is an estimate.
+The timing models are not yet fit for a top's hold closure. Checked at a one-instance top against flat timing of the block (``make views-check``, run views-1 on route-8's views), every data port came out better through the model, by up to 191 ps of output hold at the slow corner, because the model's arcs carry no derate and hold one clock-to-output table for each clock and output. The ``usb_*`` and ``apb_*`` budgets are referenced at the top to the ideal clock edge, since the block's registers are not visible there, and must be shifted by the block's mean arrival. Constraints with ``-ignore_clock_latency`` (resets, ``scan_enable``, ``scan_in``, ``scan_out``) cannot be carried by the model. A top should time its paths to the block on the SPEF and netlist until the models pass that check.
+
+What a top must not do
+----------------------
+
+- Place anything but the PLL in the notch, or route into the notch on any layer except the PLL's own wires to ``clk_core`` and ``rst_core_n``.
+- Buffer ``clk_core`` between the PLL and the pin.
+- Run an M5 wire into ``clk_core`` or ``rst_core_n``. Both are reached on M6 at their M6 metal, from the notch side or from below the block, in the windows that the abstract opens for them.
+- Route over the block on M1 to M7.
+- Add delay to ``clk_emu_rx`` that is not matched on the 65 receive inputs.
+- Stop ``clk_usb`` during a core reset, or release ``rst_core_n`` before the PLL is locked.
+- Time the ``usb_*`` and ``apb_*`` ports on the timing models with the block's constraints unchanged (Views).
