@@ -48,7 +48,7 @@ ECO_CHECKS := slack,electrical
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench four-state clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench formal four-state clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -183,6 +183,24 @@ model:
 
 bench:
 	tb/run.sh
+
+# Proofs for the mutants that no test can catch. Each file's proof task must pass and its control
+# task, which proves a deliberately wrong change, must fail; a time-out or an undecided proof fails.
+formal:
+	@mkdir -p build/formal; \
+	status=0; \
+	for proof in formal/*.sby; do \
+	  name=$$(basename $$proof .sby); \
+	  start=$$(date +%s); \
+	  if sby -f --prefix build/formal/$$name $$proof > build/formal/$$name.log 2>&1; then \
+	    echo "PASS  $$name  ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "FAIL  $$name  (build/formal/$$name.log)"; \
+	    status=1; \
+	  fi; \
+	  grep -h ' DONE ' build/formal/$$name.log | sed 's/^SBY *[0-9:]* /      /'; \
+	done; \
+	exit $$status
 
 four-state:
 	scripts/four_state.sh
