@@ -90,11 +90,11 @@ The clock rule is needed. Before it was added, with 4-cycle resets, ``abc pdr`` 
 Mutant 0
 ~~~~~~~~
 
-Not proved. The mutant holds a stray word (flag low, outside a frame) at the head while ``tx_up`` is high instead of dropping it. It is equal to the block exactly when no stray ever reaches the head while the transmit side is up. That claim needs three things at once: the frame sender pushes whole frames while ``link_up`` is high, the transmit FIFO carries the frames in order, and every word of a frame cut by the link going down has been dropped before ``tx_up`` rises again. The last of these rests on the receiver's relock time, 128 ``clk_emu_rx`` cycles after ``rx_link_up`` falls, and on both link clocks running at 100 MHz. A harness of ``frame_sender``, ``command_store`` (macro output cut free) and ``emu_tx_port``, with the reset lengths, the clock rule, packets of 1 to 1,024 bytes and ``rx_link_up`` held low for at least 120 ``clk_emu_tx`` cycles, was given to ``abc pdr`` for 24 minutes. It restarted 12 times after time-outs, reached frame 115 at most, and did not decide::
+Not proved. The mutant holds a stray word (flag low, outside a frame) at the head while ``tx_up`` is high instead of dropping it. It is equal to the block exactly when no stray ever reaches the head while the transmit side is up. That claim needs four things at once: the frame sender pushes whole frames while ``link_up`` is high, the transmit FIFO carries them in order, a started frame never runs dry, and every word of a frame cut by the link going down has been dropped before ``tx_up`` rises again. The reader counts a frame's payload down in every cycle of the frame, so a frame that runs dry puts the reader out of step. A WDATA frame of up to 128 words may start with only 15 words in the FIFO, and the staging reads must then refill it, which rests on Plan, Bank rotation (no access waits more than three cycles). The last of the four rests on the receiver's relock time, 128 ``clk_emu_rx`` cycles after ``rx_link_up`` falls, and on both link clocks running at 100 MHz. A harness of ``frame_sender``, ``command_store`` (macro output cut free) and ``emu_tx_port``, with the reset lengths, the clock rule, packets of 1 to 1,024 bytes and ``rx_link_up`` held low for at least 120 ``clk_emu_tx`` cycles, was given to ``abc pdr`` for 24 minutes. It restarted 12 times after time-outs, reached frame 115 at most, and did not decide::
 
     SBY  5:10:59 [stray] engine_0: 21 : ... 21 18 14 16 16 13 9 13 7 7 5 6 8 11 13 19 16 15 25250 ~1704   0   0   345.87 sec
 
-The relock lemma on ``emu_rx_port`` alone was proved by ``abc pdr`` in 527 s with multiclock, and timed out at 600 s without it. A proof of the transmit claim needs an invariant that relates the sender's word count, the FIFO's 64 entries and the reader's frame count. The engines do not find it, and it was not written here. Neither the harness nor the lemma is committed, because ``make formal`` must not hold a proof that does not pass.
+In that harness the staging reads were free, so it could not have passed as it stood. The relock lemma on ``emu_rx_port`` alone was proved by ``abc pdr`` in 527 s with multiclock, and timed out at 600 s without it. A proof of the transmit claim needs the staging read timing as an assumption and an invariant that relates the sender's word count, the FIFO's 64 entries and the reader's frame count. The engines do not find such an invariant, and it was not written here. Neither the harness nor the lemma is committed, because ``make formal`` must not hold a proof that does not pass.
 
 Mutant 21
 ~~~~~~~~~
