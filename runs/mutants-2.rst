@@ -51,7 +51,7 @@ Every proof is a SymbiYosys file in ``formal/`` that reads the RTL with ``read_s
      - smtbmc, depth 8
      - failed at step 1, as it must
 
-``make formal`` took 271 s on one core at 5373b87. It was also seen to fail twice. A copy of ``entry_gate`` whose proof task tied ENA to 0 gave ``FAIL  zz_bad`` (``DONE (FAIL, rc=2)``) and make exited 2, and with ``sby`` off the path each file failed. The copy was then removed.
+``make formal`` took 271 s on one core at 5373b87, and 307 s when run again at afeadfb. It was also seen to fail twice. A copy of ``entry_gate`` whose proof task tied ENA to 0 gave ``FAIL  zz_bad`` (``DONE (FAIL, rc=2)``) and make exited 2, and with ``sby`` off the path each file failed. The copy was then removed.
 
 Mutant 27
 ~~~~~~~~~
