@@ -108,21 +108,25 @@ gds: final
 	  $(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' 2>&1 | tee $(LOGS)/9_gds.log && \
 	  cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/uasp.gds)
 
-# hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist and constraints
-# after a sign-off run, whose parasitics the views are timed on
+# hand-off views after a sign-off run, timed on its parasitics: GDS, LEF abstract, netlist, SPEF per corner,
+# early and late Liberty per mode and corner, and the top's SDC per mode. RUN names the run in their headers.
+RUN ?=
 views:
-	for corner in slow fast; do \
-	  CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$$corner.log || exit 1; \
-	done
+	@mkdir -p $(LOGS)
+	for mode in func shift; do for corner in slow fast; do \
+	  RUN=$(RUN) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$${mode}_$$corner.log || exit 1; \
+	done; done
 
-# Port timing of the views at a top, against flat timing of the routed block on the same SPEF, one
-# corner a session. LAYOUT can name another database or netlist of the block.
+# Port timing and clock insertion of the views at a one-instance top, against flat timing of the routed
+# block on the same SPEF, one mode and corner a session; then the drop-in check. LAYOUT can name another
+# database or netlist of the block.
 views-check:
 	@mkdir -p $(LOGS); \
 	status=0; \
-	for corner in slow fast; do \
-	  CORNER=$$corner $(OPENROAD) scripts/views_check.tcl 2>&1 | tee $(LOGS)/views_check_$$corner.log || status=1; \
-	done; \
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/views_check.tcl 2>&1 | tee $(LOGS)/views_check_$${mode}_$$corner.log || status=1; \
+	done; done; \
+	$(MAKE) --no-print-directory drop-in || status=1; \
 	exit $$status
 
 # the full sign-off, then the project's own checks on the routed block; each runs whatever the others gave
