@@ -61,11 +61,11 @@ read_sdc $work/${mode}_$corner.sdc
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-set stamp "$database (sha256 [string range [lindex [exec sha256sum $database] 0] 0 11])"
 
 # write_timing_model gives the pins, their capacitance and the load tables of each output. Its delays
 # carry no derate and its clock-to-output arcs are the longest paths only, so every arc is measured
 # again below.
+set stamp "$database (sha256 [string range [lindex [exec sha256sum $database] 0] 0 11])"
 set raw $work/uasp_${mode}_${corner}_raw.lib
 write_timing_model -library_name uasp_${mode}_${corner}_raw $raw
 
@@ -73,6 +73,7 @@ proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
 
+# keeps the larger (max) or smaller (min) of a value and the one in the table
 proc merge {name key value side} {
   upvar #0 $name table
   if {![dict exists $table {*}$key] || [tcl::mathfunc::$side $value [dict get $table {*}$key]] == $value} {
@@ -271,6 +272,7 @@ proc data_drive {port side transition} {
 # arrival at the nearest load of each input port, from the clock edge at a clock port and from the
 # port's own arrival at a data port
 proc load_arrivals {clock_ports} {
+  # vertex arrivals are read as they stand, so the search is brought up to date first
   sta::worst_slack_cmd max
   set found {}
   foreach port [all_inputs] {
@@ -318,6 +320,8 @@ dict for {name sides} $driven {
 proc port_drive {source side edge} {
   return [dict get $::drive_delays $source $side $edge]
 }
+
+# arcs of every port, then the registers' clock arrivals
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
@@ -330,7 +334,6 @@ foreach port [get_ports *] {
     error "views: port $name is $direction"
   }
 }
-# vertex arrivals are read as they stand, so the search is brought up to date first
 sta::worst_slack_cmd max
 set tree [insertion]
 
@@ -418,11 +421,11 @@ proc output_timing {name side shape} {
 proc clock_timing {source} {
   set lines {}
   foreach {side type} {min min_clock_tree_path max max_clock_tree_path} {
-    if {![dict exists $::tree_arcs pin $source rise $side]} continue
+    if {![dict exists $::tree pin $source rise $side]} continue
     lappend lines "      timing() \{" "        timing_sense : positive_unate;" "        timing_type : $type;"
     foreach edge {rise fall} {
-      if {[dict exists $::tree_arcs pin $source $edge $side]} {
-        lappend lines "        cell_$edge\(scalar\) \{" "          values(\"[lib_number [dict get $::tree_arcs pin $source $edge $side]]\");" "        \}"
+      if {[dict exists $::tree pin $source $edge $side]} {
+        lappend lines "        cell_$edge\(scalar\) \{" "          values(\"[lib_number [dict get $::tree pin $source $edge $side]]\");" "        \}"
       }
     }
     lappend lines "      \}"
@@ -430,7 +433,6 @@ proc clock_timing {source} {
   return $lines
 }
 
-set tree_arcs $tree
 proc write_liberty {raw path library side header} {
   set channel [open $raw]
   set lines [split [read $channel] \n]
@@ -513,8 +515,6 @@ foreach {side name} {max late min early} {
 
 set written $work/block_${mode}_$corner.sdc
 write_sdc $written
-sta::worst_slack_cmd max
-set tree [insertion]
 
 # Reads write_sdc's output with every command recorded and every object kept by kind and name.
 set objects {}
