@@ -813,7 +813,7 @@ if {$corner eq "fast"} {
 
 file copy -force $spef $views/uasp_$corner.spef
 if {$corner eq "slow" && $mode eq "func"} {
-  write_abstract_lef $views/uasp.lef
+  source flow/abstract.tcl
   write_verilog $views/uasp.v
   file copy -force $build_dir/final/uasp.gds $views/uasp.gds
 }

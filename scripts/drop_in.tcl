@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build_dir/views"}]
 set abstract [expr {[info exists ::env(DROP_IN_LEF)] ? $::env(DROP_IN_LEF) : "$views/uasp.lef"}]
-set block_lib [expr {[info exists ::env(DROP_IN_LIB)] ? $::env(DROP_IN_LIB) : "$views/uasp_slow.lib"}]
+set block_lib [expr {[info exists ::env(DROP_IN_LIB)] ? $::env(DROP_IN_LIB) : "$views/uasp_func_slow_late.lib"}]
 set pll_size [expr {[info exists ::env(PLL_SIZE)] ? $::env(PLL_SIZE) : $pll_keepout}]
 set work $build_dir/drop_in
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
