@@ -153,6 +153,7 @@ signoff: gds
 	$(MAKE) --no-print-directory cell-mix CHECK_ODB=$(BUILD)/final/uasp.odb || status=1; \
 	THREADS=$(THREADS) scripts/scan_shift.sh $(BUILD)/final/uasp.odb || status=1; \
 	scripts/four_state.sh || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
 	exit $$status
 
 check-floorplan:

@@ -491,7 +491,7 @@ The tree builder of the flow builds the register trees with SLVT ``BUFx12`` and 
 
 The builder halves the registers down to its fifth level without regard to where they lie, and in run route-8 it left the north band without a branch, so that 11 leaf buffers there hung on a driver up to 147 µm away. Each leaf buffer of the core's register tree is therefore hung on the nearest fifth-level driver with room for at most 12, and each driver moves to the middle of its leaves, over eight rounds (``flow/clock_embed.tcl``). Moving every level in the same way made the tree 30 ps later and was not kept (run tree-exp).
 
-The builder's levels above these 32 leaf drivers are then replaced by a tree of its own (``flow/clock_top.tcl``). The drivers are split by the median across the longer side of their box, two ways at the root and four ways at each level below, so that every driver lies three buffers (``BUFx24``) below the root, and each buffer stands at the centre of its children's box, or just off a macro's nearest edge where that centre falls on one. The root stands at the centre of the whole, in the spine at about (87, 128) µm. Runs route-11 to route-16 had kept the builder's levels and bridged the long wires into moved drivers with repeaters and branch buffers. On sign-off's parasitics of run route-16 those repeated branches into the north band took up to 96 ps on one wire, and the builder's second and third levels stood up to 70 µm off the line to their sinks. A root that split four ways drove four wires of about 100 µm, twice the delay of the stages below it (run tree-exp-2).
+The builder's levels above these 32 leaf drivers are then replaced by a tree of its own (``flow/clock_top.tcl``). The drivers are split by the median across the longer side of their box, two ways at the root and four ways at each level below, so that every driver lies three buffers (``BUFx24``) below the root, and each buffer stands at the centre of its children's box, or just off a macro's nearest edge where that centre falls on one. The root is set at the centre of the whole, (86.8, 127.8) µm in run route-20, which falls in the spine between the column pairs. The spine leaves no site once the macros' halos are counted, so legalization moved the root 21 µm west into the channel, to (65.3, 127.7) µm. Runs route-11 to route-16 had kept the builder's levels and bridged the long wires into moved drivers with repeaters and branch buffers. On sign-off's parasitics of run route-16 those repeated branches into the north band took up to 96 ps on one wire, and the builder's second and third levels stood up to 70 µm off the line to their sinks. A root that split four ways drove four wires of about 100 µm, twice the delay of the stages below it (run tree-exp-2).
 
 The trunk runs from the port buffer north and then east to the root, in stages of at most 90 µm of ``BUFx24``. The tree builder's wire buffers on the port net are removed, the buffer that feeds the register root is the last stage, and the gate tree's root hangs on the trunk net whose driver is nearest. With the root 182 µm (Manhattan) from the port, the trunk has two stages, and each costs 50 to 60 ps at the slow corner on placement parasitics however the path is cut, because a ``BUFx24`` stage takes 25 to 30 ps before its wire. In run route-20 the trunk took 127.4 ps at the slow corner and 95.4 ps at the fast one on sign-off's parasitics of the detailed route, against the budget of 130 ps, where route-13's took 165.2 ps.
 
