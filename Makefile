@@ -133,7 +133,7 @@ views-check:
 # as build/uasp/views/uasp_schedule.csv and .txt
 schedule-table:
 	@mkdir -p $(LOGS)
-	$(OPENROAD) scripts/schedule_table.tcl 2>&1 | tee $(LOGS)/schedule_table.log; status=$$?; \
+	RUN=$(RUN) $(OPENROAD) scripts/schedule_table.tcl 2>&1 | tee $(LOGS)/schedule_table.log; status=$$?; \
 	grep -q "^SCHEDULE TABLE \(written\|FAIL\)" $(LOGS)/schedule_table.log || { echo "SCHEDULE TABLE FAIL: the session ended without a verdict"; status=1; }; \
 	exit $$status
 

@@ -28,3 +28,9 @@ route-13,dffd304 (make signoff; stages up to detailed route from route-11 by has
 route-14,5f87c56 (make signoff from route-11's placement by hash),tree and global route; stopped in global-route hold repair (1044 endpoints at up to -139.7 ps),n/a,n/a,-139.7 global-route estimate,not read,not routed,n/a,about 25,route-16.rst
 route-15,5f87c56 with the branch buffers left out (make signoff on 4 threads from route-11's placement by hash),tree to GDS; full sign-off: slack fails (output hold shift FF -6.1 ps on 27 ports),+20.4,0,-6.1 output shift FF,0,0 router markers; 0 DRC,8982.7 cell,about 120 plus 28 sign-off,route-16.rst
 route-16,4937aaa (make signoff from route-11's placement by hash),tree to GDS; sign-off stopped after slack failed (output hold shift FF -11.7 ps on 102 ports),n/a,0,-11.7 output shift FF,0,not read,not read,about 75 plus 4 sign-off,route-16.rst
+route-17,4b1a111 (ECO on route-16's detailed route by hash; 4 threads),ECO; stopped on DRT-1231 and fell back to the full reroute; ended by the session's stop before it finished,n/a,n/a,n/a,0,not read,not read,over 60,route-16.rst
+tree-exp-2,6351577 and 2adee4d (tree stage on route-16's placement; 2 threads),tree stage up to the trunk and upper tree; placement parasitics,n/a,n/a,n/a,n/a,not routed,n/a,about 3 a try,tree-exp-2.rst
+route-18,0f93e2d (ECO on route-16's detailed route by hash; 4 threads),ECO; the access-point retry passed; stopped by the out-of-memory killer in the marker route,n/a,n/a,n/a,0,not read,not read,about 52,route-20.rst
+route-19,8355fb2 (route-16's placement by hash; 3 threads),ROUTE19_CSV,route-20.rst
+route-20,8b8f390 (make signoff from a clean checkout with an empty build folder; 6 threads),synthesis to GDS; full sign-off: SIGNOFF PASS (29 checks); own checks pass but the skew schedule at the fast corner,+26.2,0,+6.5,0,0 router markers; 0 DRC,8989.7 cell,104 to GDS plus 46 sign-off plus 20 own checks,route-20.rst
+route-21,dcbfb6e (make signoff from a clean checkout with an empty build folder; 6 threads),synthesis to detailed route; ECO stopped on DRT-1231 in its marker route; clock report before the ECO,-3.2 before the ECO,n/a,-35.0 before the ECO,0,0 router markers before the ECO,not read,about 100 to the ECO,route-20.rst

@@ -1,3 +1,4 @@
+set schedule_run [expr {[info exists ::env(RUN)] && $::env(RUN) ne "" ? $::env(RUN) : "unnamed"}]
 source flow/settings.tcl
 source flow/skew_schedule.tcl
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build_dir/final/uasp.odb"}]
@@ -154,7 +155,7 @@ if {$corner eq ""} {
 
   # Setup slack is given at the slow corner and hold slack at the fast one, where each is closed.
   set channel [open $table_csv w]
-  puts $channel "# written by scripts/schedule_table.tcl from $layout with $parasitics/SS.spef (slow) and FF.spef (fast)"
+  puts $channel "# written by scripts/schedule_table.tcl from $layout with $parasitics/SS.spef (slow) and FF.spef (fast), run $::schedule_run"
   puts $channel "sink,group,clock,offset_ps,paid_by,slow_ps,slow_error_ps,fast_ps,fast_error_ps,setup_slack_slow_ps,hold_slack_fast_ps,slow_verdict,fast_verdict"
   set misses {}
   set summary {}
@@ -187,7 +188,7 @@ if {$corner eq ""} {
 
   # text table: macro pins one a line, register groups by count and spread
   set channel [open $table_text w]
-  puts $channel "written by scripts/schedule_table.tcl from $layout with $parasitics/SS.spef and FF.spef"
+  puts $channel "written by scripts/schedule_table.tcl from $layout with $parasitics/SS.spef and FF.spef, run $::schedule_run"
   puts $channel "arrivals in ps against the domain's register mean; tolerance $schedule_tolerance_ps ps, offsets within $offset_limit_ps ps"
   puts $channel ""
   foreach clock [lsort [dict keys $means]] {

@@ -1,0 +1,26 @@
+# Changelog
+
+## 1.0 (commit 28006b4)
+
+The first release of the block `uasp`, signed off in run route-20.
+
+### Design
+- RTL at `STREAMS` = 17, frozen at 0758ba5: the four UAS pipes, the 32 KB staging buffer of sixteen 256x64 macros in eight bank pairs, the stream scheduler with its credit loop, the resequencer, the command and status stores, and the emulator receive and transmit ports.
+- Outline 169.56 x 254.34 µm with the 30 x 30 µm PLL keep-out at the south-west corner, fixed at RTL freeze.
+
+### Implementation
+- Flow from synthesis to GDS in OpenROAD-flow-scripts on ASAP7, with the scan swap and stitching (16 chains), the flow's own clock tree stages, the skew schedule for the macro clock pins, interface root delays for shift-mode port hold, and a scripted ECO on sign-off's parasitics of the routed block.
+- Core clock tree: a trunk of two repeated stages from the port to the register root, and a balanced tree of the flow's own above the 32 leaf drivers (runs tree-exp-2 and route-20). clk_core meets its insertion delay (345.9 ps) and skew (61.4 ps) at the slow corner and at the fast one (252.0 and 45.2 ps).
+- Strip-side macro clock pins are tapped a level above their nearest leaf buffer and padded at the tree stage.
+- The ECO retries a detailed route that stops on a pin without an access point (DRT-1231) after taking the wires off the nets around it.
+
+### Hand-off
+- Views per mode and corner with early and late arcs that carry the 5% derate, a standalone SDC per mode for the top, a LEF abstract with the keep-out notch free (`make views`), the drop-in check at a one-instance top with a placeholder PLL (`make views-check`, `make drop-in`), and the skew schedule table (`make schedule-table`).
+- Integration notes in doc/integration.rst.
+
+### Verification
+- Equivalence proofs for two mutants that no test can catch (`make formal`, run mutants-2).
+
+### Open at release
+- The skew schedule at the fast corner (17 of 30 macro clock pins off by more than 15 ps), in signoff/pending.
+- See the README's release section for the full list.
