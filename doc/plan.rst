@@ -491,15 +491,15 @@ The tree builder of the flow builds the register trees with SLVT ``BUFx12`` and 
 
 The builder halves the registers down to its fifth level without regard to where they lie, and in run route-8 it left the north band without a branch, so that 11 leaf buffers there hung on a driver up to 147 µm away. Each leaf buffer of the core's register tree is therefore hung on the nearest fifth-level driver with room for at most 12, and each driver moves to the middle of its leaves, over eight rounds (``flow/clock_embed.tcl``). Moving every level in the same way made the tree 30 ps later and was not kept (run tree-exp).
 
-The builder's levels above these 32 leaf drivers are then replaced by a tree of its own (``flow/clock_top.tcl``). The drivers are split by the median across the longer side of their box, two ways at the root and four ways at each level below, so that every driver lies three buffers (``BUFx24``) below the root, and each buffer stands at the centre of its children's box, or just off a macro's nearest edge where that centre falls on one. The root is set at the centre of the whole, (86.8, 127.8) µm in run route-20, which falls in the spine between the column pairs. The spine leaves no site once the macros' halos are counted, so legalization moved the root 21 µm west into the channel, to (65.3, 127.7) µm. Runs route-11 to route-16 had kept the builder's levels and bridged the long wires into moved drivers with repeaters and branch buffers. On sign-off's parasitics of run route-16 those repeated branches into the north band took up to 96 ps on one wire, and the builder's second and third levels stood up to 70 µm off the line to their sinks. A root that split four ways drove four wires of about 100 µm, twice the delay of the stages below it (run tree-exp-2).
+The builder's levels above these 32 leaf drivers are then replaced by a tree of its own (``flow/clock_top.tcl``). The drivers are split by the median across the longer side of their box, two ways at the root and four ways at each level below, so that every driver lies three buffers (``BUFx24``) below the root, and each buffer stands at the centre of its children's box, or just off a macro's nearest edge where that centre falls on one. The root is set at the centre of the whole, (86.8, 127.8) µm in run route-20, which falls in the spine between the column pairs. The spine leaves no site once the macros' halos are counted, so legalization moved the root 21 µm west into the channel, to (65.3, 127.7) µm. Runs route-11 to route-16 had kept the builder's levels and bridged the long wires into moved drivers with repeaters and branch buffers. On sign-off's parasitics of run route-16 those repeated branches into the north band took up to 96 ps on one wire, and the builder's second and third levels stood up to 70 µm off the line to their sinks. A root that split four ways drove four wires of about 100 µm, twice the delay of the stages below it (run tree-exp-2). With the new trunk but the builder's upper levels (run route-19) the latest register came 19 ps earlier than with this tree (326.6 against 345.8 ps at the slow corner before the ECO), but the skew at the fast corner was 60.1 ps against 45.4 ps.
 
 The trunk runs from the port buffer north and then east to the root, in stages of at most 90 µm of ``BUFx24``. The tree builder's wire buffers on the port net are removed, the buffer that feeds the register root is the last stage, and the gate tree's root hangs on the trunk net whose driver is nearest. With the root 182 µm (Manhattan) from the port, the trunk has two stages, and each costs 50 to 60 ps at the slow corner on placement parasitics however the path is cut, because a ``BUFx24`` stage takes 25 to 30 ps before its wire. In run route-20 the trunk took 127.4 ps at the slow corner and 95.4 ps at the fast one on sign-off's parasitics of the detailed route, against the budget of 130 ps, where route-13's took 165.2 ps.
 
 The clock gates hang on a tree of their own, which the tree builder does not balance against the register tree: in run route-11 the gated branches of the scheduler entries and the USB FIFOs came 262 to 305 ps against a mean of 315.5 ps. Each gate of ``clk_core`` whose registers arrive more than 13 ps, about half a delay step, before the mean takes a delay buffer ahead of its clock pin, in the same loop and on the same global-route parasitics as the macro taps below.
 
-The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed.
+The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed. The offsets are made and judged at the slow corner. In run route-20 every macro pin lay within 15 ps of its offset there, but at the fast corner the pins with two or three delay buffers came 15 to 31 ps late against -55 ps, while those without one kept their offset (bank pair 0 and the USB ingress read clocks at -49 to -52 ps at both corners): an LVT ``BUFx2`` keeps more of its delay at the fast corner than the SLVT tree does. Meeting both corners needs delay that scales with the tree, or taps placed lower in the tree so that fewer delay buffers are needed.
 
-The table holds the macro groups only. The crossbar and credit-loop offsets, derived from the routed block's timing rather than placed timing, come out at zero: on sign-off's parasitics of run route-11 at the slow corner, the credit loop (from the eligibility register through the pick and grant to the held counts) had 64.2 ps of slack, the bank-to-port stage into the read ports' data registers 324.0 ps (data-in) and 369.4 ps (transmit), and the stage after it 513.8 ps. No path there needs time from its neighbours, so neither group has a row, their registers stay on the register tree and count in its skew, and the taps beside the entry and the late leaf offsets are not built. An offset would be derived again if a later run left one of these stages short.
+The table holds the macro groups only. The crossbar and credit-loop offsets, derived from the routed block's timing rather than placed timing, come out at zero. On sign-off's parasitics of run route-20 at the slow corner the stage into the read ports' data registers had 354.7 ps of setup slack (544.5 ps from the east bank pairs) and the stage after it 646.9 ps, and the credit loop 39.2 ps at the loop's D pins and 69.5 ps within its registers (``scripts/schedule_table.tcl``); in run route-11 these were 324.0, 513.8 and 64.2 ps. No path there needs time from its neighbours, so neither group has a row, their registers stay on the register tree and count in its skew, and the taps beside the entry and the late leaf offsets are not built. The schedule table still lists both groups with their measured arrivals: the crossbar's 256 registers lie within 15 ps of the mean at both corners, and 70 of the credit loop's 233 registers come 15.1 to 18.2 ps before it at the slow corner, since the scheduler sits beside the clock entry. An offset would be derived again if a later run left one of these stages short. The worst setup path of route-20, from the loop's grant register to a pool busy flag, has 26.2 ps.
 
 After the tree, a leaf net that reaches more than 30 µm from its driver gets a buffer set at the centroid of its far sinks (``flow/clock_leaves.tcl``), since one scheduler entry's gated leaf ran 58 µm and left 90 ps of clock-pin slew at the typical corner (run route-3). The new buffer is driven from the net that feeds the leaf buffer, so that the far sinks keep their depth, and the tree builder's dummy loads (inverters with an open output) are not counted as branches. The interface roots are then delayed as Timing constraints describes (``flow/root_delay.tcl``). Run route-9 tried a different rework of the tree stage (a second driver for branch nets whose loads lie beyond 40 µm, tap buffers halfway between tap and macro pin, BUFx8 delay stages in front of macro pins): on sign-off's parasitics clk_core came out at 440.4 ps with 136.2 ps of skew at the slow corner, against 418.6 and 113.9 ps in run route-8, and the change was taken back.
 

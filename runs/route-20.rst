@@ -17,7 +17,7 @@ Runs route-18 to route-21 tried the three causes that route-16 left in the core 
    * - route-19
      - 8355fb2
      - attempt a alone: the trunk, with the tree builder's upper levels and the repeated branches kept; route-16's placement by hash, 3 threads
-     - ROUTE19_REACHED
+     - detailed route, then sign-off's extraction and the clock report at both corners; not taken on to the ECO. Its first detailed route was stopped by the out-of-memory killer, and the second started from its global route by hash
    * - route-20
      - 8b8f390
      - attempts a and c: the trunk and the balanced tree above the leaf drivers, the strip-side taps a level up; ``make signoff`` from a clean checkout with an empty build folder, 6 threads
@@ -25,7 +25,7 @@ Runs route-18 to route-21 tried the three causes that route-16 left in the core 
    * - route-21
      - dcbfb6e
      - attempts a, c and b: route-20's flow with the APB registers fenced in the north band; ``make signoff`` from a clean checkout, 6 threads
-     - ROUTE21_REACHED
+     - detailed route, then the ECO, whose marker route stopped on a pin without an access point (DRT-1231); judged before the ECO
 
 Route-18's ECO met the access-point stop of route-17 on the same pin (``u_usb_egress.u_prime_fifo.u_write_sync.g_bit[1].u_sync.stage[1]$_DFF_P_/SE``). The retry took the wires off 9 nets beside it, and the detailed route then finished without falling back to the full reroute::
 
@@ -51,14 +51,17 @@ The balanced top (attempt c)
 
 The tree builder's 14 buffers between the register root and the 32 leaf drivers are replaced by 10 of the flow's own, splitting two ways at the root and four ways below, each at the centre of its children's box (run tree-exp-2 chose the split). The root was set at (86.8, 127.8) um in the spine and legalized into the channel at (65.3, 127.7) um. The gated branches, the leaf level and the leaf splits are as before.
 
-The balanced top took the latest core register from 386.7 ps (route-16, before its ECO) to 345.9 ps at the slow corner, and the skew from 92.0 to 61.4 ps, so both targets are met at both corners for the first time. The repeated branches into the north band, which took up to 96 ps on one wire in route-16, are gone.
+With the trunk alone (route-19) the latest core register came at 326.6 ps at the slow corner before the ECO, against 386.7 ps in route-16, and the skew at 63.4 and 60.1 ps, so the trunk is what brought the insertion delay within its limit. Route-19's trunk took 140.4 ps, since its root stayed where the tree builder put it, at (109.5, 128.5) um, further from the port. The balanced top of route-20 came 19 ps later at the latest register (345.8 ps before the ECO), because the tree builder's own upper levels are a level shallower towards the latest sinks, but it cut the skew at the fast corner from 60.1 to 45.4 ps and the slow corner's schedule misses before the ECO from 12 to 4 (route-20 also taps the strip-side pins a level up). The repeated branches into the north band, which took up to 96 ps on one wire in route-16, are gone in both. Route-20 meets both targets at both corners with more room on skew and less on insertion, and is kept, since it signed off.
 
 The north band (attempt b)
 --------------------------
 
 Route-21 keeps the north band above the staging array (y from 230.04 um) to the APB registers in an exclusive region, so that no core register is placed there. On the placed database the registers other than the APB ones above y = 228 um fell from 474 (213 of u_staging_buffer, 184 of u_stream_scheduler and 77 of four other units) in route-20 to none, and the other cells there from 3,542 to 672 (buffers that join no region, and the rows between the array's halo and the fence), the box of clk_core's sinks shrank from (1.1, 1.1) to (167.0, 251.9) um to (1.1, 1.1) to (167.0, 246.5) um, and the farthest sink's distance from the entry from 361.2 to 343.4 um.
 
-ROUTE21_TEXT
+The fence took the latest core register 8 ps earlier before the ECO (337.5 against 345.8 ps at the slow corner), but the skew at the fast corner rose from 45.4 to 50.6 ps, the schedule misses rose to 10 and 21, hold before the ECO fell from -15.8 to -35.0 ps, and the ECO changed 3,667 cells against route-20's 1,695. The APB tree missed its insertion limit. With its registers gathered in the band beside its pin, its mean came at 64.4 ps at the tree stage (71.8 ps in route-20), so the root delay, which aims it at the core's mean less 40 ps on placement parasitics, put 9 delay buffers ahead of it instead of 8, and on sign-off's parasitics its registers came at 356.1 to 363.2 ps at the slow corner, against the limit of 350. Its ECO then stopped in the marker route, whose detailed route has no retry for a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_stream_scheduler.g_entry\[10\].u_entry.sequence_number\[2\]$_SDFFE_PN0P_/SE does not have access point
+    Error: eco.tcl, 372 DRT-1231
 
 Results
 -------
@@ -74,43 +77,43 @@ Results
      - route-21 (a, c, b) before the ECO
    * - registers, slow: earliest, mean, latest (ps)
      - 294.8, 330.5, 386.7
-     - ROUTE19_SLOW
+     - 263.1, 296.6, 326.6
      - 281.7, 302.0, 345.8
      - 284.5, 304.1, 345.9
      - 274.1, 295.5, 337.5
    * - skew, slow / fast (ps)
      - 92.0 / 87.1
-     - ROUTE19_SKEW
+     - 63.4 / 60.1
      - 64.1 / 45.4
      - 61.4 / 45.2
      - 63.4 / 50.6
    * - latest, fast (ps)
      - 297.6
-     - ROUTE19_FAST
+     - 251.4
      - 252.0
      - 252.0
      - 250.0 (261.6 with the macro pins)
    * - trunk, slow / fast (ps)
      - 176 / not read
-     - ROUTE19_TRUNK
+     - 140.4 / 106.3
      - 127.4 / 95.4
      - 127.2 / 95.3
      - 126.9 / 94.7
    * - schedule misses, slow / fast
      - 4 / 8
-     - ROUTE19_SCHED
+     - 12 / 21
      - 4 / 21
      - 0 / 17
      - 10 / 21
    * - other domains
      - met
-     - ROUTE19_OTHER
+     - met
      - met
      - met
      - clk_apb 363.2 ps at the slow corner, over 350
    * - setup / hold before the ECO (ps)
      - not read
-     - ROUTE19_SLACK
+     - +10.3 / -5.5
      - +4.9 / -15.8
      - +26.2 / +6.5 after it
      - -3.2 / -35.0
@@ -129,4 +132,4 @@ At the fast corner the 16 core-side macro pins lie at -40.0 to -23.9 ps against 
 Not checked or not kept
 -----------------------
 
-Route-18's ECO was not repeated, since route-20 covered the same ECO changes on a new tree. ROUTE19_NOTE Route-21 is not adopted: the fence gains 8 ps on the latest core register at the slow corner but loses 5 ps of skew at the fast corner and 19 ps of hold before the ECO, and the APB tree, whose root delay follows the core mean, came 13 ps over the insertion limit. The trunk stays at the minimum width.
+Route-18's ECO was not repeated, since route-20 covered the same ECO changes on a new tree. Route-19 was not taken on to the ECO and sign-off, because route-20, which carries its trunk, signed off first. Route-21 is not adopted: the fence gains 8 ps on the latest core register at the slow corner but loses 5 ps of skew at the fast corner and 19 ps of hold before the ECO, and the APB tree, whose root delay follows the core mean, came 13 ps over the insertion limit. The trunk stays at the minimum width.

@@ -31,6 +31,6 @@ route-16,4937aaa (make signoff from route-11's placement by hash),tree to GDS; s
 route-17,4b1a111 (ECO on route-16's detailed route by hash; 4 threads),ECO; stopped on DRT-1231 and fell back to the full reroute; ended by the session's stop before it finished,n/a,n/a,n/a,0,not read,not read,over 60,route-16.rst
 tree-exp-2,6351577 and 2adee4d (tree stage on route-16's placement; 2 threads),tree stage up to the trunk and upper tree; placement parasitics,n/a,n/a,n/a,n/a,not routed,n/a,about 3 a try,tree-exp-2.rst
 route-18,0f93e2d (ECO on route-16's detailed route by hash; 4 threads),ECO; the access-point retry passed; stopped by the out-of-memory killer in the marker route,n/a,n/a,n/a,0,not read,not read,about 52,route-20.rst
-route-19,8355fb2 (route-16's placement by hash; 3 threads),ROUTE19_CSV,route-20.rst
+route-19,8355fb2 (route-16's placement by hash; 3 threads),tree to detailed route (restarted from its global route by hash after the out-of-memory killer stopped its first detailed route); clock report before the ECO,+10.3 before the ECO,n/a,-5.5 before the ECO,0,0 router markers before the ECO,not read,about 130 over two starts,route-20.rst
 route-20,8b8f390 (make signoff from a clean checkout with an empty build folder; 6 threads),synthesis to GDS; full sign-off: SIGNOFF PASS (29 checks); own checks pass but the skew schedule at the fast corner,+26.2,0,+6.5,0,0 router markers; 0 DRC,8989.7 cell,104 to GDS plus 46 sign-off plus 20 own checks,route-20.rst
 route-21,dcbfb6e (make signoff from a clean checkout with an empty build folder; 6 threads),synthesis to detailed route; ECO stopped on DRT-1231 in its marker route; clock report before the ECO,-3.2 before the ECO,n/a,-35.0 before the ECO,0,0 router markers before the ECO,not read,about 100 to the ECO,route-20.rst
