@@ -34,3 +34,8 @@ route-18,0f93e2d (ECO on route-16's detailed route by hash; 4 threads),ECO; the 
 route-19,8355fb2 (route-16's placement by hash; 3 threads),tree to detailed route (restarted from its global route by hash after the out-of-memory killer stopped its first detailed route); clock report before the ECO,+10.3 before the ECO,n/a,-5.5 before the ECO,0,0 router markers before the ECO,not read,about 130 over two starts,route-20.rst
 route-20,8b8f390 (make signoff from a clean checkout with an empty build folder; 6 threads),synthesis to GDS; full sign-off: SIGNOFF PASS (29 checks); own checks pass but the skew schedule at the fast corner,+26.2,0,+6.5,0,0 router markers; 0 DRC,8989.7 cell,104 to GDS plus 46 sign-off plus 20 own checks,route-20.rst
 route-21,dcbfb6e (make signoff from a clean checkout with an empty build folder; 6 threads),synthesis to detailed route; ECO stopped on DRT-1231 in its marker route; clock report before the ECO,-3.2 before the ECO,n/a,-35.0 before the ECO,0,0 router markers before the ECO,not read,about 100 to the ECO,route-20.rst
+mutants-2,5373b87 (signoff run --only lock design bench mutants coverage; make formal),mutants 23 and 27 proved equivalent; 0 and 21 neither killed nor proved,n/a,n/a,n/a,n/a,n/a,n/a,about 11 plus 5 for the proofs,mutants-2.rst
+views-2,8f47b5b (make views and make views-check on route-13; 2 threads),views of route-13 at a one-instance top: every port and clock within 5 ps in both modes and corners,n/a,n/a,n/a,n/a,n/a,n/a,21 plus 13,views-2.rst
+handoff-1,f6e11ff (abstract; drop-in; schedule table on route-13; 2 threads),abstract read back with the notch free; drop-in placed and routed; schedule table of 519 sinks,n/a,n/a,n/a,n/a,0 router markers at the top,n/a,about 10,handoff-1.rst
+views-3,1bae4e8 (make views RUN=route-20 and make views-check on route-20; 3 threads),views of route-20 at a one-instance top: every port and clock within 5 ps in both modes and corners; drop-in passes,n/a,n/a,n/a,n/a,0 router markers at the top,n/a,16 plus 10,views-3.rst
+release-1,28006b4 (make signoff in route-20's build folder by hash; signoff run --release; 6 threads),sign-off and own checks again: SIGNOFF PASS (29 checks); --release: SIGNOFF PASS; own checks pass but the skew schedule at the fast corner,+26.2,0,+6.5,0,0 DRC,8989.7 cell,44 plus about 45 for --release,release-1.rst

@@ -4,22 +4,22 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Release 1.0
 
-Release 1.0 is commit 28006b4. Its routed database is that of run route-20, which ran `make signoff` from a clean checkout with an empty build folder on 6 threads at 8b8f390. Between 8b8f390 and 28006b4 no file changed that a stage of the flow reads, and `make signoff` at 28006b4 in route-20's build folder found every stage up to date by the content of its inputs and ran sign-off and the project's own checks again (run release-1). Commits after 28006b4 change documents and records only.
+Release 1.0 is commit 28006b4. Its routed database is that of run route-20, which ran `make signoff` from a clean checkout with an empty build folder on 6 threads at 8b8f390. Between 8b8f390 and 28006b4 no file changed that a stage of the flow reads, and `make signoff` at 28006b4 in route-20's build folder found every stage up to date by the content of its inputs and ran sign-off and the project's own checks again (run release-1). Commits after 28006b4 change documents, records, the wording of signoff/pending and the schedule table's header, none of which a stage of the flow reads.
 
-Route-20's sign-off passed every check in both modes at every corner (SIGNOFF PASS, 29 checks), and run release-1 at 28006b4 ended RELEASE1_VERDICT. The core clock tree meets its insertion delay and skew at both corners (345.9 and 61.4 ps at the slow corner, 252.0 and 45.2 ps at the fast one, against 350 and 80 ps), with a trunk of 127.2 ps against its budget of 130 ps. The project's own checks pass, except the skew schedule at the fast corner, which stands in signoff/pending. `signoff run signoff/uasp.toml --release` gave RELEASE_VERDICT.
+Route-20's sign-off passed every check in both modes at every corner (SIGNOFF PASS, 29 checks), and run release-1 at 28006b4 ended in SIGNOFF PASS again, with the same own-check results. The core clock tree meets its insertion delay and skew at both corners (345.9 and 61.4 ps at the slow corner, 252.0 and 45.2 ps at the fast one, against 350 and 80 ps), with a trunk of 127.2 ps against its budget of 130 ps. The project's own checks pass, except the skew schedule at the fast corner, which stands in signoff/pending. `signoff run signoff/uasp.toml --release` at 28006b4 also ended in SIGNOFF PASS (29 checks); its release bars judge sign-off's own checks, which do not include the schedule (runs/release-1.rst).
 
 Closed in 1.0: the specification and interface (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the Murphi models (`make model`), the RTL at `STREAMS` = 17, frozen at 0758ba5 (runs/freeze.rst), the testbench, mutants and coverage in CI, the flow from synthesis to GDS with its ECO stage, sign-off and the project's own checks, all run by `make signoff`, and the hand-off views, abstract, drop-in top, schedule table and integration notes (doc/integration.rst).
 
 Open in 1.0, each with its best figure:
 
 - The skew schedule at the fast corner (signoff/pending): every macro clock pin lies within 15 ps of its offset at the slow corner, but 16 core-side pins come at -40.0 to -23.9 ps against -55 ps at the fast corner, and one USB write clock at -20.8 ps against 0. Their offsets are made at the slow corner from an early branch and LVT delay buffers, which keep more of their delay at the fast corner than the SLVT tree. Of the groups whose offsets derive to zero from the routed timing, 70 of the credit loop's 233 registers arrive 15.1 to 18.2 ps before the mean at the slow corner (route-20, scripts/schedule_table.tcl).
-- The insertion delay is met with 4.1 ps to spare at the slow corner. The trunk's two stages cost 60 and 37 ps, and each stage of ``BUFx24`` costs 25 to 30 ps before its wire, so the trunk has little room left.
+- The insertion delay is met with 4.1 ps to spare at the slow corner. The trunk's two stages cost 60 and 37 ps, and each stage of `BUFx24` costs 25 to 30 ps before its wire, so the trunk has little room left.
 - The views check compares the views with flat timing of the same block on the same parasitics, and the top SDC's bounds and insertion delays come from the same measurements, so it shows that the views carry the block's timing, not that the block's timing is right (runs views-2 and views-3). The typical corner has no timing view.
 - The committed views (views/) are not listed under [[rebuilt]] in signoff/uasp.toml. The ECO stage reads that file, so listing them would have redone the ECO of the released database. They carry their generator and run in their first line and were built by `make views RUN=route-20` from route-20's final database and sign-off parasitics.
 - The abstract blocks M7 over the whole block, since the block routes signals there, so a top's grid cannot reach the M6 supply straps through it yet, and the clk_core and rst_core_n pins are 48 nm wide on M5, which a top's M5 wire into them cannot meet without a rect-only error (runs handoff-1 and doc/integration.rst).
 - Mutants 0 and 21 survive the mutant check (26 of 30 killed, against a limit of 26) and are neither killed nor proved (runs mutants-1 and mutants-2).
 - The ECO's marker route has no retry for a pin without an access point. Run route-21 stopped there on DRT-1231, although its main ECO route had passed on the retry. Route-20's ECO left no marker, so its marker route did not run.
-- The core trunk keeps the minimum width with twice the spacing (runs route-1 and route-2). TRUNK_WIDTH_OPEN
+- The core trunk keeps the minimum width with twice the spacing (runs route-1 and route-2). A trunk three times the minimum width on M6 and M7, an odd multiple that M6.W.3 allows, was tried on route-13's database against the kit's deck, and that trial had not ended when 1.0 was recorded.
 
 Large views of route-20, rebuilt by `make signoff` followed by `make views RUN=route-20` (sha256): uasp.gds 2ed5eb0416cc7bd195cca72813dee201210a76270349d13b948c1dcb127af1b7, uasp.v (final netlist) 191d86c48773c7055bec5c04b038c70642d950e3f9a6cc922bb58e244c779979, uasp_slow.spef and uasp_fast.spef a6315e84a937d77629ec1bf48f6a6b6f677a654df54cb24a0fcd5356ef1174bc (sign-off's extraction uses one set of RC rules for both corners, so the two files are the same).
 
