@@ -321,7 +321,7 @@ Coordinates are in µm from the south-west corner of the core.
 
 The height is set by a staging column. Four macros of 42.0 µm with 4 µm between their halos need 4 x 42.0 + 3 x 4 = 180 µm, and with the 45 µm south band and the 20 µm north band this gives 245 µm. The array width is 4 x 16.72 = 66.9 µm of macros, two channels of 15 µm, a spine of 7.1 µm and a 2 µm halo on each outer side, 108 µm in all. A bank pair is the two macros that face each other across a channel at one height, so each channel holds four bank pairs. The outer columns are mirrored (MY) to face their pins into the channel. Macros use R0, MX, MY or R180 only.
 
-No unit has a region or guide at placement. Run route-21 kept the north band above the staging array to the APB registers in an exclusive region: the latest core register came 8 ps earlier, but the APB tree, gathered beside its pin, took a delay buffer more at its root and came at 363.2 ps, over the insertion limit, and skew at the fast corner rose by 5 ps, so the region was not kept (runs/route-20.rst). Outside the macros, 25,331 µm² of the core is left for 7,000 µm² of standard cells. The crossbar's horizontal buses run over the macros on M6, and the column channels carry the vertical traffic. Signals use M1 to M7.
+No unit has a region or guide at placement. Run route-21 kept the north band above the staging array to the APB registers in an exclusive region: the latest core register came 8 ps earlier, but the APB tree, gathered beside its pin, took a delay buffer more at its root and came at 363.2 ps, over the insertion limit, and skew at the fast corner rose by 5 ps, so the region was not kept. Outside the macros, 25,331 µm² of the core is left for 7,000 µm² of standard cells. The crossbar's horizontal buses run over the macros on M6, and the column channels carry the vertical traffic. Signals use M1 to M7.
 
 Pins
 ~~~~
