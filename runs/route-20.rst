@@ -38,7 +38,7 @@ Route-21's ECO met the same stop on a scheduler register and passed on the retry
 The trunk (attempt a)
 ---------------------
 
-The tree builder's wire buffer on the port net goes, and the path from the port buffer at (31.0, 2.0) um north and then east to the register root is cut into stages of at most 90 um of ``BUFx24``, the last of which is the buffer that feeds the root. With the root 182 um (Manhattan) from the port, this gives two stages. Layers, width and spacing are those of the trunk rule (M4 to M7, minimum width, twice the spacing). A wider trunk on M6 and M7 was tried on route-13's database in run trunk-width-1 and is not used. In route-20 the trunk took 127.2 ps at the slow corner and 95.3 ps at the fast one, against 165.2 ps at the slow corner in route-13, where the trunk's four buffers each drove more than the next stage.
+The tree builder's wire buffer on the port net goes, and the path from the port buffer at (31.0, 2.0) um north and then east to the register root is cut into stages of at most 90 um of ``BUFx24``, the last of which is the buffer that feeds the root. With the root 182 um (Manhattan) from the port, this gives two stages. Layers, width and spacing are those of the trunk rule (M4 to M7, minimum width, twice the spacing). A trunk three times the minimum width on M6 and M7 was tried on route-13's database against the kit's deck, and that trial had not ended when this was written. In route-20 the trunk took 127.2 ps at the slow corner and 95.3 ps at the fast one, against 165.2 ps at the slow corner in route-13, where the trunk's four buffers each drove more than the next stage.
 
 ::
 
@@ -51,7 +51,7 @@ The balanced top (attempt c)
 
 The tree builder's 14 buffers between the register root and the 32 leaf drivers are replaced by 10 of the flow's own, splitting two ways at the root and four ways below, each at the centre of its children's box (run tree-exp-2 chose the split). The root was set at (86.8, 127.8) um in the spine and legalized into the channel at (65.3, 127.7) um. The gated branches, the leaf level and the leaf splits are as before.
 
-With the trunk alone (route-19) the latest core register came at 326.6 ps at the slow corner before the ECO, against 386.7 ps in route-16, and the skew at 63.4 and 60.1 ps, so the trunk is what brought the insertion delay within its limit. Route-19's trunk took 140.4 ps, since its root stayed where the tree builder put it, at (109.5, 128.5) um, further from the port. The balanced top of route-20 came 19 ps later at the latest register (345.8 ps before the ECO), because the tree builder's own upper levels are a level shallower towards the latest sinks, but it cut the skew at the fast corner from 60.1 to 45.4 ps and the slow corner's schedule misses before the ECO from 12 to 4 (route-20 also taps the strip-side pins a level up). The repeated branches into the north band, which took up to 96 ps on one wire in route-16, are gone in both. Route-20 meets both targets at both corners with more room on skew and less on insertion, and is kept, since it signed off.
+With the trunk alone (route-19) the latest core register came at 326.6 ps at the slow corner before the ECO, against 386.7 ps in route-16, and the skew at 63.4 and 60.1 ps, so the trunk is what brought the insertion delay within its limit. Route-19's trunk took 140.4 ps, since its root, the tree builder's, stood at (87.4, 127.1) um, 22 um further from the port than route-20's legalized root. The balanced top of route-20 came 19 ps later at the latest register (345.8 ps before the ECO), because the tree builder's own upper levels are a level shallower towards the latest sinks, but it cut the skew at the fast corner from 60.1 to 45.4 ps and the slow corner's schedule misses before the ECO from 12 to 4 (route-20 also taps the strip-side pins a level up). The repeated branches into the north band, which took up to 96 ps on one wire in route-16, are gone in both. Route-20 meets both targets at both corners with more room on skew and less on insertion, and is kept, since it signed off.
 
 The north band (attempt b)
 --------------------------
