@@ -62,7 +62,7 @@ Figures come from run route-20 (8b8f390) unless the row says otherwise. Timing a
 | Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run route-20, scripts/scan_shift.sh |
 | Four-state simulation after reset | no control output unknown | none unknown (6,451 samples) | run route-20, scripts/four_state.sh |
 | Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners | pass at both corners in both modes: 1,624 checks a corner in functional mode and 1,347 in shift mode, the worst 1.24 ps (setup of emu_rx_data[5] at the slow corner); the drop-in top places a 30 x 30 µm PLL in the notch and routes its output to clk_core in 3.27 µm on M5 and M6 | route-20's views, `make views-check`, run views-3 |
-| CI from a clean clone | well inside 180 min, aim 20 | passed in 17.1 min (1,024 s) on 4 threads from a clean clone with an empty HOME | 28006b4 |
+| CI from a clean clone | well inside 180 min, aim 20 | passed from a clean clone with an empty HOME on 4 threads in 17.1 min (1,024 s) at the release commit and in 14.7 min (879 s) at 3c7d9e4 | 28006b4, 3c7d9e4 |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
