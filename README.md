@@ -36,7 +36,7 @@ Figures come from run route-20 (8b8f390) unless the row says otherwise. Timing a
 | Item | Target | Measured | Commit and run |
 | --- | --- | --- | --- |
 | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge (no freeze configured, no antenna rules in the kit, no rebuilt view listed, no hardened macro, no fault listed). Route-13 (dffd304) and route-8 (2a90783) passed on earlier trees | 8b8f390, run route-20 (`make signoff` from a clean checkout); 28006b4, run release-1 |
-| Core clock setup, slow corner | 1.111 ns met | +26.2 ps (credit loop, `u_stream_scheduler.u_loop.grant[4]` to `u_pool.busy[29]`, runs/route-20-paths.txt); +28.5 ps in route-13 | run route-20 |
+| Core clock setup, slow corner | 1.111 ns met | +26.2 ps (from the credit loop's grant register `u_stream_scheduler.u_loop.grant[4]` to the pool flag `u_pool.busy[29]`, runs/route-20-paths.txt); +28.5 ps in route-13 | run route-20 |
 | Other clocks, setup | met | met | run route-20 |
 | Hold, functional mode, every corner | met | +6.5 ps at the fast corner (a scan-chain hop in bank pair 1, runs/route-20-paths.txt) | run route-20 |
 | Hold, shift mode | met | +6.5 ps (fast), +11.9 ps (slow) | run route-20 |
