@@ -38,7 +38,7 @@ Route-21's ECO met the same stop on a scheduler register and passed on the retry
 The trunk (attempt a)
 ---------------------
 
-The tree builder's wire buffer on the port net goes, and the path from the port buffer at (31.0, 2.0) um north and then east to the register root is cut into stages of at most 90 um of ``BUFx24``, the last of which is the buffer that feeds the root. With the root 182 um (Manhattan) from the port, this gives two stages. Layers, width and spacing are those of the trunk rule (M4 to M7, minimum width, twice the spacing). A trunk three times the minimum width on M6 and M7 was tried on route-13's database against the kit's deck, and that trial had not ended when this was written. In route-20 the trunk took 127.2 ps at the slow corner and 95.3 ps at the fast one, against 165.2 ps at the slow corner in route-13, where the trunk's four buffers each drove more than the next stage.
+The tree builder's wire buffer on the port net goes, and the path from the port buffer at (31.0, 2.0) um north and then east to the register root is cut into stages of at most 90 um of ``BUFx24``, the last of which is the buffer that feeds the root. With the root 182 um (Manhattan) from the port, this gives two stages. Layers, width and spacing are those of the trunk rule (M4 to M7, minimum width, twice the spacing). A trunk three times the minimum width on M6 and M7 passed the kit's deck when drawn over route-13's route (run trunk-width-1), but could not be routed within 10 GB and is not a width that the technology LEF lists, so it is not used. In route-20 the trunk took 127.2 ps at the slow corner and 95.3 ps at the fast one, against 165.2 ps at the slow corner in route-13, where the trunk's four buffers each drove more than the next stage.
 
 ::
 

@@ -39,3 +39,4 @@ views-2,8f47b5b (make views and make views-check on route-13; 2 threads),views o
 handoff-1,f6e11ff (abstract; drop-in; schedule table on route-13; 2 threads),abstract read back with the notch free; drop-in placed and routed; schedule table of 519 sinks,n/a,n/a,n/a,n/a,0 router markers at the top,n/a,about 10,handoff-1.rst
 views-3,1bae4e8 (make views RUN=route-20 and make views-check on route-20; 3 threads),views of route-20 at a one-instance top: every port and clock within 5 ps in both modes and corners; drop-in passes,n/a,n/a,n/a,n/a,0 router markers at the top,n/a,16 plus 10,views-3.rst
 release-1,28006b4 (make signoff in route-20's build folder by hash; signoff run --release; 6 threads),sign-off and own checks again: SIGNOFF PASS (29 checks); --release: SIGNOFF PASS; own checks pass but the skew schedule at the fast corner,+26.2,0,+6.5,0,0 DRC,8989.7 cell,44 plus about 45 for --release,release-1.rst
+trunk-width-1,3e942af (route-13's trunk drawn at 0.096 um on M6 and M7; signoff run --only drc; 2 threads),deck passes with one new stock-class rule (V6.M7.AUX.2 6 markers); detailed route under the rule stopped over 10 GB five times,n/a,n/a,n/a,n/a,0 judged DRC (89 of 442 windows),n/a,about 240,trunk-width-1.rst

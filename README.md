@@ -19,7 +19,7 @@ Open in 1.0, each with its best figure:
 - The abstract blocks M7 over the whole block, since the block routes signals there, so a top's grid cannot reach the M6 supply straps through it yet, and the clk_core and rst_core_n pins are 48 nm wide on M5, which a top's M5 wire into them cannot meet without a rect-only error (runs handoff-1 and doc/integration.rst).
 - Mutants 0 and 21 survive the mutant check (26 of 30 killed, against a limit of 26) and are neither killed nor proved (runs mutants-1 and mutants-2).
 - The ECO's marker route has no retry for a pin without an access point. Run route-21 stopped there on DRT-1231, although its main ECO route had passed on the retry. Route-20's ECO left no marker, so its marker route did not run.
-- The core trunk keeps the minimum width with twice the spacing (runs route-1 and route-2). A trunk three times the minimum width on M6 and M7, an odd multiple that M6.W.3 allows, was tried on route-13's database against the kit's deck, and that trial had not ended when 1.0 was recorded.
+- The core trunk keeps the minimum width with twice the spacing (runs route-1 and route-2). Run trunk-width-1 drew route-13's trunk at three times the minimum width on M6 and M7 (0.096 µm, an odd multiple that M6.W.3 allows) and the kit's deck passed it, with one new stock-class rule (V6.M7.AUX.2, 6 markers at the trunk's V6 cuts), but the detailed route under that rule could not run within 10 GB, 0.096 µm is not among the technology LEF's listed M6 and M7 widths (0.032, 0.160, 0.288 µm and up), and sign-off's deck sampled 89 of 442 windows, so the wider trunk is not used.
 
 Large views of route-20, rebuilt by `make signoff` followed by `make views RUN=route-20` (sha256): uasp.gds 2ed5eb0416cc7bd195cca72813dee201210a76270349d13b948c1dcb127af1b7, uasp.v (final netlist) 191d86c48773c7055bec5c04b038c70642d950e3f9a6cc922bb58e244c779979, uasp_slow.spef and uasp_fast.spef a6315e84a937d77629ec1bf48f6a6b6f677a654df54cb24a0fcd5356ef1174bc (sign-off's extraction uses one set of RC rules for both corners, so the two files are the same).
 
