@@ -303,72 +303,10 @@ puts "$changed_cells cells added, resized or moved; $unwired nets lose their wir
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_2_eco_congestion.rpt
 elapsed "global route"
 
-# A pin without an access point (DRT-1231) stops the router, also on nets that the ECO did not
-# touch. The nets of that cell and of its row neighbours lose their wires and the route is run
-# again, up to three times, before every signal wire is taken off and the block is routed again.
-set drc_report $build_dir/reports/7_2_eco_drc.rpt
-set route_log $build_dir/reports/7_2_eco_droute.log
-set routed 0
-set site 54
-for {set attempt 0} {$attempt < 4 && !$routed} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1]} message]} {
-    set routed 1
-    break
-  }
-  set log [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  puts "ECO: detailed route stopped ($message), [expr {[llength $pins] / 2}] pins without access"
-  if {$attempt == 3 || [llength $pins] == 0} {
-    break
-  }
-  set unwired 0
-  foreach {line pin} $pins {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "ECO: no cell $name for pin $pin"
-    }
-    set box [$inst getBBox]
-    set near [list $inst]
-    set row [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}]
-    foreach entry $row {
-      lassign $entry x0 x1 other
-      if {$x1 >= [$box xMin] - 4 * $site && $x0 <= [$box xMax] + 4 * $site} {
-        lappend near $other
-      }
-    }
-    foreach cell $near {
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr unwired
-        }
-      }
-    }
-  }
-  puts "ECO: $unwired nets beside those pins lose their wires"
-}
-if {!$routed} {
-  puts "ECO: routing every signal net again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1
-}
+source flow/eco_markers.tcl
+eco_detailed_route $build_dir/reports/7_2_eco_drc.rpt $build_dir/reports/7_2_eco_droute.log
 elapsed "detailed route"
 
-source flow/eco_markers.tcl
 eco_clear_markers $build_dir/reports/7_2_eco_drc.rpt
 elapsed "markers"
 

@@ -202,7 +202,7 @@ proc ports {pattern} {
   return $names
 }
 proc pin_at {name layer x y} {
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.048 0.2} -force_to_die_boundary
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.2} -force_to_die_boundary
 }
 
 # The core clock and its reset enter on the south edge right beside the keep-out, where the scheduler sits.

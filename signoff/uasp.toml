@@ -1,4 +1,4 @@
-include = "signoff/uasp.limits.toml"
+include = ["signoff/uasp.limits.toml", "signoff/views.toml"]
 design = "design.json"
 
 # a flat block of 60,000 cells and 24 macros: every tool gets twice its usual time
