@@ -48,7 +48,7 @@ ECO_CHECKS := slack,electrical
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views views-check schedule-table drop-in signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench formal four-state pictures clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views views-parasitics views-check schedule-table drop-in signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench formal four-state pictures clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -108,14 +108,29 @@ gds: final
 	  $(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' 2>&1 | tee $(LOGS)/9_gds.log && \
 	  cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/uasp.gds)
 
-# hand-off views after a sign-off run, timed on its parasitics: GDS, LEF abstract, netlist, SPEF per corner,
-# early and late Liberty per mode and corner, and the top's SDC per mode. RUN names the run in their headers.
-RUN ?=
-views:
+# Hand-off views of the final database, timed on sign-off's extraction of it: GDS, LEF abstract, netlist,
+# SPEF per corner, early and late Liberty per mode and corner, the top's SDC per mode and the schedule
+# table. RUN names the run in their headers. The views in views/ come from the run that VIEWS_RUN
+# names, and sign-off compares them with these ([[rebuilt]] in signoff/views.toml), so a database
+# of another content fails that comparison on the checksum in their headers.
+VIEWS_RUN := route-22
+RUN ?= $(VIEWS_RUN)
+VIEWS_PARASITICS := $(BUILD)/views_signoff/parasitics
+views-parasitics:
 	@mkdir -p $(LOGS)
-	for mode in func shift; do for corner in slow fast; do \
-	  RUN=$(RUN) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$${mode}_$$corner.log || exit 1; \
+	rm -rf $(BUILD)/views_signoff
+	signoff run signoff/uasp.toml --only slack --out $(BUILD)/views_signoff > $(LOGS)/views_signoff.log 2>&1; \
+	tail -n 1 $(LOGS)/views_signoff.log; \
+	for process in SS TT FF; do \
+	  test -s $(VIEWS_PARASITICS)/$$process.spef || { echo "views: no sign-off extraction $(VIEWS_PARASITICS)/$$process.spef"; exit 1; }; \
+	done
+
+views: views-parasitics
+	for mode in func shift; do for corner in slow typ fast; do \
+	  RUN=$(RUN) PARASITICS=$(VIEWS_PARASITICS) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 \
+	    | tee $(LOGS)/10_views_$${mode}_$$corner.log || exit 1; \
 	done; done
+	$(MAKE) --no-print-directory schedule-table RUN=$(RUN) PARASITICS=$(VIEWS_PARASITICS)
 
 # Port timing and clock insertion of the views at a one-instance top, against flat timing of the routed
 # block on the same SPEF, one mode and corner a session; then the drop-in check. LAYOUT can name another
@@ -123,7 +138,7 @@ views:
 views-check:
 	@mkdir -p $(LOGS); \
 	status=0; \
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in func shift; do for corner in slow typ fast; do \
 	  MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/views_check.tcl 2>&1 | tee $(LOGS)/views_check_$${mode}_$$corner.log || status=1; \
 	done; done; \
 	$(MAKE) --no-print-directory drop-in || status=1; \
@@ -131,9 +146,10 @@ views-check:
 
 # the skew schedule per sink from the final database on sign-off's parasitics, one corner a session,
 # as build/uasp/views/uasp_schedule.csv and .txt
+PARASITICS ?= build/signoff/uasp/parasitics
 schedule-table:
 	@mkdir -p $(LOGS)
-	RUN=$(RUN) $(OPENROAD) scripts/schedule_table.tcl 2>&1 | tee $(LOGS)/schedule_table.log; status=$$?; \
+	RUN=$(RUN) PARASITICS=$(PARASITICS) $(OPENROAD) scripts/schedule_table.tcl 2>&1 | tee $(LOGS)/schedule_table.log; status=$$?; \
 	grep -q "^SCHEDULE TABLE \(written\|FAIL\)" $(LOGS)/schedule_table.log || { echo "SCHEDULE TABLE FAIL: the session ended without a verdict"; status=1; }; \
 	exit $$status
 
@@ -145,15 +161,18 @@ drop-in:
 	grep -q "^DROP-IN \(PASS\|FAIL\)" $(LOGS)/drop_in.log || { echo "DROP-IN FAIL: the session ended without a verdict"; status=1; }; \
 	exit $$status
 
-# the full sign-off, then the project's own checks on the routed block; each runs whatever the others gave
+# the views, the full sign-off, which compares them with the committed ones, then the project's own
+# checks on the routed block; each runs whatever the others gave
 signoff: gds
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/uasp.toml || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory cell-mix CHECK_ODB=$(BUILD)/final/uasp.odb || status=1; \
 	THREADS=$(THREADS) scripts/scan_shift.sh $(BUILD)/final/uasp.odb || status=1; \
 	scripts/four_state.sh || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
 check-floorplan:

@@ -107,11 +107,11 @@ proc microns {value} {
 
 # Pin access windows. Each pin is opened on its own layer by two pitches, which keeps the 72 nm that the
 # kit asks beside metal wider than 25 nm, as the obstruction is. A pin wider than its layer's minimum
-# (clk_core and rst_core_n, 48 nm on M5) cannot take a minimum-width wire in its own layer under the
-# kit's rect-only rule: a router at a top ran one into clk_core from the south and left three
-# rect-only markers. Such a pin is given as its own metal on the layer above (the block's via and jog
-# on M6), and both layers are opened far enough for a wire to reach the notch (1 and 2 um to their
-# west), with the pin's box and the rest of the block's metal there obstructed.
+# cannot take a minimum-width wire in its own layer under the kit's rect-only rule: a router at a top
+# ran one into a 48 nm clk_core pin on M5 and left three rect-only markers (run handoff-1). Such a pin
+# is given as its own metal on the layer above, and both layers are opened far enough for a wire to
+# reach the notch, with the pin's box and the rest of the block's metal there obstructed. Since the
+# floorplan gives every pin its layer's minimum width, no pin takes this path.
 set wide_pin_reach [expr {round(2.5 * $dbu)}]
 set windows {}
 set owned {}
@@ -139,6 +139,26 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+}
+
+# The supply pins on the grid's top layer are left clear of the cover, so that a top's grid can set
+# its vias on them. The cover keeps to their edges.
+set supply_holes {}
+set supply_area {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set name [[$box getTechLayer] getName]
+      dict lappend supply_holes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict incr supply_area $name [expr {[$box getDX] * [$box getDY]}]
+    }
+  }
+}
+if {[dict size $supply_holes] == 0} {
+  error "abstract: the block has no supply pins"
 }
 
 # Macros stand clear of every window.
@@ -320,8 +340,12 @@ foreach line $raw {
     dict for {name pieces} $obs_layers {
       lappend lines "    LAYER $name ;"
       if {[dict exists $kept $name]} {
+        set holes [list $notch]
+        if {[dict exists $supply_holes $name]} {
+          lappend holes {*}[dict get $supply_holes $name]
+        }
         foreach rect [dict keys [dict get $kept $name]] {
-          lappend pieces {*}[subtract $rect [list $notch]]
+          lappend pieces {*}[subtract $rect $holes]
         }
       }
       foreach rect $pieces {
@@ -344,6 +368,9 @@ foreach line $raw {
     set holes [list $notch]
     if {[dict exists $windows $layer]} {
       lappend holes {*}[dict get $windows $layer]
+    }
+    if {[dict exists $supply_holes $layer]} {
+      lappend holes {*}[dict get $supply_holes $layer]
     }
     dict lappend obs_layers $layer {*}[subtract $rect $holes]
   } else {
@@ -445,7 +472,7 @@ foreach bterm [$block getBTerms] {
     if {[overlap $rect $notch]} {
       lappend problems "pin $name lies in the notch"
     }
-    if {[$bterm getSigType] ni {POWER GROUND} && [dict exists $obstructions [lindex $shape 0]]} {
+    if {[dict exists $obstructions [lindex $shape 0]]} {
       foreach other [dict get $obstructions [lindex $shape 0]] {
         if {[overlap $rect $other]} {
           lappend problems "pin $name is under an obstruction on [lindex $shape 0]"
@@ -506,6 +533,9 @@ foreach layer [dict keys $obstructions] {
       lassign $rect x0 y0 x1 y1
       set open [expr {$open + double($x1 - $x0) * ($y1 - $y0)}]
     }
+  }
+  if {[dict exists $supply_area $layer]} {
+    set open [expr {$open + [dict get $supply_area $layer]}]
   }
   if {$area < $cover_area - $open} {
     lappend problems [format "obstructions on %s cover %.1f um2, under the %.1f um2 outside the notch and windows" $layer \
@@ -593,4 +623,4 @@ if {$judged eq $abstract_new} {
   file rename -force $abstract_new $abstract_lef
   set judged $abstract_lef
 }
-puts "abstract: $judged read back, $kept_count shapes of the block's metal obstructed and $extra_count added to their pins in the pin windows, $signal_pins signal pins on their edges, notch free on every layer, obstructions on [join [lsort -dictionary [dict keys $obstructions]] { }]"
+puts "abstract: $judged read back, $kept_count shapes of the block's metal obstructed and $extra_count added to their pins in the pin windows, $signal_pins signal pins on their edges, notch free on every layer, obstructions on [join [lsort -dictionary [dict keys $obstructions]] { }], supply pins open on [join [lsort -dictionary [dict keys $supply_holes]] { }]"

@@ -245,6 +245,67 @@ if {$outline_shapes == 0} {
 }
 puts "placement: check_placement passed and the pll is clear of every shape of the abstract"
 
+# Supplies: M8 straps of the top across the block's supply pins, joined to them by a macro grid as a
+# top's grid would be. The block's pins must take the vias on their own layer, clear of its cover.
+set supply_layer M7
+foreach net_name {VDD VSS} type {POWER GROUND} {
+  if {[$top findNet $net_name] eq "NULL"} {
+    set net [odb::dbNet_create $top $net_name]
+    $net setSpecial
+    $net setSigType $type
+  }
+}
+if {[catch {
+  add_global_connection -net VDD -inst_pattern {u_uasp} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {u_uasp} -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name top -voltage_domains CORE -pins M8
+  add_pdn_stripe -grid top -layer M8 -width 0.48 -spacing 0.4 -pitch 10.8 -offset 2.0
+  define_pdn_grid -name block -voltage_domains CORE -macro -instances u_uasp
+  add_pdn_connect -grid block -layers [list $supply_layer M8] -cut_pitch {0.08 0.08}
+  pdngen
+} message]} {
+  fail "supplies: $message"
+}
+foreach net_name {VDD VSS} {
+  set net [$top findNet $net_name]
+  set cuts 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      foreach cut [$via getBoxes] {
+        if {[[$cut getTechLayer] getName] eq "V7"} {
+          incr cuts
+        }
+      }
+    }
+  }
+  set pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $block_inst} {
+      incr pins
+    }
+  }
+  if {$pins == 0} {
+    fail "supplies: the block's $net_name pin is not on the net $net_name"
+  }
+  if {$cuts == 0} {
+    fail "supplies: no V7 cut joins the top's M8 straps to the block's $net_name pins on $supply_layer"
+  }
+  if {[catch {check_power_grid -net $net_name} message]} {
+    fail "supplies: check_power_grid -net $net_name: $message"
+  }
+  lappend supplies "$net_name $cuts V7 cuts"
+}
+puts "supplies: the top's M8 straps reach the block's pins on $supply_layer ([join $supplies {, }])"
+
 # route
 set_routing_layers -signal M2-M7
 file delete $work/drc.rpt
@@ -342,4 +403,4 @@ foreach name {clk_core rst_core_n} {
   lappend summary [format "%s %.2f um on %s" $name $length [join [lsort [dict keys $layers]] {, }]]
 }
 write_def $work/uasp_drop_in.def
-puts "DROP-IN PASS: pll of $pll_size x $pll_size um in the notch of $abstract; [join $summary {; }]; no router marker"
+puts "DROP-IN PASS: pll of $pll_size x $pll_size um in the notch of $abstract; [join $summary {; }]; [join $supplies {, }] from the top's M8 straps; no router marker"

@@ -2,11 +2,11 @@ source flow/settings.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
 set side [expr {[info exists ::env(VIEWS_CHECK_SIDE)] ? $::env(VIEWS_CHECK_SIDE) : "flat"}]
-if {$corner ni {slow fast} || $mode ni {func shift}} {
-  puts "VIEWS CHECK FAIL: CORNER must be slow or fast and MODE func or shift, not '$corner' and '$mode'"
+if {$corner ni {slow typ fast} || $mode ni {func shift}} {
+  puts "VIEWS CHECK FAIL: CORNER must be slow, typ or fast and MODE func or shift, not '$corner' and '$mode'"
   exit 1
 }
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typ TT fast FF} $corner]
 set mode_sdc [dict get [list func $func_sdc shift constraints/shift.sdc] $mode]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build_dir/views"}]
 set view_late [expr {[info exists ::env(VIEW_LATE)] ? $::env(VIEW_LATE) : "$views/uasp_${mode}_${corner}_late.lib"}]
