@@ -68,7 +68,29 @@ Not proved. The mutant differs from the block only when a word without the flag 
    * - every input changes only at a rising edge of its own clock, and the first rise of ``rx_link_up`` is free
      - as in run mutants-2
 
-A first form proved the claim in 0.7 s and was empty. Its rule on ``rx_link_up`` was sampled by a ``clk_emu_tx`` flop and never let the link rise, which a claim that ``payload_remaining`` never reaches 3 showed by passing as well. With the rule on the formal clock, the harness does reach ``tx_up`` high and pushes into the FIFO, for which ``abc pdr`` found traces of 129 and 115 steps, so its assumptions do not hold the link down. On the claim itself ``abc pdr`` with multiclock did not decide within 600 s. It reached frame 142 on a model of 4,597 latches, with SAT calls timing out. A second form gave every header a length that is a multiple of 8 bytes, which yields each payload count that the reader can see, and had Yosys map the FIFO memory and drop its constant bits. It ran 900 s on 1,420 latches, reached frame 149, and did not decide either. A passing harness would still have stood on two lemmas that were not written, on ``frame_sender`` and on the relock of ``emu_rx_port``. The rate assumption is also stronger than the sender, because by the RTL's pipeline the first payload word of a WDATA frame can follow its header by up to nine core cycles (one to issue the read, up to three of bank wait, four of read and one to push). A proof needs a rate stated over several words, and an invariant that ties the sender's word count, the 64 FIFO entries and the reader's frame count together, which the engine does not find unaided. The harness is not committed, since ``make formal`` must not hold a proof that does not pass.
+A first form proved the claim in 0.7 s and was empty. Its rule on ``rx_link_up`` was sampled by a ``clk_emu_tx`` flop and never let the link rise, which a claim that ``payload_remaining`` never reaches 3 showed by passing as well. With the rule on the formal clock, the harness does reach ``tx_up`` high and pushes into the FIFO, for which ``abc pdr`` found traces of 129 and 115 steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Latches
+     - Result
+   * - as above, lengths of 0 to 1,024 bytes
+     - 4,597
+     - ``abc pdr``, undecided after 600 s at frame 142, with SAT calls timing out
+   * - lengths in whole words of 8 bytes, FIFO memory mapped and its constant bits dropped
+     - 1,420
+     - ``abc pdr``, undecided after 900 s at frame 149
+   * - the same with lengths of at most 120 bytes, which start only when whole and need no rate
+     - 1,420
+     - ``abc pdr``, undecided after 600 s at frame 158
+
+Whole-word lengths give every payload count that the reader can see, because the reader uses a length only through ``(length + 7) / 8``. The first run of the second form counted the writer's payload from the unrounded length while the header carried the rounded one, and with short frames ``abc pdr`` found the strays that this makes in 183 steps, so that form can fail. The short form is undecided as well, which points to the 64 FIFO entries rather than the fill rate as what holds the engine up. The core reset of 16 cycles can also be too short for the claim, because a transmit side that sees the reset only after it has ended may still be inside the cut frame when the sender starts the next one, so a proof would take the specified 128 cycles.
+
+The writer model also needs a lemma of its own. A harness of ``frame_sender`` with the staging reads of Plan, Bank rotation (a transmit read waits at most three cycles and returns four cycles after it is accepted) and the command store's answer left free found a trace of 5 steps that breaks the framing. A command frame whose header is dropped while ``link_up`` is low goes on from ``SEND_COMMAND_WAIT`` and pushes its command words without a header if ``link_up`` returns before the command store answers. Only the length of a link-down period excludes this, since ``tx_up`` stays low for at least 16 ``clk_emu_tx`` cycles after a transmit reset and 120 after a relock. With the command store's two-cycle read and ``link_up`` held low for at least 16 core cycles, ``abc pdr`` did not decide the framing within 600 s (frame 23 on 356 latches), nor a rate of one payload word within 12 core cycles of the header and within 8 of the last word (frame 27). The rate assumption of the transmit harness is also stronger than the sender, because by the RTL's pipeline the first payload word of a WDATA frame can follow its header by up to nine core cycles (one to issue the read, up to three of bank wait, four of read and one to push). The relock time of ``emu_rx_port`` was not proved here either.
+
+A proof therefore needs an invariant that ties the sender's word count, the 64 FIFO entries and the reader's frame count together, which the engine does not find unaided, a rate stated over several words, and the two lemmas above. No harness is committed, since ``make formal`` must not hold a proof that does not pass.
 
 Results
 -------
@@ -120,4 +142,4 @@ The bench time is that of the design's twelve runs. It rose in the last two runs
 What remains
 ------------
 
-Until the entry is added to ``signoff/uasp.toml``, sign-off does not run the new bench and mutant 21 stays a survivor there. At a release mutant 21 counts as a survivor in any case, because only the design's bench binds. The end-of-run check catches a pair that is never read in a run, and not a fault that turns only some reads into writes. Gate-level simulation does not run extra benches, and ``make formal`` was not run again, since ``formal/`` is unchanged. Mutants 23 and 27 rest on the proofs of run mutants-2, and mutant 0 on the argument of run mutants-1 alone.
+Until the entry is added to ``signoff/uasp.toml``, sign-off does not run the new bench and mutant 21 stays a survivor there. At a release mutant 21 counts as a survivor in any case, because only the design's bench binds. The end-of-run check catches a pair that is never read in a run, and not a fault that turns only some reads into writes. Gate-level simulation does not run extra benches, and ``make formal`` was not run again, since ``formal/`` is unchanged. Mutants 23 and 27 rest on the proofs of run mutants-2, and mutant 0 on the argument of run mutants-1 alone. That a command frame cut by the link needs a link-down period longer than the command store's read is not stated in Plan, Emulator link.
