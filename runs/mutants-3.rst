@@ -36,16 +36,16 @@ Accesses are judged from the fourth ``clk_core`` edge after the first release of
 
 The two runs add 0.6 s of simulation. The mutant check runs an extra bench only for mutants that the design's bench leaves alive, and an extra bench does not count at a release.
 
-The checks were seen to fail. On the mutant check's netlist of run 23551ad, built with the new bench, mutant 21 fails both runs, while mutant 0 and the netlist with no mutant on pass::
+The checks were seen to fail. On the mutant check's netlist of run 23551ad, built with the new bench, mutant 21 fails ``registers`` and ``reset_all``, while mutant 0 and the netlist with no mutant on pass both. In the run with the entry, the mutant check reports ``21,all,caught,staging_pins_tb.test=registers``, and its log of mutant 21 ends as below. The end-of-run check prints after the testbench's own verdict, which sign-off accepts because any BENCH FAIL fails a run::
 
+    BENCH PASS
     BENCH FAIL bank pair 3 low: 120 writes and no read
-    BENCH FAIL bank pair 3 low: 1379 writes and no read
+    BENCH FAIL bank pair 3 high: 120 writes and no read
+    staging pins: 16 macros watched, 60 to 120 writes and 0 to 61 reads each
 
 A copy of the bench bound to ``fakeram7_128x64`` instead watches no staging macro and fails::
 
     BENCH FAIL 0 staging macros watched, not 16 (at 1000 ps)
-
-In the run with the entry, the mutant check reports ``21,all,caught,staging_pins_tb.test=registers``.
 
 Mutant 0
 --------

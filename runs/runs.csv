@@ -40,4 +40,4 @@ handoff-1,f6e11ff (abstract; drop-in; schedule table on route-13; 2 threads),abs
 views-3,1bae4e8 (make views RUN=route-20 and make views-check on route-20; 3 threads),views of route-20 at a one-instance top: every port and clock within 5 ps in both modes and corners; drop-in passes,n/a,n/a,n/a,n/a,0 router markers at the top,n/a,16 plus 10,views-3.rst
 release-1,28006b4 (make signoff in route-20's build folder by hash; signoff run --release; 6 threads),sign-off and own checks again: SIGNOFF PASS (29 checks); --release: SIGNOFF PASS; own checks pass but the skew schedule at the fast corner,+26.2,0,+6.5,0,0 DRC,8989.7 cell,44 plus about 45 for --release,release-1.rst
 trunk-width-1,3e942af (route-13's trunk drawn at 0.096 um on M6 and M7; signoff run --only drc; 2 threads),deck passes with one new stock-class rule (V6.M7.AUX.2 6 markers); detailed route under the rule stopped over 10 GB five times,n/a,n/a,n/a,n/a,0 judged DRC (89 of 442 windows),n/a,about 240,trunk-width-1.rst
-mutants-3,08f7a78 (signoff run --only bench mutants coverage; again with the staging pin bench as extra_bench in a copy of the configuration; 3 threads),mutant 21 caught by the staging pin bench: 27 of 30 with it and 26 of 30 without; mutant 0 neither caught nor proved (stray harness undecided by abc pdr),n/a,n/a,n/a,n/a,n/a,n/a,about 11 and 13 plus about 30 for the harness trials,mutants-3.rst
+mutants-3,08f7a78 (signoff run --only bench mutants coverage; again with the staging pin bench as extra_bench in a copy of the configuration; 3 threads),mutant 21 caught by the staging pin bench: 27 of 30 with it and 26 of 30 without; mutant 0 neither caught nor proved (stray and frame_sender harnesses undecided by abc pdr),n/a,n/a,n/a,n/a,n/a,n/a,about 11 and 13 plus about 50 for the harness trials,mutants-3.rst
