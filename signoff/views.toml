@@ -1,3 +1,4 @@
+include = "signoff/benches.toml"
 # committed hand-off views, compared with those that `make views` builds from the final database
 [[rebuilt]]
 committed = "views/uasp.lef"
