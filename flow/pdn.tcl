@@ -6,18 +6,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# rails and straps, with block pins on M7
-define_pdn_grid -name core -voltage_domains Core -pins M7
+# rails and straps, with block pins on M6
+define_pdn_grid -name core -voltage_domains Core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# V6 cuts need 45 nm between them, which the default array under a 0.288 um crossing does not keep
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # macros: M5 straps across their M4 supply pins
 define_pdn_grid -name macros -voltage_domains Core -macro -cells $macro_masters \
