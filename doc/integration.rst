@@ -3,7 +3,7 @@ Integration notes
 
 Muslin-UASP is delivered as one hard block, ``uasp``, for a top that places it beside the core PLL. The PLL sits in a 30 x 30 µm notch at the block's south-west corner and drives ``clk_core`` straight into a pin 1 µm east of the notch. The USB ports face the device controller on the west edge, the emulator link leaves on the east edge, and the APB and scan ports face the control fabric on the north edge. Every port is constrained against its own clock, so the top places the block without retiming anything inside it.
 
-The figures below are those of the released database, run route-20 (``make signoff`` from a clean checkout at 8b8f390, SIGNOFF PASS with 29 checks). Release 1.0 (28006b4) carries that database, since no file that a stage of the flow reads changed between the two commits. The pin positions, the abstract, the views, the drop-in trial and the skew table were read from route-20's database and from sign-off's parasitics of it. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
+The figures below are those of the released database, run route-23 (``make gds`` from a clean checkout at a60a110, then ``make signoff`` at the release commit in its build folder, run release-2). Release 1.1 carries that database. The pin positions, the abstract, the views, the drop-in trial and the skew table were read from route-23's database and from sign-off's parasitics of it. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
 
 Outline and layers
 ------------------
@@ -16,13 +16,13 @@ Outline and layers
      - Run
    * - Outline
      - 169.56 x 254.34 µm (43,125.9 µm²), the PLL notch included
-     - fixed at the RTL freeze (0758ba5), route-20
+     - fixed at the RTL freeze (0758ba5), route-23
    * - Core
      - 167.40 x 252.18 µm, 1.08 µm inside the outline
-     - route-20
+     - route-23
    * - PLL keep-out (notch)
      - 0 to 30 by 0 to 30, free of cells, routing and supply shapes on every layer
-     - route-20 (empty), route-20's abstract
+     - route-23 (empty, scripts/cell_mix.tcl in run release-2), route-23's abstract
    * - Signal routing
      - M2 to M7 (M1 only inside cells), 720,566 µm of wire: M2 91,445, M3 237,775, M4 90,769, M5 140,676, M6 110,664 and M7 49,237 µm
      - route-20
@@ -31,23 +31,23 @@ Outline and layers
      - route-20
    * - Supply
      - M1 and M2 rails, M5 straps, M6 straps (the supply pins)
-     - route-20
+     - route-23
    * - Unused layers
      - M8, M9 and Pad carry nothing of the block (no wire on them, no net above M7)
-     - route-20
+     - route-23
    * - Macros inside
      - 17 x ``fakeram_256x64``, 1 x ``fakeram7_128x64``, 6 x ``fakeregfile_64x64``, 13,703.7 µm²
-     - route-20
+     - route-23
    * - Standard cells
-     - 63,020 cells, 8,989.7 µm²
-     - route-20
+     - 63,108 cells, 8,996.2 µm²
+     - route-23 (run release-2)
 
-In the drop-in trial (``make drop-in``, on route-20's abstract) the block was placed in R0 at (17.28, 17.28) µm. That offset is a multiple of every track pitch of the kit and of the row height, so the block's pins stay on the top's tracks. Other orientations and offsets have not been tried.
+In the drop-in trial (``make drop-in``, on route-23's abstract in run release-2) the block was placed in R0 at (17.28, 17.28) µm. That offset is a multiple of every track pitch of the kit and of the row height, so the block's pins stay on the top's tracks. Other orientations and offsets have not been tried.
 
 Pins
 ----
 
-There are 883 signal pins and two supply nets. Every signal pin lies on the outline. Pins on the west and east edges are M4 rectangles 0.084 µm deep and 0.024 µm wide. Pins on the north edge are M5 rectangles of the same size turned through 90 degrees. Within a group the pins stand 0.096 µm (two tracks) apart, so each interface occupies a short stretch of its edge, with its clock and reset in the middle of the group. Positions below are pin centres along the edge (y on the west and east edges, x on the north and south edges), from the pin report of route-20's abstract. They are the same as route-13's, since the floorplan has not changed.
+There are 883 signal pins and two supply nets. Every signal pin lies on the outline. Pins on the west and east edges are M4 rectangles 0.084 µm deep and 0.024 µm wide. Pins on the north edge are M5 rectangles of the same size turned through 90 degrees. Within a group the pins stand 0.096 µm (two tracks) apart, so each interface occupies a short stretch of its edge, with its clock and reset in the middle of the group. Positions below are pin centres along the edge (y on the west and east edges, x on the north and south edges), from the pin report of route-23's abstract. They are the same as route-20's, whose pin report differs in no line.
 
 South edge, M5:
 
@@ -56,15 +56,12 @@ South edge, M5:
 
    * - Pin
      - Shape on M5 (x, y)
-     - In the abstract
    * - ``clk_core``
-     - 30.996 to 31.044, 0 to 0.200
-     - M6, 30.997 to 31.187, 0.128 to 0.160
+     - 31.008 to 31.032, 0 to 0.200
    * - ``rst_core_n``
-     - 31.956 to 32.004, 0 to 0.200
-     - M6, 31.957 to 32.043, 0.128 to 0.160, and 31.989 to 32.099, 0.320 to 0.352
+     - 31.968 to 31.992, 0 to 0.200
 
-The keep-out ends at x = 30.000, so the west side of ``clk_core`` lies 0.996 µm east of the notch. Both south pins are 0.048 µm wide on M5, twice the minimum. The abstract gives them as the block's own M6 metal above the pin (the via and jog that the block routes them through), as Abstract explains. That metal follows the block's routing, so ``rst_core_n``'s M6 shapes in route-20 differ from route-13's (31.957 to 32.147, 0.128 to 0.160), while its M5 pin has not moved.
+The keep-out ends at x = 30.000, so the west side of ``clk_core`` lies 1.008 µm east of the notch. Both south pins have M5's minimum width and stand on M5 tracks, so a top reaches them with a minimum-width M5 wire from the south. Up to run route-20 they were 0.048 µm wide, which M5's width table does not list and which a top's minimum-width wire could not meet under the kit's rect-only rule (run handoff-1).
 
 West edge, M4 (x = 0):
 
@@ -154,17 +151,18 @@ The LEF abstract ``uasp.lef`` is written by ``flow/abstract.tcl`` from the route
 - The notch is free on every layer. The keep-out's own obstructions in the database are left out of the abstract, so M8, M9 and Pad carry no obstruction at all.
 - M1 to M7 and the implant layers are obstructed over the rest of the outline.
 - Each signal pin has a window on its own layer, the pin grown by two track pitches, where the block's metal of other nets stays obstructed and its own metal is given as more of the pin.
-- The two south pins are opened on M5 and M6 for 2.5 µm around them, which reaches the notch. In that window the block's other metal stays obstructed, the 0.048 µm M5 pin boxes are obstructed, and each pin is given as its M6 metal. A minimum-width M5 wire run into a 0.048 µm pin breaks the kit's rect-only rule, which the router at a top did in run handoff-1 (route-13's database) until the pins were given on M6.
+- The supply pins are left clear of the cover on their own layer, which keeps to their edges. In the released database they are the M6 straps, which the M7 cover still hides from a top (Supplies and power).
+- A pin wider than its layer's minimum would be given as its metal on the layer above, with both layers opened towards the notch. Since the floorplan gives every pin its layer's minimum width, no pin of the released database takes this path.
 - The outline less the notch is given on the OVERLAP layer, which is what lets a placer put a macro in the notch.
 
-The kit's technology LEF has the OVERLAP layer commented out. A top must therefore create it before it reads the abstract, in OpenROAD with ``odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP``. Without it the reader warns (ODB-0176) and drops those shapes, and the placer sees the whole rectangle. The abstract is read back after it is written and replaces the previous one only if every pin matches the database, lies on its edge and layer and is clear of obstructions, the notch is free on every layer, and every layer the block routes on is obstructed. Route-20's abstract passed that read-back with 883 signal pins on their edges, 179 shapes of the block's metal obstructed and 1,062 added to their pins in the pin windows.
+The kit's technology LEF has the OVERLAP layer commented out. A top must therefore create it before it reads the abstract, in OpenROAD with ``odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP``. Without it the reader warns (ODB-0176) and drops those shapes, and the placer sees the whole rectangle. The abstract is read back after it is written and replaces the previous one only if every pin matches the database, lies on its edge and layer and is clear of obstructions, the notch is free on every layer, and every layer the block routes on is obstructed. Route-23's abstract passed that read-back with 883 signal pins on their edges, 112 shapes of the block's metal obstructed and 1,056 added to their pins in the pin windows, and its supply pins clear of the cover on M6 (run release-2).
 
-``make drop-in`` builds a top with the block from this abstract and a placeholder PLL of 30 x 30 µm in the notch, driving ``clk_core`` from an M5 pin on its south edge, and a top port driving ``rst_core_n``. On route-20's abstract, as the last step of its views check, ``check_placement`` passed, the PLL touched no shape of the abstract on any layer, and both nets were routed without a router marker, ``clk_core`` in 3.27 µm on M5 and M6 and ``rst_core_n`` in 22.40 µm on M4 to M6 (22.37 µm on route-13's abstract in run handoff-1). In run handoff-1 the check failed on a PLL of 32 x 32 µm and on the unmodified output of ``write_abstract_lef``. Note that OpenROAD's ``check_placement`` does not judge one macro against another, so the drop-in check tests the PLL against every shape of the abstract itself.
+``make drop-in`` builds a top with the block from this abstract and a placeholder PLL of 30 x 30 µm in the notch, driving ``clk_core`` from an M5 pin on its south edge, and a top port driving ``rst_core_n``. It joins M8 straps of the top to the block's supply pins (Supplies and power), then routes both nets. On route-23's abstract ``check_placement`` passed, the PLL touched no shape of the abstract on any layer, and both nets were routed without a router marker, ``clk_core`` in 3.51 µm on M5 and M6 and ``rst_core_n`` in 22.24 µm on M4 to M6, but the supply join failed (run drop-in-2). In run handoff-1 the check failed on a PLL of 32 x 32 µm and on the unmodified output of ``write_abstract_lef``. Note that OpenROAD's ``check_placement`` does not judge one macro against another, so the drop-in check tests the PLL against every shape of the abstract itself.
 
 Clocks
 ------
 
-All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run route-20 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
+All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run route-23 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
 
 .. list-table::
    :header-rows: 1
@@ -177,13 +175,13 @@ All functional clocks are mutually asynchronous. The top balances its own clock 
    * - ``clk_core``
      - 900 MHz
      - south, beside the notch
-     - 284.5, 304.1, 345.9
-     - 206.8, 224.1, 252.0
+     - 284.0, 303.6, 345.7
+     - 206.4, 223.6, 251.9
    * - ``clk_usb``
      - 312.5 MHz
      - west
-     - 266.0, 275.7, 283.0
-     - 156.5, 164.1, 171.1
+     - 266.3, 275.9, 283.4
+     - 156.7, 164.2, 171.6
    * - ``clk_emu_rx``
      - 100 MHz
      - east
@@ -192,22 +190,22 @@ All functional clocks are mutually asynchronous. The top balances its own clock 
    * - ``clk_emu_tx``
      - 100 MHz
      - east
-     - 272.6, 274.7, 278.8
-     - 147.8, 150.3, 154.7
+     - 271.8, 273.7, 277.7
+     - 147.6, 149.8, 154.1
    * - ``clk_apb``
      - 100 MHz
      - north
-     - 276.1, 277.5, 278.8
-     - 147.5, 148.9, 150.3
+     - 275.9, 277.3, 278.6
+     - 147.4, 148.8, 150.2
 
-The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners. ``clk_core``'s latest register is 345.9 ps (slow) and 252.0 ps (fast), and its registers spread over 61.4 ps (slow) and 45.2 ps (fast). The trunk from the pin to the register root takes 127.2 ps (slow) and 95.3 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 251.9) µm, the farthest 361.2 µm (Manhattan) from the pin. At the slow corner the latest sink of ``clk_emu_rx`` is the write clock of its FIFO macro at 108.6 ps, 11.0 ps after the mean (skew table). Every other macro clock pin arrives before the latest register of its domain at both corners.
+The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners. ``clk_core``'s latest register is 345.7 ps (slow) and 251.9 ps (fast), and its registers spread over 61.6 ps (slow) and 45.5 ps (fast). The trunk from the pin to the register root takes 127.3 ps (slow) and 95.4 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 251.9) µm, the farthest 361.2 µm (Manhattan) from the pin. At the slow corner the latest sink of ``clk_emu_rx`` is the write clock of its FIFO macro at 108.6 ps, 11.0 ps after the mean (skew table). Every other macro clock pin arrives before the latest register of its domain at both corners.
 
 ``clk_core`` comes straight from the PLL output in the notch, without buffering at the top. ``clk_emu_rx`` is the link receiver's divided forwarded clock and must reach its pin unchanged, routed with ``emu_rx_data`` and ``emu_rx_frame``, because those inputs are timed at the pin and any delay that the top adds to the clock must be matched on all 65 inputs. The emulator budgets hold only for the clock and data phase that the link receiver and transmitter give at the pin, and that relation must be written into the top's constraints, as "FPGA LVDS resources: Xilinx 7-series LVDS primitives and Altera/Intel LVDS IP cores", chapter 4, section 4.3.4, notes for source-synchronous clocks. In scan shift the chip's clock controller drives one 100 MHz test clock into all five clock pins. The block has no clock multiplexer.
 
 Port budgets
 ------------
 
-The budgets are those of the block's constraints, ``func`` and ``shift``, under which run route-20 signed off in both modes at every corner.
+The budgets are those of the block's constraints, ``func`` and ``shift``, under which run route-23 signed off in both modes at every corner (run release-2).
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +257,7 @@ The five resets are active low and asynchronous at the pins, and each is synchro
 Supplies and power
 ------------------
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are the horizontal M6 straps at the top of its grid, 0.288 µm wide, 47 for each net at a pitch of 5.4 µm, as given in route-20's abstract.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are the horizontal M6 straps at the top of its grid, 0.288 µm wide, 47 for each net at a pitch of 5.4 µm, as given in route-23's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -274,14 +272,14 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
      - 1.977 + 5.4 k, k = 0 to 46
      - as VSS
 
-The static IR drop is at most 3% per rail, measured from these straps. Sign-off's analysis of run route-20 feeds each net along the whole length of all 47 straps and gives 0.70% (4.91 mV) on VDD and 0.91% (6.38 mV) on VSS at 124.2 mW, of which 107.8 mW is in the macros, in the workload of the testbench at the typical corner. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the straps adds to this, so the top must hold its drop within the chip's budget less the block's.
+The static IR drop is at most 3% per rail, measured from these straps. Sign-off's analysis of run route-23 (run release-2) feeds each net along the whole length of all 47 straps and gives 0.70% (4.9 mV) on VDD and 0.91% (6.37 mV) on VSS at 124.2 mW, of which 107.8 mW is in the macros, in the workload of the testbench at the typical corner. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the straps adds to this, so the top must hold its drop within the chip's budget less the block's.
 
-How the top's grid meets the straps is not settled. The block routes signals on M7 over its whole outline (49,237 µm of M7 wire in route-20), so the abstract obstructs M7 everywhere outside the notch and offers no place for a via from the top down to the M6 straps. M8 and M9 are free over the block. No supply connection has been built or checked at a top.
+A top's grid cannot reach these straps yet. The block routes signals on M7 over its whole outline, so the abstract covers M7 everywhere outside the notch, and no via from M8 can reach M6 through it. The drop-in check shows it: asked to join M8 straps to the block's supply pins, pdngen stops with PDN-0006 ("VSS on M6 is blocked by obstructions on M7 for u_uasp"), and ``make views-check`` fails on that step (run release-2). Run route-22 gave the block M7 straps of 0.288 µm at a pitch of 10.8 µm as its supply pins, 16 for each net at x = 3.780 + 10.8 k (VSS) and 4.164 + 10.8 k (VDD). There the drop-in top joined its M8 straps to them with about 6,500 V7 cuts on each net, and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets, so that grid is not released (runs/route-22.rst). Until a grid with M7 pins meets the clock targets, the supply connection is an open item of this hand-off.
 
 Skew schedule
 -------------
 
-The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``. The figures below are from the table of route-20's database on sign-off's parasitics, against register means of 304.1 ps (slow) and 224.1 ps (fast) for ``clk_core``.
+The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``. The figures below are from the table of route-23's database on sign-off's parasitics, against register means of 303.6 ps (slow) and 223.6 ps (fast) for ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -296,49 +294,49 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - staging SRAM clock pins
      - 16
      - -55
-     - -65.5 to -45.8
-     - -51.6 to -23.9
+     - -65.0 to -45.7
+     - -51.5 to -23.9
      - 0 / 10
      - 50 ps of macro hold on the inputs from the bank input registers
    * - command and status store clock pins
      - 2
      - -55
-     - -50.0, -47.9
-     - -38.4, -36.6
+     - -49.7, -47.6
+     - -38.0, -36.2
      - 0 / 2
      - the same, on the store registers
    * - core-side register-file clock pins
      - 6
      - -55
-     - -63.7 to -45.5
-     - -52.3 to -31.8
+     - -67.0 to -45.7
+     - -52.1 to -31.5
      - 0 / 3
      - the same, on the core-side pointer and write data registers
    * - strip-side register-file clock pins
      - 6
      - 0
-     - -4.6 to 11.0
-     - -20.8 to 2.2
+     - -4.5 to 11.0
+     - -20.7 to 2.2
      - 0 / 1
      - none (hold buffers on the write inputs)
    * - crossbar registers, the read ports' data registers that take data from the east bank pairs
      - 256
      - 0
-     - -13.0 to 13.2
-     - -10.1 to 14.0
+     - -12.2 to 11.3
+     - -9.4 to 12.2
      - 0 / 0
-     - the bank-to-port stage has 354.7 ps of setup slack into the read ports' data registers (544.5 ps from the east pairs), so it needs no time from the stage after it (646.9 ps)
+     - the bank-to-port stage has 355.8 ps of setup slack into the read ports' data registers (550.0 ps from the east pairs), so it needs no time from the stage after it (628.6 ps)
    * - registers that feed the credit loop (eligibility, held counts, headroom and need, head, free counts)
      - 233
      - 0
-     - -18.2 to -2.8
-     - -13.2 to 1.2
-     - 70 / 0
-     - the credit loop has 39.2 ps of setup slack at its registers (69.5 ps within the loop registers), so the loop needs no early clock
+     - -18.1 to -2.7
+     - -13.1 to 1.4
+     - 69 / 0
+     - the credit loop has 40.3 ps of setup slack at its registers (68.9 ps within the loop registers), so the loop needs no early clock
 
-At the slow corner every macro clock pin lies within 15 ps of its offset. At the fast corner 16 macro pins miss in the table, 15 core-side pins at -39.2 to -23.9 ps against -55 ps and the high USB ingress FIFO's write clock at -20.8 ps against 0. The clock report counts 17, because it also counts the emulator receive FIFO's read clock, which lies exactly 15.0 ps off. The early pins are made early at the slow corner by a branch off the trunk and LVT delay buffers, and those buffers keep more of their delay at the fast corner than the SLVT tree does. The miss is an open item.
+At the slow corner every macro clock pin lies within 15 ps of its offset. At the fast corner 16 macro pins miss, 15 core-side pins at -39.8 to -23.9 ps against -55 ps and the high USB ingress FIFO's write clock at -20.7 ps against 0, and the clock report counts the same 16. The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch needed delay buffers there. Sign-off extracts the same parasitics for both corners, so the long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs. A pin without a delay buffer comes about 22 ps later against the mean at the fast corner, one with a single buffer about 12 ps, and one with three keeps its offset (run schedule-corners-1, on route-20's database). The miss is an open item.
 
-The crossbar and credit-loop offsets derive to zero and those groups are not built, so their registers stay on the ordinary register tree and spread with its skew. The crossbar registers lie within 15 ps of the mean at both corners. At the slow corner 70 of the credit loop's 233 registers arrive 15.1 to 18.2 ps before the mean, because the scheduler sits beside the clock entry. At the fast corner all of them lie within 15 ps. Hold at the paying paths is at least 8.0 ps on the macro inputs, 36.1 ps on the crossbar and 37.3 ps on the credit loop (fast corner).
+The crossbar and credit-loop offsets derive to zero and those groups are not built, so their registers stay on the ordinary register tree and spread with its skew. The crossbar registers lie within 15 ps of the mean at both corners. At the slow corner 69 of the credit loop's 233 registers arrive 15.0 to 18.1 ps before the mean, because the scheduler sits beside the clock entry. At the fast corner all of them lie within 15 ps. Hold at the paying paths is at least 6.9 ps on the macro inputs, 35.3 ps on the crossbar and 37.3 ps on the credit loop (fast corner).
 
 Scan
 ----
@@ -353,12 +351,12 @@ Scan
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``
 
-Each chain lies within one clock domain. In the released database (route-20) chain 0 holds 73 flops of ``clk_apb``, chains 1 to 11 hold 780 or 781 flops of ``clk_core`` each (29 lockup latches in chains 9 to 11), chain 12 holds 207 flops of ``clk_emu_rx``, chain 13 221 of ``clk_emu_tx``, and chains 14 and 15 hold 517 and 518 of ``clk_usb`` (8 lockup latches). Shift runs at 100 MHz, and every chain flushed in run route-20's scan-shift simulation. The block has no capture mode of its own, and ``scan_out`` carries no meaning in functional mode.
+Each chain lies within one clock domain. In the released database (route-23) chain 0 holds 73 flops of ``clk_apb``, chains 1 to 11 hold 780 or 781 flops of ``clk_core`` each (29 lockup latches in chains 9 to 11), chain 12 holds 207 flops of ``clk_emu_rx``, chain 13 221 of ``clk_emu_tx``, and chains 14 and 15 hold 517 and 518 of ``clk_usb`` (8 lockup latches). Shift runs at 100 MHz, and every chain flushed in the scan-shift simulation of run release-2. The block has no capture mode of its own, and ``scan_out`` carries no meaning in functional mode.
 
 Views
 -----
 
-The views are written into ``build/uasp/views/`` by ``make views RUN=...`` after a sign-off run, one mode and corner a session, and the skew table by ``make schedule-table``. The views below are route-20's, on sign-off's parasitics of its final database.
+The views are written into ``build/uasp/views/`` by ``make views``, one mode and corner a session, from sign-off's own extraction of the final database, which the target runs first (``signoff run --only slack``), and the skew table with them. ``make signoff`` builds them before sign-off, which compares the committed copies in ``views/`` (the abstract, the timing models, the top's SDC and the skew table) with them. The views below are route-23's, built by ``make views`` at the release commit (run release-2).
 
 .. list-table::
    :header-rows: 1
@@ -370,26 +368,26 @@ The views are written into ``build/uasp/views/`` by ``make views RUN=...`` after
    * - ``uasp.lef``
      - the abstract described above
    * - ``uasp_<mode>_<corner>_late.lib``, ``uasp_<mode>_<corner>_early.lib``
-     - eight timing models, a late and an early one for ``func`` and ``shift`` at the slow and fast corners, with every arc measured with the 5% derate in place (the late model on the longest paths, the early one on the shortest) and the latest and earliest register of each clock on its clock pin
-   * - ``uasp_slow.spef``, ``uasp_fast.spef``
+     - twelve timing models, a late and an early one for ``func`` and ``shift`` at the slow, typical and fast corners, with every arc measured with the 5% derate in place (the late model on the longest paths, the early one on the shortest) and the latest and earliest register of each clock on its clock pin
+   * - ``uasp_slow.spef``, ``uasp_typ.spef``, ``uasp_fast.spef``
      - sign-off's parasitics of the routed block
    * - ``uasp.v``
      - the netlist after scan insertion and hold repair
    * - ``uasp_func.sdc``, ``uasp_shift.sdc``
-     - the top's constraints for each mode, written from the block's own, with both corners in one file picked by ``uasp_corner``
+     - the top's constraints for each mode, written from the block's own, with the three corners in one file picked by ``uasp_corner`` (``slow``, ``typ`` or ``fast``)
    * - ``uasp_schedule.csv``, ``uasp_schedule.txt``
      - the skew schedule described above
 
-The models are per mode, because shift mode's case analysis on ``scan_enable`` leaves the data ports with hold checks only. In the top's constraints the budgets that the block counts from its mean arrival are given as numbers, the bounds set with ``-ignore_clock_latency`` (resets, ``scan_enable``, ``scan_in``, ``scan_out``) are moved by the latency that the models' arcs include, the functional clocks stand in asynchronous groups, and the block instance is held at a derate of 1.0. Route-20's ``uasp_func.sdc`` gives ``clk_core``'s latest register at 345.87 ps (slow) and 252.02 ps (fast), and its earliest at 208.10 and 150.04 ps, taken over every register clock pin, the scheduled sinks included. The budgets count from the ideal clock edge at the top's port, through the block's ``BUFx4`` at the pin, so a top whose clock reaches the block later must add that latency to them.
+The models are per mode, because shift mode's case analysis on ``scan_enable`` leaves the data ports with hold checks only. In the top's constraints the budgets that the block counts from its mean arrival are given as numbers, the bounds set with ``-ignore_clock_latency`` (resets, ``scan_enable``, ``scan_in``, ``scan_out``) are moved by the latency that the models' arcs include, the functional clocks stand in asynchronous groups, and the block instance is held at a derate of 1.0. Route-23's ``uasp_func.sdc`` gives ``clk_core``'s latest register at 345.66 ps (slow), 283.43 ps (typical) and 251.88 ps (fast), and its earliest at 208.05, 174.16 and 149.81 ps, taken over every register clock pin, the scheduled sinks included. The budgets count from the ideal clock edge at the top's port, through the block's ``BUFx4`` at the pin, so a top whose clock reaches the block later must add that latency to them.
 
-``make views-check`` times each mode and corner flat, as sign-off does, and again at a one-instance top on the models, the LEF and the top's constraints, and fails on any port or clock figure more than 5 ps apart. Route-13's views passed it in run views-2, in both modes at both corners (1,624 checks in ``func`` and 1,347 in ``shift`` for each corner), with the largest difference about 1.3 ps. Route-20's views passed it in the same way, with the same check counts in both modes at both corners and the largest difference 1.24 ps (setup at ``emu_rx_data[5]``, shift mode, slow corner). In shift mode ``scan_in[10]``, ``[11]``, ``[14]``, ``[15]`` and ``scan_out[9]``, ``[10]``, ``[11]``, ``[14]``, ``[15]`` have no timed path in the flat block either, so they are not compared, in route-20's check as in run views-2. The typical corner is not written.
+``make views-check`` times each mode and corner flat, as sign-off does, and again at a one-instance top on the models, the LEF and the top's constraints, and fails on any port or clock figure more than 5 ps apart. Route-23's views passed it in both modes at the slow, typical and fast corners (1,624 checks in ``func`` and 1,347 in ``shift`` for each corner), with the largest difference 1.23 ps (setup at ``emu_rx_data[5]``, slow corner, run release-2), as route-20's and route-13's had at the slow and fast corners (runs views-3 and views-2). In shift mode ``scan_in[10]``, ``[11]``, ``[14]``, ``[15]`` and ``scan_out[9]``, ``[10]``, ``[11]``, ``[14]``, ``[15]`` have no timed path in the flat block either, so they are not compared (run views-2); this was not traced further.
 
 What a top must not do
 ----------------------
 
 - Place anything but the PLL in the notch, or route into the notch on any layer except the PLL's own wires to ``clk_core`` and ``rst_core_n``.
 - Buffer ``clk_core`` between the PLL and the pin.
-- Run an M5 wire into ``clk_core`` or ``rst_core_n``. Both are reached on M6 at their M6 metal, from the notch side or from below the block, in the windows that the abstract opens for them.
+- Reach ``clk_core`` or ``rst_core_n`` on any layer but M5, or with a wire wider than M5's minimum.
 - Route over the block on M1 to M7.
 - Add delay to ``clk_emu_rx`` that is not matched on the 65 receive inputs.
 - Stop ``clk_usb`` during a core reset, or release ``rst_core_n`` before the PLL is locked.

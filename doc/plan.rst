@@ -640,7 +640,7 @@ Flops are swapped to scan flops by script after the floorplan and stitched by lo
 Power
 -----
 
-Static IR drop is at most 3% per rail, 21 mV on VDD and 21 mV on VSS at the nominal 0.7 V. The grid has M1 and M2 rails, M5 straps over every macro to reach its M4 supply pins, M6 straps whose pitch is set by this budget, and M7 straps at 10.8 µm that carry the block's supply pins, so that a top's grid on M8 can reach them through the obstruction that the block's M7 signal wiring needs. The macro share is estimated as follows.
+Static IR drop is at most 3% per rail, 21 mV on VDD and 21 mV on VSS at the nominal 0.7 V. The grid has M1 and M2 rails, M5 straps over every macro to reach its M4 supply pins, and M6 straps whose pitch is set by this budget, which are the supply pins. M7 straps at 10.8 µm as the supply pins would let a top's grid on M8 reach them through the obstruction that the block's M7 signal wiring needs, but in run route-22 they cost the core tree its insertion delay and skew targets, so they are not used yet. The macro share is estimated as follows.
 
 .. list-table::
    :header-rows: 1

@@ -42,3 +42,7 @@ release-1,28006b4 (make signoff in route-20's build folder by hash; signoff run 
 trunk-width-1,3e942af (route-13's trunk drawn at 0.096 um on M6 and M7; signoff run --only drc; 2 threads),deck passes with one new stock-class rule (V6.M7.AUX.2 6 markers); detailed route under the rule stopped over 10 GB five times,n/a,n/a,n/a,n/a,0 judged DRC (89 of 442 windows),n/a,about 240,trunk-width-1.rst
 schedule-corners-1,23551ad (scripts/clock_chains.tcl on route-20's final database and sign-off parasitics; 2 threads),core-side macro clock paths traced per stage at both corners: 0 delay buffers lose 21.0 to 23.8 ps of lead at fast and 3 buffers lose none,n/a,n/a,n/a,n/a,n/a,n/a,2,schedule-corners-1.rst
 mutants-3,08f7a78 (signoff run --only bench mutants coverage; again with the staging pin bench as extra_bench in a copy of the configuration; 3 threads),mutant 21 caught by the staging pin bench: 27 of 30 with it and 26 of 30 without; mutant 0 neither caught nor proved (stray and frame_sender harnesses undecided by abc pdr),n/a,n/a,n/a,n/a,n/a,n/a,about 11 and 13 plus about 50 for the harness trials,mutants-3.rst
+route-22,8fbfc3d (make gds from a clean clone; M7 supply straps and pins; 6 threads),final: signoff 29 pass and rebuilt fail on the older committed views; clk_core 365.9 ps latest and 84.3 ps skew at slow (targets 350 and 80); drop-in joins M8 to the M7 pins,+27.3,0,+3.6,0,0 DRC,9082.6 cell,96 (make gds),route-22.rst
+route-23,a60a110 (make gds from a clean clone; M6 supply pins; 6 threads),final: clk_core 345.7 ps latest and 61.6 ps skew at slow,+25.1,0,+6.9,0,0 DRC,8996.2 cell,96 (make gds),route-22.rst
+release-2,ccad563 (make signoff in route-23's build folder by hash; signoff run --release; 6 threads),views rebuilt; SIGNOFF PASS (30 checks with rebuilt); --release: SIGNOFF PASS; own checks pass but the skew schedule at the fast corner and the drop-in top's supply join,+25.1,0,+6.9,0,0 DRC,8996.2 cell,about 90,release-2.rst
+drop-in-2,working tree after ccad563 (scripts/drop_in.tcl that routes the top after a failed supply join; route-23's and route-22's views; 4 threads),route-23: clk_core and rst_core_n routed with no marker and the supply join failed (PDN-0006); route-22: pass with 6516 and 6489 V7 cuts,n/a,n/a,n/a,n/a,0 router markers at the top,n/a,4,release-2.rst

@@ -246,8 +246,15 @@ if {$outline_shapes == 0} {
 puts "placement: check_placement passed and the pll is clear of every shape of the abstract"
 
 # Supplies: M8 straps of the top across the block's supply pins, joined to them by a macro grid as a
-# top's grid would be. The block's pins must take the vias on their own layer, clear of its cover.
+# top's grid would be. The block's pins must take the vias on their own layer, clear of its cover. A
+# failure here is kept, and the top is routed all the same, so that the clock pins are still judged.
 set supply_layer M7
+set supply_problems {}
+set supplies {}
+proc supply_fail {message} {
+  lappend ::supply_problems $message
+  puts "supplies: $message"
+}
 foreach net_name {VDD VSS} type {POWER GROUND} {
   if {[$top findNet $net_name] eq "NULL"} {
     set net [odb::dbNet_create $top $net_name]
@@ -266,9 +273,9 @@ if {[catch {
   add_pdn_connect -grid block -layers [list $supply_layer M8] -cut_pitch {0.08 0.08}
   pdngen
 } message]} {
-  fail "supplies: $message"
+  supply_fail "pdngen stopped: $message"
 }
-foreach net_name {VDD VSS} {
+foreach net_name [expr {[llength $supply_problems] ? {} : {VDD VSS}}] {
   set net [$top findNet $net_name]
   set cuts 0
   foreach swire [$net getSWires] {
@@ -294,17 +301,22 @@ foreach net_name {VDD VSS} {
     }
   }
   if {$pins == 0} {
-    fail "supplies: the block's $net_name pin is not on the net $net_name"
+    supply_fail "the block's $net_name pin is not on the net $net_name"
+    continue
   }
   if {$cuts == 0} {
-    fail "supplies: no V7 cut joins the top's M8 straps to the block's $net_name pins on $supply_layer"
+    supply_fail "no V7 cut joins the top's M8 straps to the block's $net_name pins on $supply_layer"
+    continue
   }
   if {[catch {check_power_grid -net $net_name} message]} {
-    fail "supplies: check_power_grid -net $net_name: $message"
+    supply_fail "check_power_grid -net $net_name: $message"
+    continue
   }
   lappend supplies "$net_name $cuts V7 cuts"
 }
-puts "supplies: the top's M8 straps reach the block's pins on $supply_layer ([join $supplies {, }])"
+if {[llength $supply_problems] == 0} {
+  puts "supplies: the top's M8 straps reach the block's pins on $supply_layer ([join $supplies {, }])"
+}
 
 # route
 set_routing_layers -signal M2-M7
@@ -403,4 +415,7 @@ foreach name {clk_core rst_core_n} {
   lappend summary [format "%s %.2f um on %s" $name $length [join [lsort [dict keys $layers]] {, }]]
 }
 write_def $work/uasp_drop_in.def
+if {[llength $supply_problems] > 0} {
+  fail "supplies: [join $supply_problems {; }]; [join $summary {; }]; no router marker"
+}
 puts "DROP-IN PASS: pll of $pll_size x $pll_size um in the notch of $abstract; [join $summary {; }]; [join $supplies {, }] from the top's M8 straps; no router marker"

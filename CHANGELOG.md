@@ -1,5 +1,28 @@
 # Changelog
 
+## 1.1 (commit ccad563)
+
+Signed off in run route-23, whose database `make signoff` at the release commit judged again (run release-2).
+
+### Implementation
+- `clk_core` and `rst_core_n` are 0.024 µm wide on M5 tracks, M5's minimum, where they were 0.048 µm, a width that M5's width table does not list and that a top's minimum-width wire could not meet.
+- The ECO's retry for a pin without an access point (DRT-1231) also serves its marker route.
+
+### Hand-off
+- `make signoff` builds the views from its own extraction of the final database before sign-off, and sign-off compares the committed views with them ([[rebuilt]] in signoff/views.toml).
+- Timing views at the typical corner as well, and the views check at all three corners.
+- The abstract leaves the supply pins clear of its cover on their own layer, and the drop-in top joins M8 straps to them and runs `check_power_grid`. On the released database this step fails, because the supply pins are M6 straps under the M7 cover (open).
+- `scripts/clock_chains.tcl` traces each macro clock pin's path stage by stage at one corner (run schedule-corners-1), which corrected the cause given for the fast-corner schedule misses.
+
+### Verification
+- A second bench, `staging_pins_tb`, watches the staging macros' pins and catches mutant 21 (run mutants-3). It runs as an extra bench, which a release does not count.
+
+### Tried and not released
+- M7 supply straps with the supply pins on M7 (run route-22): a top's M8 grid reached them and the block signed off, but the core tree missed its insertion delay (365.9 ps) and skew (84.3 ps) targets at the slow corner.
+
+### Open at release
+- The supply connection at a top, the skew schedule at the fast corner and mutant 0: see the README's release section.
+
 ## 1.0 (commit 28006b4)
 
 The first release of the block `uasp`, signed off in run route-20.
