@@ -2,7 +2,7 @@
 
 ## 1.1 (commit ccad563)
 
-Signed off in run route-23, whose database `make signoff` at the release commit judged again (run release-2).
+Run route-23's database, judged by `make signoff` at the release commit (run release-2): SIGNOFF PASS with 30 checks, and two of the project's own checks failed (the skew schedule at the fast corner and the drop-in top's supply join).
 
 ### Implementation
 - `clk_core` and `rst_core_n` are 0.024 µm wide on M5 tracks, M5's minimum, where they were 0.048 µm, a width that M5's width table does not list and that a top's minimum-width wire could not meet.

@@ -6,7 +6,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 Release 1.1 is commit ccad563. Its routed database is that of run route-23, which ran `make gds` from a clean clone with an empty build folder on 6 threads at a60a110, whose stage inputs ccad563 shares. `make signoff` at ccad563 in route-23's build folder then found every stage up to date by the content of its inputs, built the views, and ran sign-off and the project's own checks (run release-2). Commits after ccad563 change documents, records and pictures, which no stage reads, and the drop-in check's script (below).
 
-Run release-2 ended in SIGNOFF PASS with 30 checks, both modes and every corner, among them `rebuilt`, which found the committed views (views/) equal to those just built. `signoff run signoff/uasp.toml --release` at ccad563 also ended in SIGNOFF PASS (30 checks); its release bars judge sign-off's own checks, which do not include the schedule or the drop-in top (runs/release-2.rst). The core clock tree meets its insertion delay and skew at both corners (345.7 and 61.6 ps at the slow corner, 251.9 and 45.5 ps at the fast one, against 350 and 80 ps). Of the project's own checks, the cell mix, all 16 scan chains, the four-state run, the three mutant proofs and the views check at all three corners in both modes pass, and two fail, each listed in signoff/pending: the skew schedule at the fast corner, and the drop-in top's join to the block's supplies. `make signoff` therefore ends with status 1. The drop-in script was changed after ccad563 so that it routes the top after a failed supply join; on route-23's views it then routed `clk_core` and `rst_core_n` without a router marker and failed on the supplies alone (run drop-in-2).
+Run release-2 ended in SIGNOFF PASS with 30 checks, both modes and every corner, among them `rebuilt`, which found the committed views (views/) equal to those just built. `signoff run signoff/uasp.toml --release` at ccad563 also ended in SIGNOFF PASS (30 checks); its release bars judge sign-off's own checks, which do not include the schedule or the drop-in top (runs/release-2.rst). The core clock tree meets its insertion delay and skew at both corners (345.7 and 61.6 ps at the slow corner, 251.9 and 45.5 ps at the fast one, against 350 and 80 ps). Of the project's own checks, the cell mix, all 16 scan chains, the four-state run, the three mutant proofs and the views check at all three corners in both modes pass, and two fail, each listed in signoff/pending: the skew schedule at the fast corner, and the drop-in top's join to the block's supplies. `make signoff` therefore ends with status 1, and by the project's own rule, which asks for SIGNOFF PASS and every own check passed, the block is not yet signed off. The drop-in script was changed after ccad563 so that it routes the top after a failed supply join; on route-23's views it then routed `clk_core` and `rst_core_n` without a router marker and failed on the supplies alone (run drop-in-2).
 
 New in 1.1: `clk_core` and `rst_core_n` at M5's minimum width, `make signoff` building the hand-off views before sign-off compares them, timing views at the typical corner, a drop-in check that joins a top's grid to the block's supply pins, the ECO's access-point retry in its marker route, and a second bench that catches mutant 21 (CHANGELOG.md). Release 1.0 (28006b4, run route-20) is kept in the CHANGELOG.
 
