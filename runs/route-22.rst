@@ -49,6 +49,6 @@ In route-22, 90 registers arrive after 335 ps at the slow corner. The latest 24 
     route-22, slow:  clk_core 281.7 301.9 365.9 84.3  insertion 365.9 ps  MISS
     route-23, slow:  clk_core 284.0 303.6 345.7 61.6  insertion 345.7 ps  ok
 
-A fix would keep the straps and mend the late branches: the ECO could take out the gate delay buffers of a gated branch that arrives late on sign-off's parasitics, as it does for the macro clock pins, and the leaf split buffers could be placed or sized on the routed parasitics. Neither was tried in this session.
+A fix would keep the straps and mend the late branches: the ECO could take out the gate delay buffers of a gated branch that arrives late on sign-off's parasitics, as it does for the macro clock pins, and the leaf split buffers could be placed or sized on the routed parasitics. Every scheduler entry's clock gate carries one gate delay buffer from the tree stage, entry 11's included, so that trim alone would bring entry 11's registers about one step earlier and leave ``clock_leaf_split_5`` at 358.9 ps, still over the target. Neither change was tried.
 
 Not checked: route-22 went no further than that sign-off run, its views and the drop-in top. Its own checks other than the clock report (cell mix, scan shift, four-state run) were not run. The drop-in top was not judged by the kit's deck, and the top's own drop was not analysed.
