@@ -63,7 +63,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - A balanced core tree arrives at about 250 ps. Making the SRAM pins 60 ps early by delaying all other sinks puts the flops near 350 ps and the late skew edge near 390 ps.
      - high
      - 130 ps trunk and 120 ps tree. Early sinks by structure, late ones by leaf delay of at most +60 ps.
-     - ``scripts/clock_report.tcl`` on sign-off's parasitics of the final layout, run route-20: the core registers arrive from 284.5 to 345.9 ps at the slow corner (mean 304.1 ps, skew 61.4 ps) and from 206.8 to 252.0 ps at the fast one (skew 45.2 ps), with the trunk at 127.2 ps, so the budget is met with 4.1 ps to the insertion limit. The early macro pins are made by structure as planned, all within 15 ps of their offset at the slow corner, but 16 core-side pins miss at the fast corner (-40.0 to -23.9 ps against -55 ps), because their delay buffers keep more of their delay there than the tree does (listed open). Run route-5 had put the sinks at 297.5 to 411.0 ps (skew 113.6 ps), and the finding stood through run route-16 (386.7 ps, skew 92.0 ps) until the trunk and the tree above the leaf drivers were rebuilt (runs tree-exp-2 and route-20)
+     - ``scripts/clock_report.tcl`` on sign-off's parasitics of the final layout, run release-2 (route-23's database): the core registers arrive from 284.0 to 345.7 ps at the slow corner (mean 303.6 ps, skew 61.6 ps) and from 206.4 to 251.9 ps at the fast one (skew 45.5 ps), with the trunk at 127.3 ps, so the budget is met with 4.3 ps to the insertion limit. The early macro pins are made by structure as planned, all within 15 ps of their offset at the slow corner, but 15 core-side pins miss at the fast corner (-39.8 to -23.9 ps against -55 ps): the early branch's long net keeps its delay at the fast corner while the tree's cells lose a quarter of theirs, and only pins with three delay buffers keep their lead (run schedule-corners-1).
    * - 11
      - With a fixed rotation (data-in on pair ``(t + 2) mod 8``), a read of slot 5 ready at ``t = 4`` waits until ``t = 11`` and reaches the FIFO after 12 cycles. Packets start up to 71 cycles apart.
      - high
