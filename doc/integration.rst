@@ -198,7 +198,7 @@ All functional clocks are mutually asynchronous. The top balances its own clock 
      - 275.9, 277.3, 278.6
      - 147.4, 148.8, 150.2
 
-The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners. ``clk_core``'s latest register is 345.7 ps (slow) and 251.9 ps (fast), and its registers spread over 61.6 ps (slow) and 45.5 ps (fast). The trunk from the pin to the register root takes 127.3 ps (slow) and 95.4 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 251.9) µm, the farthest 361.2 µm (Manhattan) from the pin. At the slow corner the latest sink of ``clk_emu_rx`` is the write clock of its FIFO macro at 108.6 ps, 11.0 ps after the mean (skew table). Every other macro clock pin arrives before the latest register of its domain at both corners.
+The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners. ``clk_core``'s latest register is 345.7 ps (slow) and 251.9 ps (fast), and its registers spread over 61.6 ps (slow) and 45.5 ps (fast). The trunk from the pin to the register root takes 127.3 ps (slow) and 95.4 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 251.9) µm, the farthest 361.2 µm (Manhattan) from the pin. At the slow corner the latest sink of ``clk_emu_rx`` is the write clock of its FIFO macro at 108.6 ps, 11.0 ps after the mean (skew table). Every other macro clock pin arrives before the latest register of its domain at both corners.
 
 ``clk_core`` comes straight from the PLL output in the notch, without buffering at the top. ``clk_emu_rx`` is the link receiver's divided forwarded clock and must reach its pin unchanged, routed with ``emu_rx_data`` and ``emu_rx_frame``, because those inputs are timed at the pin and any delay that the top adds to the clock must be matched on all 65 inputs. The emulator budgets hold only for the clock and data phase that the link receiver and transmitter give at the pin, and that relation must be written into the top's constraints, as "FPGA LVDS resources: Xilinx 7-series LVDS primitives and Altera/Intel LVDS IP cores", chapter 4, section 4.3.4, notes for source-synchronous clocks. In scan shift the chip's clock controller drives one 100 MHz test clock into all five clock pins. The block has no clock multiplexer.
 
