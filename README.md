@@ -71,7 +71,7 @@ Figures that rest on the macros' timing rest on typical-only views with a 10% de
 | `make ci` | the CI set: `signoff run signoff/uasp.toml --only lock,design,bench,mutants,coverage`, then the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair; each stage is redone only when the content of its inputs changes |
 | `make gds` | the clock tree and schedule, root delays and shift-mode hold repair, global and detailed routing, the ECO on sign-off's parasitics (`make eco`), fill, the final database and netlist, and the GDS |
-| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 2 h 30 min from a clean checkout on 6 threads; outside CI) |
+| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 3 h from a clean checkout on 6 threads: 96 min to the GDS in run route-23 and 83 min for the rest in run release-2; outside CI) |
 | `make views` | sign-off's extraction of the final database (`signoff run --only slack`), then the hand-off views timed on it: the GDS, LEF abstract (flow/abstract.tcl, with the keep-out notch free and the supply pins clear of the cover), netlist, SPEF per corner, early and late Liberty per mode at the slow, typical and fast corners with the 5% derate, the top's SDC per mode, and the schedule table. RUN names the run in their headers (by default the run whose views are committed) |
 | `make views-check` | after `make views`: every port and clock timed flat and through the views at a one-instance top, per mode and corner, then `make drop-in` |
 | `make drop-in` | a top of one block from its abstract with a 30 x 30 µm placeholder PLL in the keep-out notch driving clk_core, M8 supply straps joined to the block's supply pins, placed and routed |
