@@ -8,6 +8,16 @@ proc elapsed {step} {
   puts [format "-- %s at %d s" $step [expr {[clock seconds] - $::started}]]
 }
 
+# supply straps on M7, where a top's grid reaches the block's supply pins
+pdngen -ripup
+set_voltage_domain -name Core -power VDD -ground VSS
+set supply_pin_layer M7
+source flow/power_grid.tcl
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+elapsed "supply straps"
+
 # M2 carries the pin access under the M1 rails, so it keeps the most margin
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
