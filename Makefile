@@ -198,6 +198,7 @@ clock-report:
 
 # clock arrivals on global-route parasitics, to judge a tree change before routing
 TREE_ODB ?= $(BUILD)/5_1_cts_tree.odb
+TREE_CORNER ?= slow
 # core register arrivals by tree branch: GROUPS_ODB, and GROUPS_SPEF for extracted parasitics
 clock-groups:
 	@mkdir -p $(BUILD)/reports $(LOGS)
@@ -206,7 +207,7 @@ clock-groups:
 
 tree-estimate:
 	@mkdir -p $(BUILD)/reports $(LOGS)
-	TREE_ODB=$(TREE_ODB) TREE_REPORT=$(BUILD)/reports/tree_estimate.rpt $(OPENROAD) scripts/tree_estimate.tcl 2>&1 | tee $(LOGS)/tree_estimate.log
+	TREE_ODB=$(TREE_ODB) TREE_CORNER=$(TREE_CORNER) TREE_REPORT=$(BUILD)/reports/tree_estimate_$(TREE_CORNER).rpt $(OPENROAD) scripts/tree_estimate.tcl 2>&1 | tee $(LOGS)/tree_estimate_$(TREE_CORNER).log
 
 # Layout pictures into $(BUILD)/pictures: the cells by clock domain and the core tree by level from
 # PICTURES_ODB, the congestion from PICTURES_GROUTE. PICTURES_RUN names the run in their titles.

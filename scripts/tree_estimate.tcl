@@ -1,14 +1,18 @@
 # Clock arrivals of a database from the tree stage on, on global-route parasitics at the slow
-# corner: TREE_ODB names the database, TREE_REPORT the report. Used to judge tree changes without
+# corner, or the fast one with TREE_CORNER=fast: TREE_ODB names the database, TREE_REPORT the report. Used to judge tree changes without
 # routing; it is no sign-off figure. Against sign-off's parasitics of run route-8, it read the
 # core's mean 35 ps and its latest register 58 ps later.
 source flow/settings.tcl
 source flow/settings_routing.tcl
 source flow/skew_schedule.tcl
 source $platform_dir/liberty_suppressions.tcl
+set process SS
+if {[info exists ::env(TREE_CORNER)] && $::env(TREE_CORNER) eq "fast"} {
+  set process FF
+}
 foreach vt {LVT RVT SLVT} {
   foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$version
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
   }
 }
 foreach macro $macro_masters {

@@ -81,7 +81,7 @@ Figures that rest on the macros' timing rest on typical-only views with a 10% de
 | `make bench` | the testbench's twelve runs (Verilator) |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
 | `make pictures PICTURES_ODB=... PICTURES_GROUTE=... PICTURES_RUN=...` | the layout pictures in build/uasp/pictures: the cells by clock domain and the core tree by level of a routed database, and the congestion of a global-routed one |
-| `make tree-estimate TREE_ODB=...` | clock arrivals of a database from the tree stage on, on global-route parasitics at the slow corner, to judge tree changes before routing |
+| `make tree-estimate TREE_ODB=... TREE_CORNER=slow` | clock arrivals of a database from the tree stage on, on global-route parasitics at the slow or fast corner, to judge tree changes before routing |
 
 CI (`.ci/run`) calls `make ci`. `build/` may be a link to a folder elsewhere; it is not committed.
 
