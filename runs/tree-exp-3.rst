@@ -27,6 +27,6 @@ The tree stage (``flow/cts.tcl``) ran on route-23's placed database on four thre
      - -64.0 to -36.0
      - 5
 
-The split brought the north groups (bank pairs 1, 3 and 7) about 10 ps earlier and took the south-east group (bank pair 4 and the stores) later, since its half's repeater stood 60 µm from it. At step 0 of the delay loop 11 pins were early against 18 in route-23, so fewer pins took delay buffers, and bank pair 4 came 11 ps late of the offset at the slow corner, where the loop cannot help. The fast-corner misses fell from 6 to 5. The latest register rose to 367.8 ps on the gated branch of scheduler entry 8, whose gate took three delay buffers in this tree against two in route-23, and whose gated tree spends 60 ps between its root and one leaf buffer. That is the same kind of branch that held the latest registers in run route-22.
+The north groups (bank pairs 1, 3 and 7) came out earlier, but the south-east group (bank pair 4 and the stores) came later, since the south half's repeater stood at (65.3, 105.6), 84 µm from that group's buffer and 114 µm from the east group's. At step 0 of the delay loop 11 pins were early against 18 in route-23, so fewer pins took delay buffers, and bank pair 4 came 11 ps late of the offset at the slow corner, where the loop cannot help. The fast-corner misses fell from 6 to 5. The latest register rose to 367.8 ps on the gated branch of scheduler entry 8, whose gate took three delay buffers in this tree against two in route-23, and whose gated tree spends 60 ps between its root and one leaf buffer. That is the same kind of branch that held the latest registers in run route-22.
 
 The two-way split is therefore not enough and was not kept. A branch that serves both corners must bring every far group earlier without delaying the near ones, for instance with one repeater a group on the straight path from the branch buffer. The gate delay loop also needs a limit on a gated branch's latest register, not only its mean, because it can push the latest register of the clock over the insertion target. Neither was tried.
