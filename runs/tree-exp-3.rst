@@ -75,4 +75,4 @@ Legs of 50 µm did what the wire share predicts. The far pins kept their slow-co
 
 The gate limit did not hold the latest register in the second of these tries, where scheduler entry 10's gate still took a third delay buffer (358.4 ps). In the third it held the latest register at 351.5 ps, but it left entry 8's gate without a delay, whose registers then came at 287.7 ps, so the spread rose from 45.6 to 63.8 ps. Route-23's 45.6 ps here became 61.6 ps of skew on sign-off's parasitics, so that tree would likely miss the 80 ps skew target. In the same try bank pair 6 high came 23.0 ps before the mean at the slow corner and 45.5 ps before it at the fast one, a slow-corner lateness that the other pins do not show and that was not traced.
 
-None of the tries was taken to routing. Legs of about 50 µm on the branch are the part to keep. A gated branch spreads its own registers over up to 60 ps (entry 8: 250 ps at its root buffer, 287 ps at one leaf and up to 355 at another in route-23's tree), so the gate delay loop cannot hold both the earliest and the latest register while that spread stands, and the gated trees themselves need balancing first.
+None of the tries was taken to routing. Legs of about 50 µm on the branch are the part to keep. A gated branch spends up to 60 ps inside its own tree (entry 8 in the split try: 295 ps at the output of its root buffer and 355 ps at one leaf buffer), so the gate delay loop cannot hold both the earliest and the latest register while that spread stands, and the gated trees themselves need balancing first.
