@@ -125,12 +125,22 @@ views-parasitics:
 	  test -s $(VIEWS_PARASITICS)/$$process.spef || { echo "views: no sign-off extraction $(VIEWS_PARASITICS)/$$process.spef"; exit 1; }; \
 	done
 
-views: views-parasitics
-	for mode in func shift; do for corner in slow typ fast; do \
-	  RUN=$(RUN) PARASITICS=$(VIEWS_PARASITICS) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 \
-	    | tee $(LOGS)/10_views_$${mode}_$$corner.log || exit 1; \
-	done; done
-	$(MAKE) --no-print-directory schedule-table RUN=$(RUN) PARASITICS=$(VIEWS_PARASITICS)
+# The views are built again only when the content of their inputs or RUN changes. The sub-make is
+# named through VIEWS_MAKE, so that make -n prints this recipe and does not run it.
+VIEWS_MAKE = $(MAKE) --no-print-directory
+VIEWS_INPUTS = $(BUILD)/final/uasp.odb $(BUILD)/final/uasp.gds $(BUILD)/views.run flow/views.tcl flow/abstract.tcl \
+	flow/settings.tcl flow/skew_schedule.tcl flow/skew_schedule.csv scripts/schedule_table.tcl constraints/func.sdc \
+	constraints/shift.sdc signoff/uasp.toml signoff/uasp.limits.toml signoff/views.toml signoff/benches.toml
+views:
+	@mkdir -p $(BUILD); echo "$(RUN)" > $(BUILD)/views.run
+	$(call stage,$(BUILD)/views/uasp.lef,$(VIEWS_INPUTS),\
+	  rm -f $(BUILD)/views/uasp.lef && \
+	  $(VIEWS_MAKE) views-parasitics && \
+	  for mode in func shift; do for corner in slow typ fast; do \
+	    RUN=$(RUN) PARASITICS=$(VIEWS_PARASITICS) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 \
+	      | tee $(LOGS)/10_views_$${mode}_$$corner.log || exit 1; \
+	  done; done && \
+	  $(VIEWS_MAKE) schedule-table RUN=$(RUN) PARASITICS=$(VIEWS_PARASITICS))
 
 # Port timing and clock insertion of the views at a one-instance top, against flat timing of the routed
 # block on the same SPEF, one mode and corner a session; then the drop-in check. LAYOUT can name another
