@@ -36,12 +36,12 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk constraints/func.sdc
 STAGE_SCRIPTS = flow/settings.tcl constraints/func.sdc
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
-PDN_INPUTS = $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/power_grid.tcl $(STAGE_SCRIPTS)
+PDN_INPUTS = $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 PLACE_INPUTS = $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
 CTS_INPUTS = $(BUILD)/4_place.odb flow/cts.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/clock_leaves.tcl flow/clock_embed.tcl flow/clock_top.tcl flow/root_delay.tcl flow/settings_routing.tcl $(STAGE_SCRIPTS)
 CTS_REPAIR_INPUTS = $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/shift_hold.tcl constraints/shift.sdc $(STAGE_SCRIPTS)
 ROUTE_SCRIPTS = flow/settings_routing.tcl $(STAGE_SCRIPTS)
-GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl flow/power_grid.tcl $(ROUTE_SCRIPTS)
+GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
 ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
 # a comma cannot stand in a $(call) argument
 ECO_CHECKS := slack,electrical

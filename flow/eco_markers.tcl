@@ -11,23 +11,63 @@ set eco_marker_margin_um 0.2
 set eco_marker_rounds 2
 
 # A pin without an access point (DRT-1231) stops the router, also on nets that the ECO did not
-# touch. Every signal wire is then taken off and the block is routed again from its guides. In run
-# route-24 a retry that took off only the wires of the stopped cell and its row neighbours, as up to
-# then, ended at 6,710 markers that its search and repair left alone, shorts with the staging
-# macros and the supply straps among them, and the first marker round stood at 16,889 after its
-# first pass.
+# touch. The nets of that cell and of its row neighbours lose their wires and the route is run
+# again, up to three times, before every signal wire is taken off and the block is routed again.
+# Run route-21 stopped so in the marker route, after its main route had passed on the retry.
 proc eco_detailed_route {drc_report route_log} {
   set block [ord::get_db_block]
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1]} message]} {
-    return
+  set site 54
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
-  set log [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {[llength $pins] == 0} {
-    error "ECO: detailed route stopped: $message"
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1]} message]} {
+      return
+    }
+    set log [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    puts "ECO: detailed route stopped ($message), [expr {[llength $pins] / 2}] pins without access"
+    if {$attempt == 3 || [llength $pins] == 0} {
+      break
+    }
+    set unwired 0
+    foreach {line pin} $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "ECO: no cell $name for pin $pin"
+      }
+      set box [$inst getBBox]
+      set near [list $inst]
+      set row [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}]
+      foreach entry $row {
+        lassign $entry x0 x1 other
+        if {$x1 >= [$box xMin] - 4 * $site && $x0 <= [$box xMax] + 4 * $site} {
+          lappend near $other
+        }
+      }
+      foreach cell $near {
+        foreach iterm [$cell getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unwired
+          }
+        }
+      }
+    }
+    puts "ECO: $unwired nets beside those pins lose their wires"
   }
-  puts "ECO: detailed route stopped ($message) at [join [lmap {line pin} $pins {set pin}] {, }], routing every signal net again"
+  puts "ECO: routing every signal net again"
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
@@ -37,7 +77,7 @@ proc eco_detailed_route {drc_report route_log} {
       odb::dbWire_destroy $wire
     }
   }
-  tee -file $route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1]
+  detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1
 }
 
 # the markers of a detailed_route -output_drc report: a list of {layer x0 y0 x1 y1 nets}

@@ -1,29 +1,12 @@
 source flow/settings.tcl
 source flow/settings_routing.tcl
-read_views
-read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+load_stage $build_dir/5_cts.odb
 set block [ord::get_db_block]
 set started [clock seconds]
 proc elapsed {step} {
   puts [format "-- %s at %d s" $step [expr {[clock seconds] - $::started}]]
 }
-
-# Supply straps on M7, where a top's grid reaches the block's supply pins. They are built before
-# the constraints are read, because with the clocks propagated pdngen stopped on ORD-2008 as it
-# made the supply pins.
-pdngen -ripup
-set_voltage_domain -name Core -power VDD -ground VSS
-set supply_pin_layer M7
-source flow/power_grid.tcl
-pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
-elapsed "supply straps"
-
-set ::clock_tree_built 1
-read_sdc $func_sdc
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
 
 # M2 carries the pin access under the M1 rails, so it keeps the most margin
 set_routing_layers -signal $signal_layers -clock $clock_layers
