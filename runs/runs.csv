@@ -47,3 +47,4 @@ route-23,a60a110 (make gds from a clean clone; M6 supply pins; 6 threads),final:
 release-2,ccad563 (make signoff in route-23's build folder by hash; signoff run --release; 6 threads),views rebuilt; SIGNOFF PASS (30 checks with rebuilt); --release: SIGNOFF PASS; own checks pass but the skew schedule at the fast corner and the drop-in top's supply join,+25.1,0,+6.9,0,0 DRC,8996.2 cell,about 90,release-2.rst
 drop-in-2,working tree after ccad563 (scripts/drop_in.tcl that routes the top after a failed supply join; route-23's and route-22's views; 4 threads),route-23: clk_core and rst_core_n routed with no marker and the supply join failed (PDN-0006); route-22: pass with 6516 and 6489 V7 cuts,n/a,n/a,n/a,n/a,0 router markers at the top,n/a,4,release-2.rst
 tree-exp-3,working tree after 062881b (four tree-stage tries on route-23's placed database: split early macro branch; legs of 50 um; legs of 40 um with group-net repeaters and a gate limit; legs of 50 um with the gate limit; tree-estimate at slow and fast; 4 and 3 threads),tree stage: fast-corner macro pins later than -40 ps 6 -> 5 / 2 / n.e. / 0; latest register 351.0 -> 367.8 / 358.0 / 358.4 / 351.5 ps and earliest 305.5 -> 287.7 ps in the last at slow on global-route parasitics; none kept,n/a,n/a,n/a,n/a,not routed,n/a,about 12 a tree and 5 an estimate,tree-exp-3.rst
+route-24,8c89a35 then e5b55d5 and 3c09c04 (route-23's build folder; M7 straps and supply pins added at global route; 6 threads),detailed route clean; ECO route stopped at 6710 markers twice (DRT-1231 at u_resequencer.u_sender.send_state[0]/SE); clk_core before the ECO 358.4 ps latest and 78.4 ps skew at slow on sign-off's parasitics (route-23: 345.6 and 64.1),+41.0 (global route),0,n/a,0,6710 ECO markers,n/a,about 110 over two ECO tries,route-24.rst
