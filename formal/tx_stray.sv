@@ -338,6 +338,21 @@ module tx_stray #(
     room_reset <= u_port.tx_reset_core;
   end
 
+  // core cycles with link_up low, saturating, for the frame sender's proof
+  logic [4:0] link_low;
+  logic       link_up_before;
+
+  initial link_low = 5'd31;
+
+  always_ff @(posedge clk_core) begin
+    link_up_before <= link_up;
+    if (link_up) begin
+      link_low <= '0;
+    end else if (link_low != 5'd31) begin
+      link_low <= link_low + 5'd1;
+    end
+  end
+
   // views of the design
   logic [6:0] wp;
   logic [6:0] rp;
@@ -630,6 +645,31 @@ module tx_stray #(
     end
     if (!tx_up && !reset_since_fall) begin
       down_rise: assert (9'(rise) + 9'(down) >= 9'(LINK_LOW));
+    end
+  end
+
+  // link_up stays low for at least 16 core cycles once it falls
+  always_comb begin
+    if (link_up && !link_up_before) begin
+      link_rests: assert (link_low >= 5'd16);
+    end
+    if (!tx_up && down < 8'd4 && (down != 8'd0 || period_rises >= 4'd3)) begin
+      link_low_down: assert (link_low >= 5'(8'd8 * down + 8'(period_rises) - 8'd3));
+    end
+    if (!tx_up && down >= 8'd4 && down != 8'd255) begin
+      link_low_more: assert (link_low >= 5'd29);
+    end
+    if (!tx_up && down == 8'd255) begin
+      link_low_long: assert (link_low >= 5'd29);
+    end
+    if (tx_up && !link_up) begin
+      link_low_up: assert (link_low >= 5'd16);
+    end
+    if (tx_reset_active) begin
+      reset_down: assert (9'(reset_edges) <= 9'(down) + 9'd1);
+    end
+    if (!tx_reset_active && reset_since_fall && !tx_up) begin
+      after_down: assert (down >= 8'd2);
     end
   end
 
