@@ -46,3 +46,4 @@ route-22,8fbfc3d (make gds from a clean clone; M7 supply straps and pins; 6 thre
 route-23,a60a110 (make gds from a clean clone; M6 supply pins; 6 threads),final: clk_core 345.7 ps latest and 61.6 ps skew at slow,+25.1,0,+6.9,0,0 DRC,8996.2 cell,96 (make gds),route-22.rst
 release-2,ccad563 (make signoff in route-23's build folder by hash; signoff run --release; 6 threads),views rebuilt; SIGNOFF PASS (30 checks with rebuilt); --release: SIGNOFF PASS; own checks pass but the skew schedule at the fast corner and the drop-in top's supply join,+25.1,0,+6.9,0,0 DRC,8996.2 cell,about 90,release-2.rst
 drop-in-2,working tree after ccad563 (scripts/drop_in.tcl that routes the top after a failed supply join; route-23's and route-22's views; 4 threads),route-23: clk_core and rst_core_n routed with no marker and the supply join failed (PDN-0006); route-22: pass with 6516 and 6489 V7 cuts,n/a,n/a,n/a,n/a,0 router markers at the top,n/a,4,release-2.rst
+mutants-4,a5b30f3 (make -j4 formal; 4 processes),mutant 0 proved equivalent in its context: tx_stray (56 induction tasks on a writer contract) and sender_frames (the sender keeps the contract) and rx_relock (130 receive cycles down); make formal 6 of 6 pass with every control failing,n/a,n/a,n/a,n/a,n/a,n/a,13 for make -j4 formal plus about 140 for writing the claims,mutants-4.rst
