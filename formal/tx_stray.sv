@@ -261,8 +261,8 @@ module tx_stray #(
     end
   end
 
-  // the receiver relocks only after 128 matched words, so rx_link_up stays low for
-  // LINK_LOW transmit cycles once it falls; the first rise is free
+  // rx_relock shows that rx_link_up stays low for 130 receive cycles once it falls, taken
+  // here as LINK_LOW transmit cycles; the first rise is free
   logic [7:0] link_wait;
 
   always_ff @(posedge global_clock) begin
