@@ -181,7 +181,7 @@ signoff: gds
 	$(MAKE) --no-print-directory cell-mix CHECK_ODB=$(BUILD)/final/uasp.odb || status=1; \
 	THREADS=$(THREADS) scripts/scan_shift.sh $(BUILD)/final/uasp.odb || status=1; \
 	scripts/four_state.sh || status=1; \
-	$(MAKE) --no-print-directory formal || status=1; \
+	$(MAKE) --no-print-directory -j$(THREADS) formal || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
@@ -247,8 +247,9 @@ model:
 bench:
 	tb/run.sh
 
-# Proofs for the mutants that no test can catch. Each file's proof task must pass and its control
-# task, which proves a deliberately wrong change, must fail; a time-out or an undecided proof fails.
+# Proofs for the mutants that no test can catch. Each file's proof tasks must pass and its reach and
+# control tasks, which must find a trace, must fail; a time-out or an undecided proof fails. sby takes
+# its solver processes from make's jobserver, so -j bounds them; without it sby starts one a core.
 formal:
 	@mkdir -p build/formal; \
 	status=0; \
