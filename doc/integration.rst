@@ -274,7 +274,7 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
 
 The static IR drop is at most 3% per rail, measured from these straps. Sign-off's analysis of run route-23 (run release-2) feeds each net along the whole length of all 47 straps and gives 0.70% (4.9 mV) on VDD and 0.91% (6.37 mV) on VSS at 124.2 mW, of which 107.8 mW is in the macros, in the workload of the testbench at the typical corner. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the straps adds to this, so the top must hold its drop within the chip's budget less the block's.
 
-A top's grid cannot reach these straps yet. The block routes signals on M7 over its whole outline, so the abstract covers M7 everywhere outside the notch, and no via from M8 can reach M6 through it. The drop-in check shows it: asked to join M8 straps to the block's supply pins, pdngen stops with PDN-0006 ("VSS on M6 is blocked by obstructions on M7 for u_uasp"), and ``make views-check`` fails on that step (run release-2). Run route-22 gave the block M7 straps of 0.288 µm at a pitch of 10.8 µm as its supply pins, 16 for each net at x = 3.780 + 10.8 k (VSS) and 4.164 + 10.8 k (VDD). There the drop-in top joined its M8 straps to them with about 6,500 V7 cuts on each net, and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets, so that grid is not released (runs/route-22.rst). Until a grid with M7 pins meets the clock targets, the supply connection is an open item of this hand-off.
+A top's grid cannot reach these straps yet. The block routes signals on M7 over its whole outline, so the abstract covers M7 everywhere outside the notch, and no via from M8 can reach M6 through it. The drop-in check shows it: asked to join M8 straps to the block's supply pins, pdngen stops with PDN-0006 ("VSS on M6 is blocked by obstructions on M7 for u_uasp"), and ``make views-check`` fails on that step (run release-2). Run route-22 gave the block M7 straps of 0.288 µm at a pitch of 10.8 µm as its supply pins, 16 for each net at x = 3.780 + 10.8 k (VSS) and 4.164 + 10.8 k (VDD). There the drop-in top joined its M8 straps to them with about 6,500 V7 cuts on each net, and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets, so that grid is not released (runs/route-22.rst). Run route-24 added the same straps only after the tree, so that placement and the tree stayed route-23's, and the core's latest register still came 12.8 ps later before the ECO (358.4 ps against 345.6 ps at the slow corner), while the ECO's route stopped at 6,710 markers on that database (runs/route-24.rst). Until a grid with M7 pins meets the clock targets, the supply connection is an open item of this hand-off.
 
 Skew schedule
 -------------

@@ -117,6 +117,8 @@ Emulator link
 
 The link delivers deserialized 64-bit words on the receiver's divided forwarded clock, with a frame flag on each frame's header word. The flag gives word alignment without a search of the data, in the way that a frame flag does for the receiver in "LVDS ADC receiver design and debug notes", section 3.4. Training, lock and the link-down conditions are those of Interface, Link training. The received words stay in the ``clk_emu_rx`` domain until they enter the receive FIFO, which does only the clock-domain crossing and is guarded by its full and empty flags, as described in section 3.5 of the same notes. The core drains one word a core cycle, nine times the link rate, so the receive FIFO never fills while the core is out of reset.
 
+On the transmit side the frame sender pushes whole frames, and the transmit port starts a frame only once its payload or 15 words of it stand behind the header, so a started frame never runs dry. Three things keep a word without the frame flag from reaching the port's head between frames, and ``make formal`` proves each (run mutants-4). The sender pushes a frame of more than 15 payload words at one word within 8 core cycles of FIFO room, which rests on a staged transmit read waiting at most three cycles (Bank rotation). ``link_up`` stays low for at least 16 core cycles once it falls, so a command frame whose header was dropped is never continued. ``rx_link_up`` stays low for at least 130 receive cycles after a drop, and in that time the transmit port empties its FIFO, which needs 69 transmit cycles. The last holds while ``clk_emu_rx`` runs at most 1.8 times as fast as ``clk_emu_tx`` and every ``clk_emu_tx`` period holds 8 to 10 ``clk_core`` edges, which the nominal 100 and 900 MHz give with room.
+
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
@@ -497,7 +499,7 @@ The trunk runs from the port buffer north and then east to the root, in stages o
 
 The clock gates hang on a tree of their own, which the tree builder does not balance against the register tree: in run route-11 the gated branches of the scheduler entries and the USB FIFOs came 262 to 305 ps against a mean of 315.5 ps. Each gate of ``clk_core`` whose registers arrive more than 13 ps, about half a delay step, before the mean takes a delay buffer ahead of its clock pin, in the same loop and on the same global-route parasitics as the macro taps below.
 
-The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed. The offsets are made and judged at the slow corner. In run route-20 every macro pin lay within 15 ps of its offset there, but at the fast corner the core-side pins without a delay buffer came 21 to 24 ps later against the mean and those with one 11 to 14 ps later, while the four with three (bank pair 0 and the USB ingress read clocks) kept their offset at -51 to -52 ps (run schedule-corners-1). Sign-off extracts one set of parasitics for both corners, so the early branch's long net keeps its delay at the fast corner while the register tree's cells lose a quarter of theirs, and an LVT ``BUFx2`` loses nearly half of its own and gives the lead back. Meeting both corners needs a branch early enough that every early pin takes two or three delay buffers at the slow corner, with repeaters on the branch net, and a delay loop that judges both corners.
+The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed. The offsets are made and judged at the slow corner. In run route-20 every macro pin lay within 15 ps of its offset there, but at the fast corner the core-side pins without a delay buffer came 21 to 24 ps later against the mean and those with one 11 to 14 ps later, while the four with three (bank pair 0 and the USB ingress read clocks) kept their offset at -51 to -52 ps (run schedule-corners-1). Sign-off extracts one set of parasitics for both corners, so the early branch's long net keeps its delay at the fast corner while the register tree's cells lose a quarter of theirs, and an LVT ``BUFx2`` loses nearly half of its own and gives the lead back. Meeting both corners needs a branch whose delay is carried by cells rather than wire. At the tree stage, repeaters every 50 µm on the branch's long legs brought the far pins 10 to 20 ps earlier at the fast corner and kept their slow-corner offsets, but the gate delay loop then moved the earliest or the latest core register by up to 18 ps, so no such tree was routed (run tree-exp-3).
 
 The table holds the macro groups only. The crossbar and credit-loop offsets, derived from the routed block's timing rather than placed timing, come out at zero. On sign-off's parasitics of run route-20 at the slow corner the stage into the read ports' data registers had 354.7 ps of setup slack (544.5 ps from the east bank pairs) and the stage after it 646.9 ps, and the credit loop 39.2 ps at the loop's D pins and 69.5 ps within its registers (``scripts/schedule_table.tcl``); in run route-11 these were 324.0, 513.8 and 64.2 ps. No path there needs time from its neighbours, so neither group has a row, their registers stay on the register tree and count in its skew, and the taps beside the entry and the late leaf offsets are not built. The schedule table still lists both groups with their measured arrivals: the crossbar's 256 registers lie within 15 ps of the mean at both corners, and 70 of the credit loop's 233 registers come 15.1 to 18.2 ps before it at the slow corner, since the scheduler sits beside the clock entry. An offset would be derived again if a later run left one of these stages short. The worst setup path of route-20, from the loop's grant register to a pool busy flag, has 26.2 ps.
 
@@ -640,7 +642,7 @@ Flops are swapped to scan flops by script after the floorplan and stitched by lo
 Power
 -----
 
-Static IR drop is at most 3% per rail, 21 mV on VDD and 21 mV on VSS at the nominal 0.7 V. The grid has M1 and M2 rails, M5 straps over every macro to reach its M4 supply pins, and M6 straps whose pitch is set by this budget, which are the supply pins. M7 straps at 10.8 µm as the supply pins would let a top's grid on M8 reach them through the obstruction that the block's M7 signal wiring needs, but in run route-22 they cost the core tree its insertion delay and skew targets, so they are not used yet. The macro share is estimated as follows.
+Static IR drop is at most 3% per rail, 21 mV on VDD and 21 mV on VSS at the nominal 0.7 V. The grid has M1 and M2 rails, M5 straps over every macro to reach its M4 supply pins, and M6 straps whose pitch is set by this budget, which are the supply pins. M7 straps at 10.8 µm as the supply pins would let a top's grid on M8 reach them through the obstruction that the block's M7 signal wiring needs, but in run route-22 they cost the core tree its insertion delay and skew targets, so they are not used yet. Added after the tree in run route-24, so that placement and the tree stayed those of route-23, they still put the core's latest register 12.8 ps later on sign-off's parasitics before the ECO, with the trunk and the register mean where they were. The macro share is estimated as follows.
 
 .. list-table::
    :header-rows: 1

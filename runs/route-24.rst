@@ -32,7 +32,7 @@ On the ECO's extraction of the routed block (sign-off's parasitics, before the E
      - 12
      - 125.1
 
-The trunk and the mean stayed, as in route-22, but the late end of the tree and the macro branch lost time where the straps took M7 tracks. The ECO's own reading of the macro clock pins put the north staging pairs (banks 2, 3, 6 and 7) and bank 1 low 10 to 25 ps later than in route-23, bank 6 high at 61.0 ps late of its offset against 35.6 ps in route-23.
+The trunk and the mean stayed, as in route-22, while the late end of the tree and the macro branch came later. Which routes gave way to the straps was not traced. The ECO's own reading of the macro clock pins put the north staging pairs (banks 2, 3, 6 and 7) and bank 1 low 10 to 25 ps later than in route-23, bank 6 high at 61.0 ps late of its offset against 35.6 ps in route-23.
 
 The ECO's route
 ---------------
