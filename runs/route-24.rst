@@ -32,7 +32,7 @@ On the ECO's extraction of the routed block (sign-off's parasitics, before the E
      - 12
      - 125.1
 
-The trunk and the mean stayed, as in route-22, while the late end of the tree and the macro branch came later. Which routes gave way to the straps was not traced. The ECO's own reading of the macro clock pins put the north staging pairs (banks 2, 3, 6 and 7) and bank 1 low 10 to 25 ps later than in route-23, bank 6 high at 61.0 ps late of its offset against 35.6 ps in route-23.
+The trunk and the mean stayed, as in route-22, while the late end of the tree and the macro branch came later. The clock nets' wire by layer hardly changed (26,725 µm on the tree's nets against 26,661 µm, 77 and 154 µm of it on M7), but some nets took longer paths. On sign-off's extraction, the root net of scheduler entry 0's gated tree grew from 10 to 30 fF, those of entries 8 and 10 and the macro branch nets grew by 5 to 10 fF each (``clknet_macro_clk_core`` from 70 to 80 fF), and the clock nets as a whole went from 4.4 to 4.5 pF. These nets are routed at the minimum rule with the signals, unlike the trunk. The ECO's own reading of the macro clock pins put the north staging pairs (banks 2, 3, 6 and 7) and bank 1 low 10 to 25 ps later than in route-23, bank 6 high at 61.0 ps late of its offset against 35.6 ps in route-23.
 
 The ECO's route
 ---------------
@@ -43,9 +43,9 @@ The ECO's detailed route stopped on a pin without an access point, 80% into its 
 
 The retry of that time took the wires off the cell's nets and its row neighbours' (12 nets) and routed again. It came down from 16,026 markers to 6,710 by its fifth pass and stayed there in every later pass. Most were shorts (1,613 on M3, 601 on M5, 536 on M2, 349 on M4, 328 on M6, 134 on M7), between signal nets and with the obstructions of the staging macros of bank pairs 1, 2, 6 and 7. The first marker round then stood at 16,889 after its first pass, and the run was stopped.
 
-3c09c04 took every signal wire off after the stop instead and routed the whole block again from its guides. The same pin stopped the first route, and the full route went 28,282, 9,315, 8,489, 6,750, 6,711 and then 6,710 markers in every later pass. The 6,710 markers therefore do not come from the stopped route, as 3c09c04 assumed, but from what the ECO changed before it routes. The cause was not found, and the run was stopped in the full route.
+3c09c04 took every signal wire off after the stop instead and routed the whole block again from its guides. The same pin stopped the first route, and the full route went 28,282, 9,315, 8,489, 6,750, 6,711 and then 6,710 markers in every later pass. The 6,710 markers therefore do not come from the stopped route, as 3c09c04 assumed, but from what the ECO changed before it routes. Its hold pass put in 2,572 delay buffers, against 1,182 in route-23, and 2,081 of them (route-23: 680) before the input pins of the staging macros of bank pairs 1, 2, 3, 6 and 7, whose clock pins had come later. The markers name the obstructions of the same macros, which points to those buffers crowded at the macros' pin edges. This was not traced further, and the run was stopped in the full route.
 
 Outcome
 -------
 
-Route-24 reached no final database. The straps after the tree cost the core tree 12.8 ps at its latest register before the ECO, so the supply pins stay on M6 and the flow went back to route-23's (2664061), which keeps every stage input of the release. Two things remain open for a next try: a grid on M7 that leaves the core tree's routes alone (a coarser pitch, or the tree's nets routed before the straps), and the ECO's 6,710 markers on this database, which were not traced to their cause.
+Route-24 reached no final database. The straps after the tree cost the core tree 12.8 ps at its latest register before the ECO, so the supply pins stay on M6 and the flow went back to route-23's (2664061), which keeps every stage input of the release. A next try needs the clock nets above the leaves that are routed with the signals (the gated trees' roots and the macro branch) held to their route-23 paths, for instance by the trunk rule or by routing them before the straps, so that the macro clock pins keep their offsets and the hold pass does not crowd the macro inputs.
