@@ -32,7 +32,31 @@ On the ECO's extraction of the routed block (sign-off's parasitics, before the E
      - 12
      - 125.1
 
-The trunk and the mean stayed, as in route-22, while the late end of the tree and the macro branch came later. The clock nets' wire by layer hardly changed (26,725 µm on the tree's nets against 26,661 µm, 77 and 154 µm of it on M7), but some nets took longer paths. On sign-off's extraction, the root net of scheduler entry 0's gated tree grew from 10 to 30 fF, those of entries 8 and 10 and the macro branch nets grew by 5 to 10 fF each (``clknet_macro_clk_core`` from 70 to 80 fF), and the clock nets as a whole went from 4.4 to 4.5 pF. These nets are routed at the minimum rule with the signals, unlike the trunk. The ECO's own reading of the macro clock pins put the north staging pairs (banks 2, 3, 6 and 7) and bank 1 low 10 to 25 ps later than in route-23, bank 6 high at 61.0 ps late of its offset against 35.6 ps in route-23.
+The trunk and the mean stayed, as in route-22, while the late end of the tree and the macro branch came later. The clock nets' wire by layer hardly changed (26,725 µm on the tree's nets against 26,661 µm, 77 and 154 µm of it on M7), but some nets took longer paths. On sign-off's extraction (slow corner) most clock nets kept their capacitance, and the largest increases were on nets above the leaves:
+
+.. list-table:: Clock nets with the largest capacitance increase, route-23 to route-24, before the ECO
+   :header-rows: 1
+
+   * - Net
+     - route-23 (fF)
+     - route-24 (fF)
+   * - ``clknet_0_u_stream_scheduler.g_entry[0].u_entry.entry_clk``
+     - 11.2
+     - 26.7
+   * - ``clknet_3_4_0_u_stream_scheduler.g_entry[5].u_entry.entry_clk``
+     - 7.4
+     - 18.1
+   * - ``clknet_macro_clk_core_2``
+     - 30.4
+     - 37.9
+   * - ``clknet_0_u_stream_scheduler.g_entry[8].u_entry.entry_clk``
+     - 27.6
+     - 33.7
+   * - ``clknet_macro_clk_core``
+     - 71.3
+     - 76.4
+
+All clock nets together went from 4.4 to 4.5 pF. These nets are routed at the minimum rule with the signals, unlike the trunk. The ECO's own reading of the macro clock pins put the north staging pairs (banks 2, 3, 6 and 7) and bank 1 low 10 to 25 ps later than in route-23, bank 6 high at 61.0 ps late of its offset against 35.6 ps in route-23.
 
 The ECO's route
 ---------------
