@@ -1,5 +1,24 @@
 # Changelog
 
+## 1.2 (commit 1a9c1c3)
+
+Run route-23's database again, judged by `make signoff` at the release commit (run release-3): SIGNOFF PASS with 30 checks, and the same two of the project's own checks failed (the skew schedule at the fast corner and the drop-in top's supply join).
+
+### Verification
+- Mutant 0 is proved equivalent in its context (run mutants-4). `formal/tx_stray` shows by a split 1-induction with a ghost count per FIFO slot that no word without the frame flag reaches the transmit port's head between frames while the link is up, given a contract for the frame sender. `formal/sender_frames` shows that the frame sender keeps that contract, and `formal/rx_relock` that the receive link stays down for at least 130 cycles after a drop. Each file has reach or control tasks that must fail.
+- `make signoff` runs the proofs with `-j$(THREADS)`.
+
+### Flow
+- `make views` is a stage of its own, built again only when the final database, its scripts, constraints, sign-off configuration or RUN change.
+- `make tree-estimate` reads either corner (`TREE_CORNER`).
+
+### Tried and not released
+- M7 supply straps added after the tree, so that placement and the tree stay route-23's (run route-24): the core's latest register still came 12.8 ps later before the ECO, the staging macros' clock pins of bank pairs 1, 2, 3, 6 and 7 came 10 to 25 ps later, and the ECO's route stopped at 6,710 markers among the hold buffers before those macros' inputs.
+- Repeaters every 50 µm on the early macro branch's legs (run tree-exp-3): the far pins came 10 to 20 ps earlier at the fast corner at the tree stage, but the gate delay loop moved the earliest or latest core register by up to 18 ps.
+
+### Open at release
+- The supply connection at a top and the skew schedule at the fast corner: see the README's release section.
+
 ## 1.1 (commit ccad563)
 
 Run route-23's database, judged by `make signoff` at the release commit (run release-2): SIGNOFF PASS with 30 checks, and two of the project's own checks failed (the skew schedule at the fast corner and the drop-in top's supply join).

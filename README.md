@@ -2,19 +2,19 @@
 
 Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge chip. It terminates the four UAS pipes of a USB 3.2 Gen 2x2 device controller, stages host data in a 32 KB buffer of sixteen 256x64 SRAM macros, and forwards commands and data in tag order over a 64-bit link to a storage device that runs in a hardware emulator. It is implemented flat in ASAP7 as the block `uasp`, with a 900 MHz core clock, four asynchronous interface clocks (USB 312.5 MHz, emulator receive and transmit 100 MHz, APB 100 MHz), 24 macros and 17 tracked streams.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit ccad563. Its routed database is that of run route-23, which ran `make gds` from a clean clone with an empty build folder on 6 threads at a60a110, whose stage inputs ccad563 shares. `make signoff` at ccad563 in route-23's build folder then found every stage up to date by the content of its inputs, built the views, and ran sign-off and the project's own checks (run release-2). Commits after ccad563 change documents, records and pictures, which no stage reads, and the drop-in check's script (below).
+Release 1.2 is commit 1a9c1c3. Its routed database is still that of run route-23, which ran `make gds` from a clean clone with an empty build folder on 6 threads at a60a110, whose stage inputs 1a9c1c3 shares. `make signoff THREADS=6` at 1a9c1c3, from a clean clone with a copy of route-23's build folder, found every stage up to date by the content of its inputs, built the views, and ran sign-off and the project's own checks (run release-3). Commits after 1a9c1c3 change documents, records and the pending list's wording, which no stage reads.
 
-Run release-2 ended in SIGNOFF PASS with 30 checks, both modes and every corner, among them `rebuilt`, which found the committed views (views/) equal to those just built. `signoff run signoff/uasp.toml --release` at ccad563 also ended in SIGNOFF PASS (30 checks); its release bars judge sign-off's own checks, which do not include the schedule or the drop-in top (runs/release-2.rst). The core clock tree meets its insertion delay and skew at both corners (345.7 and 61.6 ps at the slow corner, 251.9 and 45.5 ps at the fast one, against 350 and 80 ps). Of the project's own checks, the cell mix, all 16 scan chains, the four-state run, the three mutant proofs and the views check at all three corners in both modes pass, and two fail, each listed in signoff/pending: the skew schedule at the fast corner, and the drop-in top's join to the block's supplies. `make signoff` therefore ends with status 1, and by the project's own rule, which asks for SIGNOFF PASS and every own check passed, the block is not yet signed off. The drop-in script was changed after ccad563 so that it routes the top after a failed supply join; on route-23's views it then routed `clk_core` and `rst_core_n` without a router marker and failed on the supplies alone (run drop-in-2).
+Run release-3 ended in SIGNOFF PASS with 30 checks, both modes and every corner, among them `rebuilt`, which found the committed views (views/) equal to those just built. The core clock tree meets its insertion delay and skew at both corners (345.7 and 61.6 ps at the slow corner, 251.9 and 45.5 ps at the fast one, against 350 and 80 ps). Of the project's own checks, the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal` and the views check at all three corners in both modes pass, and two fail, each listed in signoff/pending: the skew schedule at the fast corner, and the drop-in top's join to the block's supplies. `make signoff` therefore ends with status 1, and by the project's own rule, which asks for SIGNOFF PASS and every own check passed, the block is not yet signed off.
 
-New in 1.1: `clk_core` and `rst_core_n` at M5's minimum width, `make signoff` building the hand-off views before sign-off compares them, timing views at the typical corner, a drop-in check that joins a top's grid to the block's supply pins, the ECO's access-point retry in its marker route, and a second bench that catches mutant 21 (CHANGELOG.md). Release 1.0 (28006b4, run route-20) is kept in the CHANGELOG.
+New in 1.2: mutant 0 is proved equivalent in its context by three proofs in `make formal` (run mutants-4), so every mutant that the design's bench leaves alive is now caught by the staging pin bench or proved; `make views` is a stage of its own, built again only when its inputs change; `make tree-estimate` reads either corner. Tried and not released: M7 supply straps added after the tree (run route-24) and repeaters on the early macro branch (run tree-exp-3). Releases 1.1 (ccad563, run release-2) and 1.0 (28006b4, run route-20) are kept in the CHANGELOG.
 
-Open in 1.1, each with its best figure:
+Open in 1.2, each with its best figure:
 
-- A top cannot reach the block's supplies (signoff/pending). The supply pins are the M6 straps, and the block routes signals on M7 over its whole outline, so the abstract covers M7 and the drop-in top's grid stops on PDN-0006. Run route-22 put the supply pins on M7 straps at 10.8 µm: the drop-in top joined M8 straps to them with about 6,500 V7 cuts a net and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets (runs/route-22.rst).
-- The skew schedule at the fast corner (signoff/pending): every macro clock pin lies within 15 ps of its offset at the slow corner, but 15 core-side pins come at -39.8 to -23.9 ps against -55 ps at the fast corner, and one USB write clock at -20.7 ps against 0. A pin keeps its lead at the fast corner only where its early branch needed delay buffers at the slow one: about 22 ps are lost with none, 12 with one and none with three (run schedule-corners-1). 69 of the credit loop's 233 registers arrive 15.0 to 18.1 ps before the mean at the slow corner (route-23, scripts/schedule_table.tcl).
-- Mutant 0 survives the mutant check and is neither caught nor proved; a proof by `abc pdr` on the transmit side stayed undecided after 600 s (run mutants-3). Mutant 21 is caught by the staging pin bench, which sign-off counts as an extra bench but not at a release, where the mutant check stands at 26 of 30 (the limit).
+- A top cannot reach the block's supplies (signoff/pending). The supply pins are the M6 straps, and the block routes signals on M7 over its whole outline, so the abstract covers M7 and the drop-in top's grid stops on PDN-0006. M7 straps at 10.8 µm as supply pins let the drop-in top join M8 straps to them with about 6,500 V7 cuts a net (run route-22), but they cost the core tree its targets: built before placement, the latest register came at 365.9 ps and the skew at 84.3 ps at the slow corner (route-22), and added after the tree, the latest register came at 358.4 ps before the ECO, whose hold pass then crowded the late staging macros' inputs with 2,081 buffers and whose route stopped at 6,710 markers (run route-24).
+- The skew schedule at the fast corner (signoff/pending): every macro clock pin lies within 15 ps of its offset at the slow corner, but 15 core-side pins come at -39.8 to -23.9 ps against -55 ps at the fast corner, and one USB write clock at -20.7 ps against 0. The early branch's long legs keep their wire delay at the fast corner (run schedule-corners-1). Repeaters every 50 µm on those legs brought the far pins 10 to 20 ps earlier at the fast corner at the tree stage, but the gate delay loop then moved the core's earliest or latest register by up to 18 ps, so no such tree was routed (run tree-exp-3). 69 of the credit loop's 233 registers arrive 15.0 to 18.1 ps before the mean at the slow corner (route-23, scripts/schedule_table.tcl).
+- Mutant 0's proofs rest on two clock ratios that the plan does not state as requirements (each `clk_emu_tx` period holds 8 to 10 `clk_core` edges, and `clk_emu_rx` runs at most 1.8 times as fast as `clk_emu_tx`) and on latency models of the command store and the staging read taken from their RTL. Sign-off's mutant check does not read the proofs, and at a release it counts only the design's own bench, which catches 26 of 30 (the limit).
 - The insertion delay is met with 4.3 ps to spare at the slow corner.
 - The views check compares the views with flat timing of the same block on the same parasitics, so it shows that the views carry the block's timing, not that the block's timing is right.
 - The core trunk keeps the minimum width with twice the spacing (runs route-1, route-2 and trunk-width-1).
@@ -54,7 +54,7 @@ Figures come from run route-23's database (`make gds` at a60a110) as judged by r
 | DRC (the kit's deck) | no class of error beyond a stock block's | none beyond a stock block's; no router marker | run release-2 |
 | Cells | about 50,000 planned, 100,000 at most | 55,555 synthesized, 50,041 logic cells (`STREAMS` = 17); 63,108 standard cells after routing | run release-2 |
 | Packet cycles in the sustained workload | at most 64 | 64 | run release-2 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 with the staging pin bench, 26 of 30 with the design's own bench (which binds at a release), 20 of 20. Mutant 21 is caught by the staging pin bench (run mutants-3), mutants 23 and 27 are proved equivalent (`make formal`, run mutants-2), and mutant 0 survives, neither caught nor proved | run release-2 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 with the staging pin bench, 26 of 30 with the design's own bench (which binds at a release), 20 of 20. Mutant 21 is caught by the staging pin bench (run mutants-3), mutants 23 and 27 are proved equivalent (`make formal`, run mutants-2), and mutant 0 is proved equivalent in its context (`make formal`, run mutants-4) | run release-2 |
 | Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | run release-2 |
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
 | Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run release-2, scripts/scan_shift.sh |
@@ -72,11 +72,11 @@ Figures that rest on the macros' timing rest on typical-only views with a 10% de
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair; each stage is redone only when the content of its inputs changes |
 | `make gds` | the clock tree and schedule, root delays and shift-mode hold repair, global and detailed routing, the ECO on sign-off's parasitics (`make eco`), fill, the final database and netlist, and the GDS |
 | `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 3 h from a clean checkout on 6 threads: 96 min to the GDS in run route-23 and 83 min for the rest in run release-2; outside CI) |
-| `make views` | sign-off's extraction of the final database (`signoff run --only slack`), then the hand-off views timed on it: the GDS, LEF abstract (flow/abstract.tcl, with the keep-out notch free and the supply pins clear of the cover), netlist, SPEF per corner, early and late Liberty per mode at the slow, typical and fast corners with the 5% derate, the top's SDC per mode, and the schedule table. RUN names the run in their headers (by default the run whose views are committed) |
+| `make views` | built again only when the final database, its scripts, constraints, sign-off configuration or RUN change: sign-off's extraction of the final database (`signoff run --only slack`), then the hand-off views timed on it: the GDS, LEF abstract (flow/abstract.tcl, with the keep-out notch free and the supply pins clear of the cover), netlist, SPEF per corner, early and late Liberty per mode at the slow, typical and fast corners with the 5% derate, the top's SDC per mode, and the schedule table. RUN names the run in their headers (by default the run whose views are committed) |
 | `make views-check` | after `make views`: every port and clock timed flat and through the views at a one-instance top, per mode and corner, then `make drop-in` |
 | `make drop-in` | a top of one block from its abstract with a 30 x 30 µm placeholder PLL in the keep-out notch driving clk_core, M8 supply straps joined to the block's supply pins, placed and routed |
 | `make schedule-table` | the skew schedule per sink, with its group, offset, paying path and measured offset at both corners, from the final database on sign-off's parasitics |
-| `make formal` | the equivalence proofs of the mutants that no test can catch (SymbiYosys), each with a control proof that must fail |
+| `make formal` | the proofs for the mutants that no test can catch (SymbiYosys, six files), each file with reach or control tasks that must fail; `-j` bounds the solver processes |
 | `make clock-report`, `make cell-mix`, `make scan-shift`, `make four-state` | the project's own checks: insertion delay, skew and schedule per corner; SLVT share, hold buffer area and the keep-out; a shift through every scan chain; a four-state simulation after reset |
 | `make bench` | the testbench's twelve runs (Verilator) |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
