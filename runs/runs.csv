@@ -49,3 +49,4 @@ drop-in-2,working tree after ccad563 (scripts/drop_in.tcl that routes the top af
 tree-exp-3,working tree after 062881b (four tree-stage tries on route-23's placed database: split early macro branch; legs of 50 um; legs of 40 um with group-net repeaters and a gate limit; legs of 50 um with the gate limit; tree-estimate at slow and fast; 4 and 3 threads),tree stage: fast-corner macro pins later than -40 ps 6 -> 5 / 2 / n.e. / 0; latest register 351.0 -> 367.8 / 358.0 / 358.4 / 351.5 ps and earliest 305.5 -> 287.7 ps in the last at slow on global-route parasitics; none kept,n/a,n/a,n/a,n/a,not routed,n/a,about 12 a tree and 5 an estimate,tree-exp-3.rst
 route-24,8c89a35 then e5b55d5 and 3c09c04 (route-23's build folder; M7 straps and supply pins added at global route; 6 threads),detailed route clean; ECO route stopped at 6710 markers twice (DRT-1231 at u_resequencer.u_sender.send_state[0]/SE); clk_core before the ECO 358.4 ps latest and 78.4 ps skew at slow on sign-off's parasitics (route-23: 345.6 and 64.1),+41.0 (global route),0,n/a,0,6710 ECO markers,n/a,about 110 over two ECO tries,route-24.rst
 mutants-4,a5b30f3 (make -j4 formal; 4 processes),mutant 0 proved equivalent in its context: tx_stray (56 induction tasks on a writer contract) and sender_frames (the sender keeps the contract) and rx_relock (130 receive cycles down); make formal 6 of 6 pass with every control failing,n/a,n/a,n/a,n/a,n/a,n/a,13 for make -j4 formal plus about 140 for writing the claims,mutants-4.rst
+release-3,1a9c1c3 (make signoff from a clean clone in a copy of route-23's build folder by hash; signoff run --release; 6 threads),views rebuilt; SIGNOFF PASS (30 checks with rebuilt); --release: SIGNOFF PASS; own checks pass but the skew schedule at the fast corner and the drop-in top's supply join; six proof files pass,+25.1,0,+6.9,0,0 DRC,8996.2 cell,76,release-3.rst
