@@ -63,7 +63,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - A balanced core tree arrives at about 250 ps. Making the SRAM pins 60 ps early by delaying all other sinks puts the flops near 350 ps and the late skew edge near 390 ps.
      - high
      - 130 ps trunk and 120 ps tree. Early sinks by structure, late ones by leaf delay of at most +60 ps.
-     - ``scripts/clock_report.tcl`` on sign-off's parasitics of the final layout, run release-2 (route-23's database): the core registers arrive from 284.0 to 345.7 ps at the slow corner (mean 303.6 ps, skew 61.6 ps) and from 206.4 to 251.9 ps at the fast one (skew 45.5 ps), with the trunk at 127.3 ps, so the budget is met with 4.3 ps to the insertion limit. The early macro pins are made by structure as planned, all within 15 ps of their offset at the slow corner, but 15 core-side pins miss at the fast corner (-39.8 to -23.9 ps against -55 ps): the early branch's long net keeps its delay at the fast corner while the tree's cells lose a quarter of theirs, and only pins with three delay buffers keep their lead (run schedule-corners-1).
+     - ``scripts/clock_report.tcl`` on sign-off's parasitics of the final layout, runs release-2 and release-3 (route-23's database): the core registers arrive from 284.0 to 345.7 ps at the slow corner (mean 303.6 ps, skew 61.6 ps) and from 206.4 to 251.9 ps at the fast one (skew 45.5 ps), with the trunk at 127.3 ps, so the budget is met with 4.3 ps to the insertion limit. The early macro pins are made by structure as planned, all within 15 ps of their offset at the slow corner, but 15 core-side pins miss at the fast corner (-39.8 to -23.9 ps against -55 ps): the early branch's long net keeps its delay at the fast corner while the tree's cells lose a quarter of theirs, and only pins with three delay buffers keep their lead (run schedule-corners-1). Repeaters on the branch's long legs closed most of that gap at the tree stage, but moved the gated registers (run tree-exp-3), and M7 supply straps cost the tree 12.8 ps at its latest register (runs route-22 and route-24).
    * - 11
      - With a fixed rotation (data-in on pair ``(t + 2) mod 8``), a read of slot 5 ready at ``t = 4`` waits until ``t = 11`` and reaches the FIFO after 12 cycles. Packets start up to 71 cycles apart.
      - high
