@@ -3,7 +3,7 @@ Integration notes
 
 Muslin-UASP is delivered as one hard block, ``uasp``, for a top that places it beside the core PLL. The PLL sits in a 30 x 30 µm notch at the block's south-west corner and drives ``clk_core`` straight into a pin 1 µm east of the notch. The USB ports face the device controller on the west edge, the emulator link leaves on the east edge, and the APB and scan ports face the control fabric on the north edge. Every port is constrained against its own clock, so the top places the block without retiming anything inside it.
 
-The figures below are those of the released database, run route-23 (``make gds`` from a clean checkout at a60a110, then ``make signoff`` at the release commit in its build folder, run release-2). Release 1.1 carries that database. The pin positions, the abstract, the views, the drop-in trial and the skew table were read from route-23's database and from sign-off's parasitics of it. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
+The figures below are those of the released database, run route-23 (``make gds`` from a clean checkout at a60a110, then ``make signoff`` at the release commit in its build folder, runs release-2 and release-3). Releases 1.1 and 1.2 carry that database, and run release-3 gave every figure of release-2 again. The pin positions, the abstract, the views, the drop-in trial and the skew table were read from route-23's database and from sign-off's parasitics of it. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
 
 Outline and layers
 ------------------
@@ -356,7 +356,7 @@ Each chain lies within one clock domain. In the released database (route-23) cha
 Views
 -----
 
-The views are written into ``build/uasp/views/`` by ``make views``, one mode and corner a session, from sign-off's own extraction of the final database, which the target runs first (``signoff run --only slack``), and the skew table with them. ``make signoff`` builds them before sign-off, which compares the committed copies in ``views/`` (the abstract, the timing models, the top's SDC and the skew table) with them. The views below are route-23's, built by ``make views`` at the release commit (run release-2).
+The views are written into ``build/uasp/views/`` by ``make views``, which builds them again only when the final database, the scripts and constraints that make them, sign-off's configuration or the run name change, one mode and corner a session, from sign-off's own extraction of the final database, which the target runs first (``signoff run --only slack``), and the skew table with them. ``make signoff`` builds them before sign-off, which compares the committed copies in ``views/`` (the abstract, the timing models, the top's SDC and the skew table) with them. The views below are route-23's, built by ``make views`` at the release commit (run release-2).
 
 .. list-table::
    :header-rows: 1
