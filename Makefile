@@ -19,11 +19,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-# A stage is redone only when the content of its inputs changes: the hash of
-# the inputs is kept beside the output and compared before each run.
+# A stage is redone only when the content of its inputs or the thread count changes: the hash of
+# the inputs is kept beside the output and compared before each run. Results repeat only at one
+# thread count, so a release is built at THREADS=6.
 define stage
 	@mkdir -p $(dir $(1)) $(LOGS); \
-	hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	hash=$$({ sha256sum $(2); echo "threads $(THREADS)"; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(1) ] && [ "$$(cat $(1).hash 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1) is up to date"; \
 	else \
@@ -33,8 +34,8 @@ define stage
 	fi
 endef
 
-SYNTH_INPUTS = $(RTL_FILES) flow/config.mk constraints/func.sdc
-STAGE_SCRIPTS = flow/settings.tcl constraints/func.sdc
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk constraints/func.sdc scripts/fingerprint.tcl
+STAGE_SCRIPTS = flow/settings.tcl scripts/fingerprint.tcl constraints/func.sdc
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
 PDN_INPUTS = $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 PLACE_INPUTS = $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
@@ -43,12 +44,10 @@ CTS_REPAIR_INPUTS = $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/shift_hol
 ROUTE_SCRIPTS = flow/settings_routing.tcl $(STAGE_SCRIPTS)
 GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
 ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
-# a comma cannot stand in a $(call) argument
-ECO_CHECKS := slack,electrical
-ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
+ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco_rounds.sh flow/eco_verdict.py flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views views-parasitics views-check schedule-table drop-in signoff ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench formal four-state pictures clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views views-parasitics views-check schedule-table drop-in signoff compare-builds ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench formal four-state pictures clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -56,7 +55,9 @@ synth:
 	  mkdir -p $(BUILD)/synth && \
 	  cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth/uasp.v && \
 	  cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb && \
-	  grep -A3 "Chip area" $(ORFS_WORK)/reports/asap7/uasp/base/synth_stat.txt | head -2)
+	  grep -A3 "Chip area" $(ORFS_WORK)/reports/asap7/uasp/base/synth_stat.txt | head -2 && \
+	  FINGERPRINT_ODB=$(BUILD)/1_synth.odb FINGERPRINT_OUT=$(BUILD)/1_synth.odb.fingerprint \
+	    $(OPENROAD) scripts/fingerprint.tcl 2>&1 | grep "^FINGERPRINT" | tee -a $(LOGS)/1_synth.log)
 
 floorplan: synth
 	$(call stage,$(BUILD)/2_floorplan.odb,$(FLOORPLAN_INPUTS),\
@@ -86,27 +87,24 @@ route: groute
 	$(call stage,$(BUILD)/7_1_droute.odb,$(ROUTE_INPUTS),\
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log)
 
-# ECO on the routed block, timed on sign-off's own parasitics of it; its slack check is expected to
-# fail here, so only its extraction is required. Fill follows the ECO.
+# ECO rounds on the routed block, timed on sign-off's own parasitics of it, until sign-off's setup
+# and hold slack hold 3 ps at every mode and corner or three rounds have run. Fill follows each round.
 eco: route
 	$(call stage,$(BUILD)/7_route.odb,$(ECO_INPUTS),\
-	  rm -rf $(BUILD)/eco_signoff && \
-	  { signoff run signoff/uasp.toml --only $(ECO_CHECKS) -D layout=$(BUILD)/7_1_droute.odb --out $(BUILD)/eco_signoff \
-	    > $(LOGS)/7_2_eco_signoff.log 2>&1 || true; } && \
-	  for mode in func shift; do for corner in slow fast; do \
-	    ECO_MODE=$$mode ECO_CORNER=$$corner $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/7_2_eco_hold_$${mode}_$$corner.log || exit 1; \
-	  done; done && \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_eco.log)
+	  OPENROAD="$(OPENROAD)" ECO_MARGIN_NS=0.003 ECO_ROUNDS=3 flow/eco_rounds.sh $(BUILD))
 
 final: eco
 	$(call stage,$(BUILD)/final/uasp.odb,$(FINAL_INPUTS),\
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log)
 
-# The macros ship no layout, so the merge is allowed to leave them empty.
+# The macros ship no layout, so the merge is allowed to leave them empty. The GDS dates are set
+# to a fixed day, so that a rebuild of the same layout gives the same checksum.
 gds: final
-	$(call stage,$(BUILD)/final/uasp.gds,$(BUILD)/final/uasp.odb,\
+	$(call stage,$(BUILD)/final/uasp.gds,$(BUILD)/final/uasp.odb scripts/gds_fixed_date.py,\
 	  $(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' 2>&1 | tee $(LOGS)/9_gds.log && \
-	  cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/uasp.gds)
+	  cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/uasp.gds && \
+	  $(PYTHON_EXE) scripts/gds_fixed_date.py $(BUILD)/final/uasp.gds && \
+	  sha256sum $(BUILD)/final/uasp.gds | tee $(BUILD)/final/uasp.gds.fingerprint)
 
 # Hand-off views of the final database, timed on sign-off's extraction of it: GDS, LEF abstract, netlist,
 # SPEF per corner, early and late Liberty per mode and corner, the top's SDC per mode and the schedule
@@ -230,6 +228,10 @@ pictures:
 	  openroad -no_init -exit -threads $(THREADS) -python scripts/picture_data.py 2>&1 | tee $(LOGS)/pictures.log
 	PICTURES_DATA=$(BUILD)/pictures/data.json PICTURES_DIR=$(BUILD)/pictures PICTURES_RUN="$(PICTURES_RUN)" \
 	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/pictures.py 2>&1 | tee -a $(LOGS)/pictures.log
+
+# the stage fingerprints of this build against another build's folder, OTHER (its uasp folder)
+compare-builds:
+	scripts/compare_builds.sh $(BUILD) $(OTHER)
 
 early:
 	signoff run signoff/uasp.toml --early $(BUILD)/4_place.odb

@@ -4,7 +4,13 @@
 source flow/settings.tcl
 source flow/settings_routing.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/7_1_droute.odb
+
+# A later round starts from the last round's filled database, and names its cells apart.
+set eco_input [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/7_1_droute.odb"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_prefix [expr {$eco_round == 1 ? "eco" : "eco_r$eco_round"}]
+load_stage $eco_input
+remove_fillers
 set block [ord::get_db_block]
 set started [clock seconds]
 proc elapsed {step} {
@@ -45,7 +51,7 @@ global_route -start_incremental
 # get a buffer beside their far sinks, as at the tree stage but with a shorter reach, which is
 # set in flow/eco_leaves.tcl.
 source flow/eco_leaves.tcl
-split_far_leaves $eco_leaf_reach_um $leaf_split_buffer eco_leaf_split below
+split_far_leaves $eco_leaf_reach_um $leaf_split_buffer ${eco_prefix}_leaf_split below
 
 # Macro clock pins that arrive late on their scheduled offset, on these parasitics, lose delay
 # buffers ahead of their tap, one for each eco_macro_step_ps of lateness over half a step. The tree
@@ -181,7 +187,7 @@ dict for {net pins} $slew_nets {
     $driver_inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
     puts "ECO slew: $driver_master driving $net sized to BUFx6f_ASAP7_75t_$vt"
   }
-  set label "eco_slew_[incr slew_fix]"
+  set label "${eco_prefix}_slew_[incr slew_fix]"
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] \
     -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
     -buffer_name $label -net_name $label
@@ -224,7 +230,7 @@ set hold_buffers 0
 dict for {pin slack} $worst {
   set steps [expr {min(8, int(ceil(($eco_hold_margin_ps - $slack) / $eco_hold_step_ps)))}]
   for {set step 0} {$step < $steps} {incr step} {
-    set label "eco_hold_[incr hold_buffers]"
+    set label "${eco_prefix}_hold_[incr hold_buffers]"
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name $label -net_name $label
   }
   puts "ECO hold: $steps buffers before $pin ($slack ps)"

@@ -22,7 +22,7 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
-read_db $build_dir/7_1_droute.odb
+read_db [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/7_1_droute.odb"}]
 set parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "$build_dir/eco_signoff/parasitics"}]
 if {![file exists $parasitics/$process.spef]} {
   error "ECO hold: no parasitics $parasitics/$process.spef"

@@ -88,7 +88,10 @@ proc load_stage {odb} {
   set_dont_use $dont_use_cells
 }
 
+# Each stage's database gets a fingerprint beside it, to compare builds stage by stage.
+source scripts/fingerprint.tcl
 proc save_stage {odb} {
   write_db $odb
   puts "wrote $odb"
+  fingerprint [file rootname [file tail $odb]] $odb.fingerprint
 }
