@@ -125,11 +125,13 @@ views-parasitics:
 	  test -s $(VIEWS_PARASITICS)/$$process.spef || { echo "views: no sign-off extraction $(VIEWS_PARASITICS)/$$process.spef"; exit 1; }; \
 	done
 
-# The views are built again only when the content of their inputs or RUN changes. The sub-make is
-# named through VIEWS_MAKE, so that make -n prints this recipe and does not run it.
+# The views are built again only when the content of their inputs or RUN changes. The schedule table
+# is written and judged on every run, after the stage, so that a schedule miss fails the target
+# without marking the views unbuilt. The sub-make is named through VIEWS_MAKE, so that make -n prints
+# this recipe and does not run it.
 VIEWS_MAKE = $(MAKE) --no-print-directory
 VIEWS_INPUTS = $(BUILD)/final/uasp.odb $(BUILD)/final/uasp.gds $(BUILD)/views.run flow/views.tcl flow/abstract.tcl \
-	flow/settings.tcl flow/skew_schedule.tcl flow/skew_schedule.csv scripts/schedule_table.tcl constraints/func.sdc \
+	flow/settings.tcl flow/skew_schedule.tcl flow/skew_schedule.csv constraints/func.sdc \
 	constraints/shift.sdc signoff/uasp.toml signoff/uasp.limits.toml signoff/views.toml signoff/benches.toml
 views:
 	@mkdir -p $(BUILD); echo "$(RUN)" > $(BUILD)/views.run
@@ -139,8 +141,8 @@ views:
 	  for mode in func shift; do for corner in slow typ fast; do \
 	    RUN=$(RUN) PARASITICS=$(VIEWS_PARASITICS) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 \
 	      | tee $(LOGS)/10_views_$${mode}_$$corner.log || exit 1; \
-	  done; done && \
-	  $(VIEWS_MAKE) schedule-table RUN=$(RUN) PARASITICS=$(VIEWS_PARASITICS))
+	  done; done)
+	$(VIEWS_MAKE) schedule-table RUN=$(RUN) PARASITICS=$(VIEWS_PARASITICS)
 
 # Port timing and clock insertion of the views at a one-instance top, against flat timing of the routed
 # block on the same SPEF, one mode and corner a session; then the drop-in check. LAYOUT can name another
@@ -160,7 +162,7 @@ PARASITICS ?= build/signoff/uasp/parasitics
 schedule-table:
 	@mkdir -p $(LOGS)
 	RUN=$(RUN) PARASITICS=$(PARASITICS) $(OPENROAD) scripts/schedule_table.tcl 2>&1 | tee $(LOGS)/schedule_table.log; status=$$?; \
-	grep -q "^SCHEDULE TABLE \(written\|FAIL\)" $(LOGS)/schedule_table.log || { echo "SCHEDULE TABLE FAIL: the session ended without a verdict"; status=1; }; \
+	grep -q "^SCHEDULE TABLE \(PASS\|FAIL\)" $(LOGS)/schedule_table.log || { echo "SCHEDULE TABLE FAIL: the session ended without a verdict"; status=1; }; \
 	exit $$status
 
 # A top of one block from its abstract and a placeholder PLL in the keep-out notch, placed and routed.

@@ -1,12 +1,18 @@
 set schedule_run [expr {[info exists ::env(RUN)] && $::env(RUN) ne "" ? $::env(RUN) : "unnamed"}]
 source flow/settings.tcl
 source flow/skew_schedule.tcl
+if {[info exists ::env(SCHEDULE_FILE)] && $::env(SCHEDULE_FILE) ne ""} {
+  set schedule_file $::env(SCHEDULE_FILE)
+}
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build_dir/final/uasp.odb"}]
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "build/signoff/uasp/parasitics"}]
 set corner [expr {[info exists ::env(SCHEDULE_CORNER)] ? $::env(SCHEDULE_CORNER) : ""}]
 set table_csv $build_dir/views/uasp_schedule.csv
 set table_text $build_dir/views/uasp_schedule.txt
 set corners {slow fast}
+if {[info exists ::env(SCHEDULE_TOLERANCE_PS)] && $::env(SCHEDULE_TOLERANCE_PS) ne ""} {
+  set schedule_tolerance_ps $::env(SCHEDULE_TOLERANCE_PS)
+}
 
 proc fail {message} {
   puts "SCHEDULE TABLE FAIL: $message"
@@ -27,6 +33,7 @@ proc corner_file {corner} {
 
 # Register groups whose offsets derive to zero, each with its registers, the path that an offset would
 # pay for, and the stages that set it: a launch pattern into the group's D pins, or the stage after it.
+# A group given by parts takes the registers of every part, and each part is timed on its own.
 set register_groups {
   crossbar {
     clock clk_core
@@ -39,10 +46,17 @@ set register_groups {
   }
   credit_loop {
     clock clk_core
-    sinks {^u_stream_scheduler\.u_loop\.(eligible|above|held|headroom_need|head|free|free_above)\[}
-    paid_by "credit loop, from the loop registers through the pick and grant back to them"
+    paid_by "credit loop, from the pick state through the grant, the entries, the release pass and the pool back to the pick state"
+    parts {
+      pick {^u_stream_scheduler\.u_loop\.(eligible|above|head|held|headroom_need|free|free_above)\[}
+      grant {^u_stream_scheduler\.u_loop\.(grant|grant_valid|grant_count)(\[|\$)}
+      entries {^u_stream_scheduler\.g_entry\[[0-9]+\]\.u_entry\.(need|need_high|pending|outstanding|in_order|ready_state|release_due)(\[|\$)}
+      release_pass {^u_stream_scheduler\.(u_release_arbiter\.choice|bulk_q|bulk_hit_q)\[}
+      release_counts {^u_stream_scheduler\.(release_q|early_total_q|late_count_q)\[}
+      pool {^u_stream_scheduler\.u_pool\.(busy|filled|staged|staged_any)\[}
+    }
     stages {
-      {within the loop registers} into {^u_stream_scheduler\.u_loop\.(eligible|above|held|headroom_need|head|free|free_above)\[}
+      {into the entries' clock gates} gates {^u_stream_scheduler\.g_entry\[[0-9]+\]\.u_entry\.u_gate\.u_icg$}
     }
   }
 }
@@ -62,10 +76,11 @@ if {$corner eq ""} {
   }
   unset ::env(SCHEDULE_CORNER)
 
-  # Each corner file holds mean, sink and stage lines and ends with the count of sink lines.
+  # Each corner file holds mean, sink, stage and part lines and ends with the count of sink lines.
   set means {}
   set sinks {}
   set stages {}
+  set parts {}
   set order {}
   foreach corner $corners {
     set path [corner_file $corner]
@@ -103,6 +118,11 @@ if {$corner eq ""} {
       } elseif {!$ended && [lindex $fields 0] eq "stage" && [llength $fields] == 4
                 && [regexp $slack [lindex $fields 3]]} {
         dict set stages [lindex $fields 1] [lindex $fields 2] $corner [lindex $fields 3]
+      } elseif {!$ended && [lindex $fields 0] eq "part" && [llength $fields] == 11
+                && [string is integer -strict [lindex $fields 3]]
+                && [llength [lsearch -all -not -regexp [lrange $fields 4 7] $slack]] == 0
+                && [llength [lsearch -all -not -regexp [lrange $fields 8 10] $number]] == 0} {
+        dict set parts [lindex $fields 1] [lindex $fields 2] $corner [lrange $fields 3 end]
       } else {
         fail "unparsed line in $path: '$line'"
       }
@@ -239,13 +259,51 @@ if {$corner eq ""} {
     puts $channel "             paid by: [dict get $spec paid_by]"
   }
   puts $channel ""
+  puts $channel "parts: worst slack in ps across each part's edge, into it from other registers and out of it, and arrivals"
+  puts $channel [format "%-12s %-15s %5s %-6s %8s %8s %8s %8s %8s %7s %7s" group part sinks corner \
+    setup_in setup_out hold_in hold_out earliest mean latest]
+  dict for {group by_part} $parts {
+    dict for {part by_corner} $by_part {
+      foreach corner $corners {
+        if {![dict exists $by_corner $corner]} {
+          fail "part $part of $group was not timed at the $corner corner"
+        }
+        puts $channel [format "%-12s %-15s %5d %-6s %8s %8s %8s %8s %8.1f %7.1f %7.1f" $group $part {*}[lindex \
+          [dict get $by_corner $corner] 0] $corner {*}[lrange [dict get $by_corner $corner] 1 end]]
+      }
+    }
+  }
+  puts $channel ""
+
+  # Every group is judged at both corners: each sink within the tolerance of its offset, and each
+  # offset and arrival within the limit.
+  set failures {}
   foreach corner $corners {
     set total 0
     set counts {}
     foreach group [dict keys $offsets] {
+      set offset [dict get $offsets $group]
+      if {abs($offset) > $offset_limit_ps} {
+        lappend failures "$group offset $offset ps beyond $offset_limit_ps ps"
+      }
+      if {![dict exists $summary $group,$corner]} {
+        lappend failures "$group not measured at the $corner corner"
+        continue
+      }
       set missed [expr {[dict exists $misses $group,$corner] ? [llength [dict get $misses $group,$corner]] : 0}]
       incr total $missed
       lappend counts "$group $missed"
+      if {$missed > 0} {
+        set worst 0.0
+        foreach name [dict get $misses $group,$corner] {
+          set error [expr {[lindex [dict get $sinks $name $corner] 0] - $offset}]
+          if {abs($error) > abs($worst)} {
+            set worst $error
+          }
+        }
+        lappend failures [format "%s at the %s corner: %d of %d sinks off, worst %+.1f ps" $group $corner $missed \
+          [llength [dict get $summary $group,$corner]] $worst]
+      }
     }
     puts $channel "$corner corner: $total of [llength $order] sinks outside $schedule_tolerance_ps ps of their offset ([join $counts {, }])"
   }
@@ -254,7 +312,14 @@ if {$corner eq ""} {
   set channel [open $table_text]
   puts [read $channel]
   close $channel
-  puts "SCHEDULE TABLE written: [llength $order] sinks in $table_csv and $table_text"
+  puts "schedule table: [llength $order] sinks in $table_csv and $table_text"
+  if {[llength $failures] > 0} {
+    foreach failure $failures {
+      puts "schedule miss: $failure"
+    }
+    fail "[llength $failures] group and corner misses at $schedule_tolerance_ps ps"
+  }
+  puts "SCHEDULE TABLE PASS: [llength $order] sinks in [dict size $offsets] groups within $schedule_tolerance_ps ps of offsets within $offset_limit_ps ps at both corners"
   exit 0
 }
 
@@ -383,27 +448,98 @@ proc worst_of {ends} {
   return $worst
 }
 
-dict for {group spec} $register_groups {
-  set clock [dict get $spec clock]
-  set names [instances_matching [dict get $spec sinks]]
-  if {[llength $names] == 0} {
-    fail "group $group matches no register"
-  }
+proc cells_of {names} {
   set cells {}
   foreach name $names {
     lappend cells [get_cells $name]
   }
+  return $cells
+}
+
+proc group_registers {spec} {
+  if {![dict exists $spec parts]} {
+    return [instances_matching [dict get $spec sinks]]
+  }
+  set names {}
+  foreach {part pattern} [dict get $spec parts] {
+    lappend names {*}[instances_matching $pattern]
+  }
+  return [lsort -unique -dictionary $names]
+}
+
+# the clock pin and D pin of a register
+proc register_pins {name} {
+  set clock_pins {}
+  set data {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend clock_pins $pin
+    } elseif {[get_property $pin lib_pin_name] eq "D"} {
+      lappend data $pin
+    }
+  }
+  if {[llength $clock_pins] != 1 || [llength $data] != 1} {
+    fail "$name has [llength $clock_pins] clock pins and [llength $data] D pins"
+  }
+  return [list $clock_pins $data]
+}
+
+# Worst slack across a part's edge, into its D pins from every other register and input, or out of
+# it to every endpoint outside it. Paths within the part do not move with its offset. The path is
+# logged, since it is the one that an offset pays.
+proc edge_slack {pins side clock from part inside direction} {
+  if {$direction eq "into"} {
+    set ends [find_timing_paths -from $from -to $pins -path_delay $side -group_path_count 2000 -endpoint_path_count 1]
+  } else {
+    set ends [find_timing_paths -from $pins -path_delay $side -group_path_count 5000 -endpoint_path_count 1]
+  }
+  set worst ""
+  foreach end $ends {
+    set capture [get_property $end endpoint_clock]
+    if {$capture eq "" || [get_name $capture] ne $clock} {
+      continue
+    }
+    set endpoint [get_property $end endpoint]
+    if {$direction eq "out" && ![$endpoint is_top_level_port]
+        && [dict exists $inside [get_full_name [get_cells -of_objects $endpoint]]]} {
+      continue
+    }
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set path "[get_full_name [get_property $end startpoint]] to [get_full_name $endpoint]"
+    }
+  }
+  if {$worst ne ""} {
+    puts [format "part %s %s %s %.1f ps: %s" $part $direction [dict get {max setup min hold} $side] $worst $path]
+  }
+  return $worst
+}
+
+dict for {group spec} $register_groups {
+  set clock [dict get $spec clock]
+  set names [group_registers $spec]
+  if {[llength $names] == 0} {
+    fail "group $group matches no register"
+  }
+  set cells [cells_of $names]
   set inputs [data_pins $names]
   foreach {label kind pattern} [dict get $spec stages] {
     if {$kind eq "into"} {
-      set launch {}
-      foreach name [instances_matching $pattern] {
-        lappend launch [get_cells $name]
-      }
+      set launch [cells_of [instances_matching $pattern]]
       if {[llength $launch] == 0} {
         fail "group $group: no launch register for the stage $label"
       }
       set setup [worst_slack $inputs max $clock $launch]
+    } elseif {$kind eq "gates"} {
+      set enables {}
+      foreach name [instances_matching $pattern] {
+        lappend enables {*}[get_pins -of_objects [get_cells $name] -filter "lib_pin_name == ENA"]
+      }
+      if {[llength $enables] == 0} {
+        fail "group $group: no clock gate for the stage $label"
+      }
+      set setup [worst_slack $enables max $clock $cells]
     } else {
       set setup [worst_of [find_timing_paths -from $cells -path_delay max -group_path_count 2000 -endpoint_path_count 1]]
     }
@@ -412,20 +548,53 @@ dict for {group spec} $register_groups {
     }
     lappend records [join [list stage $group $label [ps_or_none $setup]] \t]
   }
-  foreach name $names {
-    set clock_pins {}
-    set data {}
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-      if {[llength [get_property $pin clocks]] > 0} {
-        lappend clock_pins $pin
-      } elseif {[get_property $pin lib_pin_name] eq "D"} {
-        lappend data $pin
+
+  # parts: slack into and out of each, and its clock arrivals
+  if {[dict exists $spec parts]} {
+    foreach {part pattern} [dict get $spec parts] {
+      set members [instances_matching $pattern]
+      if {[llength $members] == 0} {
+        fail "group $group: part $part matches no register"
       }
+      set part_cells [cells_of $members]
+      set part_inputs [data_pins $members]
+      set inside [dict create]
+      foreach name $members {
+        dict set inside [string map {\\ {}} $name] 1
+      }
+      set outside [all_inputs]
+      foreach cell [all_registers] {
+        if {![dict exists $inside [get_full_name $cell]]} {
+          lappend outside $cell
+        }
+      }
+      set slacks {}
+      foreach side {max min} {
+        lappend slacks [edge_slack $part_inputs $side $clock $outside $part $inside into]
+        lappend slacks [edge_slack $part_cells $side $clock {} $part $inside out]
+      }
+      lassign $slacks setup_in setup_out hold_in hold_out
+      foreach slack $slacks {
+        if {$slack eq ""} {
+          fail "group $group: part $part has an untimed side"
+        }
+      }
+      set arrivals {}
+      foreach name $members {
+        lassign [register_pins $name] clock_pin
+        lappend arrivals [expr {[pin_arrival [get_full_name $clock_pin]] - [mean_of $clock]}]
+      }
+      set arrivals [lsort -real $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      lappend records [join [list part $group $part [llength $members] [ps_or_none $setup_in] [ps_or_none $setup_out] \
+        [ps_or_none $hold_in] [ps_or_none $hold_out] [format %.1f [lindex $arrivals 0]] [format %.1f $mean] \
+        [format %.1f [lindex $arrivals end]]] \t]
     }
-    if {[llength $clock_pins] != 1 || [llength $data] != 1} {
-      fail "$name has [llength $clock_pins] clock pins and [llength $data] D pins"
-    }
-    set pin_name [get_full_name $clock_pins]
+  }
+
+  foreach name $names {
+    lassign [register_pins $name] clock_pin data
+    set pin_name [get_full_name $clock_pin]
     set measured [expr {[pin_arrival $pin_name] - [mean_of $clock]}]
     set setup [worst_slack $data max $clock]
     set hold [worst_slack $data min $clock]

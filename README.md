@@ -75,7 +75,7 @@ Figures that rest on the macros' timing rest on typical-only views with a 10% de
 | `make views` | built again only when the final database, its scripts, constraints, sign-off configuration or RUN change: sign-off's extraction of the final database (`signoff run --only slack`), then the hand-off views timed on it: the GDS, LEF abstract (flow/abstract.tcl, with the keep-out notch free and the supply pins clear of the cover), netlist, SPEF per corner, early and late Liberty per mode at the slow, typical and fast corners with the 5% derate, the top's SDC per mode, and the schedule table. RUN names the run in their headers (by default the run whose views are committed) |
 | `make views-check` | after `make views`: every port and clock timed flat and through the views at a one-instance top, per mode and corner, then `make drop-in` |
 | `make drop-in` | a top of one block from its abstract with a 30 x 30 µm placeholder PLL in the keep-out notch driving clk_core, M8 supply straps joined to the block's supply pins, placed and routed |
-| `make schedule-table` | the skew schedule per sink, with its group, offset, paying path and measured offset at both corners, from the final database on sign-off's parasitics |
+| `make schedule-table` | the skew schedule per sink, with its group, offset, paying path and measured offset at both corners, from the final database on sign-off's parasitics, and the credit loop's slack part by part; it fails when a sink of any group lies more than 15 ps off its offset at either corner |
 | `make formal` | the proofs for the mutants that no test can catch (SymbiYosys, six files), each file with reach or control tasks that must fail; `-j` bounds the solver processes |
 | `make clock-report`, `make cell-mix`, `make scan-shift`, `make four-state` | the project's own checks: insertion delay, skew and schedule per corner; SLVT share, hold buffer area and the keep-out; a shift through every scan chain; a four-state simulation after reset |
 | `make bench` | the testbench's twelve runs (Verilator) |
