@@ -197,6 +197,30 @@ puts "ECO slew: [dict size $slew_pins] pins over the limit, $slew_fix buffers"
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
 
+# x1 drivers with slow edges on near-critical paths go to x2 of the same threshold voltage.
+# repair_timing leaves them once the worst path meets its margin, and the slew limit less its margin
+# is 256 ps: in run credit-loop-1 an INVx1 on the worst path drove 15.9 fF at 253 ps.
+set weak [dict create]
+foreach end [find_timing_paths -path_delay max -slack_max 50 -group_path_count 5000 -endpoint_path_count 1] {
+  foreach pin [[$end path] pins] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 150} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {x1_ASAP7} $master] && ![regexp {^(DFF|SDF|ICG)} $master]} {
+      dict set weak [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $weak {
+  set master [[ord::get_db] findMaster [regsub {x1_ASAP7} [[$inst getMaster] getName] x2_ASAP7]]
+  if {$master ne "NULL"} {
+    puts "ECO weak driver: $name [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+  }
+}
+
 # Hold endpoints listed by flow/eco_hold.tcl, one mode and corner a session, get delay buffers in
 # front of them, one for each eco_hold_step_ps of the miss and of the margin that flow/eco_hold.tcl
 # lists them at, the step being a buffer's delay at the fast corner. With the margin at 5 ps here
