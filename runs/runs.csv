@@ -51,3 +51,4 @@ route-24,8c89a35 then e5b55d5 and 3c09c04 (route-23's build folder; M7 straps an
 mutants-4,a5b30f3 (make -j4 formal; 4 processes),mutant 0 proved equivalent in its context: tx_stray (56 induction tasks on a writer contract) and sender_frames (the sender keeps the contract) and rx_relock (130 receive cycles down); make formal 6 of 6 pass with every control failing,n/a,n/a,n/a,n/a,n/a,n/a,13 for make -j4 formal plus about 140 for writing the claims,mutants-4.rst
 release-3,1a9c1c3 (make signoff from a clean clone in a copy of route-23's build folder by hash; signoff run --release; 6 threads),views rebuilt; SIGNOFF PASS (30 checks with rebuilt); --release: SIGNOFF PASS; own checks pass but the skew schedule at the fast corner and the drop-in top's supply join; six proof files pass,+25.1,0,+6.9,0,0 DRC,8996.2 cell,76,release-3.rst
 credit-loop-1,route-23's final database on branch credit-loop (no build; 1 thread),schedule table and loop stages on sign-off's SS and FF parasitics; INVx1 resize trial in the session,+25.1,0,+6.9,n/a,n/a,n/a,about 30,credit-loop-1.rst
+rebuild-1,db220a5 twice from empty build folders (b1 and b2; make gds; 6 threads) against route-23; then flow/eco_rounds.sh at 4eae2c4 on b2,every stage of b1 equals route-23 (netlist equal; GDS equal with dates fixed); b2 equal through detailed route; ECO rounds with sizing: done after one round,+28.5,0,+6.8,0,0,n/a,87 to the GDS plus 30 for the rounds,rebuild-1.rst
