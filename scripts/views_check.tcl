@@ -39,13 +39,62 @@ proc require {args} {
   }
 }
 
+# OpenSTA drops a clock gate's unconditioned rising arc from CLK to GCLK wherever the condition of its
+# falling arc, (ENA) + (!ENA * SE), is held true, as scan_enable holds it in shift mode. Both sides read
+# the SEQ libraries with that condition blanked, as sign-off and flow/views.tcl read them.
+proc gate_liberty {source folder} {
+  set channel [open $source]
+  set lines [split [read $channel] \n]
+  close $channel
+  set cell ""
+  set pin ""
+  set group ""
+  set gates {}
+  set blanked {}
+  set out {}
+  foreach line $lines {
+    if {[regexp {^  cell \((\S+)\) \{$} $line -> cell]} {
+      set pin ""
+      if {[string match ICG* $cell]} {
+        lappend gates $cell
+      }
+    } elseif {[regexp {^    pin \((\S+)\) \{$} $line -> pin]} {
+      set group ""
+    } elseif {[regexp {^      (\w+) \(\) \{$} $line -> group]} {
+    } elseif {[string match ICG* $cell] && $pin eq "GCLK" && $group eq "timing"
+              && [regexp {^(\s+)when : "\(ENA\) \+ \(!ENA \* SE\)";$} $line -> indent]} {
+      set line $indent
+      dict incr blanked $cell
+    }
+    lappend out $line
+  }
+  if {![llength $gates]} {
+    fail "no clock gate in $source"
+  }
+  foreach gate $gates {
+    if {![dict exists $blanked $gate] || [dict get $blanked $gate] != 1} {
+      fail "$gate in $source has no single conditioned falling arc from CLK to GCLK"
+    }
+  }
+  file mkdir $folder
+  set target $folder/[file tail $source]
+  set channel [open $target w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+  return $target
+}
+
 proc read_corner_libs {} {
-  global platform_dir lib_dir process macro_masters
+  global platform_dir lib_dir process macro_masters check_dir
   source $platform_dir/liberty_suppressions.tcl
   suppress_message STA 1111
   foreach vt {LVT RVT SLVT} {
     foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
+      set library $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
+      if {$group eq "SEQ"} {
+        set library [gate_liberty $library $check_dir/liberty]
+      }
+      read_liberty $library
     }
   }
   foreach macro $macro_masters {
@@ -266,6 +315,55 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# False paths that start at an input or end at an output, by port and side, from the constraints as the
+# timer holds them.
+set written $check_dir/flat_$name.sdc
+write_sdc -no_timestamp $written
+set port_false_paths {}
+proc sdc_objects {kind args} {
+  return $kind:[lindex $args end]
+}
+proc sdc_false_path {args} {
+  set sides {min max}
+  set ends {}
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set word [lindex $args $i]
+    switch -- $word {
+      -setup {
+        set sides max
+      }
+      -hold {
+        set sides min
+      }
+      -from - -to - -through {
+        incr i
+        dict set ends $word [lindex $args $i]
+      }
+      default {
+        fail "unparsed set_false_path in $::written: [join $args]"
+      }
+    }
+  }
+  if {[dict size $ends] != 1 || [dict exists $ends -through]} return
+  lassign $ends role objects
+  foreach object $objects {
+    if {![regexp {^port:(.+)$} $object -> object_name]} continue
+    foreach side $sides {
+      dict set ::port_false_paths $role $object_name $side 1
+    }
+  }
+}
+set parser [interp create -safe]
+foreach kind {port pin cell clock net lib_cell} {
+  $parser alias get_${kind}s sdc_objects $kind
+}
+$parser alias set_false_path sdc_false_path
+$parser eval {proc unknown {args} {}}
+set channel [open $written]
+$parser eval [read $channel]
+close $channel
+interp delete $parser
+
 # top netlist, ports of the same names as the block's
 set ports {}
 set buses {}
@@ -379,7 +477,6 @@ foreach kind {port clock} {
 set rows {}
 set timed 0
 proc compare {item check flat_value view_value} {
-  if {$flat_value eq "none" && $view_value eq "none"} return
   if {$flat_value eq "none" || $view_value eq "none"} {
     lappend ::problems "$item has $check $flat_value flat and $view_value in the view"
     return
@@ -392,6 +489,51 @@ proc compare {item check flat_value view_value} {
   }
 }
 
+# A port check that neither side times passes only where the block has nothing to time there: the port
+# is held constant, the input drives nothing, or a false path of that side starts at the input or ends
+# at the output. Anything else, such as a register that lost its clock, fails.
+proc untimed_reason {name direction side} {
+  set port [get_ports $name]
+  set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    return "held at $value"
+  }
+  if {$direction eq "input" && ![llength [port_loads $port]]} {
+    return "drives nothing"
+  }
+  set role [expr {$direction eq "input" ? "-from" : "-to"}]
+  if {[dict exists $::port_false_paths $role $name $side]} {
+    return "false path $role the port"
+  }
+  return ""
+}
+
+proc port_loads {port} {
+  set port_pin [sta::get_port_pin $port]
+  set loads {}
+  set pins [$port_pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other ne $port_pin && [$other is_load]} {
+      lappend loads $other
+    }
+  }
+  $pins finish
+  return $loads
+}
+
+# the first path end that the port reaches without a check, such as a register without a clock
+proc unconstrained_end {name direction side} {
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach end [find_timing_paths $option [get_ports $name] -path_delay $side -unconstrained -group_path_count 1 -endpoint_path_count 1] {
+    if {[$end is_unconstrained]} {
+      return " (unconstrained path from [get_full_name [[[$end path] start_path] pin]] to [get_full_name [$end pin]])"
+    }
+  }
+  return ""
+}
+
+set untimed {}
 dict for {port record} [dict get $flat port] {
   if {![dict exists $view port $port]} {
     lappend problems "port $port is in the block only"
@@ -403,8 +545,18 @@ dict for {port record} [dict get $flat port] {
     lappend problems "port $port is $direction in the block and $view_direction in the view"
     continue
   }
-  compare $port setup $flat_setup $view_setup
-  compare $port hold $flat_hold $view_hold
+  foreach {check path_side flat_value view_value} [list setup max $flat_setup $view_setup hold min $flat_hold $view_hold] {
+    if {$flat_value eq "none" && $view_value eq "none"} {
+      set reason [untimed_reason $port $direction $path_side]
+      if {$reason eq ""} {
+        lappend problems "port $port has no $check path flat or in the view, and no constant, open input or false path explains it[unconstrained_end $port $direction $path_side]"
+      } else {
+        lappend untimed [list $port $check $reason]
+      }
+      continue
+    }
+    compare $port $check $flat_value $view_value
+  }
 }
 if {$timed == 0} {
   lappend problems "no port has a timed path"
@@ -489,6 +641,10 @@ puts $channel [format "%-28s %-9s %10s %10s %9s" item check flat view diff]
 foreach row [lsort -dictionary -index 0 $rows] {
   puts $channel [format "%-28s %-9s %10.2f %10.2f %9.2f" {*}$row]
 }
+puts $channel "\nport checks that the block does not time\n"
+foreach row [lsort -dictionary -index 0 $untimed] {
+  puts $channel [format "%-28s %-9s %s" {*}$row]
+}
 puts $channel "\n[llength $problems] problems"
 foreach problem $problems {
   puts $channel "  $problem"
@@ -505,4 +661,4 @@ foreach problem [lrange $problems 0 19] {
 if {[llength $problems]} {
   fail "[llength $problems] problems, see $report"
 }
-puts "VIEWS CHECK PASS ($mode, $corner): $timed checks within $tolerance_ps ps, see $report"
+puts "VIEWS CHECK PASS ($mode, $corner): $timed checks within $tolerance_ps ps, [llength $untimed] port checks untimed in the block, see $report"
