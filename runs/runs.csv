@@ -50,3 +50,4 @@ tree-exp-3,working tree after 062881b (four tree-stage tries on route-23's place
 route-24,8c89a35 then e5b55d5 and 3c09c04 (route-23's build folder; M7 straps and supply pins added at global route; 6 threads),detailed route clean; ECO route stopped at 6710 markers twice (DRT-1231 at u_resequencer.u_sender.send_state[0]/SE); clk_core before the ECO 358.4 ps latest and 78.4 ps skew at slow on sign-off's parasitics (route-23: 345.6 and 64.1),+41.0 (global route),0,n/a,0,6710 ECO markers,n/a,about 110 over two ECO tries,route-24.rst
 mutants-4,a5b30f3 (make -j4 formal; 4 processes),mutant 0 proved equivalent in its context: tx_stray (56 induction tasks on a writer contract) and sender_frames (the sender keeps the contract) and rx_relock (130 receive cycles down); make formal 6 of 6 pass with every control failing,n/a,n/a,n/a,n/a,n/a,n/a,13 for make -j4 formal plus about 140 for writing the claims,mutants-4.rst
 release-3,1a9c1c3 (make signoff from a clean clone in a copy of route-23's build folder by hash; signoff run --release; 6 threads),views rebuilt; SIGNOFF PASS (30 checks with rebuilt); --release: SIGNOFF PASS; own checks pass but the skew schedule at the fast corner and the drop-in top's supply join; six proof files pass,+25.1,0,+6.9,0,0 DRC,8996.2 cell,76,release-3.rst
+views-4,1f1563d (make views RUN=route-23 and make views-check in a copy of route-23's build folder; 2 threads),shift views of route-23 with the gated registers clocked: 141 ports gain arcs (the nine scan ports and 132 usb_cmd inputs); every port and clock within 5 ps in both modes and corners; func views unchanged; drop-in fails on the supply join (PDN-0006),n/a,n/a,n/a,n/a,0 router markers at the top,n/a,32 plus 17,views-4.rst
