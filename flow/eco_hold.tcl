@@ -13,10 +13,15 @@ set eco_hold_margin_ps 8
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 set process [dict get {slow SS fast FF} $corner]
+source flow/gate_liberty.tcl
 source $platform_dir/liberty_suppressions.tcl
 foreach vt {LVT RVT SLVT} {
   foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
+    set library $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
+    if {$group eq "SEQ"} {
+      set library [gate_liberty $library $build_dir/eco_liberty/$corner]
+    }
+    read_liberty $library
   }
 }
 foreach macro $macro_masters {

@@ -39,50 +39,7 @@ proc require {args} {
   }
 }
 
-# OpenSTA drops a clock gate's unconditioned rising arc from CLK to GCLK wherever the condition of its
-# falling arc, (ENA) + (!ENA * SE), is held true, as scan_enable holds it in shift mode. Both sides read
-# the SEQ libraries with that condition blanked, as sign-off and flow/views.tcl read them.
-proc gate_liberty {source folder} {
-  set channel [open $source]
-  set lines [split [read $channel] \n]
-  close $channel
-  set cell ""
-  set pin ""
-  set group ""
-  set gates {}
-  set blanked {}
-  set out {}
-  foreach line $lines {
-    if {[regexp {^  cell \((\S+)\) \{$} $line -> cell]} {
-      set pin ""
-      if {[string match ICG* $cell]} {
-        lappend gates $cell
-      }
-    } elseif {[regexp {^    pin \((\S+)\) \{$} $line -> pin]} {
-      set group ""
-    } elseif {[regexp {^      (\w+) \(\) \{$} $line -> group]} {
-    } elseif {[string match ICG* $cell] && $pin eq "GCLK" && $group eq "timing"
-              && [regexp {^(\s+)when : "\(ENA\) \+ \(!ENA \* SE\)";$} $line -> indent]} {
-      set line $indent
-      dict incr blanked $cell
-    }
-    lappend out $line
-  }
-  if {![llength $gates]} {
-    fail "no clock gate in $source"
-  }
-  foreach gate $gates {
-    if {![dict exists $blanked $gate] || [dict get $blanked $gate] != 1} {
-      fail "$gate in $source has no single conditioned falling arc from CLK to GCLK"
-    }
-  }
-  file mkdir $folder
-  set target $folder/[file tail $source]
-  set channel [open $target w]
-  puts -nonewline $channel [join $out \n]
-  close $channel
-  return $target
-}
+source flow/gate_liberty.tcl
 
 proc read_corner_libs {} {
   global platform_dir lib_dir process macro_masters check_dir
