@@ -35,7 +35,7 @@ define stage
 endef
 
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk constraints/func.sdc scripts/fingerprint.tcl
-STAGE_SCRIPTS = flow/settings.tcl scripts/fingerprint.tcl constraints/func.sdc
+STAGE_SCRIPTS = flow/settings.tcl flow/gate_liberty.tcl scripts/fingerprint.tcl constraints/func.sdc
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)
 PDN_INPUTS = $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 PLACE_INPUTS = $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS)

@@ -62,15 +62,21 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # The slow corner sets up and the fast one holds. The macros have one typical view, used at both.
-proc read_views {} {
-  global lib_dir macro_masters platform_dir
+# A shift-mode session reads the clock gates' Liberty edit (flow/gate_liberty.tcl).
+source flow/gate_liberty.tcl
+proc read_views {{shift 0}} {
+  global lib_dir macro_masters platform_dir build_dir
   source $platform_dir/liberty_suppressions.tcl
   suppress_message STA 1111
   define_corners slow fast
   foreach corner {slow fast} process {SS FF} {
     foreach vt {LVT RVT SLVT} {
       foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
+        set library $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version
+        if {$shift && $group eq "SEQ"} {
+          set library [gate_liberty $library $build_dir/shift_liberty/$corner]
+        }
+        read_liberty -corner $corner $library
       }
     }
     foreach macro $macro_masters {

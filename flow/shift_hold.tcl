@@ -11,7 +11,7 @@ set shift_hold_margin $hold_margin
 set ::clock_tree_built 1
 set in_odb $::env(STAGE_IN)
 set out_odb $::env(STAGE_OUT)
-read_views
+read_views 1
 read_db $in_odb
 read_sdc constraints/shift.sdc
 source $platform_dir/setRC.tcl
