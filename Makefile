@@ -164,7 +164,8 @@ schedule-table:
 	exit $$status
 
 # A top of one block from its abstract and a placeholder PLL in the keep-out notch, placed and routed.
-# DROP_IN_LEF, DROP_IN_LIB and PLL_SIZE can name another abstract, timing view or PLL size.
+# DROP_IN_LEF, DROP_IN_LIB, PLL_SIZE and M8_PITCH can name another abstract, timing view, PLL size or pitch
+# of the top's M8 straps.
 drop-in:
 	@mkdir -p $(LOGS)
 	$(OPENROAD) scripts/drop_in.tcl 2>&1 | tee $(LOGS)/drop_in.log; status=$$?; \

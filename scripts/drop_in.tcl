@@ -3,6 +3,7 @@ set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build_dir/views"
 set abstract [expr {[info exists ::env(DROP_IN_LEF)] ? $::env(DROP_IN_LEF) : "$views/uasp.lef"}]
 set block_lib [expr {[info exists ::env(DROP_IN_LIB)] ? $::env(DROP_IN_LIB) : "$views/uasp_func_slow_late.lib"}]
 set pll_size [expr {[info exists ::env(PLL_SIZE)] ? $::env(PLL_SIZE) : $pll_keepout}]
+set strap_pitch [expr {[info exists ::env(M8_PITCH)] ? $::env(M8_PITCH) : 10.8}]
 set work $build_dir/drop_in
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -20,6 +21,9 @@ foreach path [list $tech_lef $cell_lef $abstract] {
 }
 if {![string is double -strict $pll_size] || $pll_size <= 0} {
   fail "PLL_SIZE '$pll_size' is not a size in um"
+}
+if {![string is double -strict $strap_pitch] || $strap_pitch <= 0} {
+  fail "M8_PITCH '$strap_pitch' is not a pitch in um"
 }
 
 # placeholder pll: one output on M5 at its south edge, 2 um in from its east edge, on an M5 track
@@ -246,8 +250,10 @@ if {$outline_shapes == 0} {
 puts "placement: check_placement passed and the pll is clear of every shape of the abstract"
 
 # Supplies: M8 straps of the top across the block's supply pins, joined to them by a macro grid as a
-# top's grid would be. The block's pins must take the vias on their own layer, clear of its cover. A
-# failure here is kept, and the top is routed all the same, so that the clock pins are still judged.
+# top's grid would be. The block's pins must take the vias on their own layer, clear of its cover, and
+# every pin must take some, since the pins lie over the block's macros and are not joined to each
+# other on M7. A failure here is kept, and the top is routed all the same, so that the clock pins are
+# still judged.
 set supply_layer M7
 set supply_problems {}
 set supplies {}
@@ -268,7 +274,7 @@ if {[catch {
   global_connect
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name top -voltage_domains CORE -pins M8
-  add_pdn_stripe -grid top -layer M8 -width 0.48 -spacing 0.4 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid top -layer M8 -width 0.48 -spacing 0.4 -pitch $strap_pitch -offset 2.0
   define_pdn_grid -name block -voltage_domains CORE -macro -instances u_uasp
   add_pdn_connect -grid block -layers [list $supply_layer M8] -cut_pitch {0.08 0.08}
   pdngen
@@ -278,6 +284,7 @@ if {[catch {
 foreach net_name [expr {[llength $supply_problems] ? {} : {VDD VSS}}] {
   set net [$top findNet $net_name]
   set cuts 0
+  set cut_boxes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
@@ -287,12 +294,48 @@ foreach net_name [expr {[llength $supply_problems] ? {} : {VDD VSS}}] {
       if {$via eq "NULL"} {
         set via [$box getTechVia]
       }
+      lassign [$box getViaXY] x y
       foreach cut [$via getBoxes] {
         if {[[$cut getTechLayer] getName] eq "V7"} {
           incr cuts
+          lappend cut_boxes [list [expr {[$cut xMin] + $x}] [expr {[$cut yMin] + $y}] [expr {[$cut xMax] + $x}] [expr {[$cut yMax] + $y}]]
         }
       }
     }
+  }
+  set mterm [$block_master findMTerm $net_name]
+  if {$mterm eq "NULL"} {
+    supply_fail "the abstract has no pin $net_name"
+    continue
+  }
+  set pin_shapes 0
+  set missed {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne $supply_layer} {
+        continue
+      }
+      incr pin_shapes
+      set rect [placed $block_inst $box]
+      set joined 0
+      foreach cut $cut_boxes {
+        if {[overlap $cut $rect]} {
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend missed [format "(%.3f, %.3f)" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      }
+    }
+  }
+  if {$pin_shapes == 0} {
+    supply_fail "the block's $net_name pin has no shape on $supply_layer"
+    continue
+  }
+  if {[llength $missed] > 0} {
+    supply_fail "[llength $missed] of the block's $pin_shapes $net_name pin shapes on $supply_layer take no V7 cut, the first at [lindex $missed 0] in the block"
+    continue
   }
   set pins 0
   foreach iterm [$net getITerms] {
@@ -312,10 +355,10 @@ foreach net_name [expr {[llength $supply_problems] ? {} : {VDD VSS}}] {
     supply_fail "check_power_grid -net $net_name: $message"
     continue
   }
-  lappend supplies "$net_name $cuts V7 cuts"
+  lappend supplies "$net_name $cuts V7 cuts on $pin_shapes pin shapes"
 }
 if {[llength $supply_problems] == 0} {
-  puts "supplies: the top's M8 straps reach the block's pins on $supply_layer ([join $supplies {, }])"
+  puts "supplies: the top's M8 straps at a pitch of $strap_pitch um reach every pin shape of the block on $supply_layer ([join $supplies {, }])"
 }
 
 # route
