@@ -54,3 +54,4 @@ credit-loop-1,route-23's final database on branch credit-loop (no build; 1 threa
 rebuild-1,db220a5 twice from empty build folders (b1 and b2; make gds; 6 threads) against route-23; then flow/eco_rounds.sh at 4eae2c4 on b2,every stage of b1 equals route-23 (netlist equal; GDS equal with dates fixed); b2 equal through detailed route; ECO rounds with sizing: done after one round,+28.5,0,+6.8,0,0,n/a,87 to the GDS plus 30 for the rounds,rebuild-1.rst
 views-4,1f1563d (make views RUN=route-23 and make views-check in a copy of route-23's build folder; 2 threads),shift views of route-23 with the gated registers clocked: 141 ports gain arcs (the nine scan ports and 132 usb_cmd inputs); every port and clock within 5 ps in both modes and corners; func views unchanged; drop-in fails on the supply join (PDN-0006),n/a,n/a,n/a,n/a,0 router markers at the top,n/a,32 plus 17,views-4.rst
 supply-1,5434c1b (make groute from route-23's floorplan databases by hash; M7 supply pins over the macros built before placement; 3 threads),tree stage on global-route parasitics: clk_core 303.9 / 335.7 / 358.0 ps at slow and 291.5 ps latest at fast (route-23: 305.5 / 330.9 / 351.0 and 277.4); south-east macro group up to 100 ps late of its offset; with trunk stages of 92 um 289.3 / 327.6 / 351.6 ps at slow and 262.7 ps latest at fast; global route stopped in its hold repair; drop 2.04% VDD and 2.10% VSS at the M7 pins (sign-off's script by hand on the placed database); drop-in pass,+39.7 (global route before hold repair),0,-112.7 (global route before repair),0,not routed,n/a,about 60 to the stop plus 15 of checks,supply-1.rst
+tree-exp-4,d4fce3f and 15a2b74 (route-23's placed database; five tree-stage tries and make groute; tree-estimate at slow and fast; 3 threads),tree stage at slow on global-route parasitics: latest core register 351.0 -> 335.2 ps in try 3 and 341.1 ps in the make groute build; mean 330.9 -> 310.5 / 308.5 ps; spread 45.6 -> 46.6 / 54.4 ps; fast latest 277.4 -> 246.3 ps (try 3); global route clean,+40.6 (global route),0,+10.0,0,not routed,n/a,about 11 a tree and 4 an estimate,tree-exp-4.rst

@@ -36,18 +36,18 @@ proc percentile {values fraction} {
   return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
 }
 
-# the buffers and arrivals from a clock pin back to its port
-proc clock_chain {name} {
-  set text ""
+# the cells from a clock pin back to its port, port end first: name, master, output arrival
+proc clock_links {name} {
+  set links {}
   set net [get_nets -of_objects [get_pins $name]]
   while {1} {
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
     if {$driver eq ""} {
-      return "$text <- port"
+      return [lreverse $links]
     }
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    append text [format " <- %s %s (%.0f)" [get_full_name $cell] $master [pin_arrival [get_full_name $driver]]]
+    lappend links [list [get_full_name $cell] $master [pin_arrival [get_full_name $driver]]]
     if {[string match ICG* $master]} {
       set input [get_pins [get_full_name $cell]/CLK]
     } else {
@@ -55,6 +55,20 @@ proc clock_chain {name} {
     }
     set net [get_nets -of_objects $input]
   }
+}
+
+# one line a cell, with the delay from the output above it (cell and wire)
+proc report_chain {report name arrival} {
+  puts $report [format "  %.1f %s" $arrival $name]
+  set before 0.0
+  set level 0
+  foreach link [clock_links $name] {
+    lassign $link cell master output
+    incr level
+    puts $report [format "      %2d  %-70s %-22s %6.1f  %+6.1f" $level $cell $master $output [expr {$output - $before}]]
+    set before $output
+  }
+  puts $report [format "          %-70s %-22s %6.1f  %+6.1f" "clock pin" "" $arrival [expr {$arrival - $before}]]
 }
 
 set report [open $::env(TREE_REPORT) w]
@@ -88,11 +102,64 @@ foreach clock {clk_core clk_usb clk_emu_rx clk_emu_tx clk_apb} {
     lassign $entry name arrival
     puts $report [format "  macro %-62s %.1f ps, %+.1f ps from the mean" $name $arrival [expr {$arrival - $mean}]]
   }
-  if {$clock eq "clk_core"} {
-    foreach entry [concat [lrange $registers 0 1] [lrange $registers end-2 end]] {
-      puts $report [format "  %.1f %s%s" [lindex $entry 1] [lindex $entry 0] [clock_chain [lindex $entry 0]]]
+  if {$clock ne "clk_core"} {
+    continue
+  }
+  foreach entry [concat [lrange $registers 0 1] [lrange $registers end-4 end]] {
+    report_chain $report {*}$entry
+  }
+
+  # registers behind each clock gate, and those behind none
+  set gated {}
+  set ungated {}
+  foreach entry $registers {
+    lassign $entry name arrival
+    set gate ""
+    set depth 0
+    foreach link [lreverse [clock_links $name]] {
+      if {[string match ICG* [lindex $link 1]]} {
+        set gate [lindex $link 0]
+        set gate_output [lindex $link 2]
+        break
+      }
+      incr depth
     }
+    if {$gate eq ""} {
+      lappend ungated $arrival
+      set latest_ungated [list $name $arrival]
+      continue
+    }
+    if {![dict exists $gated $gate]} {
+      dict set gated $gate [dict create clock [pin_arrival $gate/CLK] output $gate_output depth 0 arrivals {}]
+    }
+    dict set gated $gate depth [expr {max($depth, [dict get $gated $gate depth])}]
+    dict set gated $gate arrivals [concat [dict get $gated $gate arrivals] [list $arrival]]
+  }
+  set ungated [lsort -real $ungated]
+  report_chain $report {*}$latest_ungated
+  set all_gated {}
+  dict for {gate data} $gated {
+    lappend all_gated {*}[dict get $data arrivals]
+  }
+  set all_gated [lsort -real $all_gated]
+  puts $report [format "  ungated registers %d  min %.1f  max %.1f ps" [llength $ungated] [lindex $ungated 0] [lindex $ungated end]]
+  if {[llength $all_gated] > 0} {
+    puts $report [format "  gated registers %d behind %d gates  min %.1f  max %.1f ps" [llength $all_gated] [dict size $gated] \
+      [lindex $all_gated 0] [lindex $all_gated end]]
+  }
+  set rows {}
+  dict for {gate data} $gated {
+    set values [lsort -real [dict get $data arrivals]]
+    lappend rows [list $gate [dict get $data clock] [dict get $data output] [dict get $data depth] [llength $values] \
+      [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+  }
+  foreach row [lsort -real -index 7 $rows] {
+    puts $report [format "  gate %-56s clock %6.1f  output %6.1f  buffers below %d  registers %3d  %6.1f %6.1f %6.1f ps" {*}$row]
   }
 }
 close $report
+set misses [report_schedule "$::env(TREE_REPORT).schedule"]
+set file [open $::env(TREE_REPORT) a]
+puts $file "schedule misses $misses"
+close $file
 puts "wrote $::env(TREE_REPORT)"
