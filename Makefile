@@ -221,13 +221,15 @@ tree-estimate:
 	TREE_ODB=$(TREE_ODB) TREE_CORNER=$(TREE_CORNER) TREE_REPORT=$(BUILD)/reports/tree_estimate_$(TREE_CORNER).rpt $(OPENROAD) scripts/tree_estimate.tcl 2>&1 | tee $(LOGS)/tree_estimate_$(TREE_CORNER).log
 
 # Layout pictures into $(BUILD)/pictures: the cells by clock domain and the core tree by level from
-# PICTURES_ODB, the congestion from PICTURES_GROUTE. PICTURES_RUN names the run in their titles.
+# PICTURES_ODB, the congestion from PICTURES_GROUTE, and the supply straps and pins from
+# PICTURES_SUPPLY. PICTURES_RUN names the run in their titles.
 PICTURES_ODB ?= $(BUILD)/final/uasp.odb
 PICTURES_GROUTE ?= $(BUILD)/6_groute.odb
+PICTURES_SUPPLY ?= $(PICTURES_ODB)
 PICTURES_RUN ?= build at $(shell git rev-parse --short HEAD)
 pictures:
 	@mkdir -p $(BUILD)/pictures $(LOGS)
-	PICTURES_ODB=$(PICTURES_ODB) PICTURES_GROUTE=$(PICTURES_GROUTE) PICTURES_DATA=$(BUILD)/pictures/data.json \
+	PICTURES_ODB=$(PICTURES_ODB) PICTURES_GROUTE=$(PICTURES_GROUTE) PICTURES_SUPPLY=$(PICTURES_SUPPLY) PICTURES_DATA=$(BUILD)/pictures/data.json \
 	  openroad -no_init -exit -threads $(THREADS) -python scripts/picture_data.py 2>&1 | tee $(LOGS)/pictures.log
 	PICTURES_DATA=$(BUILD)/pictures/data.json PICTURES_DIR=$(BUILD)/pictures PICTURES_RUN="$(PICTURES_RUN)" \
 	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/pictures.py 2>&1 | tee -a $(LOGS)/pictures.log

@@ -215,6 +215,29 @@ congestion = {
     "ratio": [[round(use / cap, 3) if cap > 0 else None for use, cap in zip(*pair)] for pair in zip(usage, capacity)],
 }
 
+# supply straps on the top two grid layers and the block's supply pins, from PICTURES_SUPPLY
+supply_db = odb.dbDatabase.create()
+supply_path = os.environ.get("PICTURES_SUPPLY") or os.environ["PICTURES_ODB"]
+if not os.path.exists(supply_path):
+    sys.exit(f"PICTURES FAIL: no database {supply_path}")
+odb.read_db(supply_db, supply_path)
+supply_block = supply_db.getChip().getBlock()
+supply = {"odb": supply_path, "straps": [], "pins": []}
+for name in ("VDD", "VSS"):
+    net = supply_block.findNet(name)
+    if net is None:
+        sys.exit(f"PICTURES FAIL: no net {name} in {supply_path}")
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia() and box.getTechLayer().getName() in ("M6", "M7"):
+                supply["straps"].append(microns(box) + [box.getTechLayer().getName(), name])
+    bterm = supply_block.findBTerm(name)
+    for bpin in bterm.getBPins() if bterm else []:
+        for box in bpin.getBoxes():
+            supply["pins"].append(microns(box) + [box.getTechLayer().getName(), name])
+if not supply["pins"]:
+    sys.exit(f"PICTURES FAIL: no supply pins in {supply_path}")
+
 blockages = [microns(blockage.getBBox()) for blockage in block.getBlockages()]
 data = {
     "odb": os.environ["PICTURES_ODB"],
@@ -228,6 +251,7 @@ data = {
     "tree_clock": tree_clock,
     "tree": tree,
     "congestion": congestion,
+    "supply": supply,
 }
 with open(os.environ["PICTURES_DATA"], "w") as out:
     json.dump(data, out)

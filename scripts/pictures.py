@@ -319,3 +319,36 @@ gap()
 line("Macro", pya.QColor("#ffffff"))
 line("PLL keep-out, blank", dashed("#000000"))
 finish(image, painter, "congestion.png", source_name(data["groute"]))
+
+# supply straps and pins
+supply = data["supply"]
+pin_layers = sorted({pin[4] for pin in supply["pins"]})
+image, painter = start("supply straps and pins",
+                       f"{source_name(supply['odb'])}; M6 and M7 straps of VDD and VSS, pins on {' and '.join(pin_layers)} outlined")
+outline(painter, pen("#909090", 0.8))
+strap_colours = {("M6", "VDD"): "#f4b6b6", ("M6", "VSS"): "#b6c8f4", ("M7", "VDD"): "#c8102e", ("M7", "VSS"): "#1f3fbf"}
+painter.setPen(pya.QPen(pya.Qt.NoPen))
+counts = {}
+for layer in ("M6", "M7"):
+    for strap in supply["straps"]:
+        if strap[4] != layer:
+            continue
+        painter.setBrush(pya.QBrush(pya.QColor(strap_colours[(layer, strap[5])])))
+        box = rect(strap)
+        # straps thinner than a pixel are drawn a pixel wide
+        painter.drawRect(pya.QRectF(box.x, box.y, max(box.width, 1.0), max(box.height, 1.0)))
+        counts[(layer, strap[5])] = counts.get((layer, strap[5]), 0) + 1
+painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
+painter.setPen(pen("#ffb000", 0.6))
+for pin in supply["pins"]:
+    box = rect(pin)
+    painter.drawRect(pya.QRectF(box.x - 1.5, box.y - 1.5, max(box.width, 1.0) + 3, max(box.height, 1.0) + 3))
+line, gap, _ = legend_writer(painter)
+line("Supply straps", bold=True)
+for layer in ("M6", "M7"):
+    for net in ("VDD", "VSS"):
+        line(f"{net} on {layer}: {counts.get((layer, net), 0)} shapes", pya.QColor(strap_colours[(layer, net)]))
+gap()
+line(f"Pin shapes: {len(supply['pins'])} on {' and '.join(pin_layers)}", pen("#ffb000", 1.5))
+line("Macro", pen("#909090", 0.8))
+finish(image, painter, "supply-grid.png", source_name(supply["odb"]))
