@@ -547,7 +547,7 @@ After the tree, a leaf net that reaches more than 30 µm from its driver gets a 
 
 The tree's nets above the leaves are routed on M4 to M7 and its leaf nets, like signal nets, on M2 to M7, most of their length on M2 and M3. The flow's own extraction with the platform's rules reads the routed tree far faster than sign-off's: on run route-3 it put the core's latest sink at 245.5 ps at the slow corner, where sign-off's slow-corner parasitics give 407 ps and a mean of 335 ps. Placement parasitics with the clock estimated on M5 agree with sign-off (mean 341.9 ps). The project's clock report and the hand-off views therefore read sign-off's parasitics.
 
-The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 8 ps on those parasitics (5 ps left one scan path 0.013 ps short in run route-11) (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, with the tree stage's code but the new buffer below the leaf buffer, so that only the leaf net is routed again; 45 µm in run route-6 left one leaf over the clock-pin slew limit), sets a buffer beside each group of input pins that sign-off found over the slew limit (a driver's own output, once moved behind such a buffer, left two drivers on one net in run route-10), which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s.
+The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 8 ps on those parasitics (5 ps left one scan path 0.013 ps short in run route-11) (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, with the tree stage's code but the new buffer below the leaf buffer, so that only the leaf net is routed again; 45 µm in run route-6 left one leaf over the clock-pin slew limit), sets a buffer beside each group of input pins that sign-off found over the slew limit (a driver's own output, once moved behind such a buffer, left two drivers on one net in run route-10), which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s. After the repair of setup, x1 drivers on setup paths within 50 ps whose output slew exceeds 150 ps are set to x2 of the same threshold voltage. repair_timing stops once the worst path meets its margin, and the slew limit less its margin is 256 ps, so route-23's worst path kept an ``INVx1`` driving 15.9 fF at 253 ps (run credit-loop-1). The ECO runs in rounds (``flow/eco_rounds.sh``). After each round sign-off extracts and times the result, and another round starts from it, with its fill removed, until every setup and hold slack holds 3 ps in both modes at every corner, for at most three rounds. One round had left a hold miss of 2.2 ps at the fast corner in a build on another machine. On route-23's detailed route one round with the sizing gave +28.5 ps of setup and +6.8 ps of hold (run rebuild-1).
 
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~
@@ -682,7 +682,7 @@ Flops are swapped to scan flops by script after the floorplan and stitched by lo
 Power
 -----
 
-Static IR drop is at most 3% per rail, 21 mV on VDD and 21 mV on VSS at the nominal 0.7 V. The grid has M1 and M2 rails, M5 straps over every macro to reach its M4 supply pins, and M6 straps whose pitch is set by this budget, which are the supply pins. M7 straps at 10.8 µm as the supply pins would let a top's grid on M8 reach them through the obstruction that the block's M7 signal wiring needs, but in run route-22 they cost the core tree its insertion delay and skew targets, so they are not used yet. Added after the tree in run route-24, so that placement and the tree stayed those of route-23, they still put the core's latest register 12.8 ps later on sign-off's parasitics before the ECO, with the trunk and the register mean where they were. The macro share is estimated as follows.
+Static IR drop is at most 3% per rail, 21 mV on VDD and 21 mV on VSS at the nominal 0.7 V. The grid has M1 and M2 rails, M5 straps over every macro to reach its M4 supply pins, and M6 straps whose pitch is set by this budget, which are the supply pins. M7 straps at 10.8 µm as the supply pins would let a top's grid on M8 reach them through the obstruction that the block's M7 signal wiring needs, but in run route-22 they cost the core tree its insertion delay and skew targets, so they are not used yet. Added after the tree in run route-24, so that placement and the tree stayed those of route-23, they still put the core's latest register 12.8 ps later on sign-off's parasitics before the ECO, with the trunk and the register mean where they were. The nets that lost in route-24 were the clock nets at the minimum rule, the scheduler's gated roots in the south band and the early macro branch's groups in channel 0, which took longer paths once straps over the whole core had taken 6.6% of M7's capacity (run supply-1). The planned supply pins are therefore M7 straps of 0.288 µm over the macros only, at a pitch of 8.1 µm within each macro, built with the grid before placement, so that the channels, the spine and the bands keep their M7 tracks. They take 2.2% of M7's capacity, and a top's M8 straps must stand at most 16 µm apart to reach every pin. An estimate with sign-off's analysis on the placed database, with the supply entering only at those pins, gave 2.04% on VDD and 2.10% on VSS (run supply-1). The tree stage on that placement came within 0.6 ps of route-23's latest register with trunk stages of 92 µm, but with 16.6 ps more spread; run supply-2 routes it. The macro share is estimated as follows.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,28 @@
 # Changelog
 
+## 1.3 (commit RELEASE_COMMIT)
+
+A database that the release commit builds from an empty build folder, judged by `make signoff` there (run release-4), with complete shift-mode views.
+
+### Flow
+- Every stage writes a fingerprint of its database beside it and in its log (cells, area, checksums of the placements, supply wires and signal wires, the stage's setup and hold slack, and the host), and `make compare-builds OTHER=...` names the first stage at which two builds differ. The stage hash includes the thread count. Two builds of release 1.2's stage inputs from empty build folders on this machine equalled route-23 at every stage (run rebuild-1).
+- The ECO runs in rounds on sign-off's own extraction until every setup and hold slack holds 3 ps in both modes at every corner, for at most three rounds (`flow/eco_rounds.sh`).
+- The ECO sizes x1 drivers whose output slew exceeds 150 ps on setup paths within 50 ps to x2 of the same threshold voltage. The worst path of route-23 (`u_loop.grant[4]` to `u_pool.busy[29]`) had an `INVx1` at 253 ps (run credit-loop-1).
+- The GDS headers carry a fixed date (2000-01-01), so a rebuild of the same layout gives the same checksum.
+- Shift-mode sessions (the tree stage's shift hold repair, the ECO's hold lists, the views and the views check) read the clock gates' Liberty with the condition that sign-off also blanks, so the registers behind the scheduler's gates keep their clock in shift mode.
+
+### Hand-off
+- The shift-mode views time every port: `scan_in[10]`, `[11]`, `[14]`, `[15]`, `scan_out[9]`, `[10]`, `[11]`, `[14]`, `[15]`, the 128 `usb_cmd_data` and 4 `usb_cmd_bytes` inputs had no shift arcs before (run views-4). The views check fails on a port that is timed flat but not in the view.
+- The schedule table judges every group at both corners, and its credit loop group holds all 1,013 registers of the loop, the pool included (run credit-loop-1).
+- `make pictures` draws the supply straps and pins.
+
+### Tried and not released
+- M7 supply pins over the macros only (runs supply-1 and supply-2), kept as runs/supply-1.patch.
+- The core's clock gates cloned per cluster and hung on the register tree's leaf drivers (run tree-exp-4), kept as runs/tree-exp-4.patch.
+
+### Open at release
+- See the README's release section.
+
 ## 1.2 (commit 1a9c1c3)
 
 Run route-23's database again, judged by `make signoff` at the release commit (run release-3): SIGNOFF PASS with 30 checks, and the same two of the project's own checks failed (the skew schedule at the fast corner and the drop-in top's supply join).
