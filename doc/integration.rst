@@ -274,12 +274,12 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
 
 The static IR drop is at most 3% per rail, measured from these straps. Sign-off's analysis of run route-23 (run release-2) feeds each net along the whole length of all 47 straps and gives 0.70% (4.9 mV) on VDD and 0.91% (6.37 mV) on VSS at 124.2 mW, of which 107.8 mW is in the macros, in the workload of the testbench at the typical corner. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the straps adds to this, so the top must hold its drop within the chip's budget less the block's.
 
-A top's grid cannot reach these straps yet. The block routes signals on M7 over its whole outline, so the abstract covers M7 everywhere outside the notch, and no via from M8 can reach M6 through it. The drop-in check shows it: asked to join M8 straps to the block's supply pins, pdngen stops with PDN-0006 ("VSS on M6 is blocked by obstructions on M7 for u_uasp"), and ``make views-check`` fails on that step (run release-2). Run route-22 gave the block M7 straps of 0.288 µm at a pitch of 10.8 µm as its supply pins, 16 for each net at x = 3.780 + 10.8 k (VSS) and 4.164 + 10.8 k (VDD). There the drop-in top joined its M8 straps to them with about 6,500 V7 cuts on each net, and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets, so that grid is not released (runs/route-22.rst). Run route-24 added the same straps only after the tree, so that placement and the tree stayed route-23's, and the core's latest register still came 12.8 ps later before the ECO (358.4 ps against 345.6 ps at the slow corner), while the ECO's route stopped at 6,710 markers on that database (runs/route-24.rst). Until a grid with M7 pins meets the clock targets, the supply connection is an open item of this hand-off.
+A top's grid cannot reach these straps yet. The block routes signals on M7 over its whole outline, so the abstract covers M7 everywhere outside the notch, and no via from M8 can reach M6 through it. The drop-in check shows it: asked to join M8 straps to the block's supply pins, pdngen stops with PDN-0006 ("VSS on M6 is blocked by obstructions on M7 for u_uasp"), and ``make views-check`` fails on that step (run release-2). Run route-22 gave the block M7 straps of 0.288 µm at a pitch of 10.8 µm as its supply pins, 16 for each net at x = 3.780 + 10.8 k (VSS) and 4.164 + 10.8 k (VDD). There the drop-in top joined its M8 straps to them with about 6,500 V7 cuts on each net, and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets, so that grid is not released (runs/route-22.rst). Run route-24 added the same straps only after the tree, so that placement and the tree stayed route-23's, and the core's latest register still came 12.8 ps later before the ECO (358.4 ps against 345.6 ps at the slow corner), while the ECO's route stopped at 6,710 markers on that database (runs/route-24.rst). The planned pins are M7 straps of 0.288 µm over the macros only, at a pitch of 8.1 µm within each macro, VSS from 0.86 µm inside the macro's west edge and VDD 0.096 µm east of it, built with the grid before placement (run supply-1, ``runs/supply-1.patch``). A top would join them with horizontal M8 straps at most 16 µm apart for each net, and the drop-in top did so on an abstract of that placement with every pin shape reached. An estimate of the drop with the supply entering only at those pins gave 2.04% on VDD and 2.10% on VSS. SUPPLY2 Until a grid with M7 pins meets the clock targets on a routed block, the supply connection is an open item of this hand-off.
 
 Skew schedule
 -------------
 
-The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``. The figures below are from the table of route-23's database on sign-off's parasitics, against register means of 303.6 ps (slow) and 223.6 ps (fast) for ``clk_core``.
+The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``, which fails when a sink of any group is off by more than 15 ps at either corner. The figures below are from the table of release-4's database on sign-off's parasitics, against register means of 299.7 ps (slow) and 220.2 ps (fast) for ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -294,49 +294,49 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - staging SRAM clock pins
      - 16
      - -55
-     - -65.0 to -45.7
-     - -51.5 to -23.9
-     - 0 / 10
+     - -55.5 to -35.5
+     - -46.4 to -14.8
+     - 4 / 13
      - 50 ps of macro hold on the inputs from the bank input registers
    * - command and status store clock pins
      - 2
      - -55
-     - -49.7, -47.6
-     - -38.0, -36.2
+     - -50.4, -47.9
+     - -38.9, -36.8
      - 0 / 2
      - the same, on the store registers
    * - core-side register-file clock pins
      - 6
      - -55
-     - -67.0 to -45.7
-     - -52.1 to -31.5
-     - 0 / 3
+     - -59.6 to -45.6
+     - -47.3 to -31.9
+     - 0 / 4
      - the same, on the core-side pointer and write data registers
    * - strip-side register-file clock pins
      - 6
      - 0
-     - -4.5 to 11.0
-     - -20.7 to 2.2
+     - -4.8 to 10.5
+     - -21.0 to 1.8
      - 0 / 1
      - none (hold buffers on the write inputs)
    * - crossbar registers, the read ports' data registers that take data from the east bank pairs
      - 256
      - 0
-     - -12.2 to 11.3
-     - -9.4 to 12.2
-     - 0 / 0
-     - the bank-to-port stage has 355.8 ps of setup slack into the read ports' data registers (550.0 ps from the east pairs), so it needs no time from the stage after it (628.6 ps)
-   * - registers that feed the credit loop (eligibility, held counts, headroom and need, head, free counts)
-     - 233
+     - -15.7 to 12.5
+     - -12.1 to 14.0
+     - 2 / 0
+     - the bank-to-port stage has 344.1 ps of setup slack into the read ports' data registers (555.6 ps from the east pairs), so it needs no time from the stage after it (650.9 ps)
+   * - credit loop: pick state, grant, the entries' need and order state, release pass and counts, and the slot pool
+     - 1,013
      - 0
-     - -18.1 to -2.7
-     - -13.1 to 1.4
-     - 69 / 0
-     - the credit loop has 40.3 ps of setup slack at its registers (68.9 ps within the loop registers), so the loop needs no early clock
+     - -18.8 to 62.6
+     - -13.0 to 47.0
+     - 340 / 111
+     - the loop's worst setup slack is 29.6 ps into the pool and 31.4 ps out of the entries, so no part needs an early or late clock
 
-At the slow corner every macro clock pin lies within 15 ps of its offset. At the fast corner 16 macro pins miss, 15 core-side pins at -39.8 to -23.9 ps against -55 ps and the high USB ingress FIFO's write clock at -20.7 ps against 0, and the clock report counts the same 16. The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch needed delay buffers there. Sign-off extracts the same parasitics for both corners, so the long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs. A pin without a delay buffer comes about 22 ps later against the mean at the fast corner, one with a single buffer about 12 ps, and one with three keeps its offset (run schedule-corners-1, on route-20's database). The miss is an open item.
+The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch needed delay buffers there. Sign-off extracts the same parasitics for both corners, so the long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1). At the slow corner four staging pins (bank pairs 3, 6 and 7) come 17 to 20 ps late. They had no delay buffer left for the ECO to take out. Both misses are open items.
 
-The crossbar and credit-loop offsets derive to zero and those groups are not built, so their registers stay on the ordinary register tree and spread with its skew. The crossbar registers lie within 15 ps of the mean at both corners. At the slow corner 69 of the credit loop's 233 registers arrive 15.0 to 18.1 ps before the mean, because the scheduler sits beside the clock entry. At the fast corner all of them lie within 15 ps. Hold at the paying paths is at least 6.9 ps on the macro inputs, 35.3 ps on the crossbar and 37.3 ps on the credit loop (fast corner).
+The crossbar and credit-loop offsets derive to zero and those groups are not built, so their registers stay on the ordinary register tree and spread with its skew. Of the credit loop's parts, the pick state, grant, release pass, release counts and pool arrive 10 to 19 ps before the mean at the slow corner, because the scheduler sits beside the clock entry, and the entries' registers, behind the scheduler's clock gates, from 5.6 ps before to 62.6 ps after it. The latest are behind scheduler entry 0's gate, whose gated root is a net at the minimum rule that takes a longer path in some routes (runs route-24 and supply-1). Every part's setup and hold slack on both sides is in ``uasp_schedule.txt`` (run credit-loop-1 gives route-23's). Hold at the paying paths is at least 5.1 ps on the macro inputs, 29.6 ps on the crossbar and 21.1 ps on the credit loop (fast corner).
 
 Scan
 ----
@@ -380,7 +380,7 @@ The views are written into ``build/uasp/views/`` by ``make views``, which builds
 
 The models are per mode, because shift mode's case analysis on ``scan_enable`` leaves the data ports with hold checks only. In the top's constraints the budgets that the block counts from its mean arrival are given as numbers, the bounds set with ``-ignore_clock_latency`` (resets, ``scan_enable``, ``scan_in``, ``scan_out``) are moved by the latency that the models' arcs include, the functional clocks stand in asynchronous groups, and the block instance is held at a derate of 1.0. Route-23's ``uasp_func.sdc`` gives ``clk_core``'s latest register at 345.66 ps (slow), 283.43 ps (typical) and 251.88 ps (fast), and its earliest at 208.05, 174.16 and 149.81 ps, taken over every register clock pin, the scheduled sinks included. The budgets count from the ideal clock edge at the top's port, through the block's ``BUFx4`` at the pin, so a top whose clock reaches the block later must add that latency to them.
 
-``make views-check`` times each mode and corner flat, as sign-off does, and again at a one-instance top on the models, the LEF and the top's constraints, and fails on any port or clock figure more than 5 ps apart. Route-23's views passed it in both modes at the slow, typical and fast corners (1,624 checks in ``func`` and 1,347 in ``shift`` for each corner), with the largest difference 1.23 ps (setup at ``emu_rx_data[5]``, slow corner, run release-2), as route-20's and route-13's had at the slow and fast corners (runs views-3 and views-2). In shift mode ``scan_in[10]``, ``[11]``, ``[14]``, ``[15]`` and ``scan_out[9]``, ``[10]``, ``[11]``, ``[14]``, ``[15]`` have no timed path in the flat block either, so they are not compared (run views-2); this was not traced further.
+``make views-check`` times each mode and corner flat, as sign-off does, and again at a one-instance top on the models, the LEF and the top's constraints, and fails on any port or clock figure more than 5 ps apart, and on any port that has a path flat but none in the view, unless the port is held constant, drives or is driven by nothing, or is covered by a false path. Shift mode reads the clock gates' Liberty with the condition of their falling arc, (ENA) + (!ENA * SE), blanked, as sign-off does, because OpenSTA would otherwise drop the gates' rising arc under ``scan_enable`` and leave the registers behind the scheduler's gates without a clock. Up to release 1.2 the shift models had no arcs at ``scan_in[10]``, ``[11]``, ``[14]``, ``[15]``, ``scan_out[9]``, ``[10]``, ``[11]``, ``[14]``, ``[15]`` and the 132 ``usb_cmd_data`` and ``usb_cmd_bytes`` inputs (run views-4). VIEWSCHECK
 
 What a top must not do
 ----------------------

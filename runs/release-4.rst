@@ -1,0 +1,51 @@
+release-4: release 1.3 built twice from empty build folders
+=============================================================
+
+Release 1.3 had to name a database that ``make signoff`` at its commit builds from an empty build folder. Two clones of 5bd0498 (a1 and a2), each with an empty build folder, ran ``make gds THREADS=6`` at once on this machine. 5bd0498 holds every stage input of the release commit; the commits after it change the views, the records, the documents and scripts that no stage reads. Each clone then built the views (``make views RUN=release-4``). The views of a2 were committed as the release's views (RELEASE_COMMIT), a2 was moved to that commit, and ``make signoff THREADS=6`` ran there with every stage and the views up to date by content. In a1, moved to the same commit, ``signoff run signoff/uasp.toml --release`` judged a1's own database and views against the committed ones.
+
+What changed against route-23
+-----------------------------
+
+- Shift-mode hold repair at the tree stage reads the clock gates' Liberty with sign-off's edit (run views-4), so it sees the registers behind the scheduler's gates. The stage came out with 68,365 cells against route-23's 68,444, and everything after it differs from route-23.
+- The ECO runs in rounds on sign-off's extraction until every setup and hold slack holds 3 ps, and sizes x1 drivers over 150 ps of slew on setup paths within 50 ps (run rebuild-1).
+- The stage hash includes the thread count and every stage writes a fingerprint.
+
+The two builds
+--------------
+
+Every stage of a1 equals a2's, from synthesis to the GDS (runs/release-4-compare.txt, written by ``make compare-builds``), and both GDS files read e0351ae6a5c6fe85bdb3fe962fbb69b24ceabb8bf7de251c18f64194f17695c4. Stage times of a1 on 6 threads, with a2 running beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - synthesis, floorplan, grid
+     - 104, 15, 54
+   * - placement
+     - 291
+   * - tree, repair and shift hold
+     - 545, 240
+   * - global route
+     - 457
+   * - detailed route
+     - 1,795
+   * - ECO, two rounds with sign-off's extraction after each
+     - 2,715
+   * - final database and GDS
+     - 33, 18
+
+The ECO
+-------
+
+Before the ECO, sign-off's extraction of the detailed route gave setup -26.0 ps (one endpoint, ``g_entry[5].u_entry.sequence_number[3]`` to ``u_pool.head_first[0]``), hold -16.8 ps, and one pin over the slew limit (``_59310_/B1`` at 329.9 ps), against route-23's +4.7 and -15.5 ps. Round 1 sized four x1 drivers, took nine delay buffers out ahead of late macro taps, put a buffer beside the slew pin, added 2,110 hold buffers on 1,006 endpoints, and routed 3,805 nets again with no marker. Sign-off then found hold short by 3.4 ps at the fast corner on two endpoints (bank pair 1's ``write`` register to the ``u_high`` macro's ``we_in``), the same kind of miss as on the other machine's build of release 1.2. Round 2 added 161 hold buffers on 146 endpoints, and its result held the margin: setup +26.3 ps, hold +5.1 ps.
+
+Sign-off and the project's checks
+---------------------------------
+
+RESULTS
+
+Not checked
+-----------
+
+NOTCHECKED
