@@ -3,7 +3,7 @@ Integration notes
 
 Muslin-UASP is delivered as one hard block, ``uasp``, for a top that places it beside the core PLL. The PLL sits in a 30 x 30 µm notch at the block's south-west corner and drives ``clk_core`` straight into a pin 1 µm east of the notch. The USB ports face the device controller on the west edge, the emulator link leaves on the east edge, and the APB and scan ports face the control fabric on the north edge. Every port is constrained against its own clock, so the top places the block without retiming anything inside it.
 
-The figures below are those of the released database, run route-23 (``make gds`` from a clean checkout at a60a110, then ``make signoff`` at the release commit in its build folder, runs release-2 and release-3). Releases 1.1 and 1.2 carry that database, and run release-3 gave every figure of release-2 again. The pin positions, the abstract, the views, the drop-in trial and the skew table were read from route-23's database and from sign-off's parasitics of it. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
+The figures below are those of the released database, run release-4 (``make gds`` from empty build folders at 5bd0498, then ``make signoff`` at the release commit 55c1a7d). Its synthesis, floorplan, grid, placement and tree stages equal route-23's stage by stage (run release-4 against run rebuild-1), so the outline, pins and grid read from route-23's database and abstract hold for it. The clock, timing, power and schedule figures are release-4's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
 
 Outline and layers
 ------------------
@@ -39,8 +39,8 @@ Outline and layers
      - 17 x ``fakeram_256x64``, 1 x ``fakeram7_128x64``, 6 x ``fakeregfile_64x64``, 13,703.7 µm²
      - route-23
    * - Standard cells
-     - 63,108 cells, 8,996.2 µm²
-     - route-23 (run release-2)
+     - 64,053 cells, 9,063.4 µm²
+     - release-4
 
 In the drop-in trial (``make drop-in``, on route-23's abstract in run release-2) the block was placed in R0 at (17.28, 17.28) µm. That offset is a multiple of every track pitch of the kit and of the row height, so the block's pins stay on the top's tracks. Other orientations and offsets have not been tried.
 
@@ -162,7 +162,7 @@ The kit's technology LEF has the OVERLAP layer commented out. A top must therefo
 Clocks
 ------
 
-All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run route-23 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
+All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run release-4 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
 
 .. list-table::
    :header-rows: 1
@@ -175,37 +175,37 @@ All functional clocks are mutually asynchronous. The top balances its own clock 
    * - ``clk_core``
      - 900 MHz
      - south, beside the notch
-     - 284.0, 303.6, 345.7
-     - 206.4, 223.6, 251.9
+     - 279.9, 299.7, 362.3
+     - 203.6, 220.2, 267.2
    * - ``clk_usb``
      - 312.5 MHz
      - west
-     - 266.3, 275.9, 283.4
-     - 156.7, 164.2, 171.6
+     - 271.3, 281.8, 288.8
+     - 159.6, 167.5, 174.7
    * - ``clk_emu_rx``
      - 100 MHz
      - east
-     - 95.2, 97.6, 100.4
-     - 61.0, 63.3, 66.2
+     - 94.9, 96.9, 100.8
+     - 60.5, 62.9, 67.0
    * - ``clk_emu_tx``
      - 100 MHz
      - east
-     - 271.8, 273.7, 277.7
-     - 147.6, 149.8, 154.1
+     - 271.7, 273.7, 277.7
+     - 147.1, 149.4, 153.7
    * - ``clk_apb``
      - 100 MHz
      - north
-     - 275.9, 277.3, 278.6
-     - 147.4, 148.8, 150.2
+     - 275.9, 277.4, 278.7
+     - 147.4, 148.9, 150.3
 
-The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners. ``clk_core``'s latest register is 345.7 ps (slow) and 251.9 ps (fast), and its registers spread over 61.6 ps (slow) and 45.5 ps (fast). The trunk from the pin to the register root takes 127.3 ps (slow) and 95.4 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 251.9) µm, the farthest 361.2 µm (Manhattan) from the pin. At the slow corner the latest sink of ``clk_emu_rx`` is the write clock of its FIFO macro at 108.6 ps, 11.0 ps after the mean (skew table). Every other macro clock pin arrives before the latest register of its domain at both corners.
+The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). Every domain but ``clk_core`` meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners. ``clk_core``'s latest register is 362.3 ps (slow) and 267.2 ps (fast), and its registers spread over 82.4 ps (slow) and 63.6 ps (fast), so the slow corner misses both limits. The latest registers are those behind scheduler entry 0's clock gate; route-23, from the same tree stage, had 345.7 and 61.6 ps at the slow corner. The top must balance against the figures given here, which the views carry. The trunk from the pin to the register root takes 127.7 ps (slow) and 95.7 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 251.9) µm, the farthest 361.2 µm (Manhattan) from the pin. At the slow corner the latest sink of ``clk_emu_rx`` is the write clock of its FIFO macro, 10.5 ps after the mean (skew table). Every other macro clock pin arrives before the latest register of its domain at both corners.
 
 ``clk_core`` comes straight from the PLL output in the notch, without buffering at the top. ``clk_emu_rx`` is the link receiver's divided forwarded clock and must reach its pin unchanged, routed with ``emu_rx_data`` and ``emu_rx_frame``, because those inputs are timed at the pin and any delay that the top adds to the clock must be matched on all 65 inputs. The emulator budgets hold only for the clock and data phase that the link receiver and transmitter give at the pin, and that relation must be written into the top's constraints, as "FPGA LVDS resources: Xilinx 7-series LVDS primitives and Altera/Intel LVDS IP cores", chapter 4, section 4.3.4, notes for source-synchronous clocks. In scan shift the chip's clock controller drives one 100 MHz test clock into all five clock pins. The block has no clock multiplexer.
 
 Port budgets
 ------------
 
-The budgets are those of the block's constraints, ``func`` and ``shift``, under which run route-23 signed off in both modes at every corner (run release-2).
+The budgets are those of the block's constraints, ``func`` and ``shift``, under which run release-4 signed off in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,7 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
      - 1.977 + 5.4 k, k = 0 to 46
      - as VSS
 
-The static IR drop is at most 3% per rail, measured from these straps. Sign-off's analysis of run route-23 (run release-2) feeds each net along the whole length of all 47 straps and gives 0.70% (4.9 mV) on VDD and 0.91% (6.37 mV) on VSS at 124.2 mW, of which 107.8 mW is in the macros, in the workload of the testbench at the typical corner. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the straps adds to this, so the top must hold its drop within the chip's budget less the block's.
+The static IR drop is at most 3% per rail, measured from these straps. Sign-off's analysis of run release-4 feeds each net along the whole length of all 47 straps and gives 0.69% (4.86 mV) on VDD and 0.92% (6.42 mV) on VSS at 124.2 mW, of which 107.8 mW is in the macros, in the workload of the testbench at the typical corner. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the straps adds to this, so the top must hold its drop within the chip's budget less the block's.
 
 A top's grid cannot reach these straps yet. The block routes signals on M7 over its whole outline, so the abstract covers M7 everywhere outside the notch, and no via from M8 can reach M6 through it. The drop-in check shows it: asked to join M8 straps to the block's supply pins, pdngen stops with PDN-0006 ("VSS on M6 is blocked by obstructions on M7 for u_uasp"), and ``make views-check`` fails on that step (run release-2). Run route-22 gave the block M7 straps of 0.288 µm at a pitch of 10.8 µm as its supply pins, 16 for each net at x = 3.780 + 10.8 k (VSS) and 4.164 + 10.8 k (VDD). There the drop-in top joined its M8 straps to them with about 6,500 V7 cuts on each net, and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets, so that grid is not released (runs/route-22.rst). Run route-24 added the same straps only after the tree, so that placement and the tree stayed route-23's, and the core's latest register still came 12.8 ps later before the ECO (358.4 ps against 345.6 ps at the slow corner), while the ECO's route stopped at 6,710 markers on that database (runs/route-24.rst). The planned pins are M7 straps of 0.288 µm over the macros only, at a pitch of 8.1 µm within each macro, VSS from 0.86 µm inside the macro's west edge and VDD 0.096 µm east of it, built with the grid before placement (run supply-1, ``runs/supply-1.patch``). A top would join them with horizontal M8 straps at most 16 µm apart for each net, and the drop-in top did so on an abstract of that placement with every pin shape reached. An estimate of the drop with the supply entering only at those pins gave 2.04% on VDD and 2.10% on VSS. SUPPLY2 Until a grid with M7 pins meets the clock targets on a routed block, the supply connection is an open item of this hand-off.
 
@@ -351,7 +351,7 @@ Scan
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``
 
-Each chain lies within one clock domain. In the released database (route-23) chain 0 holds 73 flops of ``clk_apb``, chains 1 to 11 hold 780 or 781 flops of ``clk_core`` each (29 lockup latches in chains 9 to 11), chain 12 holds 207 flops of ``clk_emu_rx``, chain 13 221 of ``clk_emu_tx``, and chains 14 and 15 hold 517 and 518 of ``clk_usb`` (8 lockup latches). Shift runs at 100 MHz, and every chain flushed in the scan-shift simulation of run release-2. The block has no capture mode of its own, and ``scan_out`` carries no meaning in functional mode.
+Each chain lies within one clock domain. In the released database (release-4, as in route-23) chain 0 holds 73 flops of ``clk_apb``, chains 1 to 11 hold 780 or 781 flops of ``clk_core`` each (29 lockup latches in chains 9 to 11), chain 12 holds 207 flops of ``clk_emu_rx``, chain 13 221 of ``clk_emu_tx``, and chains 14 and 15 hold 517 and 518 of ``clk_usb`` (8 lockup latches). Shift runs at 100 MHz, and every chain flushed in the scan-shift simulation of run release-2. The block has no capture mode of its own, and ``scan_out`` carries no meaning in functional mode.
 
 Views
 -----

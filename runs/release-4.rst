@@ -1,7 +1,7 @@
 release-4: release 1.3 built twice from empty build folders
 =============================================================
 
-Release 1.3 had to name a database that ``make signoff`` at its commit builds from an empty build folder. Two clones of 5bd0498 (a1 and a2), each with an empty build folder, ran ``make gds THREADS=6`` at once on this machine. 5bd0498 holds every stage input of the release commit; the commits after it change the views, the records, the documents and scripts that no stage reads. Each clone then built the views (``make views RUN=release-4``). The views of a2 were committed as the release's views (RELEASE_COMMIT), a2 was moved to that commit, and ``make signoff THREADS=6`` ran there with every stage and the views up to date by content. In a1, moved to the same commit, ``signoff run signoff/uasp.toml --release`` judged a1's own database and views against the committed ones.
+Release 1.3 had to name a database that ``make signoff`` at its commit builds from an empty build folder. Two clones of 5bd0498 (a1 and a2), each with an empty build folder, ran ``make gds THREADS=6`` at once on this machine. 5bd0498 holds every stage input of the release commit; the commits after it change the views, the records, the documents and scripts that no stage reads. Each clone then built the views (``make views RUN=release-4``). The views of a1 were committed as the release's views (55c1a7d), a1 was moved to that commit, and ``make signoff THREADS=6`` ran there with every stage and the views up to date by content. In a2, moved to the same commit, ``signoff run signoff/uasp.toml --release`` judged a2's own database and views against the committed ones. A2's first ``make views`` stopped when sign-off's extraction, started in the same second as a1's, failed on its own layout export (FileNotFoundError for layout/export.log); run again alone, it passed, and a2's views came out byte for byte equal to a1's.
 
 What changed against route-23
 -----------------------------

@@ -1,6 +1,6 @@
 # Changelog
 
-## 1.3 (commit RELEASE_COMMIT)
+## 1.3 (commit 55c1a7d)
 
 A database that the release commit builds from an empty build folder, judged by `make signoff` there (run release-4), with complete shift-mode views.
 

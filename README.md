@@ -8,7 +8,7 @@ Release 1.3 is commit 55c1a7d. Its database is that of run release-4: two clones
 
 Release 1.2's figures were not reproduced from its commit on another machine of this kind: a build there from an empty build folder departed from route-23 before the ECO and failed hold by 2.2 ps at the fast corner. On this machine two such builds equalled route-23 at every stage (run rebuild-1), so the departure follows the host, and its cause is not located. Since then every stage writes a fingerprint of its database and the host, the ECO runs in rounds on sign-off's own extraction until setup and hold hold 3 ps in both modes at every corner (release-4 needed two), and the GDS carries fixed dates, so its checksum can be matched.
 
-Run release-4 ended in SIGNOFF PASS with 30 checks, both modes and every corner, `rebuilt` among them (17 of 17 committed views equal to those built), and `--release` in SIGNOFF RELEASE_VERDICT. Setup is +26.3 ps and hold +5.1 ps on sign-off's extraction. The shift-mode views now time every port: up to 1.2 they had no arcs at nine scan ports and 132 command inputs, because OpenSTA drops a clock gate's rising arc under `scan_enable` unless the gate's Liberty condition is blanked as sign-off blanks it (run views-4). OWNCHECKS By the project's own rule, which asks for SIGNOFF PASS and every own check passed, the block is not signed off.
+Run release-4 ended in SIGNOFF PASS with 30 checks, both modes and every corner, `rebuilt` among them (17 of 17 committed views equal to those built), and `signoff run signoff/uasp.toml --release` at 55c1a7d in SIGNOFF PASS with 30 checks (1,433 s for its longest check). Setup is +26.3 ps and hold +5.1 ps on sign-off's extraction. The shift-mode views now time every port: up to 1.2 they had no arcs at nine scan ports and 132 command inputs, because OpenSTA drops a clock gate's rising arc under `scan_enable` unless the gate's Liberty condition is blanked as sign-off blanks it (run views-4). OWNCHECKS By the project's own rule, which asks for SIGNOFF PASS and every own check passed, the block is not signed off.
 
 Open in 1.3, each with its best figure:
 
@@ -38,7 +38,7 @@ Figures come from run release-4's database (`make gds` from empty build folders 
 
 | Item | Target | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, `rebuilt` among them (17 committed views equal to those just built); frozen, antenna, levels and faults have nothing to judge (no freeze configured, no antenna rules in the kit, no hardened macro, no fault listed). `--release`: SIGNOFF RELEASE_VERDICT | 55c1a7d, run release-4 |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, `rebuilt` among them (17 committed views equal to those just built); frozen, antenna, levels and faults have nothing to judge (no freeze configured, no antenna rules in the kit, no hardened macro, no fault listed). `--release` at 55c1a7d: SIGNOFF PASS, 30 checks | 55c1a7d, run release-4 |
 | Two builds of the release's stage inputs | equal | every stage equal, the GDS included (e0351ae6...) | 5bd0498, run release-4 |
 | Core clock setup, slow corner | 1.111 ns met | +26.3 ps (`u_stream_scheduler.g_entry[12].u_entry.state[0]` to `u_usb_ingress.u_cmd_fifo.read_data[71]`); +25.1 ps in route-23 | run release-4 |
 | Other clocks, setup | met | met | run release-4 |
