@@ -274,7 +274,7 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
 
 The static IR drop is at most 3% per rail, measured from these straps. Sign-off's analysis of run release-4 feeds each net along the whole length of all 47 straps and gives 0.69% (4.86 mV) on VDD and 0.92% (6.42 mV) on VSS at 124.2 mW, of which 107.8 mW is in the macros, in the workload of the testbench at the typical corner. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the straps adds to this, so the top must hold its drop within the chip's budget less the block's.
 
-A top's grid cannot reach these straps yet. The block routes signals on M7 over its whole outline, so the abstract covers M7 everywhere outside the notch, and no via from M8 can reach M6 through it. The drop-in check shows it: asked to join M8 straps to the block's supply pins, pdngen stops with PDN-0006 ("VSS on M6 is blocked by obstructions on M7 for u_uasp"), and ``make views-check`` fails on that step (run release-2). Run route-22 gave the block M7 straps of 0.288 µm at a pitch of 10.8 µm as its supply pins, 16 for each net at x = 3.780 + 10.8 k (VSS) and 4.164 + 10.8 k (VDD). There the drop-in top joined its M8 straps to them with about 6,500 V7 cuts on each net, and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets, so that grid is not released (runs/route-22.rst). Run route-24 added the same straps only after the tree, so that placement and the tree stayed route-23's, and the core's latest register still came 12.8 ps later before the ECO (358.4 ps against 345.6 ps at the slow corner), while the ECO's route stopped at 6,710 markers on that database (runs/route-24.rst). The planned pins are M7 straps of 0.288 µm over the macros only, at a pitch of 8.1 µm within each macro, VSS from 0.86 µm inside the macro's west edge and VDD 0.096 µm east of it, built with the grid before placement (run supply-1, ``runs/supply-1.patch``). A top would join them with horizontal M8 straps at most 16 µm apart for each net, and the drop-in top did so on an abstract of that placement with every pin shape reached. An estimate of the drop with the supply entering only at those pins gave 2.04% on VDD and 2.10% on VSS. SUPPLY2 Until a grid with M7 pins meets the clock targets on a routed block, the supply connection is an open item of this hand-off.
+A top's grid cannot reach these straps yet. The block routes signals on M7 over its whole outline, so the abstract covers M7 everywhere outside the notch, and no via from M8 can reach M6 through it. The drop-in check shows it: asked to join M8 straps to the block's supply pins, pdngen stops with PDN-0006 ("VSS on M6 is blocked by obstructions on M7 for u_uasp"), and ``make views-check`` fails on that step (run release-2). Run route-22 gave the block M7 straps of 0.288 µm at a pitch of 10.8 µm as its supply pins, 16 for each net at x = 3.780 + 10.8 k (VSS) and 4.164 + 10.8 k (VDD). There the drop-in top joined its M8 straps to them with about 6,500 V7 cuts on each net, and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets, so that grid is not released (runs/route-22.rst). Run route-24 added the same straps only after the tree, so that placement and the tree stayed route-23's, and the core's latest register still came 12.8 ps later before the ECO (358.4 ps against 345.6 ps at the slow corner), while the ECO's route stopped at 6,710 markers on that database (runs/route-24.rst). The planned pins are M7 straps of 0.288 µm over the macros only, at a pitch of 8.1 µm within each macro, VSS from 0.86 µm inside the macro's west edge and VDD 0.096 µm east of it, built with the grid before placement (run supply-1, ``runs/supply-1.patch``). A top would join them with horizontal M8 straps at most 16 µm apart for each net, and the drop-in top did so on an abstract of that placement with every pin shape reached. An estimate of the drop with the supply entering only at those pins gave 2.04% on VDD and 2.10% on VSS. Run supply-2 routed them, and its core tree before the ECO read 337.7 ps at the latest register and 67.0 ps of skew at the slow corner on sign-off's parasitics; its ECO and views were not finished for this release. Until a grid with M7 pins meets the clock targets on a routed block, the supply connection is an open item of this hand-off.
 
 Skew schedule
 -------------
@@ -380,7 +380,7 @@ The views are written into ``build/uasp/views/`` by ``make views``, which builds
 
 The models are per mode, because shift mode's case analysis on ``scan_enable`` leaves the data ports with hold checks only. In the top's constraints the budgets that the block counts from its mean arrival are given as numbers, the bounds set with ``-ignore_clock_latency`` (resets, ``scan_enable``, ``scan_in``, ``scan_out``) are moved by the latency that the models' arcs include, the functional clocks stand in asynchronous groups, and the block instance is held at a derate of 1.0. Route-23's ``uasp_func.sdc`` gives ``clk_core``'s latest register at 345.66 ps (slow), 283.43 ps (typical) and 251.88 ps (fast), and its earliest at 208.05, 174.16 and 149.81 ps, taken over every register clock pin, the scheduled sinks included. The budgets count from the ideal clock edge at the top's port, through the block's ``BUFx4`` at the pin, so a top whose clock reaches the block later must add that latency to them.
 
-``make views-check`` times each mode and corner flat, as sign-off does, and again at a one-instance top on the models, the LEF and the top's constraints, and fails on any port or clock figure more than 5 ps apart, and on any port that has a path flat but none in the view, unless the port is held constant, drives or is driven by nothing, or is covered by a false path. Shift mode reads the clock gates' Liberty with the condition of their falling arc, (ENA) + (!ENA * SE), blanked, as sign-off does, because OpenSTA would otherwise drop the gates' rising arc under ``scan_enable`` and leave the registers behind the scheduler's gates without a clock. Up to release 1.2 the shift models had no arcs at ``scan_in[10]``, ``[11]``, ``[14]``, ``[15]``, ``scan_out[9]``, ``[10]``, ``[11]``, ``[14]``, ``[15]`` and the 132 ``usb_cmd_data`` and ``usb_cmd_bytes`` inputs (run views-4). VIEWSCHECK
+``make views-check`` times each mode and corner flat, as sign-off does, and again at a one-instance top on the models, the LEF and the top's constraints, and fails on any port or clock figure more than 5 ps apart, and on any port that has a path flat but none in the view, unless the port is held constant, drives or is driven by nothing, or is covered by a false path. Shift mode reads the clock gates' Liberty with the condition of their falling arc, (ENA) + (!ENA * SE), blanked, as sign-off does, because OpenSTA would otherwise drop the gates' rising arc under ``scan_enable`` and leave the registers behind the scheduler's gates without a clock. Up to release 1.2 the shift models had no arcs at ``scan_in[10]``, ``[11]``, ``[14]``, ``[15]``, ``scan_out[9]``, ``[10]``, ``[11]``, ``[14]``, ``[15]`` and the 132 ``usb_cmd_data`` and ``usb_cmd_bytes`` inputs (run views-4). Release-4's views passed it in both modes at the slow, typical and fast corners (1,624 checks in ``func`` and 1,629 in ``shift`` for each corner), with the largest difference 1.23 ps (setup at ``emu_rx_data[36]``, slow corner).
 
 What a top must not do
 ----------------------

@@ -43,9 +43,54 @@ Before the ECO, sign-off's extraction of the detailed route gave setup -26.0 ps 
 Sign-off and the project's checks
 ---------------------------------
 
-RESULTS
+``make signoff THREADS=6`` at 55c1a7d in a1 found every stage and the views up to date and ended with status 1 (its own checks). Sign-off gave SIGNOFF PASS with 30 checks, ``rebuilt`` among them (17 of 17). ``signoff run signoff/uasp.toml --release`` at 55c1a7d in a2 gave SIGNOFF PASS with 30 checks (its longest check, ``rtl``, 1,433 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-23 (release 1.2)
+     - release-4
+   * - Setup / hold, sign-off (ps)
+     - +25.1 / +6.9
+     - +26.3 / +5.1
+   * - Standard cells, area
+     - 63,108, 8,996.2 µm²
+     - 64,053, 9,063.4 µm²
+   * - Hold buffers
+     - 3.49%
+     - 3.35%
+   * - clk_core slow: earliest, mean, latest, skew (ps)
+     - 284.0, 303.6, 345.7, 61.6
+     - 279.9, 299.7, 362.3, 82.4
+   * - clk_core fast: latest, skew (ps)
+     - 251.9, 45.5
+     - 267.2, 63.6
+   * - Trunk, slow (ps)
+     - 127.3
+     - 127.7
+   * - Macro pins off schedule, slow / fast
+     - 0 / 16
+     - 4 / 21
+   * - Clock-pin slew, typical (ps)
+     - 55.8
+     - 37.3
+   * - IR drop, VSS / VDD
+     - 0.91% / 0.70%
+     - 0.92% / 0.69%
+   * - Shift-mode views check, checks a corner
+     - 1,347
+     - 1,629
+
+The project's own checks: the cell mix, the 16 scan chains, the four-state run (6,451 samples), the six proof files of ``make -j6 formal`` (tx_stray 314 s) and the views check in both modes at all three corners (worst 1.23 ps) passed. The clock report failed at the slow corner (clk_core at 362.3 ps and 82.4 ps of skew, four macro pins late) and at the fast one (21 macro pins), the schedule table failed on eight groups and corners (it now judges the credit loop's 1,013 registers, 340 of them outside 15 ps at the slow corner), and the drop-in top failed its supply join (PDN-0006).
+
+The latest core registers are scheduler entry 0's, behind its clock gate. The tree stage is route-23's, byte for byte, so the 16.6 ps lost there comes after it: the shift hold repair now sees the gated registers and left 79 cells fewer, placement legalization moved cells, and the gated root of entry 0, a net at the minimum rule among the signals, took another path in this route, as it did in route-24 (run supply-1). Of the earlier gains, the clock-pin slew fell from 55.8 to 37.3 ps.
+
 
 Not checked
 -----------
 
-NOTCHECKED
+- Only this machine built the release; the ECO rounds have not been seen closing a build on a host where the stages depart.
+- The release's tree was not changed, so the misses above are those of the route-23 tree on a new route. The fixes tried for them (runs tree-exp-4 and supply-2) are not in this database.
+- The views of a2 were compared with a1's and with the committed ones byte for byte, and by sign-off's ``rebuilt`` in both; no third build was made.
+

@@ -55,3 +55,5 @@ rebuild-1,db220a5 twice from empty build folders (b1 and b2; make gds; 6 threads
 views-4,1f1563d (make views RUN=route-23 and make views-check in a copy of route-23's build folder; 2 threads),shift views of route-23 with the gated registers clocked: 141 ports gain arcs (the nine scan ports and 132 usb_cmd inputs); every port and clock within 5 ps in both modes and corners; func views unchanged; drop-in fails on the supply join (PDN-0006),n/a,n/a,n/a,n/a,0 router markers at the top,n/a,32 plus 17,views-4.rst
 supply-1,5434c1b (make groute from route-23's floorplan databases by hash; M7 supply pins over the macros built before placement; 3 threads),tree stage on global-route parasitics: clk_core 303.9 / 335.7 / 358.0 ps at slow and 291.5 ps latest at fast (route-23: 305.5 / 330.9 / 351.0 and 277.4); south-east macro group up to 100 ps late of its offset; with trunk stages of 92 um 289.3 / 327.6 / 351.6 ps at slow and 262.7 ps latest at fast; global route stopped in its hold repair; drop 2.04% VDD and 2.10% VSS at the M7 pins (sign-off's script by hand on the placed database); drop-in pass,+39.7 (global route before hold repair),0,-112.7 (global route before repair),0,not routed,n/a,about 60 to the stop plus 15 of checks,supply-1.rst
 tree-exp-4,d4fce3f and 15a2b74 (route-23's placed database; five tree-stage tries and make groute; tree-estimate at slow and fast; 3 threads),tree stage at slow on global-route parasitics: latest core register 351.0 -> 335.2 ps in try 3 and 341.1 ps in the make groute build; mean 330.9 -> 310.5 / 308.5 ps; spread 45.6 -> 46.6 / 54.4 ps; fast latest 277.4 -> 246.3 ps (try 3); global route clean,+40.6 (global route),0,+10.0,0,not routed,n/a,about 11 a tree and 4 an estimate,tree-exp-4.rst
+release-4,5bd0498 twice from empty build folders (a1 and a2; make gds; 6 threads); views at 55c1a7d; make signoff at 55c1a7d in a1; signoff run --release at 55c1a7d in a2,every stage of a1 equals a2 (GDS e0351ae6); SIGNOFF PASS 30 checks with rebuilt; --release SIGNOFF PASS; own checks fail: clock report (clk_core 362.3 ps and 82.4 ps skew at slow; schedule 4 slow / 21 fast) and schedule table and drop-in supply join,+26.3,0,+5.1,0,0 DRC,9063.4 cell,105 to the GDS plus 60 for make signoff,release-4.rst
+supply-2,runs/supply-1.patch on 0ba3715 (make gds from an empty build folder; 4 threads),global route +40.8 / +10.0 and no overflow; clk_core before the ECO 337.7 ps and 67.0 ps skew at slow on sign-off's parasitics; ECO stopped once on DRT-1231 and its retry was not finished,+40.8 (global route),0,+10.0 (global route),0,n/a,n/a,about 150 and not finished,supply-2.rst

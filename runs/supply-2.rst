@@ -28,7 +28,7 @@ On sign-off's extraction of the detailed route, before the ECO, the core tree ca
 
 Sign-off's slack and electrical checks on that database failed as they do before every ECO: setup -6.8 ps, hold -16.7 ps, and six electrical items. The ECO's schedule step found the staging macros of bank pairs 3, 6 and 7 up to 29.6 ps late.
 
-ECORESULT
+The ECO's first round stopped its detailed route once on a pin without an access point (DRT-1231, one pin) and went on to its retry, with the nets beside that pin unwired; when this record was written the retry's route stood at 5,834 markers at 30% of its first pass. The run was ended there with the session, so the ECO's result, sign-off on the routed block and the views are not known.
 
 Not checked
 -----------

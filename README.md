@@ -8,13 +8,13 @@ Release 1.3 is commit 55c1a7d. Its database is that of run release-4: two clones
 
 Release 1.2's figures were not reproduced from its commit on another machine of this kind: a build there from an empty build folder departed from route-23 before the ECO and failed hold by 2.2 ps at the fast corner. On this machine two such builds equalled route-23 at every stage (run rebuild-1), so the departure follows the host, and its cause is not located. Since then every stage writes a fingerprint of its database and the host, the ECO runs in rounds on sign-off's own extraction until setup and hold hold 3 ps in both modes at every corner (release-4 needed two), and the GDS carries fixed dates, so its checksum can be matched.
 
-Run release-4 ended in SIGNOFF PASS with 30 checks, both modes and every corner, `rebuilt` among them (17 of 17 committed views equal to those built), and `signoff run signoff/uasp.toml --release` at 55c1a7d in SIGNOFF PASS with 30 checks (1,433 s for its longest check). Setup is +26.3 ps and hold +5.1 ps on sign-off's extraction. The shift-mode views now time every port: up to 1.2 they had no arcs at nine scan ports and 132 command inputs, because OpenSTA drops a clock gate's rising arc under `scan_enable` unless the gate's Liberty condition is blanked as sign-off blanks it (run views-4). OWNCHECKS By the project's own rule, which asks for SIGNOFF PASS and every own check passed, the block is not signed off.
+Run release-4 ended in SIGNOFF PASS with 30 checks, both modes and every corner, `rebuilt` among them (17 of 17 committed views equal to those built), and `signoff run signoff/uasp.toml --release` at 55c1a7d in SIGNOFF PASS with 30 checks (1,433 s for its longest check). Setup is +26.3 ps and hold +5.1 ps on sign-off's extraction. The shift-mode views now time every port: up to 1.2 they had no arcs at nine scan ports and 132 command inputs, because OpenSTA drops a clock gate's rising arc under `scan_enable` unless the gate's Liberty condition is blanked as sign-off blanks it (run views-4). Of the project's own checks, the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal` and the views check in both modes at every corner pass. Three fail, each listed in signoff/pending: the clock report (clk_core's insertion delay and skew at the slow corner, and the schedule at both corners), the schedule table, and the drop-in top's join to the block's supplies. `make signoff` therefore ended with status 1. By the project's own rule, which asks for SIGNOFF PASS and every own check passed, the block is not signed off.
 
 Open in 1.3, each with its best figure:
 
 - The core tree (signoff/pending). At the slow corner `clk_core`'s latest register comes at 362.3 ps and its registers spread over 82.4 ps, over the 350 and 80 ps targets, where route-23 had 345.7 and 61.6 ps on the same tree stage. The latest registers are those of scheduler entry 0, behind its clock gate, whose gated root is routed at the minimum rule among the signals and took a longer path in this route than in route-23's, as it had in route-24 (run supply-1). Taking the scheduler's gates into the register tree brought the latest register to 335.2 and 341.1 ps at the tree stage in two builds, but widened the spread and the fast-corner misses, so it is not released (run tree-exp-4).
 - The skew schedule (signoff/pending). The schedule table now judges every group at both corners. At the slow corner four staging macro pins (bank pairs 3, 6 and 7) come 17 to 20 ps late, two crossbar registers 15.7 ps early, and 340 of the credit loop's 1,013 registers lie outside 15 ps of the mean (the pick, grant, release and pool registers up to 18.8 ps early beside the clock entry, and entry 0's registers up to 62.6 ps late). At the fast corner the clock report counts 21 macro pins outside 15 ps: 20 core-side pins at -40.0 to -14.8 ps against -55 ps, because the early branch's long net keeps its delay there (run schedule-corners-1), and the USB ingress high write clock at -21.0 ps against 0. The schedule table counts the pin at exactly 15.0 ps as inside, and 111 credit loop registers outside.
-- A top cannot reach the block's supplies (signoff/pending). The supply pins are still the M6 straps under the block's M7 signal routing (PDN-0006 in the drop-in top). M7 pins over the macros only, at 8.1 µm within each macro and reachable from M8 straps at most 16 µm apart, were built and judged up to the tree stage and global route (run supply-1, 2.1% drop estimated at the pins, the drop-in top joining every pin), and routed in run supply-2; SUPPLY2README
+- A top cannot reach the block's supplies (signoff/pending). The supply pins are still the M6 straps under the block's M7 signal routing (PDN-0006 in the drop-in top). M7 pins over the macros only, at 8.1 µm within each macro and reachable from M8 straps at most 16 µm apart, were built and judged up to the tree stage and global route (run supply-1, 2.1% drop estimated at the pins, the drop-in top joining every pin), and routed in run supply-2, whose tree before the ECO read 337.7 ps and 67.0 ps of skew at the slow corner on sign-off's parasitics. Its ECO had not finished when this release was recorded, so those pins are not released.
 - The rebuild on another host departed from this machine's builds; the flow now closes such a build by ECO rounds, but no second host was available to show it.
 - Mutant 0's proofs rest on two clock ratios and on latency models that the plan states as design assumptions, not requirements (run mutants-4). Sign-off's mutant check does not read the proofs, and at a release it counts only the design's own bench, which catches 26 of 30 (the limit).
 - The views check compares the views with flat timing of the same block on the same parasitics, so it shows that the views carry the block's timing, not that the block's timing is right.
@@ -63,9 +63,9 @@ Figures come from run release-4's database (`make gds` from empty build folders 
 | Mutants | 26 of 30, 14 of 20 | 27 of 30 with the staging pin bench, 26 of 30 with the design's own bench (which binds at a release), 20 of 20. Mutant 21 is caught by the staging pin bench (run mutants-3), mutants 23 and 27 are proved equivalent (`make formal`, run mutants-2), and mutant 0 is proved equivalent in its context (`make formal`, run mutants-4) | run release-4 |
 | Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | run release-4 |
 | Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
-| Scan shift through every chain | all 16 chains flush | SCAN | run release-4, scripts/scan_shift.sh |
-| Four-state simulation after reset | no control output unknown | FOURSTATE | run release-4, scripts/four_state.sh |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, and every port timed flat also timed in the views | VIEWSCHECK | run release-4 |
+| Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run release-4, scripts/scan_shift.sh |
+| Four-state simulation after reset | no control output unknown | none unknown (6,451 samples) | run release-4, scripts/four_state.sh |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, and every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 checks a corner in functional mode and 1,629 in shift mode (1,347 in release 1.2, which left 141 shift ports out), the worst 1.23 ps (setup of emu_rx_data[36] at the slow corner). The drop-in top places the PLL in the notch and routes clk_core in 3.51 µm on M5 and M6, but cannot join its grid to the block's M6 supply pins (PDN-0006, listed in signoff/pending) | run release-4 |
 | CI from a clean clone | well inside 180 min, aim 20 | passed from a clean clone with an empty HOME on 4 threads in 15.1 min (906 s) at c2605aa and 18.4 min (1,103 s) at 1a9c1c3 | c2605aa, 1a9c1c3 |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
