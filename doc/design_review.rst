@@ -113,7 +113,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - The supply pins are the M6 straps under the block's M7 signal routing, so a top's M8 grid cannot reach them (PDN-0006).
      - high
      - M7 straps over the macros only, built before placement, so that the channels, spine and bands keep their M7 tracks for the clock nets that moved in route-24. A top's M8 straps stand at most 16 µm apart.
-     - Run supply-1 (tree stage and an estimate of the drop, 2.1% at the M7 pins; the drop-in top joins every pin) and run supply-2 (routed). Not released; open in signoff/pending.
+     - Run supply-1 (tree stage and an estimate of the drop, 2.1% at the M7 pins; the drop-in top joins every pin) and run supply-2 (routed; before its ECO the core tree read 337.7 ps and 67.0 ps of skew at the slow corner, and its ECO was not finished). Not released; open in signoff/pending.
    * - 21
      - The shift-mode views give no timing arc at nine scan ports, and the views check left them out of its comparison.
      - high
@@ -123,7 +123,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - The core tree's latest register comes 4 to 6 ps inside the 350 ps limit, which leaves no room for supply straps, repeaters on the schedule's branch or the spread between builds.
      - medium
      - The scheduler's gates cloned per cluster and hung on the register tree's leaf drivers, so a gated register lies seven cells below the port.
-     - Run tree-exp-4: 335.2 and 341.1 ps at the tree stage against 351.0 ps, with wider skew and more fast-corner schedule misses. Not released; the room stays as in release-4.
+     - Run tree-exp-4: 335.2 and 341.1 ps at the tree stage against 351.0 ps, with wider skew and more fast-corner schedule misses. Not released. Release-4, on route-23's tree stage, has no room: 362.3 ps at the slow corner, behind scheduler entry 0's gate. Open in signoff/pending.
    * - 23
      - The worst setup path, in the credit loop from ``u_loop.grant[4]`` to ``u_pool.busy[29]``, has skew against it and an ``INVx1`` at a 253 ps slew, and the schedule table's loop group leaves out the pool.
      - medium

@@ -537,6 +537,8 @@ The clock gates hang on a tree of their own, which the tree builder does not bal
 
 The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed. The offsets are made and judged at the slow corner. In run route-20 every macro pin lay within 15 ps of its offset there, but at the fast corner the core-side pins without a delay buffer came 21 to 24 ps later against the mean and those with one 11 to 14 ps later, while the four with three (bank pair 0 and the USB ingress read clocks) kept their offset at -51 to -52 ps (run schedule-corners-1). Sign-off extracts one set of parasitics for both corners, so the early branch's long net keeps its delay at the fast corner while the register tree's cells lose a quarter of theirs, and an LVT ``BUFx2`` loses nearly half of its own and gives the lead back. Meeting both corners needs a branch whose delay is carried by cells rather than wire. At the tree stage, repeaters every 50 µm on the branch's long legs brought the far pins 10 to 20 ps earlier at the fast corner and kept their slow-corner offsets, but the gate delay loop then moved the earliest or the latest core register by up to 18 ps, so no such tree was routed (run tree-exp-3).
 
+The tree stage of run release-4 is route-23's byte for byte, yet on sign-off's parasitics of the routed block its latest register came at 362.3 ps against 345.7 ps, and its skew at 82.4 ps against 61.6 ps (slow corner). The late registers are scheduler entry 0's: the gated roots are nets at the minimum rule among the signals, and their paths change by tens of micrometres from one route to the next (runs route-24 and supply-1). The tree therefore has no room for a route's spread until the gated branches are built into the register tree (run tree-exp-4) or their roots keep their tracks.
+
 The table holds the macro groups only. The crossbar offset, derived from the routed block's timing rather than placed timing, comes out at zero. On sign-off's parasitics of run route-20 at the slow corner the stage into the read ports' data registers had 354.7 ps of setup slack (544.5 ps from the east bank pairs) and the stage after it 646.9 ps (``scripts/schedule_table.tcl``). In run route-11 these were 324.0 and 513.8 ps. No path there needs time from its neighbours, so the crossbar has no row, its registers stay on the register tree and count in its skew, and the late leaf offsets are not built.
 
 The credit loop is timed part by part, across each part's edge, since a path within a part does not move with the part's offset. On route-23's database the paths out of the grant had 25.1 ps of setup slack at the slow corner (``u_loop.grant[4]`` to ``u_pool.busy[29]``) and the paths into it 211.3 ps, so the loop's short stage is the release pass that the grant starts, not the pick. The stage after the pool had 196.6 ps, and hold into the pool 46.1 ps at the fast corner, so the pool can take a late offset of about 20 ps. That offset is not yet in the schedule, and the taps beside the entry are not built. Every other part has at least 31.7 ps of setup slack on both sides and keeps an offset of zero (run credit-loop-1). The worst setup path of route-20 ran between the same two registers, with 26.2 ps.
