@@ -66,7 +66,7 @@ Figures come from run release-4's database (`make gds` from empty build folders 
 | Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run release-4, scripts/scan_shift.sh |
 | Four-state simulation after reset | no control output unknown | none unknown (6,451 samples) | run release-4, scripts/four_state.sh |
 | Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, and every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 checks a corner in functional mode and 1,629 in shift mode (1,347 in release 1.2, which left 141 shift ports out), the worst 1.23 ps (setup of emu_rx_data[36] at the slow corner). The drop-in top places the PLL in the notch and routes clk_core in 3.51 µm on M5 and M6, but cannot join its grid to the block's M6 supply pins (PDN-0006, listed in signoff/pending) | run release-4 |
-| CI from a clean clone | well inside 180 min, aim 20 | passed from a clean clone with an empty HOME on 4 threads in 15.1 min (906 s) at c2605aa and 18.4 min (1,103 s) at 1a9c1c3 | c2605aa, 1a9c1c3 |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 16.6 min (998 s) at 16b8432, whose CI inputs the release's documents do not change; 15.1 min (906 s) at c2605aa | 16b8432, c2605aa |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
