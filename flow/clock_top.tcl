@@ -10,7 +10,8 @@
 set register_top balanced
 set trunk_built 1
 set trunk_buffer BUFx24_ASAP7_75t_SL
-set trunk_spacing_um 90
+# At 90 um a root 1.75 um further north took a third stage and 6 ps (run supply-1).
+set trunk_spacing_um 92
 set top_buffer BUFx24_ASAP7_75t_SL
 # Splits of the tree above the leaf drivers, from the root down. A root that split four ways drove
 # four wires of about 100 um and took 45 ps at the fast corner on placement parasitics, twice the

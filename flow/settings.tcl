@@ -14,6 +14,12 @@ set pll_keepout 30.0
 set macro_halo 2.0
 set tap_distance 25
 
+# supply pins: M7 straps over every macro
+set supply_strap_width 0.288
+set supply_strap_spacing 0.096
+set supply_strap_pitch 8.1
+set supply_strap_offset 1.0
+
 # clock tree: SLVT buffers, clusters about one channel wide. In LVT the core tree's median register
 # came 337 ps after the port at the slow corner (run route-8).
 set clock_root_buffer BUFx24_ASAP7_75t_SL
