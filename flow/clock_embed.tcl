@@ -22,7 +22,7 @@
 set repeater_driver_master BUFx24_ASAP7_75t_SL
 set branch_buffer_master BUFx24_ASAP7_75t_SL
 
-proc reembed_tree {root_name capacity rounds} {
+proc reembed_tree {root_name capacity rounds {extra {}}} {
   set block [ord::get_db_block]
   set root [$block findNet $root_name]
   if {$root eq "NULL"} {
@@ -54,6 +54,42 @@ proc reembed_tree {root_name capacity rounds} {
     if {[lsearch -exact $parents $leaf] < 0 && $parent ne "" && [lsearch -exact $drivers [$parent getInst]] >= 0} {
       lappend leaves $leaf
     }
+  }
+
+  # The clock gates join the leaves, and the tree gets a driver more for each capacity's worth of
+  # them, seeded on the leaf farthest from any driver. Shared among the tree builder's 32 drivers
+  # at up to 14 loads each, the gates drew the drivers into the south band, and the registers
+  # behind the north band's longer driver nets came last (run tree-exp-4).
+  set leaves [concat $leaves $extra]
+  set needed [expr {int(ceil([llength $leaves] / double($capacity)))}]
+  set master [[lindex $drivers 0] getMaster]
+  set added 0
+  while {[llength $drivers] < $needed} {
+    set seed ""
+    set seed_distance -1
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set nearest 1e12
+      foreach driver $drivers {
+        lassign [$driver getLocation] dx dy
+        set nearest [expr {min($nearest, abs($x - $dx) + abs($y - $dy))}]
+      }
+      if {$nearest > $seed_distance} {
+        set seed_distance $nearest
+        set seed $leaf
+      }
+    }
+    set driver [odb::dbInst_create $block $master "clkbuf_driver_${added}_$root_name"]
+    set net [odb::dbNet_create $block "clknet_driver_${added}_$root_name"]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    $driver setLocation {*}[$seed getLocation]
+    $driver setPlacementStatus PLACED
+    lappend drivers $driver
+    incr added
+  }
+  if {$added > 0} {
+    puts "clock tree $root_name: $added leaf drivers added for [llength $extra] clock gates"
   }
 
   reembed_level $root_name $leaves $drivers $capacity $rounds
@@ -285,9 +321,11 @@ proc reembed_level {root_name leaves drivers capacity rounds} {
 
     set net [[$driver findITerm Y] getNet]
     foreach leaf $load($driver) {
-      set input [$leaf findITerm A]
+      set input [clock_input $leaf]
       if {[$input getNet] ne $net} {
-        $input disconnect
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
         $input connect $net
         incr rehung
       }

@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] macro clock pins taken off the tree"
 
-# Clock gates move to LVT at four times the drive, so that each gated branch stays shallow and its
-# gate is clocked close to the registers that feed its enable.
+# Clock gates move to SLVT at four times the drive, so that each gated branch stays shallow and its
+# gate is clocked close to the registers that feed its enable. The core's gates are then cloned
+# and sized again to stand in for leaf buffers.
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set gates 0
 foreach inst [$block getInsts] {
@@ -37,6 +38,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$gates clock gates set to $clock_gate_cell"
+
+source flow/skew_schedule.tcl
+source flow/clock_embed.tcl
+source flow/clock_top.tcl
+source flow/clock_leaves.tcl
+set core_gates [clone_clock_gates clk_core $leaf_gate_cell $clock_cluster_size $leaf_reach_um]
 
 # register trees
 repair_clock_inverters
@@ -65,11 +72,8 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
   $rule setSpacing [expr {$spacing_scale * [$layer getSpacing]}]
 }
 
-source flow/skew_schedule.tcl
-source flow/clock_embed.tcl
-source flow/clock_top.tcl
-source flow/clock_leaves.tcl
-set leaf_drivers [reembed_tree clk_core_regs $leaf_driver_capacity $leaf_driver_rounds]
+flatten_gated_branches $core_gates
+set leaf_drivers [reembed_tree clk_core_regs $leaf_driver_capacity $leaf_driver_rounds $core_gates]
 if {$register_top eq "balanced"} {
   set register_root [build_register_top clk_core_regs $leaf_drivers]
 } else {

@@ -271,7 +271,27 @@ proc apply_macro_taps {macro_clocks} {
       set group_buffer [odb::dbInst_create $block $group_master "clkbuf_macro_${root_name}_$group_index"]
       set group_net [odb::dbNet_create $block "clknet_macro_${root_name}_$group_index"]
       $group_net setSigType CLOCK
-      [$group_buffer findITerm A] connect $branch
+      # A group buffer far from the branch buffer is reached over repeaters at most
+      # macro_leg_um apart, so that the branch's delay lies in cells, which scale with the corner
+      # as the register tree does, and not in one long wire, which keeps its delay at the fast
+      # corner (runs schedule-corners-1 and tree-exp-3).
+      set feed $branch
+      lassign $location gx gy
+      set distance [expr {abs($gx - $bx) + abs($gy - $by)}]
+      set legs [expr {max(1, int(ceil($distance / ($::macro_leg_um * double([$block getDbUnitsPerMicron])))))}]
+      for {set leg 1} {$leg < $legs} {incr leg} {
+        set fraction [expr {$leg / double($legs)}]
+        set spot [legal_spot $candidates [expr {$bx + $fraction * ($gx - $bx)}] [expr {$by + $fraction * ($gy - $by)}]]
+        set repeater [clock_inst_at "clkbuf_macro_${root_name}_${group_index}_leg$leg" $::macro_leg_buffer {*}$spot]
+        set leg_net [clock_net "clknet_macro_${root_name}_${group_index}_leg$leg"]
+        move_input $repeater $feed
+        [$repeater findITerm Y] connect $leg_net
+        set feed $leg_net
+      }
+      if {$legs > 1} {
+        puts "skew schedule: group $group_index of $root_name reached over [expr {$legs - 1}] repeaters ([format %.0f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um)"
+      }
+      [$group_buffer findITerm A] connect $feed
       [$group_buffer findITerm Y] connect $group_net
       $group_buffer setLocation {*}$location
       $group_buffer setPlacementStatus PLACED
@@ -337,15 +357,24 @@ proc apply_leaf_offsets {} {
 # 5 ps earlier to 1 ps later. The bias stays under the median so that the pins err late, which
 # the ECO mends by taking delay out (flow/eco.tcl).
 #
-# The same loop delays the clock gates of a clock whose gated registers arrive early on the mean:
-# the gates hang on a tree of their own, which the tree builder does not balance against the
-# register tree, and in run route-11 the gated registers of the scheduler entries and the USB
-# status FIFO came 262 to 305 ps against a mean of 315.5 ps at the slow corner. Each step puts a
-# delay buffer ahead of the gate's clock pin, while the gated registers are more than half a step
-# early: a step took 25 to 27 ps there on global-route parasitics, and judged at 7.5 ps the
-# scheduler entries' gates came out up to 23 ps late (run tree-exp, try 8).
+# The same loop delays the clock gates of a clock whose gated registers arrive early on the mean.
+# The core's gates stand among the register tree's leaves (flow/clock_leaves.tcl), so only a gate
+# with a light cluster comes early. On a tree of their own, as up to run route-23, the gated
+# registers of the scheduler entries and the USB status FIFO came 262 to 305 ps against a mean of
+# 315.5 ps at the slow corner (run route-11). Each step puts a delay buffer ahead of the gate's
+# clock pin, while the gated registers are more than half a step early: a step took 25 to 27 ps
+# there on global-route parasitics, and judged at 7.5 ps the scheduler entries' gates came out up
+# to 23 ps late (run tree-exp, try 8).
 set gate_delay_threshold_ps 13
+# A BUFx2 ahead of an ICGx8DC took 62 ps a step on global-route parasitics, nearly five times the
+# threshold, and the delayed gates overshot the mean (run tree-exp-4).
+set gate_delay_cell BUFx4f_ASAP7_75t_L
 set schedule_bias_ps {clk_core 10}
+# Repeaters on the early macro branch, at most this far apart. BUFx16f every 50 um left the far bank
+# pairs 30 to 39 ps late at the slow corner, which the delay loop cannot mend; BUFx24 every 80 um left
+# them early enough to take delay buffers (run tree-exp-5).
+set macro_leg_um 80
+set macro_leg_buffer BUFx24_ASAP7_75t_SL
 set delayed_gate_clocks {clk_core}
 
 proc schedule_bias {clock} {
@@ -440,7 +469,7 @@ proc delay_early_macros {macro_clocks} {
     }
     foreach inst $early_gates {
       set label [string map {/ _ . _ \\ {} [ {} ] {}} [$inst getName]]
-      insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins "[$inst getName]/CLK"] \
+      insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins "[$inst getName]/CLK"] \
         -buffer_name "gate_delay_${label}_$step" -net_name "gate_delay_${label}_$step"
     }
     # The delay goes ahead of the pin's tap buffer, which keeps the pin's slew. Driving the macro
