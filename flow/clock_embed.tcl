@@ -20,6 +20,10 @@
 # global-route parasitics (run tree-exp, try 8); on one branch buffer for all five, the wires took
 # 187 ps (run route-14, stopped after the tree).
 set repeater_driver_master BUFx24_ASAP7_75t_SL
+# A leaf goes over its nearest driver's capacity rather than this much further away, and each driver
+# is planned with this many loads to spare (reembed_tree).
+set leaf_overflow_um 30
+set driver_spare 3
 set branch_buffer_master BUFx24_ASAP7_75t_SL
 
 proc reembed_tree {root_name capacity rounds {extra {}}} {
@@ -61,7 +65,10 @@ proc reembed_tree {root_name capacity rounds {extra {}}} {
   # at up to 14 loads each, the gates drew the drivers into the south band, and the registers
   # behind the north band's longer driver nets came last (run tree-exp-4).
   set leaves [concat $leaves $extra]
-  set needed [expr {int(ceil([llength $leaves] / double($capacity)))}]
+  # Each driver is planned for driver_spare loads fewer than its capacity, so that the south band,
+  # where the gates crowd, finds room near by: planned at the full capacity, the greedy assignment
+  # sent the last leaves to far drivers (run tree-exp-5).
+  set needed [expr {int(ceil([llength $leaves] / double($capacity - $::driver_spare)))}]
   set master [[lindex $drivers 0] getMaster]
   set added 0
   while {[llength $drivers] < $needed} {
@@ -226,6 +233,7 @@ proc reembed_level {root_name leaves drivers capacity rounds} {
   }
 
   for {set round 0} {$round < $rounds} {incr round} {
+    set overflowed 0
     # nearest driver with room, closest pairs first
     set pairs {}
     foreach leaf $leaves {
@@ -247,6 +255,35 @@ proc reembed_level {root_name leaves drivers capacity rounds} {
       }
       set owner($leaf) $driver
       lappend load($driver) $leaf
+    }
+
+    # A leaf whose nearest drivers are full would go to any driver with room, however far: in
+    # run release-5's first build a leaf driver took leaves up to 128 um apart, and its far leaf
+    # buffer's stage took 99 ps at the tree stage. A leaf that would lie more than
+    # leaf_overflow_um further from its driver than from its nearest driver goes to its nearest
+    # driver over the capacity instead.
+    set limit [expr {$::leaf_overflow_um * [$block getDbUnitsPerMicron]}]
+    foreach leaf $leaves {
+      lassign $spot($leaf) x y
+      set nearest ""
+      set nearest_distance 1e12
+      foreach driver $drivers {
+        lassign $position($driver) dx dy
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance < $nearest_distance} {
+          set nearest_distance $distance
+          set nearest $driver
+        }
+      }
+      lassign $position($owner($leaf)) dx dy
+      if {abs($x - $dx) + abs($y - $dy) > $nearest_distance + $limit} {
+        set old $owner($leaf)
+        set index [lsearch -exact $load($old) $leaf]
+        set load($old) [lreplace $load($old) $index $index]
+        set owner($leaf) $nearest
+        lappend load($nearest) $leaf
+        incr overflowed
+      }
     }
 
     # a driver left without loads takes its nearest one from a driver that has two or more
@@ -331,7 +368,15 @@ proc reembed_level {root_name leaves drivers capacity rounds} {
       }
     }
   }
-  puts "clock tree $root_name: $moved drivers moved, $rehung of [llength $leaves] loads hung on another driver"
+  set widest 0
+  foreach driver $drivers {
+    lassign $position($driver) dx dy
+    foreach leaf $load($driver) {
+      lassign $spot($leaf) x y
+      set widest [expr {max($widest, abs($x - $dx) + abs($y - $dy))}]
+    }
+  }
+  puts "clock tree $root_name: $moved drivers moved, $rehung of [llength $leaves] loads hung on another driver, $overflowed over capacity in the last round, farthest leaf [format %.1f [expr {$widest / double([$block getDbUnitsPerMicron])}]] um from its driver"
 }
 
 # A buffer at the clock port, so that the port's driver sees one short net.
