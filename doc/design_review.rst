@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Findings 19 to 23 come from reading release 1.2 as a top-level owner would receive it. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
+The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Findings 19 to 23 come from reading release 1.2 as a top-level owner would receive it; their last column follows the runs since, up to run release-5. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
 
 The last column names the test or run that covers each finding. At commit 481c85e every bench run named here passed, and at f27aeb3 both models passed. Bench runs are ``+test=NAME`` with the case named, ``make model`` runs the Murphi models, and the clock-tree figures come from ``scripts/clock_report.tcl`` on the routed block.
 
@@ -108,24 +108,24 @@ The last column names the test or run that covers each finding. At commit 481c85
      - A build of release 1.2's stage inputs from an empty build folder on another machine of the project's kind does not reproduce route-23: hold fails by 2.2 ps at the fast corner after the ECO, and the GDS checksum cannot be matched because the GDS carries its write date.
      - high
      - Each stage writes a fingerprint (cells, area, checksums of placement and wires, slack, host) and ``make compare-builds`` names the first stage at which two builds differ. The ECO runs in rounds on sign-off's extraction until setup and hold hold 3 ps at every mode and corner. The GDS dates are fixed.
-     - Run rebuild-1: two builds from empty folders on this machine equal route-23 at every stage, GDS included once dated. Run release-4: two builds of the release commit from empty folders compared stage by stage. The departure on the other machine is not located (no second host).
+     - Run rebuild-1: two builds from empty folders on this machine equal route-23 at every stage, GDS included once dated. Run release-4: two builds of the release commit from empty folders compared stage by stage. The departure on the other machine is not located (no second host). Run release-5: builds c2 and c3 equal up to the tree's repair, and the tree stage made again by ``make`` in another folder two hours later equal to c4's (run rp); a tree stage run outside ``make`` on the same placed database differed twice, and the leaf drivers are sorted by their database handles (run tree-exp-5), which is listed and not removed.
    * - 20
      - The supply pins are the M6 straps under the block's M7 signal routing, so a top's M8 grid cannot reach them (PDN-0006).
      - high
      - M7 straps over the macros only, built before placement, so that the channels, spine and bands keep their M7 tracks for the clock nets that moved in route-24. A top's M8 straps stand at most 16 µm apart.
-     - Run supply-1 (tree stage and an estimate of the drop, 2.1% at the M7 pins; the drop-in top joins every pin) and run supply-2 (routed; before its ECO the core tree read 337.7 ps and 67.0 ps of skew at the slow corner, and its ECO was not finished). Not released; open in signoff/pending.
+     - Run supply-1 (tree stage; 2.1% of drop estimated), run supply-2 (routed) and run release-5: on the routed block the drop-in top joins all 42 pin shapes of each net from M8 straps at 10.8 µm (2,088 and 2,232 V7 cuts, no router marker), and sign-off's drop, fed only at the pins, is 1.92% (VDD) and 1.95% (VSS). Closed at the head; release-5 is not signed off for another reason (finding 22).
    * - 21
      - The shift-mode views give no timing arc at nine scan ports, and the views check left them out of its comparison.
      - high
      - The views, the views check and the flow's shift-mode sessions read the clock gates' Liberty with the condition that sign-off blanks, so the registers behind the scheduler's gates keep their clock. The views check fails on a port timed flat but not in the view.
-     - Run views-4 (the nine ports and 132 more now have arcs; the check seen failing on the old views) and run release-4 (views rebuilt and committed).
+     - Run views-4 (the nine ports and 132 more now have arcs; the check seen failing on the old views) run release-4 (views rebuilt and committed) and run release-5 (views rebuilt, 1,629 shift checks a corner within 5 ps at every corner).
    * - 22
      - The core tree's latest register comes 4 to 6 ps inside the 350 ps limit, which leaves no room for supply straps, repeaters on the schedule's branch or the spread between builds.
      - medium
-     - The scheduler's gates cloned per cluster and hung on the register tree's leaf drivers, so a gated register lies seven cells below the port.
-     - Run tree-exp-4: 335.2 and 341.1 ps at the tree stage against 351.0 ps, with wider skew and more fast-corner schedule misses. Not released. Release-4, on route-23's tree stage, has no room: 362.3 ps at the slow corner, behind scheduler entry 0's gate. Open in signoff/pending.
+     - The scheduler's gates cloned per cluster and hung on the register tree's leaf drivers, so a gated register lies as deep as an ungated one; leaf drivers planned with room to spare, so that no leaf goes to a far driver.
+     - Run tree-exp-4 and run tree-exp-5 (tree stage), and run release-5 on the routed block with the M7 pins: 336.5 ps and 75.1 ps of skew at the slow corner, 240.3 and 49.7 ps at the fast one, within both limits with 13.5 ps of room, short of the 20 ps aimed at. The clusters left one register 33 µm from its gate clone, with 68.0 ps of clock-pin slew at the typical corner, so sign-off fails on release-5; the ECO step of run eco-gates-1 is not released. Open in signoff/pending (clock_pin_slew).
    * - 23
      - The worst setup path, in the credit loop from ``u_loop.grant[4]`` to ``u_pool.busy[29]``, has skew against it and an ``INVx1`` at a 253 ps slew, and the schedule table's loop group leaves out the pool.
      - medium
      - The loop group takes all 1,013 registers of the loop, pool included, and the schedule table judges every group at both corners. The ECO sizes x1 drivers over 150 ps of slew on setup paths within 50 ps. Zero offset is kept for the loop, with each part's slack given on both sides.
-     - Run credit-loop-1 (the loop's parts and slack, +84.3 ps on that path with the inverter sized, estimate), run rebuild-1 (ECO with sizing, +28.5 ps worst setup, now outside the loop) and run release-4.
+     - Run credit-loop-1 (the loop's parts and slack, +84.3 ps on that path with the inverter sized, estimate), run rebuild-1 (ECO with sizing, +28.5 ps worst setup, now outside the loop), run release-4, and run release-5 (60 of the loop's 1,013 registers outside 15 ps at the slow corner, against 340; the loop's worst setup slack 31.0 ps out of the entries; 8 x1 drivers sized by the ECO).

@@ -3,7 +3,7 @@ Integration notes
 
 Muslin-UASP is delivered as one hard block, ``uasp``, for a top that places it beside the core PLL. The PLL sits in a 30 x 30 µm notch at the block's south-west corner and drives ``clk_core`` straight into a pin 1 µm east of the notch. The USB ports face the device controller on the west edge, the emulator link leaves on the east edge, and the APB and scan ports face the control fabric on the north edge. Every port is constrained against its own clock, so the top places the block without retiming anything inside it.
 
-The figures below are those of the released database, run release-4 (``make gds`` from empty build folders at 5bd0498, then ``make signoff`` at the release commit 55c1a7d). Its synthesis, floorplan, grid, placement and tree stages equal route-23's stage by stage (run release-4 against run rebuild-1), so the outline, pins and grid read from route-23's database and abstract hold for it. The clock, timing, power and schedule figures are release-4's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
+The views in ``views/`` and the figures below are those of run release-5 (``make gds THREADS=6`` from an empty build folder with f1d27b6's stage inputs, views at c5fd610, judged by ``make signoff`` there). That database is not signed off: sign-off fails on one register's clock-pin slew (68.0 ps at the typical corner against 60 ps) and on its record of figures (README, Status). The last signed-off hand-off is release 1.3 (55c1a7d, run release-4), whose views and figures that commit holds; it differs from release-5 in its supply pins (the M6 straps, which a top cannot reach) and its core tree. Release-5's synthesis and floorplan equal route-23's, so the outline and signal pins read from route-23's database and abstract hold for it. The clock, timing, power and schedule figures are release-5's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
 
 Outline and layers
 ------------------
@@ -30,8 +30,8 @@ Outline and layers
      - M4 to M7, twice the spacing
      - route-20
    * - Supply
-     - M1 and M2 rails, M5 straps, M6 straps (the supply pins)
-     - route-23
+     - M1 and M2 rails, M5 straps, M6 straps, M7 straps over the macros (the supply pins)
+     - release-5
    * - Unused layers
      - M8, M9 and Pad carry nothing of the block (no wire on them, no net above M7)
      - route-23
@@ -39,8 +39,8 @@ Outline and layers
      - 17 x ``fakeram_256x64``, 1 x ``fakeram7_128x64``, 6 x ``fakeregfile_64x64``, 13,703.7 µm²
      - route-23
    * - Standard cells
-     - 64,053 cells, 9,063.4 µm²
-     - release-4
+     - 62,119 cells, 8,882.2 µm²
+     - release-5
 
 In the drop-in trial (``make drop-in``, on route-23's abstract in run release-2) the block was placed in R0 at (17.28, 17.28) µm. That offset is a multiple of every track pitch of the kit and of the row height, so the block's pins stay on the top's tracks. Other orientations and offsets have not been tried.
 
@@ -151,7 +151,7 @@ The LEF abstract ``uasp.lef`` is written by ``flow/abstract.tcl`` from the route
 - The notch is free on every layer. The keep-out's own obstructions in the database are left out of the abstract, so M8, M9 and Pad carry no obstruction at all.
 - M1 to M7 and the implant layers are obstructed over the rest of the outline.
 - Each signal pin has a window on its own layer, the pin grown by two track pitches, where the block's metal of other nets stays obstructed and its own metal is given as more of the pin.
-- The supply pins are left clear of the cover on their own layer, which keeps to their edges. In the released database they are the M6 straps, which the M7 cover still hides from a top (Supplies and power).
+- The supply pins are left clear of the cover on their own layer, which keeps to their edges. They are the M7 straps over the macros (Supplies and power), and M8 and above carry no obstruction.
 - A pin wider than its layer's minimum would be given as its metal on the layer above, with both layers opened towards the notch. Since the floorplan gives every pin its layer's minimum width, no pin of the released database takes this path.
 - The outline less the notch is given on the OVERLAP layer, which is what lets a placer put a macro in the notch.
 
@@ -162,7 +162,7 @@ The kit's technology LEF has the OVERLAP layer commented out. A top must therefo
 Clocks
 ------
 
-All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run release-4 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
+All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run release-5 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
 
 .. list-table::
    :header-rows: 1
@@ -175,37 +175,37 @@ All functional clocks are mutually asynchronous. The top balances its own clock 
    * - ``clk_core``
      - 900 MHz
      - south, beside the notch
-     - 279.9, 299.7, 362.3
-     - 203.6, 220.2, 267.2
+     - 261.4, 287.6, 336.5
+     - 190.7, 210.3, 240.3
    * - ``clk_usb``
      - 312.5 MHz
      - west
-     - 271.3, 281.8, 288.8
-     - 159.6, 167.5, 174.7
+     - 268.2, 278.5, 286.0
+     - 156.9, 166.5, 175.2
    * - ``clk_emu_rx``
      - 100 MHz
      - east
-     - 94.9, 96.9, 100.8
-     - 60.5, 62.9, 67.0
+     - 94.6, 96.7, 99.0
+     - 60.1, 62.6, 65.2
    * - ``clk_emu_tx``
      - 100 MHz
      - east
-     - 271.7, 273.7, 277.7
-     - 147.1, 149.4, 153.7
+     - 274.0, 277.0, 279.1
+     - 147.8, 151.1, 153.2
    * - ``clk_apb``
      - 100 MHz
      - north
-     - 275.9, 277.4, 278.7
-     - 147.4, 148.9, 150.3
+     - 271.2, 272.4, 273.8
+     - 145.0, 146.3, 147.9
 
-The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). Every domain but ``clk_core`` meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners. ``clk_core``'s latest register is 362.3 ps (slow) and 267.2 ps (fast), and its registers spread over 82.4 ps (slow) and 63.6 ps (fast), so the slow corner misses both limits. The latest registers are those behind scheduler entry 0's clock gate; route-23, from the same tree stage, had 345.7 and 61.6 ps at the slow corner. The top must balance against the figures given here, which the views carry. The trunk from the pin to the register root takes 127.7 ps (slow) and 95.7 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 251.9) µm, the farthest 361.2 µm (Manhattan) from the pin. At the slow corner the latest sink of ``clk_emu_rx`` is the write clock of its FIFO macro, 10.5 ps after the mean (skew table). Every other macro clock pin arrives before the latest register of its domain at both corners.
+The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners in run release-5. ``clk_core``'s latest register is 336.5 ps (slow) and 240.3 ps (fast), and its registers spread over 75.1 ps (slow) and 49.7 ps (fast); release 1.3 had 362.3 and 82.4 ps at the slow corner, over both limits. The scheduler's clock gates are cloned per cluster of registers and hang on the register tree's leaf drivers, so the gated registers lie as deep as the ungated ones (doc/plan.rst, The tree as built). The top must balance against the figures given here, which the views carry. The trunk from the pin to the register root takes 117.6 ps (slow) and 86.2 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 252.2) µm, the farthest 361.4 µm (Manhattan) from the pin. One register's clock pin, ``u_stream_scheduler.g_entry[12].u_entry.sequence_number[7]``, has 68.0 ps of slew at the typical corner, over the 60 ps limit, which is why sign-off fails on this database.
 
 ``clk_core`` comes straight from the PLL output in the notch, without buffering at the top. ``clk_emu_rx`` is the link receiver's divided forwarded clock and must reach its pin unchanged, routed with ``emu_rx_data`` and ``emu_rx_frame``, because those inputs are timed at the pin and any delay that the top adds to the clock must be matched on all 65 inputs. The emulator budgets hold only for the clock and data phase that the link receiver and transmitter give at the pin, and that relation must be written into the top's constraints, as "FPGA LVDS resources: Xilinx 7-series LVDS primitives and Altera/Intel LVDS IP cores", chapter 4, section 4.3.4, notes for source-synchronous clocks. In scan shift the chip's clock controller drives one 100 MHz test clock into all five clock pins. The block has no clock multiplexer.
 
 Port budgets
 ------------
 
-The budgets are those of the block's constraints, ``func`` and ``shift``, under which run release-4 signed off in both modes at every corner.
+The budgets are those of the block's constraints, ``func`` and ``shift``, under which run release-4 signed off in both modes at every corner, and under which run release-5's slack check passed in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -257,29 +257,40 @@ The five resets are active low and asynchronous at the pins, and each is synchro
 Supplies and power
 ------------------
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are the horizontal M6 straps at the top of its grid, 0.288 µm wide, 47 for each net at a pitch of 5.4 µm, as given in route-23's abstract.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are vertical M7 straps, 0.288 µm wide, laid over the macros only: two pairs over each staging and store macro and one pair over each FIFO macro, at a pitch of 8.1 µm within each macro, 42 shapes for each net. The grid below them is the M1 and M2 rails, M5 straps at 5.4 µm over the core and at 2.7 µm over each macro (which reach the macros' M4 supply pins), and horizontal M6 straps at 5.4 µm over the whole core, joined to the M7 pins through V6 cuts at a pitch of 78 nm. The channels, the spine and the bands carry no M7 supply shape, so that the clock tree and the channels' vertical traffic keep every M7 track there (``flow/pdn.tcl``, run supply-1). The pins as built in run release-5 (µm, from the block's south-west corner; each VSS strap stands 0.384 µm west of its VDD strap):
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Strap centres (y)
-     - Extent (x)
-   * - VSS
-     - 1.593 + 5.4 k, k = 0 to 46
-     - 30.072 to 168.480 for the six straps beside the notch, 1.080 to 168.480 for the rest
-   * - VDD
-     - 1.977 + 5.4 k, k = 0 to 46
-     - as VSS
+   * - VDD strap (x)
+     - Over
+     - Extent (y)
+   * - 2.320 to 2.608
+     - the four USB FIFO macros on the west edge
+     - 88.2 to 110.1, 115.2 to 137.1, 147.6 to 164.1, 174.6 to 196.5
+   * - 38.604, 46.704, 70.324, 78.424, 91.044, 99.144, 122.764 and 130.864 (each 0.288 wide)
+     - the staging array's four macro columns, two straps a column
+     - 61.2 to 93.9, 104.4 to 137.1, 147.6 to 180.3, 190.8 to 223.5
+   * - 64.824 and 72.924
+     - the command store
+     - 1.8 to 39.9
+   * - 96.544 and 104.644
+     - the status store
+     - 1.8 to 18.3
+   * - 161.360 to 161.648
+     - the two emulator FIFO macros on the east edge
+     - 99.0 to 120.9, 131.4 to 153.3
 
-The static IR drop is at most 3% per rail, measured from these straps. Sign-off's analysis of run release-4 feeds each net along the whole length of all 47 straps and gives 0.69% (4.86 mV) on VDD and 0.92% (6.42 mV) on VSS at 124.2 mW, of which 107.8 mW is in the macros, in the workload of the testbench at the typical corner. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the straps adds to this, so the top must hold its drop within the chip's budget less the block's.
+A top joins them from its own M8 grid: horizontal M8 straps of each net no more than 16 µm apart, the shortest pin shape being 16.5 µm long, with V7 cuts where they cross a pin of the same net. The drop-in top (``make drop-in``) does so with M8 straps at a pitch of 10.8 µm and checks that every pin shape of the abstract has a V7 cut (Abstract). The block needs nothing from M8 but those crossings, and its abstract leaves M8 and above free.
 
-A top's grid cannot reach these straps yet. The block routes signals on M7 over its whole outline, so the abstract covers M7 everywhere outside the notch, and no via from M8 can reach M6 through it. The drop-in check shows it: asked to join M8 straps to the block's supply pins, pdngen stops with PDN-0006 ("VSS on M6 is blocked by obstructions on M7 for u_uasp"), and ``make views-check`` fails on that step (run release-2). Run route-22 gave the block M7 straps of 0.288 µm at a pitch of 10.8 µm as its supply pins, 16 for each net at x = 3.780 + 10.8 k (VSS) and 4.164 + 10.8 k (VDD). There the drop-in top joined its M8 straps to them with about 6,500 V7 cuts on each net, and the block signed off, but the core tree's latest register came at 365.9 ps and its skew at 84.3 ps at the slow corner, over the targets, so that grid is not released (runs/route-22.rst). Run route-24 added the same straps only after the tree, so that placement and the tree stayed route-23's, and the core's latest register still came 12.8 ps later before the ECO (358.4 ps against 345.6 ps at the slow corner), while the ECO's route stopped at 6,710 markers on that database (runs/route-24.rst). The planned pins are M7 straps of 0.288 µm over the macros only, at a pitch of 8.1 µm within each macro, VSS from 0.86 µm inside the macro's west edge and VDD 0.096 µm east of it, built with the grid before placement (run supply-1, ``runs/supply-1.patch``). A top would join them with horizontal M8 straps at most 16 µm apart for each net, and the drop-in top did so on an abstract of that placement with every pin shape reached. An estimate of the drop with the supply entering only at those pins gave 2.04% on VDD and 2.10% on VSS. Run supply-2 routed them, and its core tree before the ECO read 337.7 ps at the latest register and 67.0 ps of skew at the slow corner on sign-off's parasitics; its ECO and views were not finished for this release. Until a grid with M7 pins meets the clock targets on a routed block, the supply connection is an open item of this hand-off.
+The static IR drop is at most 3% per rail, measured with the supply entering only at these pins. Sign-off's analysis of run release-5 feeds each net only over its 42 pin shapes on M7 and gives 1.92% (13.4 mV) on VDD and 1.95% (13.6 mV) on VSS at 124.1 mW, of which 107.8 mW is in the macros, in the workload of the testbench. The drop-in top joined its M8 straps at a pitch of 10.8 µm to all 42 pin shapes of each net on run release-5's abstract, with 2,088 V7 cuts on VDD and 2,232 on VSS, and routed with no router marker (``make drop-in`` in ``make signoff``). The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the M8 straps adds to this, so the top must hold its drop within the chip's budget less the block's.
+
+Up to release 1.3 the supply pins were the M6 straps, which the abstract's M7 cover hid from a top (PDN-0006 in the drop-in top). Straps at 10.8 µm over the whole core on M7 (runs route-22 and route-24) cost the core tree its targets, because clock nets above the leaves lost their M7 tracks in the spine and channels (run supply-1).
 
 Skew schedule
 -------------
 
-The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``, which fails when a sink of any group is off by more than 15 ps at either corner. The figures below are from the table of release-4's database on sign-off's parasitics, against register means of 299.7 ps (slow) and 220.2 ps (fast) for ``clk_core``.
+The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``, which fails when a sink of any group is off by more than 15 ps at either corner. The figures below are from the table of release-5's database on sign-off's parasitics, against register means of 299.7 ps (slow) and 220.2 ps (fast) for ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -294,49 +305,51 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - staging SRAM clock pins
      - 16
      - -55
-     - -55.5 to -35.5
-     - -46.4 to -14.8
-     - 4 / 13
+     - -63.5 to -19.4
+     - -56.4 to -13.4
+     - 6 / 8
      - 50 ps of macro hold on the inputs from the bank input registers
    * - command and status store clock pins
      - 2
      - -55
-     - -50.4, -47.9
-     - -38.9, -36.8
-     - 0 / 2
+     - -56.6, -52.9
+     - -50.7, -47.5
+     - 0 / 0
      - the same, on the store registers
    * - core-side register-file clock pins
      - 6
      - -55
-     - -59.6 to -45.6
-     - -47.3 to -31.9
-     - 0 / 4
+     - -57.8 to -35.4
+     - -57.6 to -27.8
+     - 2 / 2
      - the same, on the core-side pointer and write data registers
    * - strip-side register-file clock pins
      - 6
      - 0
-     - -4.8 to 10.5
-     - -21.0 to 1.8
+     - -1.4 to 9.6
+     - -22.3 to 1.2
      - 0 / 1
      - none (hold buffers on the write inputs)
    * - crossbar registers, the read ports' data registers that take data from the east bank pairs
      - 256
      - 0
-     - -15.7 to 12.5
-     - -12.1 to 14.0
-     - 2 / 0
-     - the bank-to-port stage has 344.1 ps of setup slack into the read ports' data registers (555.6 ps from the east pairs), so it needs no time from the stage after it (650.9 ps)
+     - -20.2 to 16.5
+     - -16.8 to 15.5
+     - 78 / 26
+     - the bank-to-port stage has 364.4 ps of setup slack into the read ports' data registers (521.9 ps from the east pairs), so it needs no time from the stage after it (635.1 ps)
    * - credit loop: pick state, grant, the entries' need and order state, release pass and counts, and the slot pool
      - 1,013
      - 0
-     - -18.8 to 62.6
-     - -13.0 to 47.0
-     - 340 / 111
-     - the loop's worst setup slack is 29.6 ps into the pool and 31.4 ps out of the entries, so no part needs an early or late clock
+     - -10.7 to 23.9
+     - -9.4 to 20.3
+     - 60 / 2
+     - the loop's worst setup slack is 31.0 ps out of the entries and 40.5 ps into its registers, so no part needs an early or late clock
 
-The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch needed delay buffers there. Sign-off extracts the same parasitics for both corners, so the long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1). At the slow corner four staging pins (bank pairs 3, 6 and 7) come 17 to 20 ps late. They had no delay buffer left for the ECO to take out. Both misses are open items.
+The figures are run release-5's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). Release 1.3 (run release-4) missed 4 / 21 macro pins, 2 / 0 crossbar registers and 340 / 111 credit-loop registers (slow / fast): the gates at the leaf level took the credit loop's late entry registers in, and the crossbar registers now spread further with the register tree. The far macro groups come late at both corners, since their branch reaches them over repeaters and long wires that moved 25 to 31 ps later from the tree stage to sign-off's extraction (doc/plan.rst, The tree as built).
 
-The crossbar and credit-loop offsets derive to zero and those groups are not built, so their registers stay on the ordinary register tree and spread with its skew. Of the credit loop's parts, the pick state, grant, release pass, release counts and pool arrive 10 to 19 ps before the mean at the slow corner, because the scheduler sits beside the clock entry, and the entries' registers, behind the scheduler's clock gates, from 5.6 ps before to 62.6 ps after it. The latest are behind scheduler entry 0's gate, whose gated root is a net at the minimum rule that takes a longer path in some routes (runs route-24 and supply-1). Every part's setup and hold slack on both sides is in ``uasp_schedule.txt`` (run credit-loop-1 gives route-23's). Hold at the paying paths is at least 5.1 ps on the macro inputs, 29.6 ps on the crossbar and 21.1 ps on the credit loop (fast corner).
+The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1). In run release-5 the far groups are reached over BUFx24 repeaters, and still 8 core-side pins come 18.4 to 35.6 ps late at the slow corner (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks) with no delay buffer for the ECO to take out, and 10 come 16.1 to 41.6 ps late at the fast corner; the USB ingress high write clock comes 22.3 ps early of its zero offset at the fast corner. These misses are open items (signoff/pending).
+
+The crossbar and credit-loop offsets derive to zero and those groups are not built, so their registers stay on the ordinary register tree and spread with its skew. In run release-5 the credit loop's pick, grant and release count registers arrive 2 to 11 ps before the mean at the slow corner, beside the clock entry, and the entries' registers, behind the scheduler's gate clones, from 2.3 ps before to 23.9 ps after it. Every part's setup and hold slack on both sides is in ``uasp_schedule.txt``. Hold at the paying paths is at least 3.3 ps on the macro inputs (sign-off's worst hold path), 27.9 ps on the crossbar and 26.8 ps on the credit loop (fast corner).
 
 Scan
 ----
@@ -351,7 +364,7 @@ Scan
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``
 
-Each chain lies within one clock domain. In the released database (release-4, as in route-23) chain 0 holds 73 flops of ``clk_apb``, chains 1 to 11 hold 780 or 781 flops of ``clk_core`` each (29 lockup latches in chains 9 to 11), chain 12 holds 207 flops of ``clk_emu_rx``, chain 13 221 of ``clk_emu_tx``, and chains 14 and 15 hold 517 and 518 of ``clk_usb`` (8 lockup latches). Shift runs at 100 MHz, and every chain flushed in the scan-shift simulation of run release-2. The block has no capture mode of its own, and ``scan_out`` carries no meaning in functional mode.
+Each chain lies within one clock domain. In run release-5, as in release-4 and route-23, chain 0 holds 73 flops of ``clk_apb``, chains 1 to 11 hold 780 or 781 flops of ``clk_core`` each (29 lockup latches in chains 9 to 11), chain 12 holds 207 flops of ``clk_emu_rx``, chain 13 221 of ``clk_emu_tx``, and chains 14 and 15 hold 517 and 518 of ``clk_usb`` (8 lockup latches). Shift runs at 100 MHz, and every chain flushed in the scan-shift simulation of run release-5. The block has no capture mode of its own, and ``scan_out`` carries no meaning in functional mode.
 
 Views
 -----

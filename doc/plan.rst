@@ -533,11 +533,11 @@ The builder's levels above these 32 leaf drivers are then replaced by a tree of 
 
 The trunk runs from the port buffer north and then east to the root, in stages of at most 90 µm of ``BUFx24``. The tree builder's wire buffers on the port net are removed, the buffer that feeds the register root is the last stage, and the gate tree's root hangs on the trunk net whose driver is nearest. With the root 182 µm (Manhattan) from the port, the trunk has two stages, and each costs 50 to 60 ps at the slow corner on placement parasitics however the path is cut, because a ``BUFx24`` stage takes 25 to 30 ps before its wire. In run route-20 the trunk took 127.4 ps at the slow corner and 95.4 ps at the fast one on sign-off's parasitics of the detailed route, against the budget of 130 ps, where route-13's took 165.2 ps.
 
-The clock gates hang on a tree of their own, which the tree builder does not balance against the register tree: in run route-11 the gated branches of the scheduler entries and the USB FIFOs came 262 to 305 ps against a mean of 315.5 ps. Each gate of ``clk_core`` whose registers arrive more than 13 ps, about half a delay step, before the mean takes a delay buffer ahead of its clock pin, in the same loop and on the same global-route parasitics as the macro taps below.
+Up to release 1.3 the clock gates hung on a tree of their own, which the tree builder does not balance against the register tree: in run route-11 the gated branches of the scheduler entries and the USB FIFOs came 262 to 305 ps against a mean of 315.5 ps, and the tree builder then built two or three levels below each gate over the entry's 58 registers, spread over 40 µm and more of the south band (run tree-exp-4). Since run release-5 each of the 29 gates of ``clk_core`` is cloned before the tree is built, once for each cluster of at most 24 of its registers within 30 µm, split by the median across the longer side of their box (148 gates); each clone has its gate's clock, enable and test-enable nets, stands at its cluster's centre and drives the cluster directly, and is set to ``ICGx5`` in SLVT, whose clock pin loads a leaf driver as a ``BUFx16f`` does (``clone_clock_gates`` and ``flatten_gated_branches`` in ``flow/clock_leaves.tcl``). The gates then join the leaf buffers as loads of the leaf drivers, so that a gated register lies eight cells below the port as an ungated one does. The leaf drivers are planned with three loads to spare under their capacity of 12, 49 drivers in all, and a leaf whose nearest drivers are full goes over the nearest one's capacity rather than to a driver more than 30 µm further away: planned at the full capacity, the assignment sent the last leaves to any driver with room, and one driver took leaves 128 µm apart, whose far leaf buffer's stage took 99 ps (run tree-exp-5). Each gate whose registers still arrive more than 13 ps, about half a delay step, before the mean takes a delay buffer ahead of its clock pin, in the same loop and on the same global-route parasitics as the macro taps below; on release-5's tree that loop found 4 gates early at its first step and none after.
 
-The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed. The offsets are made and judged at the slow corner. In run route-20 every macro pin lay within 15 ps of its offset there, but at the fast corner the core-side pins without a delay buffer came 21 to 24 ps later against the mean and those with one 11 to 14 ps later, while the four with three (bank pair 0 and the USB ingress read clocks) kept their offset at -51 to -52 ps (run schedule-corners-1). Sign-off extracts one set of parasitics for both corners, so the early branch's long net keeps its delay at the fast corner while the register tree's cells lose a quarter of theirs, and an LVT ``BUFx2`` loses nearly half of its own and gives the lead back. Meeting both corners needs a branch whose delay is carried by cells rather than wire. At the tree stage, repeaters every 50 µm on the branch's long legs brought the far pins 10 to 20 ps earlier at the fast corner and kept their slow-corner offsets, but the gate delay loop then moved the earliest or the latest core register by up to 18 ps, so no such tree was routed (run tree-exp-3).
+The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed. The offsets are made and judged at the slow corner. In run route-20 every macro pin lay within 15 ps of its offset there, but at the fast corner the core-side pins without a delay buffer came 21 to 24 ps later against the mean and those with one 11 to 14 ps later, while the four with three (bank pair 0 and the USB ingress read clocks) kept their offset at -51 to -52 ps (run schedule-corners-1). Sign-off extracts one set of parasitics for both corners, so the early branch's long net keeps its delay at the fast corner while the register tree's cells lose a quarter of theirs, and an LVT ``BUFx2`` loses nearly half of its own and gives the lead back. Meeting both corners needs a branch whose delay is carried by cells rather than wire. At the tree stage, repeaters every 50 µm on the branch's long legs brought the far pins 10 to 20 ps earlier at the fast corner and kept their slow-corner offsets, but the gate delay loop then moved the earliest or the latest core register by up to 18 ps, so no such tree was routed (run tree-exp-3). Since run release-5 the flow routes legs of at most 80 µm with ``BUFx24`` repeaters, one or two on each far leg: ``BUFx16f`` every 50 µm had left the far groups 30 to 39 ps short of their early offset at the tree stage (run tree-exp-5). On release-5's routed block that is still not enough. At the slow corner 8 of the 24 core-side pins come 18.4 to 35.6 ps late of their offset (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks), and none of them has a delay buffer that the ECO could take out; at the fast corner 10 come 16.1 to 41.6 ps late, and the USB ingress high write clock 22.3 ps early of its zero offset (``scripts/clock_report.tcl``). From the tree stage to sign-off's extraction of the routed block these eight pins moved 25.2 to 31.0 ps later against the register mean, two and a half to three times the schedule's bias of 10 ps, and four of them (bank pairs 3 low, 6 low and 7) were already 2.2 to 9.4 ps late of the offset at the tree stage, where the delay loop can only add delay.
 
-The tree stage of run release-4 is route-23's byte for byte, yet on sign-off's parasitics of the routed block its latest register came at 362.3 ps against 345.7 ps, and its skew at 82.4 ps against 61.6 ps (slow corner). The late registers are scheduler entry 0's: the gated roots are nets at the minimum rule among the signals, and their paths change by tens of micrometres from one route to the next (runs route-24 and supply-1). The tree therefore has no room for a route's spread until the gated branches are built into the register tree (run tree-exp-4) or their roots keep their tracks.
+The tree stage of run release-4 was route-23's byte for byte, yet on sign-off's parasitics of the routed block its latest register came at 362.3 ps against 345.7 ps, and its skew at 82.4 ps against 61.6 ps (slow corner), behind scheduler entry 0's gated root, a net at the minimum rule among the signals whose path changes by tens of micrometres from one route to the next (runs route-24 and supply-1). With the gates at the leaf level there is no gated root left. Run release-5's core registers, on sign-off's parasitics of the routed block, arrive from 261.4 to 336.5 ps at the slow corner (mean 287.6 ps, skew 75.1 ps) and from 190.7 to 240.3 ps at the fast corner (skew 49.7 ps), and the trunk takes 117.6 and 86.2 ps (``scripts/clock_report.tcl``). That leaves 13.5 ps under the 350 ps limit at the slow corner, short of the 20 ps aimed at, and 4.9 ps under the skew limit. At the tree stage the same tree was estimated at 338.1 ps latest and 54.3 ps of spread (run tree-exp-5).
 
 The table holds the macro groups only. The crossbar offset, derived from the routed block's timing rather than placed timing, comes out at zero. On sign-off's parasitics of run route-20 at the slow corner the stage into the read ports' data registers had 354.7 ps of setup slack (544.5 ps from the east bank pairs) and the stage after it 646.9 ps (``scripts/schedule_table.tcl``). In run route-11 these were 324.0 and 513.8 ps. No path there needs time from its neighbours, so the crossbar has no row, its registers stay on the register tree and count in its skew, and the late leaf offsets are not built.
 
@@ -684,7 +684,7 @@ Flops are swapped to scan flops by script after the floorplan and stitched by lo
 Power
 -----
 
-Static IR drop is at most 3% per rail, 21 mV on VDD and 21 mV on VSS at the nominal 0.7 V. The grid has M1 and M2 rails, M5 straps over every macro to reach its M4 supply pins, and M6 straps whose pitch is set by this budget, which are the supply pins. M7 straps at 10.8 µm as the supply pins would let a top's grid on M8 reach them through the obstruction that the block's M7 signal wiring needs, but in run route-22 they cost the core tree its insertion delay and skew targets, so they are not used yet. Added after the tree in run route-24, so that placement and the tree stayed those of route-23, they still put the core's latest register 12.8 ps later on sign-off's parasitics before the ECO, with the trunk and the register mean where they were. The nets that lost in route-24 were the clock nets at the minimum rule, the scheduler's gated roots in the south band and the early macro branch's groups in channel 0, which took longer paths once straps over the whole core had taken 6.6% of M7's capacity (run supply-1). The planned supply pins are therefore M7 straps of 0.288 µm over the macros only, at a pitch of 8.1 µm within each macro, built with the grid before placement, so that the channels, the spine and the bands keep their M7 tracks. They take 2.2% of M7's capacity, and a top's M8 straps must stand at most 16 µm apart to reach every pin. An estimate with sign-off's analysis on the placed database, with the supply entering only at those pins, gave 2.04% on VDD and 2.10% on VSS (run supply-1). The tree stage on that placement came within 0.6 ps of route-23's latest register with trunk stages of 92 µm, but with 16.6 ps more spread; run supply-2 routes it. The macro share is estimated as follows.
+Static IR drop is at most 3% per rail, 21 mV on VDD and 21 mV on VSS at the nominal 0.7 V. The grid has M1 and M2 rails, M5 straps over the core and over every macro to reach its M4 supply pins, M6 straps at 5.4 µm over the whole core, and M7 straps of 0.288 µm over the macros only, at a pitch of 8.1 µm within each macro, which are the supply pins (since run release-5; release 1.3 still has the M6 straps as its pins). A top's grid on M8 reaches them through the obstruction that the block's M7 signal wiring needs, with straps of each net no more than 16 µm apart. M7 straps at 10.8 µm over the whole core as the supply pins cost the core tree its insertion delay and skew targets in run route-22; added after the tree in run route-24, so that placement and the tree stayed those of route-23, they still put the core's latest register 12.8 ps later on sign-off's parasitics before the ECO. The nets that lost in route-24 were the clock nets at the minimum rule, the scheduler's gated roots in the south band and the early macro branch's groups in channel 0, which took longer paths once straps over the whole core had taken 6.6% of M7's capacity (run supply-1). Over the macros only the straps take 2.2% of M7's capacity, and the channels, the spine and the bands keep their M7 tracks. An estimate with sign-off's analysis on the placed database, with the supply entering only at those pins, gave 2.04% on VDD and 2.10% on VSS (run supply-1); run release-5 routes them (its drop is in the README). The macro share is estimated as follows.
 
 .. list-table::
    :header-rows: 1

@@ -57,3 +57,5 @@ supply-1,5434c1b (make groute from route-23's floorplan databases by hash; M7 su
 tree-exp-4,d4fce3f and 15a2b74 (route-23's placed database; five tree-stage tries and make groute; tree-estimate at slow and fast; 3 threads),tree stage at slow on global-route parasitics: latest core register 351.0 -> 335.2 ps in try 3 and 341.1 ps in the make groute build; mean 330.9 -> 310.5 / 308.5 ps; spread 45.6 -> 46.6 / 54.4 ps; fast latest 277.4 -> 246.3 ps (try 3); global route clean,+40.6 (global route),0,+10.0,0,not routed,n/a,about 11 a tree and 4 an estimate,tree-exp-4.rst
 release-4,5bd0498 twice from empty build folders (a1 and a2; make gds; 6 threads); views at 55c1a7d; make signoff at 55c1a7d in a1; signoff run --release at 55c1a7d in a2,every stage of a1 equals a2 (GDS e0351ae6); SIGNOFF PASS 30 checks with rebuilt; --release SIGNOFF PASS; own checks fail: clock report (clk_core 362.3 ps and 82.4 ps skew at slow; schedule 4 slow / 21 fast) and schedule table and drop-in supply join,+26.3,0,+5.1,0,0 DRC,9063.4 cell,105 to the GDS plus 60 for make signoff,release-4.rst
 supply-2,runs/supply-1.patch on 0ba3715 (make gds from an empty build folder; 4 threads),global route +40.8 / +10.0 and no overflow; clk_core before the ECO 337.7 ps and 67.0 ps skew at slow on sign-off's parasitics; ECO stopped once on DRT-1231 and its retry was not finished,+40.8 (global route),0,+10.0 (global route),0,n/a,n/a,about 150 and not finished,supply-2.rst
+tree-exp-5,2bbd7dc fbb9e3c f1d27b6 (flow/cts.tcl alone on supply-2's and c2's placed database; five trees; tree-estimate at slow and fast; 4 and 6 threads),tree stage at slow on global-route parasitics: latest core register 351.6 (supply-2) -> 362.5 (legs of 50 um) / 369.2 (gates at the leaf level) / 348.2 (with legs of 80 um) / 373.5 (c2's own build) / 339.1 (leaf drivers with three loads to spare); fast-corner macro misses 10 -> 9 / 13 / 5 / 9 / 9,n/a,n/a,n/a,n/a,not routed,n/a,about 10 a tree and 5 an estimate,tree-exp-5.rst
+release-5,f1d27b6 from an empty build folder (c4; make gds; 6 threads); views at 1e57cb0 and c5fd610; make signoff at c5fd610; signoff run --release at c5fd610 (c5); tree stage repeated by make (rp),SIGNOFF FAIL 28 checks pass (clocks: one clock pin at 68.0 ps of slew at TT; record: excepted endpoints); clk_core 336.5 ps and 75.1 ps skew (slow) and 240.3 / 49.7 ps (fast); drop-in supply join passes; IR 1.92% / 1.95% at the M7 pins; schedule 8 slow / 11 fast macro misses,+26.0,0,+3.3,0,0 DRC,8882.2 cell,81 to the GDS plus 75 for make signoff,release-5.rst

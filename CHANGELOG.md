@@ -1,5 +1,25 @@
 # Changelog
 
+## Unreleased (the head; run release-5, views at c5fd610)
+
+Supply pins that a top's M8 grid can reach, and a core tree within its limits, on a database that f1d27b6's stage inputs built from an empty build folder (run release-5). Sign-off fails on one register's clock-pin slew (68.0 ps at the typical corner against 60 ps), so this is not a release; release 1.3 stays the signed-off one.
+
+### Flow
+- The block's supply pins are M7 straps over the macros only, 0.288 µm wide at 8.1 µm within each macro, 42 shapes a net, built with the grid before placement and joined to the M6 straps by V6 cuts at 78 nm; the trunk's stages may reach 92 µm (runs supply-1, supply-2, release-5).
+- The scheduler's 29 clock gates of `clk_core` are cloned per cluster of at most 24 registers within 30 µm (148 gates), set to `ICGx5`, and hung on the register tree's leaf drivers, so that a gated register lies as many cells below the port as an ungated one (runs tree-exp-4, tree-exp-5).
+- The leaf drivers are planned with three loads to spare under their capacity of 12, and a leaf goes over its nearest driver's capacity rather than to a driver more than 30 µm further away; one driver had taken leaves 128 µm apart (run tree-exp-5).
+- The early macro branch reaches each far group over `BUFx24` repeaters no more than 80 µm apart (run tree-exp-5).
+
+### Hand-off
+- The abstract's supply pins are the M7 straps, and the drop-in top joins them from M8 straps (Integration notes, Supplies and power).
+- Pictures of run release-5, its supply grid with the M7 pins among them.
+
+### Tried and not released
+- A clock gate of its own for each register more than 25 µm from its gate clone, in the ECO (run eco-gates-1), kept as runs/eco-gates-1.patch.
+
+### Open
+- See the README's Status section and signoff/pending.
+
 ## 1.3 (commit 55c1a7d)
 
 A database that the release commit builds from an empty build folder, judged by `make signoff` there (run release-4), with complete shift-mode views.

@@ -2,7 +2,29 @@
 
 Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge chip. It terminates the four UAS pipes of a USB 3.2 Gen 2x2 device controller, stages host data in a 32 KB buffer of sixteen 256x64 SRAM macros, and forwards commands and data in tag order over a 64-bit link to a storage device that runs in a hardware emulator. It is implemented flat in ASAP7 as the block `uasp`, with a 900 MHz core clock, four asynchronous interface clocks (USB 312.5 MHz, emulator receive and transmit 100 MHz, APB 100 MHz), 24 macros and 17 tracked streams.
 
-## Release 1.3
+## Status
+
+Release 1.3 (commit 55c1a7d, run release-4) is the last release that sign-off passed. Since then the head carries supply pins that a top's M8 grid can reach and a core tree with its clock gates at the leaf level, and its database (run release-5, built from an empty folder on 6 threads from f1d27b6's stage inputs, with its views committed at c5fd610) passes every check of `signoff` but two:
+
+- `clocks`: one register's clock pin, `u_stream_scheduler.g_entry[12].u_entry.sequence_number[7]`, has 68.0 ps of slew at the typical corner, over the 60 ps limit. Its clock gate clone drives two registers 46 µm apart from their centre. A fix in the ECO that gives each register more than 25 µm from its gate a gate of its own is kept as runs/eco-gates-1.patch (run eco-gates-1); it was not finished in a form that can be released.
+- `record`: runs/signoff.csv held release 1.3's figures, and release-5's excepted endpoints were judged outside them, 47,820 against 47,344 (1.0% apart, where `signoff help project` gives 2% for the record). The record held figures older than release 1.3's (cell area 9,047.7 µm², hold -0.4 ps). `signoff run signoff/uasp.toml --record` at c5fd610 on release-5's database renewed runs/signoff.csv (verdict SIGNOFF FAIL on `clocks` alone), so at the head only `clocks` fails.
+
+So `make signoff` at the head ends in SIGNOFF FAIL, and the head is not signed off. Of the project's own checks in that `make signoff`, the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners and the drop-in top pass; the clock report and the schedule table fail on the skew schedule. The views in views/ are release-5's; release 1.3's are at 55c1a7d. Against release 1.3 the head gains:
+
+- Supply pins on M7 over the macros only (42 shapes a net, 0.288 µm at 8.1 µm within each macro), which the drop-in top joins from M8 straps (`make drop-in` on release-5's abstract: 2,088 V7 cuts for VDD and 2,232 for VSS on the 42 pin shapes of each, no router marker), with 1.92% of static drop on VDD and 1.95% on VSS fed only at those pins.
+- The core tree within its limits at both corners: `clk_core` 336.5 ps latest and 75.1 ps of skew at the slow corner, 240.3 ps and 49.7 ps at the fast one (release 1.3: 362.3 and 82.4 ps at the slow corner). The room under 350 ps is 13.5 ps, short of the 20 ps aimed at.
+
+Still open at the head, each in signoff/pending with its figures: the skew schedule (8 macro pins at the slow corner and 11 at the fast one outside 15 ps of their offsets; 9 group-corner misses in the schedule table), and the clock-pin slew above. A tree stage run by `make` repeats (run rp), but two tree stages run outside `make` on the same placed database gave other trees (run tree-exp-5), and the scripts sort the leaf drivers by their database handles, whose text is a memory address; that cause is listed and not yet removed. The runs of this work are runs/tree-exp-5.rst, runs/release-5.rst and runs/eco-gates-1.rst.
+
+![Placement of run release-5 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
+
+![The clk_core tree of run release-5 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
+
+![Global-route congestion of run release-5, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+
+![Supply straps of run release-5: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+
+## Release 1.3 (the last signed-off release)
 
 Release 1.3 is commit 55c1a7d. Its database is that of run release-4: two clones of 5bd0498, whose stage inputs 55c1a7d shares, ran `make gds THREADS=6` from empty build folders at the same time, and every stage of one equals the other's, from the synthesized netlist to the GDS (runs/release-4-compare.txt, `make compare-builds`). 55c1a7d adds the views that this database gives. In the first clone, moved to 55c1a7d, `make signoff THREADS=6` found every stage and the views up to date by content and ran sign-off and the project's own checks; in the second, `signoff run signoff/uasp.toml --release` judged its own database against the committed views.
 
@@ -22,51 +44,44 @@ Open in 1.3, each with its best figure:
 
 Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a5c6fe85bdb3fe962fbb69b24ceabb8bf7de251c18f64194f17695c4 (dated 2000-01-01, so a rebuild gives the same file), uasp.v (final netlist) 8f72afe12626094de208dc98757eae74ce9bd5700b9ccd4f947ed791a847c762, uasp_slow.spef, uasp_typ.spef and uasp_fast.spef 3e7a8a24e6ed6339d6f26a1d2de3aee284889d0d2ef4369338e84122c6876b06 without their `*DATE` line (`grep -v '^\*DATE' FILE | sha256sum`). Sign-off's extraction uses one set of RC rules for every corner, so the three files are the same. Releases 1.2 (1a9c1c3, run release-3), 1.1 (ccad563, run release-2) and 1.0 (28006b4, run route-20) are kept in the CHANGELOG.
 
-![Placement of run release-4 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
-
-![The clk_core tree of run release-4 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the scheduler's gated trees in the south band, and the leaf nets over the register bands](runs/clock-tree.png)
-
-![Global-route congestion of run release-4, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
-
-![Supply straps of run release-4: M6 straps across the whole block, which are the supply pins, and no M7 strap](runs/supply-grid.png)
-
-![Supply straps of run supply-2, not released: M7 straps over the macros only, which are the supply pins there, above the M6 straps](runs/supply-grid-m7.png)
+Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a5c6fe85bdb3fe962fbb69b24ceabb8bf7de251c18f64194f17695c4 (dated 2000-01-01, so a rebuild gives the same file), uasp.v (final netlist) 8f72afe12626094de208dc98757eae74ce9bd5700b9ccd4f947ed791a847c762, uasp_slow.spef, uasp_typ.spef and uasp_fast.spef 3e7a8a24e6ed6339d6f26a1d2de3aee284889d0d2ef4369338e84122c6876b06 without their `*DATE` line (`grep -v '^\*DATE' FILE | sha256sum`). Sign-off's extraction uses one set of RC rules for every corner, so the three files are the same. Releases 1.2 (1a9c1c3, run release-3), 1.1 (ccad563, run release-2) and 1.0 (28006b4, run route-20) are kept in the CHANGELOG.
 
 ## Targets and results
 
-Figures come from run release-4's database (`make gds` from empty build folders at 5bd0498) as judged by `make signoff` at 55c1a7d unless the row says otherwise. Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-4-paths.txt.
+Two columns of figures: release 1.3's database (run release-4: `make gds` from empty build folders at 5bd0498, judged by `make signoff` at 55c1a7d), and the head's (run release-5: `make gds THREADS=6` from an empty folder with f1d27b6's stage inputs, views at c5fd610, judged by `make signoff THREADS=6` at c5fd610). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-4-paths.txt and runs/release-5-paths.txt.
 
-| Item | Target | Measured | Commit and run |
+| Item | Target | Release 1.3, run release-4 (55c1a7d) | Head, run release-5 (c5fd610) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, `rebuilt` among them (17 committed views equal to those just built); frozen, antenna, levels and faults have nothing to judge (no freeze configured, no antenna rules in the kit, no hardened macro, no fault listed). `--release` at 55c1a7d: SIGNOFF PASS, 30 checks | 55c1a7d, run release-4 |
-| Two builds of the release's stage inputs | equal | every stage equal, the GDS included (e0351ae6...) | 5bd0498, run release-4 |
-| Core clock setup, slow corner | 1.111 ns met | +26.3 ps (`u_stream_scheduler.g_entry[12].u_entry.state[0]` to `u_usb_ingress.u_cmd_fifo.read_data[71]`); +25.1 ps in route-23 | run release-4 |
-| Other clocks, setup | met | met | run release-4 |
-| Hold, functional mode, every corner | met | +5.1 ps at the fast corner (bank pair 1's write data register to the `u_high` macro's `wd_in[41]`), +17.1 ps at the slow one | run release-4 |
-| Hold, shift mode | met | +5.1 ps (fast), +9.5 ps (slow, `scan_in[0]` to a synchronizer's scan input) | run release-4 |
-| Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; sign-off's sdc check passed | run release-4 |
-| USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | run release-4 |
-| Insertion delay, any domain | at most 350 ps | missed: clk_core 362.3 ps at the slow corner (scheduler entry 0's gated registers) and 267.2 ps at the fast one; every other domain at most 288.8 ps. Route-23: 345.7 ps | run release-4, scripts/clock_report.tcl |
-| Skew per domain | at most 80 ps outside scheduled sinks | missed: clk_core 82.4 ps (slow) and 63.6 ps (fast); every other domain at most 17.4 ps. Route-23: 61.6 ps | run release-4, scripts/clock_report.tcl |
-| Core trunk, port to the register root | 130 ps (plan, Core tree) | 127.7 ps (slow), 95.7 ps (fast) | run release-4, scripts/clock_report.tcl |
-| Skew schedule | offsets within +/-100 ps, within 15 ps of the routed tree | missed. Slow corner: 4 of 30 macro pins (17.4 to 19.5 ps late), 2 of 256 crossbar registers, 340 of the credit loop's 1,013 registers. Fast corner: 21 macro pins, 111 credit loop registers (README, Release 1.3; signoff/pending) | run release-4, scripts/clock_report.tcl and scripts/schedule_table.tcl |
-| Clock-pin slew, typical corner | at most 60 ps | 37.3 ps; 55.8 ps in route-23 | run release-4 |
-| Hold buffers | under 10% of standard-cell area | 3.35% (303.4 of 9,063.4 µm²; clk_core 1.36%, clk_usb 1.25%); 3.49% in route-23 | run release-4, scripts/cell_mix.tcl |
-| SLVT | at most 25% of cells | 8.3% (5,332 of 64,053), the clock tree in SLVT | run release-4, scripts/cell_mix.tcl |
-| Static IR drop | at most 3% per rail | 0.92% (6.42 mV) on VSS and 0.69% (4.86 mV) on VDD at 124.2 mW, fed over the M6 pins | run release-4 |
-| Die area | at most 43,126 µm² (169.56 x 254.34 µm, the outline fixed at RTL freeze) | 43,125.9 µm² | run release-4 (goals check) |
-| Starting utilization | 53% | 53.1% | 0758ba5, run place-2 |
-| Keep-out free of cells and routing | empty | empty (no cell, signal or supply shape) | run release-4, scripts/cell_mix.tcl |
-| DRC (the kit's deck) | no class of error beyond a stock block's | none beyond a stock block's (33,045 markers in 15 rules that stock blocks break too); no router marker | run release-4 |
-| Cells | about 50,000 planned, 100,000 at most | 55,555 synthesized, 50,041 logic cells (`STREAMS` = 17); 64,053 standard cells after routing, 9,063.4 µm² | run release-4 |
-| Packet cycles in the sustained workload | at most 64 | 64 | run release-4 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 with the staging pin bench, 26 of 30 with the design's own bench (which binds at a release), 20 of 20. Mutant 21 is caught by the staging pin bench (run mutants-3), mutants 23 and 27 are proved equivalent (`make formal`, run mutants-2), and mutant 0 is proved equivalent in its context (`make formal`, run mutants-4) | run release-4 |
-| Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | run release-4 |
-| Uncontended staged read | at most 6 core cycles | 5 | 85bf62a, tests/staging |
-| Scan shift through every chain | all 16 chains flush | all 16 pass, 256 bits each | run release-4, scripts/scan_shift.sh |
-| Four-state simulation after reset | no control output unknown | none unknown (6,451 samples) | run release-4, scripts/four_state.sh |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, and every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 checks a corner in functional mode and 1,629 in shift mode (1,347 in release 1.2, which left 141 shift ports out), the worst 1.23 ps (setup of emu_rx_data[36] at the slow corner). The drop-in top places the PLL in the notch and routes clk_core in 3.51 µm on M5 and M6, but cannot join its grid to the block's M6 supply pins (PDN-0006, listed in signoff/pending) | run release-4 |
-| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 16.6 min (998 s) at 16b8432, whose CI inputs the release's documents do not change; 15.1 min (906 s) at c2605aa | 16b8432, c2605aa |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` among them (17 committed views equal to those built); `--release` at 55c1a7d: SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `rebuilt` among them (17 of 17); `clocks` fails on one clock pin's slew and `record` on the excepted endpoints; `--release` at c5fd610 the same |
+| Builds of the stage inputs | equal | two builds from empty folders equal at every stage, the GDS included (e0351ae6...) | one build from an empty folder; its tree stage made again by `make` in another folder two hours later is equal (run rp); builds c2 and c3 of fbb9e3c equal up to the tree's repair |
+| Core clock setup, slow corner | 1.111 ns met | +26.3 ps | +26.0 ps (`g_entry[14].state[2]` to `g_entry[14].final_tag[4]`) |
+| Other clocks, setup | met | met | met |
+| Hold, functional mode, every corner | met | +5.1 ps (fast), +17.1 ps (slow) | +3.3 ps (fast, bank pair 2's `write_data[7]` to its `u_low` macro), +30.9 ps (slow) |
+| Hold, shift mode | met | +5.1 ps (fast), +9.5 ps (slow) | +3.3 ps (fast), +9.4 ps (slow) |
+| Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; sign-off's sdc check passed | the same |
+| USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | set; met in both modes |
+| Insertion delay, any domain | at most 350 ps | missed: clk_core 362.3 ps (slow), 267.2 ps (fast) | met: clk_core 336.5 ps (slow), 240.3 ps (fast); every other domain at most 286.0 ps |
+| Skew per domain | at most 80 ps outside scheduled sinks | missed: clk_core 82.4 ps (slow), 63.6 ps (fast) | met: clk_core 75.1 ps (slow), 49.7 ps (fast); every other domain at most 18.3 ps |
+| Core trunk, port to the register root | 130 ps (plan, Core tree) | 127.7 ps (slow), 95.7 ps (fast) | 117.6 ps (slow), 86.2 ps (fast) |
+| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 4 macro pins (slow) and 21 (fast); schedule table 8 group-corner misses | missed: 8 macro pins (slow) and 11 (fast); schedule table 9 group-corner misses (crossbar 78 of 256 and credit loop 60 of 1,013 registers at the slow corner) |
+| Clock-pin slew, typical corner | at most 60 ps | 37.3 ps | missed: 68.0 ps on one pin |
+| Hold buffers | under 10% of standard-cell area | 3.35% | 3.04% (270.3 of 8,882.2 µm²) |
+| SLVT | at most 25% of cells | 8.3% | 8.2% (5,121 of 62,119) |
+| Static IR drop | at most 3% per rail | 0.92% (VSS), 0.69% (VDD), fed over the M6 straps | 1.95% (13.6 mV, VSS), 1.92% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net |
+| Supply pins a top can reach | the drop-in top joins its M8 grid | failed (PDN-0006, M6 pins under the M7 cover) | met: `make drop-in` on the routed abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
+| Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² | 43,125.9 µm² |
+| Keep-out free of cells and routing | empty | empty | empty |
+| DRC (the kit's deck) | no class of error beyond a stock block's | none beyond (33,045 stock-class markers) | none beyond (32,987 stock-class markers); no router marker |
+| Cells | about 50,000 planned, 100,000 at most | 64,053 after routing, 9,063.4 µm² | 62,119 after routing, 8,882.2 µm²; 55,555 synthesized in both |
+| Power | (estimate) | 124.2 mW | 124.1 mW, 107.8 mW of it in the macros |
+| Packet cycles in the sustained workload | at most 64 | 64 | 64 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 by the design's own bench, 20 of 20 | the same (sign-off's mutants check passed) |
+| Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | 97.5%, 96.5% |
+| Scan shift through every chain | all 16 chains flush | all 16 | all 16 (256 bits each) |
+| Four-state simulation after reset | no control output unknown | none unknown | none unknown |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass: 1,624 (func) and 1,629 (shift) checks a corner, worst 1.23 ps | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.28 ps (setup of emu_rx_data[2] at the slow corner) |
+| Uncontended staged read | at most 6 core cycles | 5 (85bf62a, tests/staging) | unchanged RTL |
+| CI from a clean clone | well inside 180 min, aim 20 | 16.6 min at 16b8432 | `.ci/run` passed from a clean clone with an empty HOME in 18.4 min (1,101 s) at c5fd610, whose CI inputs the later documents do not change |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
@@ -77,7 +92,7 @@ Figures that rest on the macros' timing rest on typical-only views with a 10% de
 | `make ci` | the CI set: `signoff run signoff/uasp.toml --only lock,design,bench,mutants,coverage`, then the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair; each stage is redone only when the content of its inputs changes |
 | `make gds` | the clock tree and schedule, root delays and shift-mode hold repair, global and detailed routing, the ECO rounds on sign-off's parasitics (`make eco`), fill, the final database and netlist, and the GDS with fixed dates; every stage writes a fingerprint of its database (`*.fingerprint`) |
-| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 3 h from a clean checkout on 6 threads: 105 min to the GDS in run release-4; outside CI) |
+| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 2.5 to 3 h from a clean checkout on 6 threads: 81 min to the GDS and 75 more for the rest in run release-5, 105 min to the GDS in run release-4; outside CI) |
 | `make views` | built again only when the final database, its scripts, constraints, sign-off configuration or RUN change: sign-off's extraction of the final database (`signoff run --only slack`), then the hand-off views timed on it: the GDS, LEF abstract (flow/abstract.tcl, with the keep-out notch free and the supply pins clear of the cover), netlist, SPEF per corner, early and late Liberty per mode at the slow, typical and fast corners with the 5% derate, the top's SDC per mode, and the schedule table. RUN names the run in their headers (by default the run whose views are committed) |
 | `make views-check` | after `make views`: every port and clock timed flat and through the views at a one-instance top, per mode and corner, then `make drop-in` |
 | `make drop-in` | a top of one block from its abstract with a 30 x 30 µm placeholder PLL in the keep-out notch driving clk_core, M8 supply straps joined to the block's supply pins, placed and routed |
