@@ -123,7 +123,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - The core tree's latest register comes 4 to 6 ps inside the 350 ps limit, which leaves no room for supply straps, repeaters on the schedule's branch or the spread between builds.
      - medium
      - The scheduler's gates cloned per cluster and hung on the register tree's leaf drivers, so a gated register lies as deep as an ungated one; leaf drivers planned with room to spare, so that no leaf goes to a far driver.
-     - Run tree-exp-4 and run tree-exp-5 (tree stage), and run release-5 on the routed block with the M7 pins: 336.5 ps and 75.1 ps of skew at the slow corner, 240.3 and 49.7 ps at the fast one, within both limits with 13.5 ps of room, short of the 20 ps aimed at. The clusters left one register 33 µm from its gate clone, with 68.0 ps of clock-pin slew at the typical corner, so sign-off fails on release-5; the ECO step of run eco-gates-1 (a gate of its own for each register more than 25 µm from its gate) brought it to 45.8 ps with sign-off's clocks, slack and electrical checks passing, but is not yet in the flow. Open in signoff/pending (clock_pin_slew).
+     - Run tree-exp-4 and run tree-exp-5 (tree stage), and run release-5 on the routed block with the M7 pins: 336.5 ps and 75.1 ps of skew at the slow corner, 240.3 and 49.7 ps at the fast one, within both limits with 13.5 ps of room, short of the 20 ps aimed at. The clusters left one register 33 µm from its gate clone, with 68.0 ps of clock-pin slew at the typical corner, so sign-off fails on release-5; the ECO step of run eco-gates-1 (a gate of its own for each register more than 25 µm from its gate) brought it to 45.8 ps with sign-off's clocks, slack and electrical checks passing, but clocked the moved registers up to 61 ps late (clk_core 350.0 ps and 88.6 ps of skew at the slow corner), so it is not in the flow. Open in signoff/pending (clock_pin_slew).
    * - 23
      - The worst setup path, in the credit loop from ``u_loop.grant[4]`` to ``u_pool.busy[29]``, has skew against it and an ``INVx1`` at a 253 ps slew, and the schedule table's loop group leaves out the pool.
      - medium

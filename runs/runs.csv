@@ -59,4 +59,4 @@ release-4,5bd0498 twice from empty build folders (a1 and a2; make gds; 6 threads
 supply-2,runs/supply-1.patch on 0ba3715 (make gds from an empty build folder; 4 threads),global route +40.8 / +10.0 and no overflow; clk_core before the ECO 337.7 ps and 67.0 ps skew at slow on sign-off's parasitics; ECO stopped once on DRT-1231 and its retry was not finished,+40.8 (global route),0,+10.0 (global route),0,n/a,n/a,about 150 and not finished,supply-2.rst
 tree-exp-5,2bbd7dc fbb9e3c f1d27b6 (flow/cts.tcl alone on supply-2's and c2's placed database; five trees; tree-estimate at slow and fast; 4 and 6 threads),tree stage at slow on global-route parasitics: latest core register 351.6 (supply-2) -> 362.5 (legs of 50 um) / 369.2 (gates at the leaf level) / 348.2 (with legs of 80 um) / 373.5 (c2's own build) / 339.1 (leaf drivers with three loads to spare); fast-corner macro misses 10 -> 9 / 13 / 5 / 9 / 9,n/a,n/a,n/a,n/a,not routed,n/a,about 10 a tree and 5 an estimate,tree-exp-5.rst
 release-5,f1d27b6 from an empty build folder (c4; make gds; 6 threads); views at 1e57cb0 and c5fd610; make signoff at c5fd610; signoff run --release at c5fd610 (c5); tree stage repeated by make (rp),SIGNOFF FAIL 28 checks pass (clocks: one clock pin at 68.0 ps of slew at TT; record: excepted endpoints); clk_core 336.5 ps and 75.1 ps skew (slow) and 240.3 / 49.7 ps (fast); drop-in supply join passes; IR 1.92% / 1.95% at the M7 pins; schedule 8 slow / 11 fast macro misses,+26.0,0,+3.3,0,0 DRC,8882.2 cell,81 to the GDS plus 75 for make signoff,release-5.rst
-eco-gates-1,31f9165 (c5fd610 with runs/eco-gates-1.patch; make gds THREADS=6 on a copy of release-5's build folder so that only the ECO ran again; signoff run --only clocks and slack and electrical),ECO round 1: 59 registers on gates of their own and hold -30.8 ps at FF; round 2: 136 hold buffers and the check passed at 3 ps; clocks 19 of 19 with the worst clock-pin slew 45.8 ps at TT (68.0 in release-5); no full sign-off,+25.3,0,+7.2,0,0 router markers,n/a,about 50 for the ECO plus 11 for the checks,eco-gates-1.rst
+eco-gates-1,31f9165 (c5fd610 with runs/eco-gates-1.patch; make gds THREADS=6 on a copy of release-5's build folder so that only the ECO ran again; signoff run --only clocks and slack and electrical),ECO round 1: 59 registers on gates of their own and hold -30.8 ps at FF; round 2: 136 hold buffers and the check passed at 3 ps; clocks 19 of 19 with the worst clock-pin slew 45.8 ps at TT (68.0 in release-5); clock report clk_core 350.0 ps and 88.6 ps skew at slow (credit loop registers up to 61.4 ps late); no full sign-off,+25.3,0,+7.2,0,0 router markers,n/a,about 50 for the ECO plus 11 for the checks,eco-gates-1.rst

@@ -15,7 +15,7 @@ Supply pins that a top's M8 grid can reach, and a core tree within its limits, o
 - Pictures of run release-5, its supply grid with the M7 pins among them.
 
 ### Tried and not released
-- A clock gate of its own for each register more than 25 µm from its gate clone, in the ECO (run eco-gates-1: worst clock-pin slew 45.8 ps, sign-off's clocks, slack and electrical checks pass; no full sign-off), kept as runs/eco-gates-1.patch.
+- A clock gate of its own for each register more than 25 µm from its gate clone, in the ECO (run eco-gates-1: worst clock-pin slew 45.8 ps and sign-off's clocks, slack and electrical checks pass, but clk_core 350.0 ps and 88.6 ps of skew at the slow corner), kept as runs/eco-gates-1.patch.
 
 ### Open
 - See the README's Status section and signoff/pending.

@@ -6,7 +6,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 Release 1.3 (commit 55c1a7d, run release-4) is the last release that sign-off passed. Since then the head carries supply pins that a top's M8 grid can reach and a core tree with its clock gates at the leaf level, and its database (run release-5, built from an empty folder on 6 threads from f1d27b6's stage inputs, with its views committed at c5fd610) passes every check of `signoff` but two:
 
-- `clocks`: one register's clock pin, `u_stream_scheduler.g_entry[12].u_entry.sequence_number[7]`, has 68.0 ps of slew at the typical corner, over the 60 ps limit. Its clock gate clone drives two registers 46 µm apart from their centre. A step in the ECO that gives each register more than 25 µm from its gate a gate of its own (runs/eco-gates-1.patch) brought the worst clock-pin slew of release-5's database to 45.8 ps in two ECO rounds, with sign-off's `clocks`, `slack` and `electrical` checks passing (run eco-gates-1); the full sign-off, the views and the own checks were not run on that database, so the step is not in the head's flow yet.
+- `clocks`: one register's clock pin, `u_stream_scheduler.g_entry[12].u_entry.sequence_number[7]`, has 68.0 ps of slew at the typical corner, over the 60 ps limit. Its clock gate clone drives two registers 46 µm apart from their centre. A step in the ECO that gives each register more than 25 µm from its gate a gate of its own (runs/eco-gates-1.patch) brought the worst clock-pin slew of release-5's database to 45.8 ps in two ECO rounds, with sign-off's `clocks`, `slack` and `electrical` checks passing, but the moved registers came up to 61 ps late, so `clk_core` reached 350.0 ps and 88.6 ps of skew at the slow corner, over both limits (run eco-gates-1). The step is not in the head's flow.
 - `record`: runs/signoff.csv held release 1.3's figures, and release-5's excepted endpoints were judged outside them, 47,820 against 47,344 (1.0% apart, where `signoff help project` gives 2% for the record). The record held figures older than release 1.3's (cell area 9,047.7 µm², hold -0.4 ps). `signoff run signoff/uasp.toml --record` at c5fd610 on release-5's database renewed runs/signoff.csv (verdict SIGNOFF FAIL on `clocks` alone), so at the head only `clocks` fails.
 
 So `make signoff` at the head ends in SIGNOFF FAIL, and the head is not signed off. Of the project's own checks in that `make signoff`, the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners and the drop-in top pass; the clock report and the schedule table fail on the skew schedule. The views in views/ are release-5's; release 1.3's are at 55c1a7d. Against release 1.3 the head gains:
