@@ -81,7 +81,7 @@ Two columns of figures: release 1.3's database (run release-4: `make gds` from e
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
 | Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass: 1,624 (func) and 1,629 (shift) checks a corner, worst 1.23 ps | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.28 ps (setup of emu_rx_data[2] at the slow corner) |
 | Uncontended staged read | at most 6 core cycles | 5 (85bf62a, tests/staging) | unchanged RTL |
-| CI from a clean clone | well inside 180 min, aim 20 | 16.6 min at 16b8432 | `.ci/run` passed from a clean clone with an empty HOME in 18.4 min (1,101 s) at c5fd610, whose CI inputs the later documents do not change |
+| CI from a clean clone | well inside 180 min, aim 20 | 16.6 min at 16b8432 | `.ci/run` passed from a clean clone with an empty HOME in 18.4 min (1,101 s) at c5fd610 and in 16.0 min (957 s) at 19f013f, whose CI inputs the later documents do not change |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
