@@ -26,6 +26,21 @@ set leaf_overflow_um 30
 set driver_spare 3
 set branch_buffer_master BUFx24_ASAP7_75t_SL
 
+# Instances once each, in the order of their names. Sorted as handle strings, which spell memory
+# addresses, the leaf drivers came in another order in each session, and two tree stages run on a
+# byte-equal placed database gave other trees (run release-5).
+proc unique_by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  set ordered {}
+  foreach name [lsort [dict keys $named]] {
+    lappend ordered [dict get $named $name]
+  }
+  return $ordered
+}
+
 proc reembed_tree {root_name capacity rounds {extra {}}} {
   set block [ord::get_db_block]
   set root [$block findNet $root_name]
@@ -43,7 +58,7 @@ proc reembed_tree {root_name capacity rounds {extra {}}} {
     }
   }
   set levels {}
-  foreach parent [lsort -unique $parents] {
+  foreach parent [unique_by_name $parents] {
     dict lappend levels [tree_level [driver_input_net $parent]] $parent
   }
   set drivers {}
@@ -193,7 +208,7 @@ proc repeat_far_drivers {drivers reach_um master_name} {
   }
   # a parent left without loads goes, and a driver that gained a branch is set to the larger size
   set removed 0
-  foreach parent [lsort -unique $parents] {
+  foreach parent [unique_by_name $parents] {
     set output [[$parent findITerm Y] getNet]
     set loads 0
     foreach iterm [$output getITerms] {

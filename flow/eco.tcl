@@ -125,6 +125,111 @@ foreach corner {SS TT FF} {
   }
   close $source
 }
+# Clock pins over eco_clock_slew_ps at the typical corner, in sign-off's timing table of this
+# database (the corner and limit of sign-off's clock-pin slew). A register behind a clock gate gets
+# a gate of its own beside it, with the same clock, enable and test inputs, so that it keeps its
+# depth; the gate's other registers that lie nearer to it than to the old gate go along. Run
+# release-5 read 68.0 ps there on one register whose gate clone drove it over 105 um of wire
+# (71 um of it on M5) where it lay 33 um away; the next worst pin read 51.3 ps. Each register
+# more than 25 um from its gate moved so, 59 in all, came up to 61 ps late on the leaf drivers'
+# longer nets (run eco-gates-1), so only the pins over the limit move. A pin behind a buffer joins
+# the pins over the slew limit below.
+set eco_clock_slew_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 55}]
+proc clock_slew_pins {parasitics limit_ps} {
+  set found [dict create]
+  foreach mode {func shift} {
+    set table $parasitics/../timing/$mode/TT/sta.tsv
+    if {![file exists $table]} {
+      error "ECO: no timing table $table"
+    }
+    set source [open $table]
+    set registers 0
+    foreach line [split [read $source] \n] {
+      set fields [split $line \t]
+      if {[lindex $fields 0] ne "register"} {
+        continue
+      }
+      lassign $fields kind name on_macro tied clocked ideal rise fall
+      if {[llength $fields] < 8 || ![string is double -strict $rise] || ![string is double -strict $fall]} {
+        error "ECO: unparsed register line in $table: $line"
+      }
+      incr registers
+      set slew [expr {1000.0 * max($rise, $fall)}]
+      if {$slew > $limit_ps} {
+        dict set found $name $slew
+      }
+    }
+    close $source
+    if {$registers == 0} {
+      error "ECO: no register line in $table"
+    }
+  }
+  return $found
+}
+proc clone_gate_for {gate far prefix} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  lassign [iterm_xy [$gate findITerm GCLK]] gx gy
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $far {
+    lassign [iterm_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set cx [expr {$sx / [llength $far]}]
+  set cy [expr {$sy / [llength $far]}]
+  set moved $far
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal] || [lsearch -exact $far $iterm] >= 0} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $cx) + abs($y - $cy) < abs($x - $gx) + abs($y - $gy)} {
+      lappend moved $iterm
+    }
+  }
+  set label "${prefix}_gate_[incr ::eco_gate_clones]"
+  set inst [odb::dbInst_create $block [$gate getMaster] $label]
+  foreach input [$gate getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      [$inst findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    }
+  }
+  set net [odb::dbNet_create $block $label]
+  $net setSigType CLOCK
+  [$inst findITerm GCLK] connect $net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation [expr {round($cx)}] [expr {round($cy)}]
+  $inst setPlacementStatus PLACED
+  lappend ::eco_extra_nets $output
+  puts "ECO clock slew: [llength $moved] registers of [$gate getName] on a gate of their own ($label)"
+}
+set eco_gate_clones 0
+set clock_slew [clock_slew_pins $parasitics $eco_clock_slew_ps]
+set gate_pins [dict create]
+foreach name [lsort [dict keys $clock_slew]] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "ECO: no pin $name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [net_driver [$iterm getNet]]
+  puts [format "ECO clock slew: %s at %.1f ps" $name [dict get $clock_slew $name]]
+  if {$driver ne "" && [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+    dict lappend gate_pins [[$driver getInst] getName] $iterm
+  } else {
+    dict set slew_pins $name 1
+  }
+}
+dict for {gate_name far} $gate_pins {
+  clone_gate_for [$block findInst $gate_name] $far $eco_prefix
+}
+puts "ECO clock slew: [dict size $clock_slew] clock pins over $eco_clock_slew_ps ps, $eco_gate_clones gates added"
+
 # A driver's own output over the limit stays on its side of the new buffer. Moved behind it in run
 # route-10, a register's QN output was left driving the buffer's output net, and the buffer's
 # input was left undriven.

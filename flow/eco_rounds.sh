@@ -2,7 +2,8 @@
 # ECO rounds on the routed block. Each round lists hold misses on sign-off's extraction of its input,
 # one mode and corner a session, and runs flow/eco.tcl. Sign-off then extracts and times the result,
 # and another round starts from it until every setup and hold slack holds ECO_MARGIN_NS at each
-# mode and corner, for at most ECO_ROUNDS rounds. A rebuild on another host gave a hold miss of
+# mode and corner and no register clock pin has more than ECO_CLOCK_SLEW_PS of slew at the typical
+# corner, for at most ECO_ROUNDS rounds. A rebuild on another host gave a hold miss of
 # -2.2 ps after one round, so one round is not enough.
 # Usage: eco_rounds.sh BUILD (OPENROAD names the OpenROAD command with its thread count).
 set -o pipefail
@@ -10,6 +11,7 @@ build=$1
 logs=$build/logs
 margin=${ECO_MARGIN_NS:-0.003}
 rounds=${ECO_ROUNDS:-3}
+clock_slew=${ECO_CLOCK_SLEW_PS:-55}
 checks=slack,electrical
 
 extract() {
@@ -31,13 +33,13 @@ for round in $(seq 1 "$rounds"); do
         | tee "$logs/7_2_eco_hold_${mode}_$corner$suffix.log" || exit 1
     done
   done
-  ECO_IN=$input ECO_ROUND=$round ECO_PARASITICS=$parasitics $OPENROAD flow/eco.tcl 2>&1 | tee "$logs/7_2_eco$suffix.log" || exit 1
+  ECO_IN=$input ECO_ROUND=$round ECO_PARASITICS=$parasitics ECO_CLOCK_SLEW_PS=$clock_slew $OPENROAD flow/eco.tcl 2>&1 | tee "$logs/7_2_eco$suffix.log" || exit 1
   input=$build/7_route.odb
 
   # the result, timed by sign-off; a later round reads this extraction
   next=$build/eco_signoff_r$((round + 1))
   extract "$input" "$next" "$logs/7_3_eco_signoff_r$round.log"
-  python3 flow/eco_verdict.py "$next/report.json" "$margin" | tee "$logs/7_3_eco_verdict_r$round.log"
+  python3 flow/eco_verdict.py "$next/report.json" "$margin" "$clock_slew" | tee "$logs/7_3_eco_verdict_r$round.log"
   case $? in
     0) echo "ECO: done after $round rounds"; exit 0 ;;
     1) ;;
