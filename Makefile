@@ -88,8 +88,9 @@ route: groute
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log)
 
 # ECO rounds on the routed block, timed on sign-off's own parasitics of it, until sign-off's setup
-# and hold slack hold 3 ps at every mode and corner, and no register clock pin has more than 55 ps of
-# slew at the typical corner (sign-off's limit is 60), or three rounds have run. Fill follows each round.
+# and hold slack hold 3 ps at every mode and corner, no register clock pin has more than 55 ps of
+# slew at the typical corner (sign-off's limit is 60) and the round's route left no router marker,
+# or three rounds have run. Fill follows each round.
 eco: route
 	$(call stage,$(BUILD)/7_route.odb,$(ECO_INPUTS),\
 	  OPENROAD="$(OPENROAD)" ECO_MARGIN_NS=0.003 ECO_CLOCK_SLEW_PS=55 ECO_ROUNDS=3 flow/eco_rounds.sh $(BUILD))

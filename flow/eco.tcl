@@ -442,7 +442,14 @@ source flow/eco_markers.tcl
 eco_detailed_route $build_dir/reports/7_2_eco_drc.rpt $build_dir/reports/7_2_eco_droute.log
 elapsed "detailed route"
 
-eco_clear_markers $build_dir/reports/7_2_eco_drc.rpt
+# The markers left go to a file of their own, and another round follows while any is left: after
+# a DRT-1231 retry, build vb's first round ended with 157 markers (shorts and spacing on M2 to M4
+# beside the staging macros) that the marker rounds did not clear, where build c2's second round
+# had cleared 1,155 left so.
+set markers_left [eco_clear_markers $build_dir/reports/7_2_eco_drc.rpt]
+set marker_file [open $build_dir/reports/7_2_eco_markers.txt w]
+puts $marker_file "markers $markers_left"
+close $marker_file
 elapsed "markers"
 
 puts "after the ECO, on global-route parasitics for the nets it changed:"
