@@ -196,7 +196,9 @@ proc clone_gate_for {gate far prefix} {
       [$inst findITerm [[$input getMTerm] getName]] connect [$input getNet]
     }
   }
-  set net [odb::dbNet_create $block $label]
+  # The net is named apart from the gate: with both named alike, sign-off's timing read each node
+  # of the net's parasitics as a pin of the gate and dropped it (STA-1652, build vb).
+  set net [odb::dbNet_create $block "${label}_gclk"]
   $net setSigType CLOCK
   [$inst findITerm GCLK] connect $net
   foreach iterm $moved {
