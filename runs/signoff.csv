@@ -1,15 +1,15 @@
 name,figure,value
 uasp,bench_packet_cycles,64
-uasp,cell_area_um2,8882.22
+uasp,cell_area_um2,8880.2
 uasp,core_area_um2,42214.9
 uasp,die_area_um2,43125.9
-uasp,excepted_endpoints,47820
+uasp,excepted_endpoints,47824
 uasp,exceptions,28
-uasp,hold_slack_ns,0.00332
+uasp,hold_slack_ns,0.007966
 uasp,max_delays_ns,14.311
 uasp,period_ns,1.111
-uasp,power_mw,124.075
-uasp,setup_slack_ns,0.025984
+uasp,power_mw,124.067
+uasp,setup_slack_ns,0.026355
 uasp,synth_cells,55555
-uasp,timed_endpoints,55581
-uasp,wire_length_um,726771
+uasp,timed_endpoints,55584
+uasp,wire_length_um,720403
