@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Findings 19 to 23 come from reading release 1.2 as a top-level owner would receive it; their last column follows the runs since, up to run release-5. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
+The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Findings 19 to 23 come from reading release 1.2 as a top-level owner would receive it, and finding 24 from reading run release-5; their last column follows the runs since, up to run release-6. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
 
 The last column names the test or run that covers each finding. At commit 481c85e every bench run named here passed, and at f27aeb3 both models passed. Bench runs are ``+test=NAME`` with the case named, ``make model`` runs the Murphi models, and the clock-tree figures come from ``scripts/clock_report.tcl`` on the routed block.
 
@@ -108,7 +108,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - A build of release 1.2's stage inputs from an empty build folder on another machine of the project's kind does not reproduce route-23: hold fails by 2.2 ps at the fast corner after the ECO, and the GDS checksum cannot be matched because the GDS carries its write date.
      - high
      - Each stage writes a fingerprint (cells, area, checksums of placement and wires, slack, host) and ``make compare-builds`` names the first stage at which two builds differ. The ECO runs in rounds on sign-off's extraction until setup and hold hold 3 ps at every mode and corner. The GDS dates are fixed.
-     - Run rebuild-1: two builds from empty folders on this machine equal route-23 at every stage, GDS included once dated. Run release-4: two builds of the release commit from empty folders compared stage by stage. The departure on the other machine is not located (no second host). Run release-5: builds c2 and c3 equal up to the tree's repair, and the tree stage made again by ``make`` in another folder two hours later equal to c4's (run rp); a tree stage run outside ``make`` on the same placed database differed twice, and the leaf drivers are sorted by their database handles (run tree-exp-5), which is listed and not removed.
+     - Run rebuild-1: two builds from empty folders on this machine equal route-23 at every stage, GDS included once dated. Run release-4: two builds of the release commit from empty folders compared stage by stage. The departure on the other machine is not located (no second host). Run release-5: builds c2 and c3 equal up to the tree's repair, and the tree stage made again by ``make`` in another folder two hours later equal to c4's (run rp); a tree stage run outside ``make`` on the same placed database differed twice, and the leaf drivers were sorted by their database handles (run tree-exp-5). Run release-6: the leaf drivers are taken by name, and build r6b, from a clean clone with an empty build folder, equals build vb at every stage from the synthesized netlist to the GDS (df375085...), its views byte for byte (runs/release-6-compare.txt).
    * - 20
      - The supply pins are the M6 straps under the block's M7 signal routing, so a top's M8 grid cannot reach them (PDN-0006).
      - high
@@ -123,9 +123,14 @@ The last column names the test or run that covers each finding. At commit 481c85
      - The core tree's latest register comes 4 to 6 ps inside the 350 ps limit, which leaves no room for supply straps, repeaters on the schedule's branch or the spread between builds.
      - medium
      - The scheduler's gates cloned per cluster and hung on the register tree's leaf drivers, so a gated register lies as deep as an ungated one; leaf drivers planned with room to spare, so that no leaf goes to a far driver.
-     - Run tree-exp-4 and run tree-exp-5 (tree stage), and run release-5 on the routed block with the M7 pins: 336.5 ps and 75.1 ps of skew at the slow corner, 240.3 and 49.7 ps at the fast one, within both limits with 13.5 ps of room, short of the 20 ps aimed at. The clusters left one register 33 µm from its gate clone, with 68.0 ps of clock-pin slew at the typical corner, so sign-off fails on release-5; the ECO step of run eco-gates-1 (a gate of its own for each register more than 25 µm from its gate) brought it to 45.8 ps with sign-off's clocks, slack and electrical checks passing, but clocked the moved registers up to 61 ps late (clk_core 350.0 ps and 88.6 ps of skew at the slow corner), so it is not in the flow. Open in signoff/pending (clock_pin_slew).
+     - Run tree-exp-4 and run tree-exp-5 (tree stage), and run release-5 on the routed block with the M7 pins: 336.5 ps and 75.1 ps of skew at the slow corner, 240.3 and 49.7 ps at the fast one, within both limits with 13.5 ps of room, short of the 20 ps aimed at. The clusters left one register 33 µm from its gate clone, with 68.0 ps of clock-pin slew at the typical corner, so sign-off fails on release-5; the ECO step of run eco-gates-1 (a gate of its own for each register more than 25 µm from its gate) brought it to 45.8 ps with sign-off's clocks, slack and electrical checks passing, but clocked the moved registers up to 61 ps late (clk_core 350.0 ps and 88.6 ps of skew at the slow corner), so it is not in the flow. Run release-6: the ECO gives only a register over 55 ps at the typical corner a gate of its own beside it (58.3 ps before the ECO, on the same register), and another round follows while such a pin is left; the worst clock-pin slew is 46.0 ps, sign-off passes (29 checks, ``signoff run --record``), and ``clk_core`` comes at 331.4 ps latest with 70.4 ps of skew at the slow corner (18.6 ps of room) and 235.7 and 45.7 ps at the fast one. Closed.
    * - 23
      - The worst setup path, in the credit loop from ``u_loop.grant[4]`` to ``u_pool.busy[29]``, has skew against it and an ``INVx1`` at a 253 ps slew, and the schedule table's loop group leaves out the pool.
      - medium
      - The loop group takes all 1,013 registers of the loop, pool included, and the schedule table judges every group at both corners. The ECO sizes x1 drivers over 150 ps of slew on setup paths within 50 ps. Zero offset is kept for the loop, with each part's slack given on both sides.
      - Run credit-loop-1 (the loop's parts and slack, +84.3 ps on that path with the inverter sized, estimate), run rebuild-1 (ECO with sizing, +28.5 ps worst setup, now outside the loop), run release-4, and run release-5 (60 of the loop's 1,013 registers outside 15 ps at the slow corner, against 340; the loop's worst setup slack 31.0 ps out of the entries; 8 x1 drivers sized by the ECO).
+   * - 24
+     - On run release-5's routed block 8 of the 30 macro clock pins (the far bank pairs and the emulator FIFOs' core-side clocks) come 18 to 36 ps late of their -55 ps offset at the slow corner with no delay buffer that the ECO could take out, and more at the fast corner.
+     - medium
+     - None yet. Traced cell by cell, the early branch's arrivals at the tree stage agree with sign-off's within 3 ps, and the register mean moves 27.1 ps earlier from the tree stage to sign-off's extraction, so the far path needs about 35 ps more lead than its five stages give.
+     - Run sched-branch: three other starts for the branch (from the port net, a second start beside the register root, a start buffer for each group) each left the far pins later at the tree stage. Run release-6: 8 pins at the slow corner (23.0 to 29.8 ps late) and 12 at the fast one. Open in signoff/pending (skew_schedule).

@@ -3,7 +3,7 @@ Integration notes
 
 Muslin-UASP is delivered as one hard block, ``uasp``, for a top that places it beside the core PLL. The PLL sits in a 30 x 30 µm notch at the block's south-west corner and drives ``clk_core`` straight into a pin 1 µm east of the notch. The USB ports face the device controller on the west edge, the emulator link leaves on the east edge, and the APB and scan ports face the control fabric on the north edge. Every port is constrained against its own clock, so the top places the block without retiming anything inside it.
 
-The views in ``views/`` and the figures below are those of run release-5 (``make gds THREADS=6`` from an empty build folder with f1d27b6's stage inputs, views at c5fd610, judged by ``make signoff`` there). That database is not signed off: sign-off fails on one register's clock-pin slew (68.0 ps at the typical corner against 60 ps) and on its record of figures (README, Status). The last signed-off hand-off is release 1.3 (55c1a7d, run release-4), whose views and figures that commit holds; it differs from release-5 in its supply pins (the M6 straps, which a top cannot reach) and its core tree. Release-5's synthesis and floorplan equal route-23's, so the outline and signal pins read from route-23's database and abstract hold for it. The clock, timing, power and schedule figures are release-5's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
+The views in ``views/`` and the figures below are those of run release-6 (``make gds THREADS=6`` with 7804295's stage inputs in two builds, one from a clean clone with an empty build folder, equal at every stage; views and sign-off record at e808e41). ``signoff run signoff/uasp.toml --record`` on that database ended in SIGNOFF PASS with 29 checks; the project's own clock report and schedule table fail on the skew schedule (README, Status). The last release is 1.3 (55c1a7d, run release-4), whose views and figures that commit holds; it differs from release-6 in its supply pins (the M6 straps, which a top cannot reach) and its core tree. Release-6's synthesis and floorplan equal route-23's, so the outline and signal pins read from route-23's database and abstract hold for it, and its supply pins are release-5's. The clock, timing, power and schedule figures are release-6's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
 
 Outline and layers
 ------------------
@@ -39,8 +39,8 @@ Outline and layers
      - 17 x ``fakeram_256x64``, 1 x ``fakeram7_128x64``, 6 x ``fakeregfile_64x64``, 13,703.7 µm²
      - route-23
    * - Standard cells
-     - 62,119 cells, 8,882.2 µm²
-     - release-5
+     - 62,271 cells, 8,880.2 µm²
+     - release-6
 
 In the drop-in trial (``make drop-in``, on route-23's abstract in run release-2) the block was placed in R0 at (17.28, 17.28) µm. That offset is a multiple of every track pitch of the kit and of the row height, so the block's pins stay on the top's tracks. Other orientations and offsets have not been tried.
 
@@ -162,7 +162,7 @@ The kit's technology LEF has the OVERLAP layer commented out. A top must therefo
 Clocks
 ------
 
-All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run release-5 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
+All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run release-6 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
 
 .. list-table::
    :header-rows: 1
@@ -175,37 +175,37 @@ All functional clocks are mutually asynchronous. The top balances its own clock 
    * - ``clk_core``
      - 900 MHz
      - south, beside the notch
-     - 261.4, 287.6, 336.5
-     - 190.7, 210.3, 240.3
+     - 261.0, 284.6, 331.4
+     - 190.1, 207.7, 235.7
    * - ``clk_usb``
      - 312.5 MHz
      - west
-     - 268.2, 278.5, 286.0
-     - 156.9, 166.5, 175.2
+     - 269.0, 278.8, 286.9
+     - 157.3, 166.6, 176.0
    * - ``clk_emu_rx``
      - 100 MHz
      - east
-     - 94.6, 96.7, 99.0
-     - 60.1, 62.6, 65.2
+     - 94.5, 96.9, 99.2
+     - 60.0, 62.7, 65.2
    * - ``clk_emu_tx``
      - 100 MHz
      - east
-     - 274.0, 277.0, 279.1
-     - 147.8, 151.1, 153.2
+     - 273.9, 276.8, 278.8
+     - 147.8, 151.0, 153.2
    * - ``clk_apb``
      - 100 MHz
      - north
-     - 271.2, 272.4, 273.8
-     - 145.0, 146.3, 147.9
+     - 270.8, 272.0, 273.5
+     - 144.8, 146.1, 147.8
 
-The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners in run release-5. ``clk_core``'s latest register is 336.5 ps (slow) and 240.3 ps (fast), and its registers spread over 75.1 ps (slow) and 49.7 ps (fast); release 1.3 had 362.3 and 82.4 ps at the slow corner, over both limits. The scheduler's clock gates are cloned per cluster of registers and hang on the register tree's leaf drivers, so the gated registers lie as deep as the ungated ones (doc/plan.rst, The tree as built). The top must balance against the figures given here, which the views carry. The trunk from the pin to the register root takes 117.6 ps (slow) and 86.2 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 252.2) µm, the farthest 361.4 µm (Manhattan) from the pin. One register's clock pin, ``u_stream_scheduler.g_entry[12].u_entry.sequence_number[7]``, has 68.0 ps of slew at the typical corner, over the 60 ps limit, which is why sign-off fails on this database.
+The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners in run release-6. ``clk_core``'s latest register is 331.4 ps (slow) and 235.7 ps (fast), and its registers spread over 70.4 ps (slow) and 45.7 ps (fast); release 1.3 had 362.3 and 82.4 ps at the slow corner, over both limits. The scheduler's clock gates are cloned per cluster of registers and hang on the register tree's leaf drivers, so the gated registers lie as deep as the ungated ones (doc/plan.rst, The tree as built). The top must balance against the figures given here, which the views carry. The trunk from the pin to the register root takes 115.9 ps (slow) and 84.7 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 252.2) µm, the farthest 361.4 µm (Manhattan) from the pin. One register's clock pin, ``u_stream_scheduler.g_entry[12].u_entry.sequence_number[7]``, has 68.0 ps of slew at the typical corner, over the 60 ps limit, which is why sign-off fails on this database.
 
 ``clk_core`` comes straight from the PLL output in the notch, without buffering at the top. ``clk_emu_rx`` is the link receiver's divided forwarded clock and must reach its pin unchanged, routed with ``emu_rx_data`` and ``emu_rx_frame``, because those inputs are timed at the pin and any delay that the top adds to the clock must be matched on all 65 inputs. The emulator budgets hold only for the clock and data phase that the link receiver and transmitter give at the pin, and that relation must be written into the top's constraints, as "FPGA LVDS resources: Xilinx 7-series LVDS primitives and Altera/Intel LVDS IP cores", chapter 4, section 4.3.4, notes for source-synchronous clocks. In scan shift the chip's clock controller drives one 100 MHz test clock into all five clock pins. The block has no clock multiplexer.
 
 Port budgets
 ------------
 
-The budgets are those of the block's constraints, ``func`` and ``shift``, under which run release-4 signed off in both modes at every corner, and under which run release-5's slack check passed in both modes at every corner.
+The budgets are those of the block's constraints, ``func`` and ``shift``, under which run release-4 signed off in both modes at every corner, and under which run release-6 signed off (``signoff run --record``) in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
 
 A top joins them from its own M8 grid: horizontal M8 straps of each net no more than 16 µm apart, the shortest pin shape being 16.5 µm long, with V7 cuts where they cross a pin of the same net. The drop-in top (``make drop-in``) does so with M8 straps at a pitch of 10.8 µm and checks that every pin shape of the abstract has a V7 cut (Abstract). The block needs nothing from M8 but those crossings, and its abstract leaves M8 and above free.
 
-The static IR drop is at most 3% per rail, measured with the supply entering only at these pins. Sign-off's analysis of run release-5 feeds each net only over its 42 pin shapes on M7 and gives 1.92% (13.4 mV) on VDD and 1.95% (13.6 mV) on VSS at 124.1 mW, of which 107.8 mW is in the macros, in the workload of the testbench. The drop-in top joined its M8 straps at a pitch of 10.8 µm to all 42 pin shapes of each net on run release-5's abstract, with 2,088 V7 cuts on VDD and 2,232 on VSS, and routed with no router marker (``make drop-in`` in ``make signoff``). The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the M8 straps adds to this, so the top must hold its drop within the chip's budget less the block's.
+The static IR drop is at most 3% per rail, measured with the supply entering only at these pins. Sign-off's analysis of run release-6 feeds each net only over its 42 pin shapes on M7 and gives 1.92% (13.4 mV) on VDD and 1.95% (13.6 mV) on VSS at 124.1 mW in the workload of the testbench (release-5: the same drop, 107.8 mW of its 124.1 mW in the macros). The drop-in top joined its M8 straps at a pitch of 10.8 µm to all 42 pin shapes of each net on run release-5's abstract, with 2,088 V7 cuts on VDD and 2,232 on VSS, and routed with no router marker (``make drop-in`` in ``make signoff``). The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the M8 straps adds to this, so the top must hold its drop within the chip's budget less the block's.
 
 Up to release 1.3 the supply pins were the M6 straps, which the abstract's M7 cover hid from a top (PDN-0006 in the drop-in top). Straps at 10.8 µm over the whole core on M7 (runs route-22 and route-24) cost the core tree its targets, because clock nets above the leaves lost their M7 tracks in the spine and channels (run supply-1).
 
@@ -305,51 +305,51 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - staging SRAM clock pins
      - 16
      - -55
-     - -63.5 to -19.4
-     - -56.4 to -13.4
-     - 6 / 8
+     - -58.6 to -25.2
+     - -57.5 to -18.4
+     - 6 / 9
      - 50 ps of macro hold on the inputs from the bank input registers
    * - command and status store clock pins
      - 2
      - -55
-     - -56.6, -52.9
-     - -50.7, -47.5
+     - -56.0, -52.7
+     - -50.0, -46.9
      - 0 / 0
      - the same, on the store registers
    * - core-side register-file clock pins
      - 6
      - -55
-     - -57.8 to -35.4
-     - -57.6 to -27.8
+     - -58.4 to -25.7
+     - -57.5 to -19.1
      - 2 / 2
      - the same, on the core-side pointer and write data registers
    * - strip-side register-file clock pins
      - 6
      - 0
-     - -1.4 to 9.6
-     - -22.3 to 1.2
+     - -1.6 to 10.0
+     - -21.9 to 1.6
      - 0 / 1
      - none (hold buffers on the write inputs)
    * - crossbar registers, the read ports' data registers that take data from the east bank pairs
      - 256
      - 0
-     - -20.2 to 16.5
-     - -16.8 to 15.5
-     - 78 / 26
-     - the bank-to-port stage has 364.4 ps of setup slack into the read ports' data registers (521.9 ps from the east pairs), so it needs no time from the stage after it (635.1 ps)
+     - -20.6 to 14.8
+     - -17.3 to 14.3
+     - 72 / 16
+     - the bank-to-port stage has 377.1 ps of setup slack into the read ports' data registers (591.2 ps from the east pairs), so it needs no time from the stage after it (673.6 ps)
    * - credit loop: pick state, grant, the entries' need and order state, release pass and counts, and the slot pool
      - 1,013
      - 0
-     - -10.7 to 23.9
-     - -9.4 to 20.3
-     - 60 / 2
-     - the loop's worst setup slack is 31.0 ps out of the entries and 40.5 ps into its registers, so no part needs an early or late clock
+     - -11.5 to 27.2
+     - -10.2 to 21.3
+     - 60 / 9
+     - the loop's worst setup slack is 26.4 ps into the entries and 27.7 ps out of them, and at least 32.0 ps across every other part's edge, so no part needs an early or late clock
 
-The figures are run release-5's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). Release 1.3 (run release-4) missed 4 / 21 macro pins, 2 / 0 crossbar registers and 340 / 111 credit-loop registers (slow / fast): the gates at the leaf level took the credit loop's late entry registers in, and the crossbar registers now spread further with the register tree. The far macro groups come late at both corners, since their branch reaches them over repeaters and long wires that moved 25 to 31 ps later from the tree stage to sign-off's extraction (doc/plan.rst, The tree as built).
+The figures are run release-6's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). Release 1.3 (run release-4) missed 4 / 21 macro pins, 2 / 0 crossbar registers and 340 / 111 credit-loop registers (slow / fast): the gates at the leaf level took the credit loop's late entry registers in, and the crossbar registers now spread further with the register tree. The far macro groups come late at both corners: their branch's arrivals at the tree stage agree with sign-off's within 3 ps, but the register mean comes 27.1 ps earlier on sign-off's extraction than the tree stage estimates, and the far pins have no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch).
 
-The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1). In run release-5 the far groups are reached over BUFx24 repeaters, and still 8 core-side pins come 18.4 to 35.6 ps late at the slow corner (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks) with no delay buffer for the ECO to take out, and 10 come 16.1 to 41.6 ps late at the fast corner; the USB ingress high write clock comes 22.3 ps early of its zero offset at the fast corner. These misses are open items (signoff/pending).
+The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1). In run release-6 the far groups are reached over BUFx24 repeaters, and still 8 core-side pins come 23.0 to 29.8 ps late at the slow corner (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks) with no delay buffer for the ECO to take out, and 11 come 15.2 to 36.6 ps late at the fast corner; the USB ingress high write clock comes 21.9 ps early of its zero offset at the fast corner. These misses are open items (signoff/pending).
 
-The crossbar and credit-loop offsets derive to zero and those groups are not built, so their registers stay on the ordinary register tree and spread with its skew. In run release-5 the credit loop's pick, grant and release count registers arrive 2 to 11 ps before the mean at the slow corner, beside the clock entry, and the entries' registers, behind the scheduler's gate clones, from 2.3 ps before to 23.9 ps after it. Every part's setup and hold slack on both sides is in ``uasp_schedule.txt``. Hold at the paying paths is at least 3.3 ps on the macro inputs (sign-off's worst hold path), 27.9 ps on the crossbar and 26.8 ps on the credit loop (fast corner).
+The crossbar and credit-loop offsets derive to zero and those groups are not built, so their registers stay on the ordinary register tree and spread with its skew. In run release-6 the credit loop's pick, grant and release count registers arrive 3 to 12 ps before the mean at the slow corner, beside the clock entry, and the entries' registers, behind the scheduler's gate clones, from 2.0 ps before to 27.2 ps after it. Every part's setup and hold slack on both sides is in ``uasp_schedule.txt``. Hold at the paying paths is at least 8.0 ps on the macro inputs (sign-off's worst hold path), 26.6 ps on the crossbar and 23.0 ps on the credit loop (fast corner).
 
 Scan
 ----

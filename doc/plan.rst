@@ -533,11 +533,11 @@ The builder's levels above these 32 leaf drivers are then replaced by a tree of 
 
 The trunk runs from the port buffer north and then east to the root, in stages of at most 90 µm of ``BUFx24``. The tree builder's wire buffers on the port net are removed, the buffer that feeds the register root is the last stage, and the gate tree's root hangs on the trunk net whose driver is nearest. With the root 182 µm (Manhattan) from the port, the trunk has two stages, and each costs 50 to 60 ps at the slow corner on placement parasitics however the path is cut, because a ``BUFx24`` stage takes 25 to 30 ps before its wire. In run route-20 the trunk took 127.4 ps at the slow corner and 95.4 ps at the fast one on sign-off's parasitics of the detailed route, against the budget of 130 ps, where route-13's took 165.2 ps.
 
-Up to release 1.3 the clock gates hung on a tree of their own, which the tree builder does not balance against the register tree: in run route-11 the gated branches of the scheduler entries and the USB FIFOs came 262 to 305 ps against a mean of 315.5 ps, and the tree builder then built two or three levels below each gate over the entry's 58 registers, spread over 40 µm and more of the south band (run tree-exp-4). Since run release-5 each of the 29 gates of ``clk_core`` is cloned before the tree is built, once for each cluster of at most 24 of its registers within 30 µm, split by the median across the longer side of their box (148 gates); each clone has its gate's clock, enable and test-enable nets, stands at its cluster's centre and drives the cluster directly, and is set to ``ICGx5`` in SLVT, whose clock pin loads a leaf driver as a ``BUFx16f`` does (``clone_clock_gates`` and ``flatten_gated_branches`` in ``flow/clock_leaves.tcl``). The gates then join the leaf buffers as loads of the leaf drivers, so that a gated register lies eight cells below the port as an ungated one does. The leaf drivers are planned with three loads to spare under their capacity of 12, 49 drivers in all, and a leaf whose nearest drivers are full goes over the nearest one's capacity rather than to a driver more than 30 µm further away: planned at the full capacity, the assignment sent the last leaves to any driver with room, and one driver took leaves 128 µm apart, whose far leaf buffer's stage took 99 ps (run tree-exp-5). Each gate whose registers still arrive more than 13 ps, about half a delay step, before the mean takes a delay buffer ahead of its clock pin, in the same loop and on the same global-route parasitics as the macro taps below; on release-5's tree that loop found 4 gates early at its first step and none after.
+Up to release 1.3 the clock gates hung on a tree of their own, which the tree builder does not balance against the register tree: in run route-11 the gated branches of the scheduler entries and the USB FIFOs came 262 to 305 ps against a mean of 315.5 ps, and the tree builder then built two or three levels below each gate over the entry's 58 registers, spread over 40 µm and more of the south band (run tree-exp-4). Since run release-5 each of the 29 gates of ``clk_core`` is cloned before the tree is built, once for each cluster of at most 24 of its registers within 30 µm, split by the median across the longer side of their box (148 gates); each clone has its gate's clock, enable and test-enable nets, stands at its cluster's centre and drives the cluster directly, and is set to ``ICGx5`` in SLVT, whose clock pin loads a leaf driver as a ``BUFx16f`` does (``clone_clock_gates`` and ``flatten_gated_branches`` in ``flow/clock_leaves.tcl``). The gates then join the leaf buffers as loads of the leaf drivers, so that a gated register lies eight cells below the port as an ungated one does. The leaf drivers are taken in the order of their instance names: sorted as the text of their database handles, which spells memory addresses, they came in another order in each session, and two tree stages run outside ``make`` on a byte-equal placed database gave other trees (run tree-exp-5). The leaf drivers are planned with three loads to spare under their capacity of 12, 49 drivers in all, and a leaf whose nearest drivers are full goes over the nearest one's capacity rather than to a driver more than 30 µm further away: planned at the full capacity, the assignment sent the last leaves to any driver with room, and one driver took leaves 128 µm apart, whose far leaf buffer's stage took 99 ps (run tree-exp-5). Each gate whose registers still arrive more than 13 ps, about half a delay step, before the mean takes a delay buffer ahead of its clock pin, in the same loop and on the same global-route parasitics as the macro taps below; on release-5's tree that loop found 4 gates early at its first step and none after.
 
-The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed. The offsets are made and judged at the slow corner. In run route-20 every macro pin lay within 15 ps of its offset there, but at the fast corner the core-side pins without a delay buffer came 21 to 24 ps later against the mean and those with one 11 to 14 ps later, while the four with three (bank pair 0 and the USB ingress read clocks) kept their offset at -51 to -52 ps (run schedule-corners-1). Sign-off extracts one set of parasitics for both corners, so the early branch's long net keeps its delay at the fast corner while the register tree's cells lose a quarter of theirs, and an LVT ``BUFx2`` loses nearly half of its own and gives the lead back. Meeting both corners needs a branch whose delay is carried by cells rather than wire. At the tree stage, repeaters every 50 µm on the branch's long legs brought the far pins 10 to 20 ps earlier at the fast corner and kept their slow-corner offsets, but the gate delay loop then moved the earliest or the latest core register by up to 18 ps, so no such tree was routed (run tree-exp-3). Since run release-5 the flow routes legs of at most 80 µm with ``BUFx24`` repeaters, one or two on each far leg: ``BUFx16f`` every 50 µm had left the far groups 30 to 39 ps short of their early offset at the tree stage (run tree-exp-5). On release-5's routed block that is still not enough. At the slow corner 8 of the 24 core-side pins come 18.4 to 35.6 ps late of their offset (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks), and none of them has a delay buffer that the ECO could take out; at the fast corner 10 come 16.1 to 41.6 ps late, and the USB ingress high write clock 22.3 ps early of its zero offset (``scripts/clock_report.tcl``). From the tree stage to sign-off's extraction of the routed block these eight pins moved 25.2 to 31.0 ps later against the register mean, two and a half to three times the schedule's bias of 10 ps, and four of them (bank pairs 3 low, 6 low and 7) were already 2.2 to 9.4 ps late of the offset at the tree stage, where the delay loop can only add delay.
+The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed. The offsets are made and judged at the slow corner. In run route-20 every macro pin lay within 15 ps of its offset there, but at the fast corner the core-side pins without a delay buffer came 21 to 24 ps later against the mean and those with one 11 to 14 ps later, while the four with three (bank pair 0 and the USB ingress read clocks) kept their offset at -51 to -52 ps (run schedule-corners-1). Sign-off extracts one set of parasitics for both corners, so the early branch's long net keeps its delay at the fast corner while the register tree's cells lose a quarter of theirs, and an LVT ``BUFx2`` loses nearly half of its own and gives the lead back. Meeting both corners needs a branch whose delay is carried by cells rather than wire. At the tree stage, repeaters every 50 µm on the branch's long legs brought the far pins 10 to 20 ps earlier at the fast corner and kept their slow-corner offsets, but the gate delay loop then moved the earliest or the latest core register by up to 18 ps, so no such tree was routed (run tree-exp-3). Since run release-5 the flow routes legs of at most 80 µm with ``BUFx24`` repeaters, one or two on each far leg: ``BUFx16f`` every 50 µm had left the far groups 30 to 39 ps short of their early offset at the tree stage (run tree-exp-5). On release-5's routed block that is still not enough. At the slow corner 8 of the 24 core-side pins come 18.4 to 35.6 ps late of their offset (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks), and none of them has a delay buffer that the ECO could take out; at the fast corner 10 come 16.1 to 41.6 ps late, and the USB ingress high write clock 22.3 ps early of its zero offset (``scripts/clock_report.tcl``). From the tree stage to sign-off's extraction of the routed block these eight pins moved 25.2 to 31.0 ps later against the register mean, two and a half to three times the schedule's bias of 10 ps, and four of them (bank pairs 3 low, 6 low and 7) were already 2.2 to 9.4 ps late of the offset at the tree stage, where the delay loop can only add delay. Traced cell by cell on release-5's databases (run sched-branch), the branch's own arrivals at the tree stage agree with sign-off's within 3 ps; what moves is the register mean, 27.1 ps earlier on sign-off's extraction than on global-route parasitics (314.7 against 287.6 ps). The far path spends 235 ps over about 230 µm in five stages of 37 to 54 ps each, so a far pin needs about 35 ps more lead than the branch gives, and a larger bias alone cannot help it. Three other starts for the branch, tried at the tree stage, each left the far pins later: fed from the port net (5 ps later), a second start beside the register root (up to 60 ps later, its one buffer driving three long wires) and a start buffer for each group (10 to 14 ps later), so the branch stays as it is.
 
-The tree stage of run release-4 was route-23's byte for byte, yet on sign-off's parasitics of the routed block its latest register came at 362.3 ps against 345.7 ps, and its skew at 82.4 ps against 61.6 ps (slow corner), behind scheduler entry 0's gated root, a net at the minimum rule among the signals whose path changes by tens of micrometres from one route to the next (runs route-24 and supply-1). With the gates at the leaf level there is no gated root left. Run release-5's core registers, on sign-off's parasitics of the routed block, arrive from 261.4 to 336.5 ps at the slow corner (mean 287.6 ps, skew 75.1 ps) and from 190.7 to 240.3 ps at the fast corner (skew 49.7 ps), and the trunk takes 117.6 and 86.2 ps (``scripts/clock_report.tcl``). That leaves 13.5 ps under the 350 ps limit at the slow corner, short of the 20 ps aimed at, and 4.9 ps under the skew limit. At the tree stage the same tree was estimated at 338.1 ps latest and 54.3 ps of spread (run tree-exp-5).
+The tree stage of run release-4 was route-23's byte for byte, yet on sign-off's parasitics of the routed block its latest register came at 362.3 ps against 345.7 ps, and its skew at 82.4 ps against 61.6 ps (slow corner), behind scheduler entry 0's gated root, a net at the minimum rule among the signals whose path changes by tens of micrometres from one route to the next (runs route-24 and supply-1). With the gates at the leaf level there is no gated root left. Run release-5's core registers, on sign-off's parasitics of the routed block, arrive from 261.4 to 336.5 ps at the slow corner (mean 287.6 ps, skew 75.1 ps) and from 190.7 to 240.3 ps at the fast corner (skew 49.7 ps), and the trunk takes 117.6 and 86.2 ps (``scripts/clock_report.tcl``). That leaves 13.5 ps under the 350 ps limit at the slow corner, short of the 20 ps aimed at, and 4.9 ps under the skew limit. At the tree stage the same tree was estimated at 338.1 ps latest and 54.3 ps of spread (run tree-exp-5). Run release-6, whose tree differs from release-5's only in the order in which the leaf drivers are taken, arrives from 261.0 to 331.4 ps at the slow corner (mean 284.6 ps, skew 70.4 ps) and from 190.1 to 235.7 ps at the fast corner (skew 45.7 ps), with a trunk of 115.9 and 84.7 ps: 18.6 ps under the limit, which comes from another draw of the same method rather than from a change aimed at the depth.
 
 The table holds the macro groups only. The crossbar offset, derived from the routed block's timing rather than placed timing, comes out at zero. On sign-off's parasitics of run route-20 at the slow corner the stage into the read ports' data registers had 354.7 ps of setup slack (544.5 ps from the east bank pairs) and the stage after it 646.9 ps (``scripts/schedule_table.tcl``). In run route-11 these were 324.0 and 513.8 ps. No path there needs time from its neighbours, so the crossbar has no row, its registers stay on the register tree and count in its skew, and the late leaf offsets are not built.
 
@@ -549,7 +549,7 @@ After the tree, a leaf net that reaches more than 30 µm from its driver gets a 
 
 The tree's nets above the leaves are routed on M4 to M7 and its leaf nets, like signal nets, on M2 to M7, most of their length on M2 and M3. The flow's own extraction with the platform's rules reads the routed tree far faster than sign-off's: on run route-3 it put the core's latest sink at 245.5 ps at the slow corner, where sign-off's slow-corner parasitics give 407 ps and a mean of 335 ps. Placement parasitics with the clock estimated on M5 agree with sign-off (mean 341.9 ps). The project's clock report and the hand-off views therefore read sign-off's parasitics.
 
-The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 8 ps on those parasitics (5 ps left one scan path 0.013 ps short in run route-11) (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, with the tree stage's code but the new buffer below the leaf buffer, so that only the leaf net is routed again; 45 µm in run route-6 left one leaf over the clock-pin slew limit), sets a buffer beside each group of input pins that sign-off found over the slew limit (a driver's own output, once moved behind such a buffer, left two drivers on one net in run route-10), which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point, every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s. After the repair of setup, x1 drivers on setup paths within 50 ps whose output slew exceeds 150 ps are set to x2 of the same threshold voltage. repair_timing stops once the worst path meets its margin, and the slew limit less its margin is 256 ps, so route-23's worst path kept an ``INVx1`` driving 15.9 fF at 253 ps (run credit-loop-1). The ECO runs in rounds (``flow/eco_rounds.sh``). After each round sign-off extracts and times the result, and another round starts from it, with its fill removed, until every setup and hold slack holds 3 ps in both modes at every corner, for at most three rounds. One round had left a hold miss of 2.2 ps at the fast corner in a build on another machine. On route-23's detailed route one round with the sizing gave +28.5 ps of setup and +6.8 ps of hold (run rebuild-1).
+The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 8 ps on those parasitics (5 ps left one scan path 0.013 ps short in run route-11) (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, with the tree stage's code but the new buffer below the leaf buffer, so that only the leaf net is routed again; 45 µm in run route-6 left one leaf over the clock-pin slew limit), gives each register whose clock pin has more than 55 ps of slew at the typical corner in sign-off's timing table, and that hangs on a clock gate, a gate of its own beside it with the gate's clock, enable and test-enable nets (the gate's other registers that lie nearer to it than to the old gate go along; a register behind a buffer goes to the slew step below instead). In run release-5 the clone of one scheduler gate drove two registers 46 µm apart, and its route to the far one ran 105 µm, 71 µm of it on M5, so that pin had 68.0 ps; each register more than 25 µm from its gate moved so, 59 in all, came up to 61 ps late on the leaf drivers' longer nets (run eco-gates-1), so only the pins over 55 ps move. The session then sets a buffer beside each group of input pins that sign-off found over the slew limit (a driver's own output, once moved behind such a buffer, left two drivers on one net in run route-10), which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point (DRT-1231), the nets of that cell and of its row neighbours lose their wires and the route runs again, up to three times, before every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s. After the repair of setup, x1 drivers on setup paths within 50 ps whose output slew exceeds 150 ps are set to x2 of the same threshold voltage. repair_timing stops once the worst path meets its margin, and the slew limit less its margin is 256 ps, so route-23's worst path kept an ``INVx1`` driving 15.9 fF at 253 ps (run credit-loop-1). The ECO runs in rounds (``flow/eco_rounds.sh``). After each round sign-off extracts and times the result, and another round starts from it, with its fill removed, until every setup and hold slack holds 3 ps in both modes at every corner, no register clock pin has more than 55 ps of slew at the typical corner in sign-off's timing tables of both modes (sign-off's limit is 60 ps), and the round's route left no router marker, for at most three rounds. The last two conditions came with run release-6: release-5's one clock pin over the limit was there before the ECO and its one round did not look at it, and in build vb the first round's route, stopped once by DRT-1231 and run again, left 157 markers (shorts and spacing on M2 to M4 beside the staging macros) that the two marker rounds did not clear. One round had left a hold miss of 2.2 ps at the fast corner in a build on another machine. On route-23's detailed route one round with the sizing gave +28.5 ps of setup and +6.8 ps of hold (run rebuild-1).
 
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~

@@ -60,3 +60,5 @@ supply-2,runs/supply-1.patch on 0ba3715 (make gds from an empty build folder; 4 
 tree-exp-5,2bbd7dc fbb9e3c f1d27b6 (flow/cts.tcl alone on supply-2's and c2's placed database; five trees; tree-estimate at slow and fast; 4 and 6 threads),tree stage at slow on global-route parasitics: latest core register 351.6 (supply-2) -> 362.5 (legs of 50 um) / 369.2 (gates at the leaf level) / 348.2 (with legs of 80 um) / 373.5 (c2's own build) / 339.1 (leaf drivers with three loads to spare); fast-corner macro misses 10 -> 9 / 13 / 5 / 9 / 9,n/a,n/a,n/a,n/a,not routed,n/a,about 10 a tree and 5 an estimate,tree-exp-5.rst
 release-5,f1d27b6 from an empty build folder (c4; make gds; 6 threads); views at 1e57cb0 and c5fd610; make signoff at c5fd610; signoff run --release at c5fd610 (c5); tree stage repeated by make (rp),SIGNOFF FAIL 28 checks pass (clocks: one clock pin at 68.0 ps of slew at TT; record: excepted endpoints); clk_core 336.5 ps and 75.1 ps skew (slow) and 240.3 / 49.7 ps (fast); drop-in supply join passes; IR 1.92% / 1.95% at the M7 pins; schedule 8 slow / 11 fast macro misses,+26.0,0,+3.3,0,0 DRC,8882.2 cell,81 to the GDS plus 75 for make signoff,release-5.rst
 eco-gates-1,31f9165 (c5fd610 with runs/eco-gates-1.patch; make gds THREADS=6 on a copy of release-5's build folder so that only the ECO ran again; signoff run --only clocks and slack and electrical),ECO round 1: 59 registers on gates of their own and hold -30.8 ps at FF; round 2: 136 hold buffers and the check passed at 3 ps; clocks 19 of 19 with the worst clock-pin slew 45.8 ps at TT (68.0 in release-5); clock report clk_core 350.0 ps and 88.6 ps skew at slow (credit loop registers up to 61.4 ps late); no full sign-off,+25.3,0,+7.2,0,0 router markers,n/a,about 50 for the ECO plus 11 for the checks,eco-gates-1.rst
+sched-branch,f1e7a4e with runs/sched-branch-1.patch / -2.patch / -3.patch (make gds THREADS=6 on copies of release-5's build folder; stopped after the tree stage),tree stage at slow on global-route parasitics: far macro pins against the register mean bank 3 low -45.0 (baseline vb) -> -40.0 / +16.6 / -34.4; each start left the far pins later; none routed,n/a,n/a,n/a,n/a,not routed,n/a,about 15 a trial,sched-branch.rst
+release-6,7804295 twice (vb: a copy of release-5's folder from the tree stage on; r6b: a clean clone with an empty build folder; make gds THREADS=6); views and record at e808e41; signoff run --record in vb,SIGNOFF PASS 29 checks (record not applicable); every stage of vb equals r6b's (GDS df375085); ECO 2 rounds (157 router markers after round 1's DRT-1231 retry cleared by round 2); clk_core 331.4 ps and 70.4 ps skew (slow) and 235.7 / 45.7 ps (fast); worst clock-pin slew 46.0 ps at TT; schedule 8 slow / 12 fast macro misses,+26.4,0,+8.0,0,0 router markers,8880.2 cell,about 145 to the GDS in r6b (ECO 86 min) plus 25 for the views and 26 for signoff,release-6.rst

@@ -1,21 +1,22 @@
 # Changelog
 
-## Unreleased (the head; run release-5, views at c5fd610)
+## Unreleased (the head; run release-6)
 
-Supply pins that a top's M8 grid can reach, and a core tree within its limits, on a database that f1d27b6's stage inputs built from an empty build folder (run release-5). Sign-off fails on one register's clock-pin slew (68.0 ps at the typical corner against 60 ps), so this is not a release; release 1.3 stays the signed-off one.
+The flow of run release-5 with three changes to the ECO and one to the tree stage's order, built again on 6 threads (run release-6). Release 1.3 stays the signed-off release; see the README's Status section for where the head stands.
 
 ### Flow
-- The block's supply pins are M7 straps over the macros only, 0.288 µm wide at 8.1 µm within each macro, 42 shapes a net, built with the grid before placement and joined to the M6 straps by V6 cuts at 78 nm; the trunk's stages may reach 92 µm (runs supply-1, supply-2, release-5).
-- The scheduler's 29 clock gates of `clk_core` are cloned per cluster of at most 24 registers within 30 µm (148 gates), set to `ICGx5`, and hung on the register tree's leaf drivers, so that a gated register lies as many cells below the port as an ungated one (runs tree-exp-4, tree-exp-5).
-- The leaf drivers are planned with three loads to spare under their capacity of 12, and a leaf goes over its nearest driver's capacity rather than to a driver more than 30 µm further away; one driver had taken leaves 128 µm apart (run tree-exp-5).
-- The early macro branch reaches each far group over `BUFx24` repeaters no more than 80 µm apart (run tree-exp-5).
+- The ECO gives a register whose clock pin has more than 55 ps of slew at the typical corner, in sign-off's timing table of the round's input, a clock gate of its own beside it, with the gate's clock, enable and test-enable nets; the gate's other registers that lie nearer to it than to the old gate go along (release-5's one pin over the 60 ps limit, 68.0 ps, had been there before the ECO). The new gate's net is named apart from the gate, since a net named like an instance lost its parasitics in sign-off's timing (STA-1652).
+- Another ECO round follows while a register clock pin is over 55 ps at the typical corner in either mode (`flow/eco_verdict.py` reads sign-off's timing tables of both modes and fails on a missing or unparsed one) or while the round's route left router markers (build vb's first round left 157 after a DRT-1231 retry).
+- The tree stage takes the leaf drivers in the order of their instance names rather than of their database handles, whose text spells memory addresses.
+- The ECO's documented DRT-1231 handling now says what it does: the nets of the cell and its row neighbours lose their wires first, up to three times, before the whole block is routed again.
 
-### Hand-off
-- The abstract's supply pins are the M7 straps, and the drop-in top joins them from M8 straps (Integration notes, Supplies and power).
-- Pictures of run release-5, its supply grid with the M7 pins among them.
+### Tried and not kept
+- Three other starts for the early macro branch, judged at the tree stage (run sched-branch, runs/sched-branch-1.patch to -3.patch): fed from the port net, a second start beside the register root, and a start buffer for each group. Each left the far macro pins later than the branch of release-5.
 
-### Tried and not released
-- A clock gate of its own for each register more than 25 µm from its gate clone, in the ECO (run eco-gates-1: worst clock-pin slew 45.8 ps and sign-off's clocks, slack and electrical checks pass, but clk_core 350.0 ps and 88.6 ps of skew at the slow corner), kept as runs/eco-gates-1.patch.
+### Carried from release-5 (not released)
+- Supply pins on M7 over the macros only, 42 shapes a net at 8.1 µm within each macro, which the drop-in top joins from M8 straps (runs supply-1, supply-2, release-5).
+- The scheduler's clock gates cloned per cluster and hung on the leaf drivers; leaf drivers planned with three loads to spare; `BUFx24` legs on the early macro branch (runs tree-exp-4, tree-exp-5, release-5).
+- A clock gate of its own for every register more than 25 µm from its gate clone, tried in the ECO (run eco-gates-1, runs/eco-gates-1.patch), is not in the flow; the step above moves only the registers over 55 ps.
 
 ### Open
 - See the README's Status section and signoff/pending.

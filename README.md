@@ -4,25 +4,27 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.3 (commit 55c1a7d, run release-4) is the last release that sign-off passed. Since then the head carries supply pins that a top's M8 grid can reach and a core tree with its clock gates at the leaf level, and its database (run release-5, built from an empty folder on 6 threads from f1d27b6's stage inputs, with its views committed at c5fd610) passes every check of `signoff` but two:
+Release 1.3 (commit 55c1a7d, run release-4) is the last release. The head's database, run release-6, is built by the flow at 7804295 and has its views and sign-off record committed at e808e41. `signoff run signoff/uasp.toml --record` on it (build vb) ended in SIGNOFF PASS with 29 checks, `rebuilt` (17 of 17 committed views equal to those built), `clocks`, `slack`, `drc`, `lvs`, `ir` and `equiv` among them, both modes and every corner; `record` was not applicable in that run, since it wrote the record. Two builds of these stage inputs, one from a clean clone with an empty build folder (r6b), are equal at every stage from the synthesized netlist to the GDS (runs/release-6-compare.txt), and their views are byte for byte the same. `make signoff` itself, and `signoff run --release`, at e808e41 are recorded in runs/release-6.rst as far as they had run when this was written.
 
-- `clocks`: one register's clock pin, `u_stream_scheduler.g_entry[12].u_entry.sequence_number[7]`, has 68.0 ps of slew at the typical corner, over the 60 ps limit. Its clock gate clone drives two registers 46 µm apart from their centre. A step in the ECO that gives each register more than 25 µm from its gate a gate of its own (runs/eco-gates-1.patch) brought the worst clock-pin slew of release-5's database to 45.8 ps in two ECO rounds, with sign-off's `clocks`, `slack` and `electrical` checks passing, but the moved registers came up to 61 ps late, so `clk_core` reached 350.0 ps and 88.6 ps of skew at the slow corner, over both limits (run eco-gates-1). The step is not in the head's flow.
-- `record`: runs/signoff.csv held release 1.3's figures, and release-5's excepted endpoints were judged outside them, 47,820 against 47,344 (1.0% apart, where `signoff help project` gives 2% for the record). The record held figures older than release 1.3's (cell area 9,047.7 µm², hold -0.4 ps). `signoff run signoff/uasp.toml --record` at c5fd610 on release-5's database renewed runs/signoff.csv (verdict SIGNOFF FAIL on `clocks` alone), so at the head only `clocks` fails.
+Against release-5 the head:
 
-So `make signoff` at the head ends in SIGNOFF FAIL, and the head is not signed off. Of the project's own checks in that `make signoff`, the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners and the drop-in top pass; the clock report and the schedule table fail on the skew schedule. The views in views/ are release-5's; release 1.3's are at 55c1a7d. Against release 1.3 the head gains:
+- mends the one clock pin over the slew limit: the ECO gives a register whose clock pin has more than 55 ps of slew at the typical corner a clock gate of its own beside it (58.3 ps before the ECO on the same register as release-5's 68.0 ps; 46.0 ps is now the worst, limit 60);
+- runs another ECO round while such a pin or a router marker is left: the first round's route, stopped once by DRT-1231, left 157 markers, and the second cleared them;
+- takes the tree stage's leaf drivers in the order of their names, not of their database handles;
+- has a core tree with more room: `clk_core` 331.4 ps latest and 70.4 ps of skew at the slow corner (18.6 ps under 350 ps, against 13.5 in release-5), 235.7 and 45.7 ps at the fast corner.
 
-- Supply pins on M7 over the macros only (42 shapes a net, 0.288 µm at 8.1 µm within each macro), which the drop-in top joins from M8 straps (`make drop-in` on release-5's abstract: 2,088 V7 cuts for VDD and 2,232 for VSS on the 42 pin shapes of each, no router marker), with 1.92% of static drop on VDD and 1.95% on VSS fed only at those pins.
-- The core tree within its limits at both corners: `clk_core` 336.5 ps latest and 75.1 ps of skew at the slow corner, 240.3 ps and 49.7 ps at the fast one (release 1.3: 362.3 and 82.4 ps at the slow corner). The room under 350 ps is 13.5 ps, short of the 20 ps aimed at.
+The project's own checks on release-6: the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal` and the views check pass (the views check's shift-mode corners and the drop-in top as recorded in runs/release-6.rst). The clock report and the schedule table fail on the skew schedule, so by the project's rule (SIGNOFF PASS and every own check passed) the head is not signed off, and issue-level work on the schedule stays open:
 
-Still open at the head, each in signoff/pending with its figures: the skew schedule (8 macro pins at the slow corner and 11 at the fast one outside 15 ps of their offsets; 9 group-corner misses in the schedule table), and the clock-pin slew above. A tree stage run by `make` repeats (run rp), but two tree stages run outside `make` on the same placed database gave other trees (run tree-exp-5), and the scripts sort the leaf drivers by their database handles, whose text is a memory address; that cause is listed and not yet removed. The runs of this work are runs/tree-exp-5.rst, runs/release-5.rst and runs/eco-gates-1.rst.
+- At the slow corner 8 of the 30 macro clock pins come 23.0 to 29.8 ps late of their -55 ps offset (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks), none with a delay buffer left to take out; at the fast corner 11 core-side pins come 15.2 to 36.6 ps late and the USB ingress high write clock 21.9 ps early of its zero offset. The schedule table finds 9 group-corner misses (crossbar 72 of 256 registers up to 20.6 ps early and credit loop 60 of 1,013 up to 27.2 ps late at the slow corner).
+- The cause, traced on release-5 (run sched-branch): the early branch's arrivals at the tree stage agree with sign-off's within 3 ps, while the register mean comes 27.1 ps earlier on sign-off's extraction than on global-route parasitics; the far path spends 235 ps in five stages. Three other starts for the branch were tried at the tree stage and each left the far pins later, so the branch is release-5's.
 
-![Placement of run release-5 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
+![Placement of run release-6 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
 
-![The clk_core tree of run release-5 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
+![The clk_core tree of run release-6 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
 
-![Global-route congestion of run release-5, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+![Global-route congestion of run release-6, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
 
-![Supply straps of run release-5: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+![Supply straps of run release-6: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
 
 ## Release 1.3 (the last signed-off release)
 
@@ -44,44 +46,42 @@ Open in 1.3, each with its best figure:
 
 Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a5c6fe85bdb3fe962fbb69b24ceabb8bf7de251c18f64194f17695c4 (dated 2000-01-01, so a rebuild gives the same file), uasp.v (final netlist) 8f72afe12626094de208dc98757eae74ce9bd5700b9ccd4f947ed791a847c762, uasp_slow.spef, uasp_typ.spef and uasp_fast.spef 3e7a8a24e6ed6339d6f26a1d2de3aee284889d0d2ef4369338e84122c6876b06 without their `*DATE` line (`grep -v '^\*DATE' FILE | sha256sum`). Sign-off's extraction uses one set of RC rules for every corner, so the three files are the same. Releases 1.2 (1a9c1c3, run release-3), 1.1 (ccad563, run release-2) and 1.0 (28006b4, run route-20) are kept in the CHANGELOG.
 
-Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a5c6fe85bdb3fe962fbb69b24ceabb8bf7de251c18f64194f17695c4 (dated 2000-01-01, so a rebuild gives the same file), uasp.v (final netlist) 8f72afe12626094de208dc98757eae74ce9bd5700b9ccd4f947ed791a847c762, uasp_slow.spef, uasp_typ.spef and uasp_fast.spef 3e7a8a24e6ed6339d6f26a1d2de3aee284889d0d2ef4369338e84122c6876b06 without their `*DATE` line (`grep -v '^\*DATE' FILE | sha256sum`). Sign-off's extraction uses one set of RC rules for every corner, so the three files are the same. Releases 1.2 (1a9c1c3, run release-3), 1.1 (ccad563, run release-2) and 1.0 (28006b4, run route-20) are kept in the CHANGELOG.
-
 ## Targets and results
 
-Two columns of figures: release 1.3's database (run release-4: `make gds` from empty build folders at 5bd0498, judged by `make signoff` at 55c1a7d), and the head's (run release-5: `make gds THREADS=6` from an empty folder with f1d27b6's stage inputs, views at c5fd610, judged by `make signoff THREADS=6` at c5fd610). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-4-paths.txt and runs/release-5-paths.txt.
+Two columns of figures: release 1.3's database (run release-4: `make gds` from empty build folders at 5bd0498, judged by `make signoff` at 55c1a7d), and the head's (run release-6: `make gds THREADS=6` of 7804295's stage inputs in build vb and, from a clean clone with an empty build folder, in build r6b, equal at every stage; views and record at e808e41, judged by `signoff run signoff/uasp.toml --record` in vb and the project's own checks there). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-4-paths.txt and runs/release-6-paths.txt.
 
-| Item | Target | Release 1.3, run release-4 (55c1a7d) | Head, run release-5 (c5fd610) |
+| Item | Target | Release 1.3, run release-4 (55c1a7d) | Head, run release-6 (e808e41) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` among them (17 committed views equal to those built); `--release` at 55c1a7d: SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `rebuilt` among them (17 of 17); `clocks` fails on one clock pin's slew and `record` on the excepted endpoints; `--release` at c5fd610 the same |
-| Builds of the stage inputs | equal | two builds from empty folders equal at every stage, the GDS included (e0351ae6...) | one build from an empty folder; its tree stage made again by `make` in another folder two hours later is equal (run rp); builds c2 and c3 of fbb9e3c equal up to the tree's repair |
-| Core clock setup, slow corner | 1.111 ns met | +26.3 ps | +26.0 ps (`g_entry[14].state[2]` to `g_entry[14].final_tag[4]`) |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` among them (17 committed views equal to those built); `--release` at 55c1a7d: SIGNOFF PASS | SIGNOFF PASS, 29 checks (`signoff run --record`, `rebuilt` 17 of 17 among them; `record` not applicable there); `make signoff` and `--release` at e808e41: see runs/release-6.rst |
+| Builds of the stage inputs | equal | two builds from empty folders equal at every stage, the GDS included (e0351ae6...) | two builds (vb, and r6b from a clean clone with an empty folder) equal at every stage, the GDS included (df375085...), and their views byte for byte |
+| Core clock setup, slow corner | 1.111 ns met | +26.3 ps | +26.4 ps (`g_entry[5].state[2]` to `g_entry[14].need[1]`) |
 | Other clocks, setup | met | met | met |
-| Hold, functional mode, every corner | met | +5.1 ps (fast), +17.1 ps (slow) | +3.3 ps (fast, bank pair 2's `write_data[7]` to its `u_low` macro), +30.9 ps (slow) |
-| Hold, shift mode | met | +5.1 ps (fast), +9.5 ps (slow) | +3.3 ps (fast), +9.4 ps (slow) |
+| Hold, functional mode, every corner | met | +5.1 ps (fast), +17.1 ps (slow) | +8.0 ps (fast, bank pair 3's `write_data[102]` to its `u_high` macro), +30.7 ps (slow) |
+| Hold, shift mode | met | +5.1 ps (fast), +9.5 ps (slow) | +8.0 ps (fast), +30.0 ps (slow) |
 | Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; sign-off's sdc check passed | the same |
 | USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | set; met in both modes |
-| Insertion delay, any domain | at most 350 ps | missed: clk_core 362.3 ps (slow), 267.2 ps (fast) | met: clk_core 336.5 ps (slow), 240.3 ps (fast); every other domain at most 286.0 ps |
-| Skew per domain | at most 80 ps outside scheduled sinks | missed: clk_core 82.4 ps (slow), 63.6 ps (fast) | met: clk_core 75.1 ps (slow), 49.7 ps (fast); every other domain at most 18.3 ps |
-| Core trunk, port to the register root | 130 ps (plan, Core tree) | 127.7 ps (slow), 95.7 ps (fast) | 117.6 ps (slow), 86.2 ps (fast) |
-| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 4 macro pins (slow) and 21 (fast); schedule table 8 group-corner misses | missed: 8 macro pins (slow) and 11 (fast); schedule table 9 group-corner misses (crossbar 78 of 256 and credit loop 60 of 1,013 registers at the slow corner) |
-| Clock-pin slew, typical corner | at most 60 ps | 37.3 ps | missed: 68.0 ps on one pin |
-| Hold buffers | under 10% of standard-cell area | 3.35% | 3.04% (270.3 of 8,882.2 µm²) |
-| SLVT | at most 25% of cells | 8.3% | 8.2% (5,121 of 62,119) |
+| Insertion delay, any domain | at most 350 ps | missed: clk_core 362.3 ps (slow), 267.2 ps (fast) | met: clk_core 331.4 ps (slow), 235.7 ps (fast); every other domain at most 286.9 ps |
+| Skew per domain | at most 80 ps outside scheduled sinks | missed: clk_core 82.4 ps (slow), 63.6 ps (fast) | met: clk_core 70.4 ps (slow), 45.7 ps (fast); every other domain at most 18.7 ps |
+| Core trunk, port to the register root | 130 ps (plan, Core tree) | 127.7 ps (slow), 95.7 ps (fast) | 115.9 ps (slow), 84.7 ps (fast) |
+| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 4 macro pins (slow) and 21 (fast); schedule table 8 group-corner misses | missed: 8 macro pins (slow) and 12 (fast); schedule table 9 group-corner misses (crossbar 72 of 256 and credit loop 60 of 1,013 registers at the slow corner) |
+| Clock-pin slew, typical corner | at most 60 ps | 37.3 ps | 46.0 ps (`g_entry[4].sequence_number[4]`) |
+| Hold buffers | under 10% of standard-cell area | 3.35% | 3.21% (284.7 of 8,880.2 µm²) |
+| SLVT | at most 25% of cells | 8.3% | 8.3% (5,189 of 62,271) |
 | Static IR drop | at most 3% per rail | 0.92% (VSS), 0.69% (VDD), fed over the M6 straps | 1.95% (13.6 mV, VSS), 1.92% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net |
-| Supply pins a top can reach | the drop-in top joins its M8 grid | failed (PDN-0006, M6 pins under the M7 cover) | met: `make drop-in` on the routed abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
+| Supply pins a top can reach | the drop-in top joins its M8 grid | failed (PDN-0006, M6 pins under the M7 cover) | see runs/release-6.rst (drop-in top on release-6's abstract); the pins are release-5's |
 | Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² | 43,125.9 µm² |
 | Keep-out free of cells and routing | empty | empty | empty |
-| DRC (the kit's deck) | no class of error beyond a stock block's | none beyond (33,045 stock-class markers) | none beyond (32,987 stock-class markers); no router marker |
-| Cells | about 50,000 planned, 100,000 at most | 64,053 after routing, 9,063.4 µm² | 62,119 after routing, 8,882.2 µm²; 55,555 synthesized in both |
-| Power | (estimate) | 124.2 mW | 124.1 mW, 107.8 mW of it in the macros |
+| DRC (the kit's deck) | no class of error beyond a stock block's | none beyond (33,045 stock-class markers) | sign-off's drc check passed (258 rules); no router marker after the ECO's second round |
+| Cells | about 50,000 planned, 100,000 at most | 64,053 after routing, 9,063.4 µm² | 62,271 standard cells after routing, 8,880.2 µm²; 55,555 synthesized |
+| Power | (estimate) | 124.2 mW | 124.1 mW |
 | Packet cycles in the sustained workload | at most 64 | 64 | 64 |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 by the design's own bench, 20 of 20 | the same (sign-off's mutants check passed) |
-| Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | 97.5%, 96.5% |
-| Scan shift through every chain | all 16 chains flush | all 16 | all 16 (256 bits each) |
+| Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | sign-off's coverage check passed (unchanged RTL) |
+| Scan shift through every chain | all 16 chains flush | all 16 | all 16 |
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass: 1,624 (func) and 1,629 (shift) checks a corner, worst 1.23 ps | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.28 ps (setup of emu_rx_data[2] at the slow corner) |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass: 1,624 (func) and 1,629 (shift) checks a corner, worst 1.23 ps | func at the slow, typical and fast corners: 1,624 checks a corner within 5 ps (pass); shift-mode corners in runs/release-6.rst |
 | Uncontended staged read | at most 6 core cycles | 5 (85bf62a, tests/staging) | unchanged RTL |
-| CI from a clean clone | well inside 180 min, aim 20 | 16.6 min at 16b8432 | `.ci/run` passed from a clean clone with an empty HOME in 18.4 min (1,101 s) at c5fd610 and in 16.0 min (957 s) at 19f013f, whose CI inputs the later documents do not change |
+| CI from a clean clone | well inside 180 min, aim 20 | 16.6 min at 16b8432 | see runs/release-6.rst |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
@@ -92,7 +92,7 @@ Figures that rest on the macros' timing rest on typical-only views with a 10% de
 | `make ci` | the CI set: `signoff run signoff/uasp.toml --only lock,design,bench,mutants,coverage`, then the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair; each stage is redone only when the content of its inputs changes |
 | `make gds` | the clock tree and schedule, root delays and shift-mode hold repair, global and detailed routing, the ECO rounds on sign-off's parasitics (`make eco`), fill, the final database and netlist, and the GDS with fixed dates; every stage writes a fingerprint of its database (`*.fingerprint`) |
-| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 2.5 to 3 h from a clean checkout on 6 threads: 81 min to the GDS and 75 more for the rest in run release-5, 105 min to the GDS in run release-4; outside CI) |
+| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 2.5 to 3.5 h from a clean checkout on 6 threads: 145 min to the GDS in run release-6, whose ECO took two rounds, 81 min to the GDS and 75 more for the rest in run release-5; outside CI) |
 | `make views` | built again only when the final database, its scripts, constraints, sign-off configuration or RUN change: sign-off's extraction of the final database (`signoff run --only slack`), then the hand-off views timed on it: the GDS, LEF abstract (flow/abstract.tcl, with the keep-out notch free and the supply pins clear of the cover), netlist, SPEF per corner, early and late Liberty per mode at the slow, typical and fast corners with the 5% derate, the top's SDC per mode, and the schedule table. RUN names the run in their headers (by default the run whose views are committed) |
 | `make views-check` | after `make views`: every port and clock timed flat and through the views at a one-instance top, per mode and corner, then `make drop-in` |
 | `make drop-in` | a top of one block from its abstract with a 30 x 30 µm placeholder PLL in the keep-out notch driving clk_core, M8 supply straps joined to the block's supply pins, placed and routed |
