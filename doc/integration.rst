@@ -3,7 +3,7 @@ Integration notes
 
 Muslin-UASP is delivered as one hard block, ``uasp``, for a top that places it beside the core PLL. The PLL sits in a 30 x 30 µm notch at the block's south-west corner and drives ``clk_core`` straight into a pin 1 µm east of the notch. The USB ports face the device controller on the west edge, the emulator link leaves on the east edge, and the APB and scan ports face the control fabric on the north edge. Every port is constrained against its own clock, so the top places the block without retiming anything inside it.
 
-The views in ``views/`` and the figures below are those of run release-6 (``make gds THREADS=6`` with 7804295's stage inputs in two builds, one from a clean clone with an empty build folder, equal at every stage; views and sign-off record at e808e41). ``signoff run signoff/uasp.toml --record`` on that database ended in SIGNOFF PASS with 29 checks; the project's own clock report and schedule table fail on the skew schedule (README, Status). The last release is 1.3 (55c1a7d, run release-4), whose views and figures that commit holds; it differs from release-6 in its supply pins (the M6 straps, which a top cannot reach) and its core tree. Release-6's synthesis and floorplan equal route-23's, so the outline and signal pins read from route-23's database and abstract hold for it, and its supply pins are release-5's. The clock, timing, power and schedule figures are release-6's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
+The views in ``views/`` and the figures below are those of run release-6 (``make gds THREADS=6`` with 7804295's stage inputs in two builds, one from a clean clone with an empty build folder, equal at every stage; views and sign-off record at e808e41). This is release 1.4: ``signoff run signoff/uasp.toml --release`` at e808e41 ended in SIGNOFF PASS with 30 checks, and the project's own clock report and schedule table fail on the skew schedule (README, Status). Release 1.3 (55c1a7d, run release-4) holds its own views and figures; it differs from release-6 in its supply pins (the M6 straps, which a top cannot reach) and its core tree. Release-6's synthesis and floorplan equal route-23's, so the outline and signal pins read from route-23's database and abstract hold for it, and its supply pins are release-5's. The clock, timing, power and schedule figures are release-6's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
 
 Outline and layers
 ------------------

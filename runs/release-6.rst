@@ -1,7 +1,7 @@
 release-6: the ECO's clock-slew step and marker rounds, built twice on 6 threads
 ================================================================================
 
-Run release-6 builds release-5's flow with four changes, all outside the RTL, the floorplan, the grid and the placement:
+Run release-6 is release 1.4 (e808e41). It builds release-5's flow with four changes, all outside the RTL, the floorplan, the grid and the placement:
 
 - f1e7a4e: the tree stage takes the leaf drivers in the order of their instance names rather than of their database handles; the ECO gives a register whose clock pin has more than 55 ps of slew at the typical corner (sign-off's timing table of the round's input, both modes) a clock gate of its own beside it, and runs another round while such a pin is left (``flow/eco_verdict.py``).
 - 3b0d94d: the ECO writes the router markers that its round left (``build/uasp/reports/7_2_eco_markers.txt``), and another round follows while any is left.
@@ -42,12 +42,12 @@ vb and r6b are equal at every stage (runs/release-6-compare.txt, ``make compare-
 Sign-off
 --------
 
-``signoff run signoff/uasp.toml --record`` at e808e41 in vb (the views copied into the checkout first): SIGNOFF PASS, 29 checks passed, ``rebuilt`` (17 of 17), ``clocks`` (worst clock-pin slew 46.0 ps at the typical corner, 0 of 10,158 pins over 60 ps), ``slack``, ``electrical``, ``drc`` (258 rules), ``lvs``, ``routing`` (no short, no open), ``ir`` and ``equiv`` among them; frozen, antenna, levels, faults and record not applicable (the run wrote the record: runs/signoff.csv, whose figures moved by under 1% from release-5's but for hold, 3.3 to 8.0 ps). ``make signoff`` was not run at e808e41; its parts were run one by one in vb, as below. ``signoff run signoff/uasp.toml --release`` at e808e41 in r6b: see the end of this record.
+``signoff run signoff/uasp.toml --record`` at e808e41 in vb (the views copied into the checkout first): SIGNOFF PASS, 29 checks passed, ``rebuilt`` (17 of 17), ``clocks`` (worst clock-pin slew 46.0 ps at the typical corner, 0 of 10,158 pins over 60 ps), ``slack``, ``electrical``, ``drc`` (258 rules), ``lvs``, ``routing`` (no short, no open), ``ir`` and ``equiv`` among them; frozen, antenna, levels, faults and record not applicable (the run wrote the record: runs/signoff.csv, whose figures moved by under 1% from release-5's but for hold, 3.3 to 8.0 ps). ``make signoff`` was not run at e808e41; its parts were run one by one in vb, as below. ``signoff run signoff/uasp.toml --release`` at e808e41 in r6b, its checkout moved there from 7804295 after ``make views`` (its views byte-equal to vb's): SIGNOFF PASS, 30 checks passed, ``record`` (16 of 16 figures within the record written by vb's run) and ``rebuilt`` (17 of 17) among them; frozen, antenna, levels and faults not applicable. Commit e808e41 is release 1.4.
 
 Own checks
 ----------
 
-Run in vb after the views, each as ``make signoff`` runs it: the cell mix (SLVT 8.3%, hold buffers 3.21%, the keep-out empty), all 16 scan chains, the four-state run and the six proof files of ``make formal`` pass. The views check passes in func at the slow, typical and fast corners (1,624 checks a corner within 5 ps); its shift-mode corners and the drop-in top are at the end of this record. The clock report fails on the skew schedule at both corners, and ``make views`` fails at its schedule table (9 group-corner misses), as in release-5.
+Run in vb after the views, each as ``make signoff`` runs it: the cell mix (SLVT 8.3%, hold buffers 3.21%, the keep-out empty), all 16 scan chains, the four-state run and the six proof files of ``make formal`` pass. The views check passes in both modes at the slow, typical and fast corners (1,624 func and 1,629 shift checks a corner within 5 ps, the worst 1.26 ps, setup of ``emu_rx_data[5]`` at the slow corner), and so does the drop-in top (2,088 V7 cuts on VDD and 2,232 on VSS over the 42 pin shapes of each, the PLL in the notch, clk_core routed in 3.51 µm and rst_core_n in 22.24 µm, no router marker). The clock report fails on the skew schedule at both corners, and ``make views`` fails at its schedule table (9 group-corner misses), as in release-5.
 
 Figures
 -------
@@ -80,8 +80,15 @@ Figures
 
 Against release-5 the core tree has 18.6 ps of room under 350 ps at the slow corner (13.5 ps there); the tree differs from release-5's only through the order of the leaf drivers, so that gain is not a designed one. The schedule misses are those of release-5, a few ps worse at the slow corner (23.0 to 29.8 ps late against 18.4 to 35.6).
 
+CI
+--
+
+``.ci/run`` passed from a clean clone at e808e41 with an empty HOME in 982 s (``make ci``: the function checks, the flow through placement, the early sign-off and the floorplan check).
+
 Noticed and left alone
 ----------------------
+
+- The ECO's new gate code and the tree stage's gate clones share their shape (``duplicates``: flow/eco.tcl and flow/clock_leaves.tcl); folding them into one procedure would change a tree-stage input and rebuild from the tree, so it was left.
 
 - The ECO's 940 hold buffers of round 1 went mostly (632) to macro inputs of bank pairs 5 and 6 and the emulator transmit FIFO, and the markers that round 1 left lay beside those macros' lower edges. Whether the hold buffers' placement caused the DRT-1231 stop was not traced.
 - Each marker round of round 1 took about 12 minutes and changed nothing; the next ECO round cleared every marker.

@@ -1,8 +1,8 @@
 # Changelog
 
-## Unreleased (the head; run release-6)
+## 1.4 (commit e808e41, run release-6)
 
-The flow of run release-5 with three changes to the ECO and one to the tree stage's order, built again on 6 threads (run release-6). Release 1.3 stays the signed-off release; see the README's Status section for where the head stands.
+The flow of run release-5 with three changes to the ECO and one to the tree stage's order, built twice on 6 threads, once from a clean clone with an empty build folder, equal at every stage (run release-6). `signoff run signoff/uasp.toml --release` at e808e41 ended in SIGNOFF PASS with 30 checks; the project's clock report and schedule table fail on the skew schedule (signoff/pending), and `make signoff` as one command was not run at the release commit (README, Status).
 
 ### Flow
 - The ECO gives a register whose clock pin has more than 55 ps of slew at the typical corner, in sign-off's timing table of the round's input, a clock gate of its own beside it, with the gate's clock, enable and test-enable nets; the gate's other registers that lie nearer to it than to the old gate go along (release-5's one pin over the 60 ps limit, 68.0 ps, had been there before the ECO). The new gate's net is named apart from the gate, since a net named like an instance lost its parasitics in sign-off's timing (STA-1652).

@@ -4,7 +4,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.3 (commit 55c1a7d, run release-4) is the last release. The head's database, run release-6, is built by the flow at 7804295 and has its views and sign-off record committed at e808e41. `signoff run signoff/uasp.toml --record` on it (build vb) ended in SIGNOFF PASS with 29 checks, `rebuilt` (17 of 17 committed views equal to those built), `clocks`, `slack`, `drc`, `lvs`, `ir` and `equiv` among them, both modes and every corner; `record` was not applicable in that run, since it wrote the record. Two builds of these stage inputs, one from a clean clone with an empty build folder (r6b), are equal at every stage from the synthesized netlist to the GDS (runs/release-6-compare.txt), and their views are byte for byte the same. `make signoff` itself, and `signoff run --release`, at e808e41 are recorded in runs/release-6.rst as far as they had run when this was written.
+Release 1.4 is commit e808e41, the database of run release-6: built by the flow at 7804295, with its views and sign-off record committed at e808e41. `signoff run signoff/uasp.toml --release` at e808e41, in build r6b (a clean clone with an empty build folder, whose checkout moved from 3b0d94d to 7804295 before its ECO and to e808e41 before this run; the stage inputs of all three are the same up to the detailed route, and 7804295's and e808e41's in full), ended in SIGNOFF PASS with 30 checks, `record` and `rebuilt` among them. `signoff run signoff/uasp.toml --record` on it (build vb) ended in SIGNOFF PASS with 29 checks, `rebuilt` (17 of 17 committed views equal to those built), `clocks`, `slack`, `drc`, `lvs`, `ir` and `equiv` among them, both modes and every corner; `record` was not applicable in that run, since it wrote the record. Two builds of these stage inputs, one from a clean clone with an empty build folder (r6b), are equal at every stage from the synthesized netlist to the GDS (runs/release-6-compare.txt), and their views are byte for byte the same. `make signoff` as one command was not run at e808e41: its parts (the views, `signoff run`, the project's own checks) were run one by one in vb. Release 1.3 (55c1a7d, run release-4) is the release before.
 
 Against release-5 the head:
 
@@ -13,7 +13,7 @@ Against release-5 the head:
 - takes the tree stage's leaf drivers in the order of their names, not of their database handles;
 - has a core tree with more room: `clk_core` 331.4 ps latest and 70.4 ps of skew at the slow corner (18.6 ps under 350 ps, against 13.5 in release-5), 235.7 and 45.7 ps at the fast corner.
 
-The project's own checks on release-6: the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal` and the views check pass (the views check's shift-mode corners and the drop-in top as recorded in runs/release-6.rst). The clock report and the schedule table fail on the skew schedule, so by the project's rule (SIGNOFF PASS and every own check passed) the head is not signed off, and issue-level work on the schedule stays open:
+The project's own checks on release-6: the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal` the views check in both modes at three corners (worst 1.26 ps) and the drop-in top (2,088 / 2,232 V7 cuts on the M7 pins, no router marker) pass. The clock report and the schedule table fail on the skew schedule, so by the project's rule (SIGNOFF PASS and every own check passed) release 1.4 is not signed off in full, and the schedule stays open:
 
 - At the slow corner 8 of the 30 macro clock pins come 23.0 to 29.8 ps late of their -55 ps offset (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks), none with a delay buffer left to take out; at the fast corner 11 core-side pins come 15.2 to 36.6 ps late and the USB ingress high write clock 21.9 ps early of its zero offset. The schedule table finds 9 group-corner misses (crossbar 72 of 256 registers up to 20.6 ps early and credit loop 60 of 1,013 up to 27.2 ps late at the slow corner).
 - The cause, traced on release-5 (run sched-branch): the early branch's arrivals at the tree stage agree with sign-off's within 3 ps, while the register mean comes 27.1 ps earlier on sign-off's extraction than on global-route parasitics; the far path spends 235 ps in five stages. Three other starts for the branch were tried at the tree stage and each left the far pins later, so the branch is release-5's.
@@ -26,7 +26,7 @@ The project's own checks on release-6: the cell mix, all 16 scan chains, the fou
 
 ![Supply straps of run release-6: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
 
-## Release 1.3 (the last signed-off release)
+## Release 1.3
 
 Release 1.3 is commit 55c1a7d. Its database is that of run release-4: two clones of 5bd0498, whose stage inputs 55c1a7d shares, ran `make gds THREADS=6` from empty build folders at the same time, and every stage of one equals the other's, from the synthesized netlist to the GDS (runs/release-4-compare.txt, `make compare-builds`). 55c1a7d adds the views that this database gives. In the first clone, moved to 55c1a7d, `make signoff THREADS=6` found every stage and the views up to date by content and ran sign-off and the project's own checks; in the second, `signoff run signoff/uasp.toml --release` judged its own database against the committed views.
 
@@ -68,7 +68,7 @@ Two columns of figures: release 1.3's database (run release-4: `make gds` from e
 | Hold buffers | under 10% of standard-cell area | 3.35% | 3.21% (284.7 of 8,880.2 µm²) |
 | SLVT | at most 25% of cells | 8.3% | 8.3% (5,189 of 62,271) |
 | Static IR drop | at most 3% per rail | 0.92% (VSS), 0.69% (VDD), fed over the M6 straps | 1.95% (13.6 mV, VSS), 1.92% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net |
-| Supply pins a top can reach | the drop-in top joins its M8 grid | failed (PDN-0006, M6 pins under the M7 cover) | see runs/release-6.rst (drop-in top on release-6's abstract); the pins are release-5's |
+| Supply pins a top can reach | the drop-in top joins its M8 grid | failed (PDN-0006, M6 pins under the M7 cover) | met: `make drop-in` on release-6's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
 | Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² | 43,125.9 µm² |
 | Keep-out free of cells and routing | empty | empty | empty |
 | DRC (the kit's deck) | no class of error beyond a stock block's | none beyond (33,045 stock-class markers) | sign-off's drc check passed (258 rules); no router marker after the ECO's second round |
@@ -79,9 +79,9 @@ Two columns of figures: release 1.3's database (run release-4: `make gds` from e
 | Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | sign-off's coverage check passed (unchanged RTL) |
 | Scan shift through every chain | all 16 chains flush | all 16 | all 16 |
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass: 1,624 (func) and 1,629 (shift) checks a corner, worst 1.23 ps | func at the slow, typical and fast corners: 1,624 checks a corner within 5 ps (pass); shift-mode corners in runs/release-6.rst |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass: 1,624 (func) and 1,629 (shift) checks a corner, worst 1.23 ps | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[5] at the slow corner) |
 | Uncontended staged read | at most 6 core cycles | 5 (85bf62a, tests/staging) | unchanged RTL |
-| CI from a clean clone | well inside 180 min, aim 20 | 16.6 min at 16b8432 | see runs/release-6.rst |
+| CI from a clean clone | well inside 180 min, aim 20 | 16.6 min at 16b8432 | `.ci/run` passed from a clean clone with an empty HOME in 16.4 min (982 s) at e808e41, whose CI inputs the later documents do not change |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
