@@ -6,14 +6,14 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 Release 1.4 is commit e808e41, the database of run release-6: built by the flow at 7804295, with its views and sign-off record committed at e808e41. `signoff run signoff/uasp.toml --release` at e808e41, in build r6b (a clean clone with an empty build folder, whose checkout moved from 3b0d94d to 7804295 before its ECO and to e808e41 before this run; the stage inputs of all three are the same up to the detailed route, and 7804295's and e808e41's in full), ended in SIGNOFF PASS with 30 checks, `record` and `rebuilt` among them. `signoff run signoff/uasp.toml --record` on it (build vb) ended in SIGNOFF PASS with 29 checks, `rebuilt` (17 of 17 committed views equal to those built), `clocks`, `slack`, `drc`, `lvs`, `ir` and `equiv` among them, both modes and every corner; `record` was not applicable in that run, since it wrote the record. Two builds of these stage inputs, one from a clean clone with an empty build folder (r6b), are equal at every stage from the synthesized netlist to the GDS (runs/release-6-compare.txt), and their views are byte for byte the same. `make signoff` as one command was not run at e808e41: its parts (the views, `signoff run`, the project's own checks) were run one by one in vb. Release 1.3 (55c1a7d, run release-4) is the release before.
 
-Against release-5 the head:
+Against release-5, release 1.4:
 
 - mends the one clock pin over the slew limit: the ECO gives a register whose clock pin has more than 55 ps of slew at the typical corner a clock gate of its own beside it (58.3 ps before the ECO on the same register as release-5's 68.0 ps; 46.0 ps is now the worst, limit 60);
 - runs another ECO round while such a pin or a router marker is left: the first round's route, stopped once by DRT-1231, left 157 markers, and the second cleared them;
 - takes the tree stage's leaf drivers in the order of their names, not of their database handles;
 - has a core tree with more room: `clk_core` 331.4 ps latest and 70.4 ps of skew at the slow corner (18.6 ps under 350 ps, against 13.5 in release-5), 235.7 and 45.7 ps at the fast corner.
 
-The project's own checks on release-6: the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal` the views check in both modes at three corners (worst 1.26 ps) and the drop-in top (2,088 / 2,232 V7 cuts on the M7 pins, no router marker) pass. The clock report and the schedule table fail on the skew schedule, so by the project's rule (SIGNOFF PASS and every own check passed) release 1.4 is not signed off in full, and the schedule stays open:
+The project's own checks on release-6: the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners (worst 1.26 ps) and the drop-in top (2,088 / 2,232 V7 cuts on the M7 pins, no router marker) pass. The clock report and the schedule table fail on the skew schedule, so by the project's rule (SIGNOFF PASS and every own check passed) release 1.4 is not signed off in full, and the schedule stays open:
 
 - At the slow corner 8 of the 30 macro clock pins come 23.0 to 29.8 ps late of their -55 ps offset (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks), none with a delay buffer left to take out; at the fast corner 11 core-side pins come 15.2 to 36.6 ps late and the USB ingress high write clock 21.9 ps early of its zero offset. The schedule table finds 9 group-corner misses (crossbar 72 of 256 registers up to 20.6 ps early and credit loop 60 of 1,013 up to 27.2 ps late at the slow corner).
 - The cause, traced on release-5 (run sched-branch): the early branch's arrivals at the tree stage agree with sign-off's within 3 ps, while the register mean comes 27.1 ps earlier on sign-off's extraction than on global-route parasitics; the far path spends 235 ps in five stages. Three other starts for the branch were tried at the tree stage and each left the far pins later, so the branch is release-5's.
