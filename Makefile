@@ -44,7 +44,7 @@ CTS_REPAIR_INPUTS = $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/shift_hol
 ROUTE_SCRIPTS = flow/settings_routing.tcl $(STAGE_SCRIPTS)
 GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
 ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
-ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco_rounds.sh flow/eco_verdict.py flow/eco.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/gate_liberty.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
+ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco_rounds.sh flow/eco_verdict.py flow/eco.tcl flow/eco_schedule.tcl flow/register_groups.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/gate_liberty.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
 FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
 .PHONY: synth floorplan pdn place cts groute route eco final gds views views-parasitics views-check schedule-table drop-in signoff compare-builds ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench formal four-state pictures clean

@@ -69,6 +69,7 @@ proc trim_late_macros {} {
   set block [ord::get_db_block]
   set means {}
   set removed 0
+  set untrimmed {}
   foreach row $rows {
     foreach pattern [dict get $row sinks] {
       foreach pin [get_pins -quiet $pattern] {
@@ -100,12 +101,18 @@ proc trim_late_macros {} {
         }
         puts [format "ECO schedule: %s %+.1f ps off %.1f ps, %d of %d delay buffers taken out" \
           $name $error [dict get $row offset] $taken $steps]
+        if {$taken == 0} {
+          lappend untrimmed $name
+        }
       }
     }
   }
   puts "ECO schedule: $removed delay buffers taken out"
+  return $untrimmed
 }
-trim_late_macros
+set untrimmed_macro_pins [trim_late_macros]
+source flow/eco_schedule.tcl
+schedule_eco $untrimmed_macro_pins
 
 # Pins over the slew limit in sign-off's own report of this database get a buffer beside them,
 # driven from their net. The flow's repair_design does not time on the parasitics read here (it
@@ -359,6 +366,12 @@ foreach mode {func shift} {
 }
 set hold_buffers 0
 dict for {pin slack} $worst {
+  # the clock of the endpoint's instance moved in the schedule step (flow/eco_schedule.tcl)
+  set owner [plain_name [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+  if {[dict exists $eco_hold_shift $owner]} {
+    puts [format "ECO hold: %s listed at %.1f ps, %+.1f ps from the schedule step" $pin $slack [dict get $eco_hold_shift $owner]]
+    set slack [expr {$slack + [dict get $eco_hold_shift $owner]}]
+  }
   set steps [expr {min(8, int(ceil(($eco_hold_margin_ps - $slack) / $eco_hold_step_ps)))}]
   for {set step 0} {$step < $steps} {incr step} {
     set label "${eco_prefix}_hold_[incr hold_buffers]"

@@ -1,0 +1,351 @@
+# The ECO's second schedule step, on sign-off's extraction of the routed block with its slow and fast
+# corners loaded, after trim_late_macros (flow/eco.tcl) has taken delay buffers out.
+#
+# Late sinks with no delay buffer left hang a level higher. A macro clock pin that trim_late_macros
+# left late with no delay buffer ahead of its tap loses the tap and joins the net that fed it. On
+# run release-6 eight far macro pins came 23.0 to 29.8 ps late at the slow corner (34 to 37 at the
+# fast one) with no delay buffer, and on run release-5 their far path was five stages, the last of
+# them the tap buffer (41 ps) and 8 ps of wire to the pin (run sched-branch). A cloned clock gate or
+# leaf buffer whose registers of a scheduled register group come late takes its clock from the net
+# ahead of the buffer that feeds it.
+#
+# Early register groups take delay on their leaf: a leaf driver whose registers of a scheduled group
+# come early gets a delay buffer ahead of its clock input, which keeps the registers' slew, as the
+# tree stage does for late offsets (flow/skew_schedule.tcl). On run release-6, 72 of the crossbar's
+# 128 write-port data registers came 15.1 to 20.6 ps early at the slow corner.
+#
+# Each edit is judged on the arrivals that these parasitics give at both corners: the gain of a
+# level is the delay from the higher net to the lower one, less eco_lift_wire_ps for the longer wire
+# and load that the higher net then drives, and a delay buffer is taken at delay_step_ps at the slow
+# corner and at the ratio of the domain means at the fast one. An edit is made only where it leaves
+# fewer of the scheduled sinks on that net outside schedule_tolerance_ps of their offset, at the two
+# corners counted together, and no sink of the net later than the domain's latest register or earlier
+# than its earliest. Hold endpoints on a sink that an edit moved have their listed slack moved by
+# the edit's fast-corner change (eco_hold_shift, read by the hold step in flow/eco.tcl).
+source flow/register_groups.tcl
+set eco_lift_wire_ps {slow 3.0 fast 2.0}
+set eco_hold_shift [dict create]
+
+# earliest rising arrival at a pin over the loaded corners (the fast corner's), in ps
+proc pin_arrival_min {name} {
+  set pin [get_pins $name]
+  set vertex [lindex [$pin vertices] end]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if {$path eq "NULL"} {
+    find_timing_paths -path_delay min -group_path_count 1
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  }
+  if {$path eq "NULL"} {
+    error "ECO schedule: no early arrival at $name"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# names without the database's escapes, as keys
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# the output net of a leaf driver: a clock gate's GCLK or a buffer's Y
+proc driver_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc arrivals_of {name} {
+  return [dict create slow [pin_arrival $name] fast [pin_arrival_min $name]]
+}
+
+# register clock pins of a clock, fast and slow arrivals, with the domain's mean, earliest and latest
+proc domain_arrivals {clock} {
+  find_timing_paths -path_delay max -group_path_count 1
+  find_timing_paths -path_delay min -group_path_count 1
+  set pins [dict create]
+  set stats [dict create]
+  foreach corner {slow fast} {
+    dict set stats $corner [dict create total 0.0 min 1e9 max -1e9]
+  }
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match "fake*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set arrivals [arrivals_of $name]
+    dict set pins [plain_name $name] $arrivals
+    foreach corner {slow fast} {
+      set value [dict get $arrivals $corner]
+      dict with stats $corner {
+        set total [expr {$total + $value}]
+        set min [expr {min($min, $value)}]
+        set max [expr {max($max, $value)}]
+      }
+    }
+  }
+  set count [dict size $pins]
+  if {$count == 0} {
+    error "ECO schedule: no register of $clock"
+  }
+  foreach corner {slow fast} {
+    dict set stats $corner mean [expr {[dict get $stats $corner total] / $count}]
+  }
+  return [list $pins $stats]
+}
+
+# sinks outside the tolerance, at both corners, for errors shifted by a change
+proc misses_after {errors change} {
+  set misses 0
+  foreach error $errors {
+    foreach corner {slow fast} {
+      if {abs([dict get $error $corner] + [dict get $change $corner]) > $::schedule_tolerance_ps} {
+        incr misses
+      }
+    }
+  }
+  return $misses
+}
+
+# the clock input of a leaf driver: a clock gate's CLK or a buffer's A
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the change of hold slack at the inputs of an instance whose clock moved
+proc note_hold_shift {inst_name slack_change} {
+  set key [plain_name $inst_name]
+  set previous [expr {[dict exists $::eco_hold_shift $key] ? [dict get $::eco_hold_shift $key] : 0.0}]
+  dict set ::eco_hold_shift $key [expr {$previous + $slack_change}]
+}
+
+proc schedule_eco {untrimmed_pins} {
+  set block [ord::get_db_block]
+  set rows [read_schedule]
+  set lifted_taps 0
+  set lifted_drivers 0
+  set delayed_drivers 0
+
+  # macro clock pins
+  lassign [domain_arrivals clk_core] core_pins core_stats
+  set means [dict create clk_core [dict create slow [dict get $core_stats slow mean] fast [dict get $core_stats fast mean]]]
+  foreach name $untrimmed_pins {
+    set pin [get_pins $name]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    if {![dict exists $means $clock]} {
+      lassign [domain_arrivals $clock] other_pins other_stats
+      dict set means $clock [dict create slow [dict get $other_stats slow mean] fast [dict get $other_stats fast mean]]
+    }
+    set offset [scheduled_offset $rows $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set tap_net [$iterm getNet]
+    set tap [[net_driver $tap_net] getInst]
+    if {![string match "tap_*" [$tap getName]] || [llength [$tap_net getITerms]] != 2} {
+      continue
+    }
+    set feed [driver_input_net $tap]
+    set feeder [net_driver $feed]
+    if {$feeder eq "" || [string match "skew_*" [[$feeder getInst] getName]]} {
+      continue
+    }
+    set at_pin [arrivals_of $name]
+    set at_tap [arrivals_of "[$tap getName]/A"]
+    set error [dict create]
+    set change [dict create]
+    foreach corner {slow fast} {
+      dict set error $corner [expr {[dict get $at_pin $corner] - [dict get $means $clock $corner] - $offset}]
+      dict set change $corner [expr {[dict get $at_tap $corner] - [dict get $at_pin $corner] + [dict get $::eco_lift_wire_ps $corner]}]
+    }
+    set before [misses_after [list $error] {slow 0 fast 0}]
+    set after [misses_after [list $error] $change]
+    set verdict kept
+    if {$after < $before} {
+      set verdict "tap taken out"
+      set tap_input [$tap findITerm A]
+      $iterm disconnect
+      $tap_input disconnect
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $tap_net
+      $iterm connect $feed
+      lappend ::eco_extra_nets $feed
+      note_hold_shift [[$iterm getInst] getName] [expr {-[dict get $change fast]}]
+      incr lifted_taps
+    }
+    puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast, %+.1f / %+.1f ps a level higher: %s" \
+      $name [dict get $error slow] [dict get $error fast] $offset [dict get $change slow] [dict get $change fast] $verdict]
+  }
+
+  # register groups: each leaf driver with its group registers' errors against the clock's mean
+  set ratio [expr {[dict get $core_stats fast mean] / [dict get $core_stats slow mean]}]
+  set delay_change [dict create slow $::delay_step_ps fast [expr {$ratio * $::delay_step_ps}]]
+  dict for {group spec} $::register_groups {
+    set clock [dict get $spec clock]
+    if {$clock ne "clk_core"} {
+      error "ECO schedule: group $group is on $clock, and only clk_core's groups are judged here"
+    }
+    set patterns [expr {[dict exists $spec parts] ? [dict values [dict get $spec parts]] : [list [dict get $spec sinks]]}]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+      set plain [string map {\\ {}} [$inst getName]]
+      foreach pattern $patterns {
+        if {[regexp $pattern $plain]} {
+          dict set members [$inst getName] 1
+          break
+        }
+      }
+    }
+    if {[dict size $members] == 0} {
+      error "ECO schedule: group $group matches no register"
+    }
+    set drivers [dict create]
+    dict for {inst_name unused} $members {
+      set inst [$block findInst $inst_name]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || ![dict exists $core_pins [plain_name [sink_name $iterm]]]} {
+          continue
+        }
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne ""} {
+          dict set drivers [[$driver getInst] getName] 1
+        }
+      }
+    }
+    foreach driver_name [lsort [dict keys $drivers]] {
+      set driver [$block findInst $driver_name]
+      set output [driver_output_net $driver]
+      set errors {}
+      set group_sinks 0
+      set latest -1e9
+      set earliest 1e9
+      set latest_fast -1e9
+      set earliest_fast 1e9
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set name [plain_name [sink_name $load]]
+        if {![dict exists $core_pins $name]} {
+          continue
+        }
+        set arrivals [dict get $core_pins $name]
+        set latest [expr {max($latest, [dict get $arrivals slow])}]
+        set earliest [expr {min($earliest, [dict get $arrivals slow])}]
+        set latest_fast [expr {max($latest_fast, [dict get $arrivals fast])}]
+        set earliest_fast [expr {min($earliest_fast, [dict get $arrivals fast])}]
+        if {[dict exists $members [[$load getInst] getName]]} {
+          lappend errors [dict create slow [expr {[dict get $arrivals slow] - [dict get $core_stats slow mean]}] \
+            fast [expr {[dict get $arrivals fast] - [dict get $core_stats fast mean]}]]
+          incr group_sinks
+        }
+      }
+      if {$group_sinks == 0} {
+        continue
+      }
+      set before [misses_after $errors {slow 0 fast 0}]
+      if {$before == 0} {
+        continue
+      }
+      set clock_pin [clock_input $driver]
+      set verdict kept
+      set change {slow 0 fast 0}
+      # a delay buffer ahead of the driver
+      set delayed [misses_after $errors $delay_change]
+      set delay_fits [expr {$latest + [dict get $delay_change slow] <= [dict get $core_stats slow max]
+                            && $latest_fast + [dict get $delay_change fast] <= [dict get $core_stats fast max]}]
+      # the driver a level higher
+      set lift ""
+      if {$clock_pin ne ""} {
+        set feeder [net_driver [$clock_pin getNet]]
+        if {$feeder ne "" && [string match "BUF*" [[[$feeder getInst] getMaster] getName]]
+            && ![string match "skew_*" [[$feeder getInst] getName]]} {
+          set upper [driver_input_net [$feeder getInst]]
+          if {$upper ne ""} {
+            set at_driver [arrivals_of "$driver_name/[[$clock_pin getMTerm] getName]"]
+            set at_upper [arrivals_of "[[$feeder getInst] getName]/A"]
+            set lift [dict create]
+            foreach corner {slow fast} {
+              dict set lift $corner [expr {[dict get $at_upper $corner] - [dict get $at_driver $corner] + [dict get $::eco_lift_wire_ps $corner]}]
+            }
+          }
+        }
+      }
+      set lifted 1e9
+      if {$lift ne ""} {
+        set lift_fits [expr {$earliest + [dict get $lift slow] >= [dict get $core_stats slow min]
+                             && $earliest_fast + [dict get $lift fast] >= [dict get $core_stats fast min]}]
+        if {$lift_fits} {
+          set lifted [misses_after $errors $lift]
+        }
+      }
+      if {$clock_pin ne "" && $delay_fits && $delayed < $before && $delayed <= $lifted} {
+        # The buffer's own delay, timed once it is in, stands for the step; where that leaves no
+        # fewer misses, it comes out again.
+        set label "${::eco_prefix}_group_delay_[incr delayed_drivers]"
+        set clock_name "$driver_name/[[$clock_pin getMTerm] getName]"
+        set feed_net [$clock_pin getNet]
+        insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $clock_name] -buffer_name $label -net_name $label
+        set buffer [[net_driver [$clock_pin getNet]] getInst]
+        set at_input [arrivals_of "[$buffer getName]/A"]
+        set at_clock [arrivals_of $clock_name]
+        set measured [dict create]
+        foreach corner {slow fast} {
+          dict set measured $corner [expr {[dict get $at_clock $corner] - [dict get $at_input $corner]}]
+        }
+        set delayed [misses_after $errors $measured]
+        if {$delayed < $before && $latest + [dict get $measured slow] <= [dict get $core_stats slow max]
+            && $latest_fast + [dict get $measured fast] <= [dict get $core_stats fast max]} {
+          set change $measured
+          set verdict [format "delay buffer %s ahead, %.1f / %.1f ps" [$buffer getName] [dict get $measured slow] [dict get $measured fast]]
+        } else {
+          set buffer_net [$clock_pin getNet]
+          $clock_pin disconnect
+          [$buffer findITerm A] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $buffer_net
+          $clock_pin connect $feed_net
+          incr delayed_drivers -1
+          set verdict [format "kept, since a delay buffer took %.1f / %.1f ps and left %d misses" [dict get $measured slow] [dict get $measured fast] $delayed]
+        }
+      } elseif {$lifted < $before} {
+        set old_net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        lappend ::eco_extra_nets $upper
+        set loads 0
+        foreach load [$old_net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0} {
+          set feeder_inst [$feeder getInst]
+          [$feeder_inst findITerm A] disconnect
+          odb::dbInst_destroy $feeder_inst
+          odb::dbNet_destroy $old_net
+        } else {
+          lappend ::eco_extra_nets $old_net
+        }
+        set change $lift
+        set verdict "a level higher, on [$upper getName]"
+        incr lifted_drivers
+      }
+      if {$verdict ne "kept"} {
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal]} {
+            note_hold_shift [[$load getInst] getName] [expr {-[dict get $change fast]}]
+          }
+        }
+      }
+      puts [format "ECO schedule: %s %s, %d of %d pins of %s, %d misses before, %s after a delay buffer, %s a level higher: %s" \
+        $group $driver_name $group_sinks [llength [$output getITerms]] [$output getName] $before $delayed [expr {$lifted == 1e9 ? "none" : $lifted}] $verdict]
+    }
+  }
+  puts "ECO schedule: $lifted_taps macro taps taken out, $lifted_drivers leaf drivers a level higher, $delayed_drivers delay buffers on leaf drivers"
+}
