@@ -126,11 +126,25 @@ proc note_hold_shift {inst_name slack_change} {
   dict set ::eco_hold_shift $key [expr {$previous + $slack_change}]
 }
 
+# the next drive up of a leaf driver, with the same threshold voltage
+proc larger_driver {master_name} {
+  set ladder {ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+              BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  set index [lsearch -exact $ladder $master_name]
+  if {$index < 0 || $index == 2 || $index == 5} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
 proc schedule_eco {untrimmed_pins} {
   set block [ord::get_db_block]
   set rows [read_schedule]
   set lifted_taps 0
   set lifted_drivers 0
+  set trimmed_delays 0
+  set sized_drivers 0
   set delayed_drivers 0
 
   # macro clock pins
@@ -152,7 +166,37 @@ proc schedule_eco {untrimmed_pins} {
     }
     set feed [driver_input_net $tap]
     set feeder [net_driver $feed]
-    if {$feeder eq "" || [string match "skew_*" [[$feeder getInst] getName]]} {
+    if {$feeder eq ""} {
+      continue
+    }
+    # A pin that trim_late_macros left with a delay buffer, judged there at the slow corner only,
+    # loses one where that leaves it within the tolerance at more corners, on the buffer's own delay.
+    if {[string match "skew_*" [[$feeder getInst] getName]]} {
+      set delay [$feeder getInst]
+      set upstream [driver_input_net $delay]
+      set at_pin [arrivals_of $name]
+      set at_tap [arrivals_of "[$tap getName]/A"]
+      set at_delay [arrivals_of "[$delay getName]/A"]
+      set error [dict create]
+      set change [dict create]
+      foreach corner {slow fast} {
+        dict set error $corner [expr {[dict get $at_pin $corner] - [dict get $means $clock $corner] - $offset}]
+        dict set change $corner [expr {[dict get $at_delay $corner] - [dict get $at_tap $corner]}]
+      }
+      set verdict kept
+      if {$upstream ne "" && [misses_after [list $error] $change] < [misses_after [list $error] {slow 0 fast 0}]} {
+        set tap_input [$tap findITerm A]
+        $tap_input disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $feed
+        $tap_input connect $upstream
+        lappend ::eco_extra_nets $upstream
+        note_hold_shift [[$iterm getInst] getName] [expr {-[dict get $change fast]}]
+        incr trimmed_delays
+        set verdict "a delay buffer taken out"
+      }
+      puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast, %+.1f / %+.1f ps without a delay buffer: %s" \
+        $name [dict get $error slow] [dict get $error fast] $offset [dict get $change slow] [dict get $change fast] $verdict]
       continue
     }
     set at_pin [arrivals_of $name]
@@ -284,6 +328,30 @@ proc schedule_eco {untrimmed_pins} {
           set lifted [misses_after $errors $lift]
         }
       }
+      # a larger driver, timed once swapped, for late group registers; it goes back unless it leaves
+      # fewer misses than the other two would
+      set sized 1e9
+      set old_master [$driver getMaster]
+      set larger [larger_driver [$old_master getName]]
+      if {$larger ne "" && [lsearch -exact [lmap e $errors {expr {[dict get $e slow] > 0}}] 1] >= 0} {
+        $driver swapMaster $larger
+        set resized {}
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && [dict exists $members [[$load getInst] getName]]} {
+            set arrivals [arrivals_of [sink_name $load]]
+            lappend resized [dict create slow [expr {[dict get $arrivals slow] - [dict get $core_stats slow mean]}] \
+              fast [expr {[dict get $arrivals fast] - [dict get $core_stats fast mean]}]]
+          }
+        }
+        set sized [misses_after $resized {slow 0 fast 0}]
+        if {$sized < $before && $sized <= $lifted && $sized <= $delayed} {
+          incr sized_drivers
+          puts [format "ECO schedule: %s %s, %d of %d pins of %s, %d misses before, %d as %s: sized up" \
+            $group $driver_name $group_sinks [llength [$output getITerms]] [$output getName] $before $sized [$larger getName]]
+          continue
+        }
+        $driver swapMaster $old_master
+      }
       if {$clock_pin ne "" && $delay_fits && $delayed < $before && $delayed <= $lifted} {
         # The buffer's own delay, timed once it is in, stands for the step; where that leaves no
         # fewer misses, it comes out again.
@@ -343,9 +411,10 @@ proc schedule_eco {untrimmed_pins} {
           }
         }
       }
-      puts [format "ECO schedule: %s %s, %d of %d pins of %s, %d misses before, %s after a delay buffer, %s a level higher: %s" \
-        $group $driver_name $group_sinks [llength [$output getITerms]] [$output getName] $before $delayed [expr {$lifted == 1e9 ? "none" : $lifted}] $verdict]
+      puts [format "ECO schedule: %s %s, %d of %d pins of %s, %d misses before, %s after a delay buffer, %s a level higher, %s sized up: %s" \
+        $group $driver_name $group_sinks [llength [$output getITerms]] [$output getName] $before $delayed \
+        [expr {$lifted == 1e9 ? "none" : $lifted}] [expr {$sized == 1e9 ? "none" : $sized}] $verdict]
     }
   }
-  puts "ECO schedule: $lifted_taps macro taps taken out, $lifted_drivers leaf drivers a level higher, $delayed_drivers delay buffers on leaf drivers"
+  puts "ECO schedule: $lifted_taps macro taps and $trimmed_delays delay buffers taken out, $lifted_drivers leaf drivers a level higher, $sized_drivers sized up, $delayed_drivers delay buffers on leaf drivers"
 }
