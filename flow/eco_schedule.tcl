@@ -2,12 +2,13 @@
 # corners loaded, after trim_late_macros (flow/eco.tcl) has taken delay buffers out.
 #
 # Late sinks with no delay buffer left hang a level higher. A macro clock pin that trim_late_macros
-# left late with no delay buffer ahead of its tap loses the tap and joins the net that fed it. On
-# run release-6 eight far macro pins came 23.0 to 29.8 ps late at the slow corner (34 to 37 at the
-# fast one) with no delay buffer, and on run release-5 their far path was five stages, the last of
-# them the tap buffer (41 ps) and 8 ps of wire to the pin (run sched-branch). A cloned clock gate or
-# leaf buffer whose registers of a scheduled register group come late takes its clock from the net
-# ahead of the buffer that feeds it.
+# left late with no delay buffer ahead of its tap keeps its tap, and the tap takes its clock from the
+# net ahead of the buffer that fed it, for a far pin the last leg of the early branch. On run
+# release-6 eight far macro pins came 23.0 to 29.8 ps late at the slow corner (34 to 37 at the fast
+# one) with no delay buffer, and on run release-5 their far path was five stages, the group buffer
+# (44 ps) and the tap (41 ps) the last two (run sched-branch). A cloned clock gate or leaf buffer
+# whose registers of a scheduled register group come late takes its clock from the net ahead of the
+# buffer that feeds it.
 #
 # Early register groups take delay on their leaf: a leaf driver whose registers of a scheduled group
 # come early gets a delay buffer ahead of its clock input, which keeps the registers' slew, as the
@@ -15,8 +16,9 @@
 # 128 write-port data registers came 15.1 to 20.6 ps early at the slow corner.
 #
 # Each edit is judged on the arrivals that these parasitics give at both corners: the gain of a
-# level is the delay from the higher net to the lower one, less eco_lift_wire_ps for the longer wire
-# and load that the higher net then drives, and a delay buffer is taken at delay_step_ps at the slow
+# level is the delay from the higher net to the lower one, less eco_lift_wire_ps and, for a tap,
+# eco_lift_ps_per_um of its distance from the buffer that it leaves, for the longer wire and load
+# that the higher net then drives, and a delay buffer is taken at delay_step_ps at the slow
 # corner and at the ratio of the domain means at the fast one. An edit is made only where it leaves
 # fewer of the scheduled sinks on that net outside schedule_tolerance_ps of their offset, at the two
 # corners counted together, and no sink of the net later than the domain's latest register or earlier
@@ -24,6 +26,7 @@
 # the edit's fast-corner change (eco_hold_shift, read by the hold step in flow/eco.tcl).
 source flow/register_groups.tcl
 set eco_lift_wire_ps {slow 3.0 fast 2.0}
+set eco_lift_ps_per_um 0.1
 set eco_hold_shift [dict create]
 
 # earliest rising arrival at a pin over the loaded corners (the fast corner's), in ps
@@ -148,6 +151,9 @@ proc schedule_eco {untrimmed_pins} {
   set delayed_drivers 0
 
   # macro clock pins
+  set macro_edits {}
+  set register_edits {}
+  set feeders {}
   lassign [domain_arrivals clk_core] core_pins core_stats
   set means [dict create clk_core [dict create slow [dict get $core_stats slow mean] fast [dict get $core_stats fast mean]]]
   foreach name $untrimmed_pins {
@@ -185,13 +191,8 @@ proc schedule_eco {untrimmed_pins} {
       }
       set verdict kept
       if {$upstream ne "" && [misses_after [list $error] $change] < [misses_after [list $error] {slow 0 fast 0}]} {
-        set tap_input [$tap findITerm A]
-        $tap_input disconnect
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $feed
-        $tap_input connect $upstream
-        lappend ::eco_extra_nets $upstream
-        note_hold_shift [[$iterm getInst] getName] [expr {-[dict get $change fast]}]
+        lappend macro_edits [list drop_delay [$tap getName] [$upstream getName] [$delay getName] \
+          [[$iterm getInst] getName] [expr {-[dict get $change fast]}]]
         incr trimmed_delays
         set verdict "a delay buffer taken out"
       }
@@ -199,31 +200,41 @@ proc schedule_eco {untrimmed_pins} {
         $name [dict get $error slow] [dict get $error fast] $offset [dict get $change slow] [dict get $change fast] $verdict]
       continue
     }
+    # The tap keeps driving the pin, and its input moves to the net that feeds its feeder, so that
+    # the pin keeps its slew: with the tap taken out and the pin on the group buffer's net (build
+    # vc, first round), the eight far pins read 74 to 140 ps of slew at the typical corner.
+    set feeder_inst [$feeder getInst]
+    if {![string match "BUF*" [[$feeder_inst getMaster] getName]]} {
+      continue
+    }
+    set upper [driver_input_net $feeder_inst]
+    if {$upper eq ""} {
+      continue
+    }
     set at_pin [arrivals_of $name]
     set at_tap [arrivals_of "[$tap getName]/A"]
+    set at_feeder [arrivals_of "[$feeder_inst getName]/A"]
+    lassign [$feeder_inst getLocation] fx fy
+    lassign [$tap getLocation] tx ty
+    set reach [expr {(abs($fx - $tx) + abs($fy - $ty)) / double([$block getDbUnitsPerMicron])}]
     set error [dict create]
     set change [dict create]
     foreach corner {slow fast} {
       dict set error $corner [expr {[dict get $at_pin $corner] - [dict get $means $clock $corner] - $offset}]
-      dict set change $corner [expr {[dict get $at_tap $corner] - [dict get $at_pin $corner] + [dict get $::eco_lift_wire_ps $corner]}]
+      dict set change $corner [expr {[dict get $at_feeder $corner] - [dict get $at_tap $corner]
+                                     + [dict get $::eco_lift_wire_ps $corner] + $::eco_lift_ps_per_um * $reach}]
     }
     set before [misses_after [list $error] {slow 0 fast 0}]
     set after [misses_after [list $error] $change]
     set verdict kept
     if {$after < $before} {
-      set verdict "tap taken out"
-      set tap_input [$tap findITerm A]
-      $iterm disconnect
-      $tap_input disconnect
-      odb::dbInst_destroy $tap
-      odb::dbNet_destroy $tap_net
-      $iterm connect $feed
-      lappend ::eco_extra_nets $feed
-      note_hold_shift [[$iterm getInst] getName] [expr {-[dict get $change fast]}]
+      set verdict "tap a level higher, on [$upper getName]"
+      lappend macro_edits [list lift_tap [$tap getName] [$upper getName] [$feeder_inst getName] \
+        [[$iterm getInst] getName] [expr {-[dict get $change fast]}]]
       incr lifted_taps
     }
-    puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast, %+.1f / %+.1f ps a level higher: %s" \
-      $name [dict get $error slow] [dict get $error fast] $offset [dict get $change slow] [dict get $change fast] $verdict]
+    puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast, %+.1f / %+.1f ps with its tap a level higher (%.0f um): %s" \
+      $name [dict get $error slow] [dict get $error fast] $offset [dict get $change slow] [dict get $change fast] $reach $verdict]
   }
 
   # register groups: each leaf driver with its group registers' errors against the clock's mean
@@ -382,24 +393,7 @@ proc schedule_eco {untrimmed_pins} {
           set verdict [format "kept, since a delay buffer took %.1f / %.1f ps and left %d misses" [dict get $measured slow] [dict get $measured fast] $delayed]
         }
       } elseif {$lifted < $before} {
-        set old_net [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $upper
-        lappend ::eco_extra_nets $upper
-        set loads 0
-        foreach load [$old_net getITerms] {
-          if {[$load isInputSignal]} {
-            incr loads
-          }
-        }
-        if {$loads == 0} {
-          set feeder_inst [$feeder getInst]
-          [$feeder_inst findITerm A] disconnect
-          odb::dbInst_destroy $feeder_inst
-          odb::dbNet_destroy $old_net
-        } else {
-          lappend ::eco_extra_nets $old_net
-        }
+        lappend register_edits [list $driver_name [[$clock_pin getMTerm] getName] [$upper getName] [[$feeder getInst] getName]]
         set change $lift
         set verdict "a level higher, on [$upper getName]"
         incr lifted_drivers
@@ -416,5 +410,57 @@ proc schedule_eco {untrimmed_pins} {
         [expr {$lifted == 1e9 ? "none" : $lifted}] [expr {$sized == 1e9 ? "none" : $sized}] $verdict]
     }
   }
-  puts "ECO schedule: $lifted_taps macro taps and $trimmed_delays delay buffers taken out, $lifted_drivers leaf drivers a level higher, $sized_drivers sized up, $delayed_drivers delay buffers on leaf drivers"
+  # The macro edits and the lifts follow once every sink is judged, so that each is judged on the
+  # routed nets as read; a delay buffer, timed on its own, goes in at once.
+  foreach edit $register_edits {
+    lassign $edit driver_name pin_name upper_name feeder_name
+    set clock_pin [[$block findInst $driver_name] findITerm $pin_name]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $upper_name]
+    lappend ::eco_extra_nets [$block findNet $upper_name]
+    lappend feeders $feeder_name
+  }
+  foreach edit $macro_edits {
+    lassign $edit kind tap_name net_name other_name macro_name slack_change
+    set tap [$block findInst $tap_name]
+    set net [$block findNet $net_name]
+    if {$tap eq "NULL" || $net eq "NULL"} {
+      error "ECO schedule: no $tap_name or $net_name for the edit $kind"
+    }
+    set tap_input [$tap findITerm A]
+    if {$kind eq "drop_delay"} {
+      set delay [$block findInst $other_name]
+      set feed [$tap_input getNet]
+      $tap_input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $feed
+    } else {
+      $tap_input disconnect
+      lappend feeders $other_name
+    }
+    $tap_input connect $net
+    lappend ::eco_extra_nets $net
+    note_hold_shift $macro_name $slack_change
+  }
+  # a buffer left with no load goes; the net of one that keeps loads is routed again
+  foreach name [lsort -unique $feeders] {
+    set feeder [$block findInst $name]
+    set feed [driver_output_net $feeder]
+    set loads 0
+    foreach load [$feed getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      [$feeder findITerm A] disconnect
+      odb::dbInst_destroy $feeder
+      odb::dbNet_destroy $feed
+      puts "ECO schedule: $name left with no load, taken out"
+    } else {
+      lappend ::eco_extra_nets $feed
+    }
+  }
+
+  puts "ECO schedule: $lifted_taps macro taps a level higher, $trimmed_delays delay buffers taken out, $lifted_drivers leaf drivers a level higher, $sized_drivers sized up, $delayed_drivers delay buffers on leaf drivers"
 }
