@@ -6,9 +6,9 @@
 # net ahead of the buffer that fed it, for a far pin the last leg of the early branch. On run
 # release-6 eight far macro pins came 23.0 to 29.8 ps late at the slow corner (34 to 37 at the fast
 # one) with no delay buffer, and on run release-5 their far path was five stages, the group buffer
-# (44 ps) and the tap (41 ps) the last two (run sched-branch). A cloned clock gate or leaf buffer
-# whose registers of a scheduled register group come late takes its clock from the net ahead of the
-# buffer that feeds it.
+# (44 ps) and the tap (41 ps) the last two (run sched-branch). A leaf driver whose registers of a
+# scheduled register group come late is tried one drive up, timed once swapped; none goes a level
+# higher (see below).
 #
 # Early register groups take delay on their leaf: a leaf driver whose registers of a scheduled group
 # come early gets a delay buffer ahead of its clock input, which keeps the registers' slew, as the
@@ -18,8 +18,8 @@
 # Each edit is judged on the arrivals that these parasitics give at both corners: the gain of a
 # level is the delay from the higher net to the lower one, less eco_lift_wire_ps and, for a tap,
 # eco_lift_ps_per_um of its distance from the buffer that it leaves, for the longer wire and load
-# that the higher net then drives, and a delay buffer is taken at delay_step_ps at the slow
-# corner and at the ratio of the domain means at the fast one. An edit is made only where it leaves
+# that the higher net then drives; a delay buffer is planned at delay_step_ps at the slow corner and
+# at the ratio of the domain means at the fast one, and kept on its own delay once it is in. An edit is made only where it leaves
 # fewer of the scheduled sinks on that net outside schedule_tolerance_ps of their offset, at the two
 # corners counted together, and no sink of the net later than the domain's latest register or earlier
 # than its earliest. Hold endpoints on a sink that an edit moved have their listed slack moved by
@@ -145,14 +145,12 @@ proc schedule_eco {untrimmed_pins} {
   set block [ord::get_db_block]
   set rows [read_schedule]
   set lifted_taps 0
-  set lifted_drivers 0
   set trimmed_delays 0
   set sized_drivers 0
   set delayed_drivers 0
 
   # macro clock pins
   set macro_edits {}
-  set register_edits {}
   set feeders {}
   lassign [domain_arrivals clk_core] core_pins core_stats
   set means [dict create clk_core [dict create slow [dict get $core_stats slow mean] fast [dict get $core_stats fast mean]]]
@@ -314,31 +312,11 @@ proc schedule_eco {untrimmed_pins} {
       set delayed [misses_after $errors $delay_change]
       set delay_fits [expr {$latest + [dict get $delay_change slow] <= [dict get $core_stats slow max]
                             && $latest_fast + [dict get $delay_change fast] <= [dict get $core_stats fast max]}]
-      # the driver a level higher
-      set lift ""
-      if {$clock_pin ne ""} {
-        set feeder [net_driver [$clock_pin getNet]]
-        if {$feeder ne "" && [string match "BUF*" [[[$feeder getInst] getMaster] getName]]
-            && ![string match "skew_*" [[$feeder getInst] getName]]} {
-          set upper [driver_input_net [$feeder getInst]]
-          if {$upper ne ""} {
-            set at_driver [arrivals_of "$driver_name/[[$clock_pin getMTerm] getName]"]
-            set at_upper [arrivals_of "[[$feeder getInst] getName]/A"]
-            set lift [dict create]
-            foreach corner {slow fast} {
-              dict set lift $corner [expr {[dict get $at_upper $corner] - [dict get $at_driver $corner] + [dict get $::eco_lift_wire_ps $corner]}]
-            }
-          }
-        }
-      }
+      # No driver goes a level higher: in build vc's first round the four entry gates so lifted hung on
+      # a net of the register tree's top level, 16 to 59 um from its wire, came up to 19.8 ps early,
+      # and the load that they added there took other entries' registers to 32.1 ps late (the credit
+      # loop's misses at the slow corner went from 60 to 122).
       set lifted 1e9
-      if {$lift ne ""} {
-        set lift_fits [expr {$earliest + [dict get $lift slow] >= [dict get $core_stats slow min]
-                             && $earliest_fast + [dict get $lift fast] >= [dict get $core_stats fast min]}]
-        if {$lift_fits} {
-          set lifted [misses_after $errors $lift]
-        }
-      }
       # a larger driver, timed once swapped, for late group registers; it goes back unless it leaves
       # fewer misses than the other two would
       set sized 1e9
@@ -392,11 +370,6 @@ proc schedule_eco {untrimmed_pins} {
           incr delayed_drivers -1
           set verdict [format "kept, since a delay buffer took %.1f / %.1f ps and left %d misses" [dict get $measured slow] [dict get $measured fast] $delayed]
         }
-      } elseif {$lifted < $before} {
-        lappend register_edits [list $driver_name [[$clock_pin getMTerm] getName] [$upper getName] [[$feeder getInst] getName]]
-        set change $lift
-        set verdict "a level higher, on [$upper getName]"
-        incr lifted_drivers
       }
       if {$verdict ne "kept"} {
         foreach load [$output getITerms] {
@@ -410,16 +383,8 @@ proc schedule_eco {untrimmed_pins} {
         [expr {$lifted == 1e9 ? "none" : $lifted}] [expr {$sized == 1e9 ? "none" : $sized}] $verdict]
     }
   }
-  # The macro edits and the lifts follow once every sink is judged, so that each is judged on the
-  # routed nets as read; a delay buffer, timed on its own, goes in at once.
-  foreach edit $register_edits {
-    lassign $edit driver_name pin_name upper_name feeder_name
-    set clock_pin [[$block findInst $driver_name] findITerm $pin_name]
-    $clock_pin disconnect
-    $clock_pin connect [$block findNet $upper_name]
-    lappend ::eco_extra_nets [$block findNet $upper_name]
-    lappend feeders $feeder_name
-  }
+  # The macro edits follow once every pin is judged, so that each is judged on the routed nets as
+  # read; a delay buffer on a register group's leaf, timed on its own, goes in at once.
   foreach edit $macro_edits {
     lassign $edit kind tap_name net_name other_name macro_name slack_change
     set tap [$block findInst $tap_name]
@@ -462,5 +427,5 @@ proc schedule_eco {untrimmed_pins} {
     }
   }
 
-  puts "ECO schedule: $lifted_taps macro taps a level higher, $trimmed_delays delay buffers taken out, $lifted_drivers leaf drivers a level higher, $sized_drivers sized up, $delayed_drivers delay buffers on leaf drivers"
+  puts "ECO schedule: $lifted_taps macro taps a level higher, $trimmed_delays delay buffers taken out, $sized_drivers leaf drivers sized up, $delayed_drivers delay buffers on leaf drivers"
 }
