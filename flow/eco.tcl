@@ -111,8 +111,16 @@ proc trim_late_macros {} {
   return $untrimmed
 }
 set untrimmed_macro_pins [trim_late_macros]
+# The schedule step moves clock pins only in the first round, whose extraction is the detailed
+# route's; later rounds mend the hold that it leaves and take delay out as above. A tap moved a
+# level higher in build r7's second round (98 um from the leg it left) added its wire and load to
+# the leg ahead of three other pins' taps, and 117 of their macro inputs went 7.8 ps short of hold.
 source flow/eco_schedule.tcl
-schedule_eco $untrimmed_macro_pins
+if {$eco_round == 1} {
+  schedule_eco $untrimmed_macro_pins
+} else {
+  puts "ECO schedule: round $eco_round moves no clock pin (the step runs in round 1)"
+}
 
 # Pins over the slew limit in sign-off's own report of this database get a buffer beside them,
 # driven from their net. The flow's repair_design does not time on the parasitics read here (it
