@@ -128,9 +128,9 @@ The last column names the test or run that covers each finding. At commit 481c85
      - The worst setup path, in the credit loop from ``u_loop.grant[4]`` to ``u_pool.busy[29]``, has skew against it and an ``INVx1`` at a 253 ps slew, and the schedule table's loop group leaves out the pool.
      - medium
      - The loop group takes all 1,013 registers of the loop, pool included, and the schedule table judges every group at both corners. The ECO sizes x1 drivers over 150 ps of slew on setup paths within 50 ps. Zero offset is kept for the loop, with each part's slack given on both sides.
-     - Run credit-loop-1 (the loop's parts and slack, +84.3 ps on that path with the inverter sized, estimate), run rebuild-1 (ECO with sizing, +28.5 ps worst setup, now outside the loop), run release-4, and run release-5 (60 of the loop's 1,013 registers outside 15 ps at the slow corner, against 340; the loop's worst setup slack 31.0 ps out of the entries; 8 x1 drivers sized by the ECO).
+     - Run credit-loop-1 (the loop's parts and slack, +84.3 ps on that path with the inverter sized, estimate), run rebuild-1 (ECO with sizing, +28.5 ps worst setup, now outside the loop), run release-4, and run release-5 (60 of the loop's 1,013 registers outside 15 ps at the slow corner, against 340; the loop's worst setup slack 31.0 ps out of the entries; 8 x1 drivers sized by the ECO). Run sched-eco-1: four late entry gates hung a level higher came up to 19.8 ps early and the loop's misses rose to 122, so the ECO does not move them. Run release-7: 61 registers outside 15 ps at the slow corner and 11 at the fast one, the loop's worst setup slack 41.1 ps into the entries. The loop's spread stays open (signoff/pending, skew_schedule).
    * - 24
      - On run release-5's routed block 8 of the 30 macro clock pins (the far bank pairs and the emulator FIFOs' core-side clocks) come 18 to 36 ps late of their -55 ps offset at the slow corner with no delay buffer that the ECO could take out, and more at the fast corner.
      - medium
-     - None yet. Traced cell by cell, the early branch's arrivals at the tree stage agree with sign-off's within 3 ps, and the register mean moves 27.1 ps earlier from the tree stage to sign-off's extraction, so the far path needs about 35 ps more lead than its five stages give.
-     - Run sched-branch: three other starts for the branch (from the port net, a second start beside the register root, a start buffer for each group) each left the far pins later at the tree stage. Run release-6: 8 pins at the slow corner (23.0 to 29.8 ps late) and 12 at the fast one. Open in signoff/pending (skew_schedule).
+     - Traced cell by cell, the early branch's arrivals at the tree stage agree with sign-off's within 3 ps, and the register mean moves 27.1 ps earlier from the tree stage to sign-off's extraction, so the far path needs about 35 ps more lead than its five stages give. The ECO's first round, on sign-off's extraction of the detailed route, moves a late pin with no delay buffer left to the level ahead: its tap takes its clock from the branch leg ahead of its group buffer (``flow/eco_schedule.tcl``).
+     - Run sched-branch: three other starts for the branch (from the port net, a second start beside the register root, a start buffer for each group) each left the far pins later at the tree stage, and a routing rule that makes M4 and M5 dearer for the branch (attempt 4) left its runs on M5. Run release-6: 8 pins at the slow corner (23.0 to 29.8 ps late) and 12 at the fast one. Run sched-eco-1: with the tap taken out the pins read up to 140.5 ps of clock-pin slew. Run release-7: 1 pin at the slow corner (16.9 ps late) and 11 at the fast one (up to 30.7 ps late), since a tap moved up gains about half as much at the fast corner. Open in signoff/pending (skew_schedule).

@@ -537,13 +537,15 @@ Up to release 1.3 the clock gates hung on a tree of their own, which the tree bu
 
 The core nets above the leaf level carry a non-default rule of twice the spacing on M4 to M7. Their width stays at the minimum, because a double width broke the kit's rect-only rule at the vias on M4 and M5 (run route-1) and its rule against even multiples of the minimum width on M6 (run route-2). The macro clock pins are taken off the tree while it is built and joined to it afterwards by the schedule table ``flow/skew_schedule.csv`` (group, clock, sinks, offset, path that pays). The pins with an early offset hang on a branch of their own: a ``BUFx24`` beside the last trunk stage, on the trunk net that drives it, drives a ``BUFx16f`` for each group of four pins, and that drives a ``BUFx8`` tap beside each pin. A pin with no offset gets a tap on the net that feeds the driver of its nearest leaf buffer, a level above the registers, so that it comes early and the delay loop below brings it to its offset. Tapped beside the leaf buffer, as up to run route-16, the strip-side pins came 15 to 19 ps late on sign-off's parasitics, which the ECO cannot mend. While a pin arrives early, a delay buffer is added ahead of its tap, a step at a time, judged on global-route parasitics with an incremental global route after each step. Placement parasitics had read these taps within 15 ps of their offsets where global routing read them from 65 ps early to 91 ps late (run tree-exp). From the tree stage to sign-off's extraction of the routed block the core-side pins moved 7 to 39 ps later against the register mean, 15.4 ps at the median (run route-11), so the tree stage aims 10 ps earlier than the schedule, and the pins err late. The ECO then times every macro clock pin on sign-off's parasitics of the routed block and takes out one delay buffer ahead of a late pin's tap for each 24 ps of lateness over half a step (a step measured 23.7 ps at the median in run route-13). It only takes delay out: an earlier macro clock gives its inputs more hold, and its read registers had at least 96 ps of hold at the fast corner in run route-13, where delay put in would spend hold on inputs whose hold the ECO has already listed. The offsets are made and judged at the slow corner. In run route-20 every macro pin lay within 15 ps of its offset there, but at the fast corner the core-side pins without a delay buffer came 21 to 24 ps later against the mean and those with one 11 to 14 ps later, while the four with three (bank pair 0 and the USB ingress read clocks) kept their offset at -51 to -52 ps (run schedule-corners-1). Sign-off extracts one set of parasitics for both corners, so the early branch's long net keeps its delay at the fast corner while the register tree's cells lose a quarter of theirs, and an LVT ``BUFx2`` loses nearly half of its own and gives the lead back. Meeting both corners needs a branch whose delay is carried by cells rather than wire. At the tree stage, repeaters every 50 µm on the branch's long legs brought the far pins 10 to 20 ps earlier at the fast corner and kept their slow-corner offsets, but the gate delay loop then moved the earliest or the latest core register by up to 18 ps, so no such tree was routed (run tree-exp-3). Since run release-5 the flow routes legs of at most 80 µm with ``BUFx24`` repeaters, one or two on each far leg: ``BUFx16f`` every 50 µm had left the far groups 30 to 39 ps short of their early offset at the tree stage (run tree-exp-5). On release-5's routed block that is still not enough. At the slow corner 8 of the 24 core-side pins come 18.4 to 35.6 ps late of their offset (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks), and none of them has a delay buffer that the ECO could take out; at the fast corner 10 come 16.1 to 41.6 ps late, and the USB ingress high write clock 22.3 ps early of its zero offset (``scripts/clock_report.tcl``). From the tree stage to sign-off's extraction of the routed block these eight pins moved 25.2 to 31.0 ps later against the register mean, two and a half to three times the schedule's bias of 10 ps, and four of them (bank pairs 3 low, 6 low and 7) were already 2.2 to 9.4 ps late of the offset at the tree stage, where the delay loop can only add delay. Traced cell by cell on release-5's databases (run sched-branch), the branch's own arrivals at the tree stage agree with sign-off's within 3 ps; what moves is the register mean, 27.1 ps earlier on sign-off's extraction than on global-route parasitics (314.7 against 287.6 ps). The far path spends 235 ps over about 230 µm in five stages of 37 to 54 ps each, so a far pin needs about 35 ps more lead than the branch gives, and a larger bias alone cannot help it. Three other starts for the branch, tried at the tree stage, each left the far pins later: fed from the port net (5 ps later), a second start beside the register root (up to 60 ps later, its one buffer driving three long wires) and a start buffer for each group (10 to 14 ps later), so the branch stays as it is.
 
-The tree stage of run release-4 was route-23's byte for byte, yet on sign-off's parasitics of the routed block its latest register came at 362.3 ps against 345.7 ps, and its skew at 82.4 ps against 61.6 ps (slow corner), behind scheduler entry 0's gated root, a net at the minimum rule among the signals whose path changes by tens of micrometres from one route to the next (runs route-24 and supply-1). With the gates at the leaf level there is no gated root left. Run release-5's core registers, on sign-off's parasitics of the routed block, arrive from 261.4 to 336.5 ps at the slow corner (mean 287.6 ps, skew 75.1 ps) and from 190.7 to 240.3 ps at the fast corner (skew 49.7 ps), and the trunk takes 117.6 and 86.2 ps (``scripts/clock_report.tcl``). That leaves 13.5 ps under the 350 ps limit at the slow corner, short of the 20 ps aimed at, and 4.9 ps under the skew limit. At the tree stage the same tree was estimated at 338.1 ps latest and 54.3 ps of spread (run tree-exp-5). Run release-6, whose tree differs from release-5's only in the order in which the leaf drivers are taken, arrives from 261.0 to 331.4 ps at the slow corner (mean 284.6 ps, skew 70.4 ps) and from 190.1 to 235.7 ps at the fast corner (skew 45.7 ps), with a trunk of 115.9 and 84.7 ps: 18.6 ps under the limit, which comes from another draw of the same method rather than from a change aimed at the depth.
+Since run release-7 the ECO mends the far pins on sign-off's own extraction of the detailed route (``flow/eco_schedule.tcl``, in the first round only). After ``trim_late_macros`` has taken delay buffers out, each macro pin that is still outside 15 ps is judged at both corners: a pin with a delay buffer ahead of its tap loses one where the buffer's own delay brings it within 15 ps at more corners, and a pin with none keeps its tap, which takes its clock from the net ahead of the buffer that fed it, for a far pin the branch's last leg ahead of its group buffer; a group buffer left with no load is taken out. The gain of that level is the delay from the leg to the tap less 3 ps (2 ps at the fast corner) and 0.1 ps for each µm between the group buffer and the tap, and the edits are decided on the nets as extracted and made once all are judged. Taking the tap out instead left the pin at the end of the group buffer's wire, with up to 140.5 ps of clock-pin slew at the typical corner (run sched-eco-1). Moved so in a later round, a tap 98 µm from the leg that it left loaded the leg ahead of three other taps and left 117 of their macro inputs 7.8 ps short of hold, so later rounds move no clock pin. The crossbar's leaves whose registers come early take an LVT ``BUFx2`` ahead of the leaf driver's clock input, kept only where its delay, timed once it is in, leaves fewer registers outside 15 ps. The credit loop's late entry gates are not moved: hung a level higher, four of them came up to 19.8 ps early and the loop's misses at the slow corner rose from 60 to 122 (run sched-eco-1).
+
+The tree stage of run release-4 was route-23's byte for byte, yet on sign-off's parasitics of the routed block its latest register came at 362.3 ps against 345.7 ps, and its skew at 82.4 ps against 61.6 ps (slow corner), behind scheduler entry 0's gated root, a net at the minimum rule among the signals whose path changes by tens of micrometres from one route to the next (runs route-24 and supply-1). With the gates at the leaf level there is no gated root left. Run release-5's core registers, on sign-off's parasitics of the routed block, arrive from 261.4 to 336.5 ps at the slow corner (mean 287.6 ps, skew 75.1 ps) and from 190.7 to 240.3 ps at the fast corner (skew 49.7 ps), and the trunk takes 117.6 and 86.2 ps (``scripts/clock_report.tcl``). That leaves 13.5 ps under the 350 ps limit at the slow corner, short of the 20 ps aimed at, and 4.9 ps under the skew limit. At the tree stage the same tree was estimated at 338.1 ps latest and 54.3 ps of spread (run tree-exp-5). Run release-6, whose tree differs from release-5's only in the order in which the leaf drivers are taken, arrives from 261.0 to 331.4 ps at the slow corner (mean 284.6 ps, skew 70.4 ps) and from 190.1 to 235.7 ps at the fast corner (skew 45.7 ps), with a trunk of 115.9 and 84.7 ps: 18.6 ps under the limit, which comes from another draw of the same method rather than from a change aimed at the depth. Run release-7, the same tree with the ECO's schedule step, arrives from 260.4 to 332.7 ps at the slow corner (mean 285.0 ps, skew 72.3 ps) and from 188.4 to 236.8 ps at the fast corner (skew 48.4 ps), 17.3 ps under the limit.
 
 The table holds the macro groups only. The crossbar offset, derived from the routed block's timing rather than placed timing, comes out at zero. On sign-off's parasitics of run route-20 at the slow corner the stage into the read ports' data registers had 354.7 ps of setup slack (544.5 ps from the east bank pairs) and the stage after it 646.9 ps (``scripts/schedule_table.tcl``). In run route-11 these were 324.0 and 513.8 ps. No path there needs time from its neighbours, so the crossbar has no row, its registers stay on the register tree and count in its skew, and the late leaf offsets are not built.
 
 The credit loop is timed part by part, across each part's edge, since a path within a part does not move with the part's offset. On route-23's database the paths out of the grant had 25.1 ps of setup slack at the slow corner (``u_loop.grant[4]`` to ``u_pool.busy[29]``) and the paths into it 211.3 ps, so the loop's short stage is the release pass that the grant starts, not the pick. The stage after the pool had 196.6 ps, and hold into the pool 46.1 ps at the fast corner, so the pool can take a late offset of about 20 ps. That offset is not yet in the schedule, and the taps beside the entry are not built. Every other part has at least 31.7 ps of setup slack on both sides and keeps an offset of zero (run credit-loop-1). The worst setup path of route-20 ran between the same two registers, with 26.2 ps.
 
-The schedule table lists the register groups with their measured arrivals and judges them like the macro groups. The crossbar's 256 registers lie within 15 ps of the mean at both corners. At the slow corner 178 of the credit loop's 1,013 registers come 15.1 to 19.4 ps before the mean, because the scheduler sits beside the clock entry, and 177 entry registers on the gated branches come 15.3 to 42.1 ps after it. At the fast corner 34 entry registers come 15.1 to 27.9 ps after it (run credit-loop-1).
+The schedule table lists the register groups with their measured arrivals and judges them like the macro groups. Since run release-7 the ECO delays the crossbar leaves whose registers of the group come early (above), and in that run all 256 lie within 15 ps of the mean at both corners (72 and 16 outside in release-6). The crossbar's 256 registers lie within 15 ps of the mean at both corners. At the slow corner 178 of the credit loop's 1,013 registers come 15.1 to 19.4 ps before the mean, because the scheduler sits beside the clock entry, and 177 entry registers on the gated branches come 15.3 to 42.1 ps after it. At the fast corner 34 entry registers come 15.1 to 27.9 ps after it (run credit-loop-1).
 
 After the tree, a leaf net that reaches more than 30 µm from its driver gets a buffer set at the centroid of its far sinks (``flow/clock_leaves.tcl``), since one scheduler entry's gated leaf ran 58 µm and left 90 ps of clock-pin slew at the typical corner (run route-3). The new buffer is driven from the net that feeds the leaf buffer, so that the far sinks keep their depth, and the tree builder's dummy loads (inverters with an open output) are not counted as branches. The interface roots are then delayed as Timing constraints describes (``flow/root_delay.tcl``). Run route-9 tried a different rework of the tree stage (a second driver for branch nets whose loads lie beyond 40 µm, tap buffers halfway between tap and macro pin, BUFx8 delay stages in front of macro pins): on sign-off's parasitics clk_core came out at 440.4 ps with 136.2 ps of skew at the slow corner, against 418.6 and 113.9 ps in run route-8, and the change was taken back.
 

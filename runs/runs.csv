@@ -62,3 +62,5 @@ release-5,f1d27b6 from an empty build folder (c4; make gds; 6 threads); views at
 eco-gates-1,31f9165 (c5fd610 with runs/eco-gates-1.patch; make gds THREADS=6 on a copy of release-5's build folder so that only the ECO ran again; signoff run --only clocks and slack and electrical),ECO round 1: 59 registers on gates of their own and hold -30.8 ps at FF; round 2: 136 hold buffers and the check passed at 3 ps; clocks 19 of 19 with the worst clock-pin slew 45.8 ps at TT (68.0 in release-5); clock report clk_core 350.0 ps and 88.6 ps skew at slow (credit loop registers up to 61.4 ps late); no full sign-off,+25.3,0,+7.2,0,0 router markers,n/a,about 50 for the ECO plus 11 for the checks,eco-gates-1.rst
 sched-branch,f1e7a4e with runs/sched-branch-1.patch / -2.patch / -3.patch (make gds THREADS=6 on copies of release-5's build folder; stopped after the tree stage),tree stage at slow on global-route parasitics: far macro pins against the register mean bank 3 low -45.0 (baseline vb) -> -40.0 / +16.6 / -34.4; each start left the far pins later; none routed,n/a,n/a,n/a,n/a,not routed,n/a,about 15 a trial,sched-branch.rst
 release-6,7804295 twice (vb: a copy of release-5's folder from the tree stage on; r6b: a clean clone with an empty build folder; make gds THREADS=6); views and record at e808e41; signoff run --record in vb,SIGNOFF PASS 29 checks (record not applicable); every stage of vb equals r6b's (GDS df375085); ECO 2 rounds (157 router markers after round 1's DRT-1231 retry cleared by round 2); clk_core 331.4 ps and 70.4 ps skew (slow) and 235.7 / 45.7 ps (fast); worst clock-pin slew 46.0 ps at TT; schedule 8 slow / 12 fast macro misses,+26.4,0,+8.0,0,0 router markers,8880.2 cell,about 145 to the GDS in r6b (ECO 86 min) plus 25 for the views and 26 for signoff,release-6.rst
+sched-eco-1,b8bedce (build vc: a copy of release-6's folder; make signoff THREADS=6 from the ECO; stopped in round 2),ECO round 1 with far taps taken out and 4 entry gates a level higher: 7 of 8 far macro pins at 74 to 140 ps of clock-pin slew at TT and hold -27.0 ps at FF (286 endpoints); crossbar 0 / 0 registers outside 15 ps (72 / 16 in release-6); credit loop 122 / 84 (60 / 9); not kept,+24.8 (round 1),n/a,-27.0,0,0 router markers,n/a,about 30 for round 1,sched-eco-1.rst
+release-7,f93b532 twice (r7: a clean clone with an empty build folder moved from 6616b82 before its ECO; vc: a copy of release-6's folder from the ECO on; make signoff THREADS=6); views at d865681; record at 89ca9db; signoff run --record in r7,SIGNOFF PASS 29 checks (record not applicable); every stage of r7 equals vc's (GDS 1031f622); ECO 2 rounds with the schedule step in round 1 (8 far taps a level higher; 7 crossbar leaves delayed); clk_core 332.7 ps and 72.3 ps skew (slow) and 236.8 / 48.4 ps (fast); schedule 1 slow / 11 fast macro misses; schedule table 6 group-corner misses (crossbar 0; credit loop 61 / 11),+28.2,0,+8.0,0,0 router markers,8844.2 cell,ECO 42 min; views 17 min,release-7.rst

@@ -59,3 +59,10 @@ The baseline is build vb (f1e7a4e on release-5's placed database): its tree stag
      - the extra stage cost more than the branch buffer's shorter wires saved: the far pins came 10 to 14 ps later; the near pins reached the 25 ps bias with delay buffers (-69 to -87 ps)
 
 Each attempt left the far pins later than the baseline, so the flow keeps release-5's branch. Stage delays of 35 to 55 ps per ``BUFx24`` over 50 to 90 µm of wire are what the far path is made of; a faster far path needs its long legs on the upper layers or a tap from the register tree nearer the far banks, neither of which was tried. The skew schedule stays in signoff/pending.
+
+Attempt 4: the branch's nets on the upper layers (sched-eco session)
+--------------------------------------------------------------------
+
+A fourth trial, run on a copy of release-6's placed database (build ve, byte-equal to build vb's) with ``flow/cts.tcl`` run by OpenROAD on 3 threads, not 6, gave the 14 nets of the early branch (``clknet_macro_clk_core*``) a non-default rule at the minimum width with four times the spacing on M4 and M5 and twice on M6 and M7 (runs/sched-branch-4.patch), so that global routing would find M4 and M5 dearer for them than M6 and M7. The guides that it wrote kept the long vertical runs on M5, which the M7 supply pins over the macros leave as the free vertical layer (for the branch net itself 68 µm on M5, 62 on M6 and 15 on M7; the two legs of the farthest group 47 and 44 µm on M5). At the tree stage the far pins came later, not earlier, than in vb: bank pair 3 low -39.3 ps (vb -45.0), bank pair 6 low -43.7 (-52.4), bank pair 7 -42.6 and -45.5 (-48.1 and -52.0) against the register mean, with 4 pins outside 15 ps. The thread count differs from vb's, so the tree is not the same tree, but the layers did not move. The trial was not routed, and the flow keeps the branch as it was.
+
+The far pins are now taken earlier by the ECO on sign-off's own extraction (``flow/eco_schedule.tcl``): a late macro clock pin with no delay buffer left loses its tap buffer and hangs on the group net (run sched-eco-1).

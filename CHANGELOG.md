@@ -1,5 +1,22 @@
 # Changelog
 
+## 1.5 (run release-7)
+
+The flow of release 1.4 with a schedule step in the ECO, built from a clean clone with an empty build folder (r7) and again from release-6's detailed route (vc), equal at every stage (run release-7). Sign-off and the project's own checks: README, Status.
+
+### Flow
+- The ECO's first round judges every scheduled sink at both corners on sign-off's extraction of the detailed route (`flow/eco_schedule.tcl`). A late macro clock pin with no delay buffer left keeps its tap, and the tap takes its clock from the net ahead of the buffer that fed it, for the far pins the branch's last leg ahead of their group buffer; a group buffer left with no load goes. A pin with a delay buffer loses one where that brings it within 15 ps at more corners. A leaf driver whose crossbar registers come early takes a delay buffer ahead of its clock input, kept only where its own delay leaves fewer registers outside 15 ps. Hold endpoints on a moved sink have their listed slack moved by the edit's fast-corner change. Later rounds move no clock pin.
+- The scheduled register groups (crossbar, credit loop) are defined once, in `flow/register_groups.tcl`, for the ECO and the schedule table.
+
+### Tried and not kept
+- Taking a far pin's tap out, so that it hangs on its group buffer's net: 7 of the 8 pins came out at 74 to 140 ps of clock-pin slew at the typical corner and hold fell to -27.0 ps (run sched-eco-1).
+- Hanging a late credit-loop gate a level higher: four gates came up to 19.8 ps early and the loop's misses at the slow corner went from 60 to 122 (run sched-eco-1).
+- Moving a tap in a later ECO round: a tap moved 98 µm onto the leg ahead left 117 macro inputs 7.8 ps short of hold (run release-7, first build).
+- A non-default rule that makes M4 and M5 dearer than M6 and M7 for the early branch's nets: global routing kept their vertical runs on M5, and the far pins came later at the tree stage (run sched-branch, attempt 4, runs/sched-branch-4.patch).
+
+### Open
+- See the README's Status section and signoff/pending.
+
 ## 1.4 (commit e808e41, run release-6)
 
 The flow of run release-5 with three changes to the ECO and one to the tree stage's order, built twice on 6 threads, once from a clean clone with an empty build folder, equal at every stage (run release-6). `signoff run signoff/uasp.toml --release` at e808e41 ended in SIGNOFF PASS with 30 checks; the project's clock report and schedule table fail on the skew schedule (signoff/pending), and `make signoff` as one command was not run at the release commit (README, Status).
