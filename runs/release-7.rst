@@ -80,3 +80,20 @@ Schedule
      - 188.4 / 207.9 / 236.8 ps, 48.4 ps
 
 A far tap moved up gained about 21 to 27 ps at the slow corner and about half that at the fast one: the group buffer that it skips is a cell, while the branch's wire, which keeps its delay at the fast corner, stays. The fast-corner misses of the far pins are therefore smaller (up to 30.7 ps late, against 36.6) but not gone, and two near pins with delay buffers (bank pair 2 high, bank pair 6 high) miss at the fast corner by 1.4 to 4.4 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/uasp.toml --record`` at d865681 in r7: SIGNOFF PASS, 29 checks passed; frozen, antenna, levels, faults and record not applicable (the run wrote the record, runs/signoff.csv, committed at 89ca9db). ``make signoff THREADS=6`` at 89ca9db in r7 found every stage and the views up to date by content; its ``signoff run signoff/uasp.toml`` ended in SIGNOFF PASS with 30 checks, ``record`` and ``rebuilt`` (17 of 17) among them, ``clocks`` (worst clock-pin slew 47.1 ps at the typical corner), ``slack`` (setup +28.2 ps, ``g_entry[13].state[2]`` to ``u_pool.next_slot[11][1]``; hold +8.0 ps at the fast corner in both modes, runs/release-7-paths.txt), ``ir`` (1.91% on VDD, 1.95% on VSS, fed only at the M7 pins), ``drc``, ``lvs``, ``routing`` and ``equiv``; frozen, antenna, levels and faults not applicable. ``signoff run signoff/uasp.toml --release`` at 89ca9db in vc: SIGNOFF PASS, 30 checks. Figures: 61,783 standard cells after routing, 8,844.2 µm², 124.0 mW.
+
+Own checks
+----------
+
+Run by ``make signoff THREADS=6`` at 89ca9db in r7, after its sign-off: the cell mix (SLVT 8.4%, 5,193 of 61,783 cells; hold buffers 3.22%, 284.7 of 8,844.2 µm²; the keep-out empty), all 16 scan chains, the four-state run and the six proof files of ``make formal`` pass. The views check passes in both modes at the slow, typical and fast corners (1,624 func and 1,629 shift checks a corner within 5 ps, the worst 1.26 ps, setup of ``emu_rx_data[3]`` at the slow corner), and so does the drop-in top (2,088 V7 cuts on VDD and 2,232 on VSS over the 42 pin shapes of each, the PLL in the notch, clk_core routed in 3.51 µm and rst_core_n in 22.24 µm, no router marker). The clock report fails at both corners on the schedule alone (1 macro pin at the slow corner, 11 at the fast one; insertion delay and skew pass), and the schedule table fails with 6 group-corner misses, so ``make signoff`` ended with status 1. ``.ci/run`` passed from a clean clone with an empty HOME at 3f2cb58 (CI inputs of 89ca9db) in 835 s.
+
+Open after this run
+-------------------
+
+- The fast corner: 10 core-side pins 16.4 to 30.7 ps late, the USB ingress high write clock 21.9 ps early. The far branch's wire keeps its delay at the fast corner; taking its wire to the upper layers was tried once at the tree stage (run sched-branch, attempt 4) without moving it off M5.
+- The credit loop: 61 / 11 registers outside 15 ps, the entries behind the gate clones up to 25.1 ps late.
+- Bank pair 7 high at the slow corner, 16.9 ps late, and bank pair 7 low at 15.0 ps, on the edge.

@@ -1,8 +1,8 @@
 # Changelog
 
-## 1.5 (run release-7)
+## 1.5 (commit 89ca9db, run release-7)
 
-The flow of release 1.4 with a schedule step in the ECO, built from a clean clone with an empty build folder (r7) and again from release-6's detailed route (vc), equal at every stage (run release-7). Sign-off and the project's own checks: README, Status.
+The flow of release 1.4 with a schedule step in the ECO, built from a clean clone with an empty build folder (r7) and again from release-6's detailed route (vc), equal at every stage (run release-7). `make signoff THREADS=6` at 89ca9db in r7 ended its sign-off in SIGNOFF PASS with 30 checks, and `signoff run signoff/uasp.toml --release` at 89ca9db in vc in SIGNOFF PASS with 30 checks; the project's clock report and schedule table still fail on the skew schedule, now 1 / 11 macro pins and 6 group-corner misses against 8 / 12 and 9 (README, Status; signoff/pending).
 
 ### Flow
 - The ECO's first round judges every scheduled sink at both corners on sign-off's extraction of the detailed route (`flow/eco_schedule.tcl`). A late macro clock pin with no delay buffer left keeps its tap, and the tap takes its clock from the net ahead of the buffer that fed it, for the far pins the branch's last leg ahead of their group buffer; a group buffer left with no load goes. A pin with a delay buffer loses one where that brings it within 15 ps at more corners. A leaf driver whose crossbar registers come early takes a delay buffer ahead of its clock input, kept only where its own delay leaves fewer registers outside 15 ps. Hold endpoints on a moved sink have their listed slack moved by the edit's fast-corner change. Later rounds move no clock pin.

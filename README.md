@@ -4,27 +4,36 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.4 is commit e808e41, the database of run release-6: built by the flow at 7804295, with its views and sign-off record committed at e808e41. `signoff run signoff/uasp.toml --release` at e808e41, in build r6b (a clean clone with an empty build folder, whose checkout moved from 3b0d94d to 7804295 before its ECO and to e808e41 before this run; the stage inputs of all three are the same up to the detailed route, and 7804295's and e808e41's in full), ended in SIGNOFF PASS with 30 checks, `record` and `rebuilt` among them. `signoff run signoff/uasp.toml --record` on it (build vb) ended in SIGNOFF PASS with 29 checks, `rebuilt` (17 of 17 committed views equal to those built), `clocks`, `slack`, `drc`, `lvs`, `ir` and `equiv` among them, both modes and every corner; `record` was not applicable in that run, since it wrote the record. Two builds of these stage inputs, one from a clean clone with an empty build folder (r6b), are equal at every stage from the synthesized netlist to the GDS (runs/release-6-compare.txt), and their views are byte for byte the same. `make signoff` as one command was not run at e808e41: its parts (the views, `signoff run`, the project's own checks) were run one by one in vb. Release 1.3 (55c1a7d, run release-4) is the release before.
+Release 1.5 is commit 89ca9db, the database of run release-7: built by the flow at f93b532, with its views committed at d865681 and its sign-off record at 89ca9db. `make signoff THREADS=6` at 89ca9db in build r7 ended its `signoff run signoff/uasp.toml` in SIGNOFF PASS with 30 checks, `record` (against the record that the same build wrote with `signoff run --record` at d865681) and `rebuilt` (17 of 17 committed views equal to those built) among them, both modes and every corner. `signoff run signoff/uasp.toml --release` at 89ca9db in build vc also ended in SIGNOFF PASS with 30 checks. Build r7 began as a clean clone with an empty build folder at 6616b82; its checkout moved to f93b532 before the ECO that it kept (every stage input up to the detailed route is the same in both; ECO runs at 7586ab8 and fc27052 were stopped, runs/release-7.rst), and after `make views` to d865681 and 89ca9db, so `make signoff` there found every stage and the views up to date by content. Build vc was a copy of release-6's build folder, whose stages up to the detailed route equal r7's. The two builds are equal at every stage from the synthesized netlist to the GDS (runs/release-7-compare.txt), and their views are byte for byte the same. Release 1.4 (e808e41, run release-6) is the release before.
 
-Against release-5, release 1.4:
+Large views of release 1.5, built by `make views` in r7 and vc alike (sha256): uasp.gds 1031f6227574ee67f6c7c17a910d21a8203fb5cd2e4379c689ea25b042eb250e (dated 2000-01-01), uasp.v a9e9d4f1901867d716fe3aee21d7e509ec8c8e3ad030f145bfa19c652821163e, and uasp_slow.spef, uasp_typ.spef and uasp_fast.spef 11b9396fef3afa033c7a5637ce715f902ad6229978247c9485a28c14fa9b9235 without their `*DATE` line.
 
-- mends the one clock pin over the slew limit: the ECO gives a register whose clock pin has more than 55 ps of slew at the typical corner a clock gate of its own beside it (58.3 ps before the ECO on the same register as release-5's 68.0 ps; 46.0 ps is now the worst, limit 60);
-- runs another ECO round while such a pin or a router marker is left: the first round's route, stopped once by DRT-1231, left 157 markers, and the second cleared them;
-- takes the tree stage's leaf drivers in the order of their names, not of their database handles;
-- has a core tree with more room: `clk_core` 331.4 ps latest and 70.4 ps of skew at the slow corner (18.6 ps under 350 ps, against 13.5 in release-5), 235.7 and 45.7 ps at the fast corner.
+Against release 1.4, release 1.5 adds a schedule step to the ECO's first round (`flow/eco_schedule.tcl`), judged at both corners on sign-off's extraction of the detailed route:
 
-The project's own checks on release-6: the cell mix, all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners (worst 1.26 ps) and the drop-in top (2,088 / 2,232 V7 cuts on the M7 pins, no router marker) pass. The clock report and the schedule table fail on the skew schedule, so by the project's rule (SIGNOFF PASS and every own check passed) release 1.4 is not signed off in full, and the schedule stays open:
+- the 8 far macro clock pins, late with no delay buffer left, keep their taps, which take their clock from the branch leg ahead of their group buffer; at the slow corner 1 of the 30 macro pins now misses its offset (bank pair 7 high, 16.9 ps late), against 8;
+- the crossbar leaves whose registers come early take a delay buffer ahead of their driver: no crossbar register lies outside 15 ps at either corner, against 72 and 16;
+- the figures that sign-off judges hold: setup +28.2 ps, hold +8.0 ps, `clk_core` 332.7 ps latest and 72.3 ps of skew at the slow corner (236.8 and 48.4 ps at the fast corner), the worst clock-pin slew 47.1 ps at the typical corner.
 
-- At the slow corner 8 of the 30 macro clock pins come 23.0 to 29.8 ps late of their -55 ps offset (bank pairs 3 low, 5, 6 low and 7, and both emulator FIFOs' core-side clocks), none with a delay buffer left to take out; at the fast corner 11 core-side pins come 15.2 to 36.6 ps late and the USB ingress high write clock 21.9 ps early of its zero offset. The schedule table finds 9 group-corner misses (crossbar 72 of 256 registers up to 20.6 ps early and credit loop 60 of 1,013 up to 27.2 ps late at the slow corner).
-- The cause, traced on release-5 (run sched-branch): the early branch's arrivals at the tree stage agree with sign-off's within 3 ps, while the register mean comes 27.1 ps earlier on sign-off's extraction than on global-route parasitics; the far path spends 235 ps in five stages. Three other starts for the branch were tried at the tree stage and each left the far pins later, so the branch is release-5's.
+The project's own checks in `make signoff` at 89ca9db (build r7): the cell mix (SLVT 8.4%, hold buffers 3.22%, the keep-out empty), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners (worst 1.26 ps) and the drop-in top (2,088 / 2,232 V7 cuts on the M7 pins, no router marker) pass. The clock report fails at both corners on the schedule alone (its insertion delay and skew items pass), and so does the schedule table, so `make signoff` ended with status 1.
 
-![Placement of run release-6 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
+The skew schedule stays open (signoff/pending), so by the project's rule (SIGNOFF PASS and every own check passed) release 1.5 is not signed off in full:
 
-![The clk_core tree of run release-6 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
+- At the fast corner 10 core-side macro pins come 16.4 to 30.7 ps late of their -55 ps offset (bank pairs 2 high, 3 low, 5, 6 and 7, and both emulator FIFOs' core-side clocks) and the USB ingress high write clock 21.9 ps early of its zero offset. A far tap moved up gains about half as much at the fast corner as at the slow one, since the group buffer it skips is a cell and the branch's wire keeps its delay.
+- The credit loop's entry registers, behind the scheduler's gate clones, come up to 25.1 ps late: 61 of the loop's 1,013 registers lie outside 15 ps at the slow corner and 11 at the fast one. Hung a level higher in the ECO, four entry gates came up to 19.8 ps early and the loop's misses doubled (run sched-eco-1), so the ECO leaves them.
+- The schedule table finds 6 group-corner misses, against 9 in release 1.4.
+- `make signoff` as one command from a clean checkout with an empty build folder at the release commit was not run: r7's checkout moved before its ECO and before sign-off, as above.
 
-![Global-route congestion of run release-6, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+![Placement of run release-7 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
 
-![Supply straps of run release-6: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+![The clk_core tree of run release-7 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
+
+![Global-route congestion of run release-7, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+
+![Supply straps of run release-7: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+
+## Release 1.4
+
+Release 1.4 is commit e808e41, the database of run release-6 (the flow at 7804295, built twice, once from a clean clone with an empty build folder, equal at every stage). `signoff run signoff/uasp.toml --release` at e808e41 ended in SIGNOFF PASS with 30 checks; `make signoff` was not run there as one command. Its clock report and schedule table failed on the skew schedule: 8 of the 30 macro pins at the slow corner (23.0 to 29.8 ps late) and 12 at the fast one, 72 and 16 crossbar registers, 60 and 9 credit-loop registers, 9 group-corner misses (runs/release-6.rst).
 
 ## Release 1.3
 
@@ -48,40 +57,40 @@ Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a
 
 ## Targets and results
 
-Two columns of figures: release 1.3's database (run release-4: `make gds` from empty build folders at 5bd0498, judged by `make signoff` at 55c1a7d), and the head's (run release-6: `make gds THREADS=6` of 7804295's stage inputs in build vb and, from a clean clone with an empty build folder, in build r6b, equal at every stage; views and record at e808e41, judged by `signoff run signoff/uasp.toml --record` in vb and the project's own checks there). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-4-paths.txt and runs/release-6-paths.txt.
+Two columns of figures: release 1.4's database (run release-6: `make gds THREADS=6` of 7804295's stage inputs in builds vb and r6b, equal at every stage; views and record at e808e41) and release 1.5's (run release-7: f93b532's stage inputs in builds r7, from a clean clone with an empty build folder, and vc, equal at every stage; views at d865681, record at 89ca9db, judged by `make signoff THREADS=6` at 89ca9db in r7). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-6-paths.txt and runs/release-7-paths.txt.
 
-| Item | Target | Release 1.3, run release-4 (55c1a7d) | Head, run release-6 (e808e41) |
+| Item | Target | Release 1.4, run release-6 (e808e41) | Release 1.5, run release-7 (89ca9db) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` among them (17 committed views equal to those built); `--release` at 55c1a7d: SIGNOFF PASS | SIGNOFF PASS, 29 checks (`signoff run --record`, `rebuilt` 17 of 17 among them; `record` not applicable there); `make signoff` and `--release` at e808e41: see runs/release-6.rst |
-| Builds of the stage inputs | equal | two builds from empty folders equal at every stage, the GDS included (e0351ae6...) | two builds (vb, and r6b from a clean clone with an empty folder) equal at every stage, the GDS included (df375085...), and their views byte for byte |
-| Core clock setup, slow corner | 1.111 ns met | +26.3 ps | +26.4 ps (`g_entry[5].state[2]` to `g_entry[14].need[1]`) |
+| Full sign-off, both modes | SIGNOFF PASS | `--release` at e808e41 (build r6b): SIGNOFF PASS, 30 checks; `signoff run --record` (build vb): SIGNOFF PASS, 29 checks; `make signoff` not run there as one command | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 89ca9db (build r7); `--release` at 89ca9db (build vc): SIGNOFF PASS, 30 checks |
+| Builds of the stage inputs | equal | two builds (vb, and r6b from a clean clone with an empty folder) equal at every stage, the GDS included (df375085...), and their views byte for byte | two builds (r7, from a clean clone with an empty folder, and vc) equal at every stage, the GDS included (1031f622...), and their views byte for byte |
+| Core clock setup, slow corner | 1.111 ns met | +26.4 ps (`g_entry[5].state[2]` to `g_entry[14].need[1]`) | +28.2 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-7-paths.txt) |
 | Other clocks, setup | met | met | met |
-| Hold, functional mode, every corner | met | +5.1 ps (fast), +17.1 ps (slow) | +8.0 ps (fast, bank pair 3's `write_data[102]` to its `u_high` macro), +30.7 ps (slow) |
-| Hold, shift mode | met | +5.1 ps (fast), +9.5 ps (slow) | +8.0 ps (fast), +30.0 ps (slow) |
-| Setup / hold uncertainty | 3% of period / 8 ps | set in constraints/func.sdc and shift.sdc; sign-off's sdc check passed | the same |
+| Hold, functional mode, every corner | met | +8.0 ps (fast, bank pair 3's `write_data[102]` to its `u_high` macro), +30.7 ps (slow) | +8.0 ps (fast, `u_stream_scheduler.state[19]` to `state[18]`), +23.8 ps (slow) |
+| Hold, shift mode | met | +8.0 ps (fast), +30.0 ps (slow) | +8.0 ps (fast), +23.8 ps (slow) |
+| Setup / hold uncertainty | 3% of period / 8 ps | the same | the same |
 | USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | set; met in both modes |
-| Insertion delay, any domain | at most 350 ps | missed: clk_core 362.3 ps (slow), 267.2 ps (fast) | met: clk_core 331.4 ps (slow), 235.7 ps (fast); every other domain at most 286.9 ps |
-| Skew per domain | at most 80 ps outside scheduled sinks | missed: clk_core 82.4 ps (slow), 63.6 ps (fast) | met: clk_core 70.4 ps (slow), 45.7 ps (fast); every other domain at most 18.7 ps |
-| Core trunk, port to the register root | 130 ps (plan, Core tree) | 127.7 ps (slow), 95.7 ps (fast) | 115.9 ps (slow), 84.7 ps (fast) |
-| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 4 macro pins (slow) and 21 (fast); schedule table 8 group-corner misses | missed: 8 macro pins (slow) and 12 (fast); schedule table 9 group-corner misses (crossbar 72 of 256 and credit loop 60 of 1,013 registers at the slow corner) |
-| Clock-pin slew, typical corner | at most 60 ps | 37.3 ps | 46.0 ps (`g_entry[4].sequence_number[4]`) |
-| Hold buffers | under 10% of standard-cell area | 3.35% | 3.21% (284.7 of 8,880.2 µm²) |
-| SLVT | at most 25% of cells | 8.3% | 8.3% (5,189 of 62,271) |
-| Static IR drop | at most 3% per rail | 0.92% (VSS), 0.69% (VDD), fed over the M6 straps | 1.95% (13.6 mV, VSS), 1.92% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net |
-| Supply pins a top can reach | the drop-in top joins its M8 grid | failed (PDN-0006, M6 pins under the M7 cover) | met: `make drop-in` on release-6's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
+| Insertion delay, any domain | at most 350 ps | met: clk_core 331.4 ps (slow), 235.7 ps (fast); every other domain at most 286.9 ps | met: clk_core 332.7 ps (slow), 236.8 ps (fast); every other domain at most 286.9 ps |
+| Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 70.4 ps (slow), 45.7 ps (fast); every other domain at most 18.7 ps | met: clk_core 72.3 ps (slow), 48.4 ps (fast); every other domain at most 18.7 ps |
+| Core trunk, port to the register root | 130 ps (plan, Core tree) | 115.9 ps (slow), 84.7 ps (fast) | 115.9 ps (slow), 84.7 ps (fast) |
+| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 8 macro pins (slow) and 12 (fast); schedule table 9 group-corner misses (crossbar 72 of 256 and credit loop 60 of 1,013 registers at the slow corner) | missed: 1 macro pin (slow) and 11 (fast); schedule table 6 group-corner misses (crossbar 0 of 256 at both corners; credit loop 61 and 11 of 1,013) |
+| Clock-pin slew, typical corner | at most 60 ps | 46.0 ps (`g_entry[4].sequence_number[4]`) | 47.1 ps |
+| Hold buffers | under 10% of standard-cell area | 3.21% (284.7 of 8,880.2 µm²) | 3.22% (284.7 of 8,844.2 µm²) |
+| SLVT | at most 25% of cells | 8.3% (5,189 of 62,271) | 8.4% (5,193 of 61,783) |
+| Static IR drop | at most 3% per rail | 1.95% (13.6 mV, VSS), 1.92% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net | 1.95% (13.6 mV, VSS), 1.91% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net |
+| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-6's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-7's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
 | Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² | 43,125.9 µm² |
 | Keep-out free of cells and routing | empty | empty | empty |
-| DRC (the kit's deck) | no class of error beyond a stock block's | none beyond (33,045 stock-class markers) | sign-off's drc check passed (258 rules); no router marker after the ECO's second round |
-| Cells | about 50,000 planned, 100,000 at most | 64,053 after routing, 9,063.4 µm² | 62,271 standard cells after routing, 8,880.2 µm²; 55,555 synthesized |
-| Power | (estimate) | 124.2 mW | 124.1 mW |
+| DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed (258 rules); no router marker after the ECO's second round | sign-off's drc check passed; no router marker after the ECO's two rounds |
+| Cells | about 50,000 planned, 100,000 at most | 62,271 standard cells after routing, 8,880.2 µm²; 55,555 synthesized | 61,783 standard cells after routing, 8,844.2 µm²; 55,555 synthesized |
+| Power | (estimate) | 124.1 mW | 124.0 mW |
 | Packet cycles in the sustained workload | at most 64 | 64 | 64 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 by the design's own bench, 20 of 20 | the same (sign-off's mutants check passed) |
-| Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches | sign-off's coverage check passed (unchanged RTL) |
+| Mutants | 26 of 30, 14 of 20 | the same (sign-off's mutants check passed) | the same (sign-off's mutants check passed) |
+| Coverage | 90% of lines and branches | sign-off's coverage check passed (unchanged RTL) | 97.5% lines, 96.5% branches (sign-off's coverage check) |
 | Scan shift through every chain | all 16 chains flush | all 16 | all 16 |
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass: 1,624 (func) and 1,629 (shift) checks a corner, worst 1.23 ps | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[5] at the slow corner) |
-| Uncontended staged read | at most 6 core cycles | 5 (85bf62a, tests/staging) | unchanged RTL |
-| CI from a clean clone | well inside 180 min, aim 20 | 16.6 min at 16b8432 | `.ci/run` passed from a clean clone with an empty HOME in 16.4 min (982 s) at e808e41, whose CI inputs the later documents do not change |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[5] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[3] at the slow corner) |
+| Uncontended staged read | at most 6 core cycles | unchanged RTL | unchanged RTL |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 16.4 min (982 s) at e808e41, whose CI inputs the later documents do not change | `.ci/run` passed from a clean clone with an empty HOME in 13.9 min (835 s) at 3f2cb58, whose CI inputs are 89ca9db's; the later documents do not change them |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
@@ -92,7 +101,7 @@ Figures that rest on the macros' timing rest on typical-only views with a 10% de
 | `make ci` | the CI set: `signoff run signoff/uasp.toml --only lock,design,bench,mutants,coverage`, then the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair; each stage is redone only when the content of its inputs changes |
 | `make gds` | the clock tree and schedule, root delays and shift-mode hold repair, global and detailed routing, the ECO rounds on sign-off's parasitics (`make eco`), fill, the final database and netlist, and the GDS with fixed dates; every stage writes a fingerprint of its database (`*.fingerprint`) |
-| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 2.5 to 3.5 h from a clean checkout on 6 threads: 145 min to the GDS in run release-6, whose ECO took two rounds, 81 min to the GDS and 75 more for the rest in run release-5; outside CI) |
+| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 2.5 to 3.5 h from a clean checkout on 6 threads: 145 min to the GDS in run release-6, whose ECO took two rounds; in run release-7 the ECO took 42 min in two rounds and the views 17 min; outside CI) |
 | `make views` | built again only when the final database, its scripts, constraints, sign-off configuration or RUN change: sign-off's extraction of the final database (`signoff run --only slack`), then the hand-off views timed on it: the GDS, LEF abstract (flow/abstract.tcl, with the keep-out notch free and the supply pins clear of the cover), netlist, SPEF per corner, early and late Liberty per mode at the slow, typical and fast corners with the 5% derate, the top's SDC per mode, and the schedule table. RUN names the run in their headers (by default the run whose views are committed) |
 | `make views-check` | after `make views`: every port and clock timed flat and through the views at a one-instance top, per mode and corner, then `make drop-in` |
 | `make drop-in` | a top of one block from its abstract with a 30 x 30 µm placeholder PLL in the keep-out notch driving clk_core, M8 supply straps joined to the block's supply pins, placed and routed |
