@@ -28,6 +28,13 @@ source flow/register_groups.tcl
 set eco_lift_wire_ps {slow 3.0 fast 2.0}
 set eco_lift_ps_per_um 0.1
 set eco_hold_shift [dict create]
+set eco_corner_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set eco_corner_delays 0
+set eco_feeds 0
+set eco_feed_wire_ps {slow 6.0 fast 4.0}
+set eco_tap_sizes {BUFx8_ASAP7_75t_SL {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}}
+set eco_tap_size_gain_ps 2.0
+set eco_tap_sized 0
 
 # earliest rising arrival at a pin over the loaded corners (the fast corner's), in ps
 proc pin_arrival_min {name} {
@@ -61,6 +68,13 @@ proc driver_output_net {inst} {
 
 proc arrivals_of {name} {
   return [dict create slow [pin_arrival $name] fast [pin_arrival_min $name]]
+}
+
+# A swapped master changes delays that the arrivals read above keep until the search runs again: in
+# a dry run on run release-7's routed database, larger taps read +0.0 ps at both corners without it.
+proc retime {} {
+  find_timing_paths -path_delay max -group_path_count 1
+  find_timing_paths -path_delay min -group_path_count 1
 }
 
 # register clock pins of a clock, fast and slow arrivals, with the domain's mean, earliest and latest
@@ -188,11 +202,60 @@ proc schedule_eco {untrimmed_pins} {
         dict set change $corner [expr {[dict get $at_delay $corner] - [dict get $at_tap $corner]}]
       }
       set verdict kept
-      if {$upstream ne "" && [misses_after [list $error] $change] < [misses_after [list $error] {slow 0 fast 0}]} {
+      set before [misses_after [list $error] {slow 0 fast 0}]
+      if {$upstream ne "" && [misses_after [list $error] $change] < $before} {
         lappend macro_edits [list drop_delay [$tap getName] [$upstream getName] [$delay getName] \
           [[$iterm getInst] getName] [expr {-[dict get $change fast]}]]
         incr trimmed_delays
         set verdict "a delay buffer taken out"
+      } elseif {$before > 0 && min([dict get $error slow], [dict get $error fast]) < -$::schedule_tolerance_ps} {
+        # A pin early at a corner takes one more buffer ahead of its tap, the cell of
+        # eco_corner_delay_cells whose own delay, timed once it is in, leaves the fewest misses at the
+        # two corners; none goes in unless that is fewer than before. On run release-7 the USB
+        # ingress high write clock, behind six LVT delay buffers, read -0.6 ps at the slow corner and
+        # -21.9 ps at the fast one against its domain's mean: delay in cells alone shrinks more from
+        # the slow corner to the fast one than the domain's tree, whose stages carry wire.
+        set tap_input [$tap findITerm A]
+        set upstream_net [$tap_input getNet]
+        set best ""
+        set best_misses $before
+        set notes {}
+        foreach cell $::eco_corner_delay_cells {
+          set label "${::eco_prefix}_corner_delay_[expr {$::eco_corner_delays + 1}]"
+          insert_buffer -buffer_cell $cell -load_pins [get_pins "[$tap getName]/A"] -buffer_name $label -net_name $label
+          set buffer [[net_driver [$tap_input getNet]] getInst]
+          set at_input [arrivals_of "[$buffer getName]/A"]
+          set at_tap_now [arrivals_of "[$tap getName]/A"]
+          set added [dict create]
+          foreach corner {slow fast} {
+            dict set added $corner [expr {[dict get $at_tap_now $corner] - [dict get $at_input $corner]}]
+          }
+          lappend notes [format "%s %.1f / %.1f ps" $cell [dict get $added slow] [dict get $added fast]]
+          set misses [misses_after [list $error] $added]
+          if {$misses < $best_misses} {
+            set best_misses $misses
+            set best $cell
+            set best_added $added
+          }
+          set buffer_net [$tap_input getNet]
+          $tap_input disconnect
+          [$buffer findITerm A] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $buffer_net
+          $tap_input connect $upstream_net
+        }
+        if {$best ne ""} {
+          set label "${::eco_prefix}_corner_delay_[incr ::eco_corner_delays]"
+          insert_buffer -buffer_cell $best -load_pins [get_pins "[$tap getName]/A"] -buffer_name $label -net_name $label
+          note_hold_shift [[$iterm getInst] getName] [expr {-[dict get $best_added fast]}]
+          lappend ::eco_extra_nets $upstream_net
+          set verdict [format "%s ahead of its tap, %.1f / %.1f ps (%s)" $best [dict get $best_added slow] [dict get $best_added fast] [join $notes ", "]]
+        } else {
+          set verdict "kept ([join $notes ", "])"
+        }
+        puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast, early: %s" \
+          $name [dict get $error slow] [dict get $error fast] $offset $verdict]
+        continue
       }
       puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast, %+.1f / %+.1f ps without a delay buffer: %s" \
         $name [dict get $error slow] [dict get $error fast] $offset [dict get $change slow] [dict get $change fast] $verdict]
@@ -222,22 +285,82 @@ proc schedule_eco {untrimmed_pins} {
       dict set change $corner [expr {[dict get $at_feeder $corner] - [dict get $at_tap $corner]
                                      + [dict get $::eco_lift_wire_ps $corner] + $::eco_lift_ps_per_um * $reach}]
     }
-    set before [misses_after [list $error] {slow 0 fast 0}]
-    set after [misses_after [list $error] $change]
-    set verdict kept
-    if {$after < $before} {
-      set verdict "tap a level higher, on [$upper getName]"
-      lappend macro_edits [list lift_tap [$tap getName] [$upper getName] [$feeder_inst getName] \
-        [[$iterm getInst] getName] [expr {-[dict get $change fast]}]]
-      incr lifted_taps
+    # A larger tap, timed once swapped (the nets keep their parasitics), drives the macro's clock
+    # pin (25 fF) faster: on run release-7 the far taps (BUFx8) spent 44 ps at the slow corner and
+    # 26 ps at the fast one. Each size is judged alone and with the tap a level higher; an edit
+    # stands where it leaves fewer misses at the two corners, or as many with the worst error
+    # eco_tap_size_gain_ps smaller.
+    set tap_master [$tap getMaster]
+    set sizes [list [dict create master $tap_master change {slow 0 fast 0}]]
+    set size_names [expr {[dict exists $::eco_tap_sizes [$tap_master getName]] ? [dict get $::eco_tap_sizes [$tap_master getName]] : {}}]
+    foreach size_name $size_names {
+      set size [[ord::get_db] findMaster $size_name]
+      if {$size eq "NULL"} {
+        error "ECO schedule: no master $size_name"
+      }
+      $tap swapMaster $size
+      retime
+      set now [arrivals_of $name]
+      lappend sizes [dict create master $size change [dict create \
+        slow [expr {[dict get $now slow] - [dict get $at_pin slow]}] fast [expr {[dict get $now fast] - [dict get $at_pin fast]}]]]
     }
-    puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast, %+.1f / %+.1f ps with its tap a level higher (%.0f um): %s" \
-      $name [dict get $error slow] [dict get $error fast] $offset [dict get $change slow] [dict get $change fast] $reach $verdict]
+    $tap swapMaster $tap_master
+    retime
+    set best_misses [misses_after [list $error] {slow 0 fast 0}]
+    set best_worst [expr {max(abs([dict get $error slow]), abs([dict get $error fast]))}]
+    set before $best_misses
+    set best_size $tap_master
+    set best_lift 0
+    set best_change {slow 0 fast 0}
+    foreach option $sizes {
+      foreach lift {0 1} {
+        set total [dict create]
+        foreach corner {slow fast} {
+          dict set total $corner [expr {[dict get $option change $corner] + $lift * [dict get $change $corner]}]
+        }
+        set misses [misses_after [list $error] $total]
+        set worst [expr {max(abs([dict get $error slow] + [dict get $total slow]), abs([dict get $error fast] + [dict get $total fast]))}]
+        if {$misses < $best_misses || ($misses == $best_misses && $worst < $best_worst - $::eco_tap_size_gain_ps)} {
+          set best_misses $misses
+          set best_worst $worst
+          set best_size [dict get $option master]
+          set best_lift $lift
+          set best_change $total
+        }
+      }
+    }
+    set verdict kept
+    if {$best_size ne $tap_master} {
+      $tap swapMaster $best_size
+      retime
+      incr ::eco_tap_sized
+      set verdict "[$best_size getName]"
+    }
+    if {$best_lift} {
+      set verdict [string trimleft "$verdict, tap a level higher, on [$upper getName]" ", "]
+      lappend macro_edits [list lift_tap [$tap getName] [$upper getName] [$feeder_inst getName] \
+        [[$iterm getInst] getName] [expr {-[dict get $best_change fast]}]]
+      incr lifted_taps
+    } elseif {$best_size ne $tap_master} {
+      note_hold_shift [[$iterm getInst] getName] [expr {-[dict get $best_change fast]}]
+    }
+    set size_notes {}
+    foreach option [lrange $sizes 1 end] {
+      lappend size_notes [format "%s %+.1f / %+.1f" [[dict get $option master] getName] [dict get $option change slow] [dict get $option change fast]]
+    }
+    puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast, %+.1f / %+.1f ps with its tap a level higher (%.0f um), sizes: %s; %d misses before, %d after: %s" \
+      $name [dict get $error slow] [dict get $error fast] $offset [dict get $change slow] [dict get $change fast] $reach \
+      [join $size_notes ", "] $before $best_misses $verdict]
   }
 
   # register groups: each leaf driver with its group registers' errors against the clock's mean
   set ratio [expr {[dict get $core_stats fast mean] / [dict get $core_stats slow mean]}]
   set delay_change [dict create slow $::delay_step_ps fast [expr {$ratio * $::delay_step_ps}]]
+  # Each group's registers and leaf drivers, and the arrivals at each driver's clock input and at its
+  # feeder's input, all read before any edit: an edit drops the parasitics of the nets that it touches.
+  set group_members [dict create]
+  set group_drivers [dict create]
+  set feed_arrivals [dict create]
   dict for {group spec} $::register_groups {
     set clock [dict get $spec clock]
     if {$clock ne "clk_core"} {
@@ -270,6 +393,32 @@ proc schedule_eco {untrimmed_pins} {
         }
       }
     }
+    dict set group_members $group $members
+    dict set group_drivers $group $drivers
+    foreach driver_name [dict keys $drivers] {
+      set driver [$block findInst $driver_name]
+      set clock_pin [clock_input $driver]
+      if {$clock_pin eq "" || [dict exists $feed_arrivals $driver_name]} {
+        continue
+      }
+      set feeder [net_driver [$clock_pin getNet]]
+      if {$feeder eq "" || ![string match "BUF*" [[[$feeder getInst] getMaster] getName]]} {
+        continue
+      }
+      set feeder_inst [$feeder getInst]
+      if {[driver_input_net $feeder_inst] eq ""} {
+        continue
+      }
+      dict set feed_arrivals $driver_name [dict create feeder [$feeder_inst getName] \
+        clock [arrivals_of "$driver_name/[[$clock_pin getMTerm] getName]"] \
+        feeder_input [arrivals_of "[$feeder_inst getName]/A"]]
+    }
+  }
+  # leaf drivers with late group registers that sizing left late, by feeder, for a feed of their own
+  set late_drivers [dict create]
+  dict for {group spec} $::register_groups {
+    set members [dict get $group_members $group]
+    set drivers [dict get $group_drivers $group]
     foreach driver_name [lsort [dict keys $drivers]] {
       set driver [$block findInst $driver_name]
       set output [driver_output_net $driver]
@@ -324,6 +473,7 @@ proc schedule_eco {untrimmed_pins} {
       set larger [larger_driver [$old_master getName]]
       if {$larger ne "" && [lsearch -exact [lmap e $errors {expr {[dict get $e slow] > 0}}] 1] >= 0} {
         $driver swapMaster $larger
+        retime
         set resized {}
         foreach load [$output getITerms] {
           if {[$load isInputSignal] && [dict exists $members [[$load getInst] getName]]} {
@@ -340,6 +490,7 @@ proc schedule_eco {untrimmed_pins} {
           continue
         }
         $driver swapMaster $old_master
+        retime
       }
       if {$clock_pin ne "" && $delay_fits && $delayed < $before && $delayed <= $lifted} {
         # The buffer's own delay, timed once it is in, stands for the step; where that leaves no
@@ -377,10 +528,95 @@ proc schedule_eco {untrimmed_pins} {
             note_hold_shift [[$load getInst] getName] [expr {-[dict get $change fast]}]
           }
         }
+      } elseif {[dict exists $feed_arrivals $driver_name]
+                && [lsearch -exact [lmap e $errors {expr {max([dict get $e slow], [dict get $e fast]) > $::schedule_tolerance_ps}}] 1] >= 0} {
+        set verdict "kept, for a feed of its own"
+        dict lappend late_drivers [dict get $feed_arrivals $driver_name feeder] \
+          [dict create driver $driver_name group $group errors $errors \
+            earliest [dict create slow $earliest fast $earliest_fast] latest [dict create slow $latest fast $latest_fast]]
       }
       puts [format "ECO schedule: %s %s, %d of %d pins of %s, %d misses before, %s after a delay buffer, %s a level higher, %s sized up: %s" \
         $group $driver_name $group_sinks [llength [$output getITerms]] [$output getName] $before $delayed \
         [expr {$lifted == 1e9 ? "none" : $lifted}] [expr {$sized == 1e9 ? "none" : $sized}] $verdict]
+    }
+  }
+
+  # A leaf driver whose group registers come late, with no size or delay to mend them, takes its
+  # clock from a buffer of its own beside its feeder, the same cell as the feeder and driven from the
+  # feeder's input: the shared feeder's stage and its net's wire to the driver are what the driver
+  # skips. On run release-7 the scheduler entries' gates took their clock from buffers driving 13 to
+  # 14 gates and a dummy load over up to 25 um (a stage of 32 to 42 ps at the slow corner), and each
+  # gate spent 42 to 50 ps more on 6 to 21 registers, so that 61 entry registers came 15 to 25 ps
+  # after the register mean. The new buffer adds one input to the feeder's input net. Its stage is
+  # timed once it is in, on its pins' loads, and eco_feed_wire_ps plus eco_lift_ps_per_um of its
+  # reach stand for its net's wire; a driver whose registers that leaves with fewer misses at the two
+  # corners, and none earlier than the domain's earliest register, stays on it, and the others go
+  # back.
+  dict for {feeder_name candidates} $late_drivers {
+    set feeder [$block findInst $feeder_name]
+    set feed_input [driver_input_net $feeder]
+    set feeder_output [driver_output_net $feeder]
+    set label "${::eco_prefix}_feed_[incr ::eco_feeds]"
+    set buffer [odb::dbInst_create $block [$feeder getMaster] $label]
+    set net [odb::dbNet_create $block "${label}_y"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed_input
+    [$buffer findITerm Y] connect $net
+    set box [$feeder getBBox]
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    lassign [$buffer getLocation] bx by
+    foreach candidate $candidates {
+      set clock_pin [clock_input [$block findInst [dict get $candidate driver]]]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    set at_input [arrivals_of "$label/A"]
+    set at_output [arrivals_of "$label/Y"]
+    set kept {}
+    foreach candidate $candidates {
+      set driver_name [dict get $candidate driver]
+      set driver [$block findInst $driver_name]
+      lassign [$driver getLocation] dx dy
+      set reach [expr {(abs($dx - $bx) + abs($dy - $by)) / double([$block getDbUnitsPerMicron])}]
+      set change [dict create]
+      foreach corner {slow fast} {
+        dict set change $corner [expr {[dict get $feed_arrivals $driver_name feeder_input $corner]
+          + [dict get $at_output $corner] - [dict get $at_input $corner]
+          + [dict get $::eco_feed_wire_ps $corner] + $::eco_lift_ps_per_um * $reach
+          - [dict get $feed_arrivals $driver_name clock $corner]}]
+      }
+      set errors [dict get $candidate errors]
+      set before [misses_after $errors {slow 0 fast 0}]
+      set after [misses_after $errors $change]
+      set fits [expr {[dict get $candidate earliest slow] + [dict get $change slow] >= [dict get $core_stats slow min]
+                      && [dict get $candidate earliest fast] + [dict get $change fast] >= [dict get $core_stats fast min]}]
+      if {$after < $before && $fits} {
+        lappend kept $driver_name
+        foreach load [[driver_output_net $driver] getITerms] {
+          if {[$load isInputSignal]} {
+            note_hold_shift [[$load getInst] getName] [expr {-[dict get $change fast]}]
+          }
+        }
+        set verdict "on $label"
+      } else {
+        set clock_pin [clock_input $driver]
+        $clock_pin disconnect
+        $clock_pin connect $feeder_output
+        set verdict "back on $feeder_name"
+      }
+      puts [format "ECO schedule: %s %s, %d misses before, %d after a feed of its own (%+.1f / %+.1f ps, %.0f um): %s" \
+        [dict get $candidate group] $driver_name $before $after [dict get $change slow] [dict get $change fast] $reach $verdict]
+    }
+    if {[llength $kept] == 0} {
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr ::eco_feeds -1
+      puts "ECO schedule: no driver kept on a feed beside $feeder_name"
+    } else {
+      lappend ::eco_extra_nets $feed_input $feeder_output
+      puts "ECO schedule: $label beside $feeder_name feeds [llength $kept] of [llength $candidates] drivers"
     }
   }
   # The macro edits follow once every pin is judged, so that each is judged on the routed nets as
@@ -427,5 +663,5 @@ proc schedule_eco {untrimmed_pins} {
     }
   }
 
-  puts "ECO schedule: $lifted_taps macro taps a level higher, $trimmed_delays delay buffers taken out, $sized_drivers leaf drivers sized up, $delayed_drivers delay buffers on leaf drivers"
+  puts "ECO schedule: $lifted_taps macro taps a level higher, $trimmed_delays delay buffers taken out, $::eco_corner_delays SLVT buffers ahead of early taps, $::eco_tap_sized taps sized up, $sized_drivers leaf drivers sized up, $delayed_drivers delay buffers on leaf drivers, $::eco_feeds feeds of their own"
 }
