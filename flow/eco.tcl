@@ -83,12 +83,15 @@ proc trim_late_macros {} {
         set taken 0
         set iterm [sta::sta_to_db_pin $pin]
         set tap [[net_driver [$iterm getNet]] getInst]
+        set at_pin [arrivals_of $name]
+        set at_tap [arrivals_of "[$tap getName]/A"]
         while {$taken < $steps} {
           set feed [driver_input_net $tap]
           set delay [[net_driver $feed] getInst]
           if {![string match "skew_*" [$delay getName]]} {
             break
           }
+          set at_delay [arrivals_of "[$delay getName]/A"]
           set upstream [driver_input_net $delay]
           set tap_input [$tap findITerm A]
           $tap_input disconnect
@@ -103,6 +106,13 @@ proc trim_late_macros {} {
           $name $error [dict get $row offset] $taken $steps]
         if {$taken == 0} {
           lappend untrimmed $name
+        } else {
+          # the pin's arrivals as read, less the delay buffers taken out, for the schedule step
+          set estimate [dict create]
+          foreach corner {slow fast} {
+            dict set estimate $corner [expr {[dict get $at_pin $corner] - [dict get $at_tap $corner] + [dict get $at_delay $corner]}]
+          }
+          dict set ::eco_trimmed $name $estimate
         }
       }
     }
@@ -110,12 +120,13 @@ proc trim_late_macros {} {
   puts "ECO schedule: $removed delay buffers taken out"
   return $untrimmed
 }
+source flow/eco_schedule.tcl
+set eco_trimmed [dict create]
 set untrimmed_macro_pins [trim_late_macros]
 # The schedule step moves clock pins only in the first round, whose extraction is the detailed
 # route's; later rounds mend the hold that it leaves and take delay out as above. A tap moved a
 # level higher in build r7's second round (98 um from the leg it left) added its wire and load to
 # the leg ahead of three other pins' taps, and 117 of their macro inputs went 7.8 ps short of hold.
-source flow/eco_schedule.tcl
 if {$eco_round == 1} {
   schedule_eco $untrimmed_macro_pins
 } else {

@@ -77,6 +77,27 @@ proc retime {} {
   find_timing_paths -path_delay min -group_path_count 1
 }
 
+# whether a change is better than the best so far for one sink's error: fewer misses at the two
+# corners, or as many with the worst error eco_tap_size_gain_ps smaller; in either case no corner
+# that was within the tolerance before the step goes outside it.
+proc better_change {error change best_misses best_worst} {
+  set misses 0
+  set worst 0.0
+  foreach corner {slow fast} {
+    set before [dict get $error $corner]
+    set after [expr {$before + [dict get $change $corner]}]
+    if {abs($after) > $::schedule_tolerance_ps} {
+      if {abs($before) <= $::schedule_tolerance_ps} {
+        return [list 0 $best_misses $best_worst]
+      }
+      incr misses
+    }
+    set worst [expr {max($worst, abs($after))}]
+  }
+  set better [expr {$misses < $best_misses || ($misses == $best_misses && $worst < $best_worst - $::eco_tap_size_gain_ps)}]
+  return [list $better $misses $worst]
+}
+
 # register clock pins of a clock, fast and slow arrivals, with the domain's mean, earliest and latest
 proc domain_arrivals {clock} {
   find_timing_paths -path_delay max -group_path_count 1
@@ -153,6 +174,37 @@ proc larger_driver {master_name} {
   }
   set master [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
   return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# Larger taps for a macro clock pin, each timed once swapped (the nets keep their parasitics): a
+# list of {master change} with the tap's own master and no change first. The tap keeps its master.
+proc tap_size_options {tap name} {
+  set tap_master [$tap getMaster]
+  set at_pin [arrivals_of $name]
+  set sizes [list [dict create master $tap_master change {slow 0 fast 0}]]
+  set size_names [expr {[dict exists $::eco_tap_sizes [$tap_master getName]] ? [dict get $::eco_tap_sizes [$tap_master getName]] : {}}]
+  foreach size_name $size_names {
+    set size [[ord::get_db] findMaster $size_name]
+    if {$size eq "NULL"} {
+      error "ECO schedule: no master $size_name"
+    }
+    $tap swapMaster $size
+    retime
+    set now [arrivals_of $name]
+    lappend sizes [dict create master $size change [dict create \
+      slow [expr {[dict get $now slow] - [dict get $at_pin slow]}] fast [expr {[dict get $now fast] - [dict get $at_pin fast]}]]]
+  }
+  $tap swapMaster $tap_master
+  retime
+  return $sizes
+}
+
+proc size_notes {sizes} {
+  set notes {}
+  foreach option [lrange $sizes 1 end] {
+    lappend notes [format "%s %+.1f / %+.1f" [[dict get $option master] getName] [dict get $option change slow] [dict get $option change fast]]
+  }
+  return [join $notes ", "]
 }
 
 proc schedule_eco {untrimmed_pins} {
@@ -288,24 +340,9 @@ proc schedule_eco {untrimmed_pins} {
     # A larger tap, timed once swapped (the nets keep their parasitics), drives the macro's clock
     # pin (25 fF) faster: on run release-7 the far taps (BUFx8) spent 44 ps at the slow corner and
     # 26 ps at the fast one. Each size is judged alone and with the tap a level higher; an edit
-    # stands where it leaves fewer misses at the two corners, or as many with the worst error
-    # eco_tap_size_gain_ps smaller.
+    # stands where better_change finds it better than none.
     set tap_master [$tap getMaster]
-    set sizes [list [dict create master $tap_master change {slow 0 fast 0}]]
-    set size_names [expr {[dict exists $::eco_tap_sizes [$tap_master getName]] ? [dict get $::eco_tap_sizes [$tap_master getName]] : {}}]
-    foreach size_name $size_names {
-      set size [[ord::get_db] findMaster $size_name]
-      if {$size eq "NULL"} {
-        error "ECO schedule: no master $size_name"
-      }
-      $tap swapMaster $size
-      retime
-      set now [arrivals_of $name]
-      lappend sizes [dict create master $size change [dict create \
-        slow [expr {[dict get $now slow] - [dict get $at_pin slow]}] fast [expr {[dict get $now fast] - [dict get $at_pin fast]}]]]
-    }
-    $tap swapMaster $tap_master
-    retime
+    set sizes [tap_size_options $tap $name]
     set best_misses [misses_after [list $error] {slow 0 fast 0}]
     set best_worst [expr {max(abs([dict get $error slow]), abs([dict get $error fast]))}]
     set before $best_misses
@@ -318,9 +355,8 @@ proc schedule_eco {untrimmed_pins} {
         foreach corner {slow fast} {
           dict set total $corner [expr {[dict get $option change $corner] + $lift * [dict get $change $corner]}]
         }
-        set misses [misses_after [list $error] $total]
-        set worst [expr {max(abs([dict get $error slow] + [dict get $total slow]), abs([dict get $error fast] + [dict get $total fast]))}]
-        if {$misses < $best_misses || ($misses == $best_misses && $worst < $best_worst - $::eco_tap_size_gain_ps)} {
+        lassign [better_change $error $total $best_misses $best_worst] better misses worst
+        if {$better} {
           set best_misses $misses
           set best_worst $worst
           set best_size [dict get $option master]
@@ -344,13 +380,54 @@ proc schedule_eco {untrimmed_pins} {
     } elseif {$best_size ne $tap_master} {
       note_hold_shift [[$iterm getInst] getName] [expr {-[dict get $best_change fast]}]
     }
-    set size_notes {}
-    foreach option [lrange $sizes 1 end] {
-      lappend size_notes [format "%s %+.1f / %+.1f" [[dict get $option master] getName] [dict get $option change slow] [dict get $option change fast]]
-    }
     puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast, %+.1f / %+.1f ps with its tap a level higher (%.0f um), sizes: %s; %d misses before, %d after: %s" \
       $name [dict get $error slow] [dict get $error fast] $offset [dict get $change slow] [dict get $change fast] $reach \
-      [join $size_notes ", "] $before $best_misses $verdict]
+      [size_notes $sizes] $before $best_misses $verdict]
+  }
+
+  # Pins that trim_late_macros took delay buffers from, judged on their arrivals as read there less
+  # the buffers' delay, take a larger tap where that leaves fewer misses at the two corners, or as
+  # many with the worst error eco_tap_size_gain_ps smaller, none taking a corner outside the tolerance
+  # that was within it (better_change). That step judges the slow corner alone,
+  # and on run release-7 it left bank pairs 2 high and 6 high 16.4 and 19.4 ps late at the fast one.
+  dict for {name estimate} $::eco_trimmed {
+    set pin [get_pins $name]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    if {![dict exists $means $clock]} {
+      lassign [domain_arrivals $clock] other_pins other_stats
+      dict set means $clock [dict create slow [dict get $other_stats slow mean] fast [dict get $other_stats fast mean]]
+    }
+    set offset [scheduled_offset $rows $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set tap [[net_driver [$iterm getNet]] getInst]
+    set error [dict create]
+    foreach corner {slow fast} {
+      dict set error $corner [expr {[dict get $estimate $corner] - [dict get $means $clock $corner] - $offset}]
+    }
+    set tap_master [$tap getMaster]
+    set sizes [tap_size_options $tap $name]
+    set before [misses_after [list $error] {slow 0 fast 0}]
+    set best_misses $before
+    set best_worst [expr {max(abs([dict get $error slow]), abs([dict get $error fast]))}]
+    set best ""
+    foreach option [lrange $sizes 1 end] {
+      lassign [better_change $error [dict get $option change] $best_misses $best_worst] better misses worst
+      if {$better} {
+        set best_misses $misses
+        set best_worst $worst
+        set best $option
+      }
+    }
+    set verdict kept
+    if {$best ne ""} {
+      $tap swapMaster [dict get $best master]
+      retime
+      incr ::eco_tap_sized
+      note_hold_shift [[$iterm getInst] getName] [expr {-[dict get $best change fast]}]
+      set verdict [[dict get $best master] getName]
+    }
+    puts [format "ECO schedule: %s %+.1f / %+.1f ps off %.1f ps at slow / fast once trimmed, sizes: %s; %d misses before, %d after: %s" \
+      $name [dict get $error slow] [dict get $error fast] $offset [size_notes $sizes] $before $best_misses $verdict]
   }
 
   # register groups: each leaf driver with its group registers' errors against the clock's mean
