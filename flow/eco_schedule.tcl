@@ -1,37 +1,40 @@
 # The ECO's second schedule step, on sign-off's extraction of the routed block with its slow and fast
 # corners loaded, after trim_late_macros (flow/eco.tcl) has taken delay buffers out.
 #
-# Late sinks with no delay buffer left hang a level higher. A macro clock pin that trim_late_macros
-# left late with no delay buffer ahead of its tap keeps its tap, and the tap takes its clock from the
-# net ahead of the buffer that fed it, for a far pin the last leg of the early branch. On run
-# release-6 eight far macro pins came 23.0 to 29.8 ps late at the slow corner (34 to 37 at the fast
-# one) with no delay buffer, and on run release-5 their far path was five stages, the group buffer
-# (44 ps) and the tap (41 ps) the last two (run sched-branch). A leaf driver whose registers of a
-# scheduled register group come late is tried one drive up, timed once swapped; none goes a level
-# higher (see below).
+# Macro clock pins. A pin that trim_late_macros left late with no delay buffer ahead of its tap keeps
+# its tap, and the tap may take its clock from the net ahead of the buffer that fed it, for a far pin
+# the last leg of the early branch, and may be sized up (eco_tap_sizes): each size is timed once
+# swapped, alone and with the tap a level higher. On run release-6 eight far macro pins came 23.0 to
+# 29.8 ps late at the slow corner (34 to 37 at the fast one) with no delay buffer, and on run
+# release-5 their far path was five stages, the group buffer (44 ps) and the tap (41 ps) the last two
+# (run sched-branch). A pin that trim_late_macros took delay buffers from, which that step judged at
+# the slow corner alone, is judged again at both and may take a larger tap. A pin with a delay
+# buffer that is early at a corner may take one more buffer, an SLVT cell chosen by its own timed
+# delay (eco_corner_delay_cells).
 #
-# Early register groups take delay on their leaf: a leaf driver whose registers of a scheduled group
-# come early gets a delay buffer ahead of its clock input, which keeps the registers' slew, as the
-# tree stage does for late offsets (flow/skew_schedule.tcl). On run release-6, 72 of the crossbar's
-# 128 write-port data registers came 15.1 to 20.6 ps early at the slow corner.
+# Register groups. Early registers take delay on their leaf: a leaf driver whose registers of a
+# scheduled group come early gets a delay buffer ahead of its clock input, which keeps the
+# registers' slew, as the tree stage does for late offsets (flow/skew_schedule.tcl). On run
+# release-6, 72 of the crossbar's 128 write-port data registers came 15.1 to 20.6 ps early at the
+# slow corner. Late registers are left as they are (see below).
 #
 # Each edit is judged on the arrivals that these parasitics give at both corners: the gain of a
 # level is the delay from the higher net to the lower one, less eco_lift_wire_ps and, for a tap,
 # eco_lift_ps_per_um of its distance from the buffer that it leaves, for the longer wire and load
-# that the higher net then drives; a delay buffer is planned at delay_step_ps at the slow corner and
-# at the ratio of the domain means at the fast one, and kept on its own delay once it is in. An edit is made only where it leaves
-# fewer of the scheduled sinks on that net outside schedule_tolerance_ps of their offset, at the two
-# corners counted together, and no sink of the net later than the domain's latest register or earlier
-# than its earliest. Hold endpoints on a sink that an edit moved have their listed slack moved by
-# the edit's fast-corner change (eco_hold_shift, read by the hold step in flow/eco.tcl).
+# that the higher net then drives; a size or an added buffer is timed once it is in; a delay buffer
+# on a leaf is planned at delay_step_ps at the slow corner and at the ratio of the domain means at
+# the fast one, and kept on its own delay once it is in. A register group's edit is made only where
+# it leaves fewer of the scheduled sinks on that net outside schedule_tolerance_ps of their offset,
+# at the two corners counted together, and no sink of the net later than the domain's latest
+# register or earlier than its earliest; a macro pin's edit where better_change finds it better.
+# Hold endpoints on a sink that an edit moved have their listed slack moved by the edit's
+# fast-corner change (eco_hold_shift, read by the hold step in flow/eco.tcl).
 source flow/register_groups.tcl
 set eco_lift_wire_ps {slow 3.0 fast 2.0}
 set eco_lift_ps_per_um 0.1
 set eco_hold_shift [dict create]
 set eco_corner_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set eco_corner_delays 0
-set eco_feeds 0
-set eco_feed_wire_ps {slow 6.0 fast 4.0}
 set eco_tap_sizes {BUFx8_ASAP7_75t_SL {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}}
 set eco_tap_size_gain_ps 2.0
 set eco_tap_sized 0
@@ -164,18 +167,6 @@ proc note_hold_shift {inst_name slack_change} {
   dict set ::eco_hold_shift $key [expr {$previous + $slack_change}]
 }
 
-# the next drive up of a leaf driver, with the same threshold voltage
-proc larger_driver {master_name} {
-  set ladder {ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
-              BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-  set index [lsearch -exact $ladder $master_name]
-  if {$index < 0 || $index == 2 || $index == 5} {
-    return ""
-  }
-  set master [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
-  return [expr {$master eq "NULL" ? "" : $master}]
-}
-
 # Larger taps for a macro clock pin, each timed once swapped (the nets keep their parasitics): a
 # list of {master change} with the tap's own master and no change first. The tap keeps its master.
 proc tap_size_options {tap name} {
@@ -212,7 +203,6 @@ proc schedule_eco {untrimmed_pins} {
   set rows [read_schedule]
   set lifted_taps 0
   set trimmed_delays 0
-  set sized_drivers 0
   set delayed_drivers 0
 
   # macro clock pins
@@ -433,11 +423,6 @@ proc schedule_eco {untrimmed_pins} {
   # register groups: each leaf driver with its group registers' errors against the clock's mean
   set ratio [expr {[dict get $core_stats fast mean] / [dict get $core_stats slow mean]}]
   set delay_change [dict create slow $::delay_step_ps fast [expr {$ratio * $::delay_step_ps}]]
-  # Each group's registers and leaf drivers, and the arrivals at each driver's clock input and at its
-  # feeder's input, all read before any edit: an edit drops the parasitics of the nets that it touches.
-  set group_members [dict create]
-  set group_drivers [dict create]
-  set feed_arrivals [dict create]
   dict for {group spec} $::register_groups {
     set clock [dict get $spec clock]
     if {$clock ne "clk_core"} {
@@ -470,32 +455,6 @@ proc schedule_eco {untrimmed_pins} {
         }
       }
     }
-    dict set group_members $group $members
-    dict set group_drivers $group $drivers
-    foreach driver_name [dict keys $drivers] {
-      set driver [$block findInst $driver_name]
-      set clock_pin [clock_input $driver]
-      if {$clock_pin eq "" || [dict exists $feed_arrivals $driver_name]} {
-        continue
-      }
-      set feeder [net_driver [$clock_pin getNet]]
-      if {$feeder eq "" || ![string match "BUF*" [[[$feeder getInst] getMaster] getName]]} {
-        continue
-      }
-      set feeder_inst [$feeder getInst]
-      if {[driver_input_net $feeder_inst] eq ""} {
-        continue
-      }
-      dict set feed_arrivals $driver_name [dict create feeder [$feeder_inst getName] \
-        clock [arrivals_of "$driver_name/[[$clock_pin getMTerm] getName]"] \
-        feeder_input [arrivals_of "[$feeder_inst getName]/A"]]
-    }
-  }
-  # leaf drivers with late group registers that sizing left late, by feeder, for a feed of their own
-  set late_drivers [dict create]
-  dict for {group spec} $::register_groups {
-    set members [dict get $group_members $group]
-    set drivers [dict get $group_drivers $group]
     foreach driver_name [lsort [dict keys $drivers]] {
       set driver [$block findInst $driver_name]
       set output [driver_output_net $driver]
@@ -543,32 +502,14 @@ proc schedule_eco {untrimmed_pins} {
       # and the load that they added there took other entries' registers to 32.1 ps late (the credit
       # loop's misses at the slow corner went from 60 to 122).
       set lifted 1e9
-      # a larger driver, timed once swapped, for late group registers; it goes back unless it leaves
-      # fewer misses than the other two would
+      # Nor is a driver sized up, nor does it take a feed of its own beside its feeder. In run
+      # sched-eco-2 the step sized 13 entry gates (ICGx5 to ICGx6p67DC, each timed on the extracted
+      # nets once swapped) and gave 3 leaf drivers a buffer of their own beside their feeder: the
+      # round's route took the feeders' nets again, and one of them came back with 17 um on M2 and 17 on
+      # M3, so that the gates at its far end came 11 to 17 ps later than before; the larger gates also
+      # took 10 ps from the setup slack at their enables, and the credit loop's latest register came
+      # at +28.5 ps against +25.1.
       set sized 1e9
-      set old_master [$driver getMaster]
-      set larger [larger_driver [$old_master getName]]
-      if {$larger ne "" && [lsearch -exact [lmap e $errors {expr {[dict get $e slow] > 0}}] 1] >= 0} {
-        $driver swapMaster $larger
-        retime
-        set resized {}
-        foreach load [$output getITerms] {
-          if {[$load isInputSignal] && [dict exists $members [[$load getInst] getName]]} {
-            set arrivals [arrivals_of [sink_name $load]]
-            lappend resized [dict create slow [expr {[dict get $arrivals slow] - [dict get $core_stats slow mean]}] \
-              fast [expr {[dict get $arrivals fast] - [dict get $core_stats fast mean]}]]
-          }
-        }
-        set sized [misses_after $resized {slow 0 fast 0}]
-        if {$sized < $before && $sized <= $lifted && $sized <= $delayed} {
-          incr sized_drivers
-          puts [format "ECO schedule: %s %s, %d of %d pins of %s, %d misses before, %d as %s: sized up" \
-            $group $driver_name $group_sinks [llength [$output getITerms]] [$output getName] $before $sized [$larger getName]]
-          continue
-        }
-        $driver swapMaster $old_master
-        retime
-      }
       if {$clock_pin ne "" && $delay_fits && $delayed < $before && $delayed <= $lifted} {
         # The buffer's own delay, timed once it is in, stands for the step; where that leaves no
         # fewer misses, it comes out again.
@@ -605,12 +546,6 @@ proc schedule_eco {untrimmed_pins} {
             note_hold_shift [[$load getInst] getName] [expr {-[dict get $change fast]}]
           }
         }
-      } elseif {[dict exists $feed_arrivals $driver_name]
-                && [lsearch -exact [lmap e $errors {expr {max([dict get $e slow], [dict get $e fast]) > $::schedule_tolerance_ps}}] 1] >= 0} {
-        set verdict "kept, for a feed of its own"
-        dict lappend late_drivers [dict get $feed_arrivals $driver_name feeder] \
-          [dict create driver $driver_name group $group errors $errors \
-            earliest [dict create slow $earliest fast $earliest_fast] latest [dict create slow $latest fast $latest_fast]]
       }
       puts [format "ECO schedule: %s %s, %d of %d pins of %s, %d misses before, %s after a delay buffer, %s a level higher, %s sized up: %s" \
         $group $driver_name $group_sinks [llength [$output getITerms]] [$output getName] $before $delayed \
@@ -618,84 +553,6 @@ proc schedule_eco {untrimmed_pins} {
     }
   }
 
-  # A leaf driver whose group registers come late, with no size or delay to mend them, takes its
-  # clock from a buffer of its own beside its feeder, the same cell as the feeder and driven from the
-  # feeder's input: the shared feeder's stage and its net's wire to the driver are what the driver
-  # skips. On run release-7 the scheduler entries' gates took their clock from buffers driving 13 to
-  # 14 gates and a dummy load over up to 25 um (a stage of 32 to 42 ps at the slow corner), and each
-  # gate spent 42 to 50 ps more on 6 to 21 registers, so that 61 entry registers came 15 to 25 ps
-  # after the register mean. The new buffer adds one input to the feeder's input net. Its stage is
-  # timed once it is in, on its pins' loads, and eco_feed_wire_ps plus eco_lift_ps_per_um of its
-  # reach stand for its net's wire; a driver whose registers that leaves with fewer misses at the two
-  # corners, and none earlier than the domain's earliest register, stays on it, and the others go
-  # back.
-  dict for {feeder_name candidates} $late_drivers {
-    set feeder [$block findInst $feeder_name]
-    set feed_input [driver_input_net $feeder]
-    set feeder_output [driver_output_net $feeder]
-    set label "${::eco_prefix}_feed_[incr ::eco_feeds]"
-    set buffer [odb::dbInst_create $block [$feeder getMaster] $label]
-    set net [odb::dbNet_create $block "${label}_y"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed_input
-    [$buffer findITerm Y] connect $net
-    set box [$feeder getBBox]
-    $buffer setLocation [$box xMin] [$box yMax]
-    $buffer setPlacementStatus PLACED
-    lassign [$buffer getLocation] bx by
-    foreach candidate $candidates {
-      set clock_pin [clock_input [$block findInst [dict get $candidate driver]]]
-      $clock_pin disconnect
-      $clock_pin connect $net
-    }
-    set at_input [arrivals_of "$label/A"]
-    set at_output [arrivals_of "$label/Y"]
-    set kept {}
-    foreach candidate $candidates {
-      set driver_name [dict get $candidate driver]
-      set driver [$block findInst $driver_name]
-      lassign [$driver getLocation] dx dy
-      set reach [expr {(abs($dx - $bx) + abs($dy - $by)) / double([$block getDbUnitsPerMicron])}]
-      set change [dict create]
-      foreach corner {slow fast} {
-        dict set change $corner [expr {[dict get $feed_arrivals $driver_name feeder_input $corner]
-          + [dict get $at_output $corner] - [dict get $at_input $corner]
-          + [dict get $::eco_feed_wire_ps $corner] + $::eco_lift_ps_per_um * $reach
-          - [dict get $feed_arrivals $driver_name clock $corner]}]
-      }
-      set errors [dict get $candidate errors]
-      set before [misses_after $errors {slow 0 fast 0}]
-      set after [misses_after $errors $change]
-      set fits [expr {[dict get $candidate earliest slow] + [dict get $change slow] >= [dict get $core_stats slow min]
-                      && [dict get $candidate earliest fast] + [dict get $change fast] >= [dict get $core_stats fast min]}]
-      if {$after < $before && $fits} {
-        lappend kept $driver_name
-        foreach load [[driver_output_net $driver] getITerms] {
-          if {[$load isInputSignal]} {
-            note_hold_shift [[$load getInst] getName] [expr {-[dict get $change fast]}]
-          }
-        }
-        set verdict "on $label"
-      } else {
-        set clock_pin [clock_input $driver]
-        $clock_pin disconnect
-        $clock_pin connect $feeder_output
-        set verdict "back on $feeder_name"
-      }
-      puts [format "ECO schedule: %s %s, %d misses before, %d after a feed of its own (%+.1f / %+.1f ps, %.0f um): %s" \
-        [dict get $candidate group] $driver_name $before $after [dict get $change slow] [dict get $change fast] $reach $verdict]
-    }
-    if {[llength $kept] == 0} {
-      [$buffer findITerm A] disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      incr ::eco_feeds -1
-      puts "ECO schedule: no driver kept on a feed beside $feeder_name"
-    } else {
-      lappend ::eco_extra_nets $feed_input $feeder_output
-      puts "ECO schedule: $label beside $feeder_name feeds [llength $kept] of [llength $candidates] drivers"
-    }
-  }
   # The macro edits follow once every pin is judged, so that each is judged on the routed nets as
   # read; a delay buffer on a register group's leaf, timed on its own, goes in at once.
   foreach edit $macro_edits {
@@ -740,5 +597,5 @@ proc schedule_eco {untrimmed_pins} {
     }
   }
 
-  puts "ECO schedule: $lifted_taps macro taps a level higher, $trimmed_delays delay buffers taken out, $::eco_corner_delays SLVT buffers ahead of early taps, $::eco_tap_sized taps sized up, $sized_drivers leaf drivers sized up, $delayed_drivers delay buffers on leaf drivers, $::eco_feeds feeds of their own"
+  puts "ECO schedule: $lifted_taps macro taps a level higher, $trimmed_delays delay buffers taken out, $::eco_corner_delays SLVT buffers ahead of early taps, $::eco_tap_sized taps sized up, $delayed_drivers delay buffers on leaf drivers"
 }
