@@ -64,3 +64,4 @@ sched-branch,f1e7a4e with runs/sched-branch-1.patch / -2.patch / -3.patch (make 
 release-6,7804295 twice (vb: a copy of release-5's folder from the tree stage on; r6b: a clean clone with an empty build folder; make gds THREADS=6); views and record at e808e41; signoff run --record in vb,SIGNOFF PASS 29 checks (record not applicable); every stage of vb equals r6b's (GDS df375085); ECO 2 rounds (157 router markers after round 1's DRT-1231 retry cleared by round 2); clk_core 331.4 ps and 70.4 ps skew (slow) and 235.7 / 45.7 ps (fast); worst clock-pin slew 46.0 ps at TT; schedule 8 slow / 12 fast macro misses,+26.4,0,+8.0,0,0 router markers,8880.2 cell,about 145 to the GDS in r6b (ECO 86 min) plus 25 for the views and 26 for signoff,release-6.rst
 sched-eco-1,b8bedce (build vc: a copy of release-6's folder; make signoff THREADS=6 from the ECO; stopped in round 2),ECO round 1 with far taps taken out and 4 entry gates a level higher: 7 of 8 far macro pins at 74 to 140 ps of clock-pin slew at TT and hold -27.0 ps at FF (286 endpoints); crossbar 0 / 0 registers outside 15 ps (72 / 16 in release-6); credit loop 122 / 84 (60 / 9); not kept,+24.8 (round 1),n/a,-27.0,0,0 router markers,n/a,about 30 for round 1,sched-eco-1.rst
 release-7,f93b532 twice (r7: a clean clone with an empty build folder moved from 6616b82 before its ECO; vc: a copy of release-6's folder from the ECO on; make signoff THREADS=6); views at d865681; record at 89ca9db; signoff run --record in r7,SIGNOFF PASS 29 checks (record not applicable); every stage of r7 equals vc's (GDS 1031f622); ECO 2 rounds with the schedule step in round 1 (8 far taps a level higher; 7 crossbar leaves delayed); clk_core 332.7 ps and 72.3 ps skew (slow) and 236.8 / 48.4 ps (fast); schedule 1 slow / 11 fast macro misses; schedule table 6 group-corner misses (crossbar 0; credit loop 61 / 11),+28.2,0,+8.0,0,0 router markers,8844.2 cell,ECO 42 min; views 17 min,release-7.rst
+sched-eco-2,ca22f8b (build vx: a copy of build r7's folder; make signoff THREADS=6 from the ECO; stopped in round 2),ECO round 1 with 8 far taps sized to BUFx12f and lifted; an SLVT BUFx3 ahead of the USB ingress high write clock's tap; 13 entry gates sized to ICGx6p67DC and 3 feeds: macro pins outside 15 ps 0 slow / 7 fast (release-7 1 / 11); credit loop 40 / 7 registers with the latest at +28.5 ps (release-7 61 / 11 and +25.1); a rerouted level-5 clock net put 17 um on M2 and 17 on M3; schedule table 4 group-corner misses; sizing and feeds of late drivers not kept,+17.9 (round 1),n/a,-2.5,0,0 router markers,n/a,about 30 for round 1,sched-eco-2.rst
