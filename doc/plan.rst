@@ -539,6 +539,8 @@ The core nets above the leaf level carry a non-default rule of twice the spacing
 
 Since run release-7 the ECO mends the far pins on sign-off's own extraction of the detailed route (``flow/eco_schedule.tcl``, in the first round only). After ``trim_late_macros`` has taken delay buffers out, each macro pin that is still outside 15 ps is judged at both corners: a pin with a delay buffer ahead of its tap loses one where the buffer's own delay brings it within 15 ps at more corners, and a pin with none keeps its tap, which takes its clock from the net ahead of the buffer that fed it, for a far pin the branch's last leg ahead of its group buffer; a group buffer left with no load is taken out. The gain of that level is the delay from the leg to the tap less 3 ps (2 ps at the fast corner) and 0.1 ps for each µm between the group buffer and the tap, and the edits are decided on the nets as extracted and made once all are judged. Taking the tap out instead left the pin at the end of the group buffer's wire, with up to 140.5 ps of clock-pin slew at the typical corner (run sched-eco-1). Moved so in a later round, a tap 98 µm from the leg that it left loaded the leg ahead of three other taps and left 117 of their macro inputs 7.8 ps short of hold, so later rounds move no clock pin. The crossbar's leaves whose registers come early take an LVT ``BUFx2`` ahead of the leaf driver's clock input, kept only where its delay, timed once it is in, leaves fewer registers outside 15 ps. The credit loop's late entry gates are not moved: hung a level higher, four of them came up to 19.8 ps early and the loop's misses at the slow corner rose from 60 to 122 (run sched-eco-1).
 
+Since run release-8 the same step also sizes a far pin's tap: each tap (``BUFx8``) is timed at ``BUFx12f`` and ``BUFx16f`` once swapped, with the nets keeping their parasitics, alone and with the move a level higher, and the choice must leave fewer misses at the two corners, or as many with the worst error 2 ps smaller, and take no corner that was within 15 ps outside it. The pins that ``trim_late_macros`` took delay buffers from, which it judges at the slow corner alone, are judged again at both corners on their arrivals less those buffers' delay and may take a larger tap; bank pair 2 high, at -44.6 / -38.6 ps in release-7, came to -49.6 / -41.4 ps. A pin behind delay buffers that is early at a corner may take one SLVT buffer more ahead of its tap, the cell of four whose own timed delay leaves it within 15 ps at both corners: the USB ingress high write clock, behind six LVT delay buffers, read -0.6 ps at the slow corner and -21.9 ps at the fast one, and reads +14.0 and -12.9 ps with an SLVT ``BUFx3``. In release-7's step the search did not run again after a swapped master, so every size read +0.0 ps and none was kept. On release-8's final database no macro pin misses at the slow corner and 6 do at the fast one. The far path's offset is made of SLVT cells, which lose about 36% of their delay from the slow corner to the fast one, while its 76 ps of wire keep theirs, as the register mean's path does: the offset therefore shrinks with the cells (bank pair 7 high, -38.1 ps at the slow corner and -24.3 ps at the fast one in release-7), and an SLVT path meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner, unless wire comes out of it. A larger tap gained bank pair 7 7.0 ps at the slow corner and 0.3 ps at the fast one. Sizing the late entry gates (``ICGx5`` to ``ICGx6p67DC``) and giving late leaf drivers a buffer of their own beside their feeder were tried and taken out (run sched-eco-2): the round's route took the feeders' nets again, one of them with 17 µm on M2 and 17 µm on M3, its far gates came 11 to 17 ps later, and the larger gates took 10 ps of setup at their enables. The level-5 net of entries 9 to 11 carries the gate clone that the ECO's clock-slew step adds in round 1, so it is routed again in every release; in release-8 it came back with 11.4 µm on M6 against 24.3 µm in release-7, so the credit loop's latest register came at +28.0 ps against +25.1 ps and 71 of its registers lie outside 15 ps at the slow corner against 61. Run release-8's core registers arrive from 260.3 to 336.5 ps at the slow corner (mean 284.9 ps, skew 76.2 ps) and from 188.3 to 240.2 ps at the fast corner (skew 51.8 ps), 13.5 ps under the insertion limit and 3.8 ps under the skew limit at the slow corner.
+
 The tree stage of run release-4 was route-23's byte for byte, yet on sign-off's parasitics of the routed block its latest register came at 362.3 ps against 345.7 ps, and its skew at 82.4 ps against 61.6 ps (slow corner), behind scheduler entry 0's gated root, a net at the minimum rule among the signals whose path changes by tens of micrometres from one route to the next (runs route-24 and supply-1). With the gates at the leaf level there is no gated root left. Run release-5's core registers, on sign-off's parasitics of the routed block, arrive from 261.4 to 336.5 ps at the slow corner (mean 287.6 ps, skew 75.1 ps) and from 190.7 to 240.3 ps at the fast corner (skew 49.7 ps), and the trunk takes 117.6 and 86.2 ps (``scripts/clock_report.tcl``). That leaves 13.5 ps under the 350 ps limit at the slow corner, short of the 20 ps aimed at, and 4.9 ps under the skew limit. At the tree stage the same tree was estimated at 338.1 ps latest and 54.3 ps of spread (run tree-exp-5). Run release-6, whose tree differs from release-5's only in the order in which the leaf drivers are taken, arrives from 261.0 to 331.4 ps at the slow corner (mean 284.6 ps, skew 70.4 ps) and from 190.1 to 235.7 ps at the fast corner (skew 45.7 ps), with a trunk of 115.9 and 84.7 ps: 18.6 ps under the limit, which comes from another draw of the same method rather than from a change aimed at the depth. Run release-7, the same tree with the ECO's schedule step, arrives from 260.4 to 332.7 ps at the slow corner (mean 285.0 ps, skew 72.3 ps) and from 188.4 to 236.8 ps at the fast corner (skew 48.4 ps), 17.3 ps under the limit.
 
 The table holds the macro groups only. The crossbar offset, derived from the routed block's timing rather than placed timing, comes out at zero. On sign-off's parasitics of run route-20 at the slow corner the stage into the read ports' data registers had 354.7 ps of setup slack (544.5 ps from the east bank pairs) and the stage after it 646.9 ps (``scripts/schedule_table.tcl``). In run route-11 these were 324.0 and 513.8 ps. No path there needs time from its neighbours, so the crossbar has no row, its registers stay on the register tree and count in its skew, and the late leaf offsets are not built.

@@ -91,6 +91,11 @@ Own checks
 
 Run by ``make signoff THREADS=6`` at 89ca9db in r7, after its sign-off: the cell mix (SLVT 8.4%, 5,193 of 61,783 cells; hold buffers 3.22%, 284.7 of 8,844.2 µm²; the keep-out empty), all 16 scan chains, the four-state run and the six proof files of ``make formal`` pass. The views check passes in both modes at the slow, typical and fast corners (1,624 func and 1,629 shift checks a corner within 5 ps, the worst 1.26 ps, setup of ``emu_rx_data[3]`` at the slow corner), and so does the drop-in top (2,088 V7 cuts on VDD and 2,232 on VSS over the 42 pin shapes of each, the PLL in the notch, clk_core routed in 3.51 µm and rst_core_n in 22.24 µm, no router marker). The clock report fails at both corners on the schedule alone (1 macro pin at the slow corner, 11 at the fast one; insertion delay and skew pass), and the schedule table fails with 6 group-corner misses, so ``make signoff`` ended with status 1. ``.ci/run`` passed from a clean clone with an empty HOME at 3f2cb58 (CI inputs of 89ca9db) in 835 s.
 
+Build s8: ``make signoff`` from an empty build folder at the release commit
+---------------------------------------------------------------------------
+
+In the session after release 1.5, build s8 was a clean clone at 89ca9db (release 1.5) with an empty build folder (``build`` a link to a new folder under ``/var/cache``), and ``make signoff THREADS=6`` ran there as one command, from 19:15 to 21:52 UTC, 157 minutes in all (the detailed route stage 1,509 s, the ECO's two rounds 2,302 s). Every stage equals build r7's, from the synthesized netlist to the GDS (sha256 1031f622..., ``make compare-builds``, runs/release-7-s8-compare.txt), and its 24 views equal r7's byte for byte, the SPEF files without their ``*DATE`` line. Its ``signoff run signoff/uasp.toml`` ended in SIGNOFF PASS with 30 checks, ``record`` (16 of 16) and ``rebuilt`` (17 of 17) among them. Its own checks gave what r7's gave: the cell mix (SLVT 8.4%, hold buffers 3.22%, the keep-out empty), the 16 chains, the four-state run, the six proof files, the views check (1,624 func and 1,629 shift checks a corner within 5 ps) and the drop-in top (2,088 / 2,232 V7 cuts) pass, and the clock report (one item at each corner, the schedule) and the schedule table (6 group-corner misses) fail, so ``make signoff`` ended with status 2. This is the test of the release commit that release 1.5's record had not run.
+
 Open after this run
 -------------------
 

@@ -65,3 +65,6 @@ release-6,7804295 twice (vb: a copy of release-5's folder from the tree stage on
 sched-eco-1,b8bedce (build vc: a copy of release-6's folder; make signoff THREADS=6 from the ECO; stopped in round 2),ECO round 1 with far taps taken out and 4 entry gates a level higher: 7 of 8 far macro pins at 74 to 140 ps of clock-pin slew at TT and hold -27.0 ps at FF (286 endpoints); crossbar 0 / 0 registers outside 15 ps (72 / 16 in release-6); credit loop 122 / 84 (60 / 9); not kept,+24.8 (round 1),n/a,-27.0,0,0 router markers,n/a,about 30 for round 1,sched-eco-1.rst
 release-7,f93b532 twice (r7: a clean clone with an empty build folder moved from 6616b82 before its ECO; vc: a copy of release-6's folder from the ECO on; make signoff THREADS=6); views at d865681; record at 89ca9db; signoff run --record in r7,SIGNOFF PASS 29 checks (record not applicable); every stage of r7 equals vc's (GDS 1031f622); ECO 2 rounds with the schedule step in round 1 (8 far taps a level higher; 7 crossbar leaves delayed); clk_core 332.7 ps and 72.3 ps skew (slow) and 236.8 / 48.4 ps (fast); schedule 1 slow / 11 fast macro misses; schedule table 6 group-corner misses (crossbar 0; credit loop 61 / 11),+28.2,0,+8.0,0,0 router markers,8844.2 cell,ECO 42 min; views 17 min,release-7.rst
 sched-eco-2,ca22f8b (build vx: a copy of build r7's folder; make signoff THREADS=6 from the ECO; stopped in round 2),ECO round 1 with 8 far taps sized to BUFx12f and lifted; an SLVT BUFx3 ahead of the USB ingress high write clock's tap; 13 entry gates sized to ICGx6p67DC and 3 feeds: macro pins outside 15 ps 0 slow / 7 fast (release-7 1 / 11); credit loop 40 / 7 registers with the latest at +28.5 ps (release-7 61 / 11 and +25.1); a rerouted level-5 clock net put 17 um on M2 and 17 on M3; schedule table 4 group-corner misses; sizing and feeds of late drivers not kept,+17.9 (round 1),n/a,-2.5,0,0 router markers,n/a,about 30 for round 1,sched-eco-2.rst
+release-7-s8,89ca9db (build s8: a clean clone with an empty build folder; make signoff THREADS=6 as one command),every stage equal to build r7's (GDS 1031f622) and its views byte for byte; SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17); own checks as r7 (clock report and schedule table fail on the schedule; cell mix; 16 chains; four-state; six proofs; views check; drop-in pass),+28.2,0,+8.0,0,0 router markers,8844.2 cell,157 in all (detailed route stage 25; ECO 38),release-7.rst
+release-8,6faf96d on release-7's detailed route (build v8: a copy of build r7's folder; make gds and make views THREADS=6); views at c63ea57; record at e53c8d4; make signoff THREADS=6 at e53c8d4 in v8,SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17); ECO 2 rounds with 8 far taps sized to BUFx12f and lifted; 5 trimmed pins sized; an SLVT BUFx3 ahead of the USB ingress high write clock; clk_core 336.5 ps and 76.2 ps skew (slow) and 240.2 / 51.8 ps (fast); schedule 0 slow / 6 fast macro misses; schedule table 4 group-corner misses (credit loop 71 / 9),+23.7,0,+8.0,0,0 router markers,8834.9 cell,ECO 38 min; views about 17 min,release-8.rst
+clock-keep-1,c63ea57 with runs/clock-keep-1.patch (build v9: a copy of build r7's folder; make final THREADS=6 from the ECO; stopped in round 2),ECO round 1 keeping the wires of the clock nets of the cells beside changed cells (25 of 359 such nets spared): credit loop 59 / 9 registers outside 15 ps with the latest at +28.1 ps and macro pins 0 / 6 - the same as release-8's round 1; not kept,+26.7 (round 1),n/a,-2.5,0,0 router markers,n/a,about 20 for round 1,release-8.rst

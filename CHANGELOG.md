@@ -1,5 +1,22 @@
 # Changelog
 
+## 1.6 (commit e53c8d4, run release-8)
+
+The flow of release 1.5 with more edits in the ECO's schedule step, built from release-7's detailed route in build v8 and again in build v8b from the detailed route of s8, a clean build of release 1.5, equal at every stage, the GDS included (run release-8). `make signoff THREADS=6` at e53c8d4 in v8 ended its sign-off in SIGNOFF PASS with 30 checks, and `signoff run signoff/uasp.toml --release` at e53c8d4 in v8b in SIGNOFF PASS with 30 checks. The project's clock report and schedule table still fail on the skew schedule, now 0 / 6 macro pins and 4 group-corner misses against 1 / 11 and 6 (README, Status; signoff/pending). Release 1.5 was built again from a clean clone with an empty build folder at its commit by `make signoff THREADS=6` as one command (build s8), equal to its release build at every stage (runs/release-7.rst).
+
+### Flow
+- The ECO's schedule step times a late far macro pin's tap at `BUFx12f` and `BUFx16f` once swapped, alone and with the tap a level higher, and keeps the best that `better_change` finds: fewer misses at the two corners, or as many with the worst error 2 ps smaller, and no corner that was within 15 ps taken outside it.
+- The macro pins that `trim_late_macros` took delay buffers from, which that step judges at the slow corner alone, are judged again at both corners on their arrivals less the buffers' delay, and may take a larger tap.
+- A macro pin behind delay buffers that is early at a corner may take one SLVT buffer more ahead of its tap, the cell of four whose own timed delay leaves it within 15 ps at both corners (the USB ingress high write clock, -0.6 / -21.9 ps in release 1.5, now +14.0 / -12.9 ps).
+- The step runs the search again after each swapped master: in release 1.5 a sized driver read +0.0 ps, so no size was ever kept.
+
+### Tried and not kept
+- Sizing the late entry gates (`ICGx5` to `ICGx6p67DC`) and giving late leaf drivers a feed of their own beside their feeder: the round's route took the feeders' nets again, one of them onto M2 and M3, the gates at its far end came 11 to 17 ps later, the larger gates took 10 ps of setup at their enables, and the credit loop's latest register came at +28.5 ps against +25.1 (run sched-eco-2).
+- Keeping the wires of the clock nets of the cells beside changed cells in the ECO: 25 of 359 such nets kept theirs, and the credit loop after round 1 was the same as without it (run clock-keep-1, runs/clock-keep-1.patch).
+
+### Open
+- See the README's Status section and signoff/pending.
+
 ## 1.5 (commit 89ca9db, run release-7)
 
 The flow of release 1.4 with a schedule step in the ECO, built from a clean clone with an empty build folder (r7) and again from release-6's detailed route (vc), equal at every stage (run release-7). `make signoff THREADS=6` at 89ca9db in r7 ended its sign-off in SIGNOFF PASS with 30 checks, and `signoff run signoff/uasp.toml --release` at 89ca9db in vc in SIGNOFF PASS with 30 checks; the project's clock report and schedule table still fail on the skew schedule, now 1 / 11 macro pins and 6 group-corner misses against 8 / 12 and 9 (README, Status; signoff/pending).

@@ -4,32 +4,39 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.5 is commit 89ca9db, the database of run release-7: built by the flow at f93b532, with its views committed at d865681 and its sign-off record at 89ca9db. `make signoff THREADS=6` at 89ca9db in build r7 ended its `signoff run signoff/uasp.toml` in SIGNOFF PASS with 30 checks, `record` (against the record that the same build wrote with `signoff run --record` at d865681) and `rebuilt` (17 of 17 committed views equal to those built) among them, both modes and every corner. `signoff run signoff/uasp.toml --release` at 89ca9db in build vc also ended in SIGNOFF PASS with 30 checks. Build r7 began as a clean clone with an empty build folder at 6616b82; its checkout moved to f93b532 before the ECO that it kept (every stage input up to the detailed route is the same in both; ECO runs at 7586ab8 and fc27052 were stopped, runs/release-7.rst), and after `make views` to d865681 and 89ca9db, so `make signoff` there found every stage and the views up to date by content. Build vc was a copy of release-6's build folder, whose stages up to the detailed route equal r7's. The two builds are equal at every stage from the synthesized netlist to the GDS (runs/release-7-compare.txt), and their views are byte for byte the same. Release 1.4 (e808e41, run release-6) is the release before.
+Release 1.6 is commit e53c8d4, the database of run release-8: built by the flow at 6faf96d from release-7's detailed route, with its views committed at c63ea57 and its sign-off record at e53c8d4. `make signoff THREADS=6` at e53c8d4 in build v8 ended its `signoff run signoff/uasp.toml` in SIGNOFF PASS with 30 checks, `record` (16 of 16, against the record that the same build wrote with `signoff run --record` at c63ea57) and `rebuilt` (17 of 17 committed views equal to those built) among them, both modes and every corner. `signoff run signoff/uasp.toml --release` at e53c8d4 in build v8b also ended in SIGNOFF PASS with 30 checks. Build v8 was a copy of build r7's folder (release-7): its stages up to the detailed route are release-7's, which build s8, a clean clone with an empty build folder, made again byte for byte (below); the ECO, the final database, the GDS and the views were made in v8 at 6faf96d. Build v8b, a copy of build s8's folder, ran the same ECO and later stages at e53c8d4 on 6 threads: every stage of it equals v8's, the GDS included, and its views are byte for byte the same (runs/release-8-compare.txt). Release 1.5 (89ca9db, run release-7) is the release before.
 
-Large views of release 1.5, built by `make views` in r7 and vc alike (sha256): uasp.gds 1031f6227574ee67f6c7c17a910d21a8203fb5cd2e4379c689ea25b042eb250e (dated 2000-01-01), uasp.v a9e9d4f1901867d716fe3aee21d7e509ec8c8e3ad030f145bfa19c652821163e, and uasp_slow.spef, uasp_typ.spef and uasp_fast.spef 11b9396fef3afa033c7a5637ce715f902ad6229978247c9485a28c14fa9b9235 without their `*DATE` line.
+Release 1.5's commit has now been built as one command from an empty folder: `make signoff THREADS=6` in build s8, a clean clone at 89ca9db with an empty build folder, ran in 157 minutes, equals build r7 at every stage from the synthesized netlist to the GDS (runs/release-7-s8-compare.txt) and its views byte for byte, and ended its sign-off in SIGNOFF PASS with 30 checks (`record` 16 of 16, `rebuilt` 17 of 17); its own checks gave r7's results, the clock report and schedule table failing on the schedule (runs/release-7.rst). No such build of release 1.6's commit has been run.
 
-Against release 1.4, release 1.5 adds a schedule step to the ECO's first round (`flow/eco_schedule.tcl`), judged at both corners on sign-off's extraction of the detailed route:
+Large views of release 1.6, built by `make views` in v8 (sha256): uasp.gds 9ae0de65173c7cadd9d61a3243edc01037ca67cbbcd55af501c165a9c0d5a320 (dated 2000-01-01), uasp.v 8c6d5f3e32e6f283a621cfde605cfe75292edce8eae8ca6318b412d459e44657, and uasp_slow.spef, uasp_typ.spef and uasp_fast.spef 52b4b736041e92dc3666bab543e08d4f6a8b62d883f4637716651609ee1c2bef without their `*DATE` line.
 
-- the 8 far macro clock pins, late with no delay buffer left, keep their taps, which take their clock from the branch leg ahead of their group buffer; at the slow corner 1 of the 30 macro pins now misses its offset (bank pair 7 high, 16.9 ps late), against 8;
-- the crossbar leaves whose registers come early take a delay buffer ahead of their driver: no crossbar register lies outside 15 ps at either corner, against 72 and 16;
-- the figures that sign-off judges hold: setup +28.2 ps, hold +8.0 ps, `clk_core` 332.7 ps latest and 72.3 ps of skew at the slow corner (236.8 and 48.4 ps at the fast corner), the worst clock-pin slew 47.1 ps at the typical corner.
+Against release 1.5, release 1.6 changes the ECO's schedule step (`flow/eco_schedule.tcl`), judged at both corners on sign-off's extraction of the detailed route (run release-8):
 
-The project's own checks in `make signoff` at 89ca9db (build r7): the cell mix (SLVT 8.4%, hold buffers 3.22%, the keep-out empty), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners (worst 1.26 ps) and the drop-in top (2,088 / 2,232 V7 cuts on the M7 pins, no router marker) pass. The clock report fails at both corners on the schedule alone (its insertion delay and skew items pass), and so does the schedule table, so `make signoff` ended with status 1.
+- the 8 far macro clock pins' taps are sized up (`BUFx12f`, each size timed once swapped) as well as moved a level higher, and the pins that lost delay buffers in `trim_late_macros`, which judges the slow corner alone, are judged again at both corners and may take a larger tap: no macro pin misses its offset at the slow corner (release 1.5: 1) and 6 of 30 do at the fast corner (11);
+- the USB ingress high write clock takes an SLVT `BUFx3` ahead of its tap, chosen by its own timed delay: +14.0 / -12.9 ps against its zero offset (release 1.5: -0.6 / -21.9 ps);
+- the step runs the search again after each swapped master; in release 1.5 a sized driver read +0.0 ps, so no size was kept.
+- what sign-off judges still holds, with less room: setup +23.7 ps against +28.2 (the worst path now runs between two scheduler entries, whose registers came later), hold +8.0 ps, `clk_core` 336.5 ps latest and 76.2 ps of skew at the slow corner (332.7 and 72.3 ps) and 240.2 and 51.8 ps at the fast corner, the worst clock-pin slew 46.1 ps at the typical corner.
 
-The skew schedule stays open (signoff/pending), so by the project's rule (SIGNOFF PASS and every own check passed) release 1.5 is not signed off in full:
+The project's own checks in `make signoff` at e53c8d4 (build v8): the cell mix (SLVT 8.4%, hold buffers 3.22%, the keep-out empty), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners (worst 1.26 ps) and the drop-in top (2,088 / 2,232 V7 cuts on the M7 pins, no router marker) pass. The clock report passes at the slow corner and fails at the fast one on the schedule alone (its insertion delay and skew items pass); the schedule table fails, so `make signoff` ended with status 2.
 
-- At the fast corner 10 core-side macro pins come 16.4 to 30.7 ps late of their -55 ps offset (bank pairs 2 high, 3 low, 5, 6 and 7, and both emulator FIFOs' core-side clocks) and the USB ingress high write clock 21.9 ps early of its zero offset. A far tap moved up gains about half as much at the fast corner as at the slow one, since the group buffer it skips is a cell and the branch's wire keeps its delay.
-- The credit loop's entry registers, behind the scheduler's gate clones, come up to 25.1 ps late: 61 of the loop's 1,013 registers lie outside 15 ps at the slow corner and 11 at the fast one. Hung a level higher in the ECO, four entry gates came up to 19.8 ps early and the loop's misses doubled (run sched-eco-1), so the ECO leaves them.
-- The schedule table finds 6 group-corner misses, against 9 in release 1.4.
-- `make signoff` as one command from a clean checkout with an empty build folder at the release commit was not run: r7's checkout moved before its ECO and before sign-off, as above.
+The skew schedule stays open (signoff/pending), so by the project's rule (SIGNOFF PASS and every own check passed) release 1.6 is not signed off in full:
 
-![Placement of run release-7 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
+- At the fast corner 6 core-side macro pins come 18.1 to 30.4 ps late of their -55 ps offset (bank pairs 3 low, 6 high and 7, and both emulator FIFOs' core-side clocks). An offset made of SLVT cells shrinks with them from the slow corner to the fast one (by about 0.64 on the far path, whose wire is like the register mean's), so a far pin meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner, or with wire taken out of its path; bank pair 7's larger taps gained 0.3 ps at the fast corner (runs sched-eco-2 and release-8).
+- The credit loop's entry registers, behind the scheduler's gate clones, come up to 28.0 ps late: 71 of the loop's 1,013 registers lie outside 15 ps at the slow corner and 9 at the fast one (release 1.5: 61 and 11, up to 25.1 ps). The step leaves them. They came later because the level-5 net of entries 9 to 11, routed again in both releases for the gate clone that the ECO's clock-slew step puts on it, came back this time with less M6 and more M4; keeping the clock wires of the cells beside changed cells left the loop as it was (run clock-keep-1, a trial). Sized gates and feeds of their own, tried in run sched-eco-2, had their nets routed onto M2 and M3 and came later still.
+- The schedule table finds 4 group-corner misses (release 1.5: 6).
+- `make signoff` as one command from an empty build folder at release 1.6's commit was not run; v8 began from a copy of release-7's folder (above).
 
-![The clk_core tree of run release-7 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
+![Placement of run release-8 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
 
-![Global-route congestion of run release-7, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+![The clk_core tree of run release-8 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
 
-![Supply straps of run release-7: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+![Global-route congestion of run release-8, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+
+![Supply straps of run release-8: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+
+## Release 1.5
+
+Release 1.5 is commit 89ca9db, the database of run release-7 (the flow at f93b532, built in r7, from a clean clone whose checkout moved to f93b532 before its ECO, and in vc, a copy of release-6's folder, equal at every stage, GDS 1031f622...). `make signoff THREADS=6` at 89ca9db in r7 ended its sign-off in SIGNOFF PASS with 30 checks, and `signoff run --release` there in vc in SIGNOFF PASS with 30 checks; build s8 made it again from an empty folder at 89ca9db as one command (above). Its clock report and schedule table failed on the skew schedule: 1 of the 30 macro pins at the slow corner (bank pair 7 high, 16.9 ps late) and 11 at the fast one, no crossbar register, 61 and 11 credit-loop registers, 6 group-corner misses (runs/release-7.rst).
 
 ## Release 1.4
 
@@ -57,40 +64,40 @@ Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a
 
 ## Targets and results
 
-Two columns of figures: release 1.4's database (run release-6: `make gds THREADS=6` of 7804295's stage inputs in builds vb and r6b, equal at every stage; views and record at e808e41) and release 1.5's (run release-7: f93b532's stage inputs in builds r7, from a clean clone with an empty build folder, and vc, equal at every stage; views at d865681, record at 89ca9db, judged by `make signoff THREADS=6` at 89ca9db in r7). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-6-paths.txt and runs/release-7-paths.txt.
+Two columns of figures: release 1.5's database (run release-7: f93b532's stage inputs in builds r7, from a clean clone whose checkout moved before its ECO, and vc, equal at every stage, and again in build s8 from an empty folder at 89ca9db; views at d865681, record at 89ca9db, judged by `make signoff THREADS=6` at 89ca9db in r7 and in s8) and release 1.6's (run release-8: 6faf96d's ECO and later stages on release-7's detailed route in build v8; views at c63ea57, record at e53c8d4, judged by `make signoff THREADS=6` at e53c8d4 in v8). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-7-paths.txt and runs/release-8-paths.txt.
 
-| Item | Target | Release 1.4, run release-6 (e808e41) | Release 1.5, run release-7 (89ca9db) |
+| Item | Target | Release 1.5, run release-7 (89ca9db) | Release 1.6, run release-8 (e53c8d4) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | `--release` at e808e41 (build r6b): SIGNOFF PASS, 30 checks; `signoff run --record` (build vb): SIGNOFF PASS, 29 checks; `make signoff` not run there as one command | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 89ca9db (build r7); `--release` at 89ca9db (build vc): SIGNOFF PASS, 30 checks |
-| Builds of the stage inputs | equal | two builds (vb, and r6b from a clean clone with an empty folder) equal at every stage, the GDS included (df375085...), and their views byte for byte | two builds (r7, from a clean clone with an empty folder, and vc) equal at every stage, the GDS included (1031f622...), and their views byte for byte |
-| Core clock setup, slow corner | 1.111 ns met | +26.4 ps (`g_entry[5].state[2]` to `g_entry[14].need[1]`) | +28.2 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-7-paths.txt) |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 89ca9db (build r7); `--release` at 89ca9db (build vc): SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at e53c8d4 (build v8); `--release` at e53c8d4 (build v8b): SIGNOFF PASS, 30 checks |
+| Builds of the stage inputs | equal | three builds (r7, from a clean clone with an empty folder whose checkout moved before its ECO; vc; and s8, `make signoff` as one command from an empty folder at 89ca9db) equal at every stage, the GDS included (1031f622...), and their views byte for byte | two builds (v8, a copy of build r7's folder, and v8b, a copy of build s8's: the ECO and later stages at 6faf96d / e53c8d4) equal at every stage, the GDS included (9ae0de65...), and their views byte for byte; their stages up to the detailed route are those that s8 made from an empty folder |
+| Core clock setup, slow corner | 1.111 ns met | +28.2 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-7-paths.txt) | +23.7 ps (`g_entry[5].state[2]` to `g_entry[14].need[1]`; runs/release-8-paths.txt) |
 | Other clocks, setup | met | met | met |
-| Hold, functional mode, every corner | met | +8.0 ps (fast, bank pair 3's `write_data[102]` to its `u_high` macro), +30.7 ps (slow) | +8.0 ps (fast, `u_stream_scheduler.state[19]` to `state[18]`), +23.8 ps (slow) |
-| Hold, shift mode | met | +8.0 ps (fast), +30.0 ps (slow) | +8.0 ps (fast), +23.8 ps (slow) |
+| Hold, functional mode, every corner | met | +8.0 ps (fast, `u_stream_scheduler.state[19]` to `state[18]`), +23.8 ps (slow) | +8.0 ps (fast, bank pair 7's `write_data[52]` to its `u_low` macro), +23.8 ps (slow) |
+| Hold, shift mode | met | +8.0 ps (fast), +23.8 ps (slow) | +8.0 ps (fast), +23.8 ps (slow) |
 | Setup / hold uncertainty | 3% of period / 8 ps | the same | the same |
 | USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | set; met in both modes |
-| Insertion delay, any domain | at most 350 ps | met: clk_core 331.4 ps (slow), 235.7 ps (fast); every other domain at most 286.9 ps | met: clk_core 332.7 ps (slow), 236.8 ps (fast); every other domain at most 286.9 ps |
-| Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 70.4 ps (slow), 45.7 ps (fast); every other domain at most 18.7 ps | met: clk_core 72.3 ps (slow), 48.4 ps (fast); every other domain at most 18.7 ps |
+| Insertion delay, any domain | at most 350 ps | met: clk_core 332.7 ps (slow), 236.8 ps (fast); every other domain at most 286.9 ps | met: clk_core 336.5 ps (slow), 240.2 ps (fast); every other domain at most 287.1 ps |
+| Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 72.3 ps (slow), 48.4 ps (fast); every other domain at most 18.7 ps | met: clk_core 76.2 ps (slow), 51.8 ps (fast); every other domain at most 18.7 ps |
 | Core trunk, port to the register root | 130 ps (plan, Core tree) | 115.9 ps (slow), 84.7 ps (fast) | 115.9 ps (slow), 84.7 ps (fast) |
-| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 8 macro pins (slow) and 12 (fast); schedule table 9 group-corner misses (crossbar 72 of 256 and credit loop 60 of 1,013 registers at the slow corner) | missed: 1 macro pin (slow) and 11 (fast); schedule table 6 group-corner misses (crossbar 0 of 256 at both corners; credit loop 61 and 11 of 1,013) |
-| Clock-pin slew, typical corner | at most 60 ps | 46.0 ps (`g_entry[4].sequence_number[4]`) | 47.1 ps |
-| Hold buffers | under 10% of standard-cell area | 3.21% (284.7 of 8,880.2 µm²) | 3.22% (284.7 of 8,844.2 µm²) |
-| SLVT | at most 25% of cells | 8.3% (5,189 of 62,271) | 8.4% (5,193 of 61,783) |
-| Static IR drop | at most 3% per rail | 1.95% (13.6 mV, VSS), 1.92% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net | 1.95% (13.6 mV, VSS), 1.91% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net |
-| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-6's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-7's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
+| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 1 macro pin (slow) and 11 (fast); schedule table 6 group-corner misses (crossbar 0 of 256 at both corners; credit loop 61 and 11 of 1,013) | missed: 0 macro pins (slow) and 6 (fast); schedule table 4 group-corner misses (crossbar 0 of 256 at both corners; credit loop 71 and 9 of 1,013; the strip-side FIFO clocks within 15 ps) |
+| Clock-pin slew, typical corner | at most 60 ps | 47.1 ps | 46.1 ps (`g_entry[5].need[3]`) |
+| Hold buffers | under 10% of standard-cell area | 3.22% (284.7 of 8,844.2 µm²) | 3.22% (284.7 of 8,834.9 µm²) |
+| SLVT | at most 25% of cells | 8.4% (5,193 of 61,783) | 8.4% (5,189 of 61,637) |
+| Static IR drop | at most 3% per rail | 1.95% (13.6 mV, VSS), 1.91% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net | 1.96% (13.7 mV, VSS), 1.93% (13.5 mV, VDD), fed only at the 42 M7 pin shapes of each net |
+| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-7's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-8's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
 | Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² | 43,125.9 µm² |
 | Keep-out free of cells and routing | empty | empty | empty |
-| DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed (258 rules); no router marker after the ECO's second round | sign-off's drc check passed; no router marker after the ECO's two rounds |
-| Cells | about 50,000 planned, 100,000 at most | 62,271 standard cells after routing, 8,880.2 µm²; 55,555 synthesized | 61,783 standard cells after routing, 8,844.2 µm²; 55,555 synthesized |
-| Power | (estimate) | 124.1 mW | 124.0 mW |
+| DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed; no router marker after the ECO's two rounds | sign-off's drc check passed; no router marker after the ECO's two rounds |
+| Cells | about 50,000 planned, 100,000 at most | 61,783 standard cells after routing, 8,844.2 µm²; 55,555 synthesized | 61,637 standard cells after routing, 8,834.9 µm²; 55,555 synthesized |
+| Power | (estimate) | 124.0 mW | 124.1 mW |
 | Packet cycles in the sustained workload | at most 64 | 64 | 64 |
 | Mutants | 26 of 30, 14 of 20 | the same (sign-off's mutants check passed) | the same (sign-off's mutants check passed) |
-| Coverage | 90% of lines and branches | sign-off's coverage check passed (unchanged RTL) | 97.5% lines, 96.5% branches (sign-off's coverage check) |
+| Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches (sign-off's coverage check) | 97.5% lines, 96.5% branches (sign-off's coverage check) |
 | Scan shift through every chain | all 16 chains flush | all 16 | all 16 |
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[5] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[3] at the slow corner) |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[3] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[3] at the slow corner) |
 | Uncontended staged read | at most 6 core cycles | unchanged RTL | unchanged RTL |
-| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 16.4 min (982 s) at e808e41, whose CI inputs the later documents do not change | `.ci/run` passed from a clean clone with an empty HOME in 13.9 min (835 s) at 3f2cb58, whose CI inputs are 89ca9db's; the later documents do not change them |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 13.9 min (835 s) at 3f2cb58, whose CI inputs are 89ca9db's; the later documents do not change them | `.ci/run` passed from a clean clone with an empty HOME in 16.4 min (984 s) at e53c8d4, whose CI inputs the later documents do not change |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
@@ -101,7 +108,7 @@ Figures that rest on the macros' timing rest on typical-only views with a 10% de
 | `make ci` | the CI set: `signoff run signoff/uasp.toml --only lock,design,bench,mutants,coverage`, then the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair; each stage is redone only when the content of its inputs changes |
 | `make gds` | the clock tree and schedule, root delays and shift-mode hold repair, global and detailed routing, the ECO rounds on sign-off's parasitics (`make eco`), fill, the final database and netlist, and the GDS with fixed dates; every stage writes a fingerprint of its database (`*.fingerprint`) |
-| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 2.5 to 3.5 h from a clean checkout on 6 threads: 145 min to the GDS in run release-6, whose ECO took two rounds; in run release-7 the ECO took 42 min in two rounds and the views 17 min; outside CI) |
+| `make signoff` | everything above, then the hand-off views (`make views`), the full `signoff run signoff/uasp.toml` in both modes, which compares the committed views with them, and the project's own checks, `make formal` and `make views-check` included (about 2.5 to 3.5 h from a clean checkout on 6 threads: build s8, a clean clone of release 1.5 with an empty build folder, ran it in 157 min, its ECO in two rounds; in run release-8 the ECO took 38 min in two rounds; outside CI). Each stage's hash covers the thread count, so a build at another count is made again from the first stage |
 | `make views` | built again only when the final database, its scripts, constraints, sign-off configuration or RUN change: sign-off's extraction of the final database (`signoff run --only slack`), then the hand-off views timed on it: the GDS, LEF abstract (flow/abstract.tcl, with the keep-out notch free and the supply pins clear of the cover), netlist, SPEF per corner, early and late Liberty per mode at the slow, typical and fast corners with the 5% derate, the top's SDC per mode, and the schedule table. RUN names the run in their headers (by default the run whose views are committed) |
 | `make views-check` | after `make views`: every port and clock timed flat and through the views at a one-instance top, per mode and corner, then `make drop-in` |
 | `make drop-in` | a top of one block from its abstract with a 30 x 30 µm placeholder PLL in the keep-out notch driving clk_core, M8 supply straps joined to the block's supply pins, placed and routed |
