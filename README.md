@@ -68,7 +68,7 @@ Two columns of figures: release 1.5's database (run release-7: f93b532's stage i
 
 | Item | Target | Release 1.5, run release-7 (89ca9db) | Release 1.6, run release-8 (e53c8d4) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 89ca9db (build r7); `--release` at 89ca9db (build vc): SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at e53c8d4 (build v8); `--release` at e53c8d4 (build v8b): SIGNOFF PASS, 30 checks |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 89ca9db (build r7); `--release` at 89ca9db (build vc): SIGNOFF PASS, 30 checks; `make signoff THREADS=6` as one command from an empty build folder at 89ca9db (build s8): SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at e53c8d4 (build v8); `--release` at e53c8d4 (build v8b): SIGNOFF PASS, 30 checks |
 | Builds of the stage inputs | equal | three builds (r7, from a clean clone with an empty folder whose checkout moved before its ECO; vc; and s8, `make signoff` as one command from an empty folder at 89ca9db) equal at every stage, the GDS included (1031f622...), and their views byte for byte | two builds (v8, a copy of build r7's folder, and v8b, a copy of build s8's: the ECO and later stages at 6faf96d / e53c8d4) equal at every stage, the GDS included (9ae0de65...), and their views byte for byte; their stages up to the detailed route are those that s8 made from an empty folder |
 | Core clock setup, slow corner | 1.111 ns met | +28.2 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-7-paths.txt) | +23.7 ps (`g_entry[5].state[2]` to `g_entry[14].need[1]`; runs/release-8-paths.txt) |
 | Other clocks, setup | met | met | met |
