@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Findings 19 to 23 come from reading release 1.2 as a top-level owner would receive it, and finding 24 from reading run release-5; their last column follows the runs since, up to run release-8. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
+The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Findings 19 to 23 come from reading release 1.2 as a top-level owner would receive it, and finding 24 from reading run release-5; their last column follows the runs since, up to run release-8 and the trial branch-wire-1. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
 
 The last column names the test or run that covers each finding. At commit 481c85e every bench run named here passed, and at f27aeb3 both models passed. Bench runs are ``+test=NAME`` with the case named, ``make model`` runs the Murphi models, and the clock-tree figures come from ``scripts/clock_report.tcl`` on the routed block.
 
@@ -128,9 +128,9 @@ The last column names the test or run that covers each finding. At commit 481c85
      - The worst setup path, in the credit loop from ``u_loop.grant[4]`` to ``u_pool.busy[29]``, has skew against it and an ``INVx1`` at a 253 ps slew, and the schedule table's loop group leaves out the pool.
      - medium
      - The loop group takes all 1,013 registers of the loop, pool included, and the schedule table judges every group at both corners. The ECO sizes x1 drivers over 150 ps of slew on setup paths within 50 ps. Zero offset is kept for the loop, with each part's slack given on both sides.
-     - Run credit-loop-1 (the loop's parts and slack, +84.3 ps on that path with the inverter sized, estimate), run rebuild-1 (ECO with sizing, +28.5 ps worst setup, now outside the loop), run release-4, and run release-5 (60 of the loop's 1,013 registers outside 15 ps at the slow corner, against 340; the loop's worst setup slack 31.0 ps out of the entries; 8 x1 drivers sized by the ECO). Run sched-eco-1: four late entry gates hung a level higher came up to 19.8 ps early and the loop's misses rose to 122, so the ECO does not move them. Run release-7: 61 registers outside 15 ps at the slow corner and 11 at the fast one, the loop's worst setup slack 41.1 ps into the entries. Run sched-eco-2: the late entry gates sized up and three late leaf drivers given a feed of their own; the round's route took their feeders' nets again onto M2 and M3, the gates at the far end came 11 to 17 ps later and setup fell by 10 ps, so neither is kept. Run release-8: 71 registers outside 15 ps at the slow corner and 9 at the fast one, up to 28.0 ps late, since the level-5 net that carries the ECO's gate clone for a slew pin was routed again with less M6; the loop's worst setup slack 23.7 ps into the entries (sign-off's worst path, +23.7 ps, runs between two entries). The loop's spread stays open (signoff/pending, skew_schedule).
+     - Run credit-loop-1 (the loop's parts and slack, +84.3 ps on that path with the inverter sized, estimate), run rebuild-1 (ECO with sizing, +28.5 ps worst setup, now outside the loop), run release-4, and run release-5 (60 of the loop's 1,013 registers outside 15 ps at the slow corner, against 340; the loop's worst setup slack 31.0 ps out of the entries; 8 x1 drivers sized by the ECO). Run sched-eco-1: four late entry gates hung a level higher came up to 19.8 ps early and the loop's misses rose to 122, so the ECO does not move them. Run release-7: 61 registers outside 15 ps at the slow corner and 11 at the fast one, the loop's worst setup slack 41.1 ps into the entries. Run sched-eco-2: the late entry gates sized up and three late leaf drivers given a feed of their own; the round's route took their feeders' nets again onto M2 and M3, the gates at the far end came 11 to 17 ps later and setup fell by 10 ps, so neither is kept. Run release-8: 71 registers outside 15 ps at the slow corner and 9 at the fast one, up to 28.0 ps late, since the level-5 net that carries the ECO's gate clone for a slew pin was routed again with less M6; the loop's worst setup slack 23.7 ps into the entries (sign-off's worst path, +23.7 ps, runs between two entries). On release-8's final database the latest entries sit at the far ends of two south-band level-5 nets of 86 and 97 µm, whose wire to their gate clones takes 14 to 22 ps. The loop's spread stays open (signoff/pending, skew_schedule).
    * - 24
      - On run release-5's routed block 8 of the 30 macro clock pins (the far bank pairs and the emulator FIFOs' core-side clocks) come 18 to 36 ps late of their -55 ps offset at the slow corner with no delay buffer that the ECO could take out, and more at the fast corner.
      - medium
      - Traced cell by cell, the early branch's arrivals at the tree stage agree with sign-off's within 3 ps, and the register mean moves 27.1 ps earlier from the tree stage to sign-off's extraction, so the far path needs about 35 ps more lead than its five stages give. The ECO's first round, on sign-off's extraction of the detailed route, moves a late pin with no delay buffer left to the level ahead: its tap takes its clock from the branch leg ahead of its group buffer (``flow/eco_schedule.tcl``).
-     - Run sched-branch: three other starts for the branch (from the port net, a second start beside the register root, a start buffer for each group) each left the far pins later at the tree stage, and a routing rule that makes M4 and M5 dearer for the branch (attempt 4) left its runs on M5. Run release-6: 8 pins at the slow corner (23.0 to 29.8 ps late) and 12 at the fast one. Run sched-eco-1: with the tap taken out the pins read up to 140.5 ps of clock-pin slew. Run release-7: 1 pin at the slow corner (16.9 ps late) and 11 at the fast one (up to 30.7 ps late), since a tap moved up gains about half as much at the fast corner. Run release-8: the far taps sized up as well as moved, the pins that lost delay buffers judged again at both corners, and an SLVT buffer ahead of the USB ingress high write clock's tap: no pin at the slow corner and 6 at the fast one (18.1 to 30.4 ps late); an offset made of SLVT cells shrinks with them, so a far pin meets both corners only between about -70 and -62.5 ps at the slow corner or with wire taken out of its path. Open in signoff/pending (skew_schedule).
+     - Run sched-branch: three other starts for the branch (from the port net, a second start beside the register root, a start buffer for each group) each left the far pins later at the tree stage, and a routing rule that makes M4 and M5 dearer for the branch (attempt 4) left its runs on M5. Run release-6: 8 pins at the slow corner (23.0 to 29.8 ps late) and 12 at the fast one. Run sched-eco-1: with the tap taken out the pins read up to 140.5 ps of clock-pin slew. Run release-7: 1 pin at the slow corner (16.9 ps late) and 11 at the fast one (up to 30.7 ps late), since a tap moved up gains about half as much at the fast corner. Run release-8: the far taps sized up as well as moved, the pins that lost delay buffers judged again at both corners, and an SLVT buffer ahead of the USB ingress high write clock's tap: no pin at the slow corner and 6 at the fast one (18.1 to 30.4 ps late); an offset made of SLVT cells shrinks with them, so a far pin meets both corners only between about -70 and -62.5 ps at the slow corner or with wire taken out of its path. Run branch-wire-1: the branch routed again in an ECO kept its layers under a clock layer range of M6-M7, and at 0.16 µm on M6 and M7 it took detours onto M3 and the far pins came 15 to 20 ps later. Open in signoff/pending (skew_schedule).
