@@ -51,6 +51,76 @@ global_route -start_incremental
 # get a buffer beside their far sinks, as at the tree stage but with a shorter reach, which is
 # set in flow/eco_leaves.tcl.
 source flow/eco_leaves.tcl
+source flow/skew_schedule.tcl
+set eco_extra_nets {}
+
+proc clone_gate_for {gate far prefix} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  lassign [iterm_xy [$gate findITerm GCLK]] gx gy
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $far {
+    lassign [iterm_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set cx [expr {$sx / [llength $far]}]
+  set cy [expr {$sy / [llength $far]}]
+  set moved $far
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal] || [lsearch -exact $far $iterm] >= 0} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $cx) + abs($y - $cy) < abs($x - $gx) + abs($y - $gy)} {
+      lappend moved $iterm
+    }
+  }
+  set label "${prefix}_gate_[incr ::eco_gate_clones]"
+  set inst [odb::dbInst_create $block [$gate getMaster] $label]
+  foreach input [$gate getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      [$inst findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    }
+  }
+  # The net is named apart from the gate: with both named alike, sign-off's timing read each node
+  # of the net's parasitics as a pin of the gate and dropped it (STA-1652, build vb).
+  set net [odb::dbNet_create $block "${label}_gclk"]
+  $net setSigType CLOCK
+  [$inst findITerm GCLK] connect $net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation [expr {round($cx)}] [expr {round($cy)}]
+  $inst setPlacementStatus PLACED
+  lappend ::eco_extra_nets $output
+  puts "ECO gate clone: [llength $moved] registers of [$gate getName] on a gate of their own ($label)"
+}
+set eco_gate_clones 0
+
+# The far sinks of a gated leaf take a clone of their gate. A buffer below the gate clocked
+# entry 2's four far registers 41.5 ps after the gate's other registers, 23 ps after every other
+# core register (run release-8).
+set reach [expr {round($eco_leaf_reach_um * [$block getDbUnitsPerMicron])}]
+set gated_far {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set far [far_leaf_sinks $net $reach]
+  if {[llength $far] > 0} {
+    lappend gated_far [$driver getInst] $far
+  }
+}
+foreach {gate far} $gated_far {
+  clone_gate_for $gate $far $eco_prefix
+}
 split_far_leaves $eco_leaf_reach_um $leaf_split_buffer ${eco_prefix}_leaf_split below
 
 # Macro clock pins that arrive late on their scheduled offset, on these parasitics, lose delay
@@ -61,9 +131,7 @@ split_far_leaves $eco_leaf_reach_um $leaf_split_buffer ${eco_prefix}_leaf_split 
 # read registers at least 96 ps of hold at the fast corner (run route-13), where delay put in would
 # spend hold on the macro inputs that flow/eco_hold.tcl has already listed. A delay buffer there
 # took 18.6 to 34.1 ps at the slow corner, 23.7 ps at the median of 36 (run route-13).
-source flow/skew_schedule.tcl
 set eco_macro_step_ps 24
-set eco_extra_nets {}
 proc trim_late_macros {} {
   set rows [read_schedule]
   set block [ord::get_db_block]
@@ -192,51 +260,6 @@ proc clock_slew_pins {parasitics limit_ps} {
   }
   return $found
 }
-proc clone_gate_for {gate far prefix} {
-  set block [ord::get_db_block]
-  set output [[$gate findITerm GCLK] getNet]
-  lassign [iterm_xy [$gate findITerm GCLK]] gx gy
-  set sx 0.0
-  set sy 0.0
-  foreach iterm $far {
-    lassign [iterm_xy $iterm] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set cx [expr {$sx / [llength $far]}]
-  set cy [expr {$sy / [llength $far]}]
-  set moved $far
-  foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal] || [lsearch -exact $far $iterm] >= 0} {
-      continue
-    }
-    lassign [iterm_xy $iterm] x y
-    if {abs($x - $cx) + abs($y - $cy) < abs($x - $gx) + abs($y - $gy)} {
-      lappend moved $iterm
-    }
-  }
-  set label "${prefix}_gate_[incr ::eco_gate_clones]"
-  set inst [odb::dbInst_create $block [$gate getMaster] $label]
-  foreach input [$gate getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      [$inst findITerm [[$input getMTerm] getName]] connect [$input getNet]
-    }
-  }
-  # The net is named apart from the gate: with both named alike, sign-off's timing read each node
-  # of the net's parasitics as a pin of the gate and dropped it (STA-1652, build vb).
-  set net [odb::dbNet_create $block "${label}_gclk"]
-  $net setSigType CLOCK
-  [$inst findITerm GCLK] connect $net
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $inst setLocation [expr {round($cx)}] [expr {round($cy)}]
-  $inst setPlacementStatus PLACED
-  lappend ::eco_extra_nets $output
-  puts "ECO clock slew: [llength $moved] registers of [$gate getName] on a gate of their own ($label)"
-}
-set eco_gate_clones 0
 set clock_slew [clock_slew_pins $parasitics $eco_clock_slew_ps]
 set gate_pins [dict create]
 foreach name [lsort [dict keys $clock_slew]] {
