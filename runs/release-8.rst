@@ -89,13 +89,20 @@ Own checks
 
 Run by ``make signoff THREADS=6`` at e53c8d4 in v8, after its sign-off: the cell mix (SLVT 8.4%, 5,189 of 61,637 cells; hold buffers 3.22%, 284.7 of 8,834.9 µm²; the keep-out empty), all 16 scan chains, the four-state run and the six proof files of ``make formal`` pass. The views check passes in both modes at the slow, typical and fast corners (1,624 func and 1,629 shift checks a corner within 5 ps, the worst 1.26 ps, setup of ``emu_rx_data[3]`` at the slow corner), and so does the drop-in top (2,088 V7 cuts on VDD and 2,232 on VSS over the 42 pin shapes of each, the PLL in the notch, clk_core routed in 3.51 µm and rst_core_n in 22.24 µm, no router marker). The clock report passes at the slow corner (``clk_core`` 260.3 / 284.9 / 336.5 ps, skew 76.2 ps, trunk 115.9 ps, no scheduled sink outside 15 ps) and fails at the fast corner on the schedule alone (188.3 / 207.8 / 240.2 ps, skew 51.8 ps, 6 macro pins outside 15 ps); the schedule table fails with 4 group-corner misses, so ``make signoff`` ended with status 2.
 
+Build s9: ``make signoff`` from an empty build folder at the release commit
+---------------------------------------------------------------------------
+
+In the session after release 1.6, build s9 was a clean clone at e53c8d4 (release 1.6) with an empty build folder (``build`` a link to a new folder under ``/var/cache``), and ``make signoff THREADS=6`` ran there as one command, from 23:49 to 03:27 UTC, 218 minutes in all. It shared the machine with trial runs for most of that time, so its stages took longer than s8's (the detailed route stage 1,785 s, the ECO's two rounds 3,087 s, the views 1,541 s, sign-off's ``rtl`` check 1,961 s). Every stage equals build v8's, from the synthesized netlist to the GDS (sha256 9ae0de65..., ``make compare-builds``, runs/release-8-s9-compare.txt), and the 17 committed views equal v8's byte for byte, with the SPEF files equal without their ``*DATE`` line.
+
+Its ``signoff run signoff/uasp.toml`` ended in SIGNOFF PASS with 30 checks, ``record`` (16 of 16) and ``rebuilt`` (17 of 17) among them. Its own checks gave what v8's gave. The cell mix (SLVT 8.4%, hold buffers 3.22%, the keep-out empty), the 16 chains, the four-state run, the six proof files, the views check (1,624 func and 1,629 shift checks a corner within 5 ps) and the drop-in top (2,088 / 2,232 V7 cuts) pass. The clock report passes at the slow corner and fails at the fast one on the schedule, and the schedule table fails with 4 group-corner misses, so ``make signoff`` ended with status 2. This is the test of the release commit that release 1.6's record had not run.
+
 Open after this run
 -------------------
 
 - The fast corner: 6 core-side pins 18.1 to 30.4 ps late (bank pairs 3 low, 6 high and 7, both emulator FIFOs' core-side clocks). An offset made of SLVT cells shrinks with them; wire out of the far path, not more cells, would keep it.
 - The credit loop: 71 / 9 registers outside 15 ps, up to 28.0 ps late, behind the scheduler's gate clones; the level-5 net of entries 9 to 11, routed again for the slew step's gate clone, came back slower, and that cost the loop about 3 ps here.
 - Bank pair 6 high: 19.5 ps late at the fast corner; a larger tap would take its slow corner outside 15 ps.
-- Release 1.6's commit was not built as one command from an empty build folder: v8 began from a copy of release-7's folder, whose stages build s8 made again from an empty folder.
+- Release 1.6's commit has since been built as one command from an empty build folder (build s9, above).
 
 Noticed, left alone
 -------------------
