@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Findings 19 to 23 come from reading release 1.2 as a top-level owner would receive it, and finding 24 from reading run release-5; their last column follows the runs since, up to run release-8 and the trial branch-wire-1. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
+The architecture was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings 1 to 12 come from that review. Findings 13 to 18 come from a second review of the specification and Interface. Findings 19 to 23 come from reading release 1.2 as a top-level owner would receive it, and finding 24 from reading run release-5; their last column follows the runs since, up to run release-9. Severity is high where data, liveness or a target breaks, and medium where a port contract or a budget is at risk.
 
 The last column names the test or run that covers each finding. At commit 481c85e every bench run named here passed, and at f27aeb3 both models passed. Bench runs are ``+test=NAME`` with the case named, ``make model`` runs the Murphi models, and the clock-tree figures come from ``scripts/clock_report.tcl`` on the routed block.
 
@@ -123,7 +123,7 @@ The last column names the test or run that covers each finding. At commit 481c85
      - The core tree's latest register comes 4 to 6 ps inside the 350 ps limit, which leaves no room for supply straps, repeaters on the schedule's branch or the spread between builds.
      - medium
      - The scheduler's gates cloned per cluster and hung on the register tree's leaf drivers, so a gated register lies as deep as an ungated one; leaf drivers planned with room to spare, so that no leaf goes to a far driver.
-     - Run tree-exp-4 and run tree-exp-5 (tree stage), and run release-5 on the routed block with the M7 pins: 336.5 ps and 75.1 ps of skew at the slow corner, 240.3 and 49.7 ps at the fast one, within both limits with 13.5 ps of room, short of the 20 ps aimed at. The clusters left one register 33 µm from its gate clone, with 68.0 ps of clock-pin slew at the typical corner, so sign-off fails on release-5; the ECO step of run eco-gates-1 (a gate of its own for each register more than 25 µm from its gate) brought it to 45.8 ps with sign-off's clocks, slack and electrical checks passing, but clocked the moved registers up to 61 ps late (clk_core 350.0 ps and 88.6 ps of skew at the slow corner), so it is not in the flow. Run release-6: the ECO gives only a register over 55 ps at the typical corner a gate of its own beside it (58.3 ps before the ECO, on the same register), and another round follows while such a pin is left; the worst clock-pin slew is 46.0 ps, sign-off passes (29 checks, ``signoff run --record``), and ``clk_core`` comes at 331.4 ps latest with 70.4 ps of skew at the slow corner (18.6 ps of room) and 235.7 and 45.7 ps at the fast one. Closed.
+     - Run tree-exp-4 and run tree-exp-5 (tree stage), and run release-5 on the routed block with the M7 pins: 336.5 ps and 75.1 ps of skew at the slow corner, 240.3 and 49.7 ps at the fast one, within both limits with 13.5 ps of room, short of the 20 ps aimed at. The clusters left one register 33 µm from its gate clone, with 68.0 ps of clock-pin slew at the typical corner, so sign-off fails on release-5; the ECO step of run eco-gates-1 (a gate of its own for each register more than 25 µm from its gate) brought it to 45.8 ps with sign-off's clocks, slack and electrical checks passing, but clocked the moved registers up to 61 ps late (clk_core 350.0 ps and 88.6 ps of skew at the slow corner), so it is not in the flow. Run release-6: the ECO gives only a register over 55 ps at the typical corner a gate of its own beside it (58.3 ps before the ECO, on the same register), and another round follows while such a pin is left; the worst clock-pin slew is 46.0 ps, sign-off passes (29 checks, ``signoff run --record``), and ``clk_core`` comes at 331.4 ps latest with 70.4 ps of skew at the slow corner (18.6 ps of room) and 235.7 and 45.7 ps at the fast one. Run release-9: the ECO's leaf split had hung four far registers of scheduler entry 2 on a buffer below their gate, 23.4 ps after every other core register (336.5 ps in release-8); on a clone of their gate they come at about the mean, and ``clk_core`` comes at 313.0 ps latest with 52.7 ps of skew at the slow corner (37.0 ps of room) and 230.8 and 42.4 ps at the fast one. Closed.
    * - 23
      - The worst setup path, in the credit loop from ``u_loop.grant[4]`` to ``u_pool.busy[29]``, has skew against it and an ``INVx1`` at a 253 ps slew, and the schedule table's loop group leaves out the pool.
      - medium

@@ -3,7 +3,7 @@ Integration notes
 
 Muslin-UASP is delivered as one hard block, ``uasp``, for a top that places it beside the core PLL. The PLL sits in a 30 x 30 µm notch at the block's south-west corner and drives ``clk_core`` straight into a pin 1 µm east of the notch. The USB ports face the device controller on the west edge, the emulator link leaves on the east edge, and the APB and scan ports face the control fabric on the north edge. Every port is constrained against its own clock, so the top places the block without retiming anything inside it.
 
-The views in ``views/`` and the figures below are those of run release-8 (release-7's detailed route, made again from an empty build folder in build s8, with the ECO and later stages of 6faf96d, ``THREADS=6``; views at c63ea57). This is release 1.6 (README, Status, for its sign-off verdicts); the project's own clock report and schedule table still fail on the skew schedule at the fast corner and in the credit loop. Release 1.5 (89ca9db, run release-7) and release 1.4 (e808e41, run release-6) differ from release-8 only in the ECO, and release 1.3 (55c1a7d, run release-4) in its supply pins (the M6 straps, which a top cannot reach) and its core tree. Release-8's synthesis and floorplan equal route-23's, so the outline and signal pins read from route-23's database and abstract hold for it, and its supply pins are release-5's. The clock, timing, power and schedule figures are release-8's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
+The views in ``views/`` and the figures below are those of run release-9 (release-7's detailed route, made again from an empty build folder in builds s8 and s9, with the ECO and later stages of f8c4304, ``THREADS=6``; views at b2d4fb3). This is release 1.7 (README, Status, for its sign-off verdicts); the project's own clock report and schedule table still fail on the skew schedule at the fast corner and in the credit loop. Release 1.6 (e53c8d4, run release-8), release 1.5 (89ca9db, run release-7) and release 1.4 (e808e41, run release-6) differ from release-9 only in the ECO, and release 1.3 (55c1a7d, run release-4) in its supply pins (the M6 straps, which a top cannot reach) and its core tree. Release-9's synthesis and floorplan equal route-23's, so the outline and signal pins read from route-23's database and abstract hold for it, and its supply pins are release-5's. The clock, timing, power and schedule figures are release-9's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
 
 Outline and layers
 ------------------
@@ -162,7 +162,7 @@ The kit's technology LEF has the OVERLAP layer commented out. A top must therefo
 Clocks
 ------
 
-All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run release-8 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
+All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run release-9 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +175,13 @@ All functional clocks are mutually asynchronous. The top balances its own clock 
    * - ``clk_core``
      - 900 MHz
      - south, beside the notch
-     - 260.3, 284.9, 336.5
-     - 188.3, 207.8, 240.2
+     - 260.4, 284.9, 313.0
+     - 188.4, 207.8, 230.8
    * - ``clk_usb``
      - 312.5 MHz
      - west
-     - 269.2, 279.0, 287.1
-     - 157.4, 166.7, 176.1
+     - 269.2, 279.0, 287.0
+     - 157.4, 166.6, 176.1
    * - ``clk_emu_rx``
      - 100 MHz
      - east
@@ -198,14 +198,14 @@ All functional clocks are mutually asynchronous. The top balances its own clock 
      - 270.8, 272.0, 273.5
      - 144.8, 146.1, 147.8
 
-The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners in run release-8. ``clk_core``'s latest register is 336.5 ps (slow) and 240.2 ps (fast), and its registers spread over 76.2 ps (slow) and 51.8 ps (fast) (release-7: 332.7 and 236.8 ps, 72.3 and 48.4 ps; the credit loop's entry registers came later in release-8's ECO, doc/plan.rst); release 1.3 had 362.3 and 82.4 ps at the slow corner, over both limits. The scheduler's clock gates are cloned per cluster of registers and hang on the register tree's leaf drivers, so the gated registers lie as deep as the ungated ones (doc/plan.rst, The tree as built). The top must balance against the figures given here, which the views carry. The trunk from the pin to the register root takes 115.9 ps (slow) and 84.7 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 252.2) µm, the farthest 361.4 µm (Manhattan) from the pin. Sign-off's worst clock-pin slew at the typical corner is under its 60 ps limit (README, Targets and results); release-5's one register over it, at 68.0 ps, was mended by the ECO from release-6 on.
+The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). Every domain meets the project's limits of 350 ps insertion delay and 80 ps of spread at both corners in run release-9. ``clk_core``'s latest register is 313.0 ps (slow) and 230.8 ps (fast), and its registers spread over 52.7 ps (slow) and 42.4 ps (fast). Release-8 had 336.5 and 240.2 ps, 76.2 and 51.8 ps, because the ECO's leaf split hung four far registers of scheduler entry 2 on a buffer below their gate, and since release-9 such registers take a gate clone (doc/plan.rst). release 1.3 had 362.3 and 82.4 ps at the slow corner, over both limits. The scheduler's clock gates are cloned per cluster of registers and hang on the register tree's leaf drivers, so the gated registers lie as deep as the ungated ones (doc/plan.rst, The tree as built). The top must balance against the figures given here, which the views carry. The trunk from the pin to the register root takes 115.9 ps (slow) and 84.7 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (167.0, 252.2) µm, the farthest 361.4 µm (Manhattan) from the pin. Sign-off's worst clock-pin slew at the typical corner is under its 60 ps limit (README, Targets and results); release-5's one register over it, at 68.0 ps, was mended by the ECO from release-6 on.
 
 ``clk_core`` comes straight from the PLL output in the notch, without buffering at the top. ``clk_emu_rx`` is the link receiver's divided forwarded clock and must reach its pin unchanged, routed with ``emu_rx_data`` and ``emu_rx_frame``, because those inputs are timed at the pin and any delay that the top adds to the clock must be matched on all 65 inputs. The emulator budgets hold only for the clock and data phase that the link receiver and transmitter give at the pin, and that relation must be written into the top's constraints, as "FPGA LVDS resources: Xilinx 7-series LVDS primitives and Altera/Intel LVDS IP cores", chapter 4, section 4.3.4, notes for source-synchronous clocks. In scan shift the chip's clock controller drives one 100 MHz test clock into all five clock pins. The block has no clock multiplexer.
 
 Port budgets
 ------------
 
-The budgets are those of the block's constraints, ``func`` and ``shift``, under which run release-4 signed off in both modes at every corner, and under which runs release-6, release-7 and release-8 signed off (``signoff run --record``) in both modes at every corner.
+The budgets are those of the block's constraints, ``func`` and ``shift``, under which run release-4 signed off in both modes at every corner, and under which runs release-6, release-7, release-8 and release-9 signed off (``signoff run --record``) in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +305,8 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - staging SRAM clock pins
      - 16
      - -55
-     - -64.3 to -45.1
-     - -57.6 to -24.6
+     - -64.3 to -45.4
+     - -57.6 to -24.8
      - 0 / 4
      - 50 ps of macro hold on the inputs from the bank input registers
    * - command and status store clock pins
@@ -319,8 +319,8 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - core-side register-file clock pins
      - 6
      - -55
-     - -58.2 to -53.0
-     - -57.1 to -35.0
+     - -58.2 to -52.6
+     - -57.1 to -34.6
      - 0 / 2
      - the same, on the core-side pointer and write data registers
    * - strip-side register-file clock pins
@@ -334,22 +334,22 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
      - 256
      - 0
      - -13.9 to 14.5
-     - -10.9 to 13.8
+     - -10.8 to 13.8
      - 0 / 0
-     - the bank-to-port stage has 385.6 ps of setup slack into the read ports' data registers (598.9 ps from the east pairs), so it needs no time from the stage after it (674.3 ps); the ECO puts a delay buffer ahead of the leaf drivers whose registers of this group come early (7 in runs release-7 and release-8)
+     - the bank-to-port stage has 385.5 ps of setup slack into the read ports' data registers (598.9 ps from the east pairs), so it needs no time from the stage after it (674.1 ps); the ECO puts a delay buffer ahead of the leaf drivers whose registers of this group come early (7 in runs release-7 to release-9)
    * - credit loop: pick state, grant, the entries' need and order state, release pass and counts, and the slot pool
      - 1,013
      - 0
      - -11.8 to 28.0
      - -10.3 to 22.9
-     - 71 / 9
-     - the loop's worst setup slack is 23.7 ps into the entries and 29.2 ps out of them, and at least 32.0 ps across every other part's edge, so no part needs an early or late clock
+     - 72 / 9
+     - the loop's worst setup slack is 41.9 ps into the entries and 50.5 ps out of them, and at least 44.8 ps across every other part's edge, so no part needs an early or late clock
 
-The figures are run release-8's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). Release 1.5 (run release-7) missed 1 / 10 core-side macro pins and 1 strip-side pin at the fast corner, no crossbar register and 61 / 11 credit-loop registers; release 1.4 (run release-6) missed 8 / 11 core-side macro pins, 72 / 16 crossbar registers and 60 / 9 credit-loop registers (slow / fast), and release 1.3 (run release-4) 4 / 21 macro pins, 2 / 0 crossbar registers and 340 / 111 credit-loop registers. The far macro groups' branch arrives at the tree stage as sign-off reads it within 3 ps, but the register mean comes 27.1 ps earlier on sign-off's extraction than the tree stage estimates, so those pins came late with no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch). Since release-7 the ECO's first round, on sign-off's extraction of the detailed route, moves such a pin's tap to the branch leg ahead of its group buffer, and puts a delay buffer ahead of the crossbar leaves whose registers come early (``flow/eco_schedule.tcl``; runs sched-eco-1 and release-7). Since release-8 it also sizes those taps up, judges the pins that lost delay buffers again at both corners, and puts an SLVT buffer ahead of a strip-side tap that is early at the fast corner (runs sched-eco-2 and release-8).
+The figures are run release-9's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). Release 1.6 (run release-8) missed the same 6 core-side macro pins at the fast corner, no crossbar register and 71 / 9 credit-loop registers; release 1.5 (run release-7) missed 1 / 10 core-side macro pins and 1 strip-side pin at the fast corner, no crossbar register and 61 / 11 credit-loop registers; release 1.4 (run release-6) missed 8 / 11 core-side macro pins, 72 / 16 crossbar registers and 60 / 9 credit-loop registers (slow / fast), and release 1.3 (run release-4) 4 / 21 macro pins, 2 / 0 crossbar registers and 340 / 111 credit-loop registers. The far macro groups' branch arrives at the tree stage as sign-off reads it within 3 ps, but the register mean comes 27.1 ps earlier on sign-off's extraction than the tree stage estimates, so those pins came late with no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch). Since release-7 the ECO's first round, on sign-off's extraction of the detailed route, moves such a pin's tap to the branch leg ahead of its group buffer, and puts a delay buffer ahead of the crossbar leaves whose registers come early (``flow/eco_schedule.tcl``; runs sched-eco-1 and release-7). Since release-8 it also sizes those taps up, judges the pins that lost delay buffers again at both corners, and puts an SLVT buffer ahead of a strip-side tap that is early at the fast corner (runs sched-eco-2 and release-8).
 
-The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1), and a tap moved up gains about half as much at the fast corner as at the slow one. An offset made of SLVT cells shrinks with them, so a far pin meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner (doc/plan.rst, The tree as built). In run release-8 no core-side pin misses at the slow corner, and 6 come 18.1 to 30.4 ps late at the fast corner (bank pairs 3 low, 6 high and 7, and both emulator FIFOs' core-side clocks). These misses are open items (signoff/pending).
+The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1), and a tap moved up gains about half as much at the fast corner as at the slow one. An offset made of SLVT cells shrinks with them, so a far pin meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner (doc/plan.rst, The tree as built). In run release-9 no core-side pin misses at the slow corner, and 6 come 18.4 to 30.2 ps late at the fast corner (bank pairs 3 low, 6 high and 7, and both emulator FIFOs' core-side clocks). These misses are open items (signoff/pending).
 
-The crossbar and credit-loop offsets derive to zero. The crossbar's registers stay on the register tree, and the ECO delays the leaves whose registers of the group come early; in run release-8 all 256 lie within 15 ps of the mean at both corners. In run release-8 the credit loop's pick, grant and release count registers arrive 3 to 12 ps before the mean at the slow corner, beside the clock entry, and the entries' registers, behind the scheduler's gate clones, from 2.3 ps before to 28.0 ps after it; 71 of the loop's registers lie outside 15 ps at the slow corner and 9 at the fast one. Every part's setup and hold slack on both sides is in ``uasp_schedule.txt``. Hold at the paying paths is at least 8.0 ps on the macro inputs (bank pair 7 low), 26.3 ps on the crossbar and 21.6 ps on the credit loop (fast corner).
+The crossbar and credit-loop offsets derive to zero. The crossbar's registers stay on the register tree, and the ECO delays the leaves whose registers of the group come early; in run release-9 all 256 lie within 15 ps of the mean at both corners. In run release-9 the credit loop's pick, grant and release count registers arrive 3 to 12 ps before the mean at the slow corner, beside the clock entry, and the entries' registers, behind the scheduler's gate clones, from 2.3 ps before to 28.0 ps after it; 72 of the loop's registers lie outside 15 ps at the slow corner and 9 at the fast one. Every part's setup and hold slack on both sides is in ``uasp_schedule.txt``. Hold at the paying paths is at least 8.3 ps on the macro inputs (bank pair 7 low), 26.4 ps on the crossbar and 21.6 ps on the credit loop (fast corner).
 
 Scan
 ----

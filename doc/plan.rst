@@ -539,7 +539,7 @@ The core nets above the leaf level carry a non-default rule of twice the spacing
 
 Since run release-7 the ECO mends the far pins on sign-off's own extraction of the detailed route (``flow/eco_schedule.tcl``, in the first round only). After ``trim_late_macros`` has taken delay buffers out, each macro pin that is still outside 15 ps is judged at both corners: a pin with a delay buffer ahead of its tap loses one where the buffer's own delay brings it within 15 ps at more corners, and a pin with none keeps its tap, which takes its clock from the net ahead of the buffer that fed it, for a far pin the branch's last leg ahead of its group buffer; a group buffer left with no load is taken out. The gain of that level is the delay from the leg to the tap less 3 ps (2 ps at the fast corner) and 0.1 ps for each µm between the group buffer and the tap, and the edits are decided on the nets as extracted and made once all are judged. Taking the tap out instead left the pin at the end of the group buffer's wire, with up to 140.5 ps of clock-pin slew at the typical corner (run sched-eco-1). Moved so in a later round, a tap 98 µm from the leg that it left loaded the leg ahead of three other taps and left 117 of their macro inputs 7.8 ps short of hold, so later rounds move no clock pin. The crossbar's leaves whose registers come early take an LVT ``BUFx2`` ahead of the leaf driver's clock input, kept only where its delay, timed once it is in, leaves fewer registers outside 15 ps. The credit loop's late entry gates are not moved: hung a level higher, four of them came up to 19.8 ps early and the loop's misses at the slow corner rose from 60 to 122 (run sched-eco-1).
 
-Since run release-8 the same step also sizes a far pin's tap: each tap (``BUFx8``) is timed at ``BUFx12f`` and ``BUFx16f`` once swapped, with the nets keeping their parasitics, alone and with the move a level higher, and the choice must leave fewer misses at the two corners, or as many with the worst error 2 ps smaller, and take no corner that was within 15 ps outside it. The pins that ``trim_late_macros`` took delay buffers from, which it judges at the slow corner alone, are judged again at both corners on their arrivals less those buffers' delay and may take a larger tap; bank pair 2 high, at -44.6 / -38.6 ps in release-7, came to -49.6 / -41.4 ps. A pin behind delay buffers that is early at a corner may take one SLVT buffer more ahead of its tap, the cell of four whose own timed delay leaves it within 15 ps at both corners: the USB ingress high write clock, behind six LVT delay buffers, read -0.6 ps at the slow corner and -21.9 ps at the fast one, and reads +14.0 and -12.9 ps with an SLVT ``BUFx3``. In release-7's step the search did not run again after a swapped master, so every size read +0.0 ps and none was kept. On release-8's final database no macro pin misses at the slow corner and 6 do at the fast one. The far path's offset is made of SLVT cells, which lose about 36% of their delay from the slow corner to the fast one, while its 76 ps of wire keep theirs, as the register mean's path does: the offset therefore shrinks with the cells (bank pair 7 high, -38.1 ps at the slow corner and -24.3 ps at the fast one in release-7), and an SLVT path meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner, unless wire comes out of it. A larger tap gained bank pair 7 7.0 ps at the slow corner and 0.3 ps at the fast one. Sizing the late entry gates (``ICGx5`` to ``ICGx6p67DC``) and giving late leaf drivers a buffer of their own beside their feeder were tried and taken out (run sched-eco-2): the round's route took the feeders' nets again, one of them with 17 µm on M2 and 17 µm on M3, its far gates came 11 to 17 ps later, and the larger gates took 10 ps of setup at their enables. The level-5 net of entries 9 to 11 carries the gate clone that the ECO's clock-slew step adds in round 1, so it is routed again in every release; in release-8 it came back with 11.4 µm on M6 against 24.3 µm in release-7, so the credit loop's latest register came at +28.0 ps against +25.1 ps and 71 of its registers lie outside 15 ps at the slow corner against 61. Run release-8's core registers arrive from 260.3 to 336.5 ps at the slow corner (mean 284.9 ps, skew 76.2 ps) and from 188.3 to 240.2 ps at the fast corner (skew 51.8 ps), 13.5 ps under the insertion limit and 3.8 ps under the skew limit at the slow corner.
+Since run release-8 the same step also sizes a far pin's tap: each tap (``BUFx8``) is timed at ``BUFx12f`` and ``BUFx16f`` once swapped, with the nets keeping their parasitics, alone and with the move a level higher, and the choice must leave fewer misses at the two corners, or as many with the worst error 2 ps smaller, and take no corner that was within 15 ps outside it. The pins that ``trim_late_macros`` took delay buffers from, which it judges at the slow corner alone, are judged again at both corners on their arrivals less those buffers' delay and may take a larger tap; bank pair 2 high, at -44.6 / -38.6 ps in release-7, came to -49.6 / -41.4 ps. A pin behind delay buffers that is early at a corner may take one SLVT buffer more ahead of its tap, the cell of four whose own timed delay leaves it within 15 ps at both corners: the USB ingress high write clock, behind six LVT delay buffers, read -0.6 ps at the slow corner and -21.9 ps at the fast one, and reads +14.0 and -12.9 ps with an SLVT ``BUFx3``. In release-7's step the search did not run again after a swapped master, so every size read +0.0 ps and none was kept. On release-8's final database no macro pin misses at the slow corner and 6 do at the fast one. The far path's offset is made of SLVT cells, which lose about 36% of their delay from the slow corner to the fast one, while its 76 ps of wire keep theirs, as the register mean's path does: the offset therefore shrinks with the cells (bank pair 7 high, -38.1 ps at the slow corner and -24.3 ps at the fast one in release-7), and an SLVT path meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner, unless wire comes out of it. A larger tap gained bank pair 7 7.0 ps at the slow corner and 0.3 ps at the fast one. Sizing the late entry gates (``ICGx5`` to ``ICGx6p67DC``) and giving late leaf drivers a buffer of their own beside their feeder were tried and taken out (run sched-eco-2): the round's route took the feeders' nets again, one of them with 17 µm on M2 and 17 µm on M3, its far gates came 11 to 17 ps later, and the larger gates took 10 ps of setup at their enables. The level-5 net of entries 9 to 11 carries the gate clone that the ECO's clock-slew step adds in round 1, so it is routed again in every release; in release-8 it came back with 11.4 µm on M6 against 24.3 µm in release-7, so the credit loop's latest register came at +28.0 ps against +25.1 ps and 71 of its registers lie outside 15 ps at the slow corner against 61. Run release-8's core registers arrive from 260.3 to 336.5 ps at the slow corner (mean 284.9 ps, skew 76.2 ps) and from 188.3 to 240.2 ps at the fast corner (skew 51.8 ps), 13.5 ps under the insertion limit and 3.8 ps under the skew limit at the slow corner. Run release-9, the same with the far sinks of gated leaves on gate clones, arrives from 260.4 to 313.0 ps at the slow corner (mean 284.9 ps, skew 52.7 ps) and from 188.4 to 230.8 ps at the fast corner (skew 42.4 ps), 37.0 ps under the insertion limit and 27.3 ps under the skew limit.
 
 On release-8's final database bank pair 7 high's clock spends 82.5 ps in wire at the slow corner and 84.0 ps at the fast one, and 151.8 and 96.1 ps in its five cells (runs/branch-wire-1.rst). Its route already runs the Manhattan distance from the port, about 305 µm, so only a lower resistance can take delay out of the wire. Routed again on release-8's last ECO round with the clock layers set to M6-M7, the branch's 12 nets came back on the same layers, because the incremental global route keeps the layers of the nets that it routes again. At the width table's 0.16 µm on M6 and M7 they took detours onto M3, and the far pins came 15 to 20 ps later at both corners (run branch-wire-1). Neither variant is in the flow. A tap from the register tree beside the far banks would come later still, since that tree's nets there arrive at 216.2 ps against 172.6 ps on the branch's last leg.
 
@@ -557,7 +557,7 @@ After the tree, a leaf net that reaches more than 30 µm from its driver gets a 
 
 The tree's nets above the leaves are routed on M4 to M7 and its leaf nets, like signal nets, on M2 to M7, most of their length on M2 and M3. The flow's own extraction with the platform's rules reads the routed tree far faster than sign-off's: on run route-3 it put the core's latest sink at 245.5 ps at the slow corner, where sign-off's slow-corner parasitics give 407 ps and a mean of 335 ps. Placement parasitics with the clock estimated on M5 agree with sign-off (mean 341.9 ps). The project's clock report and the hand-off views therefore read sign-off's parasitics.
 
-The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 8 ps on those parasitics (5 ps left one scan path 0.013 ps short in run route-11) (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, with the tree stage's code but the new buffer below the leaf buffer, so that only the leaf net is routed again; 45 µm in run route-6 left one leaf over the clock-pin slew limit), gives each register whose clock pin has more than 55 ps of slew at the typical corner in sign-off's timing table, and that hangs on a clock gate, a gate of its own beside it with the gate's clock, enable and test-enable nets (the gate's other registers that lie nearer to it than to the old gate go along; a register behind a buffer goes to the slew step below instead). In run release-5 the clone of one scheduler gate drove two registers 46 µm apart, and its route to the far one ran 105 µm, 71 µm of it on M5, so that pin had 68.0 ps; each register more than 25 µm from its gate moved so, 59 in all, came up to 61 ps late on the leaf drivers' longer nets (run eco-gates-1), so only the pins over 55 ps move. The session then sets a buffer beside each group of input pins that sign-off found over the slew limit (a driver's own output, once moved behind such a buffer, left two drivers on one net in run route-10), which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point (DRT-1231), the nets of that cell and of its row neighbours lose their wires and the route runs again, up to three times, before every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s. After the repair of setup, x1 drivers on setup paths within 50 ps whose output slew exceeds 150 ps are set to x2 of the same threshold voltage. repair_timing stops once the worst path meets its margin, and the slew limit less its margin is 256 ps, so route-23's worst path kept an ``INVx1`` driving 15.9 fF at 253 ps (run credit-loop-1). The ECO runs in rounds (``flow/eco_rounds.sh``). After each round sign-off extracts and times the result, and another round starts from it, with its fill removed, until every setup and hold slack holds 3 ps in both modes at every corner, no register clock pin has more than 55 ps of slew at the typical corner in sign-off's timing tables of both modes (sign-off's limit is 60 ps), and the round's route left no router marker, for at most three rounds. The last two conditions came with run release-6: release-5's one clock pin over the limit was there before the ECO and its one round did not look at it, and in build vb the first round's route, stopped once by DRT-1231 and run again, left 157 markers (shorts and spacing on M2 to M4 beside the staging macros) that the two marker rounds did not clear. One round had left a hold miss of 2.2 ps at the fast corner in a build on another machine. On route-23's detailed route one round with the sizing gave +28.5 ps of setup and +6.8 ps of hold (run rebuild-1).
+The routed block is mended by a scripted ECO before fill (``make eco``, ``flow/eco.tcl``). Sign-off's slack and electrical checks are run on the routed database for its parasitics and its slew report. One session a mode and corner lists the hold endpoints under 8 ps on those parasitics (5 ps left one scan path 0.013 ps short in run route-11) (``flow/eco_hold.tcl``), since with two corners in one session the fast corner reads the wrong delays. The hold lists also carry the data pins of the registers that the ECO's leaf split will clock later, with 15 ps taken off their slack. One session then splits clock leaves that reach beyond 35 µm (``flow/eco_leaves.tcl``, with the tree stage's code but the new buffer below the leaf buffer, so that only the leaf net is routed again; 45 µm in run route-6 left one leaf over the clock-pin slew limit). A gated leaf's sinks beyond that reach take a clone of their gate instead, set at their centroid, with the gate's registers that lie nearer to it than to the gate: below a scheduler gate the split buffer clocked entry 2's four far registers 41.5 ps after the gate's others and 23.4 ps after every other core register (336.5 ps at the slow corner in run release-8), and on clones they come at 286.2 to 286.7 ps (run release-9). The session then gives each register whose clock pin has more than 55 ps of slew at the typical corner in sign-off's timing table, and that hangs on a clock gate, a gate of its own beside it with the gate's clock, enable and test-enable nets (the gate's other registers that lie nearer to it than to the old gate go along; a register behind a buffer goes to the slew step below instead). In run release-5 the clone of one scheduler gate drove two registers 46 µm apart, and its route to the far one ran 105 µm, 71 µm of it on M5, so that pin had 68.0 ps; each register more than 25 µm from its gate moved so, 59 in all, came up to 61 ps late on the leaf drivers' longer nets (run eco-gates-1), so only the pins over 55 ps move. The session then sets a buffer beside each group of input pins that sign-off found over the slew limit (a driver's own output, once moved behind such a buffer, left two drivers on one net in run route-10), which also takes the net's other loads that lie nearer those pins than the driver, and sizes a BUFx2 to BUFx5 driver of theirs up to BUFx6f (with the buffer beside the two pins alone, its own input stayed at 321.6 ps in run route-7, on a net from a BUFx5 that still ran 51 µm to a third load beside them), repairs setup with a 25 ps margin, and puts delay buffers in front of the listed hold endpoints. It legalizes, takes the wires off every net of a changed cell and of the cells that abut it in its row, and routes those nets again. The flow's repair_design is not used there: it finds no parasitics of its own on the read ones and falls back to wire-load models (run route-5). Markers that the router leaves get a temporary routing obstruction over their box, grown by 0.2 µm, on their layer and the layers next to it; the nets named in them lose their wires and are routed again, and the obstructions are removed, for up to two rounds (``flow/eco_markers.tcl``). Runs route-6 and route-7 had left one M3 spacing marker beside a staging macro's lower edge, and routing that net again alone put the same via 0.1 µm further east; one round with the obstruction on route-7's database left none. Should the router find a pin without an access point (DRT-1231), the nets of that cell and of its row neighbours lose their wires and the route runs again, up to three times, before every signal wire is taken off and the block is routed again from the guides, which took 68 minutes on four threads in a trial on run route-3's database. In run route-6 the stage changed 97 cells and routed 376 nets again in 1,080 s. After the repair of setup, x1 drivers on setup paths within 50 ps whose output slew exceeds 150 ps are set to x2 of the same threshold voltage. repair_timing stops once the worst path meets its margin, and the slew limit less its margin is 256 ps, so route-23's worst path kept an ``INVx1`` driving 15.9 fF at 253 ps (run credit-loop-1). The ECO runs in rounds (``flow/eco_rounds.sh``). After each round sign-off extracts and times the result, and another round starts from it, with its fill removed, until every setup and hold slack holds 3 ps in both modes at every corner, no register clock pin has more than 55 ps of slew at the typical corner in sign-off's timing tables of both modes (sign-off's limit is 60 ps), and the round's route left no router marker, for at most three rounds. The last two conditions came with run release-6: release-5's one clock pin over the limit was there before the ECO and its one round did not look at it, and in build vb the first round's route, stopped once by DRT-1231 and run again, left 157 markers (shorts and spacing on M2 to M4 beside the staging macros) that the two marker rounds did not clear. One round had left a hold miss of 2.2 ps at the fast corner in a build on another machine. On route-23's detailed route one round with the sizing gave +28.5 ps of setup and +6.8 ps of hold (run rebuild-1).
 
 Macro hold inputs
 ~~~~~~~~~~~~~~~~~

@@ -1,5 +1,19 @@
 # Changelog
 
+## 1.7 (commit 06e1d12, run release-9)
+
+The flow of release 1.6 with one change in the ECO, built from release-8's detailed route in build v10 and again in build v10b from the detailed route of s9, a clean build of release 1.6, equal at every stage, the GDS included (run release-9). `clk_core`'s latest register comes at 313.0 ps with 52.7 ps of skew at the slow corner, against 336.5 and 76.2 ps, and setup is +27.1 ps against +23.7. The skew schedule is as in 1.6: 0 / 6 macro pins, the credit loop 72 / 9 registers, 4 group-corner misses (README, Status; signoff/pending). Release 1.6 was built again from a clean clone with an empty build folder at its commit by `make signoff THREADS=6` as one command (build s9), equal to its release build at every stage (runs/release-8.rst).
+
+### Flow
+- The far sinks of a gated leaf, more than 35 um from the gate, take a clone of the gate set at their centroid, as registers over the clock-slew limit do. The leaf split hung them on a buffer below the gate, and in release 1.6 it put scheduler entry 2's four far registers 23.4 ps after every other core register.
+
+### Tried and not kept
+- The early macro branch routed again on the upper layers in an ECO: with the clock layers set to M6-M7 the incremental global route gave its nets their old layers, and at 0.16 um on M6 and M7 they took detours onto M3 and the far pins came 15 to 20 ps later (run branch-wire-1).
+- Leaf drivers planned with 5 loads to spare instead of 3 (63 drivers against 49): before the ECO the credit loop had 128 / 48 registers outside 15 ps against 65 / 7, and the register spread grew by 17 ps (run tree-spare-1).
+
+### Open
+- See the README's Status section and signoff/pending.
+
 ## 1.6 (commit e53c8d4, run release-8)
 
 The flow of release 1.5 with more edits in the ECO's schedule step, built from release-7's detailed route in build v8 and again in build v8b from the detailed route of s8, a clean build of release 1.5, equal at every stage, the GDS included (run release-8). `make signoff THREADS=6` at e53c8d4 in v8 ended its sign-off in SIGNOFF PASS with 30 checks, and `signoff run signoff/uasp.toml --release` at e53c8d4 in v8b in SIGNOFF PASS with 30 checks. The project's clock report and schedule table still fail on the skew schedule, now 0 / 6 macro pins and 4 group-corner misses against 1 / 11 and 6 (README, Status; signoff/pending). Release 1.5 was built again from a clean clone with an empty build folder at its commit by `make signoff THREADS=6` as one command (build s8), equal to its release build at every stage (runs/release-7.rst).
