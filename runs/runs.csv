@@ -71,3 +71,4 @@ clock-keep-1,c63ea57 with runs/clock-keep-1.patch (build v9: a copy of build r7'
 branch-wire-1,e53c8d4 with runs/branch-wire-1.tcl on a copy of release-8's last ECO round before fill (scratch builds vw and vw2; 4 threads),the early branch's 12 nets routed again: with the clock layers at M6-M7 they kept their layers (not extracted); at 0.16 um on M6 and M7 the far pins came 15 to 20 ps later (macro pins outside 15 ps 6 slow / 12 fast against 0 / 6) and hold failed by 10.5 ps at bank pair 7; not kept,+23.7 (wide),n/a,-10.5 (wide),n/a,0 router markers (both),n/a,about 30 a variant,branch-wire-1.rst
 tree-spare-1,e53c8d4 with runs/tree-spare-1.patch (build vt: a copy of release-8's folder; make route THREADS=6 from the tree stage),leaf drivers planned with 5 loads to spare: 63 drivers against 49 and none over capacity; before the ECO the credit loop had 128 / 48 registers outside 15 ps (release-8's detailed route 65 / 7) and clk_core 323.5 ps latest with 66.4 ps of skew (309.6 / 49.2); not kept,+9.2 (detailed route),n/a,-19.5 (detailed route),n/a,n/a,n/a,about 60,tree-spare-1.rst
 release-8-s9,e53c8d4 (build s9: a clean clone with an empty build folder; make signoff THREADS=6 as one command),every stage equal to build v8's (GDS 9ae0de65) and its 17 committed views byte for byte; SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17); own checks as v8 (clock report at the fast corner and schedule table fail on the schedule; cell mix; 16 chains; four-state; six proofs; views check; drop-in pass),+23.7,0,+8.0,0,0 router markers,8834.9 cell,218 in all (detailed route stage 30; ECO 51; shared with trial runs),release-8.rst
+release-9,f8c4304 on release-8's detailed route (build v10: a copy of build v8's folder; make gds THREADS=6); views at b2d4fb3; record at 06e1d12; make signoff THREADS=6 at 06e1d12 in v10; v10b (a copy of build s9's folder) equal at every stage and --release at 06e1d12,SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17) in v10 and with --release in v10b; the far sinks of gated leaves on gate clones instead of a split buffer; clk_core 313.0 ps and 52.7 ps skew (slow) and 230.8 / 42.4 ps (fast); schedule 0 slow / 6 fast macro misses; schedule table 4 group-corner misses (credit loop 72 / 9),+27.1,0,+8.1,0,0 router markers,8834.8 cell,ECO 53 min beside other runs; views about 20 min,release-9.rst

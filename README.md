@@ -4,39 +4,42 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.6 is commit e53c8d4, the database of run release-8: built by the flow at 6faf96d from release-7's detailed route, with its views committed at c63ea57 and its sign-off record at e53c8d4. `make signoff THREADS=6` at e53c8d4 in build v8 ended its `signoff run signoff/uasp.toml` in SIGNOFF PASS with 30 checks, `record` (16 of 16, against the record that the same build wrote with `signoff run --record` at c63ea57) and `rebuilt` (17 of 17 committed views equal to those built) among them, both modes and every corner. `signoff run signoff/uasp.toml --release` at e53c8d4 in build v8b also ended in SIGNOFF PASS with 30 checks. Build v8 was a copy of build r7's folder (release-7): its stages up to the detailed route are release-7's, which build s8, a clean clone with an empty build folder, made again byte for byte (below); the ECO, the final database, the GDS and the views were made in v8 at 6faf96d. Build v8b, a copy of build s8's folder, ran the same ECO and later stages at e53c8d4 on 6 threads: every stage of it equals v8's, the GDS included, and its views are byte for byte the same (runs/release-8-compare.txt). Release 1.5 (89ca9db, run release-7) is the release before.
+Release 1.7 is commit 06e1d12, the database of run release-9: built by the flow at f8c4304 from release-8's detailed route, with its views committed at b2d4fb3 and its sign-off record at 06e1d12. `make signoff THREADS=6` at 06e1d12 in build v10 ended its `signoff run signoff/uasp.toml` in SIGNOFF PASS with 30 checks, `record` (16 of 16, against the record that the same build wrote with `signoff run --record` at b2d4fb3) and `rebuilt` (17 of 17 committed views equal to those built) among them, both modes and every corner. `signoff run signoff/uasp.toml --release` at 06e1d12 in build v10b ended in SIGNOFF PASS with 30 checks. Build v10 was a copy of build v8's folder (release-8). Its stages up to the detailed route are release-8's, which build s9, a clean clone of release 1.6 with an empty build folder, made again byte for byte (below). The ECO, the final database, the GDS and the views were made in v10 at f8c4304. Build v10b, a copy of build s9's folder, ran the same ECO and later stages on 6 threads. Every stage of it equals v10's, the GDS included, and its views are byte for byte the same (runs/release-9-compare.txt). Release 1.6 (e53c8d4, run release-8) is the release before.
 
-Release 1.5's commit has now been built as one command from an empty folder: `make signoff THREADS=6` in build s8, a clean clone at 89ca9db with an empty build folder, ran in 157 minutes, equals build r7 at every stage from the synthesized netlist to the GDS (runs/release-7-s8-compare.txt) and its views byte for byte, and ended its sign-off in SIGNOFF PASS with 30 checks (`record` 16 of 16, `rebuilt` 17 of 17); its own checks gave r7's results, the clock report and schedule table failing on the schedule (runs/release-7.rst). No such build of release 1.6's commit has been run.
+Release 1.6's commit has now been built as one command from an empty folder. `make signoff THREADS=6` in build s9, a clean clone at e53c8d4 with an empty build folder, ran in 218 minutes beside other runs. It equals build v8 at every stage from the synthesized netlist to the GDS (runs/release-8-s9-compare.txt) and its views byte for byte, and it ended its sign-off in SIGNOFF PASS with 30 checks (`record` 16 of 16, `rebuilt` 17 of 17). Its own checks gave v8's results, with the clock report at the fast corner and the schedule table failing on the schedule (runs/release-8.rst). No such build of release 1.7's commit has been run.
 
-Large views of release 1.6, built by `make views` in v8 (sha256): uasp.gds 9ae0de65173c7cadd9d61a3243edc01037ca67cbbcd55af501c165a9c0d5a320 (dated 2000-01-01), uasp.v 8c6d5f3e32e6f283a621cfde605cfe75292edce8eae8ca6318b412d459e44657, and uasp_slow.spef, uasp_typ.spef and uasp_fast.spef 52b4b736041e92dc3666bab543e08d4f6a8b62d883f4637716651609ee1c2bef without their `*DATE` line.
+Large views of release 1.7, built by `make views` in v10 (sha256): uasp.gds 80c4debc927e5ff57794af6f22a9913ee45a7ab2deb09618c1602b64adb50c09 (dated 2000-01-01), uasp.v 184e5db9b948c9873687ec2c36c44c18c8807c63464ccd6ce9e182a1c9b9dc2e, and uasp_slow.spef, uasp_typ.spef and uasp_fast.spef 2aa350153693d2891c6303e8c5477a1d1f32f8b9501caa428c82384d5fd266e0 without their `*DATE` line.
 
-Against release 1.5, release 1.6 changes the ECO's schedule step (`flow/eco_schedule.tcl`), judged at both corners on sign-off's extraction of the detailed route (run release-8):
+Against release 1.6, release 1.7 changes one step of the ECO (`flow/eco.tcl`, run release-9). The far sinks of a gated leaf, more than 35 µm from their gate, take a clone of the gate set at their centroid, where the ECO's leaf split used to hang them on a buffer below the gate. In release 1.6 that buffer clocked scheduler entry 2's four far registers at 336.5 ps, 23.4 ps after every other core register, and set `clk_core`'s insertion delay and skew. On their clone they come at 286.2 to 286.7 ps. The results, on sign-off's extraction of the final layout:
 
-- the 8 far macro clock pins' taps are sized up (`BUFx12f`, each size timed once swapped) as well as moved a level higher, and the pins that lost delay buffers in `trim_late_macros`, which judges the slow corner alone, are judged again at both corners and may take a larger tap: no macro pin misses its offset at the slow corner (release 1.5: 1) and 6 of 30 do at the fast corner (11);
-- the USB ingress high write clock takes an SLVT `BUFx3` ahead of its tap, chosen by its own timed delay: +14.0 / -12.9 ps against its zero offset (release 1.5: -0.6 / -21.9 ps);
-- the step runs the search again after each swapped master; in release 1.5 a sized driver read +0.0 ps, so no size was kept.
-- what sign-off judges still holds, with less room: setup +23.7 ps against +28.2 (the worst path now runs between two scheduler entries, whose registers came later), hold +8.0 ps, `clk_core` 336.5 ps latest and 76.2 ps of skew at the slow corner (332.7 and 72.3 ps) and 240.2 and 51.8 ps at the fast corner, the worst clock-pin slew 46.1 ps at the typical corner.
+- `clk_core` comes at 313.0 ps latest with 52.7 ps of skew at the slow corner (release 1.6: 336.5 and 76.2 ps), and 230.8 and 42.4 ps at the fast corner (240.2 and 51.8 ps). That leaves 37.0 ps under the 350 ps limit and 27.3 ps under the 80 ps limit at the slow corner.
+- Setup is +27.1 ps (+23.7 ps) and hold +8.1 ps (+8.0 ps). The worst clock-pin slew is 46.1 ps (`g_entry[5].need[3]`, as in release 1.6) at the typical corner.
+- The skew schedule is as in release 1.6. No macro pin misses at the slow corner and 6 do at the fast corner, the credit loop has 72 and 9 registers outside 15 ps (71 and 9), and the schedule table finds 4 group-corner misses.
 
-The project's own checks in `make signoff` at e53c8d4 (build v8): the cell mix (SLVT 8.4%, hold buffers 3.22%, the keep-out empty), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners (worst 1.26 ps) and the drop-in top (2,088 / 2,232 V7 cuts on the M7 pins, no router marker) pass. The clock report passes at the slow corner and fails at the fast one on the schedule alone (its insertion delay and skew items pass); the schedule table fails, so `make signoff` ended with status 2.
+The project's own checks in `make signoff` at 06e1d12 (build v10): the cell mix (SLVT 8.4%, hold buffers 3.22%, the keep-out empty), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners (worst 1.27 ps) and the drop-in top (2,088 / 2,232 V7 cuts on the M7 pins, no router marker) pass. The clock report passes at the slow corner and fails at the fast one on the schedule alone (its insertion delay and skew items pass), and the schedule table fails, so `make signoff` ended with status 2.
 
-The skew schedule stays open (signoff/pending), so by the project's rule (SIGNOFF PASS and every own check passed) release 1.6 is not signed off in full:
+The skew schedule stays open (signoff/pending), so by the project's rule (SIGNOFF PASS and every own check passed) release 1.7 is not signed off in full:
 
-- At the fast corner 6 core-side macro pins come 18.1 to 30.4 ps late of their -55 ps offset (bank pairs 3 low, 6 high and 7, and both emulator FIFOs' core-side clocks). An offset made of SLVT cells shrinks with them from the slow corner to the fast one (by about 0.64 on the far path, whose wire is like the register mean's), so a far pin meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner, or with wire taken out of its path; bank pair 7's larger taps gained 0.3 ps at the fast corner (runs sched-eco-2 and release-8).
-- The credit loop's entry registers, behind the scheduler's gate clones, come up to 28.0 ps late: 71 of the loop's 1,013 registers lie outside 15 ps at the slow corner and 9 at the fast one (release 1.5: 61 and 11, up to 25.1 ps). The step leaves them. They came later because the level-5 net of entries 9 to 11, routed again in both releases for the gate clone that the ECO's clock-slew step puts on it, came back this time with less M6 and more M4; keeping the clock wires of the cells beside changed cells left the loop as it was (run clock-keep-1, a trial). Sized gates and feeds of their own, tried in run sched-eco-2, had their nets routed onto M2 and M3 and came later still.
-- The schedule table finds 4 group-corner misses (release 1.5: 6).
-- `make signoff` as one command from an empty build folder at release 1.6's commit was not run; v8 began from a copy of release-7's folder (above).
+- At the fast corner 6 core-side macro pins come 18.4 to 30.2 ps late of their -55 ps offset (bank pairs 3 low, 6 high and 7, and both emulator FIFOs' core-side clocks). Bank pair 7 high's clock spends 82.5 ps in wire at the slow corner and 84.0 ps at the fast one, against 151.8 and 96.1 ps in its SLVT cells, so its lead shrinks by about 20 ps from the slow corner to the fast one. Its route already runs the Manhattan distance from the port. Routed again in an ECO, the branch kept its layers under a clock layer range of M6-M7, and at 0.16 µm on M6 and M7 it took detours onto M3 and came 15 to 20 ps later (run branch-wire-1, a trial).
+- The credit loop's entry registers, behind the scheduler's gate clones, come up to 28.0 ps late, and 72 of the loop's 1,013 registers lie outside 15 ps at the slow corner and 9 at the fast one. The latest sit at the far ends of two south-band level-5 nets of 86 and 97 µm, whose wire to their gate clones takes 14 to 22 ps. Leaf drivers planned with more room (63 against 49) shortened those nets but spread the whole tree, and the loop had 128 and 48 registers outside 15 ps before the ECO (run tree-spare-1, a trial). Sized gates and feeds of their own were tried in run sched-eco-2 and came later.
+- The schedule table finds 4 group-corner misses.
+- `make signoff` as one command from an empty build folder at release 1.7's commit was not run; v10 began from a copy of release-8's folder, whose stages s9 made from an empty folder (above).
 
-![Placement of run release-8 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
+![Placement of run release-9 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
 
-![The clk_core tree of run release-8 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
+![The clk_core tree of run release-9 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
 
-![Global-route congestion of run release-8, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+![Global-route congestion of run release-9, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
 
-![Supply straps of run release-8: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+![Supply straps of run release-9: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+
+## Release 1.6
+
+Release 1.6 is commit e53c8d4, the database of run release-8 (the flow at 6faf96d on release-7's detailed route, built in v8, a copy of release-7's folder, and in v8b, a copy of s8's, equal at every stage, GDS 9ae0de65...). `make signoff THREADS=6` at e53c8d4 in v8 ended its sign-off in SIGNOFF PASS with 30 checks, and `signoff run --release` there in v8b in SIGNOFF PASS with 30 checks; build s9 made it again from an empty folder at e53c8d4 as one command (above). Against release 1.5 its ECO sized the far macro pins' taps, judged the pins that lost delay buffers at both corners and put an SLVT buffer ahead of the USB ingress high write clock's tap. Its clock report and schedule table failed on the skew schedule: no macro pin at the slow corner and 6 at the fast one, no crossbar register, 71 and 9 credit-loop registers, 4 group-corner misses. `clk_core` came at 336.5 ps latest with 76.2 ps of skew at the slow corner, and setup was +23.7 ps (runs/release-8.rst).
 
 ## Release 1.5
 
-Release 1.5 is commit 89ca9db, the database of run release-7 (the flow at f93b532, built in r7, from a clean clone whose checkout moved to f93b532 before its ECO, and in vc, a copy of release-6's folder, equal at every stage, GDS 1031f622...). `make signoff THREADS=6` at 89ca9db in r7 ended its sign-off in SIGNOFF PASS with 30 checks, and `signoff run --release` there in vc in SIGNOFF PASS with 30 checks; build s8 made it again from an empty folder at 89ca9db as one command (above). Its clock report and schedule table failed on the skew schedule: 1 of the 30 macro pins at the slow corner (bank pair 7 high, 16.9 ps late) and 11 at the fast one, no crossbar register, 61 and 11 credit-loop registers, 6 group-corner misses (runs/release-7.rst).
+Release 1.5 is commit 89ca9db, the database of run release-7 (the flow at f93b532, built in r7, from a clean clone whose checkout moved to f93b532 before its ECO, and in vc, a copy of release-6's folder, equal at every stage, GDS 1031f622...). `make signoff THREADS=6` at 89ca9db in r7 ended its sign-off in SIGNOFF PASS with 30 checks, and `signoff run --release` there in vc in SIGNOFF PASS with 30 checks; build s8 made it again from an empty folder at 89ca9db as one command (runs/release-7.rst). Its clock report and schedule table failed on the skew schedule: 1 of the 30 macro pins at the slow corner (bank pair 7 high, 16.9 ps late) and 11 at the fast one, no crossbar register, 61 and 11 credit-loop registers, 6 group-corner misses (runs/release-7.rst).
 
 ## Release 1.4
 
@@ -64,40 +67,40 @@ Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a
 
 ## Targets and results
 
-Two columns of figures: release 1.5's database (run release-7: f93b532's stage inputs in builds r7, from a clean clone whose checkout moved before its ECO, and vc, equal at every stage, and again in build s8 from an empty folder at 89ca9db; views at d865681, record at 89ca9db, judged by `make signoff THREADS=6` at 89ca9db in r7 and in s8) and release 1.6's (run release-8: 6faf96d's ECO and later stages on release-7's detailed route in build v8; views at c63ea57, record at e53c8d4, judged by `make signoff THREADS=6` at e53c8d4 in v8). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-7-paths.txt and runs/release-8-paths.txt.
+Two columns of figures: release 1.6's database (run release-8: 6faf96d's ECO and later stages on release-7's detailed route in build v8, again in v8b, and in build s9 from an empty folder at e53c8d4; views at c63ea57, record at e53c8d4, judged by `make signoff THREADS=6` at e53c8d4 in v8 and in s9) and release 1.7's (run release-9: f8c4304's ECO and later stages on release-8's detailed route in build v10, again in v10b; views at b2d4fb3, record at 06e1d12, judged by `make signoff THREADS=6` at 06e1d12 in v10). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-8-paths.txt and runs/release-9-paths.txt.
 
-| Item | Target | Release 1.5, run release-7 (89ca9db) | Release 1.6, run release-8 (e53c8d4) |
+| Item | Target | Release 1.6, run release-8 (e53c8d4) | Release 1.7, run release-9 (06e1d12) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 89ca9db (build r7); `--release` at 89ca9db (build vc): SIGNOFF PASS, 30 checks; `make signoff THREADS=6` as one command from an empty build folder at 89ca9db (build s8): SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at e53c8d4 (build v8); `--release` at e53c8d4 (build v8b): SIGNOFF PASS, 30 checks |
-| Builds of the stage inputs | equal | three builds (r7, from a clean clone with an empty folder whose checkout moved before its ECO; vc; and s8, `make signoff` as one command from an empty folder at 89ca9db) equal at every stage, the GDS included (1031f622...), and their views byte for byte | two builds (v8, a copy of build r7's folder, and v8b, a copy of build s8's: the ECO and later stages at 6faf96d / e53c8d4) equal at every stage, the GDS included (9ae0de65...), and their views byte for byte; their stages up to the detailed route are those that s8 made from an empty folder |
-| Core clock setup, slow corner | 1.111 ns met | +28.2 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-7-paths.txt) | +23.7 ps (`g_entry[5].state[2]` to `g_entry[14].need[1]`; runs/release-8-paths.txt) |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at e53c8d4 (build v8); `--release` at e53c8d4 (build v8b): SIGNOFF PASS, 30 checks; `make signoff THREADS=6` as one command from an empty build folder at e53c8d4 (build s9): SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 06e1d12 (build v10); `--release` at 06e1d12 (build v10b): SIGNOFF PASS, 30 checks |
+| Builds of the stage inputs | equal | three builds (v8, a copy of build r7's folder; v8b, a copy of build s8's; and s9, `make signoff` as one command from an empty folder at e53c8d4) equal at every stage, the GDS included (9ae0de65...), and their views byte for byte | two builds (v10, a copy of build v8's folder, and v10b, a copy of build s9's: the ECO and later stages at f8c4304 / 108fd35, whose stage inputs are the same) equal at every stage, the GDS included (80c4debc...), and their views byte for byte; their stages up to the detailed route are those that s9 made from an empty folder |
+| Core clock setup, slow corner | 1.111 ns met | +23.7 ps (`g_entry[5].state[2]` to `g_entry[14].need[1]`; runs/release-8-paths.txt) | +27.1 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-9-paths.txt) |
 | Other clocks, setup | met | met | met |
-| Hold, functional mode, every corner | met | +8.0 ps (fast, `u_stream_scheduler.state[19]` to `state[18]`), +23.8 ps (slow) | +8.0 ps (fast, bank pair 7's `write_data[52]` to its `u_low` macro), +23.8 ps (slow) |
-| Hold, shift mode | met | +8.0 ps (fast), +23.8 ps (slow) | +8.0 ps (fast), +23.8 ps (slow) |
+| Hold, functional mode, every corner | met | +8.0 ps (fast, bank pair 7's `write_data[52]` to its `u_low` macro), +23.8 ps (slow) | +8.1 ps (fast, the resequencer's `answer_valid` to the scan input of `u_staging_queue.entry[0][48]`), +23.8 ps (slow) |
+| Hold, shift mode | met | +8.0 ps (fast), +23.8 ps (slow) | +8.1 ps (fast), +23.8 ps (slow) |
 | Setup / hold uncertainty | 3% of period / 8 ps | the same | the same |
 | USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | set; met in both modes |
-| Insertion delay, any domain | at most 350 ps | met: clk_core 332.7 ps (slow), 236.8 ps (fast); every other domain at most 286.9 ps | met: clk_core 336.5 ps (slow), 240.2 ps (fast); every other domain at most 287.1 ps |
-| Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 72.3 ps (slow), 48.4 ps (fast); every other domain at most 18.7 ps | met: clk_core 76.2 ps (slow), 51.8 ps (fast); every other domain at most 18.7 ps |
+| Insertion delay, any domain | at most 350 ps | met: clk_core 336.5 ps (slow), 240.2 ps (fast); every other domain at most 287.1 ps | met: clk_core 313.0 ps (slow), 230.8 ps (fast); every other domain at most 287.0 ps |
+| Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 76.2 ps (slow), 51.8 ps (fast); every other domain at most 18.7 ps | met: clk_core 52.7 ps (slow), 42.4 ps (fast); every other domain at most 18.7 ps |
 | Core trunk, port to the register root | 130 ps (plan, Core tree) | 115.9 ps (slow), 84.7 ps (fast) | 115.9 ps (slow), 84.7 ps (fast) |
-| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 1 macro pin (slow) and 11 (fast); schedule table 6 group-corner misses (crossbar 0 of 256 at both corners; credit loop 61 and 11 of 1,013) | missed: 0 macro pins (slow) and 6 (fast); schedule table 4 group-corner misses (crossbar 0 of 256 at both corners; credit loop 71 and 9 of 1,013; the strip-side FIFO clocks within 15 ps) |
-| Clock-pin slew, typical corner | at most 60 ps | 47.1 ps | 46.1 ps (`g_entry[5].need[3]`) |
-| Hold buffers | under 10% of standard-cell area | 3.22% (284.7 of 8,844.2 µm²) | 3.22% (284.7 of 8,834.9 µm²) |
-| SLVT | at most 25% of cells | 8.4% (5,193 of 61,783) | 8.4% (5,189 of 61,637) |
-| Static IR drop | at most 3% per rail | 1.95% (13.6 mV, VSS), 1.91% (13.4 mV, VDD), fed only at the 42 M7 pin shapes of each net | 1.96% (13.7 mV, VSS), 1.93% (13.5 mV, VDD), fed only at the 42 M7 pin shapes of each net |
-| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-7's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-8's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
+| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 0 macro pins (slow) and 6 (fast); schedule table 4 group-corner misses (crossbar 0 of 256 at both corners; credit loop 71 and 9 of 1,013; the strip-side FIFO clocks within 15 ps) | missed: 0 macro pins (slow) and 6 (fast); schedule table 4 group-corner misses (crossbar 0 of 256 at both corners; credit loop 72 and 9 of 1,013; the strip-side FIFO clocks within 15 ps) |
+| Clock-pin slew, typical corner | at most 60 ps | 46.1 ps (`g_entry[5].need[3]`) | 46.1 ps (`g_entry[5].need[3]`) |
+| Hold buffers | under 10% of standard-cell area | 3.22% (284.7 of 8,834.9 µm²) | 3.22% (284.7 of 8,834.8 µm²) |
+| SLVT | at most 25% of cells | 8.4% (5,189 of 61,637) | 8.4% (5,194 of 61,634) |
+| Static IR drop | at most 3% per rail | 1.96% (13.7 mV, VSS), 1.93% (13.5 mV, VDD), fed only at the 42 M7 pin shapes of each net | 1.96% (13.7 mV, VSS), 1.93% (13.5 mV, VDD), fed only at the 42 M7 pin shapes of each net |
+| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-8's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-9's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
 | Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² | 43,125.9 µm² |
 | Keep-out free of cells and routing | empty | empty | empty |
 | DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed; no router marker after the ECO's two rounds | sign-off's drc check passed; no router marker after the ECO's two rounds |
-| Cells | about 50,000 planned, 100,000 at most | 61,783 standard cells after routing, 8,844.2 µm²; 55,555 synthesized | 61,637 standard cells after routing, 8,834.9 µm²; 55,555 synthesized |
-| Power | (estimate) | 124.0 mW | 124.1 mW |
+| Cells | about 50,000 planned, 100,000 at most | 61,637 standard cells after routing, 8,834.9 µm²; 55,555 synthesized | 61,634 standard cells after routing, 8,834.8 µm²; 55,555 synthesized |
+| Power | (estimate) | 124.1 mW | 124.1 mW |
 | Packet cycles in the sustained workload | at most 64 | 64 | 64 |
 | Mutants | 26 of 30, 14 of 20 | the same (sign-off's mutants check passed) | the same (sign-off's mutants check passed) |
 | Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches (sign-off's coverage check) | 97.5% lines, 96.5% branches (sign-off's coverage check) |
 | Scan shift through every chain | all 16 chains flush | all 16 | all 16 |
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[3] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[3] at the slow corner) |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.26 ps (setup of emu_rx_data[3] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.27 ps (setup of emu_rx_data[3] at the slow corner) |
 | Uncontended staged read | at most 6 core cycles | unchanged RTL | unchanged RTL |
-| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 13.9 min (835 s) at 3f2cb58, whose CI inputs are 89ca9db's; the later documents do not change them | `.ci/run` passed from a clean clone with an empty HOME in 16.4 min (984 s) at e53c8d4, whose CI inputs the later documents do not change |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 16.4 min (984 s) at e53c8d4, whose CI inputs the later documents do not change | `.ci/run` passed from a clean clone with an empty HOME in 20.5 min (1,229 s) at 06e1d12, beside other runs; the later documents do not change its inputs |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
