@@ -124,7 +124,7 @@ Prime channel
      - 5 (out)
      - packets, 1 to 16
 
-A data-out prime allows the host to send exactly ``packets`` more packets on that stream. A data-in prime always carries 1 and precedes the first beat of that packet on ``usb_din_``. A prime is never withdrawn.
+A data-out prime allows the host to send exactly ``packets`` more packets on that stream. A data-in prime always carries 1 and is taken before the first beat of that packet is offered on ``usb_din_``. A prime is never withdrawn.
 
 Emulator link
 ~~~~~~~~~~~~~
@@ -228,6 +228,8 @@ A frame is a header word, sent with the frame flag high, followed by ``ceil(leng
    * - 15:0
      - payload length in bytes
 
+Bits that the table does not name, and fields outside their frame types, are sent as 0 and ignored on receipt.
+
 .. list-table::
    :header-rows: 1
 
@@ -272,7 +274,7 @@ A frame is a header word, sent with the frame flag high, followed by ``ceil(leng
      - both
      - none
 
-The device must answer every CMD with one STATUS (bit 17 low) and every ABORT with one STATUS (bit 17 high), and must drop every command that it holds when the link goes down. It sends RDATA only within the credit that it was given, and no RDATA on a stream after that stream's STATUS. Packet numbers count from 0 for each command.
+The device must answer every CMD with one STATUS (bit 17 low) and every ABORT with one STATUS (bit 17 high), and must drop every command that it holds when the link goes down. For a CMD that it is told to abort, the device may leave out the STATUS with bit 17 low, and sends it, if at all, before the ABORT's answer. It sends RDATA only within the credit that it was given, and no RDATA on a stream after that stream's STATUS. It drops WDATA and RCREDIT frames that reach it for a stream after it sent that stream's STATUS. Packet numbers count from 0 for each command.
 
 Link training
 ~~~~~~~~~~~~~
@@ -281,14 +283,14 @@ After any reset of the link, and whenever the link goes down, each transmitter s
 
 A receiver predicts each unflagged word from the previous unflagged word, and is locked after 128 consecutive correct predictions. A word of all zeros never counts towards lock, because zero predicts zero and an up far end sends idle zeros. The receiver records the far end as locked when a TRAIN word arrives with bit 18 high.
 
-The link is up once the receiver is locked and the far end is recorded as locked. A transmitter leaves training only after it has sent at least one TRAIN word with bit 18 high, and then sends frames and idle words, and the block starts to send queued CMD frames. Only types 0x8 to 0xB are accepted by the block's receiver. The link goes down on any of these:
+The link is up once the receiver is locked and the far end is recorded as locked. A transmitter leaves training only after it has sent at least one TRAIN word with bit 18 high, and then sends frames and idle words, and the block starts to send queued CMD frames. It may leave training after any word of a group. Only types 0x8 to 0xB are accepted by the block's receiver. The link goes down on any of these:
 
 - a TRAIN word with bit 18 low received while the link is up (the far end has lost lock);
 - a TRAIN word with bit 18 high received while the link is up, after the far end's first idle word or header or after 64 words, whichever comes first (before that it is the far end's last training group and is ignored);
-- a framing error: an unknown type, a header inside a frame, or a payload length above 1,024;
+- a framing error: a type other than 0x8 to 0xB and TRAIN, a header inside a frame, or a payload length above 1,024;
 - ``rst_core_n``, ``rst_emu_rx_n`` or ``rst_emu_tx_n``.
 
-A frame that was open when the link went down is discarded at both ends.
+A frame that was open when the link went down is discarded at both ends. When the link goes down, the receiver's lock and the far end's recorded lock are cleared, and both ends train again.
 
 Behaviour
 ---------
@@ -311,13 +313,15 @@ A Command IU with a valid tag for an idle stream is stored and given the next co
      - Response IU 0x02 on the IU's tag (0 if it has none); ERR.IU set
    * - Task Management IU with a function other than 0x01
      - Response IU 0x04 on the IU's tag
-   * - ABORT TASK for an idle stream
+   * - ABORT TASK for an idle stream, or for a task tag of 0 or above ``STREAMS``
      - Response IU 0x00 at once
+
+A Task Management IU's own tag gets the range check of the first row and no overlap check.
 
 Write data
 ~~~~~~~~~~
 
-The device asks for write data by WREQ frames. The stream's need grows by the count. The scheduler grants the stream 1 to 16 packets of credit at a time from the 32 staging slots. The first grant of a write sends a Write Ready IU, and every grant sends a data-out prime with the granted count. The Write Ready IU is offered on ``usb_sts_`` before the prime is offered on ``usb_prime_``. Each data-out packet is staged in one slot, and a packet on a stream that has no primed packet outstanding is dropped and sets ERR.DATA.
+The device asks for write data by WREQ frames. The stream's need grows by the count. The scheduler grants the stream 1 to 16 packets of credit at a time from the 32 staging slots. The first grant of a write sends a Write Ready IU, and every grant sends a data-out prime with the granted count. The Write Ready IU is offered on ``usb_sts_`` before the prime is offered on ``usb_prime_``. A grant whose prime has not been offered when the write ends is dropped with its slots, so a Write Ready IU can be followed by the Sense IU with no prime. Each data-out packet is staged in one slot, and a packet on a stream that has no primed packet outstanding is dropped and sets ERR.DATA.
 
 Writes are ordered by sequence number. Only the head write (the oldest write still in the order) has its packets sent to the device as WDATA frames, in the order in which they arrived, numbered from 0. A write leaves the order when its STATUS arrives, when it is aborted, or when the device has marked its last WREQ and every packet requested has been sent. Later writes' packets wait in staging.
 
@@ -336,7 +340,7 @@ A slot is released when its packet has left staging, when its stream's command e
 Status
 ~~~~~~
 
-A STATUS frame with bit 17 low ends the stream's command. The block stores its payload, returns the stream's empty granted slots, and sends a Sense IU with the tag in bytes 2 and 3 and bytes 4 to 31 from the payload. For a read, the Sense IU is offered only after the final beat of the stream's last data-in packet has been accepted on ``usb_din_``. For a write, staged packets that were not sent are dropped, and the Sense IU is offered only after every primed packet of the stream has arrived on ``usb_dout_`` and been dropped. The stream is idle once its Sense IU has been accepted by the status pipe's crossing FIFO.
+A STATUS frame with bit 17 low ends the stream's command. The block stores its payload, returns the stream's empty granted slots, and sends a Sense IU with the tag in bytes 2 and 3 and bytes 4 to 31 from the payload. For a read, the Sense IU is offered only after the final beat of the stream's last data-in packet has been accepted on ``usb_din_``. For a write, staged packets that were not sent are dropped, and the Sense IU is offered only after every primed packet of the stream has arrived on ``usb_dout_`` and been dropped. The stream is idle once its Sense IU has been accepted by the status pipe's crossing FIFO. IUs of different tags leave on ``usb_sts_`` in any order.
 
 Aborts
 ~~~~~~
@@ -346,7 +350,7 @@ An ABORT TASK for an active stream sends an ABORT frame, and for a stream whose 
 Link down
 ~~~~~~~~~
 
-When the link goes down, every command whose CMD frame was sent ends with a Sense IU of status 0x02 (CHECK CONDITION), sense length 16, and sense data 0x70, 0, 0x0B (ABORTED COMMAND), 0, 0, 0, 0, 0x08 followed by zeros, after the same drains as for status. Streams being aborted end with their Response IU 0x00. Commands not yet sent stay queued and are sent once the link is up again. A frame from the device for an idle stream, or RDATA beyond the stream's credit, is dropped and sets ERR.FRAME.
+When the link goes down, every command whose CMD frame was sent ends with a Sense IU of status 0x02 (CHECK CONDITION), sense length 16, and sense data 0x70, 0, 0x0B (ABORTED COMMAND), 0, 0, 0, 0, 0x08 followed by zeros, after the same drains as for status. Streams being aborted end with their Response IU 0x00. Commands not yet sent stay queued and are sent once the link is up again. A frame from the device for an idle stream, or RDATA beyond the stream's credit, is dropped and sets ERR.FRAME. ERR.FRAME has no other cause, and a framing error sets ERR.LINK.
 
 Resets
 ~~~~~~
@@ -365,7 +369,7 @@ Resets
    * - ``rst_apb_n``
      - the APB registers return to their defaults; nothing else changes
 
-No port accepts a transfer while the logic behind it is in reset. ``usb_cmd_ready``, ``usb_dout_ready``, ``usb_sts_valid``, ``usb_din_valid`` and ``usb_prime_valid`` are low while ``rst_usb_n`` or the core reset is in effect, except for the closing of a packet in progress described above. ``apb_pready`` completes an access at once while ``rst_core_n`` is in effect if it addresses a core register, with ``apb_pslverr`` high and ``apb_prdata`` 0. An access whose setup phase falls while ``rst_apb_n`` is in effect also completes at once with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no other effect.
+No port accepts a transfer while the logic behind it is in reset. ``usb_cmd_ready``, ``usb_dout_ready``, ``usb_sts_valid``, ``usb_din_valid`` and ``usb_prime_valid`` are low while ``rst_usb_n`` or the core reset is in effect, except that at the core reset an IU beat or prime already offered stays offered until it is taken, and a packet in progress is closed as described above. ``apb_pready`` completes an access at once while ``rst_core_n`` is in effect, and for up to two ``clk_apb`` cycles after it ends, if it addresses a core register, with ``apb_pslverr`` high and ``apb_prdata`` 0. An access whose setup phase falls while ``rst_apb_n`` is in effect also completes at once with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no other effect.
 
 Registers
 ---------
@@ -422,13 +426,13 @@ Registers are 32 bits wide at word addresses. An access to any other address com
      - core
      - RO
      - 0
-     - Command IUs accepted
+     - Command IUs stored and given a sequence number
    * - 0x020
      - PACKETS_OUT
      - core
      - RO
      - 0
-     - data-out packets staged
+     - data-out packets written into a slot (packets drained after their write ended are not counted)
    * - 0x024
      - PACKETS_IN
      - core
@@ -442,7 +446,7 @@ Registers are 32 bits wide at word addresses. An access to any other address com
      - 0
      - most core cycles that a USB staging port spent on one packet, counted from its first word to its last word inclusive; any write clears it
 
-``apb_irq`` is high while any ERR bit that IRQ_EN enables is set. An ERR bit that the core sets in the same cycle as a write clears it stays set. A packet's cycle count that arrives in the same cycle as a write to PACKET_CYCLES replaces the cleared value.
+A write to a read-only register completes without error and changes nothing. ``apb_irq`` is high while any ERR bit that IRQ_EN enables is set. An ERR bit that the core sets in the same cycle as a write clears it stays set. A packet's cycle count that arrives in the same cycle as a write to PACKET_CYCLES replaces the cleared value.
 
 Resource conflicts
 ------------------
