@@ -234,11 +234,13 @@ module frame_sender #(
 
   // command frame under way, whose stream must be aborted at the device too
   // one-hot, so the scheduler's entries need no decode behind the late start
+  // The hit is held through the cycle of command_sent_valid, in which the entry is still queued,
+  // so that an abort or USB reset in that cycle still sends an ABORT frame.
   logic [STREAMS-1:0] command_hit;
 
   assign command_busy_hit = (start_command ? command_match : '0)
-                          | (((send_state == SEND_COMMAND_READ) | (send_state == SEND_COMMAND_WAIT) | (send_state == SEND_COMMAND_PUSH))
-                             ? command_hit : '0);
+                          | (((send_state == SEND_COMMAND_READ) | (send_state == SEND_COMMAND_WAIT) | (send_state == SEND_COMMAND_PUSH)
+                              | command_sent_valid) ? command_hit : '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin

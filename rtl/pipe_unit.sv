@@ -271,9 +271,11 @@ module pipe_unit #(
         parser_entry.code = RESPONSE_NOT_SUPPORTED;
         parser_push = can_push;
       end else begin
+        // An abort that the scheduler does not take for a busy stream waits here until the stream
+        // is idle, so that its answer follows the end of the command.
         parser_entry.code = RESPONSE_COMPLETE;
-        parser_push = can_push & ~(abort_task & abort_accepted);
-        decided = can_push;
+        parser_push = can_push & ~(abort_task & (abort_accepted | ~stream_idle[abort_stream]));
+        decided = can_push & ~(abort_task & ~abort_accepted & ~stream_idle[abort_stream]);
       end
       if (parser_push) begin
         decided = 1'b1;

@@ -51,6 +51,7 @@ module stream_entry #(
   output logic [4:0]             outstanding,
   output logic                   silent,
   output logic                   answer_wait,
+  output logic                   abortable,
   output logic                   abort_frame_due,
   output logic                   release_due,
   output logic                   flush_staged,
@@ -126,6 +127,9 @@ module stream_entry #(
   assign final_kind = (state == ABORT) ? KIND_RESPONSE : (link_sense ? KIND_LINK_SENSE : KIND_SENSE);
   assign final_tag = tag;
 
+  // an abort is taken until the Sense IU is handed on, and not while the command ends silently
+  assign abortable = (state == QUEUED) | (state == ACTIVE) | ((state == ENDING) & ~final_sent & ~silent);
+
   assign ready_wanted = (ready_state == READY_WANT) & ~silent & ((state == ACTIVE) | (~write & (state == ENDING)));
   assign ready_ok = (ready_state == READY_DONE);
   assign ready_cancel = (ready_state == READY_WANT) & ~ready_wanted;
@@ -185,6 +189,12 @@ module stream_entry #(
           in_order_n = 1'b0;
           respond_n = 1'b1;
           tag_n = abort_tag;
+        end else if (command_sent & link_down) begin
+          // the frame was handed on before the link went down, so the command ends as a sent one
+          state_n = ENDING;
+          in_order_n = 1'b0;
+          link_sense_n = 1'b1;
+          release_due_n = 1'b1;
         end else if (command_sent) begin
           state_n = ACTIVE;
         end
@@ -211,6 +221,12 @@ module stream_entry #(
           state_n = IDLE;
         end else if (host_reset) begin
           silent_n = 1'b1;
+          release_due_n = 1'b1;
+        end else if (abort_request) begin
+          // the device has ended the command, so no ABORT frame and no answer to wait for
+          state_n = ABORT;
+          respond_n = 1'b1;
+          tag_n = abort_tag;
           release_due_n = 1'b1;
         end else if (final_done | (final_ready & silent)) begin
           state_n = IDLE;
@@ -282,7 +298,7 @@ module stream_entry #(
   // active in the next cycle, taken from the two ways into ACTIVE rather than from state_n
   logic active_next;
 
-  assign active_next = ((state == QUEUED) & command_sent & ~host_reset & ~abort_request)
+  assign active_next = ((state == QUEUED) & command_sent & ~host_reset & ~abort_request & ~link_down)
                      | ((state == ACTIVE) & ~host_reset & ~abort_request & ~link_down & ~status_end);
   assign need_n = active_next ? need_sum : '0;
 

@@ -167,6 +167,7 @@ module stream_scheduler #(
   logic [4:0]         outstanding [STREAMS];
   logic [STREAMS-1:0] silent;
   logic [STREAMS-1:0] answer_wait;
+  logic [STREAMS-1:0] abortable;
   logic [STREAMS-1:0] abort_frame_due;
   logic [STREAMS-1:0] release_due;
   logic [STREAMS-1:0] flush_staged;
@@ -270,6 +271,7 @@ module stream_scheduler #(
       .outstanding       (outstanding[i]),
       .silent            (silent[i]),
       .answer_wait       (answer_wait[i]),
+      .abortable         (abortable[i]),
       .abort_frame_due   (abort_frame_due[i]),
       .release_due       (release_due[i]),
       .flush_staged      (flush_staged[i]),
@@ -329,8 +331,8 @@ module stream_scheduler #(
 
   // commands and aborts from the pipe unit
   assign new_command_hit = decode(command_valid, command_stream);
-  assign abort_accepted = abort_valid & (stream_queued[abort_stream] | stream_active[abort_stream]);
-  assign abort_hit = decode(abort_valid, abort_stream) & (stream_queued | stream_active);
+  assign abort_accepted = abort_valid & abortable[abort_stream];
+  assign abort_hit = decode(abort_valid, abort_stream) & abortable;
 
   // resequencer events
   assign command_sent_hit = decode(command_sent_valid, command_sent_stream);
@@ -742,7 +744,8 @@ module stream_scheduler #(
   assign din_desc_push = (din_state == DIN_PUSH);
   assign din_desc_stream = tag_of(din_stream);
   assign din_desc_bytes = din_bytes;
-  assign din_push_hit = (din_state == DIN_PUSH) ? din_hit : '0;
+  // a packet pushed during a USB reset is flushed with the crossing and never retires
+  assign din_push_hit = ((din_state == DIN_PUSH) & ~usb_in_reset) ? din_hit : '0;
   assign din_release = (din_state == DIN_BUSY) & din_done;
   assign din_release_hit = din_release ? din_hit : '0;
   assign packet_in = (din_state == DIN_BUSY) & din_done;
