@@ -164,7 +164,13 @@ module pipe_unit #(
   logic         write_operation;
 
   assign beat_tag = {cmd_data[23:16], cmd_data[31:24]};
-  assign beat_stored = (beat == 2'd0) ? ((cmd_data[7:0] == IU_COMMAND) & tag_valid(beat_tag) & stream_idle[stream_of(beat_tag)])
+
+  // a stream still reads idle in the cycle after its command is accepted, so that command's
+  // stream is taken as busy here to keep a following IU on its tag out of the store
+  logic beat_stream_free;
+
+  assign beat_stream_free = stream_idle[stream_of(beat_tag)] & ~(command_valid & (command_stream == stream_of(beat_tag)));
+  assign beat_stored = (beat == 2'd0) ? ((cmd_data[7:0] == IU_COMMAND) & tag_valid(beat_tag) & beat_stream_free)
                                       : ((beat == 2'd1) & stored);
   assign store_beat = (parse_state == PARSE_BEAT) & cmd_valid & ~usb_in_reset & beat_stored;
   assign pop_beat = ((parse_state == PARSE_BEAT) & cmd_valid & ~usb_in_reset & ~beat_stored) | (parse_state == PARSE_STORE_HIGH);
