@@ -92,12 +92,12 @@ module apb_regs #(
 
   // responses are registered in the setup phase, so an APB register answers in
   // its access phase and no input reaches an output without a flop
-  // An access that meets the reset is ended at once with an error rather than left
-  // waiting, because the synchronized reset outlasts the port by two edges.
+  // An access that meets the reset, in either phase, is ended at once with an error
+  // rather than left waiting, because the synchronized reset outlasts the port by two edges.
   always_ff @(posedge clk_apb) begin
     if (apb_reset) begin
-      apb_pready <= setup_phase;
-      apb_pslverr <= setup_phase;
+      apb_pready <= apb_psel & ~access_done;
+      apb_pslverr <= apb_psel & ~access_done;
       apb_prdata <= '0;
       core_wait <= 1'b0;
     end
@@ -137,7 +137,7 @@ module apb_regs #(
       end
       else if (request_pending & handshake_idle) begin
         apb_pready <= 1'b1;
-        apb_prdata <= request_write ? 32'd0 : response_data;
+        apb_prdata <= apb_pwrite ? 32'd0 : response_data;
         core_wait <= 1'b0;
       end
     end
@@ -154,6 +154,13 @@ module apb_regs #(
 
   // the toggles are reset by the core reset alone. After an APB reset in the
   // middle of an access the core still answers, and a new request waits for it.
+  // A write is sent twice: first as a read, which the core answers without effect,
+  // then as the write itself in the edge that completes the access. An access that
+  // the APB reset cuts therefore never changes a core register.
+  logic commit_write;
+
+  assign commit_write = core_wait & request_pending & handshake_idle & apb_pwrite;
+
   always_ff @(posedge clk_apb) begin
     if (core_reset_apb) begin
       request_toggle <= 1'b0;
@@ -167,6 +174,7 @@ module apb_regs #(
       request_pending <= 1'b1;
     end
     else if (request_pending & handshake_idle) begin
+      request_toggle <= request_toggle ^ commit_write;
       request_pending <= 1'b0;
     end
   end
@@ -174,8 +182,11 @@ module apb_regs #(
   always_ff @(posedge clk_apb) begin
     if (core_wait & ~request_pending & handshake_idle) begin
       request_index <= apb_paddr[5:2];
-      request_write <= apb_pwrite;
+      request_write <= 1'b0;
       request_data <= apb_pwdata[5:0];
+    end
+    else if (commit_write & ~apb_reset & ~core_reset_apb) begin
+      request_write <= 1'b1;
     end
   end
 
