@@ -27,6 +27,7 @@ module stream_scheduler #(
   input  logic                   iu_done_valid,
   input  logic                   iu_done_final,
   input  logic [STREAM_BITS-1:0] iu_done_stream,
+  input  logic                   sts_ready_iu_head,
 
   output logic [STREAMS-1:0]     stream_queued,
   output logic [STREAMS-1:0]     stream_active,
@@ -118,7 +119,7 @@ module stream_scheduler #(
   localparam logic [2:0] KIND_READ_READY = 3'd1;
   localparam logic [2:0] KIND_WRITE_READY = 3'd2;
 
-  // a prime leaves only this many cycles after its write ready IU entered the status crossing
+  // a prime leaves only this many cycles after its ready IU reached the head of the status crossing
   localparam int READY_DELAY = 8;
 
   function automatic logic [STREAMS-1:0] decode(input logic valid, input logic [STREAM_BITS-1:0] stream);
@@ -987,6 +988,26 @@ module stream_scheduler #(
   assign final_handed_hit = (iu_take & ~iu_ready_kind) ? iu_choice : '0;
   assign final_done_hit = decode(iu_done_valid & iu_done_final, iu_done_stream);
 
+  // ready IUs wait in the status crossing's order until each reaches its head
+  logic                   ready_wait_empty;
+  logic                   ready_wait_full;
+  logic [STREAM_BITS-1:0] ready_wait_stream;
+
+  core_fifo #(
+    .WIDTH(STREAM_BITS),
+    .DEPTH(4)
+  ) u_ready_wait (
+    .clk      (clk),
+    .reset    (reset),
+    .flush    (usb_in_reset),
+    .push     (iu_done_valid & ~iu_done_final),
+    .push_data(iu_done_stream),
+    .pop      (sts_ready_iu_head),
+    .pop_data (ready_wait_stream),
+    .empty    (ready_wait_empty),
+    .full     (ready_wait_full)
+  );
+
   logic [READY_DELAY-1:0] ready_delay_valid;
   logic [STREAM_BITS-1:0] ready_delay_stream [READY_DELAY];
 
@@ -994,9 +1015,9 @@ module stream_scheduler #(
     if (reset) begin
       ready_delay_valid <= '0;
     end else begin
-      ready_delay_valid <= {ready_delay_valid[READY_DELAY-2:0], iu_done_valid & ~iu_done_final};
+      ready_delay_valid <= {ready_delay_valid[READY_DELAY-2:0], sts_ready_iu_head & ~ready_wait_empty};
     end
-    ready_delay_stream[0] <= iu_done_stream;
+    ready_delay_stream[0] <= ready_wait_stream;
     for (int i = 1; i < READY_DELAY; i++) begin
       ready_delay_stream[i] <= ready_delay_stream[i-1];
     end
@@ -1031,6 +1052,7 @@ module stream_scheduler #(
     ~(rx_arrival_valid | request_valid | rx_drop_valid) | $onehot(rx_event_hit));
   arrival_hit_stream: assert property (@(posedge clk) disable iff (reset) ~rx_arrival_valid | (rx_event_hit == decode(1'b1, rx_arrival_stream)));
   one_pop: assert property (@(posedge clk) disable iff (reset) ~(din_pop & tx_pop));
+  ready_head_known: assert property (@(posedge clk) disable iff (reset | usb_in_reset) ~sts_ready_iu_head | ~ready_wait_empty);
   abort_from_pipe: assert property (@(posedge clk) disable iff (reset) ~abort_valid | ~command_valid);
 
 endmodule

@@ -126,6 +126,7 @@ module uasp #(
   logic [15:0]  sts_stream;
   logic         sts_last;
   logic [3:0]   sts_bytes;
+  logic         sts_ready_iu_head;
   logic         prime_valid;
   logic         prime_ready;
   logic [15:0]  prime_stream;
@@ -199,6 +200,7 @@ module uasp #(
     .sts_stream       (sts_stream),
     .sts_last         (sts_last),
     .sts_bytes        (sts_bytes),
+    .sts_ready_iu_head(sts_ready_iu_head),
     .prime_valid      (prime_valid),
     .prime_ready      (prime_ready),
     .prime_stream     (prime_stream),
@@ -494,6 +496,7 @@ module uasp #(
     .iu_done_valid      (iu_done_valid),
     .iu_done_final      (iu_done_final),
     .iu_done_stream     (iu_done_stream),
+    .sts_ready_iu_head  (sts_ready_iu_head),
     .stream_queued      (stream_queued),
     .stream_active      (stream_active),
     .stream_aborting    (stream_aborting),

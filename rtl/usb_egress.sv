@@ -31,6 +31,7 @@ module usb_egress (
   input  logic [15:0]  sts_stream,
   input  logic         sts_last,
   input  logic [3:0]   sts_bytes,
+  output logic         sts_ready_iu_head,
 
   input  logic         prime_valid,
   output logic         prime_ready,
@@ -74,6 +75,13 @@ module usb_egress (
   logic         sts_in_unit;
   logic         sts_in_unit_next;
   logic [15:0]  sts_unit_stream;
+  logic         sts_push;
+  logic         sts_ready_iu;
+  logic [2:0]   sts_used;
+  logic [2:0]   sts_write_count;
+  logic [2:0]   sts_read_seen;
+  logic [3:0]   sts_ready_mark;
+  logic         sts_ready_reached;
 
   logic         prime_write_ready;
   logic         prime_head_valid;
@@ -139,10 +147,10 @@ module usb_egress (
   ) u_sts_fifo (
     .write_clk   (clk_core),
     .write_reset (core_flush),
-    .write_enable(sts_valid && sts_ready),
+    .write_enable(sts_push),
     .write_data  ({sts_data, sts_stream, sts_last, sts_bytes}),
     .write_ready (sts_write_ready),
-    .write_used  (),
+    .write_used  (sts_used),
     .read_clk    (clk_usb),
     .read_reset  (usb_flush),
     .read_enable (sts_accept && !sts_close),
@@ -152,6 +160,38 @@ module usb_egress (
   );
 
   assign sts_ready = sts_write_ready && core_run;
+  assign sts_push = sts_valid && sts_ready;
+
+  // Read Ready and Write Ready IUs at the head of the status FIFO, as the core sees it. The
+  // core sees the head only after the USB side has taken every beat ahead, so a prime sent
+  // after this event finds its IU offered on usb_sts_ however long the controller stalls.
+  assign sts_ready_iu = sts_last && sts_bytes == 4'd4 && (sts_data[7:0] == 8'h06 || sts_data[7:0] == 8'h07);
+  assign sts_read_seen = sts_write_count - sts_used;
+  assign sts_ready_reached = sts_used != 3'd0 && sts_ready_mark[sts_read_seen[1:0]];
+
+  // the count follows the FIFO's own write pointer, so it is cleared only with the FIFO
+  always_ff @(posedge clk_core) begin
+    if (core_flush) begin
+      sts_write_count <= '0;
+    end else begin
+      sts_write_count <= sts_write_count + {2'b00, sts_push};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_flush || core_reset) begin
+      sts_ready_mark <= '0;
+      sts_ready_iu_head <= 1'b0;
+    end else begin
+      if (sts_ready_reached) begin
+        sts_ready_mark[sts_read_seen[1:0]] <= 1'b0;
+      end
+      if (sts_push) begin
+        sts_ready_mark[sts_write_count[1:0]] <= sts_ready_iu;
+      end
+      sts_ready_iu_head <= sts_ready_reached;
+    end
+  end
 
   // a beat on offer at a core reset stays until it is taken, and a closing beat follows if the
   // IU is still open. the closing beat carries the FIFO head as data, which is stable because
