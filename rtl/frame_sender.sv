@@ -6,7 +6,6 @@ module frame_sender #(
   input  logic                   reset,
   input  logic                   link_up,
 
-  input  logic [7:0]             next_sequence,
   input  logic [STREAMS-1:0]     stream_queued,
   input  logic [7:0]             stream_sequence [STREAMS],
   output logic                   command_sent_valid,
@@ -97,32 +96,55 @@ module frame_sender #(
     end
   end
 
-  // commands in sequence order: the pointer walks the numbers handed out so far, and a number
-  // whose command was dropped before it was sent is passed over
-  logic [7:0]             command_pointer;
+  // Commands go in the order in which they were numbered, kept as an age matrix because the
+  // 8-bit numbers wrap while a command waits for the link. A command entering the queue is
+  // younger than every queued one, at most one enters in a cycle, and it is left out of the
+  // search until its row and column are written at the end of that cycle.
+  logic [STREAMS-1:0]     queued_last;
+  logic [STREAMS-1:0]     queued_entering;
+  logic [STREAMS-1:0]     queued_older [STREAMS];
+  logic [STREAMS-1:0]     queued_sent;
+  logic [STREAMS-1:0]     unsent;
   logic [STREAMS-1:0]     command_match;
   logic                   command_found;
   logic [STREAM_BITS-1:0] found_stream;
-  logic                   command_skip;
+  logic [7:0]             found_sequence;
   logic                   command_done;
+
+  assign queued_entering = stream_queued & ~queued_last;
+  assign unsent = stream_queued & queued_last & ~queued_sent;
 
   always_comb begin
     found_stream = '0;
+    found_sequence = '0;
     for (int i = 0; i < STREAMS; i++) begin
-      command_match[i] = stream_queued[i] & (stream_sequence[i] == command_pointer);
+      command_match[i] = unsent[i] & ((queued_older[i] & unsent) == '0);
       if (command_match[i]) begin
         found_stream = STREAM_BITS'(i);
+      end
+      found_sequence = found_sequence | (command_match[i] ? stream_sequence[i] : 8'd0);
+    end
+  end
+
+  assign command_found = |unsent;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      if (reset) begin
+        queued_older[i] <= '0;
+      end else if (queued_entering[i]) begin
+        queued_older[i] <= stream_queued & queued_last;
+      end else begin
+        queued_older[i] <= queued_older[i] & ~queued_entering;
       end
     end
   end
 
-  assign command_found = |command_match;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      command_pointer <= '0;
-    end else if (command_skip | command_done) begin
-      command_pointer <= command_pointer + 1'b1;
+      queued_last <= '0;
+    end else begin
+      queued_last <= stream_queued;
     end
   end
 
@@ -158,7 +180,6 @@ module frame_sender #(
   assign start_abort = idle_ready & abort_frame_valid;
   assign start_credit = idle_ready & ~abort_frame_valid & credit_valid;
   assign start_command = idle_ready & ~abort_frame_valid & ~credit_valid & command_found & ~command_read_open;
-  assign command_skip = (send_state == SEND_IDLE) & ~command_found & (command_pointer != next_sequence);
   assign start_packet = idle_ready & ~abort_frame_valid & ~credit_valid & ~command_found & packet_valid;
 
   assign abort_frame_take = start_abort;
@@ -210,7 +231,7 @@ module frame_sender #(
       end else if (credit_valid) begin
         load_data = header(TYPE_RCREDIT, credit_stream, 8'd0, 8'(credit_count), 16'd0);
       end else if (command_found) begin
-        load_data = header(TYPE_CMD, found_stream, command_pointer, 8'd0, 16'd32);
+        load_data = header(TYPE_CMD, found_stream, found_sequence, 8'd0, 16'd32);
       end else begin
         load_data = header(TYPE_WDATA, packet_stream, 8'd0, packet_number, 16'(packet_bytes));
       end
@@ -336,6 +357,15 @@ module frame_sender #(
           send_state <= SEND_IDLE;
         end
       endcase
+    end
+  end
+
+  // a sent command stays queued until its event has reached the scheduler
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queued_sent <= '0;
+    end else begin
+      queued_sent <= (queued_sent | (command_done ? command_hit : '0)) & stream_queued;
     end
   end
 

@@ -6,8 +6,6 @@ module resequencer #(
   input  logic                   reset,
   input  logic                   link_up,
 
-  input  logic [7:0]             next_sequence,
-
   input  logic [STREAMS-1:0]     stream_queued,
   input  logic [STREAMS-1:0]     stream_active,
   input  logic [STREAMS-1:0]     stream_aborting,
@@ -95,7 +93,6 @@ module resequencer #(
     .clk                (clk),
     .reset              (reset),
     .link_up            (link_up),
-    .next_sequence      (next_sequence),
     .stream_queued      (stream_queued),
     .stream_sequence    (stream_sequence),
     .command_sent_valid (command_sent_valid),
