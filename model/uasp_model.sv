@@ -56,10 +56,16 @@ package uasp_model;
   localparam int ERR_LINK = 5;
 
   bit failed = 0;
+  string fail_rule = "";
 
   function automatic void fail(string reason);
+    string rule;
+    rule = "";
+    if (fail_rule != "") begin
+      rule = {" [", fail_rule, "]"};
+    end
     if (!failed) begin
-      $display("BENCH FAIL %s (at %0t ps)", reason, $time);
+      $display("BENCH FAIL %s%s (at %0t ps)", reason, rule, $time);
     end
     failed = 1;
     $finish;
@@ -175,6 +181,8 @@ package uasp_model;
     int status_after;
     int status_delay;
     bit status_hold;
+    bit request_hold;
+    bit request_released;
     bit extra_rdata;
     bit late_rdata;
     int abort_delay;
@@ -230,6 +238,8 @@ package uasp_model;
       status_after = packet_count;
       status_delay = 0;
       status_hold = 0;
+      request_hold = 0;
+      request_released = 0;
       extra_rdata = 0;
       late_rdata = 0;
       abort_delay = 0;
@@ -464,9 +474,6 @@ package uasp_model;
             expect_code(item.tag, RC_COMPLETE);
           end else begin
             c = host_active[item.managed];
-            if (c.abort_requested) begin
-              fail($sformatf("bench: second abort of tag %0d", c.tag));
-            end
             c.abort_requested = 1;
             pending_abort[item.tag] = c;
           end
@@ -525,6 +532,12 @@ package uasp_model;
       end else if (id == IU_RESPONSE && pending_abort.exists(stream)) begin
         c = pending_abort[stream];
         offer_abort_unsent[stream] = c.host_primed - c.host_sent;
+        // with no ABORT frame the stream had ended, so its data-in packets past staging go first
+        if (!c.abort_frame_seen && !c.write &&
+            (c.host_din_packets != c.host_din_primes || open_din_stream == stream)) begin
+          fail($sformatf("Response 0x00 for the abort of tag %0d offered with %0d of %0d primed data-in packets sent (Model check, Decisions: Response after the data-in packets that had left staging)",
+                         c.tag, c.host_din_packets, c.host_din_primes));
+        end
       end
     endfunction
 
@@ -749,6 +762,10 @@ package uasp_model;
         fail($sformatf("CMD frame with an unknown CDB on tag %0d", stream));
       end
       c = by_uid[uid];
+      if (!c.accepted) begin
+        fail($sformatf("CMD frame on tag %0d carries the Command IU that was refused (Interface, Commands: the earlier command is not affected)",
+                       stream));
+      end
       for (int i = 0; i < 32; i++) begin
         if (payload[i] != c.iu[i]) begin
           fail($sformatf("CMD frame payload byte %0d for tag %0d: got 0x%02x, expected 0x%02x", i, c.tag,
@@ -767,6 +784,10 @@ package uasp_model;
           position = i;
           break;
         end
+      end
+      if (position < 0 && c.finished) begin
+        fail($sformatf("CMD frame for tag %0d sequence %0d after its command ended at the host", c.tag,
+                       sequence_number));
       end
       if (position < 0) begin
         fail($sformatf("CMD frame for tag %0d sequence %0d that must not be sent", c.tag, sequence_number));

@@ -6,6 +6,7 @@
   int apb_last_waits = 0;
   bit apb_last_error = 0;
   bit trace_apb = 0;
+  bit apb_hold_in_reset = 0;
 
   always @(posedge clk_apb) begin
     if (trace_apb && (apb_psel || !rst_apb_n)) begin
@@ -60,8 +61,9 @@
     apb_phase = 1;
   endfunction
 
+  // with apb_hold_in_reset the access under way keeps psel and penable through rst_apb_n
   always @(posedge clk_apb) begin
-    if (!rst_apb_n) begin
+    if (!rst_apb_n && !(apb_hold_in_reset && apb_current != null)) begin
       if (apb_current != null) begin
         apb_current.abandoned = 1;
         apb_current.done = 1;

@@ -41,6 +41,7 @@
   int rx_words = 0;
   bit trace_link = 0;
   int block_settle = 0;
+  int cmd_headers_seen = 0;
 
   function automatic void device_go_down();
     sb.device_link_down();
@@ -183,7 +184,7 @@
       end else begin
         outstanding = c.device_asked - c.device_packets - c.rdata_queued;
       end
-      if (c.device_asked < c.ask_total) begin
+      if (c.device_asked < c.ask_total && !(c.request_hold && !c.request_released)) begin
         count = c.chunk;
         if (count > c.ask_total - c.device_asked) begin
           count = c.ask_total - c.device_asked;
@@ -533,6 +534,9 @@
             device_go_down();
             training_receive(entry);
           end else begin
+            if (entry[64] && entry[63:60] == FT_CMD) begin
+              cmd_headers_seen++;
+            end
             rx_delay.push_back(entry);
             if (rx_delay.size() > RX_DELAY) begin
               parse_word(rx_delay.pop_front());

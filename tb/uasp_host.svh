@@ -22,6 +22,8 @@
   int cmd_gap_percent = 0;
   bit cmd_hold_mid = 0;
   bit cmd_first_after_reset = 0;
+  int cmd_item_gap = 0;
+  int cmd_gap_left = 0;
 
   // data-out pipe
   bit dout_active = 0;
@@ -265,6 +267,12 @@
       return;
     end
     in_window = core_window;
+    if (sts_new && out_beats[PIPE_STS] == 0 && !in_window && usb_sts_data[7:0] == IU_RESPONSE &&
+        sb.pending_abort.exists(usb_sts_stream) && !sb.pending_abort[usb_sts_stream].abort_frame_seen &&
+        usb_prime_valid && usb_prime_dir && usb_prime_stream == usb_sts_stream) begin
+      fail($sformatf("Response 0x00 for the abort of tag %0d offered while a data-in prime of the tag waits (Model check, Decisions: Response after the data-in packets that had left staging)",
+                     usb_sts_stream));
+    end
     if (sts_new && out_beats[PIPE_STS] == 0 && !in_window) begin
       sb.host_sts_offer(usb_sts_stream, usb_sts_data, din_cmd != null ? din_cmd.tag : -1,
                         host_unsent(usb_sts_stream));
@@ -422,10 +430,16 @@
           sb.host_item_sent(cmd_item);
         end
         cmd_item = null;
+        cmd_gap_left = cmd_item_gap;
       end
     end
     if (!rst_usb_n) begin
       cmd_item = null;
+      usb_cmd_valid <= 0;
+      return;
+    end
+    if (cmd_item == null && cmd_gap_left > 0) begin
+      cmd_gap_left--;
       usb_cmd_valid <= 0;
       return;
     end

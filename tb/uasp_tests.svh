@@ -217,6 +217,7 @@
       fail($sformatf("PACKET_CYCLES %0d is below the 64 words of a 1 KB packet", cycles));
     end
     check_quiet_registers("workload");
+    test_workload_read_behind_reserve();
   endtask
 
   // mixed
@@ -233,6 +234,8 @@
     wait_quiet(200);
     traffic_pauses = 0;
     check_quiet_registers("mixed");
+    wait_ns(4000);
+    test_mixed_ready_behind_stall();
   endtask
 
   // ordering
@@ -381,6 +384,7 @@
     wait_commands('{r1, r2}, 60, "ordering.reads_fill_slots");
     wait_quiet();
     check_quiet_registers("ordering");
+    test_ordering_wrap();
   endtask
 
   // early status
@@ -434,6 +438,10 @@
     din_ready_percent = 90;
     wait_quiet();
     check_quiet_registers("early_status");
+    test_abort_after_status_read();
+    test_abort_after_status_data_in();
+    test_abort_after_status_data_out();
+    test_abort_twice();
   endtask
 
   // aborts
@@ -595,6 +603,7 @@
     din_ready_percent = 85;
     reg_expect(REG_SLOTS, SLOT_COUNT, "abort.each_tag, free slots");
     check_quiet_registers("abort");
+    test_abort_handed_on();
   endtask
 
   // errors
@@ -730,6 +739,7 @@
     check_err_and_irq("errors.unprimed_data_out");
     check_traffic("errors, traffic after", 13, 16);
     check_quiet_registers("errors");
+    test_errors_refused_behind();
   endtask
 
   // core reset
@@ -962,6 +972,7 @@
     check_quiet_registers("reset_each.apb");
 
     check_quiet_registers("reset_each");
+    test_reset_each_handed_on();
   endtask
 
   // waits until nothing moves on the USB pipes
@@ -1051,6 +1062,7 @@
       end
     end
     check_quiet_registers("reset_all");
+    test_reset_all_data_in_leaving();
   endtask
 
   // link
@@ -1108,6 +1120,7 @@
     wait_link_up();
     check_traffic("link.down_mid_traffic, traffic after");
     check_quiet_registers("link");
+    test_link_lock_lost_on_cmd();
   endtask
 
   // registers
@@ -1231,6 +1244,7 @@
       fail("apb_irq high after the APB reset");
     end
     check_quiet_registers("registers");
+    test_registers_reset_in_access();
   endtask
 
   // selection
@@ -1260,7 +1274,33 @@
     endcase
   endfunction
 
+  // +case= runs one later phase alone, straight after bring-up, to look at it without the run's earlier checks
+  task automatic run_case(string name);
+    case (name)
+      "abort_handed_on": test_abort_handed_on();
+      "reset_each_handed_on": test_reset_each_handed_on();
+      "link_lock_lost_on_cmd": test_link_lock_lost_on_cmd();
+      "abort_after_status_read": test_abort_after_status_read();
+      "abort_after_status_data_in": test_abort_after_status_data_in();
+      "abort_after_status_data_out": test_abort_after_status_data_out();
+      "abort_twice": test_abort_twice();
+      "reset_all_data_in_leaving": test_reset_all_data_in_leaving();
+      "errors_refused_behind": test_errors_refused_behind();
+      "ordering_wrap": test_ordering_wrap();
+      "workload_read_behind_reserve": test_workload_read_behind_reserve();
+      "mixed_ready_behind_stall": test_mixed_ready_behind_stall();
+      "registers_reset_in_access": test_registers_reset_in_access();
+      default: fail($sformatf("unknown case %s", name));
+    endcase
+  endtask
+
   task automatic run_test();
+    string case_name;
+    if ($value$plusargs("case=%s", case_name)) begin
+      bring_up();
+      run_case(case_name);
+      return;
+    end
     if (test_name == "registers") begin
       device_set_enable(1);
       pulse_all_resets();
@@ -1282,4 +1322,520 @@
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // cases met at the cycle a CMD frame is handed on, and after
+
+  task automatic wait_until_accepted(command c, int timeout_us, string what);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (!c.accepted) begin
+      @(posedge clk_usb);
+      if ($realtime > limit) begin
+        fail($sformatf("%s: Command IU on tag %0d not taken in %0d us", what, c.tag, timeout_us));
+      end
+    end
+  endtask
+
+  // an ABORT TASK 0 to 20 cycles behind the Command IU that it aborts
+  task automatic test_abort_handed_on();
+    command r1;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Aborts: an active stream is aborted by an ABORT frame, an unsent one at once";
+    for (int gap = 0; gap <= 20; gap++) begin
+      begin_case($sformatf("abort.handed_on_gap_%0d", gap));
+      r1 = make(8, 0, 2);
+      r1.status_hold = 1;
+      cmd_item_gap = gap;
+      issue(r1);
+      issue_task(15, TMF_ABORT_TASK, 8);
+      wait_quiet(40);
+      cmd_item_gap = 0;
+      wait_ns(500);
+      if (r1.at_device && !r1.abort_frame_seen) begin
+        fail($sformatf("abort.handed_on_gap_%0d: tag 8 reached the device and no ABORT frame followed", gap));
+      end
+    end
+    r1 = make(8, 0, 2);
+    issue(r1);
+    wait_commands('{r1}, 30, "abort.handed_on, tag reused");
+    wait_quiet();
+    fail_rule = "";
+  endtask
+
+  // rst_usb_n falling 0 to 16 cycles after a Command IU
+  task automatic test_reset_each_handed_on();
+    command r1;
+    realtime limit;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Resets: rst_usb_n aborts every active stream by ABORT frames and drops queued commands";
+    for (int offset = 0; offset <= 16; offset++) begin
+      begin_case($sformatf("reset_each.usb_handed_on_%0d", offset));
+      r1 = make(2, 0, 2);
+      r1.status_hold = 1;
+      issue(r1);
+      wait_until_accepted(r1, 10, "reset_each.usb_handed_on");
+      repeat (offset) @(posedge clk_usb);
+      pulse_usb_reset();
+      limit = $realtime + 20000.0;
+      while ($realtime < limit && !(r1.at_device && r1.abort_frame_seen)) begin
+        @(posedge clk_usb);
+      end
+      if (r1.at_device && !r1.abort_frame_seen) begin
+        fail($sformatf("reset_each.usb_handed_on_%0d: the CMD frame of tag 2 reached the device and no ABORT frame followed in 20 us",
+                       offset));
+      end
+      wait_quiet(40);
+      r1 = make(2, 0, 1);
+      issue(r1);
+      wait_commands('{r1}, 30, "reset_each.usb_handed_on, tag reused");
+      wait_quiet();
+    end
+    fail_rule = "";
+  endtask
+
+  // the far end loses lock while it takes one of twelve CMD frames
+  task automatic test_link_lock_lost_on_cmd();
+    command list[$];
+    int target;
+    int delay_ns;
+    realtime limit;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Link down: a sent command ends with the link-down Sense IU, an unsent one is sent again";
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      target = 2 + attempt % 9;
+      delay_ns = (attempt * 13) % 120;
+      begin_case($sformatf("link.lock_lost_on_cmd_%0d (CMD %0d, %0d ns)", attempt, target, delay_ns));
+      list.delete();
+      for (int tag = 1; tag <= 12; tag++) begin
+        list.push_back(make(tag, 0, 1, 64));
+        list[$].status_delay = 20;
+      end
+      target += cmd_headers_seen;
+      foreach (list[i]) begin
+        issue(list[i]);
+      end
+      limit = $realtime + 10000.0;
+      while (cmd_headers_seen < target) begin
+        @(posedge clk_emu_tx);
+        if ($realtime > limit) begin
+          fail("link.lock_lost_on_cmd: CMD frames did not leave");
+        end
+      end
+      wait_ns(delay_ns);
+      device_lose_lock();
+      wait_link_up();
+      wait_commands(list, 60, $sformatf("link.lock_lost_on_cmd_%0d: the commands after the link went down", attempt));
+      wait_quiet();
+    end
+    fail_rule = "";
+  endtask
+
+  // ABORT TASK for a stream that has ended but has not yet sent its Sense IU
+
+  task automatic test_abort_after_status_read();
+    command r1;
+    set_throttle(100, 0);
+    fail_rule = "Model check, Decisions: an ended stream's abort sends no ABORT frame and no Sense IU, then Response 0x00";
+    for (int delay = 0; delay <= 120; delay += 4) begin
+      begin_case($sformatf("early_status.abort_after_status_%0d_ns", delay));
+      r1 = make(3, 0, 1);
+      r1.ask_total = 0;
+      r1.status_after = 0;
+      issue(r1);
+      while (!r1.device_status_sent) begin
+        @(posedge clk_emu_rx);
+      end
+      wait_ns(delay);
+      issue_task(9, TMF_ABORT_TASK, 3);
+      wait_quiet(40);
+    end
+    r1 = make(3, 0, 2);
+    issue(r1);
+    wait_commands('{r1}, 30, "early_status.abort_after_status, tag reused");
+    wait_quiet();
+    fail_rule = "";
+  endtask
+
+  task automatic test_abort_after_status_data_in();
+    command r1;
+    set_throttle(100, 0);
+    fail_rule = "Model check, Decisions: an ended stream's abort sends no ABORT frame and no Sense IU, then Response 0x00";
+    begin_case("early_status.abort_with_data_in_held");
+    din_pause = 1;
+    r1 = make(4, 0, 4);
+    issue(r1);
+    while (!r1.device_status_sent) begin
+      @(posedge clk_usb);
+    end
+    wait_ns(3000);
+    issue_task(10, TMF_ABORT_TASK, 4);
+    wait_ns(3000);
+    din_pause = 0;
+    wait_quiet(40);
+    if (r1.abort_frame_seen) begin
+      fail("early_status.abort_with_data_in_held: ABORT frame for a read whose STATUS had arrived");
+    end
+    r1 = make(4, 0, 2);
+    issue(r1);
+    wait_commands('{r1}, 30, "early_status.abort_with_data_in_held, tag reused");
+    wait_quiet();
+    reg_expect(REG_SLOTS, SLOT_COUNT, "early_status.abort_with_data_in_held, free slots");
+    fail_rule = "";
+  endtask
+
+  task automatic test_abort_after_status_data_out();
+    command w1;
+    realtime limit;
+    set_throttle(100, 0);
+    fail_rule = "Model check, Decisions: an ended stream's abort sends no ABORT frame and no Sense IU, then Response 0x00 after the drain";
+    for (int link = 0; link < 2; link++) begin
+      begin_case(link ? "early_status.abort_after_link_down_primed" : "early_status.abort_after_status_primed");
+      w1 = make(5, 1, 5);
+      w1.host_hold = 1;
+      if (link) begin
+        w1.status_hold = 1;
+      end else begin
+        w1.status_after = 0;
+        w1.status_delay = 30;
+      end
+      issue(w1);
+      limit = $realtime + 20000.0;
+      while (w1.host_primed < 5 || !(link || w1.device_status_sent)) begin
+        @(posedge clk_usb);
+        if ($realtime > limit) begin
+          fail("early_status.abort_after_status_primed: the prime of 5 or the STATUS did not come");
+        end
+      end
+      if (link) begin
+        device_lose_lock();
+      end
+      wait_ns(1000);
+      issue_task(11, TMF_ABORT_TASK, 5);
+      wait_ns(3000);
+      w1.host_hold = 0;
+      if (link) begin
+        wait_link_up();
+      end
+      wait_quiet(40);
+      if (w1.abort_frame_seen) begin
+        fail("early_status.abort_after_status_primed: ABORT frame for a write that had ended");
+      end
+    end
+    w1 = make(5, 1, 2);
+    issue(w1);
+    wait_commands('{w1}, 30, "early_status.abort_after_status_primed, tag reused");
+    wait_quiet();
+    reg_expect(REG_SLOTS, SLOT_COUNT, "early_status.abort_after_status_primed, free slots");
+    fail_rule = "";
+  endtask
+
+  // a second ABORT TASK while the device holds the answer to the first
+  task automatic test_abort_twice();
+    command r1;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Aborts: Response 0x00 only once the answer has arrived and the drain is done";
+    begin_case("early_status.abort_twice");
+    r1 = make(3, 0, 2);
+    r1.status_hold = 1;
+    r1.abort_delay = 1500;
+    issue(r1);
+    while (r1.host_din_packets < 2) begin
+      @(posedge clk_usb);
+    end
+    issue_task(8, TMF_ABORT_TASK, 3);
+    while (!r1.abort_frame_seen) begin
+      @(posedge clk_usb);
+    end
+    wait_ns(1000);
+    issue_task(9, TMF_ABORT_TASK, 3);
+    wait_quiet(60);
+    r1 = make(3, 0, 2);
+    issue(r1);
+    wait_commands('{r1}, 30, "early_status.abort_twice, tag reused");
+    wait_quiet();
+    fail_rule = "";
+  endtask
+
+  // rst_usb_n while a read's second packet leaves staging
+  task automatic test_reset_all_data_in_leaving();
+    command r1;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Resets and Aborts: a stream takes a new command once its abort has ended";
+    for (int delay = 0; delay <= 160; delay += 4) begin
+      begin_case($sformatf("reset_all.usb_data_in_leaving_%0d_ns", delay));
+      r1 = make(4, 0, 2);
+      set_sizes(r1, '{1002, 1002});
+      r1.status_hold = 1;
+      issue(r1);
+      while (r1.device_packets < 2) begin
+        @(posedge clk_emu_rx);
+      end
+      wait_ns(delay);
+      pulse_usb_reset();
+      wait_ns(1500);
+      wait_quiet(40);
+      reg_expect(REG_SLOTS, SLOT_COUNT, "reset_all.usb_data_in_leaving, free slots");
+      r1 = make(4, 0, 1);
+      issue(r1);
+      wait_commands('{r1}, 30, $sformatf("reset_all.usb_data_in_leaving_%0d_ns, tag 4 reused", delay));
+      wait_quiet();
+    end
+    fail_rule = "";
+  endtask
+
+  // a refused IU 0 to 4 cycles behind an accepted Command IU on its tag
+  task automatic test_errors_refused_behind();
+    command r1;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Commands: a refused IU leaves the earlier command unchanged";
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        begin_case($sformatf("errors.refused_behind_gap_%0d_kind_%0d", gap, kind));
+        r1 = make(1, 0, 2);
+        cmd_item_gap = gap;
+        issue(r1);
+        case (kind)
+          0: issue(make(1, 1, 1));
+          1: cmd_items.push_back(bad_item(1, IU_COMMAND, 3, 0, ERR_IU));
+          default: cmd_items.push_back(bad_item(1, IU_COMMAND, 1, 0, ERR_IU));
+        endcase
+        wait_commands('{r1}, 30, "errors.refused_behind");
+        wait_quiet(40);
+        cmd_item_gap = 0;
+      end
+    end
+    check_err_and_irq("errors.refused_behind");
+    fail_rule = "";
+  endtask
+
+  // reads with no data that use up sequence numbers
+  task automatic pass_reads(int count, int first, int last);
+    command list[$];
+    int issued;
+    int tag;
+    issued = 0;
+    while (issued < count) begin
+      tag = free_tag(first, last);
+      if (tag != 0 && cmd_items.size() < 4) begin
+        list.push_back(make(tag, 0, 1));
+        list[$].ask_total = 0;
+        list[$].status_after = 0;
+        issue(list[$]);
+        issued++;
+      end else begin
+        @(posedge clk_usb);
+      end
+    end
+    wait_commands(list, 200, "ordering.write_order_wrap, reads");
+  endtask
+
+  // writes a full turn of sequence numbers behind a waiting head write
+  task automatic test_ordering_wrap();
+    command a;
+    command b;
+    command c;
+    realtime limit;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Write data: only the head write sends, in the order in which the writes were accepted";
+    for (int distance = 255; distance <= 256; distance++) begin
+      begin_case($sformatf("ordering.write_order_wrap_%0d", distance));
+      a = make(1, 1, 2);
+      a.request_hold = 1;
+      issue(a);
+      while (!a.at_device) begin
+        @(posedge clk_usb);
+      end
+      pass_reads(distance - 1, 3, STREAMS);
+      b = make(2, 1, 2);
+      issue(b);
+      wait_until_accepted(b, 10, "ordering.write_order_wrap");
+      if (b.seq != (a.seq + distance) % 256) begin
+        fail($sformatf("bench: write tag 2 took sequence %0d, expected %0d", b.seq, (a.seq + distance) % 256));
+      end
+      limit = $realtime + 20000.0;
+      while (b.host_sent < 2) begin
+        @(posedge clk_usb);
+        if ($realtime > limit) begin
+          fail("ordering.write_order_wrap: the later write's data was not taken into staging");
+        end
+      end
+      wait_ns(500);
+      a.request_released = 1;
+      wait_commands('{a, b}, 40, $sformatf("ordering.write_order_wrap_%0d: writes %0d apart", distance, distance));
+      wait_quiet();
+    end
+
+    begin_case("ordering.write_order_wrap_129_302");
+    a = make(1, 1, 2);
+    a.request_hold = 1;
+    issue(a);
+    while (!a.at_device) begin
+      @(posedge clk_usb);
+    end
+    pass_reads(128, 4, STREAMS);
+    c = make(3, 1, 2);
+    issue(c);
+    wait_until_accepted(c, 10, "ordering.write_order_wrap_129_302");
+    pass_reads(172, 4, STREAMS);
+    b = make(2, 1, 2);
+    issue(b);
+    wait_until_accepted(b, 10, "ordering.write_order_wrap_129_302");
+    if (c.seq != (a.seq + 129) % 256 || b.seq != (a.seq + 302) % 256) begin
+      fail($sformatf("bench: writes took sequences %0d and %0d after %0d", c.seq, b.seq, a.seq));
+    end
+    limit = $realtime + 20000.0;
+    while (b.host_sent < 2 || c.host_sent < 2) begin
+      @(posedge clk_usb);
+      if ($realtime > limit) begin
+        fail("ordering.write_order_wrap_129_302: the later writes' data was not taken into staging");
+      end
+    end
+    wait_ns(500);
+    a.request_released = 1;
+    wait_commands('{a, b, c}, 40, "ordering.write_order_wrap_129_302: writes 129 and 302 behind the head");
+    wait_quiet();
+    reg_expect(REG_SLOTS, SLOT_COUNT, "ordering.write_order_wrap, free slots");
+    fail_rule = "";
+  endtask
+
+  // a read served ahead of the head write while a later write's data fills staging
+  task automatic test_workload_read_behind_reserve();
+    command a;
+    command b;
+    command r;
+    realtime limit;
+    set_throttle(100, 0);
+    fail_rule = "Plan, Credit loop: the write order cannot deadlock; Interface, Slots and credit";
+    begin_case("workload.read_behind_reserve");
+    a = make(1, 1, 4);
+    a.request_hold = 1;
+    b = make(2, 1, 16);
+    issue(a);
+    issue(b);
+    limit = $realtime + 30000.0;
+    while (b.host_sent < 16) begin
+      @(posedge clk_usb);
+      if ($realtime > limit) begin
+        fail($sformatf("workload.read_behind_reserve: write tag 2 sent %0d of its 16 packets into staging",
+                       b.host_sent));
+      end
+    end
+    r = make(3, 0, 2);
+    issue(r);
+    limit = $realtime + 20000.0;
+    while (r.credit < 2) begin
+      @(posedge clk_usb);
+      if ($realtime > limit) begin
+        fail($sformatf("workload.read_behind_reserve: read tag 3 credited %0d of 2 packets in 20 us while write tag 2's 16 packets wait behind head write tag 1",
+                       r.credit));
+      end
+    end
+    wait_commands('{r}, 30, "workload.read_behind_reserve, read");
+    a.request_released = 1;
+    wait_commands('{a, b}, 60, "workload.read_behind_reserve, writes");
+    wait_quiet();
+    reg_expect(REG_SLOTS, SLOT_COUNT, "workload.read_behind_reserve, free slots");
+    fail_rule = "";
+  endtask
+
+  // Read Ready and Write Ready behind a Response held on usb_sts_
+  task automatic test_mixed_ready_behind_stall();
+    command c;
+    realtime limit;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Resource conflicts: the Ready IU is offered before its stream's first prime";
+    for (int write = 0; write < 2; write++) begin
+      begin_case(write ? "mixed.write_ready_behind_stall" : "mixed.read_ready_behind_stall");
+      sts_pause = 1;
+      issue_task(5, TMF_ABORT_TASK, 6);
+      limit = $realtime + 5000.0;
+      while (!usb_sts_valid) begin
+        @(posedge clk_usb);
+        if ($realtime > limit) begin
+          fail("mixed.ready_behind_stall: the Response IU was not offered");
+        end
+      end
+      c = make(7, write, 1);
+      issue(c);
+      limit = $realtime + 20000.0;
+      while (!(write ? c.requested == 1 : c.device_packets == 1)) begin
+        @(posedge clk_usb);
+        if ($realtime > limit) begin
+          fail("mixed.ready_behind_stall: the device did not ask for or send the packet");
+        end
+      end
+      wait_ns(3000);
+      sts_pause = 0;
+      wait_commands('{c}, 30, "mixed.ready_behind_stall");
+      wait_quiet();
+    end
+    fail_rule = "";
+  endtask
+
+  // rst_apb_n meeting an access in its access phase
+  task automatic test_registers_reset_in_access();
+    apb_request request;
+    logic [31:0] value;
+    int waited;
+    bit reset_done;
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset <= 4; offset++) begin
+        begin_case($sformatf("registers.apb_reset_in_%s_%0d", access_name(write), offset));
+        fail_rule = "";
+        issue(make(0, 0, 1));
+        wait_quiet();
+        wait_apb(8);
+        reg_expect(REG_ERR, 32'h01, "registers.apb_reset_in_access, ERR before");
+        fail_rule = "Integration, Resets: a reset of one domain alone is allowed at any time";
+        apb_hold_in_reset = 1;
+        request = apb_post(write, REG_ERR, 32'h3F);
+        while (apb_current != request) begin
+          @(posedge clk_apb);
+        end
+        repeat (offset) @(posedge clk_apb);
+        reset_done = 0;
+        fork
+          begin
+            pulse_apb_reset();
+            reset_done = 1;
+          end
+        join_none
+        waited = 0;
+        while (!request.done) begin
+          @(posedge clk_apb);
+          waited++;
+          if (waited > 10 + APB_RESET_CYCLES + 64) begin
+            fail($sformatf("registers.apb_reset_in_%s_%0d: apb_pready low %0d cycles into an access that rst_apb_n met",
+                           access_name(write), offset, waited));
+          end
+        end
+        while (!reset_done) begin
+          @(posedge clk_apb);
+        end
+        apb_hold_in_reset = 0;
+        if (request.error && request.rdata != 0) begin
+          fail($sformatf("registers.apb_reset_in_access: read data 0x%08x with pslverr", request.rdata));
+        end
+        wait_apb(8);
+        reg_read(REG_ERR, value);
+        if (request.error || !write) begin
+          if (value != 32'h01) begin
+            fail($sformatf("registers.apb_reset_in_%s_%0d: ERR reads 0x%02x after an access cut with pslverr, expected 0x01",
+                           access_name(write), offset, value));
+          end
+          if (!write && !request.error && request.rdata != 32'h01) begin
+            fail($sformatf("registers.apb_reset_in_read_%0d: ERR read 0x%08x", offset, request.rdata));
+          end
+        end else if (value != 0) begin
+          fail($sformatf("registers.apb_reset_in_write_%0d: ERR reads 0x%02x after a completed clearing write",
+                         offset, value));
+        end
+        if (value != 0) begin
+          reg_write(REG_ERR, 32'h3F);
+        end
+        sb.err_expected = '0;
+      end
+    end
+    fail_rule = "";
   endtask
