@@ -42,6 +42,7 @@
   bit trace_link = 0;
   int block_settle = 0;
   int cmd_headers_seen = 0;
+  bit far_lock_lost = 0;
 
   function automatic void device_go_down();
     sb.device_link_down();
@@ -69,6 +70,7 @@
   function automatic void device_lose_lock();
     link_down_expected = 1;
     device_go_down();
+    far_lock_lost = 1;
     device_group = 15;
   endfunction
 
@@ -444,6 +446,10 @@
           link_came_up(entry);
           return;
         end
+        // the block sends frames until the TRAIN word that reports the lost lock reaches it
+        if (far_lock_lost && !block_train_seen) begin
+          return;
+        end
         fail($sformatf("header %016x from the block before the link is up", word));
       end
       if ((word & ~(64'd1 << 18)) != header(FT_TRAIN, 0, 0, 0, 3'b000, 0)) begin
@@ -457,6 +463,7 @@
         rx_previous_valid = 0;
       end
       block_train_seen = 1;
+      far_lock_lost = 0;
       block_group = 0;
       if (word[18]) begin
         device_far_locked = 1;

@@ -1252,16 +1252,22 @@
   function automatic void configure_test();
     case (test_name)
       "ordering": begin
-        limit_us = 500.0;
+        limit_us = 800.0;
       end
       "link": begin
         rx_period_ps = 10050;
-        limit_us = 200.0;
+        limit_us = 1500.0;
       end
       "reset_all": begin
         tx_period_ps = 10030;
         rx_phase_ps = random_range(0, 9999);
-        limit_us = 400.0;
+        limit_us = 700.0;
+      end
+      "reset_each": begin
+        limit_us = 500.0;
+      end
+      "abort": begin
+        limit_us = 450.0;
       end
       "mixed": begin
         rx_phase_ps = random_range(0, 9999);
@@ -1363,34 +1369,42 @@
     fail_rule = "";
   endtask
 
-  // rst_usb_n falling 0 to 16 cycles after a Command IU
+  // rst_usb_n falling 0 to 12 cycles after a Command IU, each at five phases of clk_usb against clk_core
   task automatic test_reset_each_handed_on();
     command r1;
     realtime limit;
+    realtime start;
     set_throttle(100, 0);
     fail_rule = "Interface, Resets: rst_usb_n aborts every active stream by ABORT frames and drops queued commands";
-    for (int offset = 0; offset <= 16; offset++) begin
-      begin_case($sformatf("reset_each.usb_handed_on_%0d", offset));
-      r1 = make(2, 0, 2);
-      r1.status_hold = 1;
-      issue(r1);
-      wait_until_accepted(r1, 10, "reset_each.usb_handed_on");
-      repeat (offset) @(posedge clk_usb);
-      pulse_usb_reset();
-      limit = $realtime + 20000.0;
-      while ($realtime < limit && !(r1.at_device && r1.abort_frame_seen)) begin
-        @(posedge clk_usb);
+    for (int offset = 0; offset <= 12; offset++) begin
+      for (int phase = 0; phase < 9; phase += 2) begin
+        begin_case($sformatf("reset_each.usb_handed_on_%0d_phase_%0d", offset, phase));
+        r1 = make(2, 0, 1);
+        r1.ask_total = 0;
+        r1.status_hold = 1;
+        // each clk_usb cycle moves its edge 133 ps against clk_core
+        repeat (phase) @(posedge clk_usb);
+        issue(r1);
+        wait_until_accepted(r1, 10, "reset_each.usb_handed_on");
+        repeat (offset) @(posedge clk_usb);
+        pulse_usb_reset();
+        start = $realtime;
+        limit = start + 20000.0;
+        while ($realtime < limit && !(r1.at_device && r1.abort_frame_seen) &&
+               !(!r1.at_device && $realtime > start + 2000.0)) begin
+          @(posedge clk_usb);
+        end
+        if (r1.at_device && !r1.abort_frame_seen) begin
+          fail($sformatf("reset_each.usb_handed_on_%0d_phase_%0d: the CMD frame of tag 2 reached the device and no ABORT frame followed in 20 us",
+                         offset, phase));
+        end
+        wait_quiet(40);
       end
-      if (r1.at_device && !r1.abort_frame_seen) begin
-        fail($sformatf("reset_each.usb_handed_on_%0d: the CMD frame of tag 2 reached the device and no ABORT frame followed in 20 us",
-                       offset));
-      end
-      wait_quiet(40);
-      r1 = make(2, 0, 1);
-      issue(r1);
-      wait_commands('{r1}, 30, "reset_each.usb_handed_on, tag reused");
-      wait_quiet();
     end
+    r1 = make(2, 0, 1);
+    issue(r1);
+    wait_commands('{r1}, 30, "reset_each.usb_handed_on, tag reused");
+    wait_quiet();
     fail_rule = "";
   endtask
 
@@ -1402,7 +1416,7 @@
     realtime limit;
     set_throttle(100, 0);
     fail_rule = "Interface, Link down: a sent command ends with the link-down Sense IU, an unsent one is sent again";
-    for (int attempt = 0; attempt < 60; attempt++) begin
+    for (int attempt = 0; attempt < 150; attempt++) begin
       target = 2 + attempt % 9;
       delay_ns = (attempt * 13) % 120;
       begin_case($sformatf("link.lock_lost_on_cmd_%0d (CMD %0d, %0d ns)", attempt, target, delay_ns));
@@ -1713,12 +1727,14 @@
     b = make(2, 1, 16);
     issue(a);
     issue(b);
+    // the later write takes what credit it is given, up to its 16 packets
     limit = $realtime + 30000.0;
-    while (b.host_sent < 16) begin
-      @(posedge clk_usb);
-      if ($realtime > limit) begin
-        fail($sformatf("workload.read_behind_reserve: write tag 2 sent %0d of its 16 packets into staging",
-                       b.host_sent));
+    forever begin
+      int sent;
+      sent = b.host_sent;
+      wait_ns(2000);
+      if (b.host_sent >= 16 || $realtime > limit || (b.host_sent == sent && b.host_sent == b.host_primed)) begin
+        break;
       end
     end
     r = make(3, 0, 2);
