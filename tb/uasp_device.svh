@@ -41,6 +41,8 @@
   int rx_words = 0;
   bit trace_link = 0;
   int block_settle = 0;
+  int cmd_headers_seen = 0;
+  bit far_lock_lost = 0;
 
   function automatic void device_go_down();
     sb.device_link_down();
@@ -68,6 +70,7 @@
   function automatic void device_lose_lock();
     link_down_expected = 1;
     device_go_down();
+    far_lock_lost = 1;
     device_group = 15;
   endfunction
 
@@ -183,7 +186,7 @@
       end else begin
         outstanding = c.device_asked - c.device_packets - c.rdata_queued;
       end
-      if (c.device_asked < c.ask_total) begin
+      if (c.device_asked < c.ask_total && !(c.request_hold && !c.request_released)) begin
         count = c.chunk;
         if (count > c.ask_total - c.device_asked) begin
           count = c.ask_total - c.device_asked;
@@ -443,6 +446,10 @@
           link_came_up(entry);
           return;
         end
+        // the block sends frames until the TRAIN word that reports the lost lock reaches it
+        if (far_lock_lost && !block_train_seen) begin
+          return;
+        end
         fail($sformatf("header %016x from the block before the link is up", word));
       end
       if ((word & ~(64'd1 << 18)) != header(FT_TRAIN, 0, 0, 0, 3'b000, 0)) begin
@@ -456,6 +463,7 @@
         rx_previous_valid = 0;
       end
       block_train_seen = 1;
+      far_lock_lost = 0;
       block_group = 0;
       if (word[18]) begin
         device_far_locked = 1;
@@ -533,6 +541,9 @@
             device_go_down();
             training_receive(entry);
           end else begin
+            if (entry[64] && entry[63:60] == FT_CMD) begin
+              cmd_headers_seen++;
+            end
             rx_delay.push_back(entry);
             if (rx_delay.size() > RX_DELAY) begin
               parse_word(rx_delay.pop_front());
