@@ -988,10 +988,17 @@ module stream_scheduler #(
   assign final_handed_hit = (iu_take & ~iu_ready_kind) ? iu_choice : '0;
   assign final_done_hit = decode(iu_done_valid & iu_done_final, iu_done_stream);
 
-  // ready IUs wait in the status crossing's order until each reaches its head
+  // ready IUs wait in the status crossing's order until each reaches its head. An IU that
+  // entered an empty crossing reaches its head in the cycle that it is reported, so it
+  // passes the queue.
+  logic                   ready_iu_done;
   logic                   ready_wait_empty;
   logic                   ready_wait_full;
   logic [STREAM_BITS-1:0] ready_wait_stream;
+  logic                   ready_head_valid;
+  logic [STREAM_BITS-1:0] ready_head_stream;
+
+  assign ready_iu_done = iu_done_valid & ~iu_done_final;
 
   core_fifo #(
     .WIDTH(STREAM_BITS),
@@ -1000,13 +1007,16 @@ module stream_scheduler #(
     .clk      (clk),
     .reset    (reset),
     .flush    (usb_in_reset),
-    .push     (iu_done_valid & ~iu_done_final),
+    .push     (ready_iu_done & ~(ready_wait_empty & sts_ready_iu_head)),
     .push_data(iu_done_stream),
     .pop      (sts_ready_iu_head),
     .pop_data (ready_wait_stream),
     .empty    (ready_wait_empty),
     .full     (ready_wait_full)
   );
+
+  assign ready_head_valid = sts_ready_iu_head & (~ready_wait_empty | ready_iu_done);
+  assign ready_head_stream = ready_wait_empty ? iu_done_stream : ready_wait_stream;
 
   logic [READY_DELAY-1:0] ready_delay_valid;
   logic [STREAM_BITS-1:0] ready_delay_stream [READY_DELAY];
@@ -1015,9 +1025,9 @@ module stream_scheduler #(
     if (reset) begin
       ready_delay_valid <= '0;
     end else begin
-      ready_delay_valid <= {ready_delay_valid[READY_DELAY-2:0], sts_ready_iu_head & ~ready_wait_empty};
+      ready_delay_valid <= {ready_delay_valid[READY_DELAY-2:0], ready_head_valid};
     end
-    ready_delay_stream[0] <= ready_wait_stream;
+    ready_delay_stream[0] <= ready_head_stream;
     for (int i = 1; i < READY_DELAY; i++) begin
       ready_delay_stream[i] <= ready_delay_stream[i-1];
     end
@@ -1052,7 +1062,8 @@ module stream_scheduler #(
     ~(rx_arrival_valid | request_valid | rx_drop_valid) | $onehot(rx_event_hit));
   arrival_hit_stream: assert property (@(posedge clk) disable iff (reset) ~rx_arrival_valid | (rx_event_hit == decode(1'b1, rx_arrival_stream)));
   one_pop: assert property (@(posedge clk) disable iff (reset) ~(din_pop & tx_pop));
-  ready_head_known: assert property (@(posedge clk) disable iff (reset | usb_in_reset) ~sts_ready_iu_head | ~ready_wait_empty);
+  ready_head_known: assert property (@(posedge clk) disable iff (reset | usb_in_reset) ~sts_ready_iu_head | ready_head_valid);
+  ready_wait_room: assert property (@(posedge clk) disable iff (reset | usb_in_reset) ~ready_iu_done | ~ready_wait_full);
   abort_from_pipe: assert property (@(posedge clk) disable iff (reset) ~abort_valid | ~command_valid);
 
 endmodule

@@ -168,6 +168,7 @@ module usb_egress (
   assign sts_ready_iu = sts_last && sts_bytes == 4'd4 && (sts_data[7:0] == 8'h06 || sts_data[7:0] == 8'h07);
   assign sts_read_seen = sts_write_count - sts_used;
   assign sts_ready_reached = sts_used != 3'd0 && sts_ready_mark[sts_read_seen[1:0]];
+  assign sts_ready_iu_head = sts_ready_reached;
 
   // the count follows the FIFO's own write pointer, so it is cleared only with the FIFO
   always_ff @(posedge clk_core) begin
@@ -181,7 +182,6 @@ module usb_egress (
   always_ff @(posedge clk_core) begin
     if (core_flush || core_reset) begin
       sts_ready_mark <= '0;
-      sts_ready_iu_head <= 1'b0;
     end else begin
       if (sts_ready_reached) begin
         sts_ready_mark[sts_read_seen[1:0]] <= 1'b0;
@@ -189,7 +189,6 @@ module usb_egress (
       if (sts_push) begin
         sts_ready_mark[sts_write_count[1:0]] <= sts_ready_iu;
       end
-      sts_ready_iu_head <= sts_ready_reached;
     end
   end
 
