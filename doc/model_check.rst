@@ -16,11 +16,11 @@ Message model
 The model holds four agents.
 
 - The host issues Command IUs (read or write) on free tags, sends one data-out packet at a time for each primed packet, and may send one ABORT TASK for each command. It receives Write Ready, Read Ready, Sense and Response IUs, primes and data-in packets.
-- The block keeps a table entry for each stream (queued, active, ended, aborting, aborted), the free slot count and each stream's granted and staged slots, and the command order. It sends CMD frames in order while the link is up, grants ``min(CAP - held, free, need)`` to any active stream with the head write's reserve of ``CAP - held(head)``, sends WDATA only for the head write, sends staged read packets to the host, and sends the Sense or Response IU once the stream's drains are done.
-- The device holds at most one command for each tag. It sends WREQ and RREQ in any pieces up to the command's length, RDATA within its credit, and STATUS at any time. It answers every ABORT with a STATUS that has bit 17 set, and drops every command when the link goes down.
+- The block keeps a table entry for each stream (queued, active, ended, aborting, aborted), the free slot count and each stream's granted and staged slots, and the command order. It sends CMD frames in order while the link is up, grants ``min(CAP - held, free, need)`` to any active stream with the head write's reserve of ``CAP - held(head)`` and, for a later write, the read reserve of one slot above it, sends WDATA only for the head write, sends staged read packets to the host, and sends the Sense or Response IU once the stream's drains are done.
+- The device holds at most one command for each tag. It sends WREQ and RREQ in any pieces up to the command's length, RDATA within its credit, and STATUS at any time. It answers every ABORT with a STATUS that has bit 17 set, and drops every command when the link goes down. It may choose to serve one read first, and then sends no WREQ until that read's offer has been credited in full.
 - The link toward the block is an in-order FIFO of six frames for each stream. A link-down step empties it, drops every command in the device, ends every command whose CMD was sent and closes every stream that is being aborted, as the interface states. The link then comes up again in a later step.
 
-The sizes are the smallest at which two later writes can take the whole slot pool from the head write.
+The sizes are the smallest at which the head write's reserve, a later write's staged data and the read reserve fill the slot pool between them.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,8 @@ The sizes are the smallest at which two later writes can take the whole slot poo
      - 4
    * - cap (slots held by one stream)
      - 2
+   * - read reserve
+     - 1
    * - packets in one command
      - 2
    * - WREQ and RREQ count
@@ -73,6 +75,8 @@ Deadlock freedom is checked by a drain. At any step the model may enter the drai
      - every receiver asserts that its state expects the frame or IU, apart from the drops that the interface states (frames of an aborting stream, WDATA and RCREDIT that reach the device after its STATUS)
    * - every command ends
      - the drain, with deadlock detection
+   * - a read with need is granted credit
+     - a liveness property that from every drained state a state with no active read waiting for credit can be reached
 
 The model leaves out the USB reset and the core reset, the 8-bit command sequence number (the block keeps the command order as a list), the IU and tag errors of the command pipe (the host always conforms), packet contents and byte counts, the crossing FIFOs, link training (link-up is one step), the staging crossbar, a second ABORT TASK for one command, and a device that breaks its credit. Within one stream, packets are counted rather than numbered, so their order inside a stream is not checked.
 
@@ -82,7 +86,7 @@ Cycle model
 The cycle model holds the scheduler's registers for three streams: the registered eligibility bits, the round-robin pointer, the free count, and each stream's held slots, need and role (reader, writer, ended and draining, or idle), together with the write order. Each rule is one core cycle.
 
 1. The round-robin pick takes the first eligible stream after the previous pick.
-2. The grant is ``min(CAP - held, avail, need)`` of the picked stream, where ``avail`` is the whole free count for the head write and the free count above the head write's reserve ``CAP - held(head)`` for any other stream. All terms come from the registers at the start of the cycle. A zero grant is dropped.
+2. The grant is ``min(CAP - held, avail, need)`` of the picked stream, where ``avail`` is the whole free count for the head write, the free count above the head write's reserve ``CAP - held(head)`` for a read, and the free count above that reserve and the read reserve of one slot for a later write. All terms come from the registers at the start of the cycle. A zero grant is dropped.
 3. The eligibility bits for the next cycle are loaded from the registers at the start of this cycle. A stream is eligible when it is a reader or writer and its grant computed from those registers is nonzero, and every bit is cleared for this cycle's pick and whenever the free count after this cycle's grant is zero.
 4. At the same edge one event may apply to one stream: a request of 1 or 2 packets, a release of 1 to 4 of its held slots, the end of its command, or the start of a new command. Released slots enter the free count at that edge, so they can be granted from the next cycle on.
 
@@ -99,12 +103,14 @@ No other stall or bypass is modelled. Readers, ended streams and the head write 
      - 8
    * - cap
      - 4
+   * - read reserve
+     - 1
    * - need of one stream
      - 0 to 5
    * - events in one cycle
      - at most one
 
-The slots-to-cap ratio is the design's (32 to 16). The model checks the invariants ``free + held = total`` and ``held <= CAP`` after every cycle, and asserts that no stream is picked in the cycle after it was granted and that a sent grant is 1 to ``CAP``. Liveness uses a quiet mode, entered at any cycle, after which no request arrives and no command starts or ends. The liveness property requires that from every quiet state the head write can reach a state in which it holds ``CAP`` slots or needs nothing more. The pick is deterministic, so this property holds only if the scheduler itself serves the head write.
+The slots-to-cap ratio is the design's (32 to 16). The model checks the invariants ``free + held = total`` and ``held <= CAP`` after every cycle, and asserts that no stream is picked in the cycle after it was granted and that a sent grant is 1 to ``CAP``. Liveness uses a quiet mode, entered at any cycle, after which no request arrives and no command starts or ends. The first liveness property requires that from every quiet state the head write can reach a state in which it holds ``CAP`` slots or needs nothing more. The second requires that from every quiet state each reader can reach a state in which it holds ``CAP`` slots or needs nothing more. The head write gets no request in quiet states, as with a device that serves a read before it asks for the head write's data. The pick is deterministic, so both properties hold only if the scheduler itself serves the head write and the reads.
 
 The model leaves out the full stream count, the 6-bit width of the free count, two events in one cycle, and everything outside the loop (primes, credit frames, staging).
 
@@ -127,7 +133,7 @@ Zero grants do occur in the cycle model and are dropped. A stream can be eligibl
 Results
 -------
 
-The numbers below are from one run of ``scripts/run_model.sh`` on the two model files, with Rumur v2025.02.02, gcc 12.4.0 and four threads on the shared 15-core build machine. Run times change with the machine's load.
+The numbers below are from one run of ``scripts/run_model.sh`` on each model file, with Rumur v2025.02.02, gcc 12.4.0 and four threads on the shared 15-core build machine. Run times change with the machine's load.
 
 .. list-table::
    :header-rows: 1
@@ -139,14 +145,14 @@ The numbers below are from one run of ``scripts/run_model.sh`` on the two model 
      - Time (s)
    * - messages
      - no error found
-     - 12,827,622
-     - 79,521,924
-     - 156
+     - 15,763,958
+     - 102,848,686
+     - 276
    * - scheduler
      - no error found
-     - 5,109,366
-     - 46,291,899
-     - 110
+     - 4,709,100
+     - 43,107,171
+     - 152
 
 Every cover point was reached, which shows that the hazardous cases are in the state space.
 
@@ -158,22 +164,28 @@ Every cover point was reached, which shows that the hazardous cases are in the s
      - Hits
    * - STATUS answering the CMD dropped while aborting
      - messages
-     - 3,424,106
+     - 3,945,854
    * - early STATUS with data-out primes outstanding
      - messages
-     - 819,406
+     - 887,082
    * - read STATUS while data is still staged
      - messages
-     - 938,236
-   * - two later writes hold slots behind the head write
+     - 1,101,948
+   * - a later write holds slots while the head write waits for its request
      - messages
-     - 12,096
+     - 200,160
+   * - a read is credited while a later write's data waits and the device serves the read first
+     - messages
+     - 13,608
    * - zero grant dropped
      - scheduler
-     - 2,593,383
+     - 2,572,737
    * - reserve holds free slots back from a later stream
      - scheduler
-     - 1,288,140
+     - 1,564,272
+   * - read reserve holds a free slot back from a later write
+     - scheduler
+     - 310,680
 
 Counterexamples
 ---------------

@@ -6,7 +6,6 @@ module sender_frames #(
   input  logic                   reset,
   input  logic                   link_up,
 
-  input  logic [7:0]             next_sequence,
   input  logic [STREAMS-1:0]     stream_queued,
   input  logic [8*STREAMS-1:0]   stream_sequence_flat,
   input  logic                   store_read_ready,

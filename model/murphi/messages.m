@@ -2,6 +2,7 @@ const
   STREAMS: 3;
   SLOTS: 4;
   CAP: 2;
+  READ_RESERVE: 1;
   LENGTH: 2;
   DEPTH: 6;
 
@@ -44,6 +45,7 @@ type
     requested: count_t;
     moved: count_t;
     credit: count_t;
+    first: boolean;
   end;
 
   tag_state_t: enum { TAG_FREE, TAG_BUSY };
@@ -159,14 +161,32 @@ begin
   return 0;
 end;
 
+function has_head(): boolean;
+begin
+  for i := 0 to STREAMS - 1 do
+    if i < order_length then
+      if block[order[i]].in_order then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function grant_size(s: stream_t): pool_t;
 var avail: pool_t;
 var size: pool_t;
+var held_back: 0..CAP + READ_RESERVE;
 begin
   avail := free_count;
   if !is_head(s) then
-    if avail > reserve() then
-      avail := avail - reserve();
+    held_back := reserve();
+    -- a later write leaves the read reserve too, because its data waits for the head write
+    if block[s].kind = WRITE & has_head() then
+      held_back := held_back + READ_RESERVE;
+    endif;
+    if avail > held_back then
+      avail := avail - held_back;
     else
       avail := 0;
     endif;
@@ -229,6 +249,7 @@ begin
     device[s].moved := 0;
     if kind = READ then
       device[s].credit := 0;
+      device[s].first := false;
     endif;
   case WDATA:
     assert device[s].state != EMPTY "WDATA for a tag that the device never held";
@@ -243,6 +264,9 @@ begin
     if device[s].state = HOLDING then
       assert device[s].kind = READ & device[s].credit + count <= device[s].requested "RCREDIT beyond the offer";
       device[s].credit := device[s].credit + count;
+      if device[s].credit = device[s].requested then
+        device[s].first := false;
+      endif;
     endif;
   case ABORT:
     assert device[s].state != EMPTY "ABORT for a tag that the device never held";
@@ -551,9 +575,27 @@ end;
 
 -- device
 
+-- the device may serve a read first and then asks for no write data until the read's offer is
+-- wholly credited
+function read_first(): boolean;
+begin
+  return exists t: stream_t do
+    device[t].state = HOLDING & device[t].kind = READ & device[t].first
+  end;
+end;
+
+ruleset s: stream_t do
+  rule "device serves a read first"
+    device[s].state = HOLDING & device[s].kind = READ & device[s].credit < device[s].requested & !read_first()
+  ==>
+  begin
+    device[s].first := true;
+  end;
+end;
+
 ruleset s: stream_t; count: 1..LENGTH do
   rule "device sends WREQ"
-    device[s].state = HOLDING & device[s].kind = WRITE & device[s].requested + count <= LENGTH
+    device[s].state = HOLDING & device[s].kind = WRITE & device[s].requested + count <= LENGTH & !read_first()
   ==>
   begin
     device[s].requested := device[s].requested + count;
@@ -649,11 +691,26 @@ invariant "every primed packet has a granted slot"
     block[s].state = IDLE | block[s].kind = READ | block[s].granted = host[s].primed
   end;
 
-cover "two later writes hold slots behind the head write"
+-- judged on drained states only, because every state has a drained successor
+liveness "a read with need is granted credit"
+  !draining | forall s: stream_t do
+    block[s].state != ACTIVE | block[s].kind != READ | block[s].need = 0
+  end;
+
+cover "a later write holds slots while the head write waits for its request"
   exists s: stream_t do
     exists t: stream_t do
       s != t & block[s].state = ACTIVE & block[t].state = ACTIVE &
       block[s].kind = WRITE & block[t].kind = WRITE &
-      !is_head(s) & !is_head(t) & held(s) > 0 & held(t) > 0
+      is_head(s) & held(s) = 0 & !is_head(t) & held(t) > 0
+    end
+  end;
+
+cover "a read is credited while a later write's data waits and the device serves the read first"
+  exists s: stream_t do
+    exists r: stream_t do
+      block[s].state = ACTIVE & block[s].kind = WRITE & !is_head(s) & block[s].staged > 0 &
+      block[r].state = ACTIVE & block[r].kind = READ & device[r].state = HOLDING & device[r].first &
+      device[r].credit > 0
     end
   end;

@@ -2,6 +2,7 @@ const
   STREAMS: 3;
   SLOTS: 8;
   CAP: 4;
+  READ_RESERVE: 1;
   NEED: 5;
   REQUEST: 2;
 
@@ -70,7 +71,7 @@ end;
 -- grant terms, all from the registers at the start of the cycle
 
 function avail(s: stream_t): pool_t;
-var reserve: pool_t;
+var reserve: 0..CAP + READ_RESERVE;
 begin
   if !has_head() | is_head(s) then
     return free_count;
@@ -79,6 +80,10 @@ begin
     reserve := 0;
   else
     reserve := CAP - held[order[0]];
+  endif;
+  -- a later write leaves the read reserve as well, since its slots wait for the head write
+  if role[s] = WRITER then
+    reserve := reserve + READ_RESERVE;
   endif;
   if free_count > reserve then
     return free_count - reserve;
@@ -279,7 +284,21 @@ invariant "no stream above the cap"
 liveness "the head write reaches its reserve"
   !quiet | !has_head() | held[order[0]] = CAP | need[order[0]] = 0;
 
+-- the head write gets no request in quiet states, as when the device serves a read first
+liveness "a read with need is granted credit"
+  !quiet | forall s: stream_t do
+    role[s] != READER | need[s] = 0 | held[s] = CAP
+  end;
+
 cover "reserve holds free slots back from a later stream"
   exists s: stream_t do
     !is_head(s) & (role[s] = READER | role[s] = WRITER) & need[s] > 0 & held[s] < CAP & free_count > 0 & avail(s) = 0
+  end;
+
+cover "read reserve holds a free slot back from a later write"
+  exists s: stream_t do
+    exists r: stream_t do
+      !is_head(s) & role[s] = WRITER & need[s] > 0 & held[s] < CAP & avail(s) = 0 &
+      role[r] = READER & need[r] > 0 & held[r] < CAP & avail(r) > 0
+    end
   end;
