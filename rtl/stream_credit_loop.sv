@@ -87,8 +87,8 @@ module stream_credit_loop #(
 
   // A later write also leaves one slot to the reads, because its staged data waits for the head
   // write while a device may serve a read first. The slot is taken as the adder's carry, so the
-  // sum costs no more than free_above_base.
-  assign free_later_base = {1'b0, free_base} + ~head_reserve + {7'd0, ~head_valid_next};
+  // sum costs no more than free_above_base, and it is kept while the head changes as well.
+  assign free_later_base = {1'b0, free_base} + ~head_reserve + {7'd0, ~(head_valid_next | order_waiting_next)};
 
   // pick: the one-hot pick drives the per-stream updates, while the picked stream's own values
   // come out of two balanced priority trees, which are shorter than the one-hot search and mux
