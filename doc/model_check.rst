@@ -207,6 +207,14 @@ Neither model found a counterexample to the rules as the interface states them. 
      - liveness failed (7,688,628 states, 16 steps)
      - the two later writes hold 5 of the 8 slots, so the head write can hold at most 3 and never reaches its cap of 4
      - the same test as above
+   * - read reserve (message model)
+     - deadlock (2,096,058 states, 16 steps)
+     - a read, the head write and a later write are sent. The device asks the later write for two packets, which are staged, offers two packets on the read and serves the read first. The read's grant is 0, and the device asks for no write data.
+     - a head write that the device leaves without WREQ, a later write of 16 packets staged behind it, and a read of 2 packets that the device serves first. The read completes, then both writes.
+   * - read reserve (cycle model)
+     - "a read with need is granted credit" failed (5,109,366 states, 19 steps)
+     - traffic stops while a later write still needs slots. The pick grants it up to 4 of the 8, and from then on the head write's reserve covers every free slot, so the reader is never granted again.
+     - the same test as above
    * - headroom term ``CAP - held``
      - "no stream above the cap" failed (655 states, 7 steps)
      - a write is granted 2 slots and, after its next request, 3 more, so it holds 5
