@@ -400,6 +400,7 @@ package uasp_model;
     int din_packets;
     int dout_packets;
     bit device_up;
+    realtime device_down_time;
 
     // snapshots taken when a Sense IU is first offered
     int offer_din_packets[int];
@@ -422,6 +423,7 @@ package uasp_model;
       din_packets = 0;
       dout_packets = 0;
       device_up = 0;
+      device_down_time = 0;
     endfunction
 
     function command new_command(int tag, bit write, int packet_count, int packet_size);
@@ -459,6 +461,10 @@ package uasp_model;
               fail($sformatf("bench: tag %0d reused while still held", c.tag));
             end
             c.accepted = 1;
+            // the block may take it before it sees the link go down, and then end it so
+            if (!device_up && $realtime - device_down_time < 2000.0) begin
+              c.linkdown_allowed = 1;
+            end
             c.seq = next_seq;
             next_seq = (next_seq + 1) % 256;
             host_active[c.tag] = c;
@@ -954,6 +960,7 @@ package uasp_model;
       device_cmd.delete();
       device_order.delete();
       device_up = 0;
+      device_down_time = $realtime;
     endfunction
 
     function void device_link_up();

@@ -1264,7 +1264,7 @@
         limit_us = 700.0;
       end
       "reset_each": begin
-        limit_us = 500.0;
+        limit_us = 800.0;
       end
       "abort": begin
         limit_us = 450.0;
@@ -1369,15 +1369,15 @@
     fail_rule = "";
   endtask
 
-  // rst_usb_n falling 0 to 12 cycles after a Command IU, each at five phases of clk_usb against clk_core
+  // rst_usb_n falling 0 to 40 cycles after a Command IU, each at three phases of clk_usb against clk_core
   task automatic test_reset_each_handed_on();
     command r1;
     realtime limit;
     realtime start;
     set_throttle(100, 0);
     fail_rule = "Interface, Resets: rst_usb_n aborts every active stream by ABORT frames and drops queued commands";
-    for (int offset = 0; offset <= 12; offset++) begin
-      for (int phase = 0; phase < 9; phase += 2) begin
+    for (int offset = 0; offset <= 40; offset++) begin
+      for (int phase = 0; phase < 9; phase += 3) begin
         begin_case($sformatf("reset_each.usb_handed_on_%0d_phase_%0d", offset, phase));
         r1 = make(2, 0, 1);
         r1.ask_total = 0;
@@ -1408,7 +1408,9 @@
     fail_rule = "";
   endtask
 
-  // the far end loses lock while it takes one of twelve CMD frames
+  // The far end loses lock while it takes one of twelve CMD frames. Back to back, the frames are
+  // handed on at the transmit clock's pace, so every third attempt spaces the Command IUs instead
+  // and the hand-on falls at the command pipe's phase.
   task automatic test_link_lock_lost_on_cmd();
     command list[$];
     int target;
@@ -1416,10 +1418,12 @@
     realtime limit;
     set_throttle(100, 0);
     fail_rule = "Interface, Link down: a sent command ends with the link-down Sense IU, an unsent one is sent again";
-    for (int attempt = 0; attempt < 150; attempt++) begin
+    for (int attempt = 0; attempt < 180; attempt++) begin
       target = 2 + attempt % 9;
       delay_ns = (attempt * 13) % 120;
-      begin_case($sformatf("link.lock_lost_on_cmd_%0d (CMD %0d, %0d ns)", attempt, target, delay_ns));
+      cmd_item_gap = attempt % 3 == 0 ? 0 : 14 + attempt % 7;
+      begin_case($sformatf("link.lock_lost_on_cmd_%0d (CMD %0d, %0d ns, gap %0d)", attempt, target, delay_ns,
+                           cmd_item_gap));
       list.delete();
       for (int tag = 1; tag <= 12; tag++) begin
         list.push_back(make(tag, 0, 1, 64));
@@ -1438,6 +1442,7 @@
       end
       wait_ns(delay_ns);
       device_lose_lock();
+      cmd_item_gap = 0;
       wait_link_up();
       wait_commands(list, 60, $sformatf("link.lock_lost_on_cmd_%0d: the commands after the link went down", attempt));
       wait_quiet();
