@@ -799,6 +799,10 @@ package uasp_model;
         fail($sformatf("CMD frame for tag %0d sequence %0d that must not be sent", c.tag, sequence_number));
       end
       for (int i = 0; i < position; i++) begin
+        if (cmd_queue[i].linkdown_allowed && !cmd_queue[i].abort_requested && !cmd_queue[i].usb_reset_aborted) begin
+          fail($sformatf("CMD frame sequence %0d sent before sequence %0d (tag %0d), which the link going down left with neither its link-down Sense IU nor a new CMD frame",
+                         sequence_number, cmd_queue[i].seq, cmd_queue[i].tag));
+        end
         if (!cmd_queue[i].abort_requested && !cmd_queue[i].usb_reset_aborted) begin
           fail($sformatf("CMD frame sequence %0d sent before sequence %0d", sequence_number, cmd_queue[i].seq));
         end
