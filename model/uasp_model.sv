@@ -400,6 +400,7 @@ package uasp_model;
     int din_packets;
     int dout_packets;
     bit device_up;
+    realtime device_down_time;
 
     // snapshots taken when a Sense IU is first offered
     int offer_din_packets[int];
@@ -422,6 +423,7 @@ package uasp_model;
       din_packets = 0;
       dout_packets = 0;
       device_up = 0;
+      device_down_time = 0;
     endfunction
 
     function command new_command(int tag, bit write, int packet_count, int packet_size);
@@ -459,6 +461,10 @@ package uasp_model;
               fail($sformatf("bench: tag %0d reused while still held", c.tag));
             end
             c.accepted = 1;
+            // the block may take it before it sees the link go down, and then end it so
+            if (!device_up && $realtime - device_down_time < 2000.0) begin
+              c.linkdown_allowed = 1;
+            end
             c.seq = next_seq;
             next_seq = (next_seq + 1) % 256;
             host_active[c.tag] = c;
@@ -793,6 +799,10 @@ package uasp_model;
         fail($sformatf("CMD frame for tag %0d sequence %0d that must not be sent", c.tag, sequence_number));
       end
       for (int i = 0; i < position; i++) begin
+        if (cmd_queue[i].linkdown_allowed && !cmd_queue[i].abort_requested && !cmd_queue[i].usb_reset_aborted) begin
+          fail($sformatf("CMD frame sequence %0d sent before sequence %0d (tag %0d), which the link going down left with neither its link-down Sense IU nor a new CMD frame",
+                         sequence_number, cmd_queue[i].seq, cmd_queue[i].tag));
+        end
         if (!cmd_queue[i].abort_requested && !cmd_queue[i].usb_reset_aborted) begin
           fail($sformatf("CMD frame sequence %0d sent before sequence %0d", sequence_number, cmd_queue[i].seq));
         end
@@ -954,6 +964,7 @@ package uasp_model;
       device_cmd.delete();
       device_order.delete();
       device_up = 0;
+      device_down_time = $realtime;
     endfunction
 
     function void device_link_up();
