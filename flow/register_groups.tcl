@@ -17,7 +17,7 @@ set register_groups {
     clock clk_core
     paid_by "credit loop, from the pick state through the grant, the entries, the release pass and the pool back to the pick state"
     parts {
-      pick {^u_stream_scheduler\.u_loop\.(eligible|above|head|held|headroom_need|free|free_above)\[}
+      pick {^u_stream_scheduler\.u_loop\.(eligible|above|head|write|held|headroom_need|free|free_above|free_later)\[}
       grant {^u_stream_scheduler\.u_loop\.(grant|grant_valid|grant_count)(\[|\$)}
       entries {^u_stream_scheduler\.g_entry\[[0-9]+\]\.u_entry\.(need|need_high|pending|outstanding|in_order|ready_state|release_due)(\[|\$)}
       release_pass {^u_stream_scheduler\.(u_release_arbiter\.choice|bulk_q|bulk_hit_q)\[}
