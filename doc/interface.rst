@@ -298,7 +298,7 @@ Behaviour
 Commands
 ~~~~~~~~
 
-A Command IU with a valid tag for an idle stream is stored and given the next command sequence number (8 bits, counting from 0 after a core reset). CMD frames are sent in sequence order while the link is up. The stream is then active until its command ends.
+A Command IU with a valid tag for an idle stream is stored and given the next command sequence number (8 bits, counting from 0 after a core reset). CMD frames are sent in the order in which their commands were stored, while the link is up, and the 8-bit number's wrap does not change that order. A command counts as sent from the cycle in which the last word of its CMD frame is handed on to the transmitter. The stream is then active until its command ends.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ Write data
 
 The device asks for write data by WREQ frames. The stream's need grows by the count. The scheduler grants the stream 1 to 16 packets of credit at a time from the 32 staging slots. The first grant of a write sends a Write Ready IU, and every grant sends a data-out prime with the granted count. The Write Ready IU is offered on ``usb_sts_`` before the prime is offered on ``usb_prime_``. A grant whose prime has not been offered when the write ends is dropped with its slots, so a Write Ready IU can be followed by the Sense IU with no prime. Each data-out packet is staged in one slot, and a packet on a stream that has no primed packet outstanding is dropped and sets ERR.DATA.
 
-Writes are ordered by sequence number. Only the head write (the oldest write still in the order) has its packets sent to the device as WDATA frames, in the order in which they arrived, numbered from 0. A write leaves the order when its STATUS arrives, when it is aborted, or when the device has marked its last WREQ and every packet requested has been sent. Later writes' packets wait in staging.
+Writes are ordered as their commands were stored, at any distance in sequence numbers. Only the head write (the oldest write still in the order) has its packets sent to the device as WDATA frames, in the order in which they arrived, numbered from 0. A write leaves the order when its STATUS arrives, when it is aborted, or when the device has marked its last WREQ and every packet requested has been sent. Later writes' packets wait in staging.
 
 Read data
 ~~~~~~~~~
@@ -333,7 +333,7 @@ The device offers read data by RREQ frames. Each grant sends an RCREDIT frame wi
 Slots and credit
 ~~~~~~~~~~~~~~~~
 
-Each core cycle the scheduler picks one eligible stream, round robin, and grants ``min(16 - held, free, need)`` where ``held`` is the stream's slots held (granted or staged), ``free`` counts the slots that nobody holds, and ``need`` is the stream's requested packets not yet granted. For any stream but the head write, ``free`` counts only what lies above the head write's reserve of ``16 - held(head)``. A grant of 0 is never sent. A stream is not picked in the cycle after it was granted. Slots released in a cycle become free in the next cycle.
+Each core cycle the scheduler picks one eligible stream, round robin, and grants ``min(16 - held, free, need)`` where ``held`` is the stream's slots held (granted or staged), ``free`` counts the slots that nobody holds, and ``need`` is the stream's requested packets not yet granted. For a read, ``free`` counts only what lies above the head write's reserve of ``16 - held(head)``. For a later write (a write in the order other than the head write) it counts only what lies above that reserve and one more slot, the read reserve, because a later write's staged packets wait for the head write while the device may serve a read first. The head write counts every free slot. With no write in the order there is no reserve. In a cycle in which a write enters the order or the head write leaves it, no head write is named, and the reserve is 16 (17 for a later write). A grant of 0 is never sent. A stream is not picked in the cycle after it was granted. Slots released in a cycle become free in the next cycle.
 
 A slot is released when its packet has left staging, when its stream's command ends while the slot is still empty, or when its stream ends and the packet can no longer be sent.
 
@@ -345,7 +345,9 @@ A STATUS frame with bit 17 low ends the stream's command. The block stores its p
 Aborts
 ~~~~~~
 
-An ABORT TASK for an active stream sends an ABORT frame, and for a stream whose CMD has not been sent yet, ends the stream at once with Response IU 0x00. An aborted stream takes no new command until the ABORT's answer (STATUS, bit 17 high) arrives. Until then its RDATA and a STATUS with bit 17 low are dropped, its staged packets are released and it leaves the write order. Its outstanding data-out primes are drained as for a write that ended early. When the answer arrives and the drain is done, Response IU 0x00 is sent on the Task Management IU's tag, and no Sense IU is sent for the aborted command.
+An ABORT TASK for an active stream sends an ABORT frame, and for a stream whose CMD has not been sent yet, ends the stream at once with Response IU 0x00. Until the ABORT's answer (STATUS, bit 17 high) arrives, the stream's RDATA and a STATUS with bit 17 low are dropped, its staged packets are released and it leaves the write order. Its outstanding data-out primes are drained as for a write that ended early. Data-in packets that have already left staging are still sent, each behind its prime, and the Response IU follows the last of them. When the answer arrives and the drains are done, Response IU 0x00 is sent on the Task Management IU's tag, and no Sense IU is sent for the aborted command. An aborted stream takes no new command until its Response IU 0x00 has been accepted by the status pipe's crossing FIFO.
+
+An ABORT TASK for a stream whose STATUS has arrived, or whose command the link ended, but whose Sense IU has not been handed on to the status pipe sends no ABORT frame. The stream's staged packets are released, its Sense IU is not sent, and Response IU 0x00 follows the same drains. An ABORT TASK for a stream that is already being aborted, or whose Sense IU has been handed on, sends nothing to the device. It waits in the command pipe, with every IU behind it, until that stream is idle, and is then answered with Response IU 0x00.
 
 Link down
 ~~~~~~~~~
@@ -363,13 +365,13 @@ Resets
    * - ``rst_core_n``
      - every stream and slot is dropped, counters return to 0, the link goes down and retrains; both USB crossings close a packet in progress (an outbound one with ``last`` on its next beat, an inbound one accepted and dropped up to its ``last``) and then hold their USB side idle until the core side is out of reset
    * - ``rst_usb_n``
-     - every active stream is aborted by ABORT frames with no Response IU, the device's later data for them is dropped, and their slots return when each answer arrives; queued commands are dropped
+     - every active stream is aborted by ABORT frames with no Response IU, the device's later data for them is dropped, and their slots return when each answer arrives; a stream whose STATUS has arrived ends without a Sense IU and without an ABORT frame; a data-in packet on its way from staging to the USB crossing is dropped with its slot; queued commands are dropped
    * - ``rst_emu_rx_n``, ``rst_emu_tx_n``
      - the link goes down, with the outcome above
    * - ``rst_apb_n``
      - the APB registers return to their defaults; nothing else changes
 
-No port accepts a transfer while the logic behind it is in reset. ``usb_cmd_ready``, ``usb_dout_ready``, ``usb_sts_valid``, ``usb_din_valid`` and ``usb_prime_valid`` are low while ``rst_usb_n`` or the core reset is in effect, except that at the core reset an IU beat or prime already offered stays offered until it is taken, and a packet in progress is closed as described above. ``apb_pready`` completes an access at once while ``rst_core_n`` is in effect, and for up to two ``clk_apb`` cycles after it ends, if it addresses a core register, with ``apb_pslverr`` high and ``apb_prdata`` 0. An access whose setup phase falls while ``rst_apb_n`` is in effect also completes at once with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no other effect.
+No port accepts a transfer while the logic behind it is in reset. ``usb_cmd_ready``, ``usb_dout_ready``, ``usb_sts_valid``, ``usb_din_valid`` and ``usb_prime_valid`` are low while ``rst_usb_n`` or the core reset is in effect, except that at the core reset an IU beat or prime already offered stays offered until it is taken, and a packet in progress is closed as described above. ``apb_pready`` completes an access at once while ``rst_core_n`` is in effect, and for up to two ``clk_apb`` cycles after it ends, if it addresses a core register, with ``apb_pslverr`` high and ``apb_prdata`` 0. An access that ``rst_apb_n`` meets before it has completed, in its setup or its access phase, completes with ``apb_pslverr`` high and ``apb_prdata`` 0 at the second ``clk_apb`` edge after the reset takes effect, and has no effect on any register. A write to a core register reaches the core only in the cycle in which its access completes.
 
 Registers
 ---------
@@ -471,4 +473,4 @@ Resource conflicts
    * - a Command IU for a tag whose STATUS is on the link or whose Sense IU is not yet sent
      - overlapped tag, as in Commands
    * - Write Ready or Read Ready and the first prime of a stream
-     - the IU is offered first; the controller may take them in either order
+     - the prime is offered only once the IU stands offered on ``usb_sts_``, however long the status pipe stalls; the controller may take them in either order

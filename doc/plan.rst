@@ -159,7 +159,7 @@ The functional clocks are mutually asynchronous. The block has two modes. In ``f
 Resets
 ------
 
-Each domain has its own active-low reset, synchronized in that domain by ``reset_sync`` and applied synchronously, because the ASAP7 scan flops have no asynchronous reset. Every crossing is held in reset on both sides while either side's domain is in reset. The port-visible outcome of each reset is given in Interface, Resets. Internally a reset of one domain alone does the following.
+Each domain has its own active-low reset, synchronized in that domain by ``reset_sync`` and applied synchronously, because the ASAP7 scan flops have no asynchronous reset. Every crossing is held in reset on both sides while either side's domain is in reset, except the register handshake, whose toggles only the core reset clears. A register write is sent to the core only at the edge that completes its APB access, so an access that the APB reset cuts has no effect in the core. The port-visible outcome of each reset is given in Interface, Resets. Internally a reset of one domain alone does the following.
 
 .. list-table::
    :header-rows: 1
@@ -180,10 +180,10 @@ Each domain has its own active-low reset, synchronized in that domain by ``reset
      - transmit training and framing
      - core side of the transmit FIFO, and the receive port's link state
    * - ``rst_apb_n``
-     - APB registers
-     - core side of the register handshake
+     - APB registers and the APB side of an access in progress
+     - none
 
-The ``clock_gate`` wrapper is held open while its domain's reset is asserted, so that a synchronous reset reaches every flop behind a gate whose enable is itself in reset. An APB access to a core register while the core is in reset completes at once with ``apb_pslverr`` high and zero read data.
+The ``clock_gate`` wrapper is held open while its domain's reset is asserted, so that a synchronous reset reaches every flop behind a gate whose enable is itself in reset. An APB access to a core register while the core is in reset, and for up to two ``clk_apb`` cycles after, while the APB side's synchronized copy of the core reset is still high, completes at once with ``apb_pslverr`` high and zero read data.
 
 Crossing reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,13 +229,13 @@ A reset must last long enough for its assertion to reach the far side of every c
      - 120 ns, 12 cycles
      - 16 cycles, 160 ns
    * - ``rst_apb_n``
-     - core
-     - 5 x 10 = 50 ns
-     - 7 x 1.111 = 7.8 ns
-     - 57.8 ns, 6 cycles
+     - none
+     - 3 x 10 = 30 ns
+     - none
+     - 30 ns, 3 cycles
      - 8 cycles, 80 ns
 
-The core reset has the largest margin because its far sides run nine times slower than its own clock. Its 128 cycles still hold if the 100 MHz clocks run as slow as 51 MHz ((142.2 - 5.6) / 7 = 19.5 ns). The closing of a paused USB packet is not part of any length, because the handshake above covers it.
+The APB reset holds no crossing, so it needs only the port synchronizer's two cycles and one cycle to end an access and clear the registers. The core reset has the largest margin because its far sides run nine times slower than its own clock. Its 128 cycles still hold if the 100 MHz clocks run as slow as 51 MHz ((142.2 - 5.6) / 7 = 19.5 ns). The closing of a paused USB packet is not part of any length, because the handshake above covers it.
 
 Floorplan
 ---------
@@ -420,12 +420,12 @@ The pick and its credit update must close in one core cycle. A two-cycle loop wo
 #. the registered eligibility vector (32 bits),
 #. a one-hot round-robin pick,
 #. selection of the picked stream's held count and need,
-#. the grant ``min(16 - held, free, need)``, where for any stream but the head write ``free`` is the free count less the head write's reserve ``16 - held(head)``, floored at 0,
+#. the grant ``min(16 - held, free, need)``, where ``free`` is the free count for the head write, the free count less the head write's reserve ``16 - held(head)`` for a read, and the free count less the reserve and one slot for a later write, floored at 0,
 #. the update of the free count and of the picked stream's entry.
 
 This is about 28 gate levels at the slow corner. Of the 1,111 ps period, 33 ps of setup uncertainty and about 85 ps of flop overhead (clock-to-output about 70 ps and setup about 15 ps for an LVT flop at the slow corner) leave about 990 ps, or 35 ps a level.
 
-The eligibility register is loaded from this cycle's state with this cycle's pick masked out, and only while the free count after this cycle's grant is nonzero. A stream is therefore never picked on an entry that its own previous grant has made stale, and the free count that every grant uses is the live register. A grant that still comes out as 0 (a stream whose headroom lies wholly inside the reserve) is dropped rather than sent. The reserve keeps 16 slots available to the head write, held or free, so the head write can always reach its cap and the write order cannot deadlock. The free count runs from 0 to 32 and needs 6 bits, since 5 bits would read a full pool as empty.
+The eligibility register is loaded from this cycle's state with this cycle's pick masked out, and only while the free count after this cycle's grant is nonzero. A stream is therefore never picked on an entry that its own previous grant has made stale, and the free count that every grant uses is the live register. A grant that still comes out as 0 (a stream whose headroom lies wholly inside the reserve) is dropped rather than sent. The reserve keeps 16 slots available to the head write, held or free, so the head write can always reach its cap and the write order cannot deadlock. The read reserve keeps one slot beyond it out of the later writes' reach. Their slots are freed only once the device serves the head write, while the reads' slots are freed by the device's RDATA and the host, so a read can always be granted and a device that serves a read before the head write cannot deadlock the loop. Both free counts are formed from registers off the loop, and the picked stream's write flag selects among three of them. The free count runs from 0 to 32 and needs 6 bits, since 5 bits would read a full pool as empty.
 
 The loop is built with LVT cells first and SLVT where LVT does not close. SLVT stays at or under 25% of all cells, about 12,500 at the estimated 50,000. The registers that feed the pick are clocked early (see Clock trees), which gives the loop time that their own short input paths do not need.
 
