@@ -145,6 +145,7 @@ module uasp_tb;
   int tx_phase_ps = 3700;
   int apb_phase_ps = 6300;
   int usb_phase_ps = 900;
+  int usb_stretch_ps = 0;
   real limit_us = 300.0;
   int unsigned random_state = 32'h1234_5678;
 
@@ -186,15 +187,24 @@ module uasp_tb;
     end
   endtask
 
+  // a stretch set during a high phase lengthens the low phase that follows, once
   task automatic run_usb_clock();
     #(usb_phase_ps * 1ps);
     forever begin
       clk_usb = 1;
       #((usb_period_ps / 2) * 1ps);
       clk_usb = 0;
-      #((usb_period_ps - usb_period_ps / 2) * 1ps);
+      #((usb_period_ps - usb_period_ps / 2 + usb_stretch_ps) * 1ps);
+      usb_stretch_ps = 0;
     end
   endtask
+
+  // position of now within the clk_core period, counted from its rising edge
+  function automatic int core_phase_ps();
+    longint now_ps;
+    now_ps = longint'($realtime * 1000.0 + 0.5);
+    return int'((now_ps - 1 - core_period_ps / 2) % core_period_ps);
+  endfunction
 
   task automatic run_rx_clock();
     #((rx_phase_ps + 1) * 1ps);

@@ -1369,36 +1369,62 @@
     fail_rule = "";
   endtask
 
-  // rst_usb_n falling 0 to 40 cycles after a Command IU, each at three phases of clk_usb against clk_core
-  task automatic test_reset_each_handed_on();
+  // one Command IU on tag 2, started at a chosen phase of clk_core, and rst_usb_n falling offset
+  // cycles after its last beat, the first of them stretched by stretch_ps
+  task automatic usb_reset_behind_command(string name, int offset, int stretch_ps, int phase_ps);
     command r1;
     realtime limit;
     realtime start;
+    begin_case(name);
+    r1 = make(2, 0, 1);
+    r1.ask_total = 0;
+    r1.status_hold = 1;
+    // each clk_usb cycle moves its edge 133 ps back against clk_core
+    limit = $realtime + 100.0;
+    while (!(core_phase_ps() >= phase_ps && core_phase_ps() < phase_ps + core_period_ps / 6)) begin
+      @(posedge clk_usb);
+      if ($realtime > limit) begin
+        fail($sformatf("bench: clk_core phase %0d ps not met at a clk_usb edge", phase_ps));
+      end
+    end
+    issue(r1);
+    wait_until_accepted(r1, 10, name);
+    usb_stretch_ps = stretch_ps;
+    repeat (offset) @(posedge clk_usb);
+    pulse_usb_reset();
+    start = $realtime;
+    limit = start + 20000.0;
+    while ($realtime < limit && !(r1.at_device && r1.abort_frame_seen) &&
+           !(!r1.at_device && $realtime > start + 2000.0)) begin
+      @(posedge clk_usb);
+    end
+    if (r1.at_device && !r1.abort_frame_seen) begin
+      fail($sformatf("%s: the CMD frame of tag 2 reached the device and no ABORT frame followed in 20 us", name));
+    end
+    wait_quiet(40);
+  endtask
+
+  // The Command IU and rst_usb_n both reach the core from clk_usb edges, so whole-cycle offsets
+  // alone keep one relation between the CMD hand-on and the reset and can miss the cycle after
+  // the hand-on. A stretch of up to 2.5 clk_core periods in half-period steps fills the gap
+  // between offsets, and three phases of clk_core at the IU cover each point of that sweep.
+  task automatic test_reset_each_handed_on();
+    command r1;
+    int stretch_ps;
     set_throttle(100, 0);
     fail_rule = "Interface, Resets: rst_usb_n aborts every active stream by ABORT frames and drops queued commands";
+    for (int offset = 2; offset <= 8; offset++) begin
+      for (int step = 0; step < 6; step++) begin
+        for (int phase = 0; phase < 3; phase++) begin
+          stretch_ps = step * core_period_ps / 2;
+          usb_reset_behind_command($sformatf("reset_each.usb_handed_on_%0d_stretch_%0d_phase_%0d", offset, stretch_ps,
+                                             phase), offset, stretch_ps, phase * core_period_ps / 3);
+        end
+      end
+    end
     for (int offset = 0; offset <= 40; offset++) begin
-      for (int phase = 0; phase < 9; phase += 3) begin
-        begin_case($sformatf("reset_each.usb_handed_on_%0d_phase_%0d", offset, phase));
-        r1 = make(2, 0, 1);
-        r1.ask_total = 0;
-        r1.status_hold = 1;
-        // each clk_usb cycle moves its edge 133 ps against clk_core
-        repeat (phase) @(posedge clk_usb);
-        issue(r1);
-        wait_until_accepted(r1, 10, "reset_each.usb_handed_on");
-        repeat (offset) @(posedge clk_usb);
-        pulse_usb_reset();
-        start = $realtime;
-        limit = start + 20000.0;
-        while ($realtime < limit && !(r1.at_device && r1.abort_frame_seen) &&
-               !(!r1.at_device && $realtime > start + 2000.0)) begin
-          @(posedge clk_usb);
-        end
-        if (r1.at_device && !r1.abort_frame_seen) begin
-          fail($sformatf("reset_each.usb_handed_on_%0d_phase_%0d: the CMD frame of tag 2 reached the device and no ABORT frame followed in 20 us",
-                         offset, phase));
-        end
-        wait_quiet(40);
+      if (offset < 2 || offset > 8) begin
+        usb_reset_behind_command($sformatf("reset_each.usb_handed_on_%0d", offset), offset, 0, 0);
       end
     end
     r1 = make(2, 0, 1);
