@@ -1504,6 +1504,7 @@
 
   task automatic test_abort_after_status_data_in();
     command r1;
+    int primes;
     set_throttle(100, 0);
     fail_rule = "Model check, Decisions: an ended stream's abort sends no ABORT frame and no Sense IU, then Response 0x00";
     begin_case("early_status.abort_with_data_in_held");
@@ -1515,12 +1516,22 @@
     end
     wait_ns(3000);
     issue_task(10, TMF_ABORT_TASK, 4);
+    while (tag_queued(10)) begin
+      @(posedge clk_usb);
+    end
+    primes = r1.host_din_primes;
     wait_ns(3000);
     din_pause = 0;
     wait_quiet(40);
     if (r1.abort_frame_seen) begin
       fail("early_status.abort_with_data_in_held: ABORT frame for a read whose STATUS had arrived");
     end
+    // staged packets are released, only the primes taken before the abort still deliver
+    if (r1.host_din_primes != primes || r1.host_din_packets > primes) begin
+      fail($sformatf("early_status.abort_with_data_in_held: %0d data-in primes and %0d packets on tag 4 after its abort, %0d primes taken before it",
+                     r1.host_din_primes, r1.host_din_packets, primes));
+    end
+    reg_expect(REG_SLOTS, SLOT_COUNT, "early_status.abort_with_data_in_held, free slots after the abort");
     r1 = make(4, 0, 2);
     issue(r1);
     wait_commands('{r1}, 30, "early_status.abort_with_data_in_held, tag reused");
