@@ -385,6 +385,7 @@
     wait_quiet();
     check_quiet_registers("ordering");
     test_ordering_wrap();
+    test_ordering_command_wrap();
   endtask
 
   // early status
@@ -1293,6 +1294,7 @@
       "reset_all_data_in_leaving": test_reset_all_data_in_leaving();
       "errors_refused_behind": test_errors_refused_behind();
       "ordering_wrap": test_ordering_wrap();
+      "ordering_command_wrap": test_ordering_command_wrap();
       "workload_read_behind_reserve": test_workload_read_behind_reserve();
       "mixed_ready_behind_stall": test_mixed_ready_behind_stall();
       "registers_reset_in_access": test_registers_reset_in_access();
@@ -1752,6 +1754,46 @@
     wait_commands('{a, b, c}, 40, "ordering.write_order_wrap_129_302: writes 129 and 302 behind the head");
     wait_quiet();
     reg_expect(REG_SLOTS, SLOT_COUNT, "ordering.write_order_wrap, free slots");
+    fail_rule = "";
+  endtask
+
+  // CMD frames in acceptance order across a wrap of the 8-bit numbers: while the link is down,
+  // commands on other tags take numbers and are aborted until the numbers pass the waiting one
+  task automatic test_ordering_command_wrap();
+    command first;
+    command second;
+    command third;
+    command passed;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Link frames: CMD frames leave in the order in which the commands were accepted";
+    begin_case("ordering.command_wrap");
+    device_lose_lock();
+    wait_ns(200);
+    device_set_enable(0);
+    wait_ns(500);
+    first = make(1, 0, 1);
+    issue(first);
+    wait_until_accepted(first, 10, "ordering.command_wrap");
+    for (int i = 0; i < 255; i++) begin
+      passed = make(4 + i % 13, i % 2 == 1, 1);
+      issue(passed);
+      issue_task(17, TMF_ABORT_TASK, passed.tag);
+      wait_commands('{passed}, 10, "ordering.command_wrap, aborted command");
+    end
+    second = make(2, 0, 1);
+    third = make(3, 1, 1);
+    issue(second);
+    issue(third);
+    wait_until_accepted(third, 10, "ordering.command_wrap");
+    if (second.seq != first.seq || third.seq != (first.seq + 1) % 256) begin
+      fail($sformatf("bench: tags 2 and 3 took sequences %0d and %0d after %0d", second.seq, third.seq, first.seq));
+    end
+    wait_ns(500);
+    device_set_enable(1);
+    wait_link_up();
+    wait_commands('{first, second, third}, 60, "ordering.command_wrap: commands queued across the wrap");
+    wait_quiet();
+    reg_expect(REG_SLOTS, SLOT_COUNT, "ordering.command_wrap, free slots");
     fail_rule = "";
   endtask
 
