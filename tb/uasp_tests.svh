@@ -385,6 +385,7 @@
     wait_quiet();
     check_quiet_registers("ordering");
     test_ordering_wrap();
+    test_ordering_command_wrap();
   endtask
 
   // early status
@@ -1293,6 +1294,7 @@
       "reset_all_data_in_leaving": test_reset_all_data_in_leaving();
       "errors_refused_behind": test_errors_refused_behind();
       "ordering_wrap": test_ordering_wrap();
+      "ordering_command_wrap": test_ordering_command_wrap();
       "workload_read_behind_reserve": test_workload_read_behind_reserve();
       "mixed_ready_behind_stall": test_mixed_ready_behind_stall();
       "registers_reset_in_access": test_registers_reset_in_access();
@@ -1369,36 +1371,62 @@
     fail_rule = "";
   endtask
 
-  // rst_usb_n falling 0 to 40 cycles after a Command IU, each at three phases of clk_usb against clk_core
-  task automatic test_reset_each_handed_on();
+  // one Command IU on tag 2, started at a chosen phase of clk_core, and rst_usb_n falling offset
+  // cycles after its last beat, the first of them stretched by stretch_ps
+  task automatic usb_reset_behind_command(string name, int offset, int stretch_ps, int phase_ps);
     command r1;
     realtime limit;
     realtime start;
+    begin_case(name);
+    r1 = make(2, 0, 1);
+    r1.ask_total = 0;
+    r1.status_hold = 1;
+    // each clk_usb cycle moves its edge 133 ps back against clk_core
+    limit = $realtime + 100.0;
+    while (!(core_phase_ps() >= phase_ps && core_phase_ps() < phase_ps + core_period_ps / 6)) begin
+      @(posedge clk_usb);
+      if ($realtime > limit) begin
+        fail($sformatf("bench: clk_core phase %0d ps not met at a clk_usb edge", phase_ps));
+      end
+    end
+    issue(r1);
+    wait_until_accepted(r1, 10, name);
+    usb_stretch_ps = stretch_ps;
+    repeat (offset) @(posedge clk_usb);
+    pulse_usb_reset();
+    start = $realtime;
+    limit = start + 20000.0;
+    while ($realtime < limit && !(r1.at_device && r1.abort_frame_seen) &&
+           !(!r1.at_device && $realtime > start + 2000.0)) begin
+      @(posedge clk_usb);
+    end
+    if (r1.at_device && !r1.abort_frame_seen) begin
+      fail($sformatf("%s: the CMD frame of tag 2 reached the device and no ABORT frame followed in 20 us", name));
+    end
+    wait_quiet(40);
+  endtask
+
+  // The Command IU and rst_usb_n both reach the core from clk_usb edges, so whole-cycle offsets
+  // alone keep one relation between the CMD hand-on and the reset and can miss the cycle after
+  // the hand-on. A stretch of up to 2.5 clk_core periods in half-period steps fills the gap
+  // between offsets, and three phases of clk_core at the IU cover each point of that sweep.
+  task automatic test_reset_each_handed_on();
+    command r1;
+    int stretch_ps;
     set_throttle(100, 0);
     fail_rule = "Interface, Resets: rst_usb_n aborts every active stream by ABORT frames and drops queued commands";
+    for (int offset = 2; offset <= 8; offset++) begin
+      for (int step = 0; step < 6; step++) begin
+        for (int phase = 0; phase < 3; phase++) begin
+          stretch_ps = step * core_period_ps / 2;
+          usb_reset_behind_command($sformatf("reset_each.usb_handed_on_%0d_stretch_%0d_phase_%0d", offset, stretch_ps,
+                                             phase), offset, stretch_ps, phase * core_period_ps / 3);
+        end
+      end
+    end
     for (int offset = 0; offset <= 40; offset++) begin
-      for (int phase = 0; phase < 9; phase += 3) begin
-        begin_case($sformatf("reset_each.usb_handed_on_%0d_phase_%0d", offset, phase));
-        r1 = make(2, 0, 1);
-        r1.ask_total = 0;
-        r1.status_hold = 1;
-        // each clk_usb cycle moves its edge 133 ps against clk_core
-        repeat (phase) @(posedge clk_usb);
-        issue(r1);
-        wait_until_accepted(r1, 10, "reset_each.usb_handed_on");
-        repeat (offset) @(posedge clk_usb);
-        pulse_usb_reset();
-        start = $realtime;
-        limit = start + 20000.0;
-        while ($realtime < limit && !(r1.at_device && r1.abort_frame_seen) &&
-               !(!r1.at_device && $realtime > start + 2000.0)) begin
-          @(posedge clk_usb);
-        end
-        if (r1.at_device && !r1.abort_frame_seen) begin
-          fail($sformatf("reset_each.usb_handed_on_%0d_phase_%0d: the CMD frame of tag 2 reached the device and no ABORT frame followed in 20 us",
-                         offset, phase));
-        end
-        wait_quiet(40);
+      if (offset < 2 || offset > 8) begin
+        usb_reset_behind_command($sformatf("reset_each.usb_handed_on_%0d", offset), offset, 0, 0);
       end
     end
     r1 = make(2, 0, 1);
@@ -1478,6 +1506,7 @@
 
   task automatic test_abort_after_status_data_in();
     command r1;
+    int primes;
     set_throttle(100, 0);
     fail_rule = "Model check, Decisions: an ended stream's abort sends no ABORT frame and no Sense IU, then Response 0x00";
     begin_case("early_status.abort_with_data_in_held");
@@ -1489,12 +1518,22 @@
     end
     wait_ns(3000);
     issue_task(10, TMF_ABORT_TASK, 4);
+    while (tag_queued(10)) begin
+      @(posedge clk_usb);
+    end
+    primes = r1.host_din_primes;
     wait_ns(3000);
     din_pause = 0;
     wait_quiet(40);
     if (r1.abort_frame_seen) begin
       fail("early_status.abort_with_data_in_held: ABORT frame for a read whose STATUS had arrived");
     end
+    // staged packets are released, only the primes taken before the abort still deliver
+    if (r1.host_din_primes != primes || r1.host_din_packets > primes) begin
+      fail($sformatf("early_status.abort_with_data_in_held: %0d data-in primes and %0d packets on tag 4 after its abort, %0d primes taken before it",
+                     r1.host_din_primes, r1.host_din_packets, primes));
+    end
+    reg_expect(REG_SLOTS, SLOT_COUNT, "early_status.abort_with_data_in_held, free slots after the abort");
     r1 = make(4, 0, 2);
     issue(r1);
     wait_commands('{r1}, 30, "early_status.abort_with_data_in_held, tag reused");
@@ -1715,6 +1754,46 @@
     wait_commands('{a, b, c}, 40, "ordering.write_order_wrap_129_302: writes 129 and 302 behind the head");
     wait_quiet();
     reg_expect(REG_SLOTS, SLOT_COUNT, "ordering.write_order_wrap, free slots");
+    fail_rule = "";
+  endtask
+
+  // CMD frames in acceptance order across a wrap of the 8-bit numbers: while the link is down,
+  // commands on other tags take numbers and are aborted until the numbers pass the waiting one
+  task automatic test_ordering_command_wrap();
+    command first;
+    command second;
+    command third;
+    command passed;
+    set_throttle(100, 0);
+    fail_rule = "Interface, Link frames: CMD frames leave in the order in which the commands were accepted";
+    begin_case("ordering.command_wrap");
+    device_lose_lock();
+    wait_ns(200);
+    device_set_enable(0);
+    wait_ns(500);
+    first = make(1, 0, 1);
+    issue(first);
+    wait_until_accepted(first, 10, "ordering.command_wrap");
+    for (int i = 0; i < 255; i++) begin
+      passed = make(4 + i % 13, i % 2 == 1, 1);
+      issue(passed);
+      issue_task(17, TMF_ABORT_TASK, passed.tag);
+      wait_commands('{passed}, 10, "ordering.command_wrap, aborted command");
+    end
+    second = make(2, 0, 1);
+    third = make(3, 1, 1);
+    issue(second);
+    issue(third);
+    wait_until_accepted(third, 10, "ordering.command_wrap");
+    if (second.seq != first.seq || third.seq != (first.seq + 1) % 256) begin
+      fail($sformatf("bench: tags 2 and 3 took sequences %0d and %0d after %0d", second.seq, third.seq, first.seq));
+    end
+    wait_ns(500);
+    device_set_enable(1);
+    wait_link_up();
+    wait_commands('{first, second, third}, 60, "ordering.command_wrap: commands queued across the wrap");
+    wait_quiet();
+    reg_expect(REG_SLOTS, SLOT_COUNT, "ordering.command_wrap, free slots");
     fail_rule = "";
   endtask
 
