@@ -1436,16 +1436,119 @@
     fail_rule = "";
   endtask
 
+  // $realtime is read into a variable first, as Verilator scales it to whole nanoseconds inside a
+  // product
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // first rising edge after time, of a clock that first rises at first
+  function automatic longint edge_after(longint time_ps, longint first, int period_ps);
+    if (time_ps < first) begin
+      return first;
+    end
+    return first + ((time_ps - first) / period_ps + 1) * period_ps;
+  endfunction
+
+  // One Command IU whose last beat falls offset_ps after the point from which its CMD frame would be
+  // handed on in the core cycle ahead of the link-down, with the far end's unlocked TRAIN word chosen
+  // to set that cycle. The link-down leaves the receiver two receive cycles after the word is driven,
+  // takes the first transmit edge, two more transmit cycles and two core cycles, so it lands on the
+  // transmit clock's grid. A word whose crossings fall within 100 ps of an edge is skipped, because
+  // the order of coincident edges is the simulator's.
+  task automatic lock_loss_at_hand_on(string name, command c, int offset_ps, output bit sent_again);
+    longint usb_edge;
+    longint train_edge;
+    longint receiver_down;
+    longint transmit_edge;
+    longint transmit_down;
+    longint core_edge;
+    longint last_beat;
+    longint lead;
+    int stretch_ps;
+    realtime limit;
+    begin_case(name);
+    @(posedge clk_usb);
+    usb_edge = now_ps();
+    train_edge = edge_after(usb_edge + 10000 - 1, rx_phase_ps + 1, rx_period_ps);
+    forever begin
+      receiver_down = train_edge + 2 * rx_period_ps;
+      transmit_edge = edge_after(receiver_down, tx_phase_ps, tx_period_ps);
+      transmit_down = transmit_edge + 2 * tx_period_ps;
+      core_edge = edge_after(transmit_down, 1 + core_period_ps / 2, core_period_ps);
+      if (transmit_edge - receiver_down >= 100 && core_edge - transmit_down >= 100) begin
+        break;
+      end
+      train_edge += rx_period_ps;
+    end
+
+    // command_done begins 25.6 to 26.7 ns after the last beat at an idle link
+    last_beat = core_edge - 26150 + offset_ps;
+    lead = (last_beat - 3 * usb_period_ps - usb_edge) / usb_period_ps;
+    stretch_ps = int'(last_beat - 3 * usb_period_ps - usb_edge - lead * usb_period_ps);
+    if (lead < 1 || usb_stretch_ps != 0) begin
+      fail($sformatf("bench: %s: no clk_usb edge left to place the last beat at %0d ps", name, last_beat));
+    end
+
+    fork
+      begin
+        #((train_edge - rx_period_ps / 2 - now_ps()) * 1ps);
+        device_lose_lock();
+      end
+      begin
+        repeat (lead) @(posedge clk_usb);
+        #(100ps);
+        usb_stretch_ps = stretch_ps;
+        issue(c);
+        limit = $realtime + 100.0;
+        do begin
+          @(posedge clk_usb);
+        end while (!(usb_cmd_valid && usb_cmd_ready && usb_cmd_last) && $realtime < limit);
+        if (now_ps() != last_beat) begin
+          fail($sformatf("bench: %s: last beat at %0d ps, planned at %0d ps", name, now_ps(), last_beat));
+        end
+      end
+    join
+    wait_link_up();
+    wait_commands('{c}, 60, $sformatf("%s: tag %0d after the link went down", name, c.tag));
+    sent_again = c.device_status_sent;
+    wait_quiet();
+  endtask
+
   // The far end loses lock while it takes one of twelve CMD frames. Back to back, the frames are
   // handed on at the transmit clock's pace, so every third attempt spaces the Command IUs instead
-  // and the hand-on falls at the command pipe's phase.
+  // and the hand-on falls at the command pipe's phase. Ahead of that, a read on tag 10 and a write on
+  // tag 4 have the link-down meet their hand-on over six core cycles in half-period steps.
   task automatic test_link_lock_lost_on_cmd();
     command list[$];
+    command c;
+    bit sent_again;
+    string outcomes;
     int target;
     int delay_ns;
     realtime limit;
     set_throttle(100, 0);
     fail_rule = "Interface, Link down: a sent command ends with the link-down Sense IU, an unsent one is sent again";
+    cmd_item_gap = 0;
+    for (int write = 0; write <= 1; write++) begin
+      outcomes = "";
+      for (int step = -4; step <= 8; step++) begin
+        c = make(write ? 4 : 10, write, 1, 64);
+        c.status_delay = 20;
+        lock_loss_at_hand_on($sformatf("link.lock_lost_at_hand_on_tag_%0d_%0d_ps", c.tag, step * core_period_ps / 2),
+                             c, step * core_period_ps / 2, sent_again);
+        outcomes = {outcomes, sent_again ? "C" : "S"};
+        if ((step == -4 && sent_again) || (step == 8 && !sent_again)) begin
+          fail($sformatf("bench: link.lock_lost_at_hand_on_tag_%0d: the sweep does not straddle the hand-on (%s)",
+                         c.tag, outcomes));
+        end
+      end
+      // S for the link-down Sense IU, C for the CMD frame sent again
+      note($sformatf("link.lock_lost_at_hand_on_tag_%0d outcomes %s", c.tag, outcomes));
+    end
+
     for (int attempt = 0; attempt < 180; attempt++) begin
       target = 2 + attempt % 9;
       delay_ns = (attempt * 13) % 120;
