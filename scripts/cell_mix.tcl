@@ -58,54 +58,86 @@ set share [expr {100.0 * $slvt / $cells}]
 puts [format "SLVT cells      %6d of %6d standard cells  %5.1f%%   target at most %g%%   %s" \
   $slvt $cells $share $slvt_limit [verdict [expr {$share <= $slvt_limit}]]]
 
-# Hold buffers are the resizer's hold<N> instances. Each one is put in the domain of the clock that
-# captures the worst hold path through it.
+# Cells added for hold, by kind: the resizer's hold<N> buffers (clock tree, global route and
+# shift-mode repair), the ECO's delay buffers before listed hold endpoints, and the root delay
+# chains that the shift-mode port hold needs. A data-path buffer is put in the domain of the clock
+# that captures the worst hold path through it, and a chain under the name of its clock port.
+set hold_kinds {
+  resizer {^hold[0-9]+$}
+  eco {^eco(_r[0-9]+)?_hold_[0-9]+$}
+  root_delay {^clock_delay_(.+)_[0-9]+$}
+}
 set hold_area [dict create]
 set hold_count [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+  set name [$inst getName]
+  set kind ""
+  dict for {candidate pattern} $hold_kinds {
+    if {[regexp $pattern $name -> port]} {
+      set kind $candidate
+      break
+    }
+  }
+  if {$kind eq ""} {
     continue
   }
   set master [$inst getMaster]
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
   set domain unclocked
-  if {$output ne ""} {
-    set path [lindex [find_timing_paths -through [get_pins $output] -path_delay min -sort_by_slack] 0]
-    if {$path ne "" && [get_property $path endpoint_clock] ne ""} {
-      set domain [get_name [get_property $path endpoint_clock]]
+  if {$kind eq "root_delay"} {
+    set domain $port
+  } else {
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$output ne ""} {
+      set path [lindex [find_timing_paths -through [get_pins $output] -path_delay min -sort_by_slack] 0]
+      if {$path ne "" && [get_property $path endpoint_clock] ne ""} {
+        set domain [get_name [get_property $path endpoint_clock]]
+      }
     }
   }
-  if {![dict exists $hold_area $domain]} {
-    dict set hold_area $domain 0.0
+  set key [list $kind $domain]
+  if {![dict exists $hold_area $key]} {
+    dict set hold_area $key 0.0
   }
-  dict incr hold_count $domain
-  dict set hold_area $domain [expr {[dict get $hold_area $domain] + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  dict incr hold_count $key
+  dict set hold_area $key [expr {[dict get $hold_area $key] + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set hold_total 0.0
+set hold_cells 0
 set clocks {}
 foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
 }
-foreach clock [concat [lsort $clocks] unclocked] {
-  if {![dict exists $hold_area $clock]} {
-    continue
-  }
-  set area [dict get $hold_area $clock]
-  set hold_total [expr {$hold_total + $area}]
-  puts [format "hold buffers    %-11s %6d cells %9.1f um2  %5.2f%% of standard-cell area" \
-    $clock [dict get $hold_count $clock] $area [expr {100.0 * $area / $cell_area}]]
+set hold_ports {}
+dict for {key count} $hold_count {
+  lappend hold_ports [lindex $key 1]
 }
-if {[dict size $hold_count] == 0} {
-  puts "hold buffers    none in this database"
+foreach kind [dict keys $hold_kinds] {
+  set kind_area 0.0
+  set kind_cells 0
+  foreach clock [lsort -unique [concat $clocks $hold_ports unclocked]] {
+    set key [list $kind $clock]
+    if {![dict exists $hold_area $key]} {
+      continue
+    }
+    set area [dict get $hold_area $key]
+    set kind_area [expr {$kind_area + $area}]
+    incr kind_cells [dict get $hold_count $key]
+    puts [format "hold cells      %-10s %-11s %6d cells %9.1f um2  %5.2f%% of standard-cell area" \
+      $kind $clock [dict get $hold_count $key] $area [expr {100.0 * $area / $cell_area}]]
+  }
+  puts [format "hold cells      %-10s all         %6d cells %9.1f um2  %5.2f%% of standard-cell area" \
+    $kind $kind_cells $kind_area [expr {100.0 * $kind_area / $cell_area}]]
+  set hold_total [expr {$hold_total + $kind_area}]
+  incr hold_cells $kind_cells
 }
 set hold_share [expr {100.0 * $hold_total / $cell_area}]
-puts [format "hold buffers    total %9.1f of %9.1f um2  %5.2f%%   target under %g%%   %s" \
-  $hold_total $cell_area $hold_share $hold_limit [verdict [expr {$hold_share < $hold_limit}]]]
+puts [format "hold cells      total %6d cells %9.1f of %9.1f um2  %5.2f%%   target under %g%%   %s" \
+  $hold_cells $hold_total $cell_area $hold_share $hold_limit [verdict [expr {$hold_share < $hold_limit}]]]
 
 # pll keep-out: the placement blockage at the south-west corner of the die
 set die [$block getDieArea]
