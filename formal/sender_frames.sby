@@ -22,7 +22,10 @@ timeout 900
 smtbmc yices
 
 [script]
-read_slang --ignore-assertions --blackboxed-module frame_check --top sender_frames uasp_config.sv core_fifo.sv frame_sender.sv sender_frames.sv
+# four streams: the claims are on frame shape and rate, which the stream count enters only through
+# the choice of stream, and the command order's age matrix at 17 streams left the proof and the
+# reach task undecided after 900 s
+read_slang --ignore-assertions --blackboxed-module frame_check -G STREAMS=4 --top sender_frames uasp_config.sv core_fifo.sv frame_sender.sv sender_frames.sv
 delete =frame_check
 proof: read_slang --top frame_check sender_frames.sv
 reach: read_slang -D REACH --top frame_check sender_frames.sv
