@@ -1,5 +1,30 @@
 # Changelog
 
+## 1.8 (run release-10)
+
+The RTL mended in eight places where the block broke its interface under legal input, each with a test in the main testbench that fails on release 1.7's RTL, and the block laid out again from synthesis (run release-10). The interface and plan close their open cases and state what the RTL does. The hold-buffer figure now counts every cell that the flow adds for hold.
+
+### RTL
+- A command counts as sent from the cycle in which its CMD frame's last word is handed on. An ABORT TASK or USB reset in the cycle before `command_sent` reaches the entry sends an ABORT frame, and a link down in that cycle ends the command with the link-down Sense IU. In release 1.7 the first two ended the stream while the frame went to the device, and the third left the command with neither its Sense IU nor a new CMD frame.
+- An ABORT TASK for a stream whose STATUS has arrived, or whose command the link ended, sends no ABORT frame, releases the stream's staged packets, drops its Sense IU and answers after the drains. A second ABORT TASK for a task that is being aborted waits in the command pipe until the task is idle.
+- A data-in packet that a USB reset meets on its way from staging to the USB crossing is not counted, so the stream's abort ends.
+- A Command IU's beats are not stored while its tag's command from the cycle before is still landing in the scheduler, so a refused IU no longer writes over the stored command.
+- Write order and CMD order are kept as age matrices, so write data and CMD frames keep the order in which their commands were stored at any distance in 8-bit sequence numbers.
+- An APB access that `rst_apb_n` meets in its access phase completes with `apb_pslverr`, and a core register write is sent to the core only at the edge that completes its access.
+- The first prime of a Read Ready or Write Ready IU waits until the core sees that IU at the head of the status crossing, so it is never offered before its IU stands offered on `usb_sts_`.
+- A later write leaves one slot above the head write's reserve to the reads, so a device that serves a read before asking for the head write's data is granted credit.
+
+### Verification
+- The main testbench has a phase for each of the eight cases, inside the existing twelve runs. Each was seen to fail on release 1.7's RTL and passes on the mended RTL.
+- The message and cycle models follow the read reserve, and both check that a read with need is granted credit. The old rule fails that property in both (doc/model_check.rst).
+- `formal/sender_frames.sby` proves its frame claims on a sender of four streams, because the command order's age matrix left the 17-stream proof undecided after 900 s.
+
+### Checks
+- `scripts/cell_mix.tcl` counts the resizer's hold buffers, the ECO's delay buffers before listed hold endpoints and the root delay chains for shift-mode port hold. Release 1.7's database reads 3.49% (308.7 um2), where the resizer's buffers alone gave 3.22%.
+
+### Open
+- See the README's Status section and signoff/pending.
+
 ## 1.7 (commit 06e1d12, run release-9)
 
 The flow of release 1.6 with one change in the ECO, built from release-8's detailed route in build v10 and again in build v10b from the detailed route of s9, a clean build of release 1.6, equal at every stage, the GDS included (run release-9). `clk_core`'s latest register comes at 313.0 ps with 52.7 ps of skew at the slow corner, against 336.5 and 76.2 ps, and setup is +27.1 ps against +23.7. The skew schedule is as in 1.6: 0 / 6 macro pins, the credit loop 72 / 9 registers, 4 group-corner misses (README, Status; signoff/pending). Release 1.6 was built again from a clean clone with an empty build folder at its commit by `make signoff THREADS=6` as one command (build s9), equal to its release build at every stage (runs/release-8.rst).
