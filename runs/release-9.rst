@@ -85,12 +85,17 @@ Own checks
 
 Run by ``make signoff THREADS=6`` at 06e1d12 in v10, after its sign-off: the cell mix (SLVT 8.4%, 5,194 of 61,634 cells; hold buffers 3.22%, 284.7 of 8,834.8 µm²; the keep-out empty), all 16 scan chains, the four-state run and the six proof files of ``make formal`` pass. The views check passes in both modes at the slow, typical and fast corners (1,624 func and 1,629 shift checks a corner within 5 ps, the worst 1.27 ps, setup of ``emu_rx_data[3]`` at the slow corner in shift mode), and so does the drop-in top (2,088 V7 cuts on VDD and 2,232 on VSS over the 42 pin shapes of each, the PLL in the notch, no router marker). The clock report passes at the slow corner (``clk_core`` 260.4 / 284.9 / 313.0 ps, skew 52.7 ps, trunk 115.9 ps) and fails at the fast corner on the schedule alone (188.4 / 207.8 / 230.8 ps, skew 42.4 ps, 6 macro pins outside 15 ps). The schedule table fails with 4 group-corner misses, so ``make signoff`` ended with status 2. ``.ci/run`` passed from a clean clone with an empty HOME at 06e1d12 in 1,229 s, beside other runs.
 
+Build s10
+---------
+
+Release 1.7's commit was built again as one command from an empty build folder on a newly set up machine of the same kind: a clean clone at 06e1d12, build/ linked to an empty folder, ``make signoff THREADS=6``, 203 minutes beside other runs. Every stage's fingerprint equals the one recorded for v10 and v10b, the GDS included (80c4debc...), by the comparison in runs/release-9-s10-compare.txt, whose header gives the command (v10's folder is not on that machine). Its ``signoff run signoff/uasp.toml`` ended in SIGNOFF PASS with 30 checks, ``record`` (16 of 16) and ``rebuilt`` (17 of 17 committed views equal to those built) among them. Its own checks gave v10's results: the clock report passes at the slow corner and fails at the fast one on the schedule, the schedule table fails with 4 group-corner misses, and the cell mix, all 16 scan chains, the four-state run, the six proof files, the views check in both modes at three corners and the drop-in top pass, so ``make signoff`` ended with status 2.
+
 Open after this run
 -------------------
 
 - The fast corner: 6 core-side pins 18.4 to 30.2 ps late (bank pairs 3 low, 6 high and 7, both emulator FIFOs' core-side clocks). The far path's wire keeps its delay at the fast corner, and neither a layer range nor wider wire on M6 and M7 took it out in an ECO (run branch-wire-1).
 - The credit loop: 72 / 9 registers outside 15 ps, up to 28.0 ps late, behind gate clones at the far ends of two south-band level-5 nets. More leaf drivers spread the whole tree (run tree-spare-1).
-- Release 1.7's commit was not built as one command from an empty build folder. v10 began from a copy of release-8's folder, whose stages build s9 made from an empty folder.
+- Release 1.7's commit was not built as one command from an empty build folder in this run. Build s10 did so later (above).
 
 Noticed, left alone
 -------------------
