@@ -88,8 +88,8 @@ reason = "a domain's synchronized reset holds the far side of each crossing in r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.error_bits", "u_apb_regs.request_toggle", "u_apb_regs.response_toggle", "u_emu_rx_port.remote_locked", "u_emu_rx_port.rx_link_up", "u_emu_rx_port.rx_locked", "u_emu_rx_port.write_gray", "u_emu_tx_port.read_gray", "u_emu_tx_port.read_pointer[6]", "u_emu_tx_port.tx_up", "u_emu_tx_port.write_gray", "u_usb_egress.din_read_gray", "u_usb_egress.done_gray", "u_usb_egress.u_din_desc_fifo.read_gray", "u_usb_egress.u_din_desc_fifo.write_gray", "u_usb_egress.u_din_desc_fifo.write_pointer[2]", "u_usb_egress.u_handshake.acknowledge", "u_usb_egress.u_handshake.request", "u_usb_egress.u_prime_fifo.read_gray", "u_usb_egress.u_prime_fifo.write_gray", "u_usb_egress.u_prime_fifo.write_pointer[2]", "u_usb_egress.u_sts_fifo.read_gray", "u_usb_egress.u_sts_fifo.write_gray", "u_usb_egress.u_sts_fifo.write_pointer[2]", "u_usb_ingress.dout_read_gray", "u_usb_ingress.u_cmd_fifo.read_gray", "u_usb_ingress.u_cmd_fifo.write_gray", "u_usb_ingress.u_cmd_fifo.write_pointer[2]", "u_usb_ingress.u_desc_fifo.read_gray", "u_usb_ingress.u_desc_fifo.write_gray", "u_usb_ingress.u_desc_fifo.write_pointer[2]", "u_usb_ingress.u_handshake.acknowledge", "u_usb_ingress.u_handshake.request"]
-reason = "Gray-coded FIFO pointers, the request and acknowledge toggles of the APB and reset handshakes, and level bits (link up, lock, sticky error bits), each bit into a two-stage synchronizer. The top bit of a Gray pointer equals the top bit of its binary count, and synthesis keeps one register for both (read_pointer[6], write_pointer[2])"
+from = ["u_apb_regs.error_bits", "u_apb_regs.request_toggle", "u_apb_regs.response_toggle", "u_emu_rx_port.remote_locked", "u_emu_rx_port.rx_link_up", "u_emu_rx_port.rx_locked", "u_emu_rx_port.write_gray", "u_emu_tx_port.read_gray", "u_emu_tx_port.read_pointer[6]", "u_emu_tx_port.tx_up", "u_emu_tx_port.write_gray", "u_usb_egress.din_read_gray", "u_usb_egress.done_gray", "u_usb_egress.u_din_desc_fifo.read_gray", "u_usb_egress.u_din_desc_fifo.write_gray", "u_usb_egress.u_din_desc_fifo.write_pointer[2]", "u_usb_egress.u_din_desc_fifo.read_pointer[2]", "u_usb_egress.u_handshake.acknowledge", "u_usb_egress.u_handshake.request", "u_usb_egress.u_prime_fifo.read_gray", "u_usb_egress.u_prime_fifo.write_gray", "u_usb_egress.u_prime_fifo.read_pointer[2]", "u_usb_egress.u_sts_fifo.read_gray", "u_usb_egress.u_sts_fifo.write_gray", "u_usb_egress.u_sts_fifo.write_pointer[2]", "u_usb_ingress.dout_read_gray", "u_usb_ingress.u_cmd_fifo.read_gray", "u_usb_ingress.u_cmd_fifo.write_gray", "u_usb_ingress.u_cmd_fifo.read_pointer[2]", "u_usb_ingress.u_desc_fifo.read_gray", "u_usb_ingress.u_desc_fifo.write_gray", "u_usb_ingress.u_handshake.acknowledge", "u_usb_ingress.u_handshake.request"]
+reason = "Gray-coded FIFO pointers, the request and acknowledge toggles of the APB and reset handshakes, and level bits (link up, lock, sticky error bits), each bit into a two-stage synchronizer. The top bit of a Gray pointer equals the top bit of its binary count, and synthesis keeps one register for both, under either name (read_pointer[6], read_pointer[2] or write_pointer[2], as it chooses for each FIFO)"
 
 [[crossing]]
 scheme = "qualified"
