@@ -290,7 +290,7 @@ Up to release 1.3 the supply pins were the M6 straps, which the abstract's M7 co
 Skew schedule
 -------------
 
-The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``, which fails when a sink of any group is off by more than 15 ps at either corner. The figures below are from the table of release-5's database on sign-off's parasitics, against register means of 299.7 ps (slow) and 220.2 ps (fast) for ``clk_core``.
+The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``, which fails when a sink of any group is off by more than 15 ps at either corner. The figures below are from the table of release-10's database on sign-off's parasitics, against register means of 286.9 ps (slow) and 208.9 ps (fast) for ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -305,49 +305,49 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - staging SRAM clock pins
      - 16
      - -55
-     - -64.3 to -45.4
-     - -57.6 to -24.8
-     - 0 / 4
+     - -68.3 to -45.8
+     - -58.0 to -29.2
+     - 0 / 6
      - 50 ps of macro hold on the inputs from the bank input registers
    * - command and status store clock pins
      - 2
      - -55
-     - -61.7, -58.3
-     - -53.3, -49.2
+     - -60.2, -56.0
+     - -46.2, -41.2
      - 0 / 0
      - the same, on the store registers
    * - core-side register-file clock pins
      - 6
      - -55
-     - -58.2 to -52.6
-     - -57.1 to -34.6
+     - -60.2 to -44.3
+     - -57.2 to -30.5
      - 0 / 2
      - the same, on the core-side pointer and write data registers
    * - strip-side register-file clock pins
      - 6
      - 0
-     - -1.6 to 14.0
-     - -12.9 to 1.6
+     - 0.8 to 13.3
+     - -12.9 to 2.9
      - 0 / 0
      - none (hold buffers on the write inputs); the ECO puts an SLVT buffer ahead of the USB ingress high write clock's tap, whose LVT delay buffers gave its lead back at the fast corner
    * - crossbar registers, the read ports' data registers that take data from the east bank pairs
      - 256
      - 0
-     - -13.9 to 14.5
-     - -10.8 to 13.8
-     - 0 / 0
-     - the bank-to-port stage has 385.5 ps of setup slack into the read ports' data registers (598.9 ps from the east pairs), so it needs no time from the stage after it (674.1 ps); the ECO puts a delay buffer ahead of the leaf drivers whose registers of this group come early (7 in runs release-7 to release-9)
+     - -18.6 to 14.5
+     - -14.2 to 15.3
+     - 19 / 1
+     - the bank-to-port stage has 405.8 ps of setup slack into the read ports' data registers (618.1 ps from the east pairs), so it needs no time from the stage after it (658.7 ps); the ECO puts a delay buffer ahead of the leaf drivers whose registers of this group come early (7 in runs release-7 to release-9)
    * - credit loop: pick state, grant, the entries' need and order state, release pass and counts, and the slot pool
-     - 1,013
+     - 1,036
      - 0
-     - -11.8 to 28.0
-     - -10.3 to 22.9
-     - 72 / 9
-     - the loop's worst setup slack is 41.9 ps into the entries and 50.5 ps out of them, and at least 44.8 ps across every other part's edge, so no part needs an early or late clock
+     - -13.1 to 28.0
+     - -11.7 to 18.1
+     - 100 / 14
+     - the loop's worst setup slack is 31.3 ps into the pick state, 45.2 ps into the entries and 28.6 ps out of them, so no part has time to give for an early or late clock
 
-The figures are run release-9's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). Release 1.6 (run release-8) missed the same 6 core-side macro pins at the fast corner, no crossbar register and 71 / 9 credit-loop registers; release 1.5 (run release-7) missed 1 / 10 core-side macro pins and 1 strip-side pin at the fast corner, no crossbar register and 61 / 11 credit-loop registers; release 1.4 (run release-6) missed 8 / 11 core-side macro pins, 72 / 16 crossbar registers and 60 / 9 credit-loop registers (slow / fast), and release 1.3 (run release-4) 4 / 21 macro pins, 2 / 0 crossbar registers and 340 / 111 credit-loop registers. The far macro groups' branch arrives at the tree stage as sign-off reads it within 3 ps, but the register mean comes 27.1 ps earlier on sign-off's extraction than the tree stage estimates, so those pins came late with no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch). Since release-7 the ECO's first round, on sign-off's extraction of the detailed route, moves such a pin's tap to the branch leg ahead of its group buffer, and puts a delay buffer ahead of the crossbar leaves whose registers come early (``flow/eco_schedule.tcl``; runs sched-eco-1 and release-7). Since release-8 it also sizes those taps up, judges the pins that lost delay buffers again at both corners, and puts an SLVT buffer ahead of a strip-side tap that is early at the fast corner (runs sched-eco-2 and release-8).
+The figures are run release-10's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). Release 1.6 (run release-8) missed the same 6 core-side macro pins at the fast corner, no crossbar register and 71 / 9 credit-loop registers, and release 1.7 (run release-9) the same pins, no crossbar register and 72 / 9; release 1.5 (run release-7) missed 1 / 10 core-side macro pins and 1 strip-side pin at the fast corner, no crossbar register and 61 / 11 credit-loop registers; release 1.4 (run release-6) missed 8 / 11 core-side macro pins, 72 / 16 crossbar registers and 60 / 9 credit-loop registers (slow / fast), and release 1.3 (run release-4) 4 / 21 macro pins, 2 / 0 crossbar registers and 340 / 111 credit-loop registers. The far macro groups' branch arrives at the tree stage as sign-off reads it within 3 ps, but the register mean comes 27.1 ps earlier on sign-off's extraction than the tree stage estimates, so those pins came late with no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch). Since release-7 the ECO's first round, on sign-off's extraction of the detailed route, moves such a pin's tap to the branch leg ahead of its group buffer, and puts a delay buffer ahead of the crossbar leaves whose registers come early (``flow/eco_schedule.tcl``; runs sched-eco-1 and release-7). Since release-8 it also sizes those taps up, judges the pins that lost delay buffers again at both corners, and puts an SLVT buffer ahead of a strip-side tap that is early at the fast corner (runs sched-eco-2 and release-8).
 
-The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1), and a tap moved up gains about half as much at the fast corner as at the slow one. An offset made of SLVT cells shrinks with them, so a far pin meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner (doc/plan.rst, The tree as built). In run release-9 no core-side pin misses at the slow corner, and 6 come 18.4 to 30.2 ps late at the fast corner (bank pairs 3 low, 6 high and 7, and both emulator FIFOs' core-side clocks). These misses are open items (signoff/pending).
+The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1), and a tap moved up gains about half as much at the fast corner as at the slow one. An offset made of SLVT cells shrinks with them, so a far pin meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner (doc/plan.rst, The tree as built). In run release-10 no core-side pin misses at the slow corner, and 8 come 15.8 to 25.8 ps late at the fast corner (bank pairs 3, 5 and 7, and both emulator FIFOs' core-side clocks). These misses are open items (signoff/pending).
 
 The crossbar and credit-loop offsets derive to zero. The crossbar's registers stay on the register tree, and the ECO delays the leaves whose registers of the group come early; in run release-9 all 256 lie within 15 ps of the mean at both corners. In run release-9 the credit loop's pick, grant and release count registers arrive 3 to 12 ps before the mean at the slow corner, beside the clock entry, and the entries' registers, behind the scheduler's gate clones, from 2.3 ps before to 28.0 ps after it; 72 of the loop's registers lie outside 15 ps at the slow corner and 9 at the fast one. Every part's setup and hold slack on both sides is in ``uasp_schedule.txt``. Hold at the paying paths is at least 8.3 ps on the macro inputs (bank pair 7 low), 26.4 ps on the crossbar and 21.6 ps on the credit loop (fast corner).
 

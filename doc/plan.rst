@@ -439,8 +439,8 @@ The loop group is every register that the grant reaches in the next cycle and th
      - Count
      - Role in the loop
    * - pick
-     - ``u_loop``: ``eligible``, ``above``, ``head``, ``held``, ``headroom_need``, ``free``, ``free_above``
-     - 233
+     - ``u_loop``: ``eligible``, ``above``, ``head``, ``write``, ``held``, ``headroom_need``, ``free``, ``free_above``, ``free_later``
+     - 256
      - state that the pick and the grant read
    * - grant
      - ``u_loop``: ``grant``, ``grant_valid``, ``grant_count``

@@ -19,6 +19,9 @@ The RTL mended in eight places where the block broke its interface under legal i
 - The message and cycle models follow the read reserve, and both check that a read with need is granted credit. The old rule fails that property in both (doc/model_check.rst).
 - `formal/sender_frames.sby` proves its frame claims on a sender of four streams, because the command order's age matrix left the 17-stream proof undecided after 900 s.
 
+### Sign-off configuration
+- The crossing list names each FIFO's merged Gray-and-count register as the mended RTL's synthesis names it (`read_pointer[2]` of the data-in descriptor, prime and command FIFOs). Without it sign-off's crossings check fails on release-10's database with three unlisted crossings and three entries that match nothing.
+
 ### Checks
 - `scripts/cell_mix.tcl` counts the resizer's hold buffers, the ECO's delay buffers before listed hold endpoints and the root delay chains for shift-mode port hold. Release 1.7's database reads 3.49% (308.7 um2), where the resizer's buffers alone gave 3.22%.
 
