@@ -1,8 +1,8 @@
 # Changelog
 
-## 1.8 (run release-10)
+## Unreleased (run release-10)
 
-The RTL mended in eight places where the block broke its interface under legal input, each with a test in the main testbench that fails on release 1.7's RTL, and the block laid out again from synthesis (run release-10). The interface and plan close their open cases and state what the RTL does. The hold-buffer figure now counts every cell that the flow adds for hold.
+The RTL mended in eight places where the block broke its interface under legal input, each with a test in the main testbench that fails on release 1.7's RTL, and the block laid out again from synthesis (run release-10). Sign-off of that layout fails on the die area alone (44,232 against at most 43,126 um2), since the outline follows the cell area and the mended RTL's order matrices grew it, so there is no release 1.8 yet. The interface and plan close their open cases and state what the RTL does. The hold-buffer figure now counts every cell that the flow adds for hold.
 
 ### RTL
 - A command counts as sent from the cycle in which its CMD frame's last word is handed on. An ABORT TASK or USB reset in the cycle before `command_sent` reaches the entry sends an ABORT frame, and a link down in that cycle ends the command with the link-down Sense IU. In release 1.7 the first two ended the stream while the frame went to the device, and the third left the command with neither its Sense IU nor a new CMD frame.
