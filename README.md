@@ -6,7 +6,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 Release 1.7 (commit 06e1d12, run release-9) is still the latest release. The head carries the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, Unreleased), and run release-10 laid it out again from synthesis with release 1.7's flow, in build b1, a clean clone with an empty build folder, by `make gds THREADS=6` and `make views`. Its views are committed (9b599e5). `signoff run signoff/uasp.toml --record` at 8b82acc in b1 ended in SIGNOFF FAIL: 28 checks passed and `goals` failed on the die area alone, 44,232 µm² against at most 43,126 µm². `flow/floorplan.tcl` sizes the outline from the synthesized cell area at 53% utilization, and the mended RTL's two age matrices (the write order and the CMD order, about 630 registers) took it one 1.08 µm step wider. Holding the outline at the limit, or keeping one triangle of each matrix, needs a new layout, which was not made. Its record was not committed (runs/release-10.rst; signoff/pending).
 
-Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks on the head pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass, `formal/sender_frames.sby` now on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at 0b05b44 in 1,693 s on 9 of the 15 cores beside the layout run. Among CI's inputs the later commits change only the sign-off configuration's crossing list and the pending rows; a run at a23e9c4 was started after that.
+Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks on the head pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass, `formal/sender_frames.sby` now on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at 0b05b44 in 1,693 s on 9 of the 15 cores beside the layout run. It passed again at a23e9c4, whose CI inputs are the head's, in 1,538 s beside a trial run.
 
 Release 1.7's commit has now been built as one command from an empty build folder on a newly set up machine of the same kind: `make signoff THREADS=6` in build s10 ran in 203 minutes beside other runs, every stage's fingerprint equals the one recorded for build v10, the GDS included (80c4debc...), and its sign-off ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them (runs/release-9.rst, runs/release-9-s10-compare.txt). Its own checks gave v10's results.
 
@@ -102,7 +102,7 @@ Two columns of figures: release 1.7's database (run release-9: f8c4304's ECO and
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
 | Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.27 ps (setup of emu_rx_data[3] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.31 ps (setup of usb_dout_stream[0] at the slow corner) |
 | Uncontended staged read | at most 6 core cycles | unchanged RTL | not measured again (the staging read path's RTL is unchanged) |
-| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 20.5 min (1,229 s) at 06e1d12, beside other runs; the later documents do not change its inputs | `.ci/run` passed from a clean clone with an empty HOME in 28.2 min (1,693 s) at 0b05b44 on 9 cores beside the layout run |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 20.5 min (1,229 s) at 06e1d12, beside other runs; the later documents do not change its inputs | `.ci/run` passed from a clean clone with an empty HOME in 28.2 min (1,693 s) at 0b05b44 on 9 cores beside the layout run, and in 25.6 min (1,538 s) at a23e9c4, whose CI inputs are the head's, beside a trial run |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
