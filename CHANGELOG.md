@@ -25,6 +25,9 @@ The RTL mended in eight places where the block broke its interface under legal i
 ### Checks
 - `scripts/cell_mix.tcl` counts the resizer's hold buffers, the ECO's delay buffers before listed hold endpoints and the root delay chains for shift-mode port hold. Release 1.7's database reads 3.49% (308.7 um2), where the resizer's buffers alone gave 3.22%.
 
+### Tried, not yet in the flow
+- The outline held at the specification's 169.56 x 254.34 um: placed at 54.3% utilization and global-routed with no overflow and +40.8 ps of setup (run die-cap-1); not routed.
+
 ### Open
 - See the README's Status section and signoff/pending.
 

@@ -4,7 +4,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.7 (commit 06e1d12, run release-9) is still the latest release. The head carries the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, Unreleased), and run release-10 laid it out again from synthesis with release 1.7's flow, in build b1, a clean clone with an empty build folder, by `make gds THREADS=6` and `make views`. Its views are committed (9b599e5). `signoff run signoff/uasp.toml --record` at 8b82acc in b1 ended in SIGNOFF FAIL: 28 checks passed and `goals` failed on the die area alone, 44,232 µm² against at most 43,126 µm². `flow/floorplan.tcl` sizes the outline from the synthesized cell area at 53% utilization, and the mended RTL's two age matrices (the write order and the CMD order, about 630 registers) took it one 1.08 µm step wider. Holding the outline at the limit, or keeping one triangle of each matrix, needs a new layout, which was not made. Its record was not committed (runs/release-10.rst; signoff/pending).
+Release 1.7 (commit 06e1d12, run release-9) is still the latest release. The head carries the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, Unreleased), and run release-10 laid it out again from synthesis with release 1.7's flow, in build b1, a clean clone with an empty build folder, by `make gds THREADS=6` and `make views`. Its views are committed (9b599e5). `signoff run signoff/uasp.toml --record` at 8b82acc in b1 ended in SIGNOFF FAIL: 28 checks passed and `goals` failed on the die area alone, 44,232 µm² against at most 43,126 µm². `flow/floorplan.tcl` sizes the outline from the synthesized cell area at 53% utilization, and the mended RTL's two age matrices (the write order and the CMD order, about 630 registers) took it one 1.08 µm step wider. Holding the outline at the limit, or keeping one triangle of each matrix, needs a new layout, which was not made. A trial with the outline held at 169.56 x 254.34 µm (run die-cap-1, runs/die-cap-1.patch) placed at 54.3% utilization and global-routed with no overflow and +40.8 ps of setup, as release-10 did at that stage. It was not routed. Its record was not committed (runs/release-10.rst; signoff/pending).
 
 Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks on the head pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass, `formal/sender_frames.sby` now on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at 0b05b44 in 1,693 s on 9 of the 15 cores beside the layout run. It passed again at a23e9c4, whose CI inputs are the head's, in 1,538 s beside a trial run.
 
