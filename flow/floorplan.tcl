@@ -36,6 +36,8 @@ set margin $core_margin
 set room [expr {$core_needed + $keepout_overlap - 4.0 * $margin * $margin}]
 set width [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin + 6.0 * $room)) / 3.0}]
 set width [expr {ceil($width / 1.08) * 1.08}]
+# the specification's die: at most 169.56 x 254.34 um
+set width [expr {min($width, 169.56)}]
 set height [expr {$aspect_ratio * $width}]
 set core_x0 $margin
 set core_y0 $margin
