@@ -243,7 +243,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle 1.5 times as tall as wide. Starting utilization is the area of standard cells and macros over the core area less the PLL keep-out, taken after the scan swap and before placement, and starts at 53%.
+The outline is a rectangle 1.5 times as tall as wide. Starting utilization is the area of standard cells and macros over the core area less the PLL keep-out, taken after the scan swap and before placement. ``flow/floorplan.tcl`` solves the width for 53% and holds it at 169.56 µm, the specification's die of 169.56 x 254.34 µm, so a netlist larger than the frozen one starts above 53%.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +282,7 @@ The outline is a rectangle 1.5 times as tall as wide. Starting utilization is th
      - 39,964
      - about 163 x 245 µm
 
-With a width ``W`` and a height ``1.5 W``, ``1.5 W² = 39,964`` gives ``W = 163.2`` µm. The core is taken as 163 x 245 µm (39,935 µm²), which gives 53.0% over the 39,035 µm² outside the keep-out. The same arithmetic on the synthesized area, with the floorplan's core margin and its rounding to the row and track grid, gives a die of 169.56 x 254.34 µm (43,126 µm²) and a starting utilization of 53.1% in run place-2, at ``STREAMS`` = 17. The synthesized cells take 15% more area than the estimate, so the outline is slightly larger than planned. At ``STREAMS`` = 32 the die was 178.20 x 267.30 µm (run ci-1). The outline of 169.56 x 254.34 µm was fixed at the RTL freeze of commit 0758ba5 (run freeze).
+With a width ``W`` and a height ``1.5 W``, ``1.5 W² = 39,964`` gives ``W = 163.2`` µm. The core is taken as 163 x 245 µm (39,935 µm²), which gives 53.0% over the 39,035 µm² outside the keep-out. The same arithmetic on the synthesized area, with the floorplan's core margin and its rounding to the row and track grid, gives a die of 169.56 x 254.34 µm (43,126 µm²) and a starting utilization of 53.1% in run place-2, at ``STREAMS`` = 17. The synthesized cells take 15% more area than the estimate, so the outline is slightly larger than planned. At ``STREAMS`` = 32 the die was 178.20 x 267.30 µm (run ci-1). The outline of 169.56 x 254.34 µm was fixed at the RTL freeze of commit 0758ba5 (run freeze). The mended RTL's two age matrices add 441 µm² of synthesized area; at 53% they would take the width one 1.08 µm step wider (171.72 x 257.58 µm in run release-10), so the width is held at 169.56 µm and that netlist starts at 54.3% (runs die-cap-1 and release-11).
 
 Regions
 ~~~~~~~
