@@ -1,8 +1,8 @@
 # Changelog
 
-## Unreleased (run release-10)
+## 1.8 (run release-11; the commit that adds runs/release-11.rst)
 
-The RTL mended in eight places where the block broke its interface under legal input, each with a test in the main testbench that fails on release 1.7's RTL, and the block laid out again from synthesis (run release-10). Sign-off of that layout fails on the die area alone (44,232 against at most 43,126 um2), since the outline follows the cell area and the mended RTL's order matrices grew it, so there is no release 1.8 yet. The interface and plan close their open cases and state what the RTL does. The hold-buffer figure now counts every cell that the flow adds for hold.
+The RTL mended in eight places where the block broke its interface under legal input, each with a test in the main testbench that fails on release 1.7's RTL, and the block laid out again from synthesis on the specification's outline of 169.56 x 254.34 um (run release-11, built twice, equal at every stage). Run release-10, whose outline followed the cell area, failed sign-off on the die area alone. Setup is +22.4 ps and hold +4.2 ps. `clk_core` misses its insertion and spread targets at the slow corner (379.8 and 113.3 ps), because the ECO's slew step clocks four registers through two LVT buffers, and the skew schedule misses as before (README, Status; signoff/pending). The interface and plan close their open cases and state what the RTL does. The hold-buffer figure now counts every cell that the flow adds for hold: 3.36%.
 
 ### RTL
 - A command counts as sent from the cycle in which its CMD frame's last word is handed on. An ABORT TASK or USB reset in the cycle before `command_sent` reaches the entry sends an ABORT frame, and a link down in that cycle ends the command with the link-down Sense IU. In release 1.7 the first two ended the stream while the frame went to the device, and the third left the command with neither its Sense IU nor a new CMD frame.
@@ -25,8 +25,8 @@ The RTL mended in eight places where the block broke its interface under legal i
 ### Checks
 - `scripts/cell_mix.tcl` counts the resizer's hold buffers, the ECO's delay buffers before listed hold endpoints and the root delay chains for shift-mode port hold. Release 1.7's database reads 3.49% (308.7 um2), where the resizer's buffers alone gave 3.22%.
 
-### Tried, not yet in the flow
-- The outline held at the specification's 169.56 x 254.34 um: placed at 54.3% utilization and global-routed with no overflow and +40.8 ps of setup (run die-cap-1); not routed.
+### Flow
+- `flow/floorplan.tcl` solves the outline's width for 53% utilization and holds it at 169.56 um, so the die is the specification's 169.56 x 254.34 um; the mended netlist starts at 54.3% (runs die-cap-1 and release-11). Release-10's outline, 171.72 x 257.58 um, failed sign-off's die area goal.
 
 ### Open
 - See the README's Status section and signoff/pending.

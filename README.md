@@ -4,36 +4,38 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.7 (commit 06e1d12, run release-9) is still the latest release. The head carries the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, Unreleased), and run release-10 laid it out again from synthesis with release 1.7's flow, in build b1, a clean clone with an empty build folder, by `make gds THREADS=6` and `make views`. Its views are committed (9b599e5). `signoff run signoff/uasp.toml --record` at 8b82acc in b1 ended in SIGNOFF FAIL: 28 checks passed and `goals` failed on the die area alone, 44,232 µm² against at most 43,126 µm². `flow/floorplan.tcl` sizes the outline from the synthesized cell area at 53% utilization, and the mended RTL's two age matrices (the write order and the CMD order, about 630 registers) took it one 1.08 µm step wider. Holding the outline at the limit, or keeping one triangle of each matrix, needs a new layout, which was not made. A trial with the outline held at 169.56 x 254.34 µm (run die-cap-1, runs/die-cap-1.patch) placed at 54.3% utilization and global-routed with no overflow and +40.8 ps of setup, as release-10 did at that stage. It was not routed. Its record was not committed (runs/release-10.rst; signoff/pending).
+Release 1.8 is the commit that adds runs/release-11.rst, the database of run release-11: the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, 1.8), laid out from synthesis on the specification's outline of 169.56 x 254.34 µm. Since 181d3a3 `flow/floorplan.tcl` holds the outline's width at 169.56 µm; run release-10, whose outline followed the cell area at 53% utilization, came one 1.08 µm step wider and failed sign-off on the die area alone (runs/release-10.rst). Run release-11 was built twice at `THREADS=6`, in build b2, a clean clone with an empty build folder at 023cf33, and in build t1, the folder of trial die-cap-1, whose stages to global route have the same inputs; the two are equal at every stage, the GDS included (4bf02513...), and their views byte for byte (runs/release-11-compare.txt). `signoff run signoff/uasp.toml --record` at 41ef11b in t1 ended in SIGNOFF PASS: 29 checks passed, `goals` among them with the die at 43,126 µm², and frozen, antenna, levels, faults and record were not applicable (runs/release-11.rst). `make signoff THREADS=6` in b2 and `signoff run signoff/uasp.toml --release` in t1 at the release commit had not ended when this was written.
 
-Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks on the head pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass, `formal/sender_frames.sby` now on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at 0b05b44 in 1,693 s on 9 of the 15 cores beside the layout run. It passed again at a23e9c4, whose CI inputs are the head's, in 1,538 s beside a trial run.
+Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass, `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at cbbfe2f, whose CI inputs are the head's, in 3,675 s on 3 of the 15 cores beside the two builds.
 
-Release 1.7's commit has now been built as one command from an empty build folder on a newly set up machine of the same kind: `make signoff THREADS=6` in build s10 ran in 203 minutes beside other runs, every stage's fingerprint equals the one recorded for build v10, the GDS included (80c4debc...), and its sign-off ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them (runs/release-9.rst, runs/release-9-s10-compare.txt). Its own checks gave v10's results.
+Run release-11's layout, on sign-off's extraction of its final database:
 
-Run release-10's layout, on sign-off's extraction of its final database:
+- After routing the block has 66,152 standard cells in 9,430.1 µm² (release 1.7: 61,634 and 8,834.8 µm²) and draws 125.5 mW. The mended RTL synthesizes to 59,262 cells against 55,579, mostly for the two age matrices.
+- Setup is +22.4 ps (`dout_state[4]` to the enable of scheduler entry 7's clock gate clone) and hold +4.2 ps (`g_bank[7].u_bank.address[3]` to the bank 7 high macro's address input, whose clock pin comes 35.8 ps late at that corner) at the fast corner in both modes (release 1.7: +27.1 and +8.1 ps).
+- `clk_core` misses its targets at the slow corner: its latest register comes at 379.8 ps and its registers spread over 113.3 ps, against at most 350 and 80 ps. Four registers on one clock leaf are clocked through two LVT slew buffers that the ECO put on the leaf and behind its split buffer; without them the latest register is 333.6 ps (runs/release-11.rst; signoff/pending). At the fast corner `clk_core` comes at 265.7 ps latest with 71.3 ps of spread. Every other domain comes at most at 291.1 ps with at most 20.3 ps of spread.
+- Every cell that the flow adds for hold takes 3.36% of the standard-cell area (317.1 of 9,430.1 µm²): the resizer's hold buffers 282.3 µm², the ECO's delay buffers before listed hold endpoints 33.6 µm² and the root delay chains 1.2 µm². Counted the same way, release 1.7's database (build s10) reads 3.49%, where 3.22% was reported when only the resizer's buffers were counted.
+- The skew schedule misses as before and was not worked on in this run: 3 core-side macro pins at the slow corner and 4 at the fast one, the credit loop 63 and 8 of its 1,036 registers outside 15 ps, the crossbar 15 and 20 of its 256, 7 group-corner misses in the schedule table (signoff/pending).
+- The own checks on t1's final database: the cell mix, all 16 scan chains, the four-state run, the views check in both modes at three corners (worst 4.61 ps) and the drop-in top pass. The clock report fails at both corners (the core tree at the slow corner, the schedule at both) and the schedule table fails.
 
-- The mended RTL synthesizes to 59,262 cells against 55,579. After routing the block has 66,030 standard cells in 9,414.8 µm² (release 1.7: 61,634 and 8,834.8 µm²) and draws 125.4 mW.
-- Setup is +28.6 ps (`g_entry[3].in_order` to `u_pool.head_first[1]`) and hold +6.8 ps at the fast corner in both modes (release 1.7: +27.1 and +8.1 ps).
-- `clk_core` comes at 265.2 / 286.9 / 314.9 ps with 49.7 ps of skew at the slow corner and 227.1 ps latest with 35.9 ps at the fast corner. Every other domain comes at most at 293.0 ps with at most 18.0 ps of skew.
-- Every cell that the flow adds for hold takes 3.51% of the standard-cell area (330.5 of 9,414.8 µm²): the resizer's hold buffers 286.0 µm², the ECO's delay buffers before listed hold endpoints 43.3 µm² and the root delay chains 1.2 µm². Up to release 1.7 the figure counted the resizer's buffers alone. Counted the same way, release 1.7's database (build s10) reads 3.49% (308.7 µm²), where 3.22% was reported.
-- The skew schedule is worse than release 1.7's and was not worked on in this run: 8 core-side macro pins come 15.8 to 25.8 ps late at the fast corner (bank pairs 3, 5 and 7, both emulator FIFOs), the credit loop has 100 and 14 of its 1,036 registers outside 15 ps, the crossbar 19 and 1 of its 256, and the schedule table finds 6 group-corner misses (signoff/pending).
-- The own checks on b1's final database: the cell mix, all 16 scan chains, the four-state run, the six proof files, the views check in both modes at three corners (worst 4.31 ps) and the drop-in top pass. The clock report fails at the fast corner on the schedule alone, and the schedule table fails.
+By the project's rule (SIGNOFF PASS and every own check passed) release 1.8 is signed off by sign-off but not in full: the core tree's insertion delay and spread and the skew schedule miss (signoff/pending). Weaknesses found in this work are listed in runs/release-10.rst and runs/release-11.rst.
 
-By the project's rule (SIGNOFF PASS and every own check passed) neither release 1.7 nor the head is signed off in full. Weaknesses found in this work are listed in runs/release-10.rst.
+Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b, runs/tree-exp-4.patch at d4fce3f and runs/die-cap-1.patch at c3b6006 (in the flow since 181d3a3).
 
-Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b and runs/tree-exp-4.patch at d4fce3f.
+![Placement of run release-11 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
 
-![Placement of run release-10 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
+![The clk_core tree of run release-11 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
 
-![The clk_core tree of run release-10 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
+![Global-route congestion of run release-11, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
 
-![Global-route congestion of run release-10, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+![Supply straps of run release-11: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
 
-![Supply straps of run release-10: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+## Release 1.8
+
+Release 1.8 is the commit that adds runs/release-11.rst, the database of run release-11 (above): the mended RTL laid out from synthesis with the outline held at 169.56 x 254.34 µm, built in b2 from an empty folder and in t1, equal at every stage, GDS 4bf0251350fbabf9f92f558aa869fc811a0c6f45c82cc9d28e9ea8efb6e090e1. Its views were committed at 41ef11b. `make signoff THREADS=6` in b2 and `signoff run signoff/uasp.toml --release` in t1 at the release commit had not ended when this was written.
 
 ## Release 1.7
 
-Release 1.7 is commit 06e1d12, the database of run release-9 (the flow at f8c4304 on release-8's detailed route, built in v10, a copy of release-8's folder, and in v10b, a copy of s9's, equal at every stage, GDS 80c4debc927e5ff57794af6f22a9913ee45a7ab2deb09618c1602b64adb50c09; uasp.v 184e5db9..., SPEFs 2aa35015... without their `*DATE` line). `make signoff THREADS=6` at 06e1d12 in v10 ended its sign-off in SIGNOFF PASS with 30 checks, `signoff run --release` there in v10b in SIGNOFF PASS with 30 checks, and build s10 made it again from an empty folder at 06e1d12 as one command (above). Against release 1.6 its ECO gave the far sinks of a gated leaf a clone of their gate. Its clock report and schedule table failed on the skew schedule: no macro pin at the slow corner and 6 at the fast one, 72 and 9 credit-loop registers, 4 group-corner misses. `clk_core` came at 313.0 ps latest with 52.7 ps of skew at the slow corner, and setup was +27.1 ps (runs/release-9.rst). Its RTL has the eight faults that the head mends.
+Release 1.7 is commit 06e1d12, the database of run release-9 (the flow at f8c4304 on release-8's detailed route, built in v10, a copy of release-8's folder, and in v10b, a copy of s9's, equal at every stage, GDS 80c4debc927e5ff57794af6f22a9913ee45a7ab2deb09618c1602b64adb50c09; uasp.v 184e5db9..., SPEFs 2aa35015... without their `*DATE` line). `make signoff THREADS=6` at 06e1d12 in v10 ended its sign-off in SIGNOFF PASS with 30 checks, `signoff run --release` there in v10b in SIGNOFF PASS with 30 checks, and build s10 made it again from an empty folder at 06e1d12 as one command on a newly set up machine, in 203 minutes: every stage's fingerprint equal to v10's, the GDS included, and SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them (runs/release-9.rst, runs/release-9-s10-compare.txt). Against release 1.6 its ECO gave the far sinks of a gated leaf a clone of their gate. Its clock report and schedule table failed on the skew schedule: no macro pin at the slow corner and 6 at the fast one, 72 and 9 credit-loop registers, 4 group-corner misses. `clk_core` came at 313.0 ps latest with 52.7 ps of skew at the slow corner, and setup was +27.1 ps (runs/release-9.rst). Its RTL has the eight faults that the head mends.
 
 ## Release 1.6
 
@@ -69,40 +71,40 @@ Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a
 
 ## Targets and results
 
-Two columns of figures: release 1.7's database (run release-9: f8c4304's ECO and later stages on release-8's detailed route in build v10, again in v10b, and in build s10 from an empty folder at 06e1d12; views at b2d4fb3, record at 06e1d12, judged by `make signoff THREADS=6` at 06e1d12 in v10 and in s10) and the head's (run release-10: the mended RTL laid out from synthesis in build b1, a clean clone with an empty build folder; views at 9b599e5, judged by `signoff run signoff/uasp.toml --record` at 8b82acc in b1, which failed on the die area alone). Timing and clock figures are on sign-off's extraction of the final layout. The worst paths are excerpted in runs/release-9-paths.txt and runs/release-10-paths.txt.
+Two columns of figures: release 1.7's database (run release-9: f8c4304's ECO and later stages on release-8's detailed route in build v10, again in v10b, and in build s10 from an empty folder at 06e1d12; views at b2d4fb3, record at 06e1d12, judged by `make signoff THREADS=6` at 06e1d12 in v10 and in s10) and release 1.8's (run release-11: the mended RTL laid out from synthesis on the specification's outline in builds b2, from an empty build folder, and t1; views at 41ef11b, judged by `signoff run signoff/uasp.toml --record` at 41ef11b in t1). Run release-10's figures, on the wider outline that failed the die area, are in runs/release-10.rst. Timing and clock figures are on sign-off's extraction of the final layout; the clock, cell and own-check figures of release 1.8 come from t1's final database. The worst paths are excerpted in runs/release-9-paths.txt and runs/release-11-paths.txt.
 
-| Item | Target | Release 1.7, run release-9 (06e1d12) | Head, run release-10 (8b82acc) |
+| Item | Target | Release 1.7, run release-9 (06e1d12) | Release 1.8, run release-11 (41ef11b) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 06e1d12 (build v10); `--release` at 06e1d12 (build v10b): SIGNOFF PASS, 30 checks; `make signoff THREADS=6` as one command from an empty build folder at 06e1d12 on a newly set up machine (build s10): SIGNOFF PASS, 30 checks | missed: SIGNOFF FAIL in `signoff run --record` at 8b82acc (build b1), `goals` failing on the die area alone, 28 checks passed |
-| Builds of the stage inputs | equal | three builds (v10, a copy of build v8's folder; v10b, a copy of build s9's; and s10, `make signoff` as one command from an empty folder at 06e1d12) equal at every stage, the GDS included (80c4debc...); the views of v10 and v10b byte for byte, and s10's equal to the committed ones (`rebuilt` 17 of 17) | one build (b1, a clean clone with an empty build folder at 4ddf0d4, views after its checkout moved to f4942a7); no second build |
-| Core clock setup, slow corner | 1.111 ns met | +27.1 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-9-paths.txt) | +28.6 ps (`g_entry[3].in_order` to `u_pool.head_first[1]`; runs/release-10-paths.txt) |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 06e1d12 (build v10); `--release` at 06e1d12 (build v10b): SIGNOFF PASS, 30 checks; `make signoff THREADS=6` as one command from an empty build folder at 06e1d12 on a newly set up machine (build s10): SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (record not applicable), in `signoff run --record` at 41ef11b (build t1), `goals` among them with the die at 43,126 µm² |
+| Builds of the stage inputs | equal | three builds (v10, a copy of build v8's folder; v10b, a copy of build s9's; and s10, `make signoff` as one command from an empty folder at 06e1d12) equal at every stage, the GDS included (80c4debc...); the views of v10 and v10b byte for byte, and s10's equal to the committed ones (`rebuilt` 17 of 17) | two builds (b2, a clean clone with an empty build folder at 023cf33, and t1, trial die-cap-1's folder with the same stage inputs) equal at every stage, the GDS included (4bf02513...), and their 17 views byte for byte (runs/release-11-compare.txt) |
+| Core clock setup, slow corner | 1.111 ns met | +27.1 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-9-paths.txt) | +22.4 ps (`dout_state[4]` to the enable of `g_entry[7]`'s gate clone `u_icg_5`; runs/release-11-paths.txt) |
 | Other clocks, setup | met | met | met |
-| Hold, functional mode, every corner | met | +8.1 ps (fast, the resequencer's `answer_valid` to the scan input of `u_staging_queue.entry[0][48]`), +23.8 ps (slow) | +6.8 ps (fast, the pipe unit's `u_iu_queue.entry[0][16]` to `entry[2][18]`), +21.6 ps (slow) |
-| Hold, shift mode | met | +8.1 ps (fast), +23.8 ps (slow) | +6.8 ps (fast), +21.6 ps (slow) |
+| Hold, functional mode, every corner | met | +8.1 ps (fast, the resequencer's `answer_valid` to the scan input of `u_staging_queue.entry[0][48]`), +23.8 ps (slow) | +4.2 ps (fast, `g_bank[7].u_bank.address[3]` to the bank 7 high macro's `addr_in[3]`), +22.8 ps (slow) |
+| Hold, shift mode | met | +8.1 ps (fast), +23.8 ps (slow) | +4.2 ps (fast), +9.1 ps (slow, `scan_in[0]`) |
 | Setup / hold uncertainty | 3% of period / 8 ps | the same | the same |
 | USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | set; met in both modes |
-| Insertion delay, any domain | at most 350 ps | met: clk_core 313.0 ps (slow), 230.8 ps (fast); every other domain at most 287.0 ps | met: clk_core 314.9 ps (slow), 227.1 ps (fast); every other domain at most 293.0 ps |
-| Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 52.7 ps (slow), 42.4 ps (fast); every other domain at most 18.7 ps | met: clk_core 49.7 ps (slow), 35.9 ps (fast); every other domain at most 18.0 ps |
-| Core trunk, port to the register root | 130 ps (plan, Core tree) | 115.9 ps (slow), 84.7 ps (fast) | 118.2 ps (slow), 86.5 ps (fast) |
-| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 0 macro pins (slow) and 6 (fast); schedule table 4 group-corner misses (crossbar 0 of 256 at both corners; credit loop 72 and 9 of 1,013; the strip-side FIFO clocks within 15 ps) | missed: 0 macro pins (slow) and 8 (fast); schedule table 6 group-corner misses (crossbar 19 and 1 of 256; credit loop 100 and 14 of 1,036; the strip-side FIFO clocks within 15 ps) |
-| Clock-pin slew, typical corner | at most 60 ps | 46.1 ps (`g_entry[5].need[3]`) | 45.6 ps (`g_entry[14].abort_frame_due`) |
-| Hold buffers | under 10% of standard-cell area | 3.22% counting the resizer's hold buffers alone (284.7 of 8,834.8 µm²); 3.49% (308.7 µm²) counting every cell added for hold (build s10) | 3.51% counting every cell added for hold (330.5 of 9,414.8 µm²: resizer 286.0, ECO 43.3, root delay chains 1.2) |
-| SLVT | at most 25% of cells | 8.4% (5,194 of 61,634) | 7.9% (5,225 of 66,030) |
-| Static IR drop | at most 3% per rail | 1.96% (13.7 mV, VSS), 1.93% (13.5 mV, VDD), fed only at the 42 M7 pin shapes of each net | 1.61% (11.3 mV, VDD), 1.52% (10.7 mV, VSS), fed only at the 42 M7 pin shapes of each net |
-| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-9's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-10's abstract joins M8 straps to all 42 pin shapes of each net (2,646 V7 cuts on VDD, 2,502 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
-| Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² | missed: 44,232 µm² (171.72 x 257.58 µm), since the outline follows the cell area at 53% utilization |
+| Insertion delay, any domain | at most 350 ps | met: clk_core 313.0 ps (slow), 230.8 ps (fast); every other domain at most 287.0 ps | missed: clk_core 379.8 ps (slow), four registers behind two ECO slew buffers on one leaf, 333.6 ps without them; 265.7 ps (fast); every other domain at most 291.1 ps |
+| Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 52.7 ps (slow), 42.4 ps (fast); every other domain at most 18.7 ps | missed: clk_core 113.3 ps (slow), by the same four registers; 71.3 ps (fast); every other domain at most 20.3 ps |
+| Core trunk, port to the register root | 130 ps (plan, Core tree) | 115.9 ps (slow), 84.7 ps (fast) | 113.9 ps (slow), 82.8 ps (fast) |
+| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 0 macro pins (slow) and 6 (fast); schedule table 4 group-corner misses (crossbar 0 of 256 at both corners; credit loop 72 and 9 of 1,013; the strip-side FIFO clocks within 15 ps) | missed: 3 macro pins (slow) and 4 (fast); schedule table 7 group-corner misses (crossbar 15 and 20 of 256; credit loop 63 and 8 of 1,036; the strip-side FIFO clocks within 15 ps) |
+| Clock-pin slew, typical corner | at most 60 ps | 46.1 ps (`g_entry[5].need[3]`) | 53.3 ps (`g_entry[9].last_request`) |
+| Hold buffers | under 10% of standard-cell area | 3.22% counting the resizer's hold buffers alone (284.7 of 8,834.8 µm²); 3.49% (308.7 µm²) counting every cell added for hold (build s10) | 3.36% counting every cell added for hold (317.1 of 9,430.1 µm²: resizer 282.3, ECO 33.6, root delay chains 1.2) |
+| SLVT | at most 25% of cells | 8.4% (5,194 of 61,634) | 8.2% (5,398 of 66,152) |
+| Static IR drop | at most 3% per rail | 1.96% (13.7 mV, VSS), 1.93% (13.5 mV, VDD), fed only at the 42 M7 pin shapes of each net | 2.15% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net |
+| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-9's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-11's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
+| Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² | 43,125.9 µm² (169.56 x 254.34 µm, the width held by the floorplan; 54.3% starting utilization) |
 | Keep-out free of cells and routing | empty | empty | empty |
 | DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed; no router marker after the ECO's two rounds | sign-off's drc check passed; no router marker after the ECO's second round |
-| Cells | about 50,000 planned, 100,000 at most | 61,634 standard cells after routing, 8,834.8 µm²; 55,555 synthesized | 66,030 standard cells after routing, 9,414.8 µm²; 59,262 synthesized |
-| Power | (estimate) | 124.1 mW | 125.4 mW |
+| Cells | about 50,000 planned, 100,000 at most | 61,634 standard cells after routing, 8,834.8 µm²; 55,555 synthesized | 66,152 standard cells after routing, 9,430.1 µm²; 59,262 synthesized |
+| Power | (estimate) | 124.1 mW | 125.5 mW |
 | Packet cycles in the sustained workload | at most 64 | 64 | 64 |
 | Mutants | 26 of 30, 14 of 20 | the same (sign-off's mutants check passed) | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) |
 | Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches (sign-off's coverage check) | 97.9% lines, 97.2% branches (sign-off's coverage check) |
 | Scan shift through every chain | all 16 chains flush | all 16 | all 16 |
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.27 ps (setup of emu_rx_data[3] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.31 ps (setup of usb_dout_stream[0] at the slow corner) |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.27 ps (setup of emu_rx_data[3] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) |
 | Uncontended staged read | at most 6 core cycles | unchanged RTL | not measured again (the staging read path's RTL is unchanged) |
-| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 20.5 min (1,229 s) at 06e1d12, beside other runs; the later documents do not change its inputs | `.ci/run` passed from a clean clone with an empty HOME in 28.2 min (1,693 s) at 0b05b44 on 9 cores beside the layout run, and in 25.6 min (1,538 s) at a23e9c4, whose CI inputs are the head's, beside a trial run |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 20.5 min (1,229 s) at 06e1d12, beside other runs; the later documents do not change its inputs | `.ci/run` passed from a clean clone with an empty HOME in 61.3 min (3,675 s) at cbbfe2f, whose CI inputs are the head's, on 3 of the 15 cores beside the two layout builds; earlier in 25.6 min (1,538 s) at a23e9c4 beside a trial run |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
