@@ -6,12 +6,12 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 Release 1.8 is the commit that adds runs/release-11.rst, the database of run release-11: the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, 1.8), laid out from synthesis on the specification's outline of 169.56 x 254.34 µm. Since 181d3a3 `flow/floorplan.tcl` holds the outline's width at 169.56 µm; run release-10, whose outline followed the cell area at 53% utilization, came one 1.08 µm step wider and failed sign-off on the die area alone (runs/release-10.rst). Run release-11 was built twice at `THREADS=6`, in build b2, a clean clone with an empty build folder at 023cf33, and in build t1, the folder of trial die-cap-1, whose stages to global route have the same inputs; the two are equal at every stage, the GDS included (4bf02513...), and their views byte for byte (runs/release-11-compare.txt). `signoff run signoff/uasp.toml --record` at 41ef11b in t1 ended in SIGNOFF PASS: 29 checks passed, `goals` among them with the die at 43,126 µm², and frozen, antenna, levels, faults and record were not applicable (runs/release-11.rst). `make signoff THREADS=6` in b2 and `signoff run signoff/uasp.toml --release` in t1 at the release commit had not ended when this was written.
 
-Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass, `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at cbbfe2f, whose CI inputs are the head's, in 3,675 s on 3 of the 15 cores beside the two builds.
+Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks in the record run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` passed on this RTL in run release-10, `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at cbbfe2f, whose CI inputs are the head's, in 3,675 s on 3 of the 15 cores beside the two builds.
 
 Run release-11's layout, on sign-off's extraction of its final database:
 
 - After routing the block has 66,152 standard cells in 9,430.1 µm² (release 1.7: 61,634 and 8,834.8 µm²) and draws 125.5 mW. The mended RTL synthesizes to 59,262 cells against 55,579, mostly for the two age matrices.
-- Setup is +22.4 ps (`dout_state[4]` to the enable of scheduler entry 7's clock gate clone) and hold +4.2 ps (`g_bank[7].u_bank.address[3]` to the bank 7 high macro's address input, whose clock pin comes 35.8 ps late at that corner) at the fast corner in both modes (release 1.7: +27.1 and +8.1 ps).
+- Setup is +22.4 ps at the slow corner (`dout_state[4]` to the enable of scheduler entry 7's clock gate clone) and hold +4.2 ps at the fast corner in both modes (`g_bank[7].u_bank.address[3]` to the bank 7 high macro's address input, whose clock pin comes 35.8 ps late at that corner); release 1.7 had +27.1 and +8.1 ps.
 - `clk_core` misses its targets at the slow corner: its latest register comes at 379.8 ps and its registers spread over 113.3 ps, against at most 350 and 80 ps. Four registers on one clock leaf are clocked through two LVT slew buffers that the ECO put on the leaf and behind its split buffer; without them the latest register is 333.6 ps (runs/release-11.rst; signoff/pending). At the fast corner `clk_core` comes at 265.7 ps latest with 71.3 ps of spread. Every other domain comes at most at 291.1 ps with at most 20.3 ps of spread.
 - Every cell that the flow adds for hold takes 3.36% of the standard-cell area (317.1 of 9,430.1 µm²): the resizer's hold buffers 282.3 µm², the ECO's delay buffers before listed hold endpoints 33.6 µm² and the root delay chains 1.2 µm². Counted the same way, release 1.7's database (build s10) reads 3.49%, where 3.22% was reported when only the resizer's buffers were counted.
 - The skew schedule misses as before and was not worked on in this run: 3 core-side macro pins at the slow corner and 4 at the fast one, the credit loop 63 and 8 of its 1,036 registers outside 15 ps, the crossbar 15 and 20 of its 256, 7 group-corner misses in the schedule table (signoff/pending).
