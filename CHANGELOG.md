@@ -1,6 +1,6 @@
 # Changelog
 
-## 1.8 (run release-11; the commit that adds runs/release-11.rst)
+## 1.8 (commit 08b47cc, run release-11)
 
 The RTL mended in eight places where the block broke its interface under legal input, each with a test in the main testbench that fails on release 1.7's RTL, and the block laid out again from synthesis on the specification's outline of 169.56 x 254.34 um (run release-11, built twice, equal at every stage). Run release-10, whose outline followed the cell area, failed sign-off on the die area alone. Setup is +22.4 ps and hold +4.2 ps. `clk_core` misses its insertion and spread targets at the slow corner (379.8 and 113.3 ps), because the ECO's slew step clocks four registers through two LVT buffers, and the skew schedule misses as before (README, Status; signoff/pending). The interface and plan close their open cases and state what the RTL does. The hold-buffer figure now counts every cell that the flow adds for hold: 3.36%.
 

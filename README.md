@@ -4,7 +4,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.8 is the commit that adds runs/release-11.rst, the database of run release-11: the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, 1.8), laid out from synthesis on the specification's outline of 169.56 x 254.34 µm. Since 181d3a3 `flow/floorplan.tcl` holds the outline's width at 169.56 µm; run release-10, whose outline followed the cell area at 53% utilization, came one 1.08 µm step wider and failed sign-off on the die area alone (runs/release-10.rst). Run release-11 was built twice at `THREADS=6`, in build b2, a clean clone with an empty build folder at 023cf33, and in build t1, the folder of trial die-cap-1, whose stages to global route have the same inputs; the two are equal at every stage, the GDS included (4bf02513...), and their views byte for byte (runs/release-11-compare.txt). `signoff run signoff/uasp.toml --record` at 41ef11b in t1 ended in SIGNOFF PASS: 29 checks passed, `goals` among them with the die at 43,126 µm², and frozen, antenna, levels, faults and record were not applicable (runs/release-11.rst). `make signoff THREADS=6` in b2 and `signoff run signoff/uasp.toml --release` in t1 at the release commit had not ended when this was written.
+Release 1.8 is commit 08b47cc, the database of run release-11: the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, 1.8), laid out from synthesis on the specification's outline of 169.56 x 254.34 µm. Since 181d3a3 `flow/floorplan.tcl` holds the outline's width at 169.56 µm; run release-10, whose outline followed the cell area at 53% utilization, came one 1.08 µm step wider and failed sign-off on the die area alone (runs/release-10.rst). Run release-11 was built twice at `THREADS=6`, in build b2, a clean clone with an empty build folder at 023cf33, and in build t1, the folder of trial die-cap-1, whose stages to global route have the same inputs; the two are equal at every stage, the GDS included (4bf02513...), and their views byte for byte (runs/release-11-compare.txt). `signoff run signoff/uasp.toml --record` at 41ef11b in t1 ended in SIGNOFF PASS: 29 checks passed, `goals` among them with the die at 43,126 µm², and frozen, antenna, levels, faults and record were not applicable (runs/release-11.rst). At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks were still running when this was written; the clock report had failed at both corners and the schedule table with 7 group-corner misses, as in t1.
 
 Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks in the record run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` passed on this RTL in run release-10, `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at cbbfe2f, whose CI inputs are the head's, in 3,675 s on 3 of the 15 cores beside the two builds.
 
@@ -31,7 +31,7 @@ Scripts and patches of earlier trials stay in runs/ outside the build and CI, ea
 
 ## Release 1.8
 
-Release 1.8 is the commit that adds runs/release-11.rst, the database of run release-11 (above): the mended RTL laid out from synthesis with the outline held at 169.56 x 254.34 µm, built in b2 from an empty folder and in t1, equal at every stage, GDS 4bf0251350fbabf9f92f558aa869fc811a0c6f45c82cc9d28e9ea8efb6e090e1. Its views were committed at 41ef11b. `make signoff THREADS=6` in b2 and `signoff run signoff/uasp.toml --release` in t1 at the release commit had not ended when this was written.
+Release 1.8 is commit 08b47cc, the database of run release-11 (above): the mended RTL laid out from synthesis with the outline held at 169.56 x 254.34 µm, built in b2 from an empty folder and in t1, equal at every stage, GDS 4bf0251350fbabf9f92f558aa869fc811a0c6f45c82cc9d28e9ea8efb6e090e1. Its views were committed at 41ef11b. At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks were still running when this was written; the clock report had failed at both corners and the schedule table with 7 group-corner misses, as in t1.
 
 ## Release 1.7
 
@@ -75,7 +75,7 @@ Two columns of figures: release 1.7's database (run release-9: f8c4304's ECO and
 
 | Item | Target | Release 1.7, run release-9 (06e1d12) | Release 1.8, run release-11 (41ef11b) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 06e1d12 (build v10); `--release` at 06e1d12 (build v10b): SIGNOFF PASS, 30 checks; `make signoff THREADS=6` as one command from an empty build folder at 06e1d12 on a newly set up machine (build s10): SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (record not applicable), in `signoff run --record` at 41ef11b (build t1), `goals` among them with the die at 43,126 µm² |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 06e1d12 (build v10); `--release` at 06e1d12 (build v10b): SIGNOFF PASS, 30 checks; `make signoff THREADS=6` as one command from an empty build folder at 06e1d12 on a newly set up machine (build s10): SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (record not applicable), in `signoff run --record` at 41ef11b (build t1), `goals` among them with the die at 43,126 µm²; at the release commit 08b47cc `--release` (build t1) and `make signoff THREADS=6` (build b2): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them |
 | Builds of the stage inputs | equal | three builds (v10, a copy of build v8's folder; v10b, a copy of build s9's; and s10, `make signoff` as one command from an empty folder at 06e1d12) equal at every stage, the GDS included (80c4debc...); the views of v10 and v10b byte for byte, and s10's equal to the committed ones (`rebuilt` 17 of 17) | two builds (b2, a clean clone with an empty build folder at 023cf33, and t1, trial die-cap-1's folder with the same stage inputs) equal at every stage, the GDS included (4bf02513...), and their 17 views byte for byte (runs/release-11-compare.txt) |
 | Core clock setup, slow corner | 1.111 ns met | +27.1 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-9-paths.txt) | +22.4 ps (`dout_state[4]` to the enable of `g_entry[7]`'s gate clone `u_icg_5`; runs/release-11-paths.txt) |
 | Other clocks, setup | met | met | met |
