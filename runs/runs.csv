@@ -75,4 +75,4 @@ release-9,f8c4304 on release-8's detailed route (build v10: a copy of build v8's
 release-9-s10,06e1d12 (build s10: a clean clone with an empty build folder on a newly set up machine; make signoff THREADS=6 as one command),every stage equal to the fingerprints recorded for v10 (GDS 80c4debc); SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17); own checks as v10 (clock report at the fast corner and schedule table fail on the schedule; cell mix; 16 chains; four-state; six proofs; views check; drop-in pass),+27.1,0,+8.1,0,0 router markers,8834.8 cell,203 in all (shared with other runs),release-9.rst
 release-10,4ddf0d4 / f4942a7 (build b1: a clean clone with an empty build folder; make gds THREADS=6 and make views; the mended RTL laid out from synthesis); record run at 8b82acc,SIGNOFF FAIL on the die area alone (44232 um2 against 43126; 28 checks passed); clk_core 314.9 ps and 49.7 ps skew (slow) and 227.1 / 35.9 ps (fast); schedule 0 slow / 8 fast macro misses; schedule table 6 group-corner misses (credit loop 100 / 14; crossbar 19 / 1); hold cells 3.51%,+28.6,0,+6.8,0,0 router markers,9414.8 cell,192 to the views (ECO 96 in two rounds; shared with other runs),release-10.rst
 die-cap-1,c3b6006 with runs/die-cap-1.patch (build t1: a clean clone with release-10's synthesized database; make place and make groute THREADS=6),the outline held at 169.56 x 254.34 um (54.3% starting utilization): setup -8.6 ps at placement (release-10 +14.5) +32.2 ps after the tree repair (+27.2) and +40.8 ps at global route (+40.1) with no overflow (usage 28.7% against 27.7%); not routed; not in the flow,+40.8 (global route),n/a,+10.0 (global route),0,n/a,n/a,about 42,die-cap-1.rst
-release-11,023cf33 (build b2: a clean clone with an empty build folder; make gds THREADS=6 and make views; build t1: trial die-cap-1's folder with the same stage inputs); views at 41ef11b; record at 41ef11b in t1,SIGNOFF PASS 29 checks (record n/a) with the die at 169.56 x 254.34 um; b2 and t1 equal at every stage (GDS 4bf02513) and in their views; clk_core 379.8 ps and 113.3 ps skew (slow; four registers behind two ECO slew buffers) and 265.7 / 71.3 ps (fast); schedule 3 slow / 4 fast macro misses; schedule table 7 group-corner misses (credit loop 63 / 8; crossbar 15 / 20); hold cells 3.36%,+22.4,0,+4.2,0,0 router markers,9430.1 cell,233 to the views in b2 (ECO 114 in two rounds; shared with t1 and CI),release-11.rst
+release-11,023cf33 (build b2: a clean clone with an empty build folder; make gds THREADS=6 and make views; build t1: trial die-cap-1's folder with the same stage inputs); views at 41ef11b; record at 41ef11b in t1,SIGNOFF PASS 29 checks (record n/a) with the die at 169.56 x 254.34 um; at 08b47cc --release in t1 and make signoff THREADS=6 in b2 SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17); b2 and t1 equal at every stage (GDS 4bf02513) and in their views; clk_core 379.8 ps and 113.3 ps skew (slow; four registers behind two ECO slew buffers) and 265.7 / 71.3 ps (fast); schedule 3 slow / 4 fast macro misses; schedule table 7 group-corner misses (credit loop 63 / 8; crossbar 15 / 20); hold cells 3.36%,+22.4,0,+4.2,0,0 router markers,9430.1 cell,233 to the views in b2 (ECO 114 in two rounds; shared with t1 and CI),release-11.rst
