@@ -89,7 +89,7 @@ Sign-off
 
 ``signoff run signoff/uasp.toml --record`` at 41ef11b in t1 ended in SIGNOFF PASS after 4,383 s beside b2: 29 checks passed, and frozen, antenna, levels, faults and record were not applicable (the run wrote the record, runs/signoff.csv). Among them ``goals`` (the die 43,126 µm², at most 43,126 µm²; the bench's 64 packet cycles), ``rebuilt`` (17 of 17 committed views equal to those built), ``slack`` (setup +22.4 ps at the slow corner, ``u_stream_scheduler.dout_state[4]`` to the enable of entry 7's clock gate clone ``u_icg_5``; hold +4.2 ps at the fast corner in both modes, ``u_staging_buffer.g_bank[7].u_bank.address[3]`` to the bank 7 high macro's ``addr_in[3]``, whose clock pin is 35.8 ps late at that corner; +22.8 ps at the slow corner; runs/release-11-paths.txt), ``clocks`` (worst clock-pin slew 53.3 ps at the typical corner, ``g_entry[9].last_request``, against release-10's 45.6 ps), ``ir`` (2.07% on VDD, 2.15% on VSS, 15.0 mV, fed only at the 42 M7 pin shapes of each net; release-10: 1.61% and 1.52%), ``drc``, ``lvs``, ``routing``, ``equiv``, ``gatesim``, ``rtl``, ``bench``, ``coverage`` (97.9% of lines, 97.2% of branches) and ``mutants`` (27 of 30, 26 by the design's own bench, the limit at a release; 20 of 20 in control logic). Figures: 59,238 synthesized cells as sign-off counts them, 66,152 placed cells in 9,430.1 µm², 55.3% utilization of the core, 780,130 µm of wire, 125.5 mW.
 
-At the release commit 08b47cc, ``signoff run signoff/uasp.toml --release`` in t1 ended in SIGNOFF PASS with 30 checks, ``record`` (16 of 16) and ``rebuilt`` (17 of 17) among them, in 3,616 s. ``make signoff THREADS=6`` in b2 at 08b47cc found every stage and the views up to date by content; its ``signoff run signoff/uasp.toml`` ended in SIGNOFF PASS with 30 checks, ``record`` (16 of 16) and ``rebuilt`` (17 of 17) among them, and its schedule table and clock report failed as in t1. Its cell mix, 16 scan chains, four-state run and six proof files (``make formal``: entry_gate, ingress_push, pipe_head, rx_relock, sender_frames and tx_stray) passed; its views check and drop-in top had not ended when this was written.
+At the release commit 08b47cc, ``signoff run signoff/uasp.toml --release`` in t1 ended in SIGNOFF PASS with 30 checks, ``record`` (16 of 16) and ``rebuilt`` (17 of 17) among them, in 3,616 s. ``make signoff THREADS=6`` in b2 at 08b47cc found every stage and the views up to date by content; its ``signoff run signoff/uasp.toml`` ended in SIGNOFF PASS with 30 checks, ``record`` (16 of 16) and ``rebuilt`` (17 of 17) among them, and its schedule table and clock report failed as in t1. Its cell mix, 16 scan chains, four-state run and six proof files (``make formal``: entry_gate, ingress_push, pipe_head, rx_relock, sender_frames and tx_stray) passed, and so did its views check in both modes at three corners and its drop-in top; ``make signoff`` ended with status 2 after 4,998 s, on the clock report and the schedule table.
 
 Own checks
 ----------

@@ -4,7 +4,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.8 is commit 08b47cc, the database of run release-11: the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, 1.8), laid out from synthesis on the specification's outline of 169.56 x 254.34 µm. Since 181d3a3 `flow/floorplan.tcl` holds the outline's width at 169.56 µm; run release-10, whose outline followed the cell area at 53% utilization, came one 1.08 µm step wider and failed sign-off on the die area alone (runs/release-10.rst). Run release-11 was built twice at `THREADS=6`, in build b2, a clean clone with an empty build folder at 023cf33, and in build t1, the folder of trial die-cap-1, whose stages to global route have the same inputs; the two are equal at every stage, the GDS included (4bf02513...), and their views byte for byte (runs/release-11-compare.txt). `signoff run signoff/uasp.toml --record` at 41ef11b in t1 ended in SIGNOFF PASS: 29 checks passed, `goals` among them with the die at 43,126 µm², and frozen, antenna, levels, faults and record were not applicable (runs/release-11.rst). At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks gave t1's results where they had ended when this was written: the clock report failed at both corners and the schedule table with 7 group-corner misses, and the cell mix (3.36% hold cells), all 16 scan chains, the four-state run and the six proof files of `make formal` passed; its views check and drop-in top were still running.
+Release 1.8 is commit 08b47cc, the database of run release-11: the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, 1.8), laid out from synthesis on the specification's outline of 169.56 x 254.34 µm. Since 181d3a3 `flow/floorplan.tcl` holds the outline's width at 169.56 µm; run release-10, whose outline followed the cell area at 53% utilization, came one 1.08 µm step wider and failed sign-off on the die area alone (runs/release-10.rst). Run release-11 was built twice at `THREADS=6`, in build b2, a clean clone with an empty build folder at 023cf33, and in build t1, the folder of trial die-cap-1, whose stages to global route have the same inputs; the two are equal at every stage, the GDS included (4bf02513...), and their views byte for byte (runs/release-11-compare.txt). `signoff run signoff/uasp.toml --record` at 41ef11b in t1 ended in SIGNOFF PASS: 29 checks passed, `goals` among them with the die at 43,126 µm², and frozen, antenna, levels, faults and record were not applicable (runs/release-11.rst). At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks gave t1's results where they had ended when this was written: the clock report failed at both corners and the schedule table with 7 group-corner misses, and the cell mix (3.36% hold cells), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners and the drop-in top passed, so `make signoff` ended with status 2 after 4,998 s.
 
 Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks in the record run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass (in `make signoff` at 08b47cc in b2), `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at cbbfe2f, whose CI inputs are the head's, in 3,675 s on 3 of the 15 cores beside the two builds.
 
@@ -31,7 +31,7 @@ Scripts and patches of earlier trials stay in runs/ outside the build and CI, ea
 
 ## Release 1.8
 
-Release 1.8 is commit 08b47cc, the database of run release-11 (above): the mended RTL laid out from synthesis with the outline held at 169.56 x 254.34 µm, built in b2 from an empty folder and in t1, equal at every stage, GDS 4bf0251350fbabf9f92f558aa869fc811a0c6f45c82cc9d28e9ea8efb6e090e1. Its views were committed at 41ef11b. At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks gave t1's results where they had ended when this was written: the clock report failed at both corners and the schedule table with 7 group-corner misses, and the cell mix (3.36% hold cells), all 16 scan chains, the four-state run and the six proof files of `make formal` passed; its views check and drop-in top were still running.
+Release 1.8 is commit 08b47cc, the database of run release-11 (above): the mended RTL laid out from synthesis with the outline held at 169.56 x 254.34 µm, built in b2 from an empty folder and in t1, equal at every stage, GDS 4bf0251350fbabf9f92f558aa869fc811a0c6f45c82cc9d28e9ea8efb6e090e1. Its views were committed at 41ef11b. At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks gave t1's results where they had ended when this was written: the clock report failed at both corners and the schedule table with 7 group-corner misses, and the cell mix (3.36% hold cells), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners and the drop-in top passed, so `make signoff` ended with status 2 after 4,998 s.
 
 ## Release 1.7
 
