@@ -6,7 +6,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 Release 1.8 is commit 08b47cc, the database of run release-11: the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, 1.8), laid out from synthesis on the specification's outline of 169.56 x 254.34 µm. Since 181d3a3 `flow/floorplan.tcl` holds the outline's width at 169.56 µm; run release-10, whose outline followed the cell area at 53% utilization, came one 1.08 µm step wider and failed sign-off on the die area alone (runs/release-10.rst). Run release-11 was built twice at `THREADS=6`, in build b2, a clean clone with an empty build folder at 023cf33, and in build t1, the folder of trial die-cap-1, whose stages to global route have the same inputs; the two are equal at every stage, the GDS included (4bf02513...), and their views byte for byte (runs/release-11-compare.txt). `signoff run signoff/uasp.toml --record` at 41ef11b in t1 ended in SIGNOFF PASS: 29 checks passed, `goals` among them with the die at 43,126 µm², and frozen, antenna, levels, faults and record were not applicable (runs/release-11.rst). At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks gave t1's results where they had ended when this was written: the clock report failed at both corners and the schedule table with 7 group-corner misses, and the cell mix (3.36% hold cells), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners and the drop-in top passed, so `make signoff` ended with status 2 after 4,998 s.
 
-Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks in the record run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass (in `make signoff` at 08b47cc in b2), `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at cbbfe2f, whose CI inputs are the head's, in 3,675 s on 3 of the 15 cores beside the two builds.
+Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks in the record run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass (in `make signoff` at 08b47cc in b2), `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at 0f6e298 in 1,920 s on 8 of the 15 cores beside `make signoff`, and at cbbfe2f, whose CI inputs are release 1.8's, in 3,675 s on 3 cores beside the two builds.
 
 Run release-11's layout, on sign-off's extraction of its final database:
 
@@ -104,7 +104,7 @@ Two columns of figures: release 1.7's database (run release-9: f8c4304's ECO and
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
 | Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.27 ps (setup of emu_rx_data[3] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) |
 | Uncontended staged read | at most 6 core cycles | unchanged RTL | not measured again (the staging read path's RTL is unchanged) |
-| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 20.5 min (1,229 s) at 06e1d12, beside other runs; the later documents do not change its inputs | `.ci/run` passed from a clean clone with an empty HOME in 61.3 min (3,675 s) at cbbfe2f, whose CI inputs are the head's, on 3 of the 15 cores beside the two layout builds; earlier in 25.6 min (1,538 s) at a23e9c4 beside a trial run |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 20.5 min (1,229 s) at 06e1d12, beside other runs; the later documents do not change its inputs | `.ci/run` passed from a clean clone with an empty HOME in 32.0 min (1,920 s) at 0f6e298 on 8 of the 15 cores beside `make signoff`, and in 61.3 min (3,675 s) at cbbfe2f on 3 cores beside the two layout builds |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
