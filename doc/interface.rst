@@ -333,7 +333,7 @@ The device offers read data by RREQ frames. Each grant sends an RCREDIT frame wi
 Slots and credit
 ~~~~~~~~~~~~~~~~
 
-Each core cycle the scheduler picks one eligible stream, round robin, and grants ``min(16 - held, free, need)`` where ``held`` is the stream's slots held (granted or staged), ``free`` counts the slots that nobody holds, and ``need`` is the stream's requested packets not yet granted. For a read, ``free`` counts only what lies above the head write's reserve of ``16 - held(head)``. For a later write (a write in the order other than the head write) it counts only what lies above that reserve and one more slot, the read reserve, because a later write's staged packets wait for the head write while the device may serve a read first. The head write counts every free slot. With no write in the order there is no reserve. In a cycle in which a write enters the order or the head write leaves it, no head write is named, and the reserve is 16 (17 for a later write). A grant of 0 is never sent. A stream is not picked in the cycle after it was granted. Slots released in a cycle become free in the next cycle.
+Each core cycle the scheduler picks one eligible stream, round robin, and grants ``min(16 - held, free, need)`` where ``held`` is the stream's slots held (granted or staged), ``free`` counts the slots that nobody holds, and ``need`` is the stream's requested packets not yet granted. For a read, ``free`` counts only what lies above the head write's reserve of ``16 - held(head)``. For a later write (a write in the order other than the head write) it counts only what lies above that reserve and one more slot, the read reserve, because a later write's staged packets wait for the head write while the device may serve a read first. The head write counts every free slot. With no write in the order there is no reserve. In a cycle in which a write enters an empty order or the head write leaves it, no head write is named, and the reserve is 16 (17 for a later write). A grant of 0 is never sent. A stream is not picked in the cycle after it was granted. Slots released in a cycle become free in the next cycle.
 
 A slot is released when its packet has left staging, when its stream's command ends while the slot is still empty, or when its stream ends and the packet can no longer be sent.
 

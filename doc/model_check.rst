@@ -119,7 +119,7 @@ Decisions
 
 The interface does not settle every case that the models meet. The models take the following choices, and the RTL must take the same.
 
-- An ABORT TASK for a stream whose STATUS has arrived but whose Sense IU has not been sent sends no ABORT frame. The stream's staged packets are released, the Sense IU is not sent, and Response IU 0x00 follows the drain of its data-out primes. The host thus sees exactly one IU end each command. The interface does not state this case.
+- An ABORT TASK for a stream whose STATUS has arrived but whose Sense IU has not been sent: the models take the rule of Interface, Aborts for this case. The host thus sees exactly one IU end each command.
 - An aborted read keeps its granted empty slots until the ABORT's answer (or link-down) arrives, as for a USB reset.
 - A stream whose STATUS arrived before the link went down keeps the device's status in its Sense IU.
 - A frame toward the device is taken by the device in the step that sends it. A delay in that direction only postpones what the device does next, and the device may choose any order of its own frames, so every sequence that the block can observe is still reached through the delay toward the block. A version with a one-frame FIFO toward the device had explored 26.7 million states when it was stopped at the 300 s limit, without a verdict.
