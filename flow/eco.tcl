@@ -100,6 +100,44 @@ proc clone_gate_for {gate far prefix} {
 }
 set eco_gate_clones 0
 
+# A leaf split that the tree stage hung below a clock gate gives way to a clone of the gate beside
+# its sinks, which keeps them at the gate's depth. On run release-11 the split below scheduler
+# entry 3's gate (clock_leaf_split_0, a BUFx8) clocked its two registers 34.6 ps after the gate,
+# and they were the credit loop's latest registers, 45.0 ps after the domain's mean at the slow
+# corner.
+set gated_splits {}
+foreach inst [$block getInsts] {
+  if {![string match "*leaf_split_*" [$inst getName]] || ![string match "BUF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set split_input [[$inst findITerm A] getNet]
+  if {$split_input eq "NULL"} {
+    continue
+  }
+  set driver [net_driver $split_input]
+  if {$driver ne "" && [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+    lappend gated_splits [$driver getInst] $inst
+  }
+}
+foreach {gate split} $gated_splits {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set split_net [[$split findITerm Y] getNet]
+  set far {}
+  foreach iterm [$split_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend far $iterm
+    }
+  }
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  puts "ECO gated split: [$split getName] below [$gate getName] taken out, its [llength $far] registers on a clone of the gate"
+  odb::dbInst_destroy $split
+  odb::dbNet_destroy $split_net
+  clone_gate_for $gate $far $eco_prefix
+}
+
 # The far sinks of a gated leaf take a clone of their gate. A buffer below the gate clocked
 # entry 2's four far registers 41.5 ps after the gate's other registers, 23 ps after every other
 # core register (run release-8).
@@ -261,6 +299,26 @@ proc clock_slew_pins {parasitics limit_ps} {
   return $found
 }
 set clock_slew [clock_slew_pins $parasitics $eco_clock_slew_ps]
+# The leaves that a split or a gate clone of this round has changed, and the splits' and clones' own
+# nets: their pins' slew was read before the change, and the new buffer or gate beside the far
+# sinks is their repair. A leaf so changed takes no second buffer in this round; the next round
+# judges it on its own extraction. On run release-11 the first round put one signal buffer on
+# leaf clknet_leaf_281_clk_core_regs after its split, and another behind the split, and four
+# registers came 101 ps after their leaf driver (clk_core 379.8 ps latest at the slow corner).
+set changed_leaves [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match "${eco_prefix}_leaf_split_*" $name]} {
+    foreach pin {A Y} {
+      dict set changed_leaves [[[$inst findITerm $pin] getNet] getName] 1
+    }
+  } elseif {[string match "${eco_prefix}_gate_*" $name]} {
+    dict set changed_leaves [[[$inst findITerm GCLK] getNet] getName] 1
+  }
+}
+foreach {gate far} [concat $gated_far $gated_splits] {
+  dict set changed_leaves [[[$gate findITerm GCLK] getNet] getName] 1
+}
 set gate_pins [dict create]
 foreach name [lsort [dict keys $clock_slew]] {
   set pin [get_pins -quiet $name]
@@ -268,9 +326,12 @@ foreach name [lsort [dict keys $clock_slew]] {
     error "ECO: no pin $name"
   }
   set iterm [sta::sta_to_db_pin $pin]
-  set driver [net_driver [$iterm getNet]]
+  set net [$iterm getNet]
+  set driver [net_driver $net]
   puts [format "ECO clock slew: %s at %.1f ps" $name [dict get $clock_slew $name]]
-  if {$driver ne "" && [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+  if {[dict exists $changed_leaves [$net getName]]} {
+    puts "ECO clock slew: $name is on [$net getName], which a split or gate clone of this round changed: left to it"
+  } elseif {$driver ne "" && [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
     dict lappend gate_pins [[$driver getInst] getName] $iterm
   } else {
     dict set slew_pins $name 1
@@ -321,10 +382,17 @@ dict for {net pins} $slew_nets {
   # new buffer, so that the driver's wire ends short of them: in run route-7 a buffer beside the
   # two pins alone left its own input at 321.6 ps, at the end of a net that still ran 51 um across
   # to a third load beside them.
+  # On a clock net the new buffer is a clock buffer of the leaf split's kind, and only registers
+  # join the pins behind it, so that no buffer, gate or macro of the tree goes a level deeper.
+  set on_clock [expr {[[[sta::sta_to_db_pin $driver] getNet] getSigType] eq "CLOCK"}]
   set loads $pins
   foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
     set name [get_full_name $load]
     if {$name in $pins} {
+      continue
+    }
+    set load_master [[[sta::sta_to_db_pin $load] getInst] getMaster]
+    if {$on_clock && (![$load_master isSequential] || [$load_master isBlock])} {
       continue
     }
     lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
@@ -339,15 +407,20 @@ dict for {net pins} $slew_nets {
   # driver's wire (run route-5: 367 ps at the end of an 88 um net from a BUFx2)
   set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set driver_master [[$driver_inst getMaster] getName]
-  if {[regexp {^BUFx[2-5][a-z]*_ASAP7_75t_(\w+)$} $driver_master -> vt]} {
+  if {!$on_clock && [regexp {^BUFx[2-5][a-z]*_ASAP7_75t_(\w+)$} $driver_master -> vt]} {
     $driver_inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
     puts "ECO slew: $driver_master driving $net sized to BUFx6f_ASAP7_75t_$vt"
   }
   set label "${eco_prefix}_slew_[incr slew_fix]"
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] \
+  set slew_buffer [expr {$on_clock ? $leaf_split_buffer : "BUFx4_ASAP7_75t_L"}]
+  insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $loads] \
     -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
     -buffer_name $label -net_name $label
-  puts "ECO slew: a buffer beside [join $loads { }] on $net"
+  if {$on_clock} {
+    set clock_buffer_net [[[$block findInst $label] findITerm Y] getNet]
+    $clock_buffer_net setSigType CLOCK
+  }
+  puts "ECO slew: a $slew_buffer beside [join $loads { }] on $net"
 }
 puts "ECO slew: [dict size $slew_pins] pins over the limit, $slew_fix buffers"
 

@@ -38,6 +38,17 @@ set eco_corner_delays 0
 set eco_tap_sizes {BUFx8_ASAP7_75t_SL {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}}
 set eco_tap_size_gain_ps 2.0
 set eco_tap_sized 0
+# A macro pin's edit counts a corner within the tolerance only where its estimate lies
+# eco_schedule_guard_ps inside it. On run release-11 the estimates of the taps moved a level higher
+# were off by -5 to +22 ps at the slow corner: the emulator receive FIFO's read clock, estimated
+# 13.8 ps early, came 18.7 ps early.
+set eco_schedule_guard_ps 0
+# Late registers of a scheduled group on a clock gate's net, half of the net's registers or fewer,
+# take a clone of the gate beside them (eco_late_gate_clones 1). On run release-11 six of the 21
+# registers of scheduler entry 4's fifth gate came 27.5 to 29.1 ps after the domain's mean at the
+# slow corner, with 6.6 ps of wire from the gate and 48.7 ps of slew at their clock pins.
+set eco_late_gate_clones 0
+set eco_late_gate_cloned 0
 
 # earliest rising arrival at a pin over the loaded corners (the fast corner's), in ps
 proc pin_arrival_min {name} {
@@ -89,7 +100,7 @@ proc better_change {error change best_misses best_worst} {
   foreach corner {slow fast} {
     set before [dict get $error $corner]
     set after [expr {$before + [dict get $change $corner]}]
-    if {abs($after) > $::schedule_tolerance_ps} {
+    if {abs($after) > $::schedule_tolerance_ps - $::eco_schedule_guard_ps} {
       if {abs($before) <= $::schedule_tolerance_ps} {
         return [list 0 $best_misses $best_worst]
       }
@@ -540,6 +551,26 @@ proc schedule_eco {untrimmed_pins} {
           set verdict [format "kept, since a delay buffer took %.1f / %.1f ps and left %d misses" [dict get $measured slow] [dict get $measured fast] $delayed]
         }
       }
+      if {$verdict eq "kept" && $::eco_late_gate_clones && [string match "ICG*" [[$driver getMaster] getName]]} {
+        set late {}
+        set registers 0
+        foreach load [$output getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          incr registers
+          set name [plain_name [sink_name $load]]
+          if {[dict exists $core_pins $name] && [dict exists $members [[$load getInst] getName]]
+              && [dict get $core_pins $name slow] - [dict get $core_stats slow mean] > $::schedule_tolerance_ps} {
+            lappend late $load
+          }
+        }
+        if {[llength $late] > 0 && 2 * [llength $late] <= $registers} {
+          clone_gate_for $driver $late $::eco_prefix
+          incr ::eco_late_gate_cloned
+          set verdict "[llength $late] late registers of $registers on a clone of the gate"
+        }
+      }
       if {$verdict ne "kept"} {
         foreach load [$output getITerms] {
           if {[$load isInputSignal]} {
@@ -597,5 +628,5 @@ proc schedule_eco {untrimmed_pins} {
     }
   }
 
-  puts "ECO schedule: $lifted_taps macro taps a level higher, $trimmed_delays delay buffers taken out, $::eco_corner_delays SLVT buffers ahead of early taps, $::eco_tap_sized taps sized up, $delayed_drivers delay buffers on leaf drivers"
+  puts "ECO schedule: $lifted_taps macro taps a level higher, $trimmed_delays delay buffers taken out, $::eco_corner_delays SLVT buffers ahead of early taps, $::eco_tap_sized taps sized up, $delayed_drivers delay buffers on leaf drivers, $::eco_late_gate_cloned gates cloned for late registers"
 }
