@@ -113,7 +113,7 @@ gds: final
 # table. RUN names the run in their headers. The views in views/ come from the run that VIEWS_RUN
 # names, and sign-off compares them with these ([[rebuilt]] in signoff/views.toml), so a database
 # of another content fails that comparison on the checksum in their headers.
-VIEWS_RUN := release-11
+VIEWS_RUN := release-12
 RUN ?= $(VIEWS_RUN)
 VIEWS_PARASITICS := $(BUILD)/views_signoff/parasitics
 views-parasitics:
