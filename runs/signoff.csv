@@ -1,15 +1,15 @@
 name,figure,value
 uasp,bench_packet_cycles,64
-uasp,cell_area_um2,9430.1
+uasp,cell_area_um2,9429.02
 uasp,core_area_um2,42214.9
 uasp,die_area_um2,43125.9
-uasp,excepted_endpoints,50576
+uasp,excepted_endpoints,50580
 uasp,exceptions,28
-uasp,hold_slack_ns,0.00421
+uasp,hold_slack_ns,0.00796
 uasp,max_delays_ns,14.311
 uasp,period_ns,1.111
 uasp,power_mw,125.565
-uasp,setup_slack_ns,0.022402
+uasp,setup_slack_ns,0.026696
 uasp,synth_cells,59238
-uasp,timed_endpoints,58990
-uasp,wire_length_um,780130
+uasp,timed_endpoints,58993
+uasp,wire_length_um,780148
