@@ -23,7 +23,7 @@ Builds
      - this record
    * - e1b
      - another copy of b2's folder; ``make eco final gds THREADS=6`` at 62604c6, whose ECO inputs are a80b83e's
-     - see Repeat build
+     - equal to e1 at every stage, the GDS included, and in its views (Repeat build)
 
 The ECO took 7,349 s in three rounds. Round 1's detailed route stopped on the same scan-enable pin as in release-11 (DRT-1231, ``u_usb_egress.u_sts_fifo.g_entry[2].word[48]``), and the retry left 133 router markers; sign-off's check of the round met the 3 ps margin (setup +18.3 ps, hold +3.1 ps). Round 2 routed with no marker and left hold at 2.9 ps (bank 7 high's ``addr_in[4]``), and round 3 met the margin with no marker. Final and GDS took 52 s (GDS ea019d42ba50cf296fb3bdf33886a762e89f1f0a4864203e97ff257ad8a1a520), the views 1,347 s.
 
@@ -88,12 +88,21 @@ The schedule (signoff/pending) did not come back to release 1.7's figures (run r
 Sign-off
 --------
 
-(See Sign-off below, written once the runs ended.)
+``signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions`` at f865516 in e1 passed its 7 checks in 16 minutes and renewed those checks' figures in runs/signoff.csv (the bench's and the synthesized netlist's figures are release-11's, with the same RTL and netlist): setup +26.7 ps at the slow corner (scheduler entry 15's ``state[2]`` to ``u_pool.staged[29]``), hold +8.0 ps at the fast corner in both modes (``g_bank[5].u_bank.write_data[1]`` to the bank 5 low macro's ``wd_in[1]``; +22.8 ps at the slow corner in func, +9.1 ps in shift; runs/release-12-paths.txt), 66,136 placed cells in 9,429.0 µm², 55.3% of the core, 780,148 µm of wire, 125.6 mW.
+
+At the release commit 28d2b5b, ``signoff run signoff/uasp.toml --release`` in e1 ended in SIGNOFF PASS after 2,973 s: 30 checks passed, ``record`` (16 of 16) and ``rebuilt`` (17 of 17) among them, and frozen, antenna, levels and faults were not applicable. Among them ``clocks`` (worst clock-pin slew 53.3 ps at the typical corner, ``g_entry[9].last_request``), ``ir`` (2.07% on VDD, 2.14% on VSS, 15.0 mV, fed only at the 42 M7 pin shapes of each net), ``drc`` (no violation in 258 rules), ``lvs``, ``equiv``, ``gatesim``, ``rtl``, ``bench`` (19 items), ``coverage`` (97.9% of lines, 97.2% of branches) and ``mutants`` (26 of 30 by the design's own bench, 20 of 20 in control logic).
+
+Repeat build
+------------
+
+Build e1b equals e1 at every stage, the GDS included (runs/release-12-compare.txt), and its 17 views, made by ``make views`` at 28d2b5b, equal the committed ones byte for byte.
+
+``.ci/run`` passed from a clean clone with an empty HOME at 28d2b5b in 1,921 s on 9 of the 15 cores beside e1b's views.
 
 Own checks
 ----------
 
-Run in e1 on the final database: the cell mix passes (figures above; the keep-out empty), all 16 scan chains flush, and the four-state run finds no control output unknown. The clock report fails at both corners on the schedule alone (2 sinks at the slow corner, 4 at the fast one), and the schedule table fails with 7 group-corner misses.
+Run in e1 on the final database: the cell mix passes (figures above; the keep-out empty), all 16 scan chains flush, and the four-state run finds no control output unknown. The views check passes in both modes at the slow, typical and fast corners (1,624 func and 1,629 shift checks a corner within 5 ps; the worst 4.61 ps, setup of ``usb_dout_stream[1]`` at the slow corner), and so does the drop-in top (2,088 V7 cuts on VDD and 2,232 on VSS, no router marker). ``make formal`` was not run again; the RTL is release 1.8's, where its six files passed. The clock report fails at both corners on the schedule alone (2 sinks at the slow corner, 4 at the fast one), and the schedule table fails with 7 group-corner misses.
 
 Open after this run
 -------------------

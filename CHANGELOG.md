@@ -1,5 +1,20 @@
 # Changelog
 
+## 1.9 (commit 28d2b5b, run release-12)
+
+The ECO's clock-slew repair mended, on release 1.8's RTL and detailed route: `clk_core` is back within 350 ps of insertion delay and 80 ps of spread at both corners (322.1 and 55.4 ps at the slow corner, against 379.8 and 113.3 ps in release 1.8). The skew schedule still misses (signoff/pending).
+
+### Flow
+- `flow/eco.tcl` repairs a clock net's slew with a clock buffer of the leaf split's kind (`BUFx8_ASAP7_75t_SL`), with only registers behind it, and no longer sizes a clock driver as a signal driver.
+- A clock pin on a leaf that a split or gate clone of the same round has changed is left to that change; the next round judges it on its own extraction. No leaf takes a second buffer behind a split.
+- A leaf split that the tree stage hung below a clock gate gives way to a clone of the gate beside its registers, which keeps them at the gate's depth: the credit loop's latest register comes at +29.1 ps at the slow corner, against +45.0 ps.
+- `flow/eco_schedule.tcl` has two switches, off in the flow: a guard on the macro pins' estimates and gate clones for late gated registers (trial late-gates-1, runs/late-gates-1.rst).
+
+### Documents
+- Interface, Slots and credit: no head write is named only in a cycle in which a write enters an empty order or the head write leaves it.
+- Model check, Decisions: an ABORT TASK for a stream whose STATUS has arrived follows Interface, Aborts.
+- `scripts/paths_excerpt.py` writes a run's worst setup and hold paths from sign-off's timing reports.
+
 ## 1.8 (commit 08b47cc, run release-11)
 
 The RTL mended in eight places where the block broke its interface under legal input, each with a test in the main testbench that fails on release 1.7's RTL, and the block laid out again from synthesis on the specification's outline of 169.56 x 254.34 um (run release-11, built twice, equal at every stage). Run release-10, whose outline followed the cell area, failed sign-off on the die area alone. Setup is +22.4 ps and hold +4.2 ps. `clk_core` misses its insertion and spread targets at the slow corner (379.8 and 113.3 ps), because the ECO's slew step clocks four registers through two LVT buffers, and the skew schedule misses as before (README, Status; signoff/pending). The interface and plan close their open cases and state what the RTL does. The hold-buffer figure now counts every cell that the flow adds for hold: 3.36%.

@@ -4,30 +4,34 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.8 is commit 08b47cc, the database of run release-11: the RTL mended in eight places where release 1.7 broke its interface under legal input at the ports (CHANGELOG, 1.8), laid out from synthesis on the specification's outline of 169.56 x 254.34 µm. Since 181d3a3 `flow/floorplan.tcl` holds the outline's width at 169.56 µm; run release-10, whose outline followed the cell area at 53% utilization, came one 1.08 µm step wider and failed sign-off on the die area alone (runs/release-10.rst). Run release-11 was built twice at `THREADS=6`, in build b2, a clean clone with an empty build folder at 023cf33, and in build t1, the folder of trial die-cap-1, whose stages to global route have the same inputs; the two are equal at every stage, the GDS included (4bf02513...), and their views byte for byte (runs/release-11-compare.txt). `signoff run signoff/uasp.toml --record` at 41ef11b in t1 ended in SIGNOFF PASS: 29 checks passed, `goals` among them with the die at 43,126 µm², and frozen, antenna, levels, faults and record were not applicable (runs/release-11.rst). At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks gave t1's results where they had ended when this was written: the clock report failed at both corners and the schedule table with 7 group-corner misses, and the cell mix (3.36% hold cells), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners and the drop-in top passed, so `make signoff` ended with status 2 after 4,998 s.
+Release 1.9 is commit 28d2b5b, the database of run release-12: release 1.8's RTL and its layout up to the detailed route (run release-11), with the ECO and later stages of a80b83e. Since that commit the ECO's clock-slew step repairs a clock net with a clock buffer of the leaf split's kind, leaves a leaf that a split or gate clone of the same round changed to that change, and replaces a tree-stage split below a clock gate by a clone of the gate (CHANGELOG, 1.9; runs/release-12.rst). Build e1, a copy of release-11's build b2 (a clean clone with an empty build folder), ran `make eco final gds THREADS=6` at a80b83e and `make views` at 62604c6; the ECO took 7,349 s in three rounds. `signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions` at f865516 in e1 passed its 7 checks and renewed those figures of runs/signoff.csv. At the release commit 28d2b5b, `signoff run signoff/uasp.toml --release` in e1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 2,973 s; frozen, antenna, levels and faults were not applicable. Build e1b, another copy of b2's folder, ran the same ECO and later stages at 62604c6 and equals e1 at every stage, the GDS included, and in its 17 views byte for byte (runs/release-12-compare.txt).
 
-Each of the eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks in the record run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` pass (in `make signoff` at 08b47cc in b2), `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at 0f6e298 in 1,920 s on 8 of the 15 cores beside `make signoff`, and at cbbfe2f, whose CI inputs are release 1.8's, in 3,675 s on 3 cores beside the two builds.
+Each of the eight mends of release 1.8 has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst); the RTL has not changed since. Sign-off's function checks in the release run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` passed in `make signoff` at 08b47cc in b2, `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst). CI (`.ci/run`) passed from a clean clone with an empty HOME at 28d2b5b in 1,921 s on 9 of the 15 cores beside build e1b's views.
 
-Run release-11's layout, on sign-off's extraction of its final database:
+Run release-12's layout, on sign-off's extraction of its final database:
 
-- After routing the block has 66,152 standard cells in 9,430.1 µm² (release 1.7: 61,634 and 8,834.8 µm²) and draws 125.5 mW. The mended RTL synthesizes to 59,262 cells against 55,579, mostly for the two age matrices.
-- Setup is +22.4 ps at the slow corner (`dout_state[4]` to the enable of scheduler entry 7's clock gate clone) and hold +4.2 ps at the fast corner in both modes (`g_bank[7].u_bank.address[3]` to the bank 7 high macro's address input, whose clock pin comes 35.8 ps late at that corner); release 1.7 had +27.1 and +8.1 ps.
-- `clk_core` misses its targets at the slow corner: its latest register comes at 379.8 ps and its registers spread over 113.3 ps, against at most 350 and 80 ps. Four registers on one clock leaf are clocked through two LVT slew buffers that the ECO put on the leaf and behind its split buffer; without them the latest register is 333.6 ps (runs/release-11.rst; signoff/pending). At the fast corner `clk_core` comes at 265.7 ps latest with 71.3 ps of spread. Every other domain comes at most at 291.1 ps with at most 20.3 ps of spread.
-- Every cell that the flow adds for hold takes 3.36% of the standard-cell area (317.1 of 9,430.1 µm²): the resizer's hold buffers 282.3 µm², the ECO's delay buffers before listed hold endpoints 33.6 µm² and the root delay chains 1.2 µm². Counted the same way, release 1.7's database (build s10) reads 3.49%, where 3.22% was reported when only the resizer's buffers were counted.
-- The skew schedule misses as before and was not worked on in this run: 3 core-side macro pins at the slow corner and 4 at the fast one, the credit loop 63 and 8 of its 1,036 registers outside 15 ps, the crossbar 15 and 20 of its 256, 7 group-corner misses in the schedule table (signoff/pending).
-- The own checks on t1's final database: the cell mix, all 16 scan chains, the four-state run, the views check in both modes at three corners (worst 4.61 ps) and the drop-in top pass. The clock report fails at both corners (the core tree at the slow corner, the schedule at both) and the schedule table fails.
+- After routing the block has 66,136 standard cells in 9,429.0 µm² and draws 125.6 mW. The RTL synthesizes to 59,262 cells (59,238 as sign-off counts them).
+- Setup is +26.7 ps at the slow corner (scheduler entry 15's `state[2]` to the pool's `staged[29]`) and hold +8.0 ps at the fast corner in both modes (`g_bank[5].u_bank.write_data[1]` to the bank 5 low macro's write data; runs/release-12-paths.txt).
+- `clk_core` meets its targets at both corners: its registers come from 266.7 to 322.1 ps at the slow corner (55.4 ps of spread) and from 194.7 to 235.6 ps at the fast corner (41.0 ps), against at most 350 and 80 ps. Every other domain comes at most at 291.0 ps with at most 20.3 ps of spread. The trunk takes 114.0 ps (slow) and 82.9 ps (fast). Sign-off's worst clock-pin slew at the typical corner is 53.3 ps (`g_entry[9].last_request`), under its 60 ps limit.
+- Every cell that the flow adds for hold takes 3.35% of the standard-cell area (316.1 of 9,429.0 µm²: the resizer's hold buffers 282.3 µm², the ECO's delay buffers before listed hold endpoints 32.6 µm², the root delay chains 1.2 µm²). SLVT cells are 8.2% (5,401).
+- The skew schedule misses (signoff/pending): 2 core-side macro pins at the slow corner (bank 7 low 15.3 ps late, the emulator receive FIFO's read clock 18.7 ps early) and 4 at the fast one; the credit loop 61 and 6 of its 1,036 registers outside 15 ps, the latest 29.1 ps late; the crossbar 15 and 20 of its 256, up to 21.6 ps late; 7 group-corner misses in the schedule table. Release 1.7 had 0 and 6 macro pins, the credit loop 72 and 9 up to 28.0 ps, the crossbar 0 and 0, and 4 group-corner misses. The causes found are in runs/release-12.rst.
+- The own checks on e1's final database: the cell mix, all 16 scan chains and the four-state run pass. So do the views check in both modes at three corners (worst 4.61 ps, setup of `usb_dout_stream[1]` at the slow corner) and the drop-in top (2,088 / 2,232 V7 cuts on VDD / VSS, no router marker). The clock report fails at both corners on the schedule alone, and the schedule table fails.
 
-By the project's rule (SIGNOFF PASS and every own check passed) release 1.8 is signed off by sign-off but not in full: the core tree's insertion delay and spread and the skew schedule miss (signoff/pending). Weaknesses found in this work are listed in runs/release-10.rst and runs/release-11.rst.
+By the project's rule (SIGNOFF PASS and every own check passed) release 1.9 is not signed off in full: the skew schedule misses (signoff/pending). Weaknesses found in this work are listed in runs/release-11.rst and runs/release-12.rst.
 
-Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b, runs/tree-exp-4.patch at d4fce3f and runs/die-cap-1.patch at c3b6006 (in the flow since 181d3a3).
+Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b, runs/tree-exp-4.patch at d4fce3f, runs/die-cap-1.patch at c3b6006 (in the flow since 181d3a3) and runs/late-gates-1.patch at a80b83e.
 
-![Placement of run release-11 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
+![Placement of run release-12 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
 
-![The clk_core tree of run release-11 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
+![The clk_core tree of run release-12 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
 
-![Global-route congestion of run release-11, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+![Global-route congestion of run release-12, usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
 
-![Supply straps of run release-11: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+![Supply straps of run release-12: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+
+## Release 1.9
+
+Release 1.9 is commit 28d2b5b, the database of run release-12 (above): release-11's detailed route with the ECO and later stages of a80b83e, built in e1, GDS ea019d42ba50cf296fb3bdf33886a762e89f1f0a4864203e97ff257ad8a1a520. Its views were committed at f865516 and its record at 28d2b5b. `signoff run signoff/uasp.toml --release` at 28d2b5b in e1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 2,973 s. `clk_core` meets its insertion delay and spread at both corners again; the clock report and the schedule table fail on the skew schedule alone, so `make signoff` would end with a failing status.
 
 ## Release 1.8
 
@@ -71,40 +75,40 @@ Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a
 
 ## Targets and results
 
-Two columns of figures: release 1.7's database (run release-9: f8c4304's ECO and later stages on release-8's detailed route in build v10, again in v10b, and in build s10 from an empty folder at 06e1d12; views at b2d4fb3, record at 06e1d12, judged by `make signoff THREADS=6` at 06e1d12 in v10 and in s10) and release 1.8's (run release-11: the mended RTL laid out from synthesis on the specification's outline in builds b2, from an empty build folder, and t1; views at 41ef11b, judged by `signoff run signoff/uasp.toml --record` at 41ef11b in t1). Run release-10's figures, on the wider outline that failed the die area, are in runs/release-10.rst. Timing and clock figures are on sign-off's extraction of the final layout; the clock, cell and own-check figures of release 1.8 come from t1's final database. The worst paths are excerpted in runs/release-9-paths.txt and runs/release-11-paths.txt.
+Two columns of figures: release 1.8's database (run release-11: the mended RTL laid out from synthesis on the specification's outline in builds b2, from an empty build folder, and t1; views at 41ef11b, judged by `signoff run signoff/uasp.toml --record` at 41ef11b in t1) and release 1.9's (run release-12: release-11's detailed route with the ECO and later stages of a80b83e in build e1, a copy of b2's folder; views at f865516, record at f865516, judged by `signoff run signoff/uasp.toml --release` at 28d2b5b in e1). Release 1.7's figures are in runs/release-9.rst. Timing and clock figures are on sign-off's extraction of the final layout; the clock, cell and own-check figures of release 1.9 come from e1's final database. The worst paths are excerpted in runs/release-11-paths.txt and runs/release-12-paths.txt.
 
-| Item | Target | Release 1.7, run release-9 (06e1d12) | Release 1.8, run release-11 (41ef11b) |
+| Item | Target | Release 1.8, run release-11 (41ef11b) | Release 1.9, run release-12 (f865516) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` (17 of 17) among them, in `make signoff THREADS=6` at 06e1d12 (build v10); `--release` at 06e1d12 (build v10b): SIGNOFF PASS, 30 checks; `make signoff THREADS=6` as one command from an empty build folder at 06e1d12 on a newly set up machine (build s10): SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (record not applicable), in `signoff run --record` at 41ef11b (build t1), `goals` among them with the die at 43,126 µm²; at the release commit 08b47cc `--release` (build t1) and `make signoff THREADS=6` (build b2): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them |
-| Builds of the stage inputs | equal | three builds (v10, a copy of build v8's folder; v10b, a copy of build s9's; and s10, `make signoff` as one command from an empty folder at 06e1d12) equal at every stage, the GDS included (80c4debc...); the views of v10 and v10b byte for byte, and s10's equal to the committed ones (`rebuilt` 17 of 17) | two builds (b2, a clean clone with an empty build folder at 023cf33, and t1, trial die-cap-1's folder with the same stage inputs) equal at every stage, the GDS included (4bf02513...), and their 17 views byte for byte (runs/release-11-compare.txt) |
-| Core clock setup, slow corner | 1.111 ns met | +27.1 ps (`g_entry[13].state[2]` to `u_pool.next_slot[11][1]`; runs/release-9-paths.txt) | +22.4 ps (`dout_state[4]` to the enable of `g_entry[7]`'s gate clone `u_icg_5`; runs/release-11-paths.txt) |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record not applicable), in `signoff run --record` at 41ef11b (build t1), `goals` among them with the die at 43,126 µm²; at the release commit 08b47cc `--release` (build t1) and `make signoff THREADS=6` (build b2): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them | `signoff run --record --only placement,routing,power,slack,sdc,constrained,exceptions` at f865516 (build e1): 7 checks passed; at the release commit 28d2b5b `--release` (build e1): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 2,973 s |
+| Builds of the stage inputs | equal | two builds (b2, a clean clone with an empty build folder at 023cf33, and t1, trial die-cap-1's folder with the same stage inputs) equal at every stage, the GDS included (4bf02513...), and their 17 views byte for byte (runs/release-11-compare.txt) | two builds (e1 at a80b83e and e1b at 62604c6, whose ECO inputs are the same, each a copy of b2's folder) equal at every stage, the GDS included (ea019d42...), and their 17 views byte for byte (runs/release-12-compare.txt) |
+| Core clock setup, slow corner | 1.111 ns met | +22.4 ps (`dout_state[4]` to the enable of `g_entry[7]`'s gate clone `u_icg_5`; runs/release-11-paths.txt) | +26.7 ps (`g_entry[15].state[2]` to `u_pool.staged[29]`; runs/release-12-paths.txt) |
 | Other clocks, setup | met | met | met |
-| Hold, functional mode, every corner | met | +8.1 ps (fast, the resequencer's `answer_valid` to the scan input of `u_staging_queue.entry[0][48]`), +23.8 ps (slow) | +4.2 ps (fast, `g_bank[7].u_bank.address[3]` to the bank 7 high macro's `addr_in[3]`), +22.8 ps (slow) |
-| Hold, shift mode | met | +8.1 ps (fast), +23.8 ps (slow) | +4.2 ps (fast), +9.1 ps (slow, `scan_in[0]`) |
+| Hold, functional mode, every corner | met | +4.2 ps (fast, `g_bank[7].u_bank.address[3]` to the bank 7 high macro's `addr_in[3]`), +22.8 ps (slow) | +8.0 ps (fast, `g_bank[5].u_bank.write_data[1]` to the bank 5 low macro's `wd_in[1]`), +22.8 ps (slow) |
+| Hold, shift mode | met | +4.2 ps (fast), +9.1 ps (slow, `scan_in[0]`) | +8.0 ps (fast), +9.1 ps (slow) |
 | Setup / hold uncertainty | 3% of period / 8 ps | the same | the same |
 | USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | set; met in both modes |
-| Insertion delay, any domain | at most 350 ps | met: clk_core 313.0 ps (slow), 230.8 ps (fast); every other domain at most 287.0 ps | missed: clk_core 379.8 ps (slow), four registers behind two ECO slew buffers on one leaf, 333.6 ps without them; 265.7 ps (fast); every other domain at most 291.1 ps |
-| Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 52.7 ps (slow), 42.4 ps (fast); every other domain at most 18.7 ps | missed: clk_core 113.3 ps (slow), by the same four registers; 71.3 ps (fast); every other domain at most 20.3 ps |
-| Core trunk, port to the register root | 130 ps (plan, Core tree) | 115.9 ps (slow), 84.7 ps (fast) | 113.9 ps (slow), 82.8 ps (fast) |
-| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 0 macro pins (slow) and 6 (fast); schedule table 4 group-corner misses (crossbar 0 of 256 at both corners; credit loop 72 and 9 of 1,013; the strip-side FIFO clocks within 15 ps) | missed: 3 macro pins (slow) and 4 (fast); schedule table 7 group-corner misses (crossbar 15 and 20 of 256; credit loop 63 and 8 of 1,036; the strip-side FIFO clocks within 15 ps) |
-| Clock-pin slew, typical corner | at most 60 ps | 46.1 ps (`g_entry[5].need[3]`) | 53.3 ps (`g_entry[9].last_request`) |
-| Hold buffers | under 10% of standard-cell area | 3.22% counting the resizer's hold buffers alone (284.7 of 8,834.8 µm²); 3.49% (308.7 µm²) counting every cell added for hold (build s10) | 3.36% counting every cell added for hold (317.1 of 9,430.1 µm²: resizer 282.3, ECO 33.6, root delay chains 1.2) |
-| SLVT | at most 25% of cells | 8.4% (5,194 of 61,634) | 8.2% (5,398 of 66,152) |
-| Static IR drop | at most 3% per rail | 1.96% (13.7 mV, VSS), 1.93% (13.5 mV, VDD), fed only at the 42 M7 pin shapes of each net | 2.15% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net |
-| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-9's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-11's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
-| Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² | 43,125.9 µm² (169.56 x 254.34 µm, the width held by the floorplan; 54.3% starting utilization) |
+| Insertion delay, any domain | at most 350 ps | missed: clk_core 379.8 ps (slow), four registers behind two ECO slew buffers on one leaf, 333.6 ps without them; 265.7 ps (fast); every other domain at most 291.1 ps | met: clk_core 322.1 ps (slow), 235.6 ps (fast); every other domain at most 291.0 ps |
+| Skew per domain | at most 80 ps outside scheduled sinks | missed: clk_core 113.3 ps (slow), by the same four registers; 71.3 ps (fast); every other domain at most 20.3 ps | met: clk_core 55.4 ps (slow), 41.0 ps (fast); every other domain at most 20.3 ps |
+| Core trunk, port to the register root | 130 ps (plan, Core tree) | 113.9 ps (slow), 82.8 ps (fast) | 114.0 ps (slow), 82.9 ps (fast) |
+| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 3 macro pins (slow) and 4 (fast); schedule table 7 group-corner misses (crossbar 15 and 20 of 256; credit loop 63 and 8 of 1,036; the strip-side FIFO clocks within 15 ps) | missed: 2 macro pins (slow) and 4 (fast); schedule table 7 group-corner misses (crossbar 15 and 20 of 256, up to 21.6 ps late; credit loop 61 and 6 of 1,036, up to 29.1 ps late; the strip-side FIFO clocks within 15 ps) |
+| Clock-pin slew, typical corner | at most 60 ps | 53.3 ps (`g_entry[9].last_request`) | 53.3 ps (`g_entry[9].last_request`) |
+| Hold buffers | under 10% of standard-cell area | 3.36% counting every cell added for hold (317.1 of 9,430.1 µm²: resizer 282.3, ECO 33.6, root delay chains 1.2) | 3.35% counting every cell added for hold (316.1 of 9,429.0 µm²: resizer 282.3, ECO 32.6, root delay chains 1.2) |
+| SLVT | at most 25% of cells | 8.2% (5,398 of 66,152) | 8.2% (5,401 of 66,136) |
+| Static IR drop | at most 3% per rail | 2.15% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net | 2.14% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net |
+| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-11's abstract joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-12's abstract (equal to release-11's) joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
+| Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² (169.56 x 254.34 µm, the width held by the floorplan; 54.3% starting utilization) | 43,125.9 µm² (169.56 x 254.34 µm) |
 | Keep-out free of cells and routing | empty | empty | empty |
-| DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed; no router marker after the ECO's two rounds | sign-off's drc check passed; no router marker after the ECO's second round |
-| Cells | about 50,000 planned, 100,000 at most | 61,634 standard cells after routing, 8,834.8 µm²; 55,555 synthesized | 66,152 standard cells after routing, 9,430.1 µm²; 59,262 synthesized |
-| Power | (estimate) | 124.1 mW | 125.5 mW |
+| DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed; no router marker after the ECO's second round | sign-off's drc check passed; no router marker after the ECO's third round |
+| Cells | about 50,000 planned, 100,000 at most | 66,152 standard cells after routing, 9,430.1 µm²; 59,262 synthesized | 66,136 standard cells after routing, 9,429.0 µm²; 59,262 synthesized |
+| Power | (estimate) | 125.5 mW | 125.6 mW |
 | Packet cycles in the sustained workload | at most 64 | 64 | 64 |
-| Mutants | 26 of 30, 14 of 20 | the same (sign-off's mutants check passed) | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) |
-| Coverage | 90% of lines and branches | 97.5% lines, 96.5% branches (sign-off's coverage check) | 97.9% lines, 97.2% branches (sign-off's coverage check) |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) |
+| Coverage | 90% of lines and branches | 97.9% lines, 97.2% branches (sign-off's coverage check) | 97.9% lines, 97.2% branches (sign-off's coverage check) |
 | Scan shift through every chain | all 16 chains flush | all 16 | all 16 |
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 1.27 ps (setup of emu_rx_data[3] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) |
-| Uncontended staged read | at most 6 core cycles | unchanged RTL | not measured again (the staging read path's RTL is unchanged) |
-| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 20.5 min (1,229 s) at 06e1d12, beside other runs; the later documents do not change its inputs | `.ci/run` passed from a clean clone with an empty HOME in 32.0 min (1,920 s) at 0f6e298 on 8 of the 15 cores beside `make signoff`, and in 61.3 min (3,675 s) at cbbfe2f on 3 cores beside the two layout builds |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) |
+| Uncontended staged read | at most 6 core cycles | not measured again (the staging read path's RTL is unchanged) | not measured again (the RTL is release 1.8's) |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 32.0 min (1,920 s) at 0f6e298 on 8 of the 15 cores beside `make signoff`, and in 61.3 min (3,675 s) at cbbfe2f on 3 cores beside the two layout builds | `.ci/run` passed from a clean clone with an empty HOME in 32.0 min (1,921 s) at 28d2b5b on 9 of the 15 cores beside build e1b's views |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
