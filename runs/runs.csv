@@ -78,3 +78,4 @@ die-cap-1,c3b6006 with runs/die-cap-1.patch (build t1: a clean clone with releas
 release-11,023cf33 (build b2: a clean clone with an empty build folder; make gds THREADS=6 and make views; build t1: trial die-cap-1's folder with the same stage inputs); views at 41ef11b; record at 41ef11b in t1,SIGNOFF PASS 29 checks (record n/a) with the die at 169.56 x 254.34 um; at 08b47cc --release in t1 and make signoff THREADS=6 in b2 SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17); b2 and t1 equal at every stage (GDS 4bf02513) and in their views; clk_core 379.8 ps and 113.3 ps skew (slow; four registers behind two ECO slew buffers) and 265.7 / 71.3 ps (fast); schedule 3 slow / 4 fast macro misses; schedule table 7 group-corner misses (credit loop 63 / 8; crossbar 15 / 20); hold cells 3.36%,+22.4,0,+4.2,0,0 router markers,9430.1 cell,233 to the views in b2 (ECO 114 in two rounds; shared with t1 and CI),release-11.rst
 late-gates-1,a80b83e with runs/late-gates-1.patch (a copy of build b2's folder; make eco THREADS=6; stopped in round 2),ECO round 1 with gate clones for late gated registers and a guard on the macro estimates: credit loop 72 / 0 up to +23.9 ps (release-12 round 1: 62 / 6 up to +29.1); bank 6 high's clock 60.8 ps late and hold -28.1 ps on its inputs; 4 clone test-enable pins over the slew limit; 6 group-corner misses; not in the flow,n/a (round 1),n/a,-28.1 (round 1),n/a,n/a,n/a,about 75 to round 1's check,late-gates-1.rst
 release-12,a80b83e (build e1: a copy of release-11's build b2; make eco final gds THREADS=6 from release-11's detailed route; build e1b: the same at 62604c6); views at f865516; record (--only placement routing power slack sdc constrained exceptions) at f865516 in e1,SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17) in --release at 28d2b5b in e1; e1 and e1b equal at every stage (GDS ea019d42); clk_core 322.1 ps and 55.4 ps skew (slow) and 235.6 / 41.0 ps (fast); schedule 2 slow / 4 fast macro misses; schedule table 7 group-corner misses (credit loop 61 / 6 up to +29.1 ps; crossbar 15 / 20); hold cells 3.35%,+26.7,0,+8.0,0,0 router markers,9429.0 cell,123 for the ECO and later stages to the GDS (ECO 122 in three rounds; beside e1b) and 23 for the views,release-12.rst
+trim-1,c098512 with runs/trim-1.patch (a copy of build e1; make trim final gds THREADS=6; stopped in round 2),schedule trim round 1 with 6 named clock edits after the ECO: read clock -4.5 / +7.9 ps (release-12: -18.7 / -0.4); bank 6 low +25.9 / +45.5 ps; crossbar 12 / 15 up to +19.0 ps; credit loop 89 / 25 up to +23.4 ps; 6 group-corner misses; not in the flow,+18.0 (round 1),n/a,-14.9 (round 1),n/a,0 router markers,n/a,about 27 to round 1's check,trim-1.rst

@@ -14,12 +14,12 @@ Run release-12's layout, on sign-off's extraction of its final database:
 - Setup is +26.7 ps at the slow corner (scheduler entry 15's `state[2]` to the pool's `staged[29]`) and hold +8.0 ps at the fast corner in both modes (`g_bank[5].u_bank.write_data[1]` to the bank 5 low macro's write data; runs/release-12-paths.txt).
 - `clk_core` meets its targets at both corners: its registers come from 266.7 to 322.1 ps at the slow corner (55.4 ps of spread) and from 194.7 to 235.6 ps at the fast corner (41.0 ps), against at most 350 and 80 ps. Every other domain comes at most at 291.0 ps with at most 20.3 ps of spread. The trunk takes 114.0 ps (slow) and 82.9 ps (fast). Sign-off's worst clock-pin slew at the typical corner is 53.3 ps (`g_entry[9].last_request`), under its 60 ps limit.
 - Every cell that the flow adds for hold takes 3.35% of the standard-cell area (316.1 of 9,429.0 µm²: the resizer's hold buffers 282.3 µm², the ECO's delay buffers before listed hold endpoints 32.6 µm², the root delay chains 1.2 µm²). SLVT cells are 8.2% (5,401).
-- The skew schedule misses (signoff/pending): 2 core-side macro pins at the slow corner (bank 7 low 15.3 ps late, the emulator receive FIFO's read clock 18.7 ps early) and 4 at the fast one; the credit loop 61 and 6 of its 1,036 registers outside 15 ps, the latest 29.1 ps late; the crossbar 15 and 20 of its 256, up to 21.6 ps late; 7 group-corner misses in the schedule table. Release 1.7 had 0 and 6 macro pins, the credit loop 72 and 9 up to 28.0 ps, the crossbar 0 and 0, and 4 group-corner misses. The causes found are in runs/release-12.rst.
+- The skew schedule misses (signoff/pending): 2 core-side macro pins at the slow corner (bank 7 low 15.3 ps late, the emulator receive FIFO's read clock 18.7 ps early) and 4 at the fast one; the credit loop 61 and 6 of its 1,036 registers outside 15 ps, the latest 29.1 ps late; the crossbar 15 and 20 of its 256, up to 21.6 ps late; 7 group-corner misses in the schedule table. Release 1.7 had 0 and 6 macro pins, the credit loop 72 and 9 up to 28.0 ps, the crossbar 0 and 0, and 4 group-corner misses. The causes found are in runs/release-12.rst. Trial trim-1 (runs/trim-1.rst, not in the flow) made named clock edits after the ECO on release-12's routed database: the read clock came within the tolerance as estimated, but the clock nets that the edits touched came back slower from their incremental route (bank 6 low's clock +25.9 ps, the credit loop 89 misses), and hold failed by 14.9 ps; it was stopped in its second round.
 - The own checks on e1's final database: the cell mix, all 16 scan chains and the four-state run pass. So do the views check in both modes at three corners (worst 4.61 ps, setup of `usb_dout_stream[1]` at the slow corner) and the drop-in top (2,088 / 2,232 V7 cuts on VDD / VSS, no router marker). The clock report fails at both corners on the schedule alone, and the schedule table fails.
 
-By the project's rule (SIGNOFF PASS and every own check passed) release 1.9 is not signed off in full: the skew schedule misses (signoff/pending). Weaknesses found in this work are listed in runs/release-11.rst and runs/release-12.rst.
+By the project's rule (SIGNOFF PASS and every own check passed) release 1.9 is not signed off in full: the skew schedule misses (signoff/pending). Weaknesses found in this work are listed in runs/release-11.rst, runs/release-12.rst and runs/trim-1.rst.
 
-Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b, runs/tree-exp-4.patch at d4fce3f, runs/die-cap-1.patch at c3b6006 (in the flow since 181d3a3) and runs/late-gates-1.patch at a80b83e.
+Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b, runs/tree-exp-4.patch at d4fce3f, runs/die-cap-1.patch at c3b6006 (in the flow since 181d3a3) runs/late-gates-1.patch at a80b83e and runs/trim-1.patch at c098512.
 
 ![Placement of run release-12 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
 
