@@ -290,7 +290,7 @@ Up to release 1.3 the supply pins were the M6 straps, which the abstract's M7 co
 Skew schedule
 -------------
 
-The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``, which fails when a sink of any group is off by more than 15 ps at either corner. The figures below are from the table of release-12's database on sign-off's parasitics, against register means of 288.6 ps (slow) and 211.1 ps (fast) for ``clk_core``.
+The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``, which fails when a sink of any group is off by more than 15 ps at either corner. The figures below are from the table of release-12's database on sign-off's parasitics, against register means of 288.7 ps (slow) and 211.2 ps (fast) for ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -305,45 +305,45 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - staging SRAM clock pins
      - 16
      - -55
-     - -60.6 to -38.5
-     - -58.5 to -18.4
-     - 2 / 4
+     - -60.5 to -39.7
+     - -58.5 to -19.6
+     - 1 / 4
      - 50 ps of macro hold on the inputs from the bank input registers
    * - command and status store clock pins
      - 2
      - -55
      - -60.5, -60.9
-     - -52.7, -52.8
+     - -52.7, -52.9
      - 0 / 0
      - the same, on the store registers
    * - core-side register-file clock pins
      - 6
      - -55
      - -73.7 to -56.1
-     - -59.5 to -46.7
+     - -59.6 to -46.8
      - 1 / 0
      - the same, on the core-side pointer and write data registers
    * - strip-side register-file clock pins
      - 6
      - 0
-     - -4.6 to 14.6
+     - -4.6 to 14.7
      - -13.2 to 1.4
      - 0 / 0
      - none (hold buffers on the write inputs); the ECO puts an SLVT buffer ahead of the USB ingress high write clock's tap, whose LVT delay buffers gave its lead back at the fast corner
    * - crossbar registers, the read ports' data registers that take data from the east bank pairs
      - 256
      - 0
-     - -11.8 to 21.5
-     - -8.7 to 21.1
+     - -11.7 to 21.6
+     - -8.7 to 21.2
      - 15 / 20
-     - the bank-to-port stage has 405.8 ps of setup slack into the read ports' data registers (618.1 ps from the east pairs), so it needs no time from the stage after it (658.7 ps); the ECO puts a delay buffer ahead of the leaf drivers whose registers of this group come early (7 in runs release-7 to release-9)
+     - the bank-to-port stage has 364.1 ps of setup slack into the read ports' data registers (587.7 ps from the east pairs), so it needs no time from the stage after it (606.6 ps); the ECO puts a delay buffer ahead of a leaf driver whose registers of this group come early where that leaves fewer misses; in run release-12 it judged eight such leaves and left each as it was
    * - credit loop: pick state, grant, the entries' need and order state, release pass and counts, and the slot pool
      - 1,036
      - 0
-     - -15.7 to 45.0
-     - -14.1 to 26.4
-     - 63 / 8
-     - the loop's worst setup slack is 27.1 ps into the pick state, 35.6 ps into the entries and 28.1 ps out of them, so no part has time to give for an early or late clock
+     - -15.7 to 29.1
+     - -14.1 to 19.8
+     - 61 / 6
+     - the loop's worst setup slack is 26.8 ps into the pick state, 38.6 ps into the entries and 28.1 ps out of them, so no part has time to give for an early or late clock
 
 The figures are run release-12's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). The far macro groups' branch arrives at the tree stage as sign-off reads it within 3 ps, but the register mean comes about 27 ps earlier on sign-off's extraction than the tree stage estimates, so those pins come late with no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch). The ECO's first round, on sign-off's extraction of the detailed route, therefore takes delay buffers out ahead of late pins, moves a far pin's tap to the branch leg ahead of its group buffer and sizes it up, judges the pins that lost delay buffers again at both corners, puts an SLVT buffer ahead of a strip-side tap that is early at the fast corner, and puts a delay buffer ahead of the crossbar leaves whose registers come early (``flow/eco_schedule.tcl``).
 
