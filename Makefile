@@ -45,9 +45,10 @@ ROUTE_SCRIPTS = flow/settings_routing.tcl $(STAGE_SCRIPTS)
 GROUTE_INPUTS = $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
 ROUTE_INPUTS = $(BUILD)/6_groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
 ECO_INPUTS = $(BUILD)/7_1_droute.odb flow/eco_rounds.sh flow/eco_verdict.py flow/eco.tcl flow/eco_schedule.tcl flow/register_groups.tcl flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_hold.tcl flow/gate_liberty.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl flow/eco_markers.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
-FINAL_INPUTS = $(BUILD)/7_route.odb flow/finish.tcl $(ROUTE_SCRIPTS)
+TRIM_INPUTS = $(BUILD)/7_route.odb flow/trim_rounds.sh flow/trim.tcl flow/trim_edits.tcl flow/eco_hold.tcl flow/eco_markers.tcl flow/eco_verdict.py flow/skew_schedule.tcl flow/gate_liberty.tcl flow/eco_leaves.tcl flow/clock_leaves.tcl signoff/uasp.toml signoff/uasp.limits.toml constraints/shift.sdc $(ROUTE_SCRIPTS)
+FINAL_INPUTS = $(BUILD)/7_4_trim.odb flow/finish.tcl $(ROUTE_SCRIPTS)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views views-parasitics views-check schedule-table drop-in signoff compare-builds ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench formal four-state pictures clean
+.PHONY: synth floorplan pdn place cts groute route eco trim final gds views views-parasitics views-check schedule-table drop-in signoff compare-builds ci ci-flow check-floorplan scan-shift cell-mix clock-report clock-groups tree-estimate early model bench formal four-state pictures clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS),\
@@ -95,7 +96,13 @@ eco: route
 	$(call stage,$(BUILD)/7_route.odb,$(ECO_INPUTS),\
 	  OPENROAD="$(OPENROAD)" ECO_MARGIN_NS=0.003 ECO_CLOCK_SLEW_PS=55 ECO_ROUNDS=3 flow/eco_rounds.sh $(BUILD))
 
-final: eco
+# The schedule trim: named clock edits on the ECO's result (flow/trim_edits.tcl), then rounds that
+# mend hold and signal slew until sign-off's setup and hold slack hold 3 ps, as after the ECO.
+trim: eco
+	$(call stage,$(BUILD)/7_4_trim.odb,$(TRIM_INPUTS),\
+	  OPENROAD="$(OPENROAD)" TRIM_MARGIN_NS=0.003 TRIM_CLOCK_SLEW_PS=55 TRIM_ROUNDS=3 flow/trim_rounds.sh $(BUILD))
+
+final: trim
 	$(call stage,$(BUILD)/final/uasp.odb,$(FINAL_INPUTS),\
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log)
 

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/settings_routing.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/7_route.odb
+load_stage $build_dir/7_4_trim.odb
 file mkdir $build_dir/final
 
 save_stage $build_dir/final/uasp.odb

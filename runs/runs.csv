@@ -79,3 +79,6 @@ release-11,023cf33 (build b2: a clean clone with an empty build folder; make gds
 late-gates-1,a80b83e with runs/late-gates-1.patch (a copy of build b2's folder; make eco THREADS=6; stopped in round 2),ECO round 1 with gate clones for late gated registers and a guard on the macro estimates: credit loop 72 / 0 up to +23.9 ps (release-12 round 1: 62 / 6 up to +29.1); bank 6 high's clock 60.8 ps late and hold -28.1 ps on its inputs; 4 clone test-enable pins over the slew limit; 6 group-corner misses; not in the flow,n/a (round 1),n/a,-28.1 (round 1),n/a,n/a,n/a,about 75 to round 1's check,late-gates-1.rst
 release-12,a80b83e (build e1: a copy of release-11's build b2; make eco final gds THREADS=6 from release-11's detailed route; build e1b: the same at 62604c6); views at f865516; record (--only placement routing power slack sdc constrained exceptions) at f865516 in e1,SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17) in --release at 28d2b5b in e1; e1 and e1b equal at every stage (GDS ea019d42); clk_core 322.1 ps and 55.4 ps skew (slow) and 235.6 / 41.0 ps (fast); schedule 2 slow / 4 fast macro misses; schedule table 7 group-corner misses (credit loop 61 / 6 up to +29.1 ps; crossbar 15 / 20); hold cells 3.35%,+26.7,0,+8.0,0,0 router markers,9429.0 cell,123 for the ECO and later stages to the GDS (ECO 122 in three rounds; beside e1b) and 23 for the views,release-12.rst
 trim-1,c098512 with runs/trim-1.patch (a copy of build e1; make trim final gds THREADS=6; stopped in round 2),schedule trim round 1 with 6 named clock edits after the ECO: read clock -4.5 / +7.9 ps (release-12: -18.7 / -0.4); bank 6 low +25.9 / +45.5 ps; crossbar 12 / 15 up to +19.0 ps; credit loop 89 / 25 up to +23.4 ps; 6 group-corner misses; not in the flow,+18.0 (round 1),n/a,-14.9 (round 1),n/a,0 router markers,n/a,about 27 to round 1's check,trim-1.rst
+trim-2,the commit that adds runs/trim-2.rst with runs/trim-2.patch (a copy of trim-1's build; trim round 1 alone; THREADS 6),trim-1's 6 clock edits with the trunk rule taken off the clock nets routed again: read clock -5.1 / +7.4 ps; bank 7 +16.2 / +17.0 ps (slow); crossbar 17 / 19 up to +20.4 ps; credit loop 130 / 59 up to +23.0 ps (clkbuf_top_2_8's registers 8 ps later); 6 group-corner misses; not in the flow,+22.0 (round 1),n/a,-11.8 (round 1),n/a,0 router markers,n/a,about 30 to round 1's check,trim-2.rst
+trim-3,the commit that adds runs/trim-2.rst with runs/trim-3.patch (a copy of trim-1's build; trim round 1 alone; THREADS 6),trim-2's edits with bank 6 low on the new macro leg too: bank 6 low +20.4 ps and bank 7 +28.3 / +29.8 ps (slow); bank 3 low -16.3 ps; crossbar 17 / 19; credit loop 130 / 58; not in the flow,+22.0 (round 1),n/a,-19.1 (round 1),n/a,0 router markers,n/a,about 30 to round 1's check,trim-2.rst
+trim-4,the commit that adds runs/trim-2.rst with runs/trim-4.patch (a copy of trim-1's build; trim round 1 alone; THREADS 6),three dummy loads off; crossbar leaves 121 and 124 to clkbuf_5_28_0; bank 3 low on a BUFx12f leg of its own; read clock delay; entry 4 gate clone: crossbar 0 / 3 up to +17.2 ps; credit loop 70 / 0 up to +20.1 ps; bank 3 low -23.9 ps and bank 7 +22.2 / +23.7 ps (slow); 4 group-corner misses; not in the flow,+25.0 (round 1),n/a,-11.9 (round 1),n/a,0 router markers,n/a,about 30 to round 1's check,trim-2.rst
