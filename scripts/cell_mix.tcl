@@ -59,12 +59,13 @@ puts [format "SLVT cells      %6d of %6d standard cells  %5.1f%%   target at mos
   $slvt $cells $share $slvt_limit [verdict [expr {$share <= $slvt_limit}]]]
 
 # Cells added for hold, by kind: the resizer's hold<N> buffers (clock tree, global route and
-# shift-mode repair), the ECO's delay buffers before listed hold endpoints, and the root delay
-# chains that the shift-mode port hold needs. A data-path buffer is put in the domain of the clock
+# shift-mode repair), the ECO's and the schedule trim's delay buffers before listed hold endpoints,
+# and the root delay chains that the shift-mode port hold needs. A data-path buffer is put in the domain of the clock
 # that captures the worst hold path through it, and a chain under the name of its clock port.
 set hold_kinds {
   resizer {^hold[0-9]+$}
   eco {^eco(_r[0-9]+)?_hold_[0-9]+$}
+  trim {^trim_r[0-9]+_hold_[0-9]+$}
   root_delay {^clock_delay_(.+)_[0-9]+$}
 }
 set hold_area [dict create]

@@ -1,5 +1,18 @@
 # Changelog
 
+## 1.10 (run release-13)
+
+The schedule trim, a stage after the ECO, brings the skew schedule closer to its offsets on release 1.9's routed layout: 1 and 4 core-side macro pins outside 15 ps at the slow and fast corners (release 1.9: 2 and 4), the crossbar 1 and 3 of 256 registers (15 and 20), the credit loop 70 and 0 of 1,036 up to +20.1 ps (61 and 6 up to +29.1 ps), 5 group-corner misses (7). The schedule still misses (signoff/pending). `clk_core` is unchanged at 322.1 and 55.4 ps at the slow corner; setup is +25.0 ps and hold +8.1 ps.
+
+### Flow
+- `make trim` (`flow/trim_rounds.sh`, `flow/trim.tcl`, `flow/trim_edits.tcl`) runs between the ECO and the final stage. Its first round takes the tree stage's dummy loads off four level-5 clock nets, moves two crossbar leaves to an earlier level-5 buffer, puts an SLVT buffer ahead of the emulator receive FIFO's read-clock tap, and clones scheduler entry 4's gate `u_icg_5` for its far registers. Later rounds put delay buffers ahead of the hold endpoints that `flow/eco_hold.tcl` lists and buffer signal pins over the slew limit, until sign-off's slack and electrical checks hold the ECO's margin.
+- A clock net that the trim routes again keeps the tree's layers and loses the trunk rule: with twice the spacing on M4 to M7 the router took such nets down to M3 (trial trim-2's probe).
+- `scripts/cell_mix.tcl` counts the trim's delay buffers among the cells added for hold.
+
+### Documents
+- Integration notes, Skew schedule: the table, its reasons and the register means are those of the committed schedule table.
+- Trials trim-2 to trim-4 (runs/trim-2.rst) and run release-13 (runs/release-13.rst).
+
 ## 1.9 (commit 28d2b5b, run release-12)
 
 The ECO's clock-slew repair mended, on release 1.8's RTL and detailed route: `clk_core` is back within 350 ps of insertion delay and 80 ps of spread at both corners (322.1 and 55.4 ps at the slow corner, against 379.8 and 113.3 ps in release 1.8). The skew schedule still misses (signoff/pending).
