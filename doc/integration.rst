@@ -283,7 +283,7 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
 
 A top joins them from its own M8 grid: horizontal M8 straps of each net no more than 16 µm apart, the shortest pin shape being 16.5 µm long, with V7 cuts where they cross a pin of the same net. The drop-in top (``make drop-in``) does so with M8 straps at a pitch of 10.8 µm and checks that every pin shape of the abstract has a V7 cut (Abstract). The block needs nothing from M8 but those crossings, and its abstract leaves M8 and above free.
 
-The static IR drop is at most 3% per rail, measured with the supply entering only at these pins. Sign-off's analysis of run release-12 feeds each net only over its 42 pin shapes on M7 and gives 2.07% (14.5 mV) on VDD and 2.14% (15.0 mV) on VSS at 125.6 mW in the workload of the testbench (run release-6: 1.92% and 1.95% at 124.1 mW; release-5: 107.8 mW of its 124.1 mW in the macros). The drop-in top joined its M8 straps at a pitch of 10.8 µm to all 42 pin shapes of each net on run release-12's abstract, with 2,088 V7 cuts on VDD and 2,232 on VSS, and routed with no router marker (``make drop-in`` in ``make views-check``), as on release-5's. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the M8 straps adds to this, so the top must hold its drop within the chip's budget less the block's.
+The static IR drop is at most 3% per rail, measured with the supply entering only at these pins. Sign-off's analysis of run release-13 feeds each net only over its 42 pin shapes on M7 and gives 2.07% (14.5 mV) on VDD and 2.14% (15.0 mV) on VSS at 125.5 mW in the workload of the testbench (run release-6: 1.92% and 1.95% at 124.1 mW; release-5: 107.8 mW of its 124.1 mW in the macros). The drop-in top joined its M8 straps at a pitch of 10.8 µm to all 42 pin shapes of each net on run release-13's abstract, with 2,088 V7 cuts on VDD and 2,232 on VSS, and routed with no router marker (``make drop-in`` in ``make views-check``), as on release-5's. The macros' power is only what their views state, so power and drop are estimates. The top's own drop from the chip supply to the M8 straps adds to this, so the top must hold its drop within the chip's budget less the block's.
 
 Up to release 1.3 the supply pins were the M6 straps, which the abstract's M7 cover hid from a top (PDN-0006 in the drop-in top). Straps at 10.8 µm over the whole core on M7 (runs route-22 and route-24) cost the core tree its targets, because clock nets above the leaves lost their M7 tracks in the spine and channels (run supply-1).
 

@@ -1,5 +1,5 @@
 release-13: the schedule trim after the ECO, on release-12's routed database
-===========================================================================
+============================================================================
 
 Run release-12 left the skew schedule short of release 1.7's figures: 2 core-side macro pins outside 15 ps at the slow corner and 4 at the fast one, 15 and 20 of the crossbar's 256 registers, the credit loop's 61 and 6 of 1,036 registers up to 29.1 ps late, and 7 group-corner misses (runs/release-12.rst). Since b28f7d7 a stage after the ECO, ``make trim`` (``flow/trim_rounds.sh``, ``flow/trim.tcl``, ``flow/trim_edits.tcl``), makes named clock edits on the ECO's routed, filled database and routes the nets that they touch again; further rounds mend hold and signal slew, each judged by sign-off's ``slack`` and ``electrical`` checks as after the ECO. Nothing before the ECO changed, so this run starts from release-12's ECO result.
 
@@ -67,18 +67,27 @@ On sign-off's extraction of the final database (``make views``' extraction; ``sc
 Release 1.7's figures (run release-9) were 0 / 6 macro pins, the crossbar 0 / 0, the credit loop 72 / 9 up to +28.0 ps and 4 group-corner misses. Release-13 meets or passes them at the fast corner's macro pins and in the credit loop, and falls short by one macro pin at the slow corner (0.6 ps), by the crossbar's 1 / 3 registers and by one group-corner miss:
 
 - Bank 7 low comes 15.6 ps late at the slow corner, on ``clknet_macro_clk_core_0_leg2`` as the ECO routed it (15.3 ps in release-12 against a register mean 0.2 ps later). Every edit tried on that leg made the bank 7 pins later (16.2 to 29.8 ps in trials trim-1 to trim-4), because the leg was routed again each time.
-- The crossbar's four are ``u_tx_read.data`` registers on ``clkbuf_driver_19``'s leaves 204 and 205 (+16.3 to +17.5 ps at the fast corner) and one at +15.1 ps at the slow corner: ``clkbuf_driver_19`` is ``clkbuf_top_2_7``'s farthest buffer, 61 µm from it, and no edit touched it. Round 1 left the slow corner's latest at +14.8 ps; round 2's routes of the hold buffers' nets moved it by 0.3 ps.
-- The credit loop's misses at the slow corner are late gated registers (scheduler entries 16, 15 and 12 with 9 each) and 2 early registers of leaf 275; the latest, entry 4's, came from +29.1 to +20.1 ps on the gate clone.
+- The crossbar's misses are three ``u_tx_read.data`` registers (bits 99, 107 and 111) on ``clkbuf_driver_19``'s leaves 204 and 205: +16.6 to +17.5 ps at the fast corner, and bit 111 +15.1 ps at the slow corner. ``clkbuf_driver_19`` is ``clkbuf_top_2_7``'s farthest buffer, 61 µm from it, and no edit touched it. Round 1 left the slow corner's latest at +14.8 ps; round 2's routes of the hold buffers' nets moved it by 0.3 ps.
+- The credit loop's misses at the slow corner are late gated registers (scheduler entries 16, 15 and 12 with 9 each) and 2 early registers of leaf 275; entry 4's registers, the latest in release-12 at +29.1 ps, come at most +11.6 ps on the gate clone, and the latest is now entry 7's ``ready_state[0]`` at +20.1 ps.
 
 Sign-off
 --------
 
 ``signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions`` at b28f7d7 in g1 passed its 7 checks in 848 s and renewed those checks' figures in runs/signoff.csv (the bench's and the synthesized netlist's figures are release-11's, with the same RTL and netlist): setup +25.0 ps at the slow corner (scheduler entry 5's ``in_order`` to ``u_loop.free_later[3]``), hold +8.1 ps at the fast corner in both modes (``g_bank[5].u_bank.write_data[1]`` to the bank 5 low macro's ``wd_in[1]``; +22.8 ps at the slow corner in func, +8.5 ps in shift, ``scan_in[0]``; runs/release-13-paths.txt), 9,431.3 µm² of cells, 780,171 µm of wire, 125.5 mW.
 
+At the release commit 1afc41b, ``signoff run signoff/uasp.toml --release --out build/signoff_release`` in g1 ended in SIGNOFF PASS after about 2,370 s: 30 checks passed, ``record`` (16 of 16) and ``rebuilt`` (17 of 17) among them, and frozen, antenna, levels and faults were not applicable. Among them ``clocks`` (worst clock-pin slew 53.3 ps at the typical corner, ``g_entry[9].last_request``), ``ir`` (2.07% on VDD, 2.14% on VSS, 15.0 mV, fed only at the 42 M7 pin shapes of each net), ``drc`` (no violation in 258 rules), ``lvs``, ``equiv``, ``gatesim``, ``rtl``, ``bench`` (19 items), ``coverage`` (97.9% of lines, 97.2% of branches) and ``mutants`` (26 of 30 by the design's own bench, 20 of 20 in control logic).
+
+Repeat build
+------------
+
+Build g1b, another copy of e1, ran ``make trim final gds THREADS=6`` at b28f7d7 (the trim 2,650 s beside g1's views and record) and equals g1 at every stage, the trim's database and the GDS included (runs/release-13-compare.txt). Its 17 views, made by ``make views RUN=release-13`` at 1afc41b, equal the committed ones byte for byte (``cmp``).
+
+``.ci/run`` passed from a clean clone with an empty HOME at 1afc41b in 2,013 s beside g1b's views.
+
 Own checks
 ----------
 
-Run in g1 on the final database: the cell mix passes (SLVT 8.2%, 5,403 of 66,182 cells; cells added for hold 3.39%, 319.6 of 9,431.3 µm²: the resizer's 282.3, the ECO's 32.6, the trim's 3.5 and the root delay chains' 1.2; the keep-out empty), all 16 scan chains flush, and the four-state run finds no control output unknown (6,451 samples). The views check and the drop-in top ran after the release commit (below). The clock report fails at both corners on the schedule alone (1 sink at the slow corner, 4 at the fast one), and the schedule table fails with 5 group-corner misses.
+Run in g1 on the final database: the cell mix passes (SLVT 8.2%, 5,403 of 66,182 cells; cells added for hold 3.39%, 319.6 of 9,431.3 µm²: the resizer's 282.3, the ECO's 32.6, the trim's 3.5 and the root delay chains' 1.2; the keep-out empty), all 16 scan chains flush, and the four-state run finds no control output unknown (6,451 samples). The views check passes in both modes at the slow, typical and fast corners (1,624 func and 1,629 shift checks a corner within 5 ps; the worst 4.61 ps, setup of ``usb_dout_stream[1]`` at the slow corner), and so does the drop-in top (2,088 V7 cuts on VDD and 2,232 on VSS, no router marker). ``make formal`` was not run again; the RTL is release 1.8's, where its six files passed. The clock report fails at both corners on the schedule alone (1 sink at the slow corner, 4 at the fast one), and the schedule table fails with 5 group-corner misses.
 
 Weaknesses found
 ----------------

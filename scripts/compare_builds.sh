@@ -5,7 +5,7 @@
 set -o pipefail
 a=$1
 b=$2
-stages="1_synth 2_floorplan 3_pdn 4_place 5_1_cts_tree 5_2_cts_repair 5_cts 6_groute 7_1_droute 7_2_eco 7_route final/uasp final/uasp.gds"
+stages="1_synth 2_floorplan 3_pdn 4_place 5_1_cts_tree 5_2_cts_repair 5_cts 6_groute 7_1_droute 7_2_eco 7_route 7_4_trim final/uasp final/uasp.gds"
 status=0
 for stage in $stages; do
   file=$stage.odb.fingerprint

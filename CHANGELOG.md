@@ -1,6 +1,6 @@
 # Changelog
 
-## 1.10 (run release-13)
+## 1.10 (commit 1afc41b, run release-13)
 
 The schedule trim, a stage after the ECO, brings the skew schedule closer to its offsets on release 1.9's routed layout: 1 and 4 core-side macro pins outside 15 ps at the slow and fast corners (release 1.9: 2 and 4), the crossbar 1 and 3 of 256 registers (15 and 20), the credit loop 70 and 0 of 1,036 up to +20.1 ps (61 and 6 up to +29.1 ps), 5 group-corner misses (7). The schedule still misses (signoff/pending). `clk_core` is unchanged at 322.1 and 55.4 ps at the slow corner; setup is +25.0 ps and hold +8.1 ps.
 
