@@ -345,7 +345,7 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
      - 70 / 0
      - the loop's worst setup slack is 25.0 ps into the pick state, 38.5 ps into the entries and 25.0 ps out of them, so no part has time to give for an early or late clock
 
-The figures are run release-13's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). The far macro groups' branch arrives at the tree stage as sign-off reads it within 3 ps, but the register mean comes about 27 ps earlier on sign-off's extraction than the tree stage estimates, so those pins come late with no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch). The ECO's first round, on sign-off's extraction of the detailed route, therefore takes delay buffers out ahead of late pins, moves a far pin's tap to the branch leg ahead of its group buffer and sizes it up, judges the pins that lost delay buffers again at both corners, puts an SLVT buffer ahead of a strip-side tap that is early at the fast corner, and puts a delay buffer ahead of the crossbar leaves whose registers come early (``flow/eco_schedule.tcl``). The schedule trim after the ECO (``flow/trim_edits.tcl``) then puts an SLVT buffer ahead of the emulator receive FIFO's read-clock tap, which the ECO's move left 18.7 ps early, and leaves the macro legs' nets as the ECO routed them.
+The figures are run release-13's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). The far macro groups' branch arrives at the tree stage as sign-off reads it within 3 ps, but the register mean comes about 27 ps earlier on sign-off's extraction than the tree stage estimates, so those pins come late with no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch). The ECO's first round, on sign-off's extraction of the detailed route, therefore takes delay buffers out ahead of late pins, moves a far pin's tap to the branch leg ahead of its group buffer and sizes it up, judges the pins that lost delay buffers again at both corners, puts an SLVT buffer ahead of a strip-side tap that is early at the fast corner, and puts a delay buffer ahead of the crossbar leaves whose registers come early (``flow/eco_schedule.tcl``). The schedule trim after the ECO (``flow/trim_edits.tcl``) then puts an SLVT buffer ahead of the emulator receive FIFO's read-clock tap, which the ECO's move a level higher left early at the slow corner, and leaves the macro legs' nets as the ECO routed them.
 
 The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1), and a tap moved up gains about half as much at the fast corner as at the slow one. An offset made of SLVT cells shrinks with them, so a far pin meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner (doc/plan.rst, The tree as built). In run release-13 one core-side pin misses at the slow corner (bank 7 low, 15.6 ps late), and four come 20.3 to 35.6 ps late at the fast corner (bank 3 low, bank 6 low and bank pair 7). These misses are open items (signoff/pending).
 

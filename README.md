@@ -19,9 +19,9 @@ Run release-13's layout, on sign-off's extraction of its final database:
 
 By the project's rule (SIGNOFF PASS and every own check passed) release 1.10 is not signed off in full: the skew schedule misses (signoff/pending).
 
-Weaknesses found in this work are listed in runs/release-12.rst, runs/trim-1.rst, runs/trim-2.rst and runs/release-13.rst.
+Weaknesses found in this work are listed in runs/release-12.rst, runs/trim-1.rst, runs/trim-2.rst and runs/release-13.rst. Trial trim-5 (runs/trim-5.rst, not in the flow) moved the crossbar's two late leaves to another leaf driver's net; they and that driver's leaves came later.
 
-Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b, runs/tree-exp-4.patch at d4fce3f, runs/die-cap-1.patch at c3b6006 (in the flow since 181d3a3), runs/late-gates-1.patch at a80b83e, runs/trim-1.patch at c098512, and runs/trim-2.patch to -4.patch and runs/trim-2-probe.tcl at b28f7d7 (the trim-2 to trim-4 patches apply to flow/trim_edits.tcl).
+Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b, runs/tree-exp-4.patch at d4fce3f, runs/die-cap-1.patch at c3b6006 (in the flow since 181d3a3), runs/late-gates-1.patch at a80b83e, runs/trim-1.patch at c098512, runs/trim-2.patch to -4.patch and runs/trim-2-probe.tcl at b28f7d7, and runs/trim-5.patch at f917e64 (the trim-2 to trim-5 patches apply to flow/trim_edits.tcl).
 
 ![Placement of run release-13 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
 
