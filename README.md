@@ -37,11 +37,11 @@ Release 1.10 is commit 1afc41b, the database of run release-13 (above): release-
 
 ## Release 1.9
 
-Release 1.9 is commit 28d2b5b, the database of run release-12 (above): release-11's detailed route with the ECO and later stages of a80b83e, built in e1, GDS ea019d42ba50cf296fb3bdf33886a762e89f1f0a4864203e97ff257ad8a1a520. Its views were committed at f865516 and its record at 28d2b5b. `signoff run signoff/uasp.toml --release` at 28d2b5b in e1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 2,973 s. `clk_core` meets its insertion delay and spread at both corners again; the clock report and the schedule table fail on the skew schedule alone, so `make signoff` would end with a failing status.
+Release 1.9 is commit 28d2b5b, the database of run release-12 (runs/release-12.rst): release-11's detailed route with the ECO and later stages of a80b83e, built in e1, GDS ea019d42ba50cf296fb3bdf33886a762e89f1f0a4864203e97ff257ad8a1a520. Its views were committed at f865516 and its record at 28d2b5b. `signoff run signoff/uasp.toml --release` at 28d2b5b in e1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 2,973 s. `clk_core` meets its insertion delay and spread at both corners again; the clock report and the schedule table fail on the skew schedule alone, so `make signoff` would end with a failing status.
 
 ## Release 1.8
 
-Release 1.8 is commit 08b47cc, the database of run release-11 (above): the mended RTL laid out from synthesis with the outline held at 169.56 x 254.34 µm, built in b2 from an empty folder and in t1, equal at every stage, GDS 4bf0251350fbabf9f92f558aa869fc811a0c6f45c82cc9d28e9ea8efb6e090e1. Its views were committed at 41ef11b. At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks gave t1's results where they had ended when this was written: the clock report failed at both corners and the schedule table with 7 group-corner misses, and the cell mix (3.36% hold cells), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners and the drop-in top passed, so `make signoff` ended with status 2 after 4,998 s.
+Release 1.8 is commit 08b47cc, the database of run release-11 (runs/release-11.rst): the mended RTL laid out from synthesis with the outline held at 169.56 x 254.34 µm, built in b2 from an empty folder and in t1, equal at every stage, GDS 4bf0251350fbabf9f92f558aa869fc811a0c6f45c82cc9d28e9ea8efb6e090e1. Its views were committed at 41ef11b. At the release commit 08b47cc, `signoff run signoff/uasp.toml --release` in t1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 3,616 s; `make signoff THREADS=6` in b2 found every stage and the views up to date by content, and its `signoff run signoff/uasp.toml` ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. Its own checks gave t1's results where they had ended when this was written: the clock report failed at both corners and the schedule table with 7 group-corner misses, and the cell mix (3.36% hold cells), all 16 scan chains, the four-state run, the six proof files of `make formal`, the views check in both modes at three corners and the drop-in top passed, so `make signoff` ended with status 2 after 4,998 s.
 
 ## Release 1.7
 
