@@ -1,6 +1,6 @@
 # The schedule trim's clock edits (flow/trim.tcl, round 1), on the ECO's routed database. Each edit
-# names the cells that it changes, from the clock report and the schedule table of run release-12
-# (runs/release-12.rst): the ECO's rounds leave these sinks outside the schedule's tolerance, and
+# names the cells that it changes, from the clock reports and the schedule tables of runs release-12
+# and release-13 (runs/release-12.rst, runs/release-13.rst): the ECO's rounds leave these sinks outside the schedule's tolerance, and
 # their causes lie in the tree's top levels and in the ECO's own moves, which a round of the ECO
 # does not undo. Every edit is checked: a cell or net that is not found, or not as described, stops
 # the stage.
@@ -143,6 +143,24 @@ proc trim_remove_load {name net_name} {
   puts "trim: $name taken off $net_name"
 }
 
+# Registers named leave their leaf for another leaf's net; the three nets are routed again.
+proc trim_move_sinks {moves to} {
+  set new [trim_output_net [trim_inst $to]]
+  foreach {name from} $moves {
+    set iterm [[trim_inst $name] findITerm CLK]
+    set from_net [trim_output_net [trim_inst $from]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [$from_net getName]} {
+      error "trim: $name/CLK is not on $from's net [$from_net getName]"
+    }
+    $iterm disconnect
+    $iterm connect $new
+    lappend ::trim_nets $from_net
+    incr ::trim_edits
+    puts "trim: $name moved from [$from_net getName] to [$new getName]"
+  }
+  lappend ::trim_nets $new
+}
+
 proc trim_schedule_edits {} {
   # The crossbar, west of clkbuf_top_2_7 at (141.3, 163.9): clkbuf_top_1_9 at (65.3, 190.9) feeds
   # it over 103 um, and it feeds its west buffers back over 27 to 61 um. At the slow corner the
@@ -166,7 +184,11 @@ proc trim_schedule_edits {} {
   # as the ECO made them. Each edit tried on that net routed it again, and the bank 7 pins came
   # later: 16.2 and 17.0 ps with a second leg for bank pair 7 (run trim-2), 28.3 and 29.8 ps with
   # bank 6 low on it too (run trim-3), 22.2 and 23.7 ps with bank 3 low on a leg of its own (run
-  # trim-4), against 15.3 and 14.6 ps as the ECO left them (run release-12).
+  # trim-4), against 15.3 and 14.6 ps as the ECO left them (run release-12). A dummy load on
+  # clk_core_regs, the register tree's root net, to make every register later than the macros was
+  # tried instead (trials trim-6 and trim-7, runs/trim-6.rst): routed again without the trunk rule,
+  # the net moved the register mean 11.8 and 13.7 ps later at the slow corner with 3.7 and 4.9 fF,
+  # and 7 and 12 core-side macro pins then came more than 15 ps early.
 
   # The emulator receive FIFO's read clock, moved a level higher by the ECO, comes 18.7 ps early at
   # the slow corner and 0.4 ps early at the fast one. A BUFx3 SLVT ahead of its tap took 15.0 and
@@ -189,4 +211,15 @@ proc trim_schedule_edits {} {
     lappend west "$entry.[string map {[ \\[ ] \\]} $register]"
   }
   trim_clone_gate "$entry.u_gate.u_icg_5" $west trim_gate_0
+
+  # The crossbar's latest registers (run release-13): u_tx_read.data bits 116 and 99 on leaf 204 and
+  # bits 107 and 111 on leaf 205, both below clkbuf_driver_19, whose five leaves are clocked +10.5 to
+  # +15.8 ps against the domain's mean at the slow corner, and up to +17.5 ps at the fast one. They
+  # move to leaf 206 at (109.3, 116.1), 16 to 28 um south of them, whose 18 registers are clocked
+  # -2.9 to +0.3 ps. The three leaf nets are routed again; no net above the leaves is touched.
+  set moves {}
+  foreach {bit leaf} {116 204 99 204 107 205 111 205} {
+    lappend moves "u_staging_buffer.u_tx_read.data\\\[$bit\\\]\$_DFF_P_" clkbuf_leaf_${leaf}_clk_core_regs
+  }
+  trim_move_sinks $moves clkbuf_leaf_206_clk_core_regs
 }
