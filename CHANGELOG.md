@@ -1,5 +1,15 @@
 # Changelog
 
+## 1.11 (run release-14)
+
+The schedule trim's first round also moves the crossbar's four latest registers to an earlier leaf: on release 1.10's routed layout the crossbar comes within 15 ps of its offset at both corners (release 1.10: 1 and 3 of 256 registers outside), and the schedule table counts 3 group-corner misses (5). One core-side macro pin still misses at the slow corner (bank 7 low, 15.6 ps late) and 4 at the fast one; the credit loop has 70 and 0 of 1,036 registers outside 15 ps, up to +20.1 ps. The schedule still misses (signoff/pending). `clk_core` is unchanged at 322.1 and 55.4 ps at the slow corner; setup is +25.0 ps and hold +8.1 ps.
+
+### Flow
+- `flow/trim_edits.tcl`: `u_tx_read.data` bits 116, 99, 107 and 111 leave `clkbuf_driver_19`'s leaves 204 and 205 for leaf 206; only the three leaf nets are routed again.
+
+### Documents
+- Trials trim-6 and trim-7 (runs/trim-6.rst): the same move with a dummy load on the register root net, which made every register 11.8 to 13.7 ps later and is not kept. Run release-14 (runs/release-14.rst).
+
 ## 1.10 (commit 1afc41b, run release-13)
 
 The schedule trim, a stage after the ECO, brings the skew schedule closer to its offsets on release 1.9's routed layout: 1 and 4 core-side macro pins outside 15 ps at the slow and fast corners (release 1.9: 2 and 4), the crossbar 1 and 3 of 256 registers (15 and 20), the credit loop 70 and 0 of 1,036 up to +20.1 ps (61 and 6 up to +29.1 ps), 5 group-corner misses (7). The schedule still misses (signoff/pending). `clk_core` is unchanged at 322.1 and 55.4 ps at the slow corner; setup is +25.0 ps and hold +8.1 ps.
