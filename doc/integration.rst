@@ -3,7 +3,7 @@ Integration notes
 
 Muslin-UASP is delivered as one hard block, ``uasp``, for a top that places it beside the core PLL. The PLL sits in a 30 x 30 µm notch at the block's south-west corner and drives ``clk_core`` straight into a pin 1 µm east of the notch. The USB ports face the device controller on the west edge, the emulator link leaves on the east edge, and the APB and scan ports face the control fabric on the north edge. Every port is constrained against its own clock, so the top places the block without retiming anything inside it.
 
-The views in ``views/`` and the figures below are those of run release-13 (run release-11's detailed route of the mended RTL on the specification's outline, with the ECO of a80b83e as run release-12 made it and the schedule trim of b28f7d7; views at bc75227). This is release 1.10 (README, Status, for its sign-off verdicts); the project's own clock report and schedule table fail on the skew schedule. Releases 1.4 to 1.7 carry the RTL that release 1.8 mends, on the same outline; release 1.3 (55c1a7d, run release-4) also had the M6 straps as supply pins, which a top cannot reach. Release-13's and release-12's abstracts equal release-11's byte for byte, which has release 1.7's outline and the same 883 signal pin shapes and 42 supply pin shapes of each net (the LEF compared pin for pin), and release 1.7's floorplan equalled route-23's, so the outline and pin figures read from route-23's database and abstract hold for it where no other run is named. The clock, timing, power and schedule figures are release-12's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
+The views in ``views/`` and the figures below are those of run release-14 (run release-11's detailed route of the mended RTL on the specification's outline, with the ECO of a80b83e as run release-12 made it and the schedule trim of 1641c94; views at bbb5969). Its sign-off verdicts are in the README (Status); the project's own clock report and schedule table fail on the skew schedule. Releases 1.4 to 1.7 carry the RTL that release 1.8 mends, on the same outline; release 1.3 (55c1a7d, run release-4) also had the M6 straps as supply pins, which a top cannot reach. Release-14's, release-13's and release-12's abstracts equal release-11's byte for byte, which has release 1.7's outline and the same 883 signal pin shapes and 42 supply pin shapes of each net (the LEF compared pin for pin), and release 1.7's floorplan equalled route-23's, so the outline and pin figures read from route-23's database and abstract hold for it where no other run is named. The clock, timing, power and schedule figures are release-14's, read on sign-off's parasitics of its database. Where a figure comes from another run, that run is named. Coordinates are in µm from the block's south-west corner, in orientation R0.
 
 Outline and layers
 ------------------
@@ -162,7 +162,7 @@ The kit's technology LEF has the OVERLAP layer commented out. A top must therefo
 Clocks
 ------
 
-All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run release-13 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
+All functional clocks are mutually asynchronous. The top balances its own clock tree against the block's insertion delay, the arrival at the block's registers after the pin. The figures are from sign-off's parasitics of run release-14 (``scripts/clock_report.tcl``), with the macro clock pins left out of the spread.
 
 .. list-table::
    :header-rows: 1
@@ -198,14 +198,14 @@ All functional clocks are mutually asynchronous. The top balances its own clock 
      - 270.9, 271.8, 272.4
      - 144.7, 145.6, 146.4
 
-The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). In run release-13 ``clk_core``'s registers come from 266.7 to 322.1 ps after the pin at the slow corner (mean 288.5 ps, spread 55.4 ps) and from 194.7 to 235.6 ps at the fast corner (mean 211.0 ps, spread 41.0 ps), within the project's limits of 350 ps insertion delay and 80 ps of spread. Every other domain comes at most at 291.0 ps with at most 20.3 ps of spread (``clk_usb`` at the slow corner). The scheduler's clock gates are cloned per cluster of registers and hang on the register tree's leaf drivers, so the gated registers lie as deep as the ungated ones (doc/plan.rst, The tree as built). The top must balance against the figures given here, which the views carry. The trunk from the pin to the register root takes 114.0 ps (slow) and 82.9 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (165.9, 252.4) µm, the farthest 365.9 µm (Manhattan) from the pin. Sign-off's worst clock-pin slew at the typical corner is under its 60 ps limit (README, Targets and results).
+The slow corner is SS, 0.63 V, 100 C and the fast corner FF, 0.77 V, 0 C. The typical corner, TT at 0.7 V and 25 C, has timing views as well (Views). In run release-14 ``clk_core``'s registers come from 266.7 to 322.1 ps after the pin at the slow corner (mean 288.5 ps, spread 55.4 ps) and from 194.7 to 235.6 ps at the fast corner (mean 211.0 ps, spread 41.0 ps), within the project's limits of 350 ps insertion delay and 80 ps of spread. Every other domain comes at most at 291.0 ps with at most 20.3 ps of spread (``clk_usb`` at the slow corner). The scheduler's clock gates are cloned per cluster of registers and hang on the register tree's leaf drivers, so the gated registers lie as deep as the ungated ones (doc/plan.rst, The tree as built). The top must balance against the figures given here, which the views carry. The trunk from the pin to the register root takes 114.0 ps (slow) and 82.9 ps (fast) of the insertion delay. The core's registers lie within (1.1, 1.1) to (165.9, 252.4) µm, the farthest 365.9 µm (Manhattan) from the pin. Sign-off's worst clock-pin slew at the typical corner is under its 60 ps limit (README, Targets and results).
 
 ``clk_core`` comes straight from the PLL output in the notch, without buffering at the top. ``clk_emu_rx`` is the link receiver's divided forwarded clock and must reach its pin unchanged, routed with ``emu_rx_data`` and ``emu_rx_frame``, because those inputs are timed at the pin and any delay that the top adds to the clock must be matched on all 65 inputs. The emulator budgets hold only for the clock and data phase that the link receiver and transmitter give at the pin, and that relation must be written into the top's constraints, as "FPGA LVDS resources: Xilinx 7-series LVDS primitives and Altera/Intel LVDS IP cores", chapter 4, section 4.3.4, notes for source-synchronous clocks. In scan shift the chip's clock controller drives one 100 MHz test clock into all five clock pins. The block has no clock multiplexer.
 
 Port budgets
 ------------
 
-The budgets are those of the block's constraints, ``func`` and ``shift``, under which run release-4 signed off in both modes at every corner, and under which runs release-6, release-7, release-8, release-9, release-11, release-12 and release-13 signed off (``signoff run --record``) in both modes at every corner.
+The budgets are those of the block's constraints, ``func`` and ``shift``, under which run release-4 signed off in both modes at every corner, and under which runs release-6, release-7, release-8, release-9, release-11, release-12, release-13 and release-14 signed off (``signoff run --record``) in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ Up to release 1.3 the supply pins were the M6 straps, which the abstract's M7 co
 Skew schedule
 -------------
 
-The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``, which fails when a sink of any group is off by more than 15 ps at either corner. The figures below are from the table of release-13's database on sign-off's parasitics, against register means of 288.5 ps (slow) and 211.0 ps (fast) for ``clk_core``.
+The block's core tree is skewed on purpose at some of its sinks. The schedule is delivered so that the top's owner can see which sinks are skewed and by how much. The block's port timing already includes it. Offsets are against the mean arrival of the domain's registers and lie within 100 ps of it. The routed tree must match each offset within 15 ps. The table is ``uasp_schedule.csv`` with one row for each sink (clock pin, group, clock, offset, the path that pays for it, measured arrival against the mean and its difference from the offset at both corners, setup slack of the paying path at the slow corner and hold slack at the fast one), and ``uasp_schedule.txt`` summarises it. Both are written by ``make schedule-table``, which fails when a sink of any group is off by more than 15 ps at either corner. The figures below are from the table of release-14's database on sign-off's parasitics, against register means of 288.5 ps (slow) and 211.0 ps (fast) for ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +319,7 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - core-side register-file clock pins
      - 6
      - -55
-     - -63.2 to -55.9
+     - -63.3 to -55.9
      - -59.4 to -46.6
      - 0 / 0
      - the same, on the core-side pointer and write data registers
@@ -333,10 +333,10 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
    * - crossbar registers, the read ports' data registers that take data from the east bank pairs
      - 256
      - 0
-     - -11.5 to 15.1
-     - -8.5 to 17.5
-     - 1 / 3
-     - the bank-to-port stage has 371.9 ps of setup slack into the read ports' data registers (596.3 ps from the east pairs), so it needs no time from the stage after it (626.7 ps); the ECO puts a delay buffer ahead of a leaf driver whose registers of this group come early where that leaves fewer misses (it judged eight such leaves and left each as it was), and the schedule trim takes the tree stage's dummy loads off three level-5 nets with late registers of this group and moves two of their leaves to an earlier buffer
+     - -11.5 to 12.6
+     - -8.5 to 14.3
+     - 0 / 0
+     - the bank-to-port stage has 371.2 ps of setup slack into the read ports' data registers (596.2 ps from the east pairs), so it needs no time from the stage after it (627.6 ps); the ECO puts a delay buffer ahead of a leaf driver whose registers of this group come early where that leaves fewer misses (it judged eight such leaves and left each as it was), and the schedule trim takes the tree stage's dummy loads off three level-5 nets with late registers of this group, moves two of their leaves to an earlier buffer, and moves the four latest registers of the group to an earlier leaf
    * - credit loop: pick state, grant, the entries' need and order state, release pass and counts, and the slot pool
      - 1,036
      - 0
@@ -345,11 +345,11 @@ The block's core tree is skewed on purpose at some of its sinks. The schedule is
      - 70 / 0
      - the loop's worst setup slack is 25.0 ps into the pick state, 38.5 ps into the entries and 25.0 ps out of them, so no part has time to give for an early or late clock
 
-The figures are run release-13's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). The far macro groups' branch arrives at the tree stage as sign-off reads it within 3 ps, but the register mean comes about 27 ps earlier on sign-off's extraction than the tree stage estimates, so those pins come late with no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch). The ECO's first round, on sign-off's extraction of the detailed route, therefore takes delay buffers out ahead of late pins, moves a far pin's tap to the branch leg ahead of its group buffer and sizes it up, judges the pins that lost delay buffers again at both corners, puts an SLVT buffer ahead of a strip-side tap that is early at the fast corner, and puts a delay buffer ahead of the crossbar leaves whose registers come early (``flow/eco_schedule.tcl``). The schedule trim after the ECO (``flow/trim_edits.tcl``) then puts an SLVT buffer ahead of the emulator receive FIFO's read-clock tap, which the ECO's move a level higher left early at the slow corner, and leaves the macro legs' nets as the ECO routed them.
+The figures are run release-14's, from ``views/uasp_schedule.txt`` (``scripts/schedule_table.tcl`` on sign-off's extraction). The far macro groups' branch arrives at the tree stage as sign-off reads it within 3 ps, but the register mean comes about 27 ps earlier on sign-off's extraction than the tree stage estimates, so those pins come late with no delay buffer to give back (doc/plan.rst, The tree as built; run sched-branch). The ECO's first round, on sign-off's extraction of the detailed route, therefore takes delay buffers out ahead of late pins, moves a far pin's tap to the branch leg ahead of its group buffer and sizes it up, judges the pins that lost delay buffers again at both corners, puts an SLVT buffer ahead of a strip-side tap that is early at the fast corner, and puts a delay buffer ahead of the crossbar leaves whose registers come early (``flow/eco_schedule.tcl``). The schedule trim after the ECO (``flow/trim_edits.tcl``) then puts an SLVT buffer ahead of the emulator receive FIFO's read-clock tap, which the ECO's move a level higher left early at the slow corner, and leaves the macro legs' nets as the ECO routed them.
 
-The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1), and a tap moved up gains about half as much at the fast corner as at the slow one. An offset made of SLVT cells shrinks with them, so a far pin meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner (doc/plan.rst, The tree as built). In run release-13 one core-side pin misses at the slow corner (bank 7 low, 15.6 ps late), and four come 20.3 to 35.6 ps late at the fast corner (bank 3 low, bank 6 low and bank pair 7). These misses are open items (signoff/pending).
+The offsets are made at the slow corner, and a core-side pin keeps its lead at the fast corner only where its branch carries its delay in cells. Sign-off extracts the same parasitics for both corners, so a long net of the early branch keeps its delay while the register tree's cells lose a quarter of theirs (run schedule-corners-1), and a tap moved up gains about half as much at the fast corner as at the slow one. An offset made of SLVT cells shrinks with them, so a far pin meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner (doc/plan.rst, The tree as built). In run release-14 one core-side pin misses at the slow corner (bank 7 low, 15.6 ps late), and four come 20.3 to 35.6 ps late at the fast corner (bank 3 low, bank 6 low and bank pair 7). These misses are open items (signoff/pending).
 
-The crossbar and credit-loop offsets derive to zero. The crossbar's registers stay on the register tree; the ECO delays the leaves whose registers of the group come early, and the schedule trim lightens the nets above its late leaves. In run release-13 1 of its 256 registers lies outside 15 ps at the slow corner and 3 at the fast one, up to 17.5 ps late, on two leaves of the farthest buffer below one second-level buffer of the register tree, which is fed over a long wire (runs/release-12.rst, runs/release-13.rst). The credit loop's pick, grant and release count registers arrive up to 15.5 ps before the mean at the slow corner, beside the clock entry, and the entries' registers, behind the scheduler's gate clones, from 5.2 ps before to 20.1 ps after it; 70 of the loop's 1,036 registers lie outside 15 ps at the slow corner and none at the fast one. Every part's setup and hold slack on both sides is in ``uasp_schedule.txt``. Hold at the paying paths is at least 22.0 ps on the crossbar and 29.2 ps on the credit loop (fast corner, run release-13).
+The crossbar and credit-loop offsets derive to zero. The crossbar's registers stay on the register tree; the ECO delays the leaves whose registers of the group come early, and the schedule trim lightens the nets above its late leaves and moves its four latest registers, on two leaves of the farthest buffer below one second-level buffer of the register tree, to an earlier leaf (runs/release-13.rst, runs/release-14.rst). In run release-14 all 256 lie within 15 ps at both corners, the latest at +12.6 ps (slow) and +14.3 ps (fast). The credit loop's pick, grant and release count registers arrive up to 15.5 ps before the mean at the slow corner, beside the clock entry, and the entries' registers, behind the scheduler's gate clones, from 5.2 ps before to 20.1 ps after it; 70 of the loop's 1,036 registers lie outside 15 ps at the slow corner and none at the fast one. Every part's setup and hold slack on both sides is in ``uasp_schedule.txt``. Hold at the paying paths is at least 30.6 ps on the crossbar and 29.2 ps on the credit loop (fast corner, run release-14).
 
 Scan
 ----

@@ -541,7 +541,7 @@ Since run release-7 the ECO mends the far pins on sign-off's own extraction of t
 
 Since run release-8 the same step also sizes a far pin's tap: each tap (``BUFx8``) is timed at ``BUFx12f`` and ``BUFx16f`` once swapped, with the nets keeping their parasitics, alone and with the move a level higher, and the choice must leave fewer misses at the two corners, or as many with the worst error 2 ps smaller, and take no corner that was within 15 ps outside it. The pins that ``trim_late_macros`` took delay buffers from, which it judges at the slow corner alone, are judged again at both corners on their arrivals less those buffers' delay and may take a larger tap; bank pair 2 high, at -44.6 / -38.6 ps in release-7, came to -49.6 / -41.4 ps. A pin behind delay buffers that is early at a corner may take one SLVT buffer more ahead of its tap, the cell of four whose own timed delay leaves it within 15 ps at both corners: the USB ingress high write clock, behind six LVT delay buffers, read -0.6 ps at the slow corner and -21.9 ps at the fast one, and reads +14.0 and -12.9 ps with an SLVT ``BUFx3``. In release-7's step the search did not run again after a swapped master, so every size read +0.0 ps and none was kept. On release-8's final database no macro pin misses at the slow corner and 6 do at the fast one. The far path's offset is made of SLVT cells, which lose about 36% of their delay from the slow corner to the fast one, while its 76 ps of wire keep theirs, as the register mean's path does: the offset therefore shrinks with the cells (bank pair 7 high, -38.1 ps at the slow corner and -24.3 ps at the fast one in release-7), and an SLVT path meets -55 +/- 15 ps at both corners only between about -70 and -62.5 ps at the slow corner, unless wire comes out of it. A larger tap gained bank pair 7 7.0 ps at the slow corner and 0.3 ps at the fast one. Sizing the late entry gates (``ICGx5`` to ``ICGx6p67DC``) and giving late leaf drivers a buffer of their own beside their feeder were tried and taken out (run sched-eco-2): the round's route took the feeders' nets again, one of them with 17 µm on M2 and 17 µm on M3, its far gates came 11 to 17 ps later, and the larger gates took 10 ps of setup at their enables. The level-5 net of entries 9 to 11 carries the gate clone that the ECO's clock-slew step adds in round 1, so it is routed again in every release; in release-8 it came back with 11.4 µm on M6 against 24.3 µm in release-7, so the credit loop's latest register came at +28.0 ps against +25.1 ps and 71 of its registers lie outside 15 ps at the slow corner against 61. Run release-8's core registers arrive from 260.3 to 336.5 ps at the slow corner (mean 284.9 ps, skew 76.2 ps) and from 188.3 to 240.2 ps at the fast corner (skew 51.8 ps), 13.5 ps under the insertion limit and 3.8 ps under the skew limit at the slow corner. Run release-9, the same with the far sinks of gated leaves on gate clones, arrives from 260.4 to 313.0 ps at the slow corner (mean 284.9 ps, skew 52.7 ps) and from 188.4 to 230.8 ps at the fast corner (skew 42.4 ps), 37.0 ps under the insertion limit and 27.3 ps under the skew limit.
 
-After the ECO, the schedule trim (``make trim``, ``flow/trim_edits.tcl``) makes named clock edits on the routed block and routes the nets that they touch again, with the tree's layers and without the trunk rule, which sent such nets down to M3 among the routed block's wires (run trim-2). It takes the tree stage's dummy loads off level-5 nets whose crossbar or credit-loop registers come late, moves two crossbar leaves to an earlier level-5 buffer, delays the emulator receive FIFO's read-clock tap and clones a late entry gate for its far registers; later rounds mend hold and signal slew. It leaves the tree's upper nets and the macro legs as the ECO routed them: each edit on those nets came back slower from its route (runs trim-1 to trim-5). On run release-13's final database 1 macro pin misses at the slow corner and 4 at the fast one, 1 and 3 crossbar registers and 70 and 0 credit-loop registers lie outside 15 ps, and the core registers arrive from 266.7 to 322.1 ps at the slow corner (skew 55.4 ps).
+After the ECO, the schedule trim (``make trim``, ``flow/trim_edits.tcl``) makes named clock edits on the routed block and routes the nets that they touch again, with the tree's layers and without the trunk rule, which sent such nets down to M3 among the routed block's wires (run trim-2). It takes the tree stage's dummy loads off level-5 nets whose crossbar or credit-loop registers come late, moves two crossbar leaves to an earlier level-5 buffer and the crossbar's four latest registers to an earlier leaf, delays the emulator receive FIFO's read-clock tap and clones a late entry gate for its far registers; later rounds mend hold and signal slew. It leaves the tree's upper nets, the register root and the macro legs as the ECO routed them: each edit on those nets came back slower from its route (runs trim-1 to trim-7). On run release-14's final database 1 macro pin misses at the slow corner and 4 at the fast one, no crossbar register and 70 and 0 credit-loop registers lie outside 15 ps, and the core registers arrive from 266.7 to 322.1 ps at the slow corner (skew 55.4 ps).
 
 On release-8's final database bank pair 7 high's clock spends 82.5 ps in wire at the slow corner and 84.0 ps at the fast one, and 151.8 and 96.1 ps in its five cells (runs/branch-wire-1.rst). Its route already runs the Manhattan distance from the port, about 305 µm, so only a lower resistance can take delay out of the wire. Routed again on release-8's last ECO round with the clock layers set to M6-M7, the branch's 12 nets came back on the same layers, because the incremental global route keeps the layers of the nets that it routes again. At the width table's 0.16 µm on M6 and M7 they took detours onto M3, and the far pins came 15 to 20 ps later at both corners (run branch-wire-1). Neither variant is in the flow. A tap from the register tree beside the far banks would come later still, since that tree's nets there arrive at 216.2 ps against 172.6 ps on the branch's last leg.
 

@@ -4,32 +4,32 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Release 1.10 is commit 1afc41b, the database of run release-13: release 1.9's layout (run release-12: release 1.8's RTL and detailed route with the ECO of a80b83e) with the schedule trim of b28f7d7, a stage after the ECO (`make trim`; flow/trim.tcl, flow/trim_edits.tcl, flow/trim_rounds.sh). Its first round makes eight named clock edits: three dummy loads that the tree stage hung on the crossbar's late level-5 nets and one on `clkbuf_5_0_0`'s net leave the block, two crossbar leaves move from `clkbuf_5_24_0` to `clkbuf_5_28_0`, a BUFx3 SLVT goes ahead of the emulator receive FIFO's read-clock tap, and scheduler entry 4's far registers take a clone of their gate. A clock net that the trim routes again keeps the tree's layers but loses the trunk rule: with the rule the router took such nets down to M3 (trial trim-2's probe, runs/trim-2.rst). Later rounds mend hold and signal slew as the ECO does. Build g1, a copy of release-12's build e1, ran `make trim final gds THREADS=6` at b28f7d7: the trim took 2,522 s in two rounds (8 edits, then 48 hold buffers for 21 endpoints), with no router marker. `make views RUN=release-13` followed at b28f7d7 (views committed at bc75227), and `signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions` at b28f7d7 in g1 passed its 7 checks and renewed those figures of runs/signoff.csv. At the release commit 1afc41b, `signoff run signoff/uasp.toml --release` in g1 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in about 2,370 s; frozen, antenna, levels and faults were not applicable. Build g1b, another copy of e1, ran the same stages at b28f7d7 and equals g1 at every stage, the trim and the GDS included (runs/release-13-compare.txt), and in its 17 views byte for byte. CI (`.ci/run`) passed from a clean clone with an empty HOME at 1afc41b in 2,013 s beside g1b's views.
+Run release-14 is release 1.10's layout (run release-13: release 1.8's RTL and detailed route with the ECO of a80b83e and the schedule trim, `make trim`; flow/trim.tcl, flow/trim_edits.tcl, flow/trim_rounds.sh) with one more edit in the trim's first round (1641c94): the crossbar's four latest registers (`u_tx_read.data` bits 116, 99, 107 and 111) leave `clkbuf_driver_19`'s leaves 204 and 205 for leaf 206, clocked about 14 ps earlier, and only the three leaf nets are routed again. The first round's other edits are release 1.10's: three dummy loads that the tree stage hung on the crossbar's late level-5 nets and one on `clkbuf_5_0_0`'s net leave the block, two crossbar leaves move from `clkbuf_5_24_0` to `clkbuf_5_28_0`, a BUFx3 SLVT goes ahead of the emulator receive FIFO's read-clock tap, and scheduler entry 4's far registers take a clone of their gate. A clock net that the trim routes again keeps the tree's layers but loses the trunk rule (trial trim-2's probe, runs/trim-2.rst). Later rounds mend hold and signal slew as the ECO does. Build g2, a copy of release-13's build g1, ran `make trim final gds THREADS=6` at 1641c94: the trim took 3,826 s in two rounds (12 edits, then 52 hold buffers for 23 endpoints), with no router marker; build g2b, another copy, equals it in the trim's fingerprint and the GDS (601e2d02...). `make views RUN=release-14` followed at 1641c94 (views committed at bbb5969), and `signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions` at 1641c94 in g2 passed its 7 checks and renewed those figures of runs/signoff.csv (4433ad0). At the commit 4433ad0, `signoff run signoff/uasp.toml --release` in g2 and CI from a clean clone were running when this was written, and so were the views check, the drop-in top, the scan chains and the four-state run; their verdicts are not stated here.
 
 The RTL is release 1.8's: each of its eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks in the release run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` passed in `make signoff` at 08b47cc in b2, `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst).
 
-Run release-13's layout, on sign-off's extraction of its final database:
+Run release-14's layout, on sign-off's extraction of its final database:
 
-- After routing the block has 66,182 standard cells in 9,431.3 µm² and draws 125.5 mW. The RTL synthesizes to 59,262 cells (59,238 as sign-off counts them).
-- Setup is +25.0 ps at the slow corner (scheduler entry 5's `in_order` to the credit loop's `free_later[3]`) and hold +8.1 ps at the fast corner in both modes (`g_bank[5].u_bank.write_data[1]` to the bank 5 low macro's write data; runs/release-13-paths.txt).
-- `clk_core` meets its targets at both corners: its registers come from 266.7 to 322.1 ps at the slow corner (55.4 ps of spread) and from 194.7 to 235.6 ps at the fast corner (41.0 ps), against at most 350 and 80 ps. Every other domain comes at most at 291.0 ps with at most 20.3 ps of spread. The trunk takes 114.0 ps (slow) and 82.9 ps (fast). Sign-off's worst clock-pin slew at the typical corner is 53.3 ps (`g_entry[9].last_request`), under its 60 ps limit.
-- Every cell that the flow adds for hold takes 3.39% of the standard-cell area (319.6 of 9,431.3 µm²: the resizer's hold buffers 282.3 µm², the ECO's delay buffers 32.6 µm², the trim's 3.5 µm², the root delay chains 1.2 µm²). SLVT cells are 8.2% (5,403).
-- The skew schedule still misses (signoff/pending), by less than in release 1.9: 1 core-side macro pin at the slow corner (bank 7 low, 15.6 ps late) and 4 at the fast one; the crossbar 1 and 3 of its 256 registers outside 15 ps, up to 15.1 ps late at the slow corner and 17.5 ps at the fast one; the credit loop 70 and 0 of its 1,036, the latest 20.1 ps late; 5 group-corner misses in the schedule table. Release 1.9 had 2 and 4 macro pins, the crossbar 15 and 20, the credit loop 61 and 6 up to 29.1 ps, and 7 group-corner misses; release 1.7 had 0 and 6 macro pins, the crossbar 0 and 0, the credit loop 72 and 9 up to 28.0 ps, and 4 group-corner misses. The slow-corner macro pin, the crossbar's three registers and the group-corner count are short of release 1.7's. Every edit tried on the macro leg of bank pair 7 made those pins later (trials trim-1 to trim-4), so the trim leaves it.
-- The own checks on g1's final database: the cell mix, all 16 scan chains and the four-state run pass. So do the views check in both modes at three corners (1,624 func and 1,629 shift checks a corner within 5 ps) and the drop-in top (2,088 / 2,232 V7 cuts on VDD / VSS, no router marker). The clock report fails at both corners on the schedule alone, and the schedule table fails.
+- After routing the block has 66,186 standard cells in 9,431.6 µm² and draws 125.5 mW. The RTL synthesizes to 59,262 cells (59,238 as sign-off counts them).
+- Setup is +25.0 ps at the slow corner (scheduler entry 5's `in_order` to the credit loop's `free_later[3]`) and hold +8.1 ps at the fast corner in both modes (`g_bank[5].u_bank.write_data[1]` to the bank 5 low macro's write data; runs/release-14-paths.txt).
+- `clk_core` meets its targets at both corners: its registers come from 266.7 to 322.1 ps at the slow corner (55.4 ps of spread) and from 194.7 to 235.6 ps at the fast corner (41.0 ps), against at most 350 and 80 ps. Every other domain comes at most at 291.0 ps with at most 20.3 ps of spread. The trunk takes 114.0 ps (slow) and 82.9 ps (fast).
+- Every cell that the flow adds for hold takes 3.39% of the standard-cell area (319.9 of 9,431.6 µm²: the resizer's hold buffers 282.3 µm², the ECO's delay buffers 32.6 µm², the trim's 3.8 µm², the root delay chains 1.2 µm²). SLVT cells are 8.2% (5,403).
+- The skew schedule still misses (signoff/pending): 1 core-side macro pin at the slow corner (bank 7 low, 15.6 ps late) and 4 at the fast one (bank 3 low, bank 6 low and bank pair 7, 20.3 to 35.6 ps late); the credit loop 70 and 0 of its 1,036 registers outside 15 ps, the latest 20.1 ps late; 3 group-corner misses in the schedule table. The crossbar's 256 registers all lie within 15 ps at both corners (latest +12.6 and +14.3 ps). Release 1.10 had 1 and 4 macro pins, the crossbar 1 and 3, the credit loop 70 and 0 up to 20.1 ps, and 5 group-corner misses; release 1.7 had 0 and 6 macro pins, the crossbar 0 and 0, the credit loop 72 and 9 up to 28.0 ps, and 4 group-corner misses. Only the slow-corner macro pin is short of release 1.7's, by 0.6 ps. Every edit tried on the macro leg of bank pair 7 made those pins later (trials trim-1 to trim-4), and a dummy load on the register root net made every register later by more than the other macro pins could spare (trials trim-6 and trim-7, runs/trim-6.rst), so the trim leaves both.
+- The own checks on g2's final database: the cell mix passes. The other own checks were running when this was written. The clock report fails at both corners on the schedule alone, and the schedule table fails.
 
-By the project's rule (SIGNOFF PASS and every own check passed) release 1.10 is not signed off in full: the skew schedule misses (signoff/pending).
+By the project's rule (SIGNOFF PASS and every own check passed) run release-14 is not signed off in full: the skew schedule misses (signoff/pending).
 
-Weaknesses found in this work are listed in runs/release-12.rst, runs/trim-1.rst, runs/trim-2.rst and runs/release-13.rst. Trial trim-5 (runs/trim-5.rst, not in the flow) moved the crossbar's two late leaves to another leaf driver's net; they and that driver's leaves came later.
+Weaknesses found in this work are listed in runs/release-12.rst, runs/trim-1.rst, runs/trim-2.rst, runs/release-13.rst and runs/release-14.rst. Trial trim-5 (runs/trim-5.rst, not in the flow) moved the crossbar's two late leaves to another leaf driver's net; they and that driver's leaves came later. Trials trim-6 and trim-7 (runs/trim-6.rst) moved the four late registers alone, which the flow now does, beside a load on the register root that is not kept.
 
-Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b, runs/tree-exp-4.patch at d4fce3f, runs/die-cap-1.patch at c3b6006 (in the flow since 181d3a3), runs/late-gates-1.patch at a80b83e, runs/trim-1.patch at c098512, runs/trim-2.patch to -4.patch and runs/trim-2-probe.tcl at b28f7d7, and runs/trim-5.patch at f917e64 (the trim-2 to trim-5 patches apply to flow/trim_edits.tcl).
+Scripts and patches of earlier trials stay in runs/ outside the build and CI, each for the commit that it was run at: runs/branch-wire-1.tcl and runs/tree-spare-1.patch at e53c8d4, runs/clock-keep-1.patch at c63ea57, runs/eco-gates-1.patch at c5fd610, runs/sched-branch-1.patch to -3.patch at f1e7a4e, runs/sched-branch-4.patch at 3f2cb58, runs/supply-1.patch at 5434c1b, runs/tree-exp-4.patch at d4fce3f, runs/die-cap-1.patch at c3b6006 (in the flow since 181d3a3), runs/late-gates-1.patch at a80b83e, runs/trim-1.patch at c098512, runs/trim-2.patch to -4.patch and runs/trim-2-probe.tcl at b28f7d7, runs/trim-5.patch at f917e64, and runs/trim-6.patch and runs/trim-7.patch at 86ae869 (the trim-2 to trim-7 patches apply to flow/trim_edits.tcl).
 
-![Placement of run release-13 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
+![Placement of run release-14 by clock domain: the USB FIFOs and their clk_usb logic on the west edge, the staging array of four macro columns in clk_core, the command and status stores in the south band, the emulator FIFOs with their receive and transmit logic on the east edge, the APB logic at the north edge, and the PLL keep-out at the south-west corner](runs/placement-domains.png)
 
-![The clk_core tree of run release-13 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
+![The clk_core tree of run release-14 by level: the trunk from the port beside the keep-out north and east to the register root in the channel, the balanced levels above the leaf drivers in the channels between the macro columns, the leaf drivers with the scheduler's gate clones among the leaf buffers, and the leaf nets over the register bands](runs/clock-tree.png)
 
-![Global-route congestion of run release-13 (release-11's global route, which release-12 and release-13 keep), usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
+![Global-route congestion of run release-14 (release-11's global route, which release-12 to release-14 keep), usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
 
-![Supply straps of run release-13: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+![Supply straps of run release-14: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
 
 ## Release 1.10
 
@@ -81,40 +81,40 @@ Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a
 
 ## Targets and results
 
-Two columns of figures: release 1.9's database (run release-12: release-11's detailed route with the ECO and later stages of a80b83e in build e1, a copy of build b2's folder; views at f865516, record at f865516, judged by `signoff run signoff/uasp.toml --release` at 28d2b5b in e1) and release 1.10's (run release-13: release-12's ECO result with the schedule trim and later stages of b28f7d7 in build g1, a copy of e1's folder; views at bc75227, record at b28f7d7). Release 1.8's figures are in runs/release-11.rst and release 1.7's in runs/release-9.rst. Timing and clock figures are on sign-off's extraction of the final layout; the clock, cell and own-check figures of release 1.10 come from g1's final database. The worst paths are excerpted in runs/release-12-paths.txt and runs/release-13-paths.txt.
+Two columns of figures: release 1.10's database (run release-13: release-12's ECO result with the schedule trim and later stages of b28f7d7 in build g1, a copy of e1's folder; views at bc75227, record at b28f7d7, judged by `signoff run signoff/uasp.toml --release` at 1afc41b in g1) and run release-14's (release-12's ECO result with the schedule trim and later stages of 1641c94 in build g2, a copy of g1's folder; views at bbb5969, record at 1641c94, committed at 4433ad0). Release 1.9's figures are in runs/release-12.rst, release 1.8's in runs/release-11.rst and release 1.7's in runs/release-9.rst. Timing and clock figures are on sign-off's extraction of the final layout; the clock, cell and own-check figures of run release-14 come from g2's final database. The worst paths are excerpted in runs/release-13-paths.txt and runs/release-14-paths.txt.
 
-| Item | Target | Release 1.9, run release-12 (f865516) | Release 1.10, run release-13 (bc75227) |
+| Item | Target | Release 1.10, run release-13 (bc75227) | Run release-14 (bbb5969) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | `signoff run --record --only placement,routing,power,slack,sdc,constrained,exceptions` at f865516 (build e1): 7 checks passed; at the release commit 28d2b5b `--release` (build e1): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in 2,973 s | `signoff run --record --only placement,routing,power,slack,sdc,constrained,exceptions` at b28f7d7 (build g1): 7 checks passed; at the release commit 1afc41b `--release` (build g1): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in about 2,370 s |
-| Builds of the stage inputs | equal | two builds (e1 at a80b83e and e1b at 62604c6, whose ECO inputs are the same, each a copy of b2's folder) equal at every stage, the GDS included (ea019d42...), and their 17 views byte for byte (runs/release-12-compare.txt) | two builds (g1 and g1b at b28f7d7, each a copy of e1's folder) equal at every stage, the trim and the GDS included (1d60f12b...) (runs/release-13-compare.txt), and their 17 views byte for byte |
-| Core clock setup, slow corner | 1.111 ns met | +26.7 ps (`g_entry[15].state[2]` to `u_pool.staged[29]`; runs/release-12-paths.txt) | +25.0 ps (`g_entry[5].in_order` to `u_loop.free_later[3]`; runs/release-13-paths.txt) |
+| Full sign-off, both modes | SIGNOFF PASS | `signoff run --record --only placement,routing,power,slack,sdc,constrained,exceptions` at b28f7d7 (build g1): 7 checks passed; at the release commit 1afc41b `--release` (build g1): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in about 2,370 s | `signoff run --record --only placement,routing,power,slack,sdc,constrained,exceptions` at 1641c94 (build g2): 7 checks passed; `--release` at 4433ad0 (build g2) running when this was written |
+| Builds of the stage inputs | equal | two builds (g1 and g1b at b28f7d7, each a copy of e1's folder) equal at every stage, the trim and the GDS included (1d60f12b...) (runs/release-13-compare.txt), and their 17 views byte for byte | two builds (g2 and g2b at 1641c94, each a copy of g1's folder) equal in the trim's fingerprint and the GDS (601e2d02...) |
+| Core clock setup, slow corner | 1.111 ns met | +25.0 ps (`g_entry[5].in_order` to `u_loop.free_later[3]`; runs/release-13-paths.txt) | +25.0 ps (`g_entry[5].in_order` to `u_loop.free_later[3]`; runs/release-14-paths.txt) |
 | Other clocks, setup | met | met | met |
-| Hold, functional mode, every corner | met | +8.0 ps (fast, `g_bank[5].u_bank.write_data[1]` to the bank 5 low macro's `wd_in[1]`), +22.8 ps (slow) | +8.1 ps (fast, `g_bank[5].u_bank.write_data[1]` to the bank 5 low macro's `wd_in[1]`), +22.8 ps (slow) |
-| Hold, shift mode | met | +8.0 ps (fast), +9.1 ps (slow) | +8.1 ps (fast), +8.5 ps (slow, `scan_in[0]`) |
+| Hold, functional mode, every corner | met | +8.1 ps (fast, `g_bank[5].u_bank.write_data[1]` to the bank 5 low macro's `wd_in[1]`), +22.8 ps (slow) | +8.1 ps (fast, `g_bank[5].u_bank.write_data[1]` to the bank 5 low macro's `wd_in[1]`), +22.8 ps (slow) |
+| Hold, shift mode | met | +8.1 ps (fast), +8.5 ps (slow, `scan_in[0]`) | +8.1 ps (fast), +8.8 ps (slow, `scan_in[0]`) |
 | Setup / hold uncertainty | 3% of period / 8 ps | the same | the same |
 | USB, emulator and APB port budgets | 1,440 / 1,600 ps; 3.5 / 4.0 ns at the pin; 5.0 ns | set; met in both modes | set; met in both modes |
 | Insertion delay, any domain | at most 350 ps | met: clk_core 322.1 ps (slow), 235.6 ps (fast); every other domain at most 291.0 ps | met: clk_core 322.1 ps (slow), 235.6 ps (fast); every other domain at most 291.0 ps |
 | Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 55.4 ps (slow), 41.0 ps (fast); every other domain at most 20.3 ps | met: clk_core 55.4 ps (slow), 41.0 ps (fast); every other domain at most 20.3 ps |
 | Core trunk, port to the register root | 130 ps (plan, Core tree) | 114.0 ps (slow), 82.9 ps (fast) | 114.0 ps (slow), 82.9 ps (fast) |
-| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 2 macro pins (slow) and 4 (fast); schedule table 7 group-corner misses (crossbar 15 and 20 of 256, up to 21.6 ps late; credit loop 61 and 6 of 1,036, up to 29.1 ps late; the strip-side FIFO clocks within 15 ps) | missed: 1 macro pin (slow, bank 7 low 15.6 ps late) and 4 (fast); schedule table 5 group-corner misses (crossbar 1 and 3 of 256, up to 17.5 ps late; credit loop 70 and 0 of 1,036, up to 20.1 ps late; the strip-side FIFO clocks within 15 ps) |
-| Clock-pin slew, typical corner | at most 60 ps | 53.3 ps (`g_entry[9].last_request`) | 53.3 ps (`g_entry[9].last_request`) |
-| Hold buffers | under 10% of standard-cell area | 3.35% counting every cell added for hold (316.1 of 9,429.0 µm²: resizer 282.3, ECO 32.6, root delay chains 1.2) | 3.39% counting every cell added for hold (319.6 of 9,431.3 µm²: resizer 282.3, ECO 32.6, trim 3.5, root delay chains 1.2) |
-| SLVT | at most 25% of cells | 8.2% (5,401 of 66,136) | 8.2% (5,403 of 66,182) |
-| Static IR drop | at most 3% per rail | 2.14% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net | 2.14% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net |
-| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-12's abstract (equal to release-11's) joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-13's abstract (equal to release-11's) joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
+| Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 1 macro pin (slow, bank 7 low 15.6 ps late) and 4 (fast); schedule table 5 group-corner misses (crossbar 1 and 3 of 256, up to 17.5 ps late; credit loop 70 and 0 of 1,036, up to 20.1 ps late; the strip-side FIFO clocks within 15 ps) | missed: 1 macro pin (slow, bank 7 low 15.6 ps late) and 4 (fast); schedule table 3 group-corner misses (crossbar 0 and 0 of 256, latest +12.6 / +14.3 ps; credit loop 70 and 0 of 1,036, up to 20.1 ps late; the strip-side FIFO clocks within 15 ps) |
+| Clock-pin slew, typical corner | at most 60 ps | 53.3 ps (`g_entry[9].last_request`) | not yet run on this database when this was written |
+| Hold buffers | under 10% of standard-cell area | 3.39% counting every cell added for hold (319.6 of 9,431.3 µm²: resizer 282.3, ECO 32.6, trim 3.5, root delay chains 1.2) | 3.39% counting every cell added for hold (319.9 of 9,431.6 µm²: resizer 282.3, ECO 32.6, trim 3.8, root delay chains 1.2) |
+| SLVT | at most 25% of cells | 8.2% (5,403 of 66,182) | 8.2% (5,403 of 66,186) |
+| Static IR drop | at most 3% per rail | 2.14% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net | not yet run on this database when this was written |
+| Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-13's abstract (equal to release-11's) joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | not yet run on this database when this was written |
 | Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² (169.56 x 254.34 µm) | 43,125.9 µm² (169.56 x 254.34 µm) |
 | Keep-out free of cells and routing | empty | empty | empty |
-| DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed; no router marker after the ECO's third round | sign-off's drc check passed; no router marker after the ECO's third round and either trim round |
-| Cells | about 50,000 planned, 100,000 at most | 66,136 standard cells after routing, 9,429.0 µm²; 59,262 synthesized | 66,182 standard cells after routing, 9,431.3 µm²; 59,262 synthesized |
-| Power | (estimate) | 125.6 mW | 125.5 mW |
-| Packet cycles in the sustained workload | at most 64 | 64 | 64 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) |
-| Coverage | 90% of lines and branches | 97.9% lines, 97.2% branches (sign-off's coverage check) | 97.9% lines, 97.2% branches (sign-off's coverage check) |
-| Scan shift through every chain | all 16 chains flush | all 16 | all 16 |
-| Four-state simulation after reset | no control output unknown | none unknown | none unknown |
-| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) |
+| DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed; no router marker after the ECO's third round and either trim round | not yet run on this database when this was written |
+| Cells | about 50,000 planned, 100,000 at most | 66,182 standard cells after routing, 9,431.3 µm²; 59,262 synthesized | 66,186 standard cells after routing, 9,431.6 µm²; 59,262 synthesized |
+| Power | (estimate) | 125.5 mW | 125.5 mW |
+| Packet cycles in the sustained workload | at most 64 | 64 | not yet run on this database when this was written |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) | not yet run on this database when this was written |
+| Coverage | 90% of lines and branches | 97.9% lines, 97.2% branches (sign-off's coverage check) | not yet run on this database when this was written |
+| Scan shift through every chain | all 16 chains flush | all 16 | not yet run on this database when this was written |
+| Four-state simulation after reset | no control output unknown | none unknown | not yet run on this database when this was written |
+| Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) | not yet run on this database when this was written |
 | Uncontended staged read | at most 6 core cycles | not measured again (the RTL is release 1.8's) | not measured again (the RTL is release 1.8's) |
-| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 32.0 min (1,921 s) at 28d2b5b on 9 of the 15 cores beside build e1b's views | `.ci/run` passed from a clean clone with an empty HOME in 33.6 min (2,013 s) at 1afc41b beside g1b's views |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 33.6 min (2,013 s) at 1afc41b beside g1b's views | running at 4433ad0 when this was written |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
