@@ -70,12 +70,13 @@ Build g2b, another copy of g1, ran ``make trim final gds THREADS=6`` at 1641c94 
 Own checks
 ----------
 
-Run in g2 on the final database: the cell mix passes (SLVT 8.2%, 5,403 of 66,186 cells; cells added for hold 3.39%, 319.9 of 9,431.6 µm²; the keep-out empty). The clock report fails at both corners on the schedule alone (``clk_core`` 322.1 / 55.4 ps slow, 235.6 / 41.0 ps fast, within 350 and 80 ps; 1 macro pin at the slow corner, 4 at the fast one), and the schedule table fails with 3 group-corner misses. The views check, the drop-in top, the scan chains and the four-state run were running when this was written.
+Run in g2 on the final database: the cell mix passes (SLVT 8.2%, 5,403 of 66,186 cells; cells added for hold 3.39%, 319.9 of 9,431.6 µm²; the keep-out empty). The clock report fails at both corners on the schedule alone (``clk_core`` 322.1 / 55.4 ps slow, 235.6 / 41.0 ps fast, within 350 and 80 ps; 1 macro pin at the slow corner, 4 at the fast one), and the schedule table fails with 3 group-corner misses. All 16 scan chains flush (``scripts/scan_shift.sh`` on the final database) and the four-state run finds no control output unknown (6,451 samples). The views check passes in both modes at the slow, typical and fast corners (1,624 func and 1,629 shift checks a corner within 5 ps; the worst 4.61 ps, setup of ``usb_dout_stream[1]`` at the slow corner), and so does the drop-in top (2,088 V7 cuts on VDD and 2,232 on VSS, no router marker). ``make formal`` was not run again; the RTL is release 1.8's.
 
 Weaknesses found
 ----------------
 
 - Bank 7 low's macro pin is 0.6 ps beyond the tolerance at the slow corner. No edit tried in trials trim-1 to trim-7 brought it inside without moving other pins out.
 - Routed again without the trunk rule, the register tree's root net alone made every register about 8 ps later in trials trim-6 and trim-7: the trim's rule of dropping the trunk rule on every clock net that it routes again is costly on a trunk net, and the trim leaves such nets alone.
+- ``make scan-shift`` depends on the placement stage, whose content hash counts THREADS: run with another thread count than the build's, it began to place the block again in g2 and was stopped; the scan chains were then flushed by ``scripts/scan_shift.sh`` directly, as ``make signoff`` does.
 - The trim's clock edits are named cell by cell for this database: a new detailed route or ECO result would need them chosen again.
 
