@@ -4,7 +4,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Run release-14 is release 1.10's layout (run release-13: release 1.8's RTL and detailed route with the ECO of a80b83e and the schedule trim, `make trim`; flow/trim.tcl, flow/trim_edits.tcl, flow/trim_rounds.sh) with one more edit in the trim's first round (1641c94): the crossbar's four latest registers (`u_tx_read.data` bits 116, 99, 107 and 111) leave `clkbuf_driver_19`'s leaves 204 and 205 for leaf 206, clocked about 14 ps earlier, and only the three leaf nets are routed again. The first round's other edits are release 1.10's: three dummy loads that the tree stage hung on the crossbar's late level-5 nets and one on `clkbuf_5_0_0`'s net leave the block, two crossbar leaves move from `clkbuf_5_24_0` to `clkbuf_5_28_0`, a BUFx3 SLVT goes ahead of the emulator receive FIFO's read-clock tap, and scheduler entry 4's far registers take a clone of their gate. A clock net that the trim routes again keeps the tree's layers but loses the trunk rule (trial trim-2's probe, runs/trim-2.rst). Later rounds mend hold and signal slew as the ECO does. Build g2, a copy of release-13's build g1, ran `make trim final gds THREADS=6` at 1641c94: the trim took 3,826 s in two rounds (12 edits, then 52 hold buffers for 23 endpoints), with no router marker; build g2b, another copy, equals it in the trim's fingerprint and the GDS (601e2d02...). `make views RUN=release-14` followed at 1641c94 (views committed at bbb5969), and `signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions` at 1641c94 in g2 passed its 7 checks and renewed those figures of runs/signoff.csv (4433ad0). At the commit 4433ad0, `signoff run signoff/uasp.toml --release` in g2 and CI from a clean clone were running when this was written; their verdicts are not stated here.
+Run release-14 is release 1.10's layout (run release-13: release 1.8's RTL and detailed route with the ECO of a80b83e and the schedule trim, `make trim`; flow/trim.tcl, flow/trim_edits.tcl, flow/trim_rounds.sh) with one more edit in the trim's first round (1641c94): the crossbar's four latest registers (`u_tx_read.data` bits 116, 99, 107 and 111) leave `clkbuf_driver_19`'s leaves 204 and 205 for leaf 206, clocked about 14 ps earlier, and only the three leaf nets are routed again. The first round's other edits are release 1.10's: three dummy loads that the tree stage hung on the crossbar's late level-5 nets and one on `clkbuf_5_0_0`'s net leave the block, two crossbar leaves move from `clkbuf_5_24_0` to `clkbuf_5_28_0`, a BUFx3 SLVT goes ahead of the emulator receive FIFO's read-clock tap, and scheduler entry 4's far registers take a clone of their gate. A clock net that the trim routes again keeps the tree's layers but loses the trunk rule (trial trim-2's probe, runs/trim-2.rst). Later rounds mend hold and signal slew as the ECO does. Build g2, a copy of release-13's build g1, ran `make trim final gds THREADS=6` at 1641c94: the trim took 3,826 s in two rounds (12 edits, then 52 hold buffers for 23 endpoints), with no router marker; build g2b, another copy, equals it in the trim's fingerprint and the GDS (601e2d02...). `make views RUN=release-14` followed at 1641c94 (views committed at bbb5969), and `signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions` at 1641c94 in g2 passed its 7 checks and renewed those figures of runs/signoff.csv (4433ad0). CI (`.ci/run`) passed from a clean clone with an empty HOME at 4433ad0 in 2,562 s, beside g2's release run. At the commit 4433ad0, `signoff run signoff/uasp.toml --release` in g2 was running when this was written; its verdict is not stated here.
 
 The RTL is release 1.8's: each of its eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks in the release run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` passed in `make signoff` at 08b47cc in b2, `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst).
 
@@ -114,7 +114,7 @@ Two columns of figures: release 1.10's database (run release-13: release-12's EC
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown (6,451 samples) |
 | Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) |
 | Uncontended staged read | at most 6 core cycles | not measured again (the RTL is release 1.8's) | not measured again (the RTL is release 1.8's) |
-| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 33.6 min (2,013 s) at 1afc41b beside g1b's views | running at 4433ad0 when this was written |
+| CI from a clean clone | well inside 180 min, aim 20 | `.ci/run` passed from a clean clone with an empty HOME in 33.6 min (2,013 s) at 1afc41b beside g1b's views | `.ci/run` passed from a clean clone with an empty HOME in 42.7 min (2,562 s) at 4433ad0 beside g2's release run |
 
 Figures that rest on the macros' timing rest on typical-only views with a 10% derate and are estimates. The run records are in runs/ (runs/runs.csv has one row a run).
 
