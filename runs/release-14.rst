@@ -60,7 +60,7 @@ Sign-off
 
 ``signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions --out build/signoff_rec`` at 1641c94 in g2 passed its 7 checks and renewed those checks' figures in runs/signoff.csv (committed at 4433ad0): setup +25.0 ps at the slow corner (scheduler entry 5's ``in_order`` to ``u_loop.free_later[3]``), hold +8.1 ps at the fast corner in both modes (``g_bank[5].u_bank.write_data[1]`` to the bank 5 low macro's write data; +22.8 ps at the slow corner in func, +8.8 ps in shift; runs/release-14-paths.txt), 9,431.6 µm² of cells, 780,206 µm of wire, 125.5 mW.
 
-At 4433ad0, ``signoff run signoff/uasp.toml --release --out build/signoff_release`` in g2 was running when this was written.
+At 4433ad0, ``signoff run signoff/uasp.toml --release --out build/signoff_release`` in g2 ended in SIGNOFF PASS after about 2,950 s: 30 checks passed, ``record`` (16 of 16) and ``rebuilt`` (17 of 17) among them, and frozen, antenna, levels and faults were not applicable. Among them ``clocks``, ``ir``, ``drc``, ``lvs``, ``equiv``, ``gatesim``, ``rtl``, ``bench`` (19 items), ``coverage`` (97.9% of lines, 97.2% of branches) and ``mutants`` (26 of 30 by the design's own bench, 20 of 20 in control logic). ``.ci/run`` passed from a clean clone with an empty HOME at 4433ad0 in 2,562 s.
 
 Repeat build
 ------------

@@ -86,3 +86,4 @@ release-13,b28f7d7 (build g1: a copy of release-12's build e1; make trim final g
 trim-5,the commit that adds runs/trim-5.rst with runs/trim-5.patch (trial trim-4's build folder; trim round 1 alone; THREADS 6),release-13's trim with crossbar leaves 204 and 205 moved to clkbuf_driver_12: crossbar 6 / 5 up to +21.9 ps (release-13: 1 / 3 up to +17.5); clkbuf_driver_12's leaves about 7 ps later; not in the flow,+25.0 (round 1),n/a,-11.9 (round 1),n/a,0 router markers,n/a,about 30 to round 1's check,trim-5.rst
 trim-6,86ae869 with runs/trim-6.patch (a copy of build g1; make trim final gds THREADS=6),crossbar bits 116 99 107 111 to leaf 206 and a 3.7 fF load on clk_core_regs: crossbar 0 / 0 up to +14.2 ps; register mean 11.8 ps later (slow); 7 / 4 macro pins (7 early at the slow corner); credit loop 70 / 0 up to +20.1 ps; 6 group-corner misses; not in the flow,+23.9,n/a,+8.2,n/a,0 router markers,n/a,40 for the trim (two rounds),trim-6.rst
 trim-7,86ae869 with runs/trim-7.patch (a copy of build g1; make trim final gds THREADS=6),as trim-6 with a 4.9 fF load: crossbar 0 / 0 up to +14.3 ps; register mean 13.7 ps later (slow); 12 / 4 macro pins (12 early at the slow corner); credit loop 70 / 0; 6 group-corner misses; not in the flow,+23.9,n/a,+8.2,n/a,0 router markers,n/a,40 for the trim (two rounds),trim-6.rst
+release-14,1641c94 (build g2: a copy of release-13's build g1; make trim final gds THREADS=6 from release-12's ECO result; build g2b: the same); views at 1641c94 (committed at bbb5969); record (--only placement routing power slack sdc constrained exceptions) at 1641c94 in g2 (committed at 4433ad0),SIGNOFF PASS 30 checks (record 16/16 and rebuilt 17/17) in --release at 4433ad0 in g2; g2 and g2b equal in the trim and the GDS (601e2d02); clk_core 322.1 ps and 55.4 ps skew (slow) and 235.6 / 41.0 ps (fast); schedule 1 slow / 4 fast macro misses; schedule table 3 group-corner misses (crossbar 0 / 0 up to +14.3 ps; credit loop 70 / 0 up to +20.1 ps); hold cells 3.39%,+25.0,0,+8.1,0,0 router markers,9431.6 cell,64 for the trim (two rounds) and 1 for the final and GDS; views about 34,release-14.rst

@@ -1,6 +1,6 @@
 # Changelog
 
-## 1.11 (run release-14)
+## 1.11 (commit 4433ad0, run release-14)
 
 The schedule trim's first round also moves the crossbar's four latest registers to an earlier leaf: on release 1.10's routed layout the crossbar comes within 15 ps of its offset at both corners (release 1.10: 1 and 3 of 256 registers outside), and the schedule table counts 3 group-corner misses (5). One core-side macro pin still misses at the slow corner (bank 7 low, 15.6 ps late) and 4 at the fast one; the credit loop has 70 and 0 of 1,036 registers outside 15 ps, up to +20.1 ps. The schedule still misses (signoff/pending). `clk_core` is unchanged at 322.1 and 55.4 ps at the slow corner; setup is +25.0 ps and hold +8.1 ps.
 

@@ -4,7 +4,7 @@ Muslin-UASP is the USB Attached SCSI stream proxy of a storage-emulator bridge c
 
 ## Status
 
-Run release-14 is release 1.10's layout (run release-13: release 1.8's RTL and detailed route with the ECO of a80b83e and the schedule trim, `make trim`; flow/trim.tcl, flow/trim_edits.tcl, flow/trim_rounds.sh) with one more edit in the trim's first round (1641c94): the crossbar's four latest registers (`u_tx_read.data` bits 116, 99, 107 and 111) leave `clkbuf_driver_19`'s leaves 204 and 205 for leaf 206, clocked about 14 ps earlier, and only the three leaf nets are routed again. The first round's other edits are release 1.10's: three dummy loads that the tree stage hung on the crossbar's late level-5 nets and one on `clkbuf_5_0_0`'s net leave the block, two crossbar leaves move from `clkbuf_5_24_0` to `clkbuf_5_28_0`, a BUFx3 SLVT goes ahead of the emulator receive FIFO's read-clock tap, and scheduler entry 4's far registers take a clone of their gate. A clock net that the trim routes again keeps the tree's layers but loses the trunk rule (trial trim-2's probe, runs/trim-2.rst). Later rounds mend hold and signal slew as the ECO does. Build g2, a copy of release-13's build g1, ran `make trim final gds THREADS=6` at 1641c94: the trim took 3,826 s in two rounds (12 edits, then 52 hold buffers for 23 endpoints), with no router marker; build g2b, another copy, equals it in the trim's fingerprint and the GDS (601e2d02...). `make views RUN=release-14` followed at 1641c94 (views committed at bbb5969), and `signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions` at 1641c94 in g2 passed its 7 checks and renewed those figures of runs/signoff.csv (4433ad0). CI (`.ci/run`) passed from a clean clone with an empty HOME at 4433ad0 in 2,562 s, beside g2's release run. At the commit 4433ad0, `signoff run signoff/uasp.toml --release` in g2 was running when this was written; its verdict is not stated here.
+Run release-14 is release 1.10's layout (run release-13: release 1.8's RTL and detailed route with the ECO of a80b83e and the schedule trim, `make trim`; flow/trim.tcl, flow/trim_edits.tcl, flow/trim_rounds.sh) with one more edit in the trim's first round (1641c94): the crossbar's four latest registers (`u_tx_read.data` bits 116, 99, 107 and 111) leave `clkbuf_driver_19`'s leaves 204 and 205 for leaf 206, clocked about 14 ps earlier, and only the three leaf nets are routed again. The first round's other edits are release 1.10's: three dummy loads that the tree stage hung on the crossbar's late level-5 nets and one on `clkbuf_5_0_0`'s net leave the block, two crossbar leaves move from `clkbuf_5_24_0` to `clkbuf_5_28_0`, a BUFx3 SLVT goes ahead of the emulator receive FIFO's read-clock tap, and scheduler entry 4's far registers take a clone of their gate. A clock net that the trim routes again keeps the tree's layers but loses the trunk rule (trial trim-2's probe, runs/trim-2.rst). Later rounds mend hold and signal slew as the ECO does. Build g2, a copy of release-13's build g1, ran `make trim final gds THREADS=6` at 1641c94: the trim took 3,826 s in two rounds (12 edits, then 52 hold buffers for 23 endpoints), with no router marker; build g2b, another copy, equals it in the trim's fingerprint and the GDS (601e2d02...). `make views RUN=release-14` followed at 1641c94 (views committed at bbb5969), and `signoff run signoff/uasp.toml --record --only placement,routing,power,slack,sdc,constrained,exceptions` at 1641c94 in g2 passed its 7 checks and renewed those figures of runs/signoff.csv (4433ad0). CI (`.ci/run`) passed from a clean clone with an empty HOME at 4433ad0 in 2,562 s, beside g2's release run. At 4433ad0, `signoff run signoff/uasp.toml --release --out build/signoff_release` in g2 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in about 2,950 s; frozen, antenna, levels and faults were not applicable. Release 1.11 is commit 4433ad0, the database of run release-14.
 
 The RTL is release 1.8's: each of its eight mends has a phase in the main testbench that was seen to fail on release 1.7's RTL (ea39c8d) and passes on the mended RTL (runs/release-10.rst). Sign-off's function checks in the release run pass: the bench's 19 items, coverage of 97.9% of lines and 97.2% of branches, and the mutants, 26 of 30 caught by the design's own bench (the limit) and 20 of 20 in control logic. The six proof files of `make formal` passed in `make signoff` at 08b47cc in b2, `formal/sender_frames.sby` on a sender of four streams, since the command order's age matrix left the 17-stream proof undecided after 900 s. The message and cycle models pass with the read reserve, and with the old rule the message model deadlocks and the cycle model fails its read-credit property (doc/model_check.rst).
 
@@ -17,7 +17,7 @@ Run release-14's layout, on sign-off's extraction of its final database:
 - The skew schedule still misses (signoff/pending): 1 core-side macro pin at the slow corner (bank 7 low, 15.6 ps late) and 4 at the fast one (bank 3 low, bank 6 low and bank pair 7, 20.3 to 35.6 ps late); the credit loop 70 and 0 of its 1,036 registers outside 15 ps, the latest 20.1 ps late; 3 group-corner misses in the schedule table. The crossbar's 256 registers all lie within 15 ps at both corners (latest +12.6 and +14.3 ps). Release 1.10 had 1 and 4 macro pins, the crossbar 1 and 3, the credit loop 70 and 0 up to 20.1 ps, and 5 group-corner misses; release 1.7 had 0 and 6 macro pins, the crossbar 0 and 0, the credit loop 72 and 9 up to 28.0 ps, and 4 group-corner misses. Only the slow-corner macro pin is short of release 1.7's, by 0.6 ps. Every edit tried on the macro leg of bank pair 7 made those pins later (trials trim-1 to trim-4), and a dummy load on the register root net made every register later by more than the other macro pins could spare (trials trim-6 and trim-7, runs/trim-6.rst), so the trim leaves both.
 - The own checks on g2's final database: the cell mix, all 16 scan chains and the four-state run pass. So do the views check in both modes at three corners (1,624 func and 1,629 shift checks a corner within 5 ps, the worst 4.61 ps) and the drop-in top (2,088 / 2,232 V7 cuts on VDD / VSS, no router marker). The clock report fails at both corners on the schedule alone, and the schedule table fails.
 
-By the project's rule (SIGNOFF PASS and every own check passed) run release-14 is not signed off in full: the skew schedule misses (signoff/pending).
+By the project's rule (SIGNOFF PASS and every own check passed) release 1.11 is not signed off in full: the skew schedule misses (signoff/pending).
 
 Weaknesses found in this work are listed in runs/release-12.rst, runs/trim-1.rst, runs/trim-2.rst, runs/release-13.rst and runs/release-14.rst. Trial trim-5 (runs/trim-5.rst, not in the flow) moved the crossbar's two late leaves to another leaf driver's net; they and that driver's leaves came later. Trials trim-6 and trim-7 (runs/trim-6.rst) moved the four late registers alone, which the flow now does, beside a load on the register root that is not kept.
 
@@ -30,6 +30,10 @@ Scripts and patches of earlier trials stay in runs/ outside the build and CI, ea
 ![Global-route congestion of run release-14 (release-11's global route, which release-12 to release-14 keep), usage over capacity per GCell summed over M2 to M7: the channels between the macro columns and the band north of the stores run highest, and the macros read high because their blocked tracks count as used](runs/congestion.png)
 
 ![Supply straps of run release-14: M6 straps across the whole block, and M7 straps over the macros only, which are the supply pins](runs/supply-grid.png)
+
+## Release 1.11
+
+Release 1.11 is commit 4433ad0, the database of run release-14 (runs/release-14.rst): release-12's ECO result with the schedule trim and later stages of 1641c94, built in g2 and g2b, equal in the trim's fingerprint and the GDS, 601e2d02d54237a91914904f71f3b53ac337c0d78a93845b26b2ccce8ff895a4. Its views were committed at bbb5969 and its record at 4433ad0. `signoff run signoff/uasp.toml --release` at 4433ad0 in g2 ended in SIGNOFF PASS with 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them. The crossbar comes within 15 ps of its offset at both corners and the schedule table counts 3 group-corner misses, but bank 7 low's pin stays 15.6 ps late at the slow corner, so the clock report and the schedule table fail and `make signoff` would end with a failing status.
 
 ## Release 1.10
 
@@ -83,9 +87,9 @@ Large views of release-4, rebuilt by `make signoff` (sha256): uasp.gds e0351ae6a
 
 Two columns of figures: release 1.10's database (run release-13: release-12's ECO result with the schedule trim and later stages of b28f7d7 in build g1, a copy of e1's folder; views at bc75227, record at b28f7d7, judged by `signoff run signoff/uasp.toml --release` at 1afc41b in g1) and run release-14's (release-12's ECO result with the schedule trim and later stages of 1641c94 in build g2, a copy of g1's folder; views at bbb5969, record at 1641c94, committed at 4433ad0). Release 1.9's figures are in runs/release-12.rst, release 1.8's in runs/release-11.rst and release 1.7's in runs/release-9.rst. Timing and clock figures are on sign-off's extraction of the final layout; the clock, cell and own-check figures of run release-14 come from g2's final database. The worst paths are excerpted in runs/release-13-paths.txt and runs/release-14-paths.txt.
 
-| Item | Target | Release 1.10, run release-13 (bc75227) | Run release-14 (bbb5969) |
+| Item | Target | Release 1.10, run release-13 (bc75227) | Release 1.11, run release-14 (bbb5969) |
 | --- | --- | --- | --- |
-| Full sign-off, both modes | SIGNOFF PASS | `signoff run --record --only placement,routing,power,slack,sdc,constrained,exceptions` at b28f7d7 (build g1): 7 checks passed; at the release commit 1afc41b `--release` (build g1): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in about 2,370 s | `signoff run --record --only placement,routing,power,slack,sdc,constrained,exceptions` at 1641c94 (build g2): 7 checks passed; `--release` at 4433ad0 (build g2) running when this was written |
+| Full sign-off, both modes | SIGNOFF PASS | `signoff run --record --only placement,routing,power,slack,sdc,constrained,exceptions` at b28f7d7 (build g1): 7 checks passed; at the release commit 1afc41b `--release` (build g1): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in about 2,370 s | `signoff run --record --only placement,routing,power,slack,sdc,constrained,exceptions` at 1641c94 (build g2): 7 checks passed; at 4433ad0 `--release` (build g2): SIGNOFF PASS, 30 checks, `record` (16 of 16) and `rebuilt` (17 of 17) among them, in about 2,950 s |
 | Builds of the stage inputs | equal | two builds (g1 and g1b at b28f7d7, each a copy of e1's folder) equal at every stage, the trim and the GDS included (1d60f12b...) (runs/release-13-compare.txt), and their 17 views byte for byte | two builds (g2 and g2b at 1641c94, each a copy of g1's folder) equal in the trim's fingerprint and the GDS (601e2d02...) |
 | Core clock setup, slow corner | 1.111 ns met | +25.0 ps (`g_entry[5].in_order` to `u_loop.free_later[3]`; runs/release-13-paths.txt) | +25.0 ps (`g_entry[5].in_order` to `u_loop.free_later[3]`; runs/release-14-paths.txt) |
 | Other clocks, setup | met | met | met |
@@ -97,19 +101,19 @@ Two columns of figures: release 1.10's database (run release-13: release-12's EC
 | Skew per domain | at most 80 ps outside scheduled sinks | met: clk_core 55.4 ps (slow), 41.0 ps (fast); every other domain at most 20.3 ps | met: clk_core 55.4 ps (slow), 41.0 ps (fast); every other domain at most 20.3 ps |
 | Core trunk, port to the register root | 130 ps (plan, Core tree) | 114.0 ps (slow), 82.9 ps (fast) | 114.0 ps (slow), 82.9 ps (fast) |
 | Skew schedule | offsets within +/-100 ps, each sink within 15 ps of its offset | missed: 1 macro pin (slow, bank 7 low 15.6 ps late) and 4 (fast); schedule table 5 group-corner misses (crossbar 1 and 3 of 256, up to 17.5 ps late; credit loop 70 and 0 of 1,036, up to 20.1 ps late; the strip-side FIFO clocks within 15 ps) | missed: 1 macro pin (slow, bank 7 low 15.6 ps late) and 4 (fast); schedule table 3 group-corner misses (crossbar 0 and 0 of 256, latest +12.6 / +14.3 ps; credit loop 70 and 0 of 1,036, up to 20.1 ps late; the strip-side FIFO clocks within 15 ps) |
-| Clock-pin slew, typical corner | at most 60 ps | 53.3 ps (`g_entry[9].last_request`) | not yet run on this database when this was written |
+| Clock-pin slew, typical corner | at most 60 ps | 53.3 ps (`g_entry[9].last_request`) | 53.3 ps (sign-off's clocks check passed) |
 | Hold buffers | under 10% of standard-cell area | 3.39% counting every cell added for hold (319.6 of 9,431.3 µm²: resizer 282.3, ECO 32.6, trim 3.5, root delay chains 1.2) | 3.39% counting every cell added for hold (319.9 of 9,431.6 µm²: resizer 282.3, ECO 32.6, trim 3.8, root delay chains 1.2) |
 | SLVT | at most 25% of cells | 8.2% (5,403 of 66,182) | 8.2% (5,403 of 66,186) |
-| Static IR drop | at most 3% per rail | 2.14% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net | not yet run on this database when this was written |
+| Static IR drop | at most 3% per rail | 2.14% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net | 2.14% (15.0 mV, VSS), 2.07% (14.5 mV, VDD), fed only at the 42 M7 pin shapes of each net |
 | Supply pins a top can reach | the drop-in top joins its M8 grid | met: `make drop-in` on release-13's abstract (equal to release-11's) joins M8 straps at 10.8 µm to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker | met: `make drop-in` on release-14's abstract (equal to release-11's) joins M8 straps to all 42 pin shapes of each net (2,088 V7 cuts on VDD, 2,232 on VSS), places the PLL in the notch and routes clk_core (3.51 µm) and rst_core_n (22.24 µm) with no router marker |
 | Die area | at most 43,126 µm² (169.56 x 254.34 µm) | 43,125.9 µm² (169.56 x 254.34 µm) | 43,125.9 µm² (169.56 x 254.34 µm) |
 | Keep-out free of cells and routing | empty | empty | empty |
-| DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed; no router marker after the ECO's third round and either trim round | not yet run on this database when this was written |
+| DRC (the kit's deck) | no class of error beyond a stock block's | sign-off's drc check passed; no router marker after the ECO's third round and either trim round | sign-off's drc check passed; no router marker after the ECO's third round and either trim round |
 | Cells | about 50,000 planned, 100,000 at most | 66,182 standard cells after routing, 9,431.3 µm²; 59,262 synthesized | 66,186 standard cells after routing, 9,431.6 µm²; 59,262 synthesized |
 | Power | (estimate) | 125.5 mW | 125.5 mW |
-| Packet cycles in the sustained workload | at most 64 | 64 | not yet run on this database when this was written |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) | not yet run on this database when this was written |
-| Coverage | 90% of lines and branches | 97.9% lines, 97.2% branches (sign-off's coverage check) | not yet run on this database when this was written |
+| Packet cycles in the sustained workload | at most 64 | 64 | sign-off's bench check passed (19 of 19 items) |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) | 26 of 30 by the design's own bench, 20 of 20 in control logic (sign-off's mutants check passed) |
+| Coverage | 90% of lines and branches | 97.9% lines, 97.2% branches (sign-off's coverage check) | 97.9% lines, 97.2% branches (sign-off's coverage check) |
 | Scan shift through every chain | all 16 chains flush | all 16 | all 16 |
 | Four-state simulation after reset | no control output unknown | none unknown | none unknown (6,451 samples) |
 | Hand-off views at a one-instance top | each port and clock within 5 ps of flat timing, both modes and corners, every port timed flat also timed in the views | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) | pass at the slow, typical and fast corners in both modes: 1,624 (func) and 1,629 (shift) checks a corner, the worst 4.61 ps (setup of usb_dout_stream[1] at the slow corner) |
